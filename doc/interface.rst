@@ -1,0 +1,498 @@
+Marjoram-TBN interface
+======================
+
+Marjoram-TBN takes post-transform vertex positions and triangles from the shader-output buffer, clips the triangles that cross the near plane or the guard band, projects and sets up each triangle in 16.8 fixed point, and appends one entry to the list of every screen tile that the triangle covers. The lists are written to memory through the L2 write port. Software programs the block through an AHB-Lite register port on the fabric clock, starts a frame, feeds it, flushes it and then reads the lists.
+
+This document states what is seen at the ports and in memory. It is complete enough to verify the block from. Where two requests can meet on one address or resource, it gives the outcome or says that the order is free.
+
+Ports
+-----
+
+All ports except the AHB-Lite group, ``irq`` and ``fab_rst_n`` are synchronous to ``gpu_clk``. A transfer on a valid/ready port takes place at a rising edge of its clock at which both are high. Ready never depends combinationally on valid.
+
+.. list-table:: Vertex port (``gpu_clk``)
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``vtx_valid``
+     - in
+     - 1
+     - a vertex is offered
+   * - ``vtx_ready``
+     - out
+     - 1
+     - the block takes the vertex
+   * - ``vtx_slot``
+     - in
+     - 8
+     - slot of the vertex in the batch
+   * - ``vtx_pos``
+     - in
+     - 128
+     - clip-space position, binary32 x in bits 31:0, y in 63:32, z in 95:64, w in 127:96
+   * - ``vtx_last``
+     - in
+     - 1
+     - the vertex closes the batch (an addition to the neighbour's listed fields)
+
+.. list-table:: Primitive port (``gpu_clk``)
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``prim_valid``
+     - in
+     - 1
+     - a triangle is offered
+   * - ``prim_ready``
+     - out
+     - 1
+     - the block takes the triangle
+   * - ``prim_id``
+     - in
+     - 24
+     - primitive ID, written into its list entries
+   * - ``prim_slot0`` to ``prim_slot2``
+     - in
+     - 8 each
+     - slots of its three vertices in the oldest closed batch
+   * - ``prim_last``
+     - in
+     - 1
+     - the triangle is the last one of its batch (an addition to the listed fields)
+
+.. list-table:: List-write port (``gpu_clk``)
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``lw_credit``
+     - in
+     - 1
+     - one credit returned for each cycle in which it is high
+   * - ``lw_valid``
+     - out
+     - 1
+     - a write is sent in this cycle
+   * - ``lw_addr``
+     - out
+     - 32
+     - byte address of a 64-bit word, bits 2:0 are zero
+   * - ``lw_data``
+     - out
+     - 64
+     - write data, the entry at the even entry index in bits 31:0
+   * - ``lw_strb``
+     - out
+     - 8
+     - byte strobes, bit i enables byte i of ``lw_data``
+
+.. list-table:: Register port, interrupt and test (``fab_clk`` unless stated)
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 32, 1, 1
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - interrupt, high while an enabled interrupt status bit is set
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - scan shift enable and test mode, both low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan chain ends, chain 15 on ``fab_clk``, the others on ``gpu_clk``
+   * - ``gpu_clk``, ``fab_clk``
+     - in
+     - 1 each
+     - 800 MHz datapath clock and 400 MHz fabric clock, asynchronous to each other
+   * - ``gpu_rst_n``, ``fab_rst_n``
+     - in
+     - 1 each
+     - active-low resets of the two domains, asynchronous
+
+Clocks and resets
+-----------------
+
+The two clocks are asynchronous. Both must run while either reset is asserted.
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. ``gpu_rst_n`` must stay low for at least 16 cycles of ``gpu_clk``, which covers its synchronizer, the pipelines it clears and three cycles of ``fab_clk`` for the register file to see it. ``fab_rst_n`` must stay low for at least 8 cycles of ``fab_clk``. The two resets can be asserted and released in any order.
+
+While ``gpu_rst_n`` is low:
+
+* ``vtx_ready``, ``prim_ready`` and ``lw_valid`` are low, from the first edge of ``gpu_clk`` after the pin falls and without waiting for that edge for the two ready outputs and ``lw_valid`` (they are gated by the asynchronously asserted synchronizer output).
+* Every batch, primitive and list entry inside the block is lost, the frame ends without DONE, and the credit counter returns to LW_CREDITS (8). The L2 side resets its own credit state with the same pin and returns no credit in that time.
+* The configuration copied by the last START is kept, but the next frame needs a new START.
+* STATUS.GPU_RESET reads 1 within three cycles of ``fab_clk``. Register writes complete as usual. A command written while ``gpu_rst_n`` is low is carried out when it rises.
+* A command whose handshake is in progress when ``gpu_rst_n`` falls can be carried out a second time after the reset. Because the datapath is idle after its reset, only a repeated START has an effect, and it starts a new frame.
+
+While ``fab_rst_n`` is low:
+
+* The register port answers every transfer with OKAY and no wait state, reads return zero, and writes are ignored. ``irq`` is low.
+* IRQ_ENABLE and IRQ_STATUS are cleared. The shadow configuration registers keep their values and cannot be written.
+* The datapath keeps its configuration and finishes the frame in progress. A command whose handshake is in progress when ``fab_rst_n`` falls is carried out once or not at all.
+* After the release, the first address phase is accepted in any cycle, including the first cycle after ``fab_rst_n`` rises, and is answered with wait states until the register file has left its reset. Each of DONE, HEAP_STOP and CLIP_STOP that holds at the release sets its IRQ_STATUS bit again.
+
+Batches and primitives
+----------------------
+
+Vertices arrive in batches of up to 256. The block holds two batches, so the shader-output buffer can fill one while the block reads the other. A vertex is written to ``vtx_slot`` of the batch being filled, and the vertex with ``vtx_last`` high closes the batch. ``vtx_ready`` is low while both batches are filled or in use.
+
+Each primitive names three slots of the oldest closed batch. ``prim_ready`` is high only while a frame is active, a closed batch is present, and the block has room for the primitive. The primitive with ``prim_last`` high is the last one of its batch, and the batch is freed after its vertices have been read. Every batch must therefore end with a primitive that has ``prim_last`` high. A slot that was not written in the batch reads an undefined position, and a slot written twice keeps the later vertex. A batch may be filled before START.
+
+Frames
+------
+
+A frame starts with the START command. START copies the whole configuration from the shadow registers, clears the tile table in 128 cycles and zeroes the counters. ``prim_ready`` rises only after the clear. The block then bins every primitive that it accepts. FLUSH ends the frame. ``prim_ready`` falls in the cycle after FLUSH reaches the datapath, so FLUSH covers exactly the primitives accepted before it. The block then drains its pipeline, writes an end-of-list entry to every tile of the grid, waits until all credits are back and sets STATUS.DONE. You should read PRIM_COUNT before FLUSH if the shader-output buffer can still be offering primitives, and you can compare it with the primitives that were sent.
+
+When the heap or the clip-record area would overflow, the block stops before the step that could pass the limit, sets HEAP_STOP or CLIP_STOP and waits. RESUME copies HEAP_LIMIT and CLIP_LIMIT and nothing else, and the block continues with the new limits. A stop that is still needed after RESUME is raised again. FLUSH copies nothing.
+
+.. list-table:: Commands (write 1 to a bit of CTRL)
+   :header-rows: 1
+
+   * - command
+     - bit
+     - copies
+     - effect
+   * - START
+     - 0
+     - every shadow register
+     - clear the table, zero the counters, start a frame. Ignored while a frame is active or flushing.
+   * - FLUSH
+     - 1
+     - nothing
+     - end the frame as above. Ignored when no frame is active.
+   * - RESUME
+     - 2
+     - HEAP_LIMIT, CLIP_LIMIT
+     - leave HEAP_STOP and CLIP_STOP and check the limits again
+
+A write with several command bits set carries out only the lowest one.
+
+Arithmetic
+----------
+
+Positions are IEEE binary32. Every operation rounds to nearest with ties to even, once. The FMA rounds the exact a*b+c once, and division and reciprocal are correctly rounded. A subnormal input is taken as zero of the same sign. A result whose magnitude after rounding to 24 significant bits (with an unbounded exponent) is below 2^-126 is zero of the exact value's sign, and one of 2^128 or more is infinity. Exact zeros and special values follow IEEE 754, and every NaN result is 0x7FC00000. Comparisons follow IEEE 754, so -0 equals +0 and any comparison with a NaN is false. In the rules below, mul, fma, sub, div and rcp name these operations.
+
+Classification
+--------------
+
+Each vertex is tested on its flushed components. With gx = mul(GB_X, w) and gy = mul(GB_Y, w):
+
+.. list-table:: Vertex tests
+   :header-rows: 1
+
+   * - test
+     - true when
+   * - finite
+     - x, y, z and w are all finite
+   * - near_in
+     - w >= NEAR_W
+   * - left_in, right_in
+     - x >= -gx, x <= gx
+   * - bottom_in, top_in
+     - y >= -gy, y <= gy
+   * - out_x_pos, out_x_neg
+     - x > w, x < -w
+   * - out_y_pos, out_y_neg
+     - y > w, y < -w
+
+A triangle with a vertex that is not finite is rejected and counted in NONFINITE_COUNT. Otherwise it is rejected and counted in REJECT_COUNT when all three vertices share one of out_x_pos, out_x_neg, out_y_pos, out_y_neg, or all three fail near_in. It is accepted when all three vertices pass near_in and the four guard-band tests, and it is clipped otherwise.
+
+Clipping
+--------
+
+The clipper applies the planes near, left, right, bottom and top in that order, each only when at least one of the triangle's three vertices fails its test. The polygon starts as v0, v1, v2. For each plane, the edges (a, b) = (p[i], p[i+1 mod n]) are taken in order, and the output receives a when a is inside and then the intersection when a and b are on different sides. The inside tests are those of the table above, applied to the current vertices.
+
+The signed distances are:
+
+.. list-table:: Plane distances and exact coordinates
+   :header-rows: 1
+
+   * - plane
+     - distance d
+     - coordinate set exactly on the intersection
+   * - near
+     - sub(w, NEAR_W)
+     - w = NEAR_W
+   * - left
+     - fma(GB_X, w, x)
+     - x = -mul(GB_X, w)
+   * - right
+     - fma(GB_X, w, -x)
+     - x = mul(GB_X, w)
+   * - bottom
+     - fma(GB_Y, w, y)
+     - y = -mul(GB_Y, w)
+   * - top
+     - fma(GB_Y, w, -y)
+     - y = mul(GB_Y, w)
+
+The intersection of a and b is interpolated from the endpoint p with the smaller magnitude of d (a on a tie), with q the other endpoint: t = div(d_p, sub(d_p, d_q)), then each component c of x, y, z and w becomes fma(t, sub(q.c, p.c), p.c). The plane's coordinate is then replaced as the table gives, using the new w. This keeps w away from zero when the distances cancel.
+
+After the last plane, a polygon of fewer than three vertices is counted in REJECT_COUNT. A polygon that would grow past eight vertices, or has a vertex that is not finite or has w < NEAR_W, is dropped and counted in DROP_COUNT. Any other polygon of n vertices gets the next clip record and is emitted as a fan of n - 2 triangles (p0, p[k+1], p[k+2]) with fan position k = 0 to n - 3.
+
+Projection
+----------
+
+Each vertex of an accepted triangle or an emitted polygon is projected with r = rcp(w), then sx = fma(mul(x, r), VP_SCALE_X, VP_OFFSET_X) and sy = fma(mul(y, r), VP_SCALE_Y, VP_OFFSET_Y). Screen coordinates are signed 16.8 fixed point, X = RNE(sx * 256) exactly, saturated to the range -2^23 to 2^23 - 1 (a NaN gives 0). Saturation of a vertex that is used sets STATUS.SATURATED until the next START. Because a guard-band-accepted vertex has |x| <= GB_X * w, saturation is avoided when GB_X * |VP_SCALE_X| + |VP_OFFSET_X| and GB_Y * |VP_SCALE_Y| + |VP_OFFSET_Y| stay below 32,767 pixels.
+
+Setup and culling
+-----------------
+
+With the screen vertices (X0, Y0), (X1, Y1), (X2, Y2) in 1/256 pixel, the doubled signed area is A2 = (X1 - X0)(Y2 - Y0) - (X2 - X0)(Y1 - Y0), computed exactly. A triangle is culled when A2 is zero, when A2 > 0 and CULL bit 0 is set, or when A2 < 0 and CULL bit 1 is set. Its facing bit is 1 when A2 < 0.
+
+The tile size is T = 8 << GRID.TILE pixels, and a coordinate's tile is its value shifted right arithmetically by s = 11 + GRID.TILE bits. The tile box runs from the tile of the smallest to the tile of the largest X and Y of the three vertices. A triangle whose box lies wholly left of, right of, above or below the grid of GRID.WIDTH by GRID.HEIGHT tiles is culled, and otherwise the box is clamped to the grid. Every cull is counted in CULL_COUNT. Each triangle that remains is binned and counted in TRI_COUNT.
+
+Tile test and walk
+------------------
+
+For the edges i = 0, 1, 2 with j = i + 1 mod 3, the edge function is E_i(P) = (Xj - Xi)(Py - Yi) - (Yj - Yi)(Px - Xi), negated when A2 < 0, so the interior is where all three are positive. A tile spans [tx * T * 256, (tx + 1) * T * 256] in X and the same in Y, boundaries included. Each edge is evaluated exactly at the tile corner where it is largest, taking the right column when dE_i/dPx > 0 and the bottom row when dE_i/dPy > 0, and the left column or top row otherwise. A tile in the clamped box is covered when all three values are zero or more.
+
+The binner walks the box in quads of 2 x 2 tiles aligned to even tile coordinates. It starts at the quad that holds the tile of the topmost vertex that lies in the grid (the smallest Y, then the smallest X, then the lowest vertex index). That tile is always covered. The walk then visits every other quad of the clamped box in raster order, rows from the top and quads from the left in each row, and skips the start quad. A triangle with no vertex in the grid walks the box in raster order from its first quad. Within a quad the tiles are taken in the order (0, 0), (1, 0), (0, 1), (1, 1), and tiles of a quad outside the box are not tested.
+
+Lists
+-----
+
+Every tile of the grid has one list, a chain of blocks of BLOCK_ENTRIES entries of 32 bits. An entry's place is its entry index, counted from LIST_BASE, at byte address LIST_BASE + 4 * index. The first block of tile (tx, ty) starts at index (ty * GRID.WIDTH + tx) * BLOCK_ENTRIES. Further blocks come from the heap, which starts at index GRID.WIDTH * GRID.HEIGHT * BLOCK_ENTRIES and grows in steps of one block.
+
+.. list-table:: List entry formats
+   :header-rows: 1
+
+   * - entry
+     - bits 31:30
+     - bit 29
+     - bits 28:26
+     - bits 25:24
+     - bits 23:0
+   * - end of list
+     - 00
+     - 0
+     - 0
+     - 0
+     - 0
+   * - triangle
+     - 01
+     - facing
+     - 0
+     - 0
+     - primitive ID
+   * - fan triangle
+     - 10
+     - facing
+     - fan position
+     - 0
+     - clip record index
+   * - link
+     - 11
+     - 0
+     - 0
+     - next block's entry index, bits 25:24
+     - next block's entry index, bits 23:0
+
+Each covered tile appends one entry. The entries of a block fill its first BLOCK_ENTRIES - 2 places in order. The entry that lands on place BLOCK_ENTRIES - 2 is written together with a link in the last place, as one full 64-bit word, and the link points to a block newly taken from the heap. Blocks are taken in the order of triangles, then walk steps, then tiles within the step, so the layout in memory depends only on the triangles and the configuration. FLUSH writes an end-of-list entry at the next free place of every tile's list, at the start of its first block for a tile that got no entry.
+
+Before each walk step, the binner stops with HEAP_STOP when HEAP_NEXT + n * BLOCK_ENTRIES > HEAP_LIMIT, where n is the number of tiles of the step inside the box. HEAP_LIMIT is an entry index, so the heap can use the places below it.
+
+Clip records
+------------
+
+Each emitted polygon gets the next clip record index r, counted from 0 at START, and its record is written at CLIP_BASE + 256 * r. Before a record is taken, the clipper stops with CLIP_STOP when r >= CLIP_LIMIT.
+
+.. list-table:: Clip record, bytes from its start
+   :header-rows: 1
+
+   * - bytes
+     - contents
+   * - 0 to 3
+     - primitive ID in bits 23:0, vertex count n in bits 27:24
+   * - 4 to 7
+     - zero
+   * - 8 to 15
+     - not written
+   * - 16 + 16k to 31 + 16k
+     - vertex k (k = 0 to n - 1), binary32 x, y, z, w at increasing addresses
+
+A record is written as 1 + 2n full-word writes. Places past vertex n - 1 are not written.
+
+List-write port
+---------------
+
+The port sends at most one 64-bit write a cycle, and only while it holds a credit. The credit counter starts at LW_CREDITS = 8, the depth of the L2 write buffer, falls by one for each write and rises by one for each cycle with ``lw_credit`` high. A write carries one entry (strobes 0x0F or 0xF0) or two entries of one tile that fill an aligned word (0xFF), or a link word or a clip record word (0xFF). The block never holds an entry back to wait for a partner.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses. ``ahb_hsize`` is ignored and every access reads or writes the whole word. NONSEQ and SEQ transfers are accepted, and IDLE and BUSY are ignored. The slave always answers OKAY. Reads have no wait state. A write to a shadow register or CTRL waits (``ahb_hreadyout`` low) while a command handshake is in progress, so a command never sees a register change. Unused addresses read as zero and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - contents
+   * - 0x00
+     - ID
+     - R
+     - 0x5442_4E01
+   * - 0x04
+     - CTRL
+     - W
+     - bit 0 START, bit 1 FLUSH, bit 2 RESUME, reads zero
+   * - 0x08
+     - STATUS
+     - R
+     - bit 0 ACTIVE, 1 DONE, 2 HEAP_STOP, 3 CLIP_STOP, 4 SATURATED, 5 GPU_RESET, 6 COMMAND_BUSY
+   * - 0x0C
+     - IRQ_ENABLE
+     - RW
+     - bit 0 DONE, bit 1 HEAP_STOP, bit 2 CLIP_STOP
+   * - 0x10
+     - IRQ_STATUS
+     - RW1C
+     - same bits, each set when its condition arises
+   * - 0x14, 0x18
+     - VP_SCALE_X, VP_SCALE_Y
+     - RW
+     - binary32
+   * - 0x1C, 0x20
+     - VP_OFFSET_X, VP_OFFSET_Y
+     - RW
+     - binary32, pixels
+   * - 0x24, 0x28
+     - GB_X, GB_Y
+     - RW
+     - binary32, at least 1.0
+   * - 0x2C
+     - NEAR_W
+     - RW
+     - binary32, above zero
+   * - 0x30
+     - GRID
+     - RW
+     - bits 5:0 WIDTH - 1, bits 13:8 HEIGHT - 1, bits 17:16 TILE (8, 16, 32 or 64 pixels)
+   * - 0x34
+     - CULL
+     - RW
+     - bit 0 cull A2 > 0, bit 1 cull A2 < 0
+   * - 0x38
+     - BLOCK_ENTRIES
+     - RW
+     - bits 6:0, even, 8 to 64
+   * - 0x3C
+     - LIST_BASE
+     - RW
+     - byte address, bits 2:0 read zero
+   * - 0x40
+     - HEAP_LIMIT
+     - RW
+     - entry index, bits 25:0
+   * - 0x44
+     - CLIP_BASE
+     - RW
+     - byte address, bits 7:0 read zero
+   * - 0x48
+     - CLIP_LIMIT
+     - RW
+     - number of records, bits 23:0
+   * - 0x4C
+     - PRIM_COUNT
+     - R
+     - primitives accepted in the frame
+   * - 0x50
+     - TRI_COUNT
+     - R
+     - triangles binned
+   * - 0x54
+     - CLIP_COUNT
+     - R
+     - clip records taken
+   * - 0x58
+     - REJECT_COUNT
+     - R
+     - triangles rejected or clipped to nothing
+   * - 0x5C
+     - NONFINITE_COUNT
+     - R
+     - triangles rejected for a non-finite vertex
+   * - 0x60
+     - DROP_COUNT
+     - R
+     - polygons dropped after clipping
+   * - 0x64
+     - CULL_COUNT
+     - R
+     - triangles culled in setup
+   * - 0x68
+     - ENTRY_COUNT
+     - R
+     - triangle and fan entries written
+   * - 0x6C
+     - HEAP_NEXT
+     - R
+     - entry index of the next heap block
+
+The configuration registers are shadows. They keep their values through either reset and take effect only when START (or RESUME, for the two limits) copies them. Values outside the stated ranges give unspecified lists. The status bits and counters are copies that the block refreshes about every 20 ns, and every copy is consistent in itself, so counters read after DONE are final. Counters wrap at 2^32 and are zeroed by START and by ``gpu_rst_n``. A BLOCK_ENTRIES write keeps bits 6:1 and reads bit 0 as zero. The SATURATED bit stays set until the next START.
+
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. An IRQ_STATUS bit is set each time its condition arises, so a stop that is raised again after RESUME sets HEAP_STOP or CLIP_STOP again.
+
+Shared resources
+----------------
+
+.. list-table:: Requests that can meet
+   :header-rows: 1
+
+   * - resource
+     - case
+     - outcome
+   * - tile-table word
+     - two updates of one word (one tile, or the two tiles that share it) in flight together, in consecutive cycles or two cycles apart
+     - each update sees the result of the one before it in walk order, with no stall
+   * - list-write port
+     - entries of different tiles, links, end entries and clip record words
+     - the order between them is free. Entries of one tile leave in draw order, and its end entry after all its other entries.
+   * - vertex banks
+     - a batch being filled while another is read
+     - the two never share a bank. ``vtx_ready`` waits while the bank to fill is still in use.
+   * - reorder storage
+     - a primitive while another is being clipped
+     - each accepted primitive has room reserved for six triangles. Triangles reach the binner in primitive order, and those of a fan in fan order.
+   * - heap
+     - allocations of several tiles in one step
+     - blocks in tile order within the step, steps in walk order, triangles in draw order
+   * - clip records
+     - several clipped primitives in flight
+     - records in primitive order, only for emitted polygons
+   * - shadow registers
+     - a register write during a command handshake
+     - the write waits until the handshake ends
+   * - command channel
+     - a command written while another is in progress
+     - the write waits, and the commands are carried out in order
+
+Rates and latency
+-----------------
+
+Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk tests one quad a cycle with 4 lanes. The port sends one write a cycle, which carries one entry, or two when consecutive entries of one tile fill a word. A stream of triangles whose boxes fit one quad is bound by the front end while they cover at most three tiles each. A triangle that covers all four tiles of its quad needs four writes, so a stream of those runs at four cycles a triangle. Dense coverage of large triangles runs at the rate of the port.
+
+An unclipped triangle with a vertex in the grid reaches its first list write within 40 cycles of its transfer on the primitive port, when nothing is ahead of it and credits are available. A triangle with no vertex in the grid walks from the first quad of its box, so its first write comes one cycle later for each empty quad before the first covered one.

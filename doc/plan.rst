@@ -1,0 +1,247 @@
+Marjoram-TBN design plan
+========================
+
+Marjoram-TBN is the tile binner of one geometry front end. It is built on ASAP7 with a seven-layer stack (M1 to M7), at 800 MHz at the SS corner (0.63 V, 100 C), with about 50,000 cells and 20 macros. It is laid out flat as one level named ``tbn`` with the top module ``tbn_top``. What is seen at its ports and in memory is specified in the interface document (Marjoram-TBN interface). This plan gives the structure behind it, the clocking, the floorplan, the power grid and the budgets.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``gpu_clk``
+     - 1.25 ns
+     - the datapath, all macros and the list-write port
+   * - ``fab_clk``
+     - 2.5 ns, asynchronous
+     - the AHB-Lite slave, the shadow registers and the interrupt
+
+Each reset pin drives one reset synchronizer (``tbn_reset_sync``) in its own domain, whose output is asserted asynchronously and released after two edges. These two synchronizers hold the only flops with an asynchronous reset, because ASAP7 has no scan flop with one. Every other flop is reset synchronously, and only control state is reset. Datapath registers are qualified by valid bits. Every register group with an enable is clocked through ``tbn_clock_gate``, whose test enable is ``scan_en``. The synchronized reset is ORed into the enable of each gate whose registers have a reset, so a gated control register still sees the reset edge. The shadow registers have no reset, so their gates do not take the reset, and their write enables are blocked while the fabric reset is asserted. ``vtx_ready``, ``prim_ready`` and ``lw_valid`` are ANDed with the inverted synchronizer output, so no transfer completes at the first edge after a reset pin falls. In test mode (``scan_mode`` = 1) the synchronizer outputs are bypassed by the reset pins.
+
+Every crossing is a level through a two-flop synchronizer (``tbn_sync``), with data held stable by a four-phase handshake. There are five such levels.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - qualifies
+   * - ``command_request``
+     - ``fab_clk``
+     - ``gpu_clk``
+     - the command code and every shadow register
+   * - ``command_acknowledge``
+     - ``gpu_clk``
+     - ``fab_clk``
+     - (end of the command handshake)
+   * - ``publish_request``
+     - ``gpu_clk``
+     - ``fab_clk``
+     - the status snapshot (status bits, event counts, counters)
+   * - ``publish_acknowledge``
+     - ``fab_clk``
+     - ``gpu_clk``
+     - (end of the publish handshake)
+   * - ``gpu_in_reset``
+     - ``gpu_clk``
+     - ``fab_clk``
+     - (STATUS.GPU_RESET)
+
+A command is one four-phase handshake. The register file holds the command code and keeps the shadows unchanged, raises the request and waits for the acknowledge to rise and fall again. The ``gpu_clk`` side acts once, on the synchronized rising edge of the request. Toggle-encoded crossings are not used, because a reset of one side alone would leave the two sides out of step. The ``gpu_clk`` side publishes its status the same way. It loads a snapshot register, raises the request, and reloads it only after the acknowledge has fallen. The register file copies the snapshot on the synchronized rising edge of the request. Each snapshot carries a two-bit event count for DONE, HEAP_STOP and CLIP_STOP, and the register file sets an IRQ_STATUS bit whenever its count changes, so a stop that is cleared by RESUME and raised again between two snapshots is not missed. The first snapshot after the fabric reset sets the IRQ_STATUS bits of the conditions that hold.
+
+The minimum reset lengths follow from these structures. ``gpu_rst_n`` needs 16 cycles of ``gpu_clk``, which is two for its synchronizer, one for the synchronous reset of every control flop and the gated groups, and room for three cycles of ``fab_clk`` so that ``gpu_in_reset`` reaches STATUS. ``fab_rst_n`` needs 8 cycles of ``fab_clk``, which is two for its synchronizer, one for the register file and the rest for the command handshake to be seen idle on both sides.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - clocks
+     - case analysis
+   * - ``func``
+     - functional
+     - ``gpu_clk`` 1.25 ns, ``fab_clk`` 2.5 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - scan shift
+     - both clock pins at 10 ns
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+Full scan uses 16 chains, chains 0 to 14 on ``gpu_clk`` balanced and chain 15 on ``fab_clk``. No chain crosses a clock domain, and no chain ends on the first stage of a synchronizer. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+Units and pipeline
+------------------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - vertex buffer
+     - ``tbn_vertex_buffer``
+     - writes ``vtx_pos`` at ``vtx_slot`` into the fill bank, closes the batch on ``vtx_last``, reads the oldest closed bank for the assembly
+   * - assembly and classifier
+     - ``tbn_assembly``
+     - accepts a primitive, reads its three vertices, flushes subnormals, computes the vertex tests, decides accept, reject or clip, and owns the projection input
+   * - clipper
+     - ``tbn_clipper``
+     - holds up to four triangles to clip, clips on the planes that the outcodes mark with one FMA and one divider, writes the clip record and emits the polygon
+   * - projection
+     - ``tbn_project``
+     - reciprocal of w, x/w and y/w, viewport transform to 16.8, one vertex a cycle
+   * - setup
+     - ``tbn_setup``
+     - forms triangles and fans from projected vertices, signed area, facing and zero-area cull, tile box and box cull, start quad
+   * - reorder buffer
+     - ``tbn_reorder``
+     - reserves six triangle places for each accepted primitive and returns triangles to draw order
+   * - binner
+     - ``tbn_binner``
+     - edge setup, the walk, the tile tests of the quad and the read-modify-write of the tile table, table clear and the end-of-list walk
+   * - list writer
+     - ``tbn_list_writer``
+     - four bank queues, clip record writes, word pairing, the credit counter and the ``lw_*`` outputs
+   * - frame control
+     - ``tbn_control``
+     - the ``gpu_clk`` end of the command and publish handshakes, the committed configuration, the frame sequence and the counters
+   * - register file
+     - ``tbn_regs``
+     - the AHB-Lite slave, the shadow registers, the ``fab_clk`` end of both handshakes and the interrupt
+
+The wrappers are ``tbn_sram_256x128``, ``tbn_sram_256x64``, ``tbn_regfile_128x64``, ``tbn_clock_gate``, ``tbn_sync`` and ``tbn_reset_sync``. The arithmetic units are ``tbn_fp_mul``, ``tbn_fp_fma``, ``tbn_fp_rcp`` (pipelined, with latencies in ``tbn_fp_pkg``), ``tbn_fp_div`` (iterative) and ``tbn_fp_to_fixed``. Shared types are in ``tbn_pkg``. Every unit has ``clk``, an active-high synchronous ``reset`` and ``scan_en`` for its clock gates.
+
+The unclipped path is sized for one triangle every three cycles, set by the three reads of a single-port vertex bank. Projection runs on the read data in parallel with classification, so an accepted triangle loses no cycle. The assembly sends each vertex into projection as it is read and sends its accept, reject or clip decision to setup, which waits for it when the third projected vertex arrives. Setup discards the projected vertices of a triangle that is rejected or clipped.
+
+A triangle to clip is pushed into the clipper's queue of four. The assembly accepts a new primitive only while the free places in that queue exceed the primitives still being classified, so a clip decision never waits. The clipper runs only the planes that the outcodes mark, keeping the input and output polygons in flops (two stores of eight vertices). When a polygon is finished it writes the clip record through the list writer, raises ``emit_request``, and sends the polygon into projection once the assembly answers with ``emit_grant``. The assembly grants at a primitive boundary and sends nothing while the grant is high. The clipper sends one vertex every second cycle, so setup produces at most one triangle every two cycles. A polygon that is rejected or dropped is sent as one marker with ``empty`` set, which completes its reorder slot.
+
+Fans are assembled after projection, so each vertex is projected once. Setup keeps vertex 0 and the previous vertex of the polygon and forms triangle k from vertex k + 2.
+
+The reorder buffer has 21 slots of six triangles. Each triangle takes two 128-bit entries in the two 256x64 macros side by side, at entry ``slot * 12 + position * 2``. A slot is reserved when the primitive is accepted and freed when its last triangle has gone to the binner, so a primitive never waits for space inside the shared projection pipeline and the clipper cannot deadlock against it. A triangle whose slot is the oldest one outstanding bypasses the macros. A macro write has priority over a read, and a staging register holds the second half of a triangle being written.
+
+The binner computes each triangle's edge functions at the start quad and at the box origin, steps them by additions of shifted gradients, and tests the four tiles of a quad in one cycle. A covered tile is a read-modify-write of its 32-bit record in the tile table, described below. Its entries go to the list writer's queue of its bank, which merges two entries of one tile that fill an aligned word and sends one write a cycle under the credit count.
+
+.. list-table:: Latency of an isolated unclipped triangle, ``gpu_clk`` cycles
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - primitive accepted, three vertex reads, last data registered
+     - 5
+   * - classification decision (guard-band products, compares)
+     - 4, in parallel with projection
+   * - projection of the third vertex (reciprocal, multiply, FMA, fixed point)
+     - about 14 beyond the third read
+   * - setup
+     - 4
+   * - reorder bypass
+     - 1
+   * - binner: edge setup at the start quad, table read, update
+     - 5
+   * - list queue and output register
+     - 2
+   * - total, ``prim_valid`` and ``prim_ready`` to the first ``lw_valid``
+     - about 31, limit 40
+
+Unit connections
+----------------
+
+The units meet at the interfaces below. Streams without a ready signal cannot stall, and the producer guarantees the stated spacing. Counts and levels go to ``tbn_control``.
+
+.. list-table:: Internal interfaces
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - rule
+   * - ``tbn_control``
+     - all
+     - ``configuration`` (``config_t``), ``frame_start`` (pulse), ``resume`` (pulse)
+     - ``configuration`` changes only at ``frame_start`` and, for the two limits, at ``resume``
+   * - ``tbn_control``
+     - ``tbn_assembly``
+     - ``accept_enable``
+     - high while the frame is active, the clear is done and no FLUSH has arrived
+   * - ``tbn_vertex_buffer``
+     - ``tbn_assembly``
+     - ``batch_ready``, ``read_data`` [127:0]
+     - ``read_data`` is valid the cycle after ``read_valid``
+   * - ``tbn_assembly``
+     - ``tbn_vertex_buffer``
+     - ``read_valid``, ``read_slot`` [7:0], ``release``
+     - ``release`` is a pulse after the last read of the ``prim_last`` primitive
+   * - ``tbn_reorder``
+     - ``tbn_assembly``
+     - ``slot_available``, ``next_slot`` [4:0]
+     - a slot can be taken in any cycle with ``slot_available`` high
+   * - ``tbn_assembly``
+     - ``tbn_reorder``
+     - ``reserve``
+     - one pulse per accepted primitive
+   * - ``tbn_assembly``
+     - ``tbn_project``
+     - ``vertex_valid``, ``vertex`` (x, y, w), ``vertex_tag`` (``vertex_tag_t``)
+     - at most one vertex a cycle, never while ``emit_grant`` is high
+   * - ``tbn_assembly``
+     - ``tbn_setup``
+     - ``decision_valid``, ``decision_accept``, ``decision_clip``
+     - one per primitive, in order, before its third projected vertex leaves projection
+   * - ``tbn_assembly``
+     - ``tbn_clipper``
+     - ``clip_push``, ``clip_vertices`` (three ``vertex_t``), ``clip_slot``, ``clip_id``, ``clip_planes`` [4:0]
+     - at most one push every three cycles
+   * - ``tbn_clipper``
+     - ``tbn_assembly``
+     - ``clip_free`` [2:0], ``emit_request``; back ``emit_grant``
+     - the grant stays high until ``emit_request`` falls
+   * - ``tbn_clipper``
+     - ``tbn_project``
+     - ``emit_valid``, ``emit_vertex`` (x, y, w), ``emit_tag``
+     - one vertex every second cycle while granted
+   * - ``tbn_clipper``
+     - ``tbn_list_writer``
+     - ``record_valid``, ``record_write`` (``memory_write_t``); back ``record_ready``
+     - a write leaves when both are high
+   * - ``tbn_project``
+     - ``tbn_setup``
+     - ``projected_valid``, ``screen_x``, ``screen_y`` [23:0], ``saturated``, ``projected_tag``
+     - fixed latency from either input
+   * - ``tbn_setup``
+     - ``tbn_reorder``
+     - ``event_valid``, ``event_slot``, ``event_position`` [2:0], ``event_has_triangle``, ``event_triangle`` (``triangle_t``), ``event_done``
+     - at most one event every two cycles
+   * - ``tbn_reorder``
+     - ``tbn_binner``
+     - ``triangle_valid``, ``triangle`` (``triangle_t``); back ``triangle_ready``
+     - triangles in draw order
+   * - ``tbn_binner``
+     - ``tbn_list_writer``
+     - per bank ``entry_valid``, ``entry`` (``entry_write_t``); back ``entry_free`` [2:0] per bank
+     - the binner issues a step only when every bank queue has room for every step in flight
+   * - ``tbn_list_writer``
+     - ``tbn_control``
+     - ``credits_full``, ``queues_empty``
+     - used by FLUSH
+   * - units
+     - ``tbn_control``
+     - ``idle`` of each unit, ``heap_stop``, ``clip_stop``, ``heap_next``, ``saturated`` and the count pulses
+     - ``entries_written`` carries up to four entries a cycle
+
+Tile table
+----------
+
+The tile grid is up to 64 by 64 tiles of 8 to 64 pixels. Tile (tx, ty) lives in bank {ty[0], tx[0]}, macro {ty[1], tx[1]} of that bank, word {ty[5:2], tx[5:3]} and half tx[2], so a quad touches each bank once. Writes use the mask, so only the updated half of a word is written. A tile record is a 26-bit write pointer (an entry index) in bits 25:0 and a 6-bit fill count of the current block in bits 31:26. A fill count of 63 marks a tile that has no entry yet. The clear after START writes all ones to every word of the sixteen macros, one word of each macro a cycle, in 128 cycles. The binner takes the pointer of a marked tile from its first-block index, which it computes when the step is issued.
+
+The update is a read, then the compare and increment in the next cycle, then the write in the cycle after. Back-to-back hits on one tile must not stall. Two tiles share a word, and a box three quads wide reads tile (4, y) in the cycle in which tile (0, y) of the same word is written, so hazards are tracked by word, not by tile. The word addresses (bank, macro, word) of the two updates still in flight are compared with the read when it is issued, each update in flight carries its whole 64-bit word, and the update takes the newest word through a three-way select before it changes its own half. The compare, select, 26-bit increment and block switch fit in one cycle after the registered macro read. The macro's clock-to-output is 218 ps at its typical view, 240 ps with the 10% derate that a typical-only view takes. The simulation model of the two-port macro returns an unknown word when one word is read and written in the same cycle, so the bench exercises the forwarding.
+
+The heap stop is decided before a step is issued. The binner compares HEAP_NEXT, plus the worst-case blocks of the steps in flight and the tiles of the new step, with HEAP_LIMIT. When that bound passes the limit it waits for the steps in flight to finish, and then stops only if the exact HEAP_NEXT plus the new step passes it. The stop point therefore depends only on the triangles and the limits, never on timing.
+
+Verification
+------------
+
+A Python reference model (``model/``), bit-exact with the arithmetic of the interface document, computes the final memory image, the status and the counters of a stimulus. A generator writes each stimulus and its expected results into ``tests/cases/``, and each generated file says so. The self-checking testbench in ``tb/`` reads them and compares the final memory image, the order of entries in each tile's list and the counters. The order of writes across tiles is free, so the bench compares each list and not the order of writes.
