@@ -164,7 +164,7 @@ Frames
 
 A frame starts with the START command. START copies the whole configuration from the shadow registers, clears the tile table in 128 cycles and zeroes the counters. ``prim_ready`` rises only after the clear. The block then bins every primitive that it accepts. FLUSH ends the frame. ``prim_ready`` falls in the cycle after FLUSH reaches the datapath, so FLUSH covers exactly the primitives accepted before it. The block then drains its pipeline, writes an end-of-list entry to every tile of the grid, waits until all credits are back and sets STATUS.DONE. You should read PRIM_COUNT before FLUSH if the shader-output buffer can still be offering primitives, and you can compare it with the primitives that were sent.
 
-When the heap or the clip-record area would overflow, the block stops before the step that could pass the limit, sets HEAP_STOP or CLIP_STOP and waits. RESUME copies HEAP_LIMIT and CLIP_LIMIT and nothing else, and the block continues with the new limits. A stop that is still needed after RESUME is raised again. FLUSH copies nothing.
+When the heap or the clip-record area would overflow, the block stops before the step that could pass the limit, sets HEAP_STOP or CLIP_STOP and waits. RESUME copies HEAP_LIMIT and CLIP_LIMIT and nothing else, and the block continues with the new limits. A stop that is still needed after RESUME is raised again. When both stops are pending, one RESUME applies the values written before it to both, so you should raise both limits before it. FLUSH copies nothing.
 
 .. list-table:: Commands (write 1 to a bit of CTRL)
    :header-rows: 1
@@ -216,7 +216,7 @@ Each vertex is tested on its flushed components. With gx = mul(GB_X, w) and gy =
    * - out_y_pos, out_y_neg
      - y > w, y < -w
 
-A triangle with a vertex that is not finite is rejected and counted in NONFINITE_COUNT. Otherwise it is rejected and counted in REJECT_COUNT when all three vertices share one of out_x_pos, out_x_neg, out_y_pos, out_y_neg, or all three fail near_in. It is accepted when all three vertices pass near_in and the four guard-band tests, and it is clipped otherwise.
+A triangle with a vertex that is not finite is rejected and counted in NONFINITE_COUNT only. Otherwise it is rejected and counted in REJECT_COUNT when all three vertices share one of out_x_pos, out_x_neg, out_y_pos, out_y_neg, or all three fail near_in. It is accepted when all three vertices pass near_in and the four guard-band tests, and it is clipped otherwise.
 
 Clipping
 --------
@@ -249,12 +249,12 @@ The signed distances are:
 
 The intersection of a and b is interpolated from the endpoint p with the smaller magnitude of d (a on a tie), with q the other endpoint: t = div(d_p, sub(d_p, d_q)), then each component c of x, y, z and w becomes fma(t, sub(q.c, p.c), p.c). The plane's coordinate is then replaced as the table gives, using the new w. This keeps w away from zero when the distances cancel.
 
-After the last plane, a polygon of fewer than three vertices is counted in REJECT_COUNT. A polygon that would grow past eight vertices, or has a vertex that is not finite or has w < NEAR_W, is dropped and counted in DROP_COUNT. Any other polygon of n vertices gets the next clip record and is emitted as a fan of n - 2 triangles (p0, p[k+1], p[k+2]) with fan position k = 0 to n - 3.
+After the last plane, a polygon of fewer than three vertices is counted in REJECT_COUNT. A polygon that would grow past eight vertices on any plane (the later planes are then not run), or has a vertex that is not finite or has w < NEAR_W, is dropped and counted in DROP_COUNT. Any other polygon of n vertices gets the next clip record and is emitted as a fan of n - 2 triangles (p0, p[k+1], p[k+2]) with fan position k = 0 to n - 3.
 
 Projection
 ----------
 
-Each vertex of an accepted triangle or an emitted polygon is projected with r = rcp(w), then sx = fma(mul(x, r), VP_SCALE_X, VP_OFFSET_X) and sy = fma(mul(y, r), VP_SCALE_Y, VP_OFFSET_Y). Screen coordinates are signed 16.8 fixed point, X = RNE(sx * 256) exactly, saturated to the range -2^23 to 2^23 - 1 (a NaN gives 0). Saturation of a vertex that is used sets STATUS.SATURATED until the next START. Because a guard-band-accepted vertex has |x| <= GB_X * w, saturation is avoided when GB_X * |VP_SCALE_X| + |VP_OFFSET_X| and GB_Y * |VP_SCALE_Y| + |VP_OFFSET_Y| stay below 32,767 pixels.
+Each vertex of an accepted triangle or an emitted polygon is projected with r = rcp(w), then sx = fma(mul(x, r), VP_SCALE_X, VP_OFFSET_X) and sy = fma(mul(y, r), VP_SCALE_Y, VP_OFFSET_Y). Screen coordinates are signed 16.8 fixed point, X = RNE(sx * 256) exactly, saturated to the range -2^23 to 2^23 - 1 (a NaN gives 0). Saturation, or a NaN, of a vertex that is used sets STATUS.SATURATED until the next START. A vertex is used when it belongs to an accepted triangle or an emitted polygon, even if its triangle is culled later. A value that rounds exactly onto an end of the range is not saturated. Because a guard-band-accepted vertex has |x| <= GB_X * w, saturation is avoided when GB_X * |VP_SCALE_X| + |VP_OFFSET_X| and GB_Y * |VP_SCALE_Y| + |VP_OFFSET_Y| stay below 32,767 pixels.
 
 Setup and culling
 -----------------
@@ -268,7 +268,7 @@ Tile test and walk
 
 For the edges i = 0, 1, 2 with j = i + 1 mod 3, the edge function is E_i(P) = (Xj - Xi)(Py - Yi) - (Yj - Yi)(Px - Xi), negated when A2 < 0, so the interior is where all three are positive. A tile spans [tx * T * 256, (tx + 1) * T * 256] in X and the same in Y, boundaries included. Each edge is evaluated exactly at the tile corner where it is largest, taking the right column when dE_i/dPx > 0 and the bottom row when dE_i/dPy > 0, and the left column or top row otherwise. A tile in the clamped box is covered when all three values are zero or more.
 
-The binner walks the box in quads of 2 x 2 tiles aligned to even tile coordinates. It starts at the quad that holds the tile of the topmost vertex that lies in the grid (the smallest Y, then the smallest X, then the lowest vertex index). That tile is always covered. The walk then visits every other quad of the clamped box in raster order, rows from the top and quads from the left in each row, and skips the start quad. A triangle with no vertex in the grid walks the box in raster order from its first quad. Within a quad the tiles are taken in the order (0, 0), (1, 0), (0, 1), (1, 1), and tiles of a quad outside the box are not tested.
+The binner walks the box in quads of 2 x 2 tiles aligned to even tile coordinates. It starts at the quad that holds the tile of the topmost vertex whose tile lies in the grid (the smallest Y, then the smallest X, then the lowest vertex index). That tile is always covered. The walk then visits every other quad of the clamped box in raster order, rows from the top and quads from the left in each row, and skips the start quad. A triangle with no vertex in the grid walks the box in raster order from its first quad. Within a quad the tiles are taken in the order (0, 0), (1, 0), (0, 1), (1, 1), and tiles of a quad outside the box are not tested.
 
 Lists
 -----
@@ -330,7 +330,7 @@ Each emitted polygon gets the next clip record index r, counted from 0 at START,
    * - 8 to 15
      - not written
    * - 16 + 16k to 31 + 16k
-     - vertex k (k = 0 to n - 1), binary32 x, y, z, w at increasing addresses
+     - vertex k (k = 0 to n - 1), binary32 x, y, z, w at increasing addresses, with subnormal components written as zeros
 
 A record is written as 1 + 2n full-word writes. Places past vertex n - 1 are not written.
 

@@ -245,3 +245,55 @@ Verification
 ------------
 
 A Python reference model (``model/``), bit-exact with the arithmetic of the interface document, computes the final memory image, the status and the counters of a stimulus. A generator writes each stimulus and its expected results into ``tests/cases/``, and each generated file says so. The self-checking testbench in ``tb/`` reads them and compares the final memory image, the order of entries in each tile's list and the counters. The order of writes across tiles is free, so the bench compares each list and not the order of writes.
+
+Timing budgets
+--------------
+
+Setup is closed at the SS corner (0.63 V, 100 C) and hold at SS and FF, in both modes, with 5% on-chip variation on cells and nets early and late. The macros have only a typical view, so their cells are derated by 10% instead.
+
+.. list-table:: Budget of one ``gpu_clk`` cycle
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,250
+   * - setup uncertainty
+     - 38
+   * - flop clock-to-output and setup, LVT at SS
+     - about 80
+   * - 5% late derate on the remaining path
+     - about 55
+   * - logic and wire left in a register-to-register stage
+     - about 1,075
+
+The tile-table loop starts at a macro output. The macro's clock-to-output is 218 ps at its typical view and 240 ps with the derate, so after the uncertainty, the capturing flop's setup and the derate about 900 ps remain for the word select, the compare, the 26-bit increment and the block switch.
+
+Port budgets count from the mean clock arrival at the registers. Every port is driven by BUFx4_ASAP7_75t_L and loaded with 5 fF.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - ports
+     - outside delay
+     - left inside the block
+   * - vertex and primitive inputs
+     - 560 ps
+     - 652 ps to the first register, after uncertainty
+   * - ``vtx_ready``, ``prim_ready``
+     - 560 ps
+     - 652 ps from the register
+   * - ``lw_valid``, ``lw_addr``, ``lw_data``, ``lw_strb``
+     - 625 ps
+     - 587 ps from the output register
+   * - ``lw_credit``
+     - 500 ps
+     - 712 ps
+   * - AHB-Lite and ``irq`` (``fab_clk``)
+     - 1,000 ps
+     - 1,462 ps
+   * - scan data pins in ``func``
+     - 40% of the period
+     - 60% of the period
+
+In ``shift`` every port has 4 ns outside the block against a 10 ns period. Paths between ``gpu_clk`` and ``fab_clk`` pass only through the five synchronized levels and the data that they qualify, and are bounded by a maximum delay without clock latency and excluded from hold checks.

@@ -1,0 +1,635 @@
+#!/usr/bin/env python3
+"""Test case generator"""
+
+import argparse
+import os
+import random
+import sys
+
+MODEL_DIRECTORY = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, MODEL_DIRECTORY)
+
+import case_files
+import tbn_model as model
+from fp32 import from_float
+
+DEFAULT_OUTPUT = os.path.join(os.path.dirname(MODEL_DIRECTORY), "tests", "cases")
+
+BATCH_SLOTS = 256
+NO_HEAP_LIMIT = 0x03FFFFFF
+NO_CLIP_LIMIT = 0x00FFFFFF
+QUIET_NAN = 0x7FC00000
+NONFINITE_PATTERNS = (0x7FC00000, 0xFFC00001, 0x7F800001, 0x7F800000, 0xFF800000)
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+class View:
+    def __init__(self, scale, offset):
+        self.scale = scale
+        self.offset = offset
+
+    def position(self, px, py, w=1.0, depth=0.5):
+        """Clip-space vertex that lands near pixel (px, py)."""
+        x = (px - self.offset[0]) / self.scale[0] * w
+        y = (py - self.offset[1]) / self.scale[1] * w
+        return (from_float(x), from_float(y), from_float(depth * w), from_float(w))
+
+
+class Stimulus:
+    def __init__(self, seed, first_id=0):
+        self.random = random.Random(seed)
+        self.registers = {}
+        self.vertex_records = []
+        self.prim_records = []
+        self.limit_records = []
+        self.batch = []
+        self.batch_prims = []
+        self.next_id = first_id
+        self.view = None
+        self.config = None
+
+    def configure(self, width, height, tile_code, block_entries, list_base, clip_base, cull,
+                  scale, offset, guard, near_w=1.0, heap_limit=NO_HEAP_LIMIT,
+                  clip_limit=NO_CLIP_LIMIT):
+        self.registers = {
+            "VP_SCALE_X": from_float(scale[0]),
+            "VP_SCALE_Y": from_float(scale[1]),
+            "VP_OFFSET_X": from_float(offset[0]),
+            "VP_OFFSET_Y": from_float(offset[1]),
+            "GB_X": from_float(guard[0]),
+            "GB_Y": from_float(guard[1]),
+            "NEAR_W": from_float(near_w),
+            "GRID": (width - 1) | ((height - 1) << 8) | (tile_code << 16),
+            "CULL": cull,
+            "BLOCK_ENTRIES": block_entries,
+            "LIST_BASE": list_base,
+            "HEAP_LIMIT": heap_limit,
+            "CLIP_BASE": clip_base,
+            "CLIP_LIMIT": clip_limit,
+        }
+        self.view = View(scale, offset)
+        self.config = model.Config(self.registers)
+        return self.config
+
+    def config_writes(self):
+        return sorted((model.REGISTER_OFFSETS[name], value) for name, value in self.registers.items())
+
+    # batches
+
+    def vertex(self, vertex):
+        require(len(self.batch) < BATCH_SLOTS, "batch overflow")
+        self.batch.append(tuple(vertex))
+        return len(self.batch) - 1
+
+    def prim(self, slots, prim_id=None):
+        if prim_id is None:
+            prim_id = self.next_id
+            self.next_id += 1
+        self.batch_prims.append((prim_id & 0xFFFFFF,) + tuple(slots))
+
+    def triangle(self, vertices, prim_id=None):
+        if len(self.batch) + len(vertices) > BATCH_SLOTS:
+            self.end_batch()
+        self.prim([self.vertex(vertex) for vertex in vertices], prim_id)
+
+    def end_batch(self, shuffle=False, rewrites=0):
+        if not self.batch_prims:
+            return
+        order = list(range(len(self.batch)))
+        if shuffle:
+            self.random.shuffle(order)
+        records = [(slot,) + self.batch[slot] for slot in order]
+
+        # write a few slots twice, first with a NaN vertex that the batch must not keep
+        for _ in range(rewrites):
+            position = self.random.randrange(len(records))
+            slot = records[position][0]
+            records.insert(self.random.randrange(position + 1), (slot,) + (QUIET_NAN,) * 4)
+
+        for index, record in enumerate(records):
+            self.vertex_records.append(record + (int(index == len(records) - 1),))
+        for index, prim in enumerate(self.batch_prims):
+            self.prim_records.append(prim + (int(index == len(self.batch_prims) - 1),))
+        self.batch = []
+        self.batch_prims = []
+
+    def records(self):
+        self.end_batch()
+        return (self.config_writes(), self.vertex_records, self.prim_records, self.limit_records)
+
+
+def simulate(stimulus):
+    return model.run(*stimulus.records())
+
+
+def setup_of(config, vertices):
+    screen = [model.project(config, model.flush_vertex(vertex))[:2] for vertex in vertices]
+    return model.Setup(config, screen)
+
+
+def one_quad(setup):
+    left, top, right, bottom = setup.clamped_box
+    return left >> 1 == right >> 1 and top >> 1 == bottom >> 1
+
+
+def settle_limits(stimulus, kind, values):
+    """Keep the limit values that the frame takes, and no more."""
+    stimulus.limit_records = [(kind, value) for value in values]
+    used = simulate(stimulus).counters[kind.upper() + "_STOPS"]
+    require(used < len(values), "%s limits run out" % kind)
+    stimulus.limit_records = stimulus.limit_records[:used]
+    return simulate(stimulus)
+
+
+# cases
+
+def make_workload():
+    stimulus = Stimulus(seed=11, first_id=0x001000)
+    config = stimulus.configure(width=16, height=16, tile_code=1, block_entries=16,
+                                list_base=0x00400000, clip_base=0x00100000, cull=2,
+                                scale=(128.0, -128.0), offset=(128.0, 128.0), guard=(2.0, 2.0))
+    rng = stimulus.random
+    lattice = (3.0, 12.0, 20.0, 29.0)
+
+    # a 4 x 4 jittered mesh in every quad, 16 quads a batch
+    for batch in range(4):
+        for index in range(16):
+            quad = batch * 16 + index
+            qx, qy = quad % 8, quad // 8
+            slots = []
+            vertices = []
+            for row in lattice:
+                for column in lattice:
+                    px = qx * 32 + column + rng.uniform(-2.0, 2.0)
+                    py = qy * 32 + row + rng.uniform(-2.0, 2.0)
+                    vertex = stimulus.view.position(px, py, rng.uniform(1.0, 3.0), rng.uniform(0.1, 0.9))
+                    vertices.append(vertex)
+                    slots.append(stimulus.vertex(vertex))
+
+            # keep the cells' triangles that fit one quad and cover one to three tiles
+            for row in range(3):
+                for column in range(3):
+                    a = row * 4 + column
+                    b, c, d = a + 1, a + 5, a + 4
+                    if rng.random() < 0.5:
+                        pairs = ((a, b, c), (a, c, d))
+                    else:
+                        pairs = ((a, b, d), (b, c, d))
+                    for corners in pairs:
+                        setup = setup_of(config, [vertices[i] for i in corners])
+                        if setup.area2 < 0:
+                            corners = (corners[0], corners[2], corners[1])
+                            setup = setup_of(config, [vertices[i] for i in corners])
+                        if setup.culled or not one_quad(setup):
+                            continue
+                        if 1 <= len(setup.covered_tiles()) <= 3:
+                            stimulus.prim([slots[i] for i in corners])
+        stimulus.end_batch()
+
+    result = simulate(stimulus)
+    require(result.counters["CULL_COUNT"] == 0, "workload has culled triangles")
+    return stimulus, result
+
+
+def make_four_tile():
+    stimulus = Stimulus(seed=22, first_id=0x020000)
+    config = stimulus.configure(width=16, height=16, tile_code=0, block_entries=8,
+                                list_base=0x01000008, clip_base=0x03000000, cull=1,
+                                scale=(64.0, -64.0), offset=(64.0, 64.0), guard=(2.0, 2.0))
+    rng = stimulus.random
+
+    # step through the 64 quads so that no two successive triangles share one
+    for index in range(600):
+        quad = index * 37 % 64
+        qx, qy = quad % 8, quad // 8
+        while True:
+            vertices = [stimulus.view.position(qx * 16 + rng.uniform(1.0, 15.0),
+                                               qy * 16 + rng.uniform(1.0, 15.0),
+                                               rng.uniform(1.0, 4.0), rng.random())
+                        for _ in range(3)]
+            setup = setup_of(config, vertices)
+            if setup.area2 > 0:
+                vertices = [vertices[0], vertices[2], vertices[1]]
+                setup = setup_of(config, vertices)
+            if not setup.culled and one_quad(setup) and len(setup.covered_tiles()) == 4:
+                break
+        stimulus.triangle(vertices)
+
+    result = simulate(stimulus)
+    require(result.counters["ENTRY_COUNT"] == 4 * 600, "four_tile triangles miss tiles")
+    return stimulus, result
+
+
+def make_slivers():
+    stimulus = Stimulus(seed=33, first_id=0x030000)
+    config = stimulus.configure(width=16, height=16, tile_code=1, block_entries=32,
+                                list_base=0x02000000, clip_base=0x00200000, cull=0,
+                                scale=(128.0, -128.0), offset=(128.0, 128.0), guard=(2.0, 2.0))
+    rng = stimulus.random
+
+    # Each sliver runs from one tile row (or column) into the next across a
+    # quad boundary, so its box is two quads deep while it covers one tile per quad.
+    for index in range(300):
+        while True:
+            length = rng.randint(6, 14) * 16
+            boundary = rng.randint(1, 7) * 32
+            start = rng.uniform(2.0, 254.0 - length)
+            end = start + length - rng.uniform(0.0, 8.0)
+            before = boundary - rng.uniform(2.0, 14.0)
+            after = boundary + rng.uniform(2.0, 14.0)
+            thickness = rng.uniform(0.75, 2.0)
+            points = [(start, before), (end, after), (start, before + thickness)]
+            if index % 2:
+                points = [(across, along) for along, across in points]
+            vertices = [stimulus.view.position(px, py, rng.uniform(1.0, 2.0), rng.random())
+                        for px, py in points]
+            if not setup_of(config, vertices).culled:
+                break
+        stimulus.triangle(vertices)
+
+    result = simulate(stimulus)
+    require(result.counters["TRI_COUNT"] == 300, "slivers culled")
+    return stimulus, result
+
+
+def make_dense():
+    stimulus = Stimulus(seed=44, first_id=0x040000)
+    config = stimulus.configure(width=12, height=10, tile_code=2, block_entries=64,
+                                list_base=0x00080000, clip_base=0x00040000, cull=0,
+                                scale=(192.0, -160.0), offset=(192.0, 160.0), guard=(4.0, 4.0))
+    rng = stimulus.random
+
+    # large triangles, kept when they cover 60% of their clamped box or more
+    for index in range(130):
+        while True:
+            vertices = [stimulus.view.position(rng.uniform(-200.0, 584.0), rng.uniform(-200.0, 520.0),
+                                               rng.uniform(1.0, 4.0), rng.random())
+                        for _ in range(3)]
+            setup = setup_of(config, vertices)
+            if setup.culled:
+                continue
+            left, top, right, bottom = setup.clamped_box
+            box_tiles = (right - left + 1) * (bottom - top + 1)
+            if box_tiles >= 12 and len(setup.covered_tiles()) >= 0.6 * box_tiles:
+                break
+        stimulus.triangle(vertices)
+
+    result = simulate(stimulus)
+    require(result.counters["TRI_COUNT"] == 130, "dense triangles culled")
+    require(any(value >> 30 == model.ENTRY_LINK for value in result.memory.values()), "dense has no link")
+    return stimulus, result
+
+
+def make_latency_small():
+    stimulus = Stimulus(seed=55, first_id=0x050000)
+    stimulus.configure(width=16, height=16, tile_code=1, block_entries=8,
+                       list_base=0x00010000, clip_base=0x00008000, cull=0,
+                       scale=(128.0, -128.0), offset=(128.0, 128.0), guard=(2.0, 2.0))
+    stimulus.triangle([stimulus.view.position(36.0, 36.0),
+                       stimulus.view.position(44.0, 37.0),
+                       stimulus.view.position(39.0, 44.0)])
+    result = simulate(stimulus)
+    require(result.counters["ENTRY_COUNT"] == 1, "latency_small covers more than one tile")
+    return stimulus, result
+
+
+def make_latency_large():
+    stimulus = Stimulus(seed=66, first_id=0x060000)
+    config = stimulus.configure(width=64, height=64, tile_code=0, block_entries=8,
+                                list_base=0x00100000, clip_base=0x00080000, cull=0,
+                                scale=(255.75, -255.75), offset=(255.75, 255.75), guard=(2.0, 2.0))
+
+    # Clip x and y of 1 land on pixel 511.5, so every corner lies in the grid.
+    corners = [(-1.0, 1.0), (1.0, 1.0), (1.0, -1.0), (-1.0, -1.0)]
+    slots = [stimulus.vertex((from_float(x), from_float(y), from_float(0.5), from_float(1.0)))
+             for x, y in corners]
+    stimulus.prim([slots[0], slots[1], slots[3]])
+    stimulus.prim([slots[1], slots[2], slots[3]])
+
+    second = setup_of(config, [stimulus.batch[slots[i]] for i in (1, 2, 3)])
+    require(second.start_tile == (63, 0) and second.clamped_box[:2] == (0, 0),
+            "second triangle does not start far from its box origin")
+    return stimulus, simulate(stimulus)
+
+
+def make_clip():
+    stimulus = Stimulus(seed=77, first_id=0x070000)
+    config = stimulus.configure(width=16, height=16, tile_code=1, block_entries=10,
+                                list_base=0x02000008, clip_base=0x00300000, cull=2,
+                                scale=(128.0, -128.0), offset=(128.0, 128.0), guard=(2.0, 2.0),
+                                near_w=1.0)
+    rng = stimulus.random
+
+    def vertex(x, y, z, w):
+        return (from_float(x), from_float(y), from_float(z), from_float(w))
+
+    # cancellation on the near plane, in both windings
+    cancel_0 = vertex(5e7, 0.0, 0.0, 1e8)
+    cancel_1 = vertex(0.0, 0.0, 0.0, -1.0)
+    cancel_2 = vertex(0.0, 5e7, 0.0, 1e8)
+    stimulus.triangle([cancel_0, cancel_1, cancel_2])
+    stimulus.triangle([cancel_1, cancel_0, cancel_2])
+    stimulus.triangle([cancel_0, cancel_1, vertex(-3e7, -4e7, 5e7, 1e8)])
+
+    # z overflows to infinity on the near-plane edge, so the polygon is dropped
+    stimulus.triangle([vertex(0.0, 0.0, 3e38, -1.0), vertex(0.0, 0.0, -3e38, 2.0), vertex(1.0, 0.5, 0.0, 2.0)])
+
+    # the part in front of the near plane lies left of the guard band
+    stimulus.triangle([vertex(5.0, 0.0, 0.0, -1.0), vertex(-10.0, 0.0, 0.0, 2.0), vertex(-10.0, 1.0, 0.0, 2.0)])
+
+    # a triangle over the whole guard band with one vertex behind the eye
+    stimulus.triangle([vertex(-6.0, -6.0, 0.0, 1.5), vertex(6.0, -5.0, 0.0, 1.5), vertex(0.5, 9.0, 0.0, -0.5)])
+    stimulus.triangle([vertex(-6.0, -6.0, 0.0, 1.5), vertex(0.5, 9.0, 0.0, -0.5), vertex(6.0, -5.0, 0.0, 1.5)])
+    stimulus.end_batch()
+
+    # random clip-heavy batches over shared vertices
+    for batch in range(4):
+        slots = []
+        flushed = []
+        for index in range(150):
+            w = rng.uniform(-1.5, 3.5)
+            size = abs(w) if abs(w) > 0.2 else 1.0
+            vertex_bits = vertex(rng.uniform(-4.0, 4.0) * size, rng.uniform(-4.0, 4.0) * size,
+                                 rng.uniform(-1.0, 1.0) * size, w)
+            slots.append(stimulus.vertex(vertex_bits))
+            flushed.append(model.flush_vertex(vertex_bits))
+        for index in range(100):
+            while True:
+                chosen = rng.sample(range(150), 3)
+                outcome, planes = model.classify(config, [flushed[i] for i in chosen])
+                if outcome == model.CLIP or rng.random() < 0.2:
+                    break
+            stimulus.prim([slots[i] for i in chosen])
+        stimulus.end_batch(shuffle=batch % 2 == 1)
+
+    result = simulate(stimulus)
+    outcomes = result.outcomes
+    require(outcomes.get("drop", 0) >= 1, "clip has no dropped polygon")
+    require(outcomes.get("empty", 0) >= 1, "clip has no polygon clipped to nothing")
+    require(max(result.polygon_sizes) >= 6, "clip has no long fan")
+    return stimulus, result
+
+
+def random_triangle(stimulus, kind):
+    """Three vertices of one kind for the random case."""
+    rng = stimulus.random
+    view = stimulus.view
+
+    def screen(px, py, w=None):
+        if w is None:
+            w = rng.uniform(0.3, 5.0)
+        return view.position(px, py, w, rng.uniform(-0.5, 1.0))
+
+    def clip_space(x, y, w):
+        return (from_float(x * abs(w)), from_float(y * abs(w)), from_float(rng.uniform(-1.0, 1.0)), from_float(w))
+
+    if kind == "small":
+        cx, cy = rng.uniform(0.0, 256.0), rng.uniform(0.0, 192.0)
+        return [screen(cx + rng.uniform(-24.0, 24.0), cy + rng.uniform(-24.0, 24.0)) for _ in range(3)]
+    if kind == "large":
+        return [screen(rng.uniform(-40.0, 300.0), rng.uniform(-40.0, 230.0)) for _ in range(3)]
+    if kind == "reject_out":
+        axis, sign = rng.randrange(2), rng.choice((-1.0, 1.0))
+        vertices = []
+        for _ in range(3):
+            w = rng.uniform(0.5, 3.0)
+            inner = rng.uniform(-0.9, 0.9) * w
+            outer = sign * rng.uniform(1.05, 2.5) * w
+            x, y = (outer, inner) if axis == 0 else (inner, outer)
+            vertices.append((from_float(x), from_float(y), from_float(0.5), from_float(w)))
+        return vertices
+    if kind == "reject_near":
+        return [clip_space(rng.uniform(-1.0, 1.0), rng.uniform(-1.0, 1.0), rng.uniform(-3.0, 0.2))
+                for _ in range(3)]
+    if kind == "clip_near":
+        behind = rng.randint(1, 2)
+        return [clip_space(rng.uniform(-1.2, 1.2), rng.uniform(-1.2, 1.2),
+                           rng.uniform(-2.0, 0.2) if index < behind else rng.uniform(0.5, 3.0))
+                for index in range(3)]
+    if kind == "clip_guard":
+        return [clip_space(rng.uniform(-1.0, 1.0),
+                           rng.choice((-1.0, 1.0)) * rng.uniform(3.5, 8.0) if index == 0 else rng.uniform(-1.0, 1.0),
+                           rng.uniform(0.5, 2.0))
+                for index in range(3)]
+    if kind == "zero_area":
+        if rng.random() < 0.5:
+            first = screen(rng.uniform(0.0, 256.0), rng.uniform(0.0, 192.0))
+            return [first, first, screen(rng.uniform(0.0, 256.0), rng.uniform(0.0, 192.0))]
+        row = rng.uniform(0.0, 192.0)
+        return [screen(rng.uniform(0.0, 256.0), row, 1.0) for _ in range(3)]
+    if kind == "off_grid":
+        side = rng.randrange(4)
+        vertices = []
+        for _ in range(3):
+            if side == 0:
+                px, py = rng.uniform(-60.0, -5.0), rng.uniform(0.0, 192.0)
+            elif side == 1:
+                px, py = rng.uniform(262.0, 318.0), rng.uniform(0.0, 192.0)
+            elif side == 2:
+                px, py = rng.uniform(0.0, 256.0), rng.uniform(-45.0, -5.0)
+            else:
+                px, py = rng.uniform(0.0, 256.0), rng.uniform(197.0, 238.0)
+            vertices.append(screen(px, py))
+        return vertices
+    if kind == "nonfinite":
+        vertices = random_triangle(stimulus, "small")
+        index, component = rng.randrange(3), rng.randrange(4)
+        damaged = list(vertices[index])
+        damaged[component] = rng.choice(NONFINITE_PATTERNS)
+        vertices[index] = tuple(damaged)
+        return vertices
+    if kind == "subnormal":
+        vertices = random_triangle(stimulus, "small")
+        for _ in range(rng.randint(1, 3)):
+            index, component = rng.randrange(3), rng.randrange(4)
+            damaged = list(vertices[index])
+            damaged[component] = rng.randrange(1, 0x800000) | (rng.randrange(2) << 31)
+            vertices[index] = tuple(damaged)
+        return vertices
+    if kind == "saturate":
+        vertices = random_triangle(stimulus, "small")
+        w = rng.uniform(0.5, 2.0)
+        x = rng.choice((-1.0, 1.0)) * rng.uniform(180.0, 250.0) * w
+        vertices[0] = (from_float(x), from_float(rng.uniform(-0.5, 0.5) * w), from_float(0.5), from_float(w))
+        return vertices
+    raise CaseError("unknown kind " + kind)
+
+
+def make_random():
+    stimulus = Stimulus(seed=88)
+    stimulus.configure(width=16, height=12, tile_code=1, block_entries=12,
+                       list_base=0x80001000, clip_base=0x7FF00000, cull=1,
+                       scale=(192.0, -144.0), offset=(128.0, 96.0), guard=(256.0, 3.0),
+                       near_w=0.25)
+    rng = stimulus.random
+    kinds = (("small", 30), ("large", 8), ("reject_out", 6), ("reject_near", 4),
+             ("clip_near", 10), ("clip_guard", 8), ("zero_area", 5), ("off_grid", 6),
+             ("nonfinite", 6), ("subnormal", 6), ("saturate", 2), ("shared", 9))
+    names = [name for name, weight in kinds for _ in range(weight)]
+
+    prims = 0
+    batch = 0
+    while prims < 1200:
+        # batches of varied length, one of them a single primitive
+        length = 1 if batch == 3 else rng.randint(20, 85)
+        for _ in range(length):
+            kind = rng.choice(names)
+            prim_id = rng.choice((0x000000, 0xFFFFFF)) if rng.random() < 0.01 else rng.randrange(1 << 24)
+            if kind == "shared" and len(stimulus.batch) >= 3:
+                stimulus.prim(rng.sample(range(len(stimulus.batch)), 3), prim_id)
+            else:
+                stimulus.triangle(random_triangle(stimulus, "small" if kind == "shared" else kind), prim_id)
+        prims += length
+        stimulus.end_batch(shuffle=batch % 3 != 0, rewrites=2 if batch % 4 == 1 else 0)
+        batch += 1
+
+    result = simulate(stimulus)
+    counters = result.counters
+    for name in ("TRI_COUNT", "CLIP_COUNT", "REJECT_COUNT", "NONFINITE_COUNT", "CULL_COUNT", "SATURATED"):
+        require(counters[name] > 0, "random has no %s" % name)
+    return stimulus, result
+
+
+def make_heap():
+    stimulus = Stimulus(seed=99, first_id=0x090000)
+    config = stimulus.configure(width=8, height=8, tile_code=1, block_entries=8,
+                                list_base=0x00C00000, clip_base=0x00A00000, cull=0,
+                                scale=(64.0, -64.0), offset=(64.0, 64.0), guard=(2.0, 2.0),
+                                heap_limit=8 * 8 * 8 + 16 * 8)
+    rng = stimulus.random
+
+    for index in range(250):
+        cx, cy = rng.uniform(0.0, 128.0), rng.uniform(0.0, 128.0)
+        radius = rng.uniform(15.0, 50.0)
+        stimulus.triangle([stimulus.view.position(cx + rng.uniform(-radius, radius),
+                                                  cy + rng.uniform(-radius, radius),
+                                                  rng.uniform(1.0, 3.0), rng.random())
+                           for _ in range(3)])
+
+    # raise the limit in uneven steps, some too small to pass the stop
+    values = []
+    limit = config.heap_limit
+    steps = (320, 0, 8, 320, 160, 0, 480)
+    while limit < config.heap_start + 100000:
+        limit += steps[len(values) % len(steps)]
+        values.append(limit)
+    result = settle_limits(stimulus, "heap", values)
+    require(result.counters["HEAP_STOPS"] >= 5, "heap stops too seldom")
+    return stimulus, result
+
+
+def make_clip_limit():
+    stimulus = Stimulus(seed=111, first_id=0x0B0000)
+    stimulus.configure(width=8, height=8, tile_code=3, block_entries=16,
+                       list_base=0x00600000, clip_base=0x00E00000, cull=0,
+                       scale=(256.0, -256.0), offset=(256.0, 256.0), guard=(1.5, 1.5),
+                       near_w=0.5, clip_limit=2)
+    rng = stimulus.random
+
+    def clip_space(x, y, w):
+        return (from_float(x * abs(w)), from_float(y * abs(w)), from_float(0.25), from_float(w))
+
+    for index in range(300):
+        choice = index % 3
+        vertices = [clip_space(rng.uniform(-0.9, 0.9), rng.uniform(-0.9, 0.9), rng.uniform(0.8, 3.0))
+                    for _ in range(3)]
+        if choice == 1:
+            vertices[rng.randrange(3)] = clip_space(rng.uniform(-1.0, 1.0), rng.uniform(-1.0, 1.0),
+                                                    rng.uniform(-2.0, 0.3))
+        elif choice == 2:
+            vertices[rng.randrange(3)] = clip_space(rng.choice((-1.0, 1.0)) * rng.uniform(1.7, 4.0),
+                                                    rng.uniform(-1.0, 1.0), rng.uniform(0.8, 3.0))
+        stimulus.triangle(vertices)
+
+    # raise the limit in growing steps, repeating some values
+    values = [3, 3, 4, 6, 6, 9, 14, 22, 22, 35, 56, 90, 145, 235, 400]
+    result = settle_limits(stimulus, "clip", values)
+    require(result.counters["CLIP_STOPS"] >= 10, "clip_limit stops too seldom")
+    return stimulus, result
+
+
+def make_top_walk():
+    stimulus = Stimulus(seed=122, first_id=0x0C0000)
+    config = stimulus.configure(width=16, height=16, tile_code=1, block_entries=8,
+                                list_base=0x00020000, clip_base=0x00010000, cull=0,
+                                scale=(128.0, 128.0), offset=(128.0, 128.0), guard=(2.0, 2.0))
+    vertices = [stimulus.view.position(100.0, -50.0),
+                stimulus.view.position(20.0, 190.0),
+                stimulus.view.position(180.0, 200.0)]
+    stimulus.triangle(vertices)
+
+    setup = setup_of(config, vertices)
+    require(setup.start_quad == (0, 5) and setup.clamped_box[1] == 0,
+            "top_walk does not start below the top of its box")
+    return stimulus, simulate(stimulus)
+
+
+def make_off_grid():
+    stimulus = Stimulus(seed=133, first_id=0x0D0000)
+    config = stimulus.configure(width=64, height=64, tile_code=1, block_entries=8,
+                                list_base=0x00200000, clip_base=0x00100000, cull=0,
+                                scale=(512.0, 512.0), offset=(512.0, 512.0), guard=(4.0, 4.0))
+    vertices = [stimulus.view.position(2000.0, 40.0),
+                stimulus.view.position(40.0, 2000.0),
+                stimulus.view.position(2000.0, 2000.0)]
+    stimulus.triangle(vertices)
+
+    setup = setup_of(config, vertices)
+    require(setup.start_tile is None, "off_grid has a vertex in the grid")
+    return stimulus, simulate(stimulus)
+
+
+CASES = (
+    ("workload", make_workload),
+    ("four_tile", make_four_tile),
+    ("slivers", make_slivers),
+    ("dense", make_dense),
+    ("latency_small", make_latency_small),
+    ("latency_large", make_latency_large),
+    ("clip", make_clip),
+    ("random", make_random),
+    ("heap", make_heap),
+    ("clip_limit", make_clip_limit),
+    ("top_walk", make_top_walk),
+    ("off_grid", make_off_grid),
+)
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Write the test cases and their expected results.")
+    parser.add_argument("--out", default=DEFAULT_OUTPUT, help="folder that receives one folder per case")
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args(argv)
+
+    known = dict(CASES)
+    for name in arguments.cases:
+        if name not in known:
+            parser.error("unknown case %s (known: %s)" % (name, ", ".join(known)))
+    selected = [(name, make) for name, make in CASES if not arguments.cases or name in arguments.cases]
+
+    print("%-14s %6s %6s %6s %6s %6s %5s %5s" % ("case", "prims", "binned", "quads", "entries", "places",
+                                                  "heap", "clip"))
+    for name, make in selected:
+        try:
+            stimulus, result = make()
+        except (CaseError, model.ModelError) as error:
+            print("%s: FAIL, %s" % (name, error))
+            return 1
+        case_files.write_case(os.path.join(arguments.out, name), stimulus.records(), result, model.COUNTER_NAMES)
+        info = result.info
+        print("%-14s %6d %6d %6d %6d %6d %5d %5d" % (
+            name, info["primitives"], info["binned"], info["quads"], info["entries"], len(result.memory),
+            result.counters["HEAP_STOPS"], result.counters["CLIP_STOPS"]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
