@@ -1,6 +1,7 @@
 """FP32 arithmetic of the binner"""
 
 import struct
+from fractions import Fraction
 
 SIGN = 0x80000000
 ONE = 0x3F800000
@@ -288,7 +289,7 @@ def fp_eq(a, b):
     return _ordered_key(a) == _ordered_key(b)
 
 
-# conversion helpers for tests
+# conversions for tests
 
 def from_float(x):
     """Round a Python float to binary32 bits (RNE, subnormals kept)."""
@@ -303,8 +304,7 @@ def to_float(a):
 
 
 def fp_value(a):
-    """Exact value of a flushed finite input as a fractions.Fraction."""
-    from fractions import Fraction
+    """Exact value of a flushed finite input as a Fraction."""
     kind, sign, mant, exponent = _decode(a)
     if kind in (_NAN, _INF):
         raise ValueError("not finite: 0x%08x" % a)
