@@ -1,0 +1,670 @@
+// Tile binner
+
+module tbn_binner
+    import tbn_pkg::*;
+#(
+    parameter int LANES = 4
+) (
+    input  logic                          clk,
+    input  logic                          reset,
+    input  logic                          scan_en,
+    input  config_t                       configuration,
+    input  logic                          frame_start,
+    input  logic                          resume,
+    input  logic                          end_walk_start,
+
+    // triangles in draw order
+    input  logic                          triangle_valid,
+    input  triangle_t                     triangle,
+    output logic                          triangle_ready,
+
+    // list writer, one queue per bank
+    output logic [3:0]                    entry_valid,
+    output entry_write_t [3:0]            entry,
+    input  logic [3:0][2:0]               entry_free,
+
+    // status
+    output logic [$clog2(LANES + 1)-1:0]  entries_written,
+    output logic [25:0]                   heap_next,
+    output logic                          heap_stop,
+    output logic                          clear_busy,
+    output logic                          end_walk_busy,
+    output logic                          idle
+);
+
+    // Only LANES = 4 is built so far, one lane per bank. Wider quads need
+    // more lane offsets in tbn_binner_edge and a second tile per bank.
+    localparam int BANKS = 4;
+    localparam int EDGES = 3;
+    localparam int COUNT_WIDTH = $clog2(LANES + 1);
+
+    // box and start quad of a triangle
+    typedef struct packed {
+        logic [5:0]  box_x_min;
+        logic [5:0]  box_x_max;
+        logic [5:0]  box_y_min;
+        logic [5:0]  box_y_max;
+        logic [4:0]  start_qx;
+        logic [4:0]  start_qy;
+        logic        two_point;
+    } geometry_t;
+
+    logic restart;
+
+    assign restart = reset || frame_start;
+
+    // The viewport, guard band and clip fields belong to other units.
+    logic unused_configuration;
+
+    assign unused_configuration = ^{configuration.vp_scale_x, configuration.vp_scale_y, configuration.vp_offset_x,
+        configuration.vp_offset_y, configuration.gb_x, configuration.gb_y, configuration.near_w, configuration.cull,
+        configuration.list_base, configuration.clip_base, configuration.clip_limit};
+
+    // frame constants
+    logic [6:0]  block_entries;
+    logic [6:0]  grid_width;
+    logic [6:0]  grid_height;
+    logic [5:0]  link_fill;
+    logic [8:0]  block_multiple [LANES + 1];
+    logic        constant_clk;
+    logic [12:0] row_entries;
+    logic [18:0] heap_base;
+
+    assign block_entries = configuration.block_entries;
+    assign grid_width = {1'b0, configuration.grid_width_m1} + 7'd1;
+    assign grid_height = {1'b0, configuration.grid_height_m1} + 7'd1;
+    assign link_fill = 6'(block_entries - 7'd2);
+
+    always_comb begin
+        for (int count = 0; count <= LANES; count++) begin
+            block_multiple[count] = 9'(count * int'(block_entries));
+        end
+    end
+
+    tbn_clock_gate u_constant_gate (
+        .clk         (clk),
+        .enable      (clear_busy),
+        .test_enable (scan_en),
+        .gated_clk   (constant_clk)
+    );
+
+    // Load during the clear, so no product sits in the path of a step.
+    always_ff @(posedge constant_clk) begin
+        row_entries <= 13'(grid_width * block_entries);
+        heap_base <= 19'(grid_width * grid_height * block_entries);
+    end
+
+    // table clear
+    logic [6:0] clear_word;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            clear_busy <= 1'b0;
+            clear_word <= 7'd0;
+        end else if (frame_start) begin
+            clear_busy <= 1'b1;
+            clear_word <= 7'd0;
+        end else if (clear_busy) begin
+            clear_busy <= clear_word != 7'(CLEAR_CYCLES - 1);
+            clear_word <= clear_word + 7'd1;
+        end
+    end
+
+    // capture: first point is the start quad, or the box origin without one
+    logic        capture;
+    logic        capture_valid;
+    logic [1:0]  capture_edge;
+    logic        issue;
+    logic        setup_valid;
+    logic [1:0]  setup_edge;
+    logic        setup_take;
+    logic        walker_free;
+    logic        loading;
+    logic [4:0]  origin_qx_in;
+    logic [4:0]  origin_qy_in;
+    logic        two_point_in;
+    logic [4:0]  first_qx_in;
+    logic [4:0]  first_qy_in;
+    logic [20:0] corner_x_in;
+    logic [20:0] corner_y_in;
+
+    assign origin_qx_in = triangle.box_x_min[5:1];
+    assign origin_qy_in = triangle.box_y_min[5:1];
+    assign two_point_in = triangle.has_start && (triangle.start_qx != origin_qx_in || triangle.start_qy != origin_qy_in);
+    assign first_qx_in = triangle.has_start ? triangle.start_qx : origin_qx_in;
+    assign first_qy_in = triangle.has_start ? triangle.start_qy : origin_qy_in;
+    assign corner_x_in = {16'd0, first_qx_in} << (12 + int'(configuration.tile_code));
+    assign corner_y_in = {16'd0, first_qy_in} << (12 + int'(configuration.tile_code));
+
+    // The last edge always leaves the tree stage in its cycle, because the
+    // walker is loading then, so ready comes from registers only.
+    assign triangle_ready = !clear_busy && (!capture_valid || capture_edge == 2'd2);
+    assign capture = triangle_valid && triangle_ready;
+    assign issue = capture_valid && (!setup_valid || setup_take);
+
+    always_ff @(posedge clk) begin
+        if (restart) begin
+            capture_valid <= 1'b0;
+            capture_edge <= 2'd0;
+        end else if (capture) begin
+            capture_valid <= 1'b1;
+            capture_edge <= 2'd0;
+        end else if (issue) begin
+            capture_valid <= capture_edge != 2'd2;
+            capture_edge <= capture_edge + 2'd1;
+        end
+    end
+
+    logic        capture_clk;
+    geometry_t   captured;
+    logic [31:0] captured_entry;
+
+    tbn_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        if (triangle.fan) begin
+            captured_entry <= {2'b10, triangle.facing, triangle.fan_position, 2'b00, triangle.tag};
+        end else begin
+            captured_entry <= {2'b01, triangle.facing, 3'b000, 2'b00, triangle.tag};
+        end
+        captured.box_x_min <= triangle.box_x_min;
+        captured.box_x_max <= triangle.box_x_max;
+        captured.box_y_min <= triangle.box_y_min;
+        captured.box_y_max <= triangle.box_y_max;
+        captured.start_qx <= triangle.start_qx;
+        captured.start_qy <= triangle.start_qy;
+        captured.two_point <= two_point_in;
+    end
+
+    // tree stage, one edge at a time
+    logic [5:0]  origin_quads_x;
+    logic [5:0]  origin_quads_y;
+    logic [40:0] value_start;
+    logic [40:0] value_origin;
+    logic [27:0] step_x;
+    logic [27:0] step_y;
+
+    assign origin_quads_x = captured.two_point ? {1'b0, captured.box_x_min[5:1]} - {1'b0, captured.start_qx} : 6'd0;
+    assign origin_quads_y = captured.two_point ? {1'b0, captured.box_y_min[5:1]} - {1'b0, captured.start_qy} : 6'd0;
+
+    always_ff @(posedge clk) begin
+        if (restart) begin
+            setup_valid <= 1'b0;
+        end else if (issue) begin
+            setup_valid <= 1'b1;
+        end else if (setup_take) begin
+            setup_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue) begin
+            setup_edge <= capture_edge;
+        end
+    end
+
+    tbn_binner_setup u_setup (
+        .clk            (clk),
+        .scan_en        (scan_en),
+        .tile_code      (configuration.tile_code),
+        .capture        (capture),
+        .facing         (triangle.facing),
+        .x0             (triangle.x0),
+        .y0             (triangle.y0),
+        .x1             (triangle.x1),
+        .y1             (triangle.y1),
+        .x2             (triangle.x2),
+        .y2             (triangle.y2),
+        .corner_x       (corner_x_in),
+        .corner_y       (corner_y_in),
+        .issue          (issue),
+        .issue_edge     (capture_edge),
+        .origin_quads_x (origin_quads_x),
+        .origin_quads_y (origin_quads_y),
+        .value_start    (value_start),
+        .value_origin   (value_origin),
+        .step_x         (step_x),
+        .step_y         (step_y)
+    );
+
+    // The walker takes the first edge of a triangle when its last step
+    // leaves, and the other two in the next cycles.
+    assign setup_take = setup_valid && (setup_edge == 2'd0 ? walker_free : loading);
+
+    // edges
+    logic [EDGES-1:0][LANES-1:0] edge_inside;
+    logic                        step_column;
+    logic                        step_row;
+    logic                        to_origin;
+    logic                        advance;
+    logic                        last_step;
+
+    for (genvar e = 0; e < EDGES; e++) begin : g_edge
+        tbn_binner_edge #(
+            .LANES (LANES)
+        ) u_edge (
+            .clk          (clk),
+            .scan_en      (scan_en),
+            .load         (setup_take && setup_edge == 2'(e)),
+            .value_start  (value_start),
+            .value_origin (value_origin),
+            .step_x_in    (step_x),
+            .step_y_in    (step_y),
+            .to_origin    (to_origin),
+            .step_column  (step_column),
+            .step_row     (step_row),
+            .lane_inside  (edge_inside[e])
+        );
+    end
+
+    // walker state
+    logic        walk_active;
+    logic        end_mode;
+    logic        at_start;
+    logic [4:0]  position_x;
+    logic [4:0]  position_y;
+    geometry_t   walk;
+    logic [31:0] walk_entry;
+    logic [4:0]  quad_x_min;
+    logic [4:0]  quad_x_max;
+    logic [4:0]  quad_y_min;
+    logic [4:0]  quad_y_max;
+    logic        walk_load;
+    logic        walk_begin;
+
+    assign quad_x_min = walk.box_x_min[5:1];
+    assign quad_x_max = walk.box_x_max[5:1];
+    assign quad_y_min = walk.box_y_min[5:1];
+    assign quad_y_max = walk.box_y_max[5:1];
+
+    // next quad in raster order
+    logic       row_end;
+    logic [4:0] next_x;
+    logic [4:0] next_y;
+    logic       next_is_start;
+    logic       next_is_last;
+    logic       box_end;
+
+    assign row_end = position_x == quad_x_max;
+    assign next_x = row_end ? quad_x_min : position_x + 5'd1;
+    assign next_y = row_end ? position_y + 5'd1 : position_y;
+    assign box_end = row_end && position_y == quad_y_max;
+    assign next_is_start = walk.two_point && next_x == walk.start_qx && next_y == walk.start_qy;
+    assign next_is_last = next_x == quad_x_max && next_y == quad_y_max;
+
+    // A start quad that comes last in raster order ends the walk one step early.
+    assign last_step = !at_start && (box_end || (next_is_start && next_is_last));
+
+    assign walker_free = !walk_active && !loading || advance && last_step;
+    assign walk_load = setup_take && setup_edge == 2'd0;
+    assign walk_begin = setup_take && setup_edge == 2'd2;
+    assign to_origin = advance && at_start;
+    assign step_column = advance && !at_start && !last_step && !row_end;
+    assign step_row = advance && !at_start && !last_step && row_end;
+
+    always_ff @(posedge clk) begin
+        if (restart) begin
+            walk_active <= 1'b0;
+            loading <= 1'b0;
+            end_mode <= 1'b0;
+            at_start <= 1'b0;
+        end else if (end_walk_start) begin
+            walk_active <= 1'b1;
+            loading <= 1'b0;
+            end_mode <= 1'b1;
+            at_start <= 1'b0;
+        end else begin
+            if (walk_begin) begin
+                walk_active <= 1'b1;
+            end else if (advance && last_step) begin
+                walk_active <= 1'b0;
+            end
+            if (walk_load) begin
+                loading <= 1'b1;
+            end else if (walk_begin) begin
+                loading <= 1'b0;
+            end
+            if (walk_load || advance && last_step) begin
+                end_mode <= 1'b0;
+            end
+            if (walk_begin) begin
+                at_start <= walk.two_point;
+            end else if (to_origin) begin
+                at_start <= 1'b0;
+            end
+        end
+    end
+
+    logic walk_clk;
+    logic position_clk;
+    logic position_load;
+
+    tbn_clock_gate u_walk_gate (
+        .clk         (clk),
+        .enable      (walk_load || end_walk_start),
+        .test_enable (scan_en),
+        .gated_clk   (walk_clk)
+    );
+
+    // The end walk visits the whole grid with an end-of-list entry.
+    always_ff @(posedge walk_clk) begin
+        if (end_walk_start) begin
+            walk <= '0;
+            walk.box_x_max <= configuration.grid_width_m1;
+            walk.box_y_max <= configuration.grid_height_m1;
+            walk_entry <= 32'd0;
+        end else begin
+            walk <= captured;
+            walk_entry <= captured_entry;
+        end
+    end
+
+    assign position_load = end_walk_start || walk_begin || to_origin || step_column || step_row;
+
+    tbn_clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (position_load),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+        if (end_walk_start) begin
+            position_x <= 5'd0;
+            position_y <= 5'd0;
+        end else if (walk_begin) begin
+            position_x <= walk.two_point ? walk.start_qx : quad_x_min;
+            position_y <= walk.two_point ? walk.start_qy : quad_y_min;
+        end else if (to_origin) begin
+            position_x <= quad_x_min;
+            position_y <= quad_y_min;
+        end else begin
+            position_x <= next_x;
+            position_y <= next_y;
+        end
+    end
+
+    // tile tests of the quad
+    logic [LANES-1:0] in_box;
+    logic [LANES-1:0] covered;
+    logic [LANES-1:0] lanes_go;
+    logic             skip_here;
+
+    logic [5:0] lane_tile_x [LANES];
+    logic [5:0] lane_tile_y [LANES];
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_tile_x[lane] = {position_x, 1'(lane % 2)};
+            lane_tile_y[lane] = {position_y, 1'((lane / 2) % 2)};
+            in_box[lane] = lane_tile_x[lane] >= walk.box_x_min && lane_tile_x[lane] <= walk.box_x_max
+                && lane_tile_y[lane] >= walk.box_y_min && lane_tile_y[lane] <= walk.box_y_max;
+            covered[lane] = in_box[lane] && (end_mode || (edge_inside[0][lane] && edge_inside[1][lane] && edge_inside[2][lane]));
+        end
+    end
+
+    assign skip_here = walk.two_point && !at_start && position_x == walk.start_qx && position_y == walk.start_qy;
+    assign lanes_go = advance && !skip_here ? covered : '0;
+
+    // room in every queue for the steps in flight and this one
+    logic [BANKS-1:0] update_valid;
+    logic [BANKS-1:0] write_valid;
+    logic [BANKS-1:0] update_full;
+    logic             room;
+
+    always_comb begin
+        room = 1'b1;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            if ({1'b0, entry_free[bank]} < 4'(update_valid[bank]) + 4'(write_valid[bank]) + 4'(in_box[bank])) begin
+                room = 1'b0;
+            end
+        end
+    end
+
+    // heap check before each step
+    logic               heap_stopped;
+    logic               reload_pending;
+    logic               reload;
+    logic signed [27:0] headroom;
+    logic signed [27:0] headroom_after_update;
+    logic [2:0]         update_count;
+    logic [2:0]         box_count;
+    logic               heap_fits;
+    logic               heap_blocked;
+    logic               stop_now;
+
+    always_comb begin
+        update_count = '0;
+        box_count = '0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            update_count = update_count + 3'(update_valid[bank]);
+            box_count = box_count + 3'(in_box[bank]);
+        end
+    end
+
+    // Count every update in flight as a new block, so the bound holds
+    // before their blocks are known.
+    assign headroom_after_update = headroom - $signed({19'd0, block_multiple[update_count]});
+    assign heap_fits = headroom_after_update >= $signed({19'd0, block_multiple[box_count]});
+    assign heap_blocked = !end_mode && !skip_here && !heap_fits;
+    assign stop_now = walk_active && heap_blocked && update_count == 3'd0 && !heap_stopped && !reload_pending && !resume;
+    assign advance = walk_active && room && !heap_blocked && !heap_stopped && !reload_pending;
+    assign reload = reload_pending && update_valid == '0;
+
+    always_ff @(posedge clk) begin
+        if (restart) begin
+            heap_stopped <= 1'b0;
+            reload_pending <= 1'b0;
+        end else begin
+            if (resume) begin
+                heap_stopped <= 1'b0;
+            end else if (stop_now) begin
+                heap_stopped <= 1'b1;
+            end
+            if (resume) begin
+                reload_pending <= 1'b1;
+            end else if (reload) begin
+                reload_pending <= 1'b0;
+            end
+        end
+    end
+
+    assign heap_stop = heap_stopped;
+
+    // issue: word address and first-block index of the quad
+    logic [1:0]  issue_macro;
+    logic [6:0]  issue_word;
+    logic        issue_half;
+    logic [17:0] issue_first;
+    logic        issue_any;
+
+    assign issue_macro = {position_y[0], position_x[0]};
+    assign issue_word = {position_y[4:1], position_x[4:2]};
+    assign issue_half = position_x[1];
+    assign issue_first = 18'((position_y * row_entries + position_x * block_entries) << 1);
+    assign issue_any = lanes_go != '0;
+
+    logic        update_clk;
+    logic [1:0]  update_macro;
+    logic [6:0]  update_word;
+    logic        update_half;
+    logic        update_end;
+    logic [17:0] update_first;
+    logic [31:0] update_entry;
+
+    tbn_clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (issue_any),
+        .test_enable (scan_en),
+        .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge update_clk) begin
+        update_macro <= issue_macro;
+        update_word <= issue_word;
+        update_half <= issue_half;
+        update_end <= end_mode;
+        update_first <= issue_first;
+        update_entry <= walk_entry;
+    end
+
+    // update: blocks in lane order within the step
+    logic [25:0] heap_block [BANKS];
+    logic [17:0] first_index [BANKS];
+    logic [2:0]  full_count;
+
+    always_comb begin
+        full_count = '0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            heap_block[bank] = heap_next + {17'd0, block_multiple[full_count]};
+            full_count = full_count + 3'(update_full[bank]);
+        end
+    end
+
+    always_comb begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            first_index[bank] = update_first;
+            if (bank % 2 == 1) begin
+                first_index[bank] = first_index[bank] + {11'd0, block_entries};
+            end
+            if (bank / 2 == 1) begin
+                first_index[bank] = first_index[bank] + {5'd0, row_entries};
+            end
+        end
+    end
+
+    logic        heap_clk;
+    logic        headroom_clk;
+    logic        heap_restart;
+    logic        heap_load;
+
+    // The heap starts after the first blocks, once heap_base is loaded.
+    assign heap_restart = clear_busy && clear_word != 7'd0;
+    assign heap_load = heap_restart || update_full != '0;
+
+    tbn_clock_gate u_heap_gate (
+        .clk         (clk),
+        .enable      (heap_load || reset),
+        .test_enable (scan_en),
+        .gated_clk   (heap_clk)
+    );
+
+    always_ff @(posedge heap_clk) begin
+        if (reset) begin
+            heap_next <= 26'd0;
+        end else if (heap_restart) begin
+            heap_next <= {7'd0, heap_base};
+        end else begin
+            heap_next <= heap_next + {17'd0, block_multiple[full_count]};
+        end
+    end
+
+    tbn_clock_gate u_headroom_gate (
+        .clk         (clk),
+        .enable      (heap_load || reload || reset),
+        .test_enable (scan_en),
+        .gated_clk   (headroom_clk)
+    );
+
+    always_ff @(posedge headroom_clk) begin
+        if (reset) begin
+            headroom <= 28'sd0;
+        end else if (heap_restart) begin
+            headroom <= $signed({2'b00, configuration.heap_limit}) - $signed({9'd0, heap_base});
+        end else if (reload) begin
+            headroom <= $signed({2'b00, configuration.heap_limit}) - $signed({2'b00, heap_next});
+        end else begin
+            headroom <= headroom - $signed({19'd0, block_multiple[full_count]});
+        end
+    end
+
+    // write: shared word address and entry of the step
+    logic        write_clk;
+    logic [1:0]  write_macro;
+    logic [6:0]  write_word;
+    logic        write_half;
+    logic        write_end;
+    logic [31:0] write_entry;
+
+    tbn_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (update_valid != '0),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_macro <= update_macro;
+        write_word <= update_word;
+        write_half <= update_half;
+        write_end <= update_end;
+        write_entry <= update_entry;
+    end
+
+    // banks
+    logic issue_matches_update;
+    logic issue_matches_write;
+
+    assign issue_matches_update = {issue_macro, issue_word} == {update_macro, update_word};
+    assign issue_matches_write = {issue_macro, issue_word} == {write_macro, write_word};
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+        tbn_binner_bank u_bank (
+            .clk                  (clk),
+            .reset                (restart),
+            .scan_en              (scan_en),
+            .clear                (clear_busy),
+            .clear_word           (clear_word),
+            .issue                (lanes_go[b]),
+            .issue_macro          (issue_macro),
+            .issue_word           (issue_word),
+            .issue_matches_update (issue_matches_update),
+            .issue_matches_write  (issue_matches_write),
+            .update_macro         (update_macro),
+            .update_half          (update_half),
+            .update_end           (update_end),
+            .first_index          (first_index[b]),
+            .link_fill            (link_fill),
+            .heap_block           (heap_block[b]),
+            .update_valid         (update_valid[b]),
+            .update_full          (update_full[b]),
+            .write_macro          (write_macro),
+            .write_word           (write_word),
+            .write_half           (write_half),
+            .write_entry          (write_entry),
+            .entry_valid          (write_valid[b]),
+            .entry                (entry[b])
+        );
+    end
+
+    assign entry_valid = write_valid;
+
+    // status
+    always_comb begin
+        entries_written = '0;
+        if (!write_end) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                entries_written = entries_written + COUNT_WIDTH'(write_valid[bank]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (restart) begin
+            end_walk_busy <= 1'b0;
+        end else if (end_walk_start) begin
+            end_walk_busy <= 1'b1;
+        end else if (!walk_active && update_valid == '0 && write_valid == '0) begin
+            end_walk_busy <= 1'b0;
+        end
+    end
+
+    assign idle = !capture_valid && !setup_valid && !walk_active && !loading && update_valid == '0 && write_valid == '0
+        && !clear_busy && !end_walk_busy && !heap_stopped && !reload_pending;
+
+endmodule

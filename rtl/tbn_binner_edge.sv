@@ -1,0 +1,110 @@
+// Binner edge walk
+
+module tbn_binner_edge #(
+    parameter int LANES = 4
+) (
+    input  logic             clk,
+    input  logic             scan_en,
+
+    // values of a new triangle from setup
+    input  logic             load,
+    input  logic [40:0]      value_start,
+    input  logic [40:0]      value_origin,
+    input  logic [27:0]      step_x_in,
+    input  logic [27:0]      step_y_in,
+
+    // walk
+    input  logic             to_origin,
+    input  logic             step_column,
+    input  logic             step_row,
+    output logic [LANES-1:0] lane_inside
+);
+
+    localparam int VALUE_WIDTH = 41;
+    localparam int STEP_WIDTH = 28;
+
+    logic gradient_clk;
+    logic value_clk;
+    logic row_clk;
+
+    tbn_clock_gate u_gradient_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (gradient_clk)
+    );
+
+    tbn_clock_gate u_value_gate (
+        .clk         (clk),
+        .enable      (load || to_origin || step_column || step_row),
+        .test_enable (scan_en),
+        .gated_clk   (value_clk)
+    );
+
+    tbn_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (load || step_row),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    // one tile step, and both together for the last lane
+    logic [STEP_WIDTH-1:0] step_x;
+    logic [STEP_WIDTH-1:0] step_y;
+    logic [STEP_WIDTH:0]   step_xy;
+
+    always_ff @(posedge gradient_clk) begin
+        step_x <= step_x_in;
+        step_y <= step_y_in;
+        step_xy <= {step_x_in[STEP_WIDTH-1], step_x_in} + {step_y_in[STEP_WIDTH-1], step_y_in};
+    end
+
+    // value at the current quad and at the first quad of its row
+    logic [VALUE_WIDTH-1:0] value;
+    logic [VALUE_WIDTH-1:0] row_value;
+    logic [VALUE_WIDTH-1:0] next_column_value;
+    logic [VALUE_WIDTH-1:0] next_row_value;
+
+    assign next_column_value = value + {{(VALUE_WIDTH - STEP_WIDTH - 1){step_x[STEP_WIDTH-1]}}, step_x, 1'b0};
+    assign next_row_value = row_value + {{(VALUE_WIDTH - STEP_WIDTH - 1){step_y[STEP_WIDTH-1]}}, step_y, 1'b0};
+
+    // A two-point triangle keeps the box origin in the row value while
+    // the start quad is tested.
+    always_ff @(posedge value_clk) begin
+        if (load) begin
+            value <= value_start;
+        end else if (to_origin) begin
+            value <= row_value;
+        end else if (step_row) begin
+            value <= next_row_value;
+        end else begin
+            value <= next_column_value;
+        end
+    end
+
+    always_ff @(posedge row_clk) begin
+        if (load) begin
+            row_value <= value_origin;
+        end else begin
+            row_value <= next_row_value;
+        end
+    end
+
+    // tile tests, lanes in the order (0, 0), (1, 0), (0, 1), (1, 1)
+    logic [VALUE_WIDTH-1:0] lane_offset [LANES];
+    logic [VALUE_WIDTH-1:0] lane_value [LANES];
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            case (lane % 4)
+                1: lane_offset[lane] = {{(VALUE_WIDTH - STEP_WIDTH){step_x[STEP_WIDTH-1]}}, step_x};
+                2: lane_offset[lane] = {{(VALUE_WIDTH - STEP_WIDTH){step_y[STEP_WIDTH-1]}}, step_y};
+                3: lane_offset[lane] = {{(VALUE_WIDTH - STEP_WIDTH - 1){step_xy[STEP_WIDTH]}}, step_xy};
+                default: lane_offset[lane] = '0;
+            endcase
+            lane_value[lane] = value + lane_offset[lane];
+            lane_inside[lane] = !lane_value[lane][VALUE_WIDTH-1];
+        end
+    end
+
+endmodule

@@ -1,0 +1,212 @@
+// List writer
+
+module tbn_list_writer
+    import tbn_pkg::*;
+#(
+    parameter int DEPTH = 4
+) (
+    input  logic               clk,
+    input  logic               reset,
+    input  logic               scan_en,
+    input  config_t            configuration,
+    input  logic               frame_start,
+    input  logic               resume,
+    input  logic               end_walk_start,
+
+    // entries from the binner, one queue per bank
+    input  logic [3:0]         entry_valid,
+    input  entry_write_t [3:0] entry,
+    output logic [3:0][2:0]    entry_free,
+
+    // clip records
+    input  logic               record_valid,
+    input  memory_write_t      record_write,
+    output logic               record_ready,
+
+    // list-write port
+    input  logic               lw_credit,
+    output logic               lw_valid,
+    output logic [31:0]        lw_addr,
+    output logic [63:0]        lw_data,
+    output logic [7:0]         lw_strb,
+
+    // status
+    output logic               credits_full,
+    output logic               queues_empty
+);
+
+    localparam int QUEUES = 4;
+    localparam int SOURCES = QUEUES + 1;
+    localparam int RECORD = QUEUES;
+
+    // The frame controls reach every unit, but this one needs none of them.
+    logic unused_controls;
+
+    assign unused_controls = ^{frame_start, resume, end_walk_start, configuration};
+
+    // queues
+    logic [QUEUES-1:0]   head_valid;
+    logic [QUEUES-1:0]   second_valid;
+    entry_write_t        head [QUEUES];
+    logic [31:0]         second_high [QUEUES];
+    logic [QUEUES-1:0]   pop;
+    logic [QUEUES-1:0]   pair;
+
+    for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+        entry_write_t queue_head;
+        entry_write_t queue_second;
+
+        tbn_list_queue #(
+            .DEPTH (DEPTH)
+        ) u_queue (
+            .clk          (clk),
+            .reset        (reset),
+            .scan_en      (scan_en),
+            .push         (entry_valid[q]),
+            .push_entry   (entry[q]),
+            .free         (entry_free[q]),
+            .head_valid   (head_valid[q]),
+            .head         (queue_head),
+            .second_valid (second_valid[q]),
+            .second       (queue_second),
+            .pop          (pop[q]),
+            .pop_second   (pop[q] && pair[q])
+        );
+
+        // two entries of one tile that fill an aligned word leave together
+        assign pair[q] = second_valid[q] && queue_head.word_index == queue_second.word_index
+            && queue_head.strobe == 8'h0F && queue_second.strobe == 8'hF0;
+        assign head[q] = queue_head;
+        assign second_high[q] = queue_second.data[63:32];
+    end
+
+    // credits
+    logic [3:0] credits;
+    logic       credit_available;
+    logic       send;
+
+    assign credit_available = credits != 4'd0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            credits <= 4'(LW_CREDITS);
+        end else begin
+            credits <= credits - 4'(send) + 4'(lw_credit);
+        end
+    end
+
+    assign credits_full = credits == 4'(LW_CREDITS);
+
+    // round robin over the four queues and the clip records
+    logic [2:0]          turn;
+    logic [QUEUES-1:0]   ahead_of_record;
+    logic                record_fire;
+    logic                queue_grant_valid;
+    logic [1:0]          queue_grant;
+
+    // Record ready depends on the queues and the turn only, never on
+    // record_valid, so the clipper sees no path back through it.
+    function automatic int source_at(input logic [2:0] first, input int step);
+        return (int'(first) + step) % SOURCES;
+    endfunction
+
+    logic               record_reached;
+    logic [SOURCES-1:0] request;
+
+    assign request = {1'b0, head_valid};
+
+    always_comb begin
+        ahead_of_record = '0;
+        record_reached = 1'b0;
+        for (int step = 0; step < SOURCES; step++) begin
+            if (source_at(turn, step) == RECORD) begin
+                record_reached = 1'b1;
+            end
+            if (!record_reached) begin
+                ahead_of_record[2'(source_at(turn, step))] = 1'b1;
+            end
+        end
+    end
+
+    assign record_ready = credit_available && (head_valid & ahead_of_record) == '0;
+    assign record_fire = record_valid && record_ready;
+
+    always_comb begin
+        queue_grant_valid = 1'b0;
+        queue_grant = '0;
+        for (int step = 0; step < SOURCES; step++) begin
+            if (!queue_grant_valid && request[source_at(turn, step)]) begin
+                queue_grant_valid = 1'b1;
+                queue_grant = 2'(source_at(turn, step));
+            end
+        end
+    end
+
+    assign send = record_fire || (credit_available && queue_grant_valid);
+
+    always_comb begin
+        pop = '0;
+        if (credit_available && queue_grant_valid && !record_fire) begin
+            pop[queue_grant] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            turn <= '0;
+        end else if (record_fire) begin
+            turn <= 3'd0;
+        end else if (send) begin
+            turn <= queue_grant == 2'(QUEUES - 1) ? 3'(RECORD) : 3'(queue_grant) + 3'd1;
+        end
+    end
+
+    // write of the granted queue head
+    entry_write_t granted;
+    logic [63:0]  merged_data;
+    logic [28:0]  word_address;
+
+    assign granted = head[queue_grant];
+    assign merged_data = {second_high[queue_grant], granted.data[31:0]};
+    assign word_address = configuration.list_base[31:3] + {4'd0, granted.word_index};
+
+    // output register
+    logic output_clk;
+
+    tbn_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (send),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        if (record_fire) begin
+            lw_addr <= record_write.address;
+            lw_data <= record_write.data;
+            lw_strb <= record_write.strobe;
+        end else begin
+            lw_addr <= {word_address, 3'b000};
+            lw_data <= pair[queue_grant] ? merged_data : granted.data;
+            lw_strb <= pair[queue_grant] ? 8'hFF : granted.strobe;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            lw_valid <= 1'b0;
+        end else begin
+            lw_valid <= send;
+        end
+    end
+
+    assign queues_empty = head_valid == '0;
+
+    // checks
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(lw_credit && credits == 4'(LW_CREDITS) && !send));
+        end
+    end
+
+endmodule
