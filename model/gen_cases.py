@@ -235,23 +235,28 @@ def make_slivers():
                                 scale=(128.0, -128.0), offset=(128.0, 128.0), guard=(2.0, 2.0))
     rng = stimulus.random
 
-    # Each sliver runs from one tile row (or column) into the next across a
-    # quad boundary, so its box is two quads deep while it covers one tile per quad.
+    # Each sliver is a thin diagonal, so its box spans many quads while it covers
+    # fewer tiles than the box has quads, and the port can carry the walk.
     for index in range(300):
         while True:
-            length = rng.randint(6, 14) * 16
-            boundary = rng.randint(1, 7) * 32
-            start = rng.uniform(2.0, 254.0 - length)
-            end = start + length - rng.uniform(0.0, 8.0)
-            before = boundary - rng.uniform(2.0, 14.0)
-            after = boundary + rng.uniform(2.0, 14.0)
+            length = rng.uniform(120.0, 240.0)
+            slope = rng.uniform(0.6, 1.6) * rng.choice((-1.0, 1.0))
+            start_x = rng.uniform(4.0, 252.0 - length)
+            start_y = rng.uniform(4.0, 252.0)
+            end_x = start_x + length
+            end_y = start_y + slope * length
+            if not (4.0 <= end_y <= 252.0):
+                continue
             thickness = rng.uniform(0.75, 2.0)
-            points = [(start, before), (end, after), (start, before + thickness)]
-            if index % 2:
-                points = [(across, along) for along, across in points]
+            points = [(start_x, start_y), (end_x, end_y), (start_x + thickness, start_y)]
             vertices = [stimulus.view.position(px, py, rng.uniform(1.0, 2.0), rng.random())
                         for px, py in points]
-            if not setup_of(config, vertices).culled:
+            setup = setup_of(config, vertices)
+            if setup.culled:
+                continue
+            left, top, right, bottom = setup.clamped_box
+            quads = ((right >> 1) - (left >> 1) + 1) * ((bottom >> 1) - (top >> 1) + 1)
+            if quads >= 16 and len(setup.covered_tiles()) <= 0.75 * quads:
                 break
         stimulus.triangle(vertices)
 
