@@ -52,6 +52,12 @@ module tbn_tb;
     localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
     localparam logic [1:0] HTRANS_SEQ = 2'b11;
 
+    // The frame service is the only bus user that runs beside the test sequence, so callers name their
+    // side instead of taking process::self(). Verilator loses process handles in split C++ functions.
+    localparam int BUS_FREE = 0;
+    localparam int BUS_TEST = 1;
+    localparam int BUS_SERVICE = 2;
+
     localparam int LW_CREDITS = 8;
     localparam int LANES = 4;
     localparam int GPU_RESET_CYCLES = 16;
@@ -220,21 +226,32 @@ module tbn_tb;
     // ------------------------------------------------------------------
     // clocks and cycle counts
 
-    task automatic run_clocks();
-        fork
-            forever begin
-                #(gpu_period / 2.0);
-                gpu_clk = !gpu_clk;
-            end
-            begin
-                #(fab_phase);
-                forever begin
-                    fab_clk = !fab_clk;
-                    #(fab_period / 2.0);
-                end
-            end
-        join_none
-    endtask
+    // start once the run options are read
+    bit clocks_running = 1'b0;
+
+    initial begin
+        wait (clocks_running);
+        forever begin
+            #(gpu_period / 2.0);
+            gpu_clk = !gpu_clk;
+        end
+    end
+
+    initial begin
+        wait (clocks_running);
+        #(fab_phase);
+        forever begin
+            fab_clk = !fab_clk;
+            #(fab_period / 2.0);
+        end
+    end
+
+    // watchdog
+    initial begin
+        wait (clocks_running);
+        #(watchdog_us * 1000.0);
+        fatal($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+    end
 
     always @(posedge gpu_clk) gpu_cycle <= gpu_cycle + 1;
     always @(posedge fab_clk) fab_cycle <= fab_cycle + 1;
@@ -621,7 +638,7 @@ module tbn_tb;
     bus_operation_t bus_operations [$];
     logic [31:0] bus_read_data [$];
     int bus_wait_states [$];
-    process bus_holder = null;
+    int bus_holder = BUS_FREE;
     int bus_depth = 0;
     bit bus_allow_read_wait = 1'b0;
 
@@ -630,20 +647,19 @@ module tbn_tb;
     logic [31:0] software_irq_enable = '0;
 
     // Hold the bus for a sequence of accesses; the holder may take it again.
-    task automatic bus_acquire();
-        process self = process::self();
-        if (bus_holder == self) begin
+    task automatic bus_acquire(int owner = BUS_TEST);
+        if (bus_holder == owner) begin
             bus_depth++;
             return;
         end
-        while (bus_holder != null) @(posedge fab_clk);
-        bus_holder = self;
+        while (bus_holder != BUS_FREE) @(posedge fab_clk);
+        bus_holder = owner;
         bus_depth = 1;
     endtask
 
     task automatic bus_release();
         bus_depth--;
-        if (bus_depth == 0) bus_holder = null;
+        if (bus_depth == 0) bus_holder = BUS_FREE;
     endtask
 
     function automatic bus_operation_t read_operation(logic [11:0] address);
@@ -756,14 +772,14 @@ module tbn_tb;
         bus_execute();
     endtask
 
-    task automatic reg_read(logic [11:0] address, output logic [31:0] data);
-        bus_acquire();
+    task automatic reg_read(logic [11:0] address, output logic [31:0] data, input int owner = BUS_TEST);
+        bus_acquire(owner);
         bus_read(address, data);
         bus_release();
     endtask
 
-    task automatic reg_write(logic [11:0] address, logic [31:0] data);
-        bus_acquire();
+    task automatic reg_write(logic [11:0] address, logic [31:0] data, int owner = BUS_TEST);
+        bus_acquire(owner);
         bus_write(address, data);
         bus_release();
     endtask
@@ -776,10 +792,11 @@ module tbn_tb;
     endtask
 
     // Poll STATUS until the masked bits match.
-    task automatic wait_status(logic [31:0] mask, logic [31:0] value, real timeout_ns, string what, output logic [31:0] status);
+    task automatic wait_status(logic [31:0] mask, logic [31:0] value, real timeout_ns, string what, output logic [31:0] status,
+                               input int owner = BUS_TEST);
         real start = $realtime;
         forever begin
-            reg_read(REG_STATUS, status);
+            reg_read(REG_STATUS, status, owner);
             if ((status & mask) == value) return;
             if ($realtime - start > timeout_ns) begin
                 error($sformatf("timeout after %0.0f ns waiting for %s, STATUS %08h", timeout_ns, what, status));
@@ -957,10 +974,10 @@ module tbn_tb;
         frame_record_bytes = expected_counter.exists("CLIP_COUNT") ? 256 * longint'(expected_counter["CLIP_COUNT"]) : 0;
     endfunction
 
-    task automatic set_interrupt_mode(bit use_irq);
+    task automatic set_interrupt_mode(bit use_irq, int owner = BUS_TEST);
         software_irq_enable = use_irq ? (IRQ_DONE | IRQ_HEAP_STOP | IRQ_CLIP_STOP) : 32'h0;
         irq_must_be_low = 1'b0;
-        reg_write(REG_IRQ_ENABLE, software_irq_enable);
+        reg_write(REG_IRQ_ENABLE, software_irq_enable, owner);
         repeat (2) @(posedge fab_clk);
         irq_must_be_low = !use_irq;
     endtask
@@ -986,21 +1003,21 @@ module tbn_tb;
         logic [31:0] status;
         logic [31:0] heap_next;
 
-        bus_acquire();
-        if (use_irq) reg_write(REG_IRQ_STATUS, (heap ? IRQ_HEAP_STOP : 32'h0) | (clip ? IRQ_CLIP_STOP : 32'h0));
-        reg_read(REG_STATUS, status);
+        bus_acquire(BUS_SERVICE);
+        if (use_irq) reg_write(REG_IRQ_STATUS, (heap ? IRQ_HEAP_STOP : 32'h0) | (clip ? IRQ_CLIP_STOP : 32'h0), BUS_SERVICE);
+        reg_read(REG_STATUS, status, BUS_SERVICE);
         if (heap && !status[ST_HEAP_STOP]) error($sformatf("HEAP_STOP was raised but STATUS reads %08h", status));
         if (clip && !status[ST_CLIP_STOP]) error($sformatf("CLIP_STOP was raised but STATUS reads %08h", status));
 
         if (heap) begin
             heap_stops++;
-            reg_read(REG_HEAP_NEXT, heap_next);
+            reg_read(REG_HEAP_NEXT, heap_next, BUS_SERVICE);
             if (heap_limit_index >= case_heap_limits.size()) begin
                 error($sformatf("HEAP_STOP %0d raised with no heap limit left in limits.txt (HEAP_NEXT %08h)", heap_stops, heap_next));
                 frame_abort = 1'b1;
             end else begin
                 note($sformatf("HEAP_STOP %0d at HEAP_NEXT %08h, HEAP_LIMIT now %08h", heap_stops, heap_next, case_heap_limits[heap_limit_index]));
-                reg_write(REG_HEAP_LIMIT, case_heap_limits[heap_limit_index]);
+                reg_write(REG_HEAP_LIMIT, case_heap_limits[heap_limit_index], BUS_SERVICE);
                 heap_limit_index++;
             end
         end
@@ -1011,18 +1028,18 @@ module tbn_tb;
                 frame_abort = 1'b1;
             end else begin
                 note($sformatf("CLIP_STOP %0d, CLIP_LIMIT now %08h", clip_stops, case_clip_limits[clip_limit_index]));
-                reg_write(REG_CLIP_LIMIT, case_clip_limits[clip_limit_index]);
+                reg_write(REG_CLIP_LIMIT, case_clip_limits[clip_limit_index], BUS_SERVICE);
                 clip_limit_index++;
             end
         end
 
         last_stop_cycle = gpu_cycle;
         if (!frame_abort) begin
-            reg_write(REG_CTRL, CMD_RESUME);
+            reg_write(REG_CTRL, CMD_RESUME, BUS_SERVICE);
 
             // A polled STATUS shows the old stop until the RESUME has been carried out and copied back.
             if (!use_irq) begin
-                wait_status(32'h1 << ST_COMMAND_BUSY, 32'h0, 2000.0, "COMMAND_BUSY to clear after RESUME", status);
+                wait_status(32'h1 << ST_COMMAND_BUSY, 32'h0, 2000.0, "COMMAND_BUSY to clear after RESUME", status, BUS_SERVICE);
                 settle_snapshot();
             end
         end
@@ -1036,7 +1053,7 @@ module tbn_tb;
         bit flushed = 1'b0;
         longint deadline = gpu_cycle + budget_cycles;
 
-        set_interrupt_mode(options.use_irq);
+        set_interrupt_mode(options.use_irq, BUS_SERVICE);
         while (!frame_done && !frame_abort) begin
             longint progress = last_write_cycle;
             if (prim_transfer_cycle.size() > 0 && prim_transfer_cycle[$] > progress) progress = prim_transfer_cycle[$];
@@ -1045,8 +1062,8 @@ module tbn_tb;
 
             if (gpu_cycle > deadline || gpu_cycle - progress > STALL_CYCLES) begin
                 logic [31:0] count;
-                reg_read(REG_STATUS, value);
-                reg_read(REG_PRIM_COUNT, count);
+                reg_read(REG_STATUS, value, BUS_SERVICE);
+                reg_read(REG_PRIM_COUNT, count, BUS_SERVICE);
                 error($sformatf("frame %s stalled for %0d cycles or ran past %0d cycles: STATUS %08h, PRIM_COUNT %0d, %0d of %0d vertices and %0d of %0d primitives sent (%0d and %0d transfers since power-up), %0d writes, %0d credits held, flushed %0b",
                                 case_name, gpu_cycle - progress, budget_cycles, value, count, vertices_sent, case_vertices.size(), prims_sent, case_prims.size(),
                                 port_vertices, port_prims, write_count, block_credits, flushed));
@@ -1062,14 +1079,14 @@ module tbn_tb;
             events = '0;
             if (options.use_irq) begin
                 if (irq) begin
-                    reg_read(REG_IRQ_STATUS, events);
+                    reg_read(REG_IRQ_STATUS, events, BUS_SERVICE);
                     if ((events & software_irq_enable) == 0) begin
                         repeat (3) @(posedge fab_clk);
                         if (irq) error($sformatf("irq is high but IRQ_STATUS reads %08h", events));
                     end
                 end
             end else begin
-                reg_read(REG_STATUS, value);
+                reg_read(REG_STATUS, value, BUS_SERVICE);
                 events = {29'h0, value[ST_CLIP_STOP], value[ST_HEAP_STOP], value[ST_DONE]};
                 if (value[ST_GPU_RESET]) error($sformatf("STATUS.GPU_RESET is set during frame %s", case_name));
             end
@@ -1087,10 +1104,10 @@ module tbn_tb;
 
             // flush once every primitive is accepted and counted
             if (!flushed && !vertex_feed_busy && !prim_feed_busy && !frame_abort) begin
-                reg_read(REG_PRIM_COUNT, value);
+                reg_read(REG_PRIM_COUNT, value, BUS_SERVICE);
                 if (value == prims_sent && !frame_abort) begin
                     note($sformatf("all %0d primitives accepted, FLUSH", prims_sent));
-                    reg_write(REG_CTRL, CMD_FLUSH);
+                    reg_write(REG_CTRL, CMD_FLUSH, BUS_SERVICE);
                     flushed = 1'b1;
                 end
             end
@@ -1233,11 +1250,21 @@ module tbn_tb;
         wait (!start_request);
     endtask
 
-    task automatic frame_service(frame_options_t options, longint budget_cycles);
+    // A reset test starts the service, acts while it runs and then waits for it. A fork...join in its
+    // place fails to compile once Verilator splits the long test process into several C++ functions.
+    task automatic frame_service_start(frame_options_t options, longint budget_cycles);
         frame_request_options = options;
         service_budget = budget_cycles;
         service_request = 1'b1;
+    endtask
+
+    task automatic frame_service_wait();
         wait (!service_request);
+    endtask
+
+    task automatic frame_service(frame_options_t options, longint budget_cycles);
+        frame_service_start(options, budget_cycles);
+        frame_service_wait();
     endtask
 
     task automatic frame_check();
@@ -1288,7 +1315,7 @@ module tbn_tb;
     bit gpu_probe_busy = 1'b0;
 
     // Assert gpu_rst_n for exactly the given number of gpu_clk edges, from the next edge or from now.
-    task automatic gpu_reset_pulse(int cycles, real offset, bit align, bit probe_registers);
+    task automatic gpu_reset_pulse_body(int cycles, real offset, bit align, bit probe_registers);
         if (align) @(posedge gpu_clk);
         #(offset * gpu_period);
         gpu_rst_n = 1'b0;
@@ -1301,12 +1328,7 @@ module tbn_tb;
             error($sformatf("after gpu_rst_n fell: vtx_ready %0b prim_ready %0b lw_valid %0b before the next edge", vtx_ready, prim_ready, lw_valid));
 
         // check GPU_RESET and a shadow write; the caller holds the bus
-        if (probe_registers) begin
-            gpu_probe_busy = 1'b1;
-            fork
-                probe_during_gpu_reset();
-            join_none
-        end
+        if (probe_registers) gpu_probe_busy = 1'b1;
 
         #(gpu_reset_fall_time + cycles * gpu_period - $realtime);
         gpu_rst_n = 1'b1;
@@ -1326,6 +1348,46 @@ module tbn_tb;
         note($sformatf("gpu_rst_n released after %0d cycles", cycles));
     endtask
 
+    // The pulse runs in a process of its own, so that a caller can act during it.
+    bit gpu_reset_request = 1'b0;
+    int gpu_reset_cycles = 0;
+    real gpu_reset_offset = 0.0;
+    bit gpu_reset_align = 1'b0;
+    bit gpu_reset_probe = 1'b0;
+
+    task automatic gpu_reset_start(int cycles, real offset, bit align, bit probe_registers);
+        gpu_reset_cycles = cycles;
+        gpu_reset_offset = offset;
+        gpu_reset_align = align;
+        gpu_reset_probe = probe_registers;
+        gpu_reset_request = 1'b1;
+    endtask
+
+    task automatic gpu_reset_wait();
+        wait (!gpu_reset_request);
+    endtask
+
+    task automatic gpu_reset_pulse(int cycles, real offset, bit align, bit probe_registers);
+        gpu_reset_start(cycles, offset, align, probe_registers);
+        gpu_reset_wait();
+    endtask
+
+    initial begin
+        forever begin
+            wait (gpu_reset_request);
+            gpu_reset_pulse_body(gpu_reset_cycles, gpu_reset_offset, gpu_reset_align, gpu_reset_probe);
+            gpu_reset_request = 1'b0;
+        end
+    end
+
+    initial begin
+        forever begin
+            wait (gpu_probe_busy);
+            probe_during_gpu_reset();
+            gpu_probe_busy = 1'b0;
+        end
+    end
+
     task automatic probe_during_gpu_reset();
         logic [31:0] probe_value = shadow_model.exists(REG_CLIP_LIMIT) ? shadow_model[REG_CLIP_LIMIT] ^ 32'h5 : 32'h5;
 
@@ -1342,7 +1404,6 @@ module tbn_tb;
         end else begin
             error("register checks during gpu_rst_n did not finish before its release");
         end
-        gpu_probe_busy = 1'b0;
     endtask
 
     // Check a reset state after fab_rst_n, ID in the first cycle after release, kept shadows and cleared enables.
@@ -1828,20 +1889,17 @@ module tbn_tb;
         load_case("random");
         frame_start(options);
         start_feeders(options);
-        fork
-            frame_service(options, frame_budget());
-            begin
-                wait_for_traffic(200);
-                frame_abort = 1'b1;
-                quiet_bus();
-                note($sformatf("gpu_rst_n asserted with %0d writes seen, %0d primitives sent", write_count, prims_sent));
-                feed_abort = 1'b1;
-                load_case("four_tile");
-                offer_vertex_at_release = 1'b1;
-                gpu_reset_pulse(GPU_RESET_CYCLES, 0.41, 1'b1, 1'b1);
-                bus_release();
-            end
-        join
+        frame_service_start(options, frame_budget());
+        wait_for_traffic(200);
+        frame_abort = 1'b1;
+        quiet_bus();
+        note($sformatf("gpu_rst_n asserted with %0d writes seen, %0d primitives sent", write_count, prims_sent));
+        feed_abort = 1'b1;
+        load_case("four_tile");
+        offer_vertex_at_release = 1'b1;
+        gpu_reset_pulse(GPU_RESET_CYCLES, 0.41, 1'b1, 1'b1);
+        bus_release();
+        frame_service_wait();
         check_first_vertex(gpu_release_cycle);
         check_after_gpu_reset();
         run_case_with_running_feed(options);
@@ -1857,14 +1915,11 @@ module tbn_tb;
         reg_write(REG_IRQ_STATUS, 32'h7);
         commit_config();
         bus_acquire();
-        fork
-            gpu_reset_pulse(GPU_RESET_CYCLES + 8, 0.67, 1'b1, 1'b0);
-            begin
-                #(4 * gpu_period);
-                bus_write(REG_CTRL, CMD_START);
-                if (gpu_rst_n) error("the START write during gpu_rst_n did not complete before the release");
-            end
-        join
+        gpu_reset_start(GPU_RESET_CYCLES + 8, 0.67, 1'b1, 1'b0);
+        #(4 * gpu_period);
+        bus_write(REG_CTRL, CMD_START);
+        if (gpu_rst_n) error("the START write during gpu_rst_n did not complete before the release");
+        gpu_reset_wait();
         writes_allowed = 1'b1;
         bus_release();
         begin
@@ -1886,16 +1941,13 @@ module tbn_tb;
         load_case("heap");
         frame_start(options);
         start_feeders(options);
-        fork
-            frame_service(options, frame_budget());
-            begin
-                wait_for_traffic(60);
-                quiet_bus();
-                note($sformatf("fab_rst_n asserted with %0d writes seen, %0d primitives sent", write_count, prims_sent));
-                fab_reset_pulse(FAB_RESET_CYCLES, 0.53, 1'b1, 1'b1, 1'b1);
-                bus_release();
-            end
-        join
+        frame_service_start(options, frame_budget());
+        wait_for_traffic(60);
+        quiet_bus();
+        note($sformatf("fab_rst_n asserted with %0d writes seen, %0d primitives sent", write_count, prims_sent));
+        fab_reset_pulse(FAB_RESET_CYCLES, 0.53, 1'b1, 1'b1, 1'b1);
+        bus_release();
+        frame_service_wait();
         stop_feeders();
         frame_check();
 
@@ -1999,32 +2051,28 @@ module tbn_tb;
         load_case("random");
         frame_start(options);
         start_feeders(options);
-        fork
-            frame_service(options, frame_budget());
-            begin
-                wait_for_traffic(longint'($urandom_range(400, 50)));
-                frame_abort = 1'b1;
-                bus_acquire();
-                note($sformatf("both resets asserted with %0d writes seen, %0d primitives sent", write_count, prims_sent));
-                feed_abort = 1'b1;
-                load_case(small_case);
-                offer_vertex_at_release = 1'b1;
-                software_irq_enable = 32'h0;
-                fork
-                    gpu_reset_pulse(GPU_RESET_CYCLES, 0.37, 1'b1, 1'b0);
-                    begin
-                        @(posedge gpu_clk);
-                        #(0.37 * gpu_period);
-                        fab_rst_n = 1'b0;
-                        irq_must_be_low = 1'b0;
-                        #(GPU_RESET_CYCLES * gpu_period);
-                        fab_rst_n = 1'b1;
-                        after_fab_release(1'b0);
-                    end
-                join
-                bus_release();
-            end
-        join
+        frame_service_start(options, frame_budget());
+        wait_for_traffic(longint'($urandom_range(400, 50)));
+        frame_abort = 1'b1;
+        bus_acquire();
+        note($sformatf("both resets asserted with %0d writes seen, %0d primitives sent", write_count, prims_sent));
+        feed_abort = 1'b1;
+        load_case(small_case);
+        offer_vertex_at_release = 1'b1;
+        software_irq_enable = 32'h0;
+
+        // drop fab_rst_n at the same moment as gpu_rst_n
+        gpu_reset_start(GPU_RESET_CYCLES, 0.37, 1'b1, 1'b0);
+        @(posedge gpu_clk);
+        #(0.37 * gpu_period);
+        fab_rst_n = 1'b0;
+        irq_must_be_low = 1'b0;
+        #(GPU_RESET_CYCLES * gpu_period);
+        fab_rst_n = 1'b1;
+        after_fab_release(1'b0);
+        gpu_reset_wait();
+        bus_release();
+        frame_service_wait();
         check_first_vertex(gpu_release_cycle);
         check_after_gpu_reset();
         run_case_with_running_feed(plain_options());
@@ -2095,15 +2143,7 @@ module tbn_tb;
         void'($value$plusargs("fab_phase_ns=%f", fab_phase));
         note($sformatf("test %s, seed %0d, gpu_clk %0.3f ns, fab_clk %0.3f ns, phase %0.3f ns", test_name, seed, gpu_period, fab_period, fab_phase));
 
-        run_clocks();
-
-        // watchdog
-        fork
-            begin
-                #(watchdog_us * 1000.0);
-                fatal($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
-            end
-        join_none
+        clocks_running = 1'b1;
 
         // power-up resets, released in different cycles
         #0.1;

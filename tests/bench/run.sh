@@ -7,8 +7,8 @@ cd "$(dirname "$0")/../.."
 build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 
-# collect the RTL in package order, unless BENCH_RTL names other files
-rtl=${BENCH_RTL:-"rtl/tbn_pkg.sv rtl/tbn_fp_pkg.sv $(ls rtl/*.sv | grep -v -e '^rtl/tbn_pkg.sv$' -e '^rtl/tbn_fp_pkg.sv$')"}
+# take the RTL from design.json, unless BENCH_RTL names other files
+rtl=${BENCH_RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 
 # The clock-gate wrapper uses the kit's ICG cell, which has no simulation model in the kit, so a latch
 # model of it is written here. Sign-off brings its own model of kit cells.
@@ -33,14 +33,32 @@ module ICGx1_ASAP7_75t_L (
 endmodule
 MODEL
 
-sources="$rtl $build/icg_model.sv $(ls tb/macros/*.sv) tb/tbn_tb.sv"
+sources="$build/icg_model.sv $(ls tb/macros/*.sv) $rtl tb/tbn_tb.sv"
 
-# build the bench with the sign-off flags
+# Build with the options of the sign-off bench check. Its C++ code splitting rejects some constructs
+# that a plain --binary build accepts, such as fork...join in a long process.
+verilator_flags="--timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench
+    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000"
+make_flags="OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE="
+
+# translate the bench
 echo "building tbn_tb"
-if ! verilator --binary --timing -Wno-fatal -j 4 --top-module tbn_tb -Mdir "$build/obj" -o tbn_tb \
+rm -rf "$build/obj"
+# shellcheck disable=SC2086
+if ! verilator $verilator_flags --Mdir "$build/obj" --top-module tbn_tb -o tbn_tb -Itb -Irtl -I. \
         $sources > "$build/logs/build.log" 2>&1; then
     grep -m 20 '%Error' "$build/logs/build.log"
     echo "build failed, see $build/logs/build.log"
+    exit 1
+fi
+
+# compile it
+echo "compiling tbn_tb"
+# shellcheck disable=SC2086
+if ! make -s -C "$build/obj" -f Vbench.mk -j 4 $make_flags > "$build/logs/compile.log" 2>&1; then
+    grep -m 20 'error' "$build/logs/compile.log"
+    echo "compile failed, see $build/logs/compile.log"
     exit 1
 fi
 
