@@ -164,7 +164,7 @@ Frames
 
 A frame starts with the START command. START copies the whole configuration from the shadow registers, clears the tile table in 128 cycles and zeroes the counters. ``prim_ready`` rises only after the clear. The block then bins every primitive that it accepts. FLUSH ends the frame. ``prim_ready`` falls in the cycle after FLUSH reaches the datapath, so FLUSH covers exactly the primitives accepted before it. The block then drains its pipeline, writes an end-of-list entry to every tile of the grid, waits until all credits are back and sets STATUS.DONE. You should read PRIM_COUNT before FLUSH if the shader-output buffer can still be offering primitives, and you can compare it with the primitives that were sent.
 
-When the heap or the clip-record area would overflow, the block stops before the step that could pass the limit, sets HEAP_STOP or CLIP_STOP and waits. RESUME copies HEAP_LIMIT and CLIP_LIMIT and nothing else, and the block continues with the new limits. A stop that is still needed after RESUME is raised again. When both stops are pending, one RESUME applies the values written before it to both, so you should raise both limits before it. FLUSH copies nothing.
+A FLUSH that arrives while the block is stopped drains only after RESUME. When the heap or the clip-record area would overflow, the block stops before the step that could pass the limit, sets HEAP_STOP or CLIP_STOP and waits. RESUME copies HEAP_LIMIT and CLIP_LIMIT and nothing else, and the block continues with the new limits. A stop that is still needed after RESUME is raised again. When both stops are pending, one RESUME applies the values written before it to both, so you should raise both limits before it. FLUSH copies nothing.
 
 .. list-table:: Commands (write 1 to a bit of CTRL)
    :header-rows: 1
@@ -309,7 +309,7 @@ Every tile of the grid has one list, a chain of blocks of BLOCK_ENTRIES entries 
      - next block's entry index, bits 25:24
      - next block's entry index, bits 23:0
 
-Each covered tile appends one entry. The entries of a block fill its first BLOCK_ENTRIES - 2 places in order. The entry that lands on place BLOCK_ENTRIES - 2 is written together with a link in the last place, as one full 64-bit word, and the link points to a block newly taken from the heap. Blocks are taken in the order of triangles, then walk steps, then tiles within the step, so the layout in memory depends only on the triangles and the configuration. FLUSH writes an end-of-list entry at the next free place of every tile's list, at the start of its first block for a tile that got no entry.
+Each covered tile appends one entry. The entries of a block fill its first BLOCK_ENTRIES - 2 places in order. The entry that lands on place BLOCK_ENTRIES - 2 is written together with a link in the last place, as one full 64-bit word, and the link points to a block newly taken from the heap. Blocks are taken in the order of triangles, then walk steps, then tiles within the step, so the layout in memory depends only on the triangles and the configuration. FLUSH writes an end-of-list entry at the next free place of every tile's list, at the start of its first block for a tile that got no entry. An end-of-list entry that lands on place BLOCK_ENTRIES - 2 is written alone, without a link.
 
 Before each walk step, the binner stops with HEAP_STOP when HEAP_NEXT + n * BLOCK_ENTRIES > HEAP_LIMIT, where n is the number of tiles of the step inside the box. HEAP_LIMIT is an entry index, so the heap can use the places below it.
 

@@ -38,7 +38,7 @@ module tbn_binner
     localparam int EDGES = 3;
     localparam int COUNT_WIDTH = $clog2(LANES + 1);
 
-    // box and start quad of a triangle
+    // keep the box and start quad of a triangle
     typedef struct packed {
         logic [5:0]  box_x_min;
         logic [5:0]  box_x_max;
@@ -60,12 +60,12 @@ module tbn_binner
         configuration.vp_offset_y, configuration.gb_x, configuration.gb_y, configuration.near_w, configuration.cull,
         configuration.list_base, configuration.clip_base, configuration.clip_limit};
 
-    // frame constants
+    // hold the frame constants
     logic [6:0]  block_entries;
     logic [6:0]  grid_width;
     logic [6:0]  grid_height;
     logic [5:0]  link_fill;
-    logic [8:0]  block_multiple [LANES + 1];
+    logic [9:0]  block_multiple [2 * LANES + 1];
     logic        constant_clk;
     logic [12:0] row_entries;
     logic [18:0] heap_base;
@@ -76,8 +76,8 @@ module tbn_binner
     assign link_fill = 6'(block_entries - 7'd2);
 
     always_comb begin
-        for (int count = 0; count <= LANES; count++) begin
-            block_multiple[count] = 9'(count * int'(block_entries));
+        for (int count = 0; count <= 2 * LANES; count++) begin
+            block_multiple[count] = 10'(count * int'(block_entries));
         end
     end
 
@@ -94,7 +94,7 @@ module tbn_binner
         heap_base <= 19'(grid_width * grid_height * block_entries);
     end
 
-    // table clear
+    // clear the table
     logic [6:0] clear_word;
 
     always_ff @(posedge clk) begin
@@ -110,7 +110,7 @@ module tbn_binner
         end
     end
 
-    // capture: first point is the start quad, or the box origin without one
+    // capture the triangle at its start quad, or at the box origin without one
     logic        capture;
     logic        capture_valid;
     logic [1:0]  capture_edge;
@@ -136,8 +136,9 @@ module tbn_binner
     assign corner_x_in = {16'd0, first_qx_in} << (12 + int'(configuration.tile_code));
     assign corner_y_in = {16'd0, first_qy_in} << (12 + int'(configuration.tile_code));
 
-    // The last edge always leaves the tree stage in its cycle, because the
-    // walker is loading then, so ready comes from registers only.
+    // The last edge of a triangle always enters the tree stage in its own
+    // cycle, because the loading walker takes the edge before it, so ready
+    // comes from registers only.
     assign triangle_ready = !clear_busy && (!capture_valid || capture_edge == 2'd2);
     assign capture = triangle_valid && triangle_ready;
     assign issue = capture_valid && (!setup_valid || setup_take);
@@ -181,7 +182,7 @@ module tbn_binner
         captured.two_point <= two_point_in;
     end
 
-    // tree stage, one edge at a time
+    // set up one edge a cycle
     logic [5:0]  origin_quads_x;
     logic [5:0]  origin_quads_y;
     logic [40:0] value_start;
@@ -236,7 +237,7 @@ module tbn_binner
     // leaves, and the other two in the next cycles.
     assign setup_take = setup_valid && (setup_edge == 2'd0 ? walker_free : loading);
 
-    // edges
+    // walk the three edges
     logic [EDGES-1:0][LANES-1:0] edge_inside;
     logic                        step_column;
     logic                        step_row;
@@ -262,7 +263,7 @@ module tbn_binner
         );
     end
 
-    // walker state
+    // track the walk
     logic        walk_active;
     logic        end_mode;
     logic        at_start;
@@ -282,7 +283,7 @@ module tbn_binner
     assign quad_y_min = walk.box_y_min[5:1];
     assign quad_y_max = walk.box_y_max[5:1];
 
-    // next quad in raster order
+    // find the next quad in raster order
     logic       row_end;
     logic [4:0] next_x;
     logic [4:0] next_y;
@@ -389,7 +390,7 @@ module tbn_binner
         end
     end
 
-    // tile tests of the quad
+    // test the tiles of the quad
     logic [LANES-1:0] in_box;
     logic [LANES-1:0] covered;
     logic [LANES-1:0] lanes_go;
@@ -411,7 +412,7 @@ module tbn_binner
     assign skip_here = walk.two_point && !at_start && position_x == walk.start_qx && position_y == walk.start_qy;
     assign lanes_go = advance && !skip_here ? covered : '0;
 
-    // room in every queue for the steps in flight and this one
+    // check room in every queue
     logic [BANKS-1:0] update_valid;
     logic [BANKS-1:0] write_valid;
     logic [BANKS-1:0] update_full;
@@ -426,12 +427,12 @@ module tbn_binner
         end
     end
 
-    // heap check before each step
+    // check the heap before each step
     logic               heap_stopped;
     logic               reload_pending;
     logic               reload;
     logic signed [27:0] headroom;
-    logic signed [27:0] headroom_after_update;
+    logic [2*LANES:0]   headroom_fits;
     logic [2:0]         update_count;
     logic [2:0]         box_count;
     logic               heap_fits;
@@ -448,9 +449,15 @@ module tbn_binner
     end
 
     // Count every update in flight as a new block, so the bound holds
-    // before their blocks are known.
-    assign headroom_after_update = headroom - $signed({19'd0, block_multiple[update_count]});
-    assign heap_fits = headroom_after_update >= $signed({19'd0, block_multiple[box_count]});
+    // before their blocks are known. The compares come from registers and
+    // the step only selects one.
+    always_comb begin
+        for (int count = 0; count <= 2 * LANES; count++) begin
+            headroom_fits[count] = headroom >= $signed({18'd0, block_multiple[count]});
+        end
+    end
+
+    assign heap_fits = headroom_fits[{1'b0, update_count} + {1'b0, box_count}];
     assign heap_blocked = !end_mode && !skip_here && !heap_fits;
     assign stop_now = walk_active && heap_blocked && update_count == 3'd0 && !heap_stopped && !reload_pending && !resume;
     assign advance = walk_active && room && !heap_blocked && !heap_stopped && !reload_pending;
@@ -476,7 +483,7 @@ module tbn_binner
 
     assign heap_stop = heap_stopped;
 
-    // issue: word address and first-block index of the quad
+    // issue the step
     logic [1:0]  issue_macro;
     logic [6:0]  issue_word;
     logic        issue_half;
@@ -513,15 +520,26 @@ module tbn_binner
         update_entry <= walk_entry;
     end
 
-    // update: blocks in lane order within the step
-    logic [25:0] heap_block [BANKS];
-    logic [17:0] first_index [BANKS];
-    logic [2:0]  full_count;
+    // take heap blocks in lane order
+    logic [25:0]        heap_block [BANKS];
+    logic [17:0]        first_index [BANKS];
+    logic [2:0]         full_count;
+    logic [25:0]        heap_candidate [LANES + 1];
+    logic signed [27:0] headroom_candidate [LANES + 1];
+
+    // Form every possible next value from registers, so the block
+    // switches of the step only select among them late in the cycle.
+    always_comb begin
+        for (int count = 0; count <= LANES; count++) begin
+            heap_candidate[count] = heap_next + {16'd0, block_multiple[count]};
+            headroom_candidate[count] = headroom - $signed({18'd0, block_multiple[count]});
+        end
+    end
 
     always_comb begin
         full_count = '0;
         for (int bank = 0; bank < BANKS; bank++) begin
-            heap_block[bank] = heap_next + {17'd0, block_multiple[full_count]};
+            heap_block[bank] = heap_candidate[full_count];
             full_count = full_count + 3'(update_full[bank]);
         end
     end
@@ -560,7 +578,7 @@ module tbn_binner
         end else if (heap_restart) begin
             heap_next <= {7'd0, heap_base};
         end else begin
-            heap_next <= heap_next + {17'd0, block_multiple[full_count]};
+            heap_next <= heap_candidate[full_count];
         end
     end
 
@@ -579,11 +597,11 @@ module tbn_binner
         end else if (reload) begin
             headroom <= $signed({2'b00, configuration.heap_limit}) - $signed({2'b00, heap_next});
         end else begin
-            headroom <= headroom - $signed({19'd0, block_multiple[full_count]});
+            headroom <= headroom_candidate[full_count];
         end
     end
 
-    // write: shared word address and entry of the step
+    // register the write of the step
     logic        write_clk;
     logic [1:0]  write_macro;
     logic [6:0]  write_word;
@@ -606,7 +624,7 @@ module tbn_binner
         write_entry <= update_entry;
     end
 
-    // banks
+    // update the four banks
     logic issue_matches_update;
     logic issue_matches_write;
 
@@ -623,10 +641,9 @@ module tbn_binner
             .issue                (lanes_go[b]),
             .issue_macro          (issue_macro),
             .issue_word           (issue_word),
+            .issue_half           (issue_half),
             .issue_matches_update (issue_matches_update),
             .issue_matches_write  (issue_matches_write),
-            .update_macro         (update_macro),
-            .update_half          (update_half),
             .update_end           (update_end),
             .first_index          (first_index[b]),
             .link_fill            (link_fill),
@@ -644,7 +661,7 @@ module tbn_binner
 
     assign entry_valid = write_valid;
 
-    // status
+    // report the status
     always_comb begin
         entries_written = '0;
         if (!write_end) begin

@@ -15,12 +15,11 @@ module tbn_binner_bank
     input  logic         issue,
     input  logic [1:0]   issue_macro,
     input  logic [6:0]   issue_word,
+    input  logic         issue_half,
     input  logic         issue_matches_update,
     input  logic         issue_matches_write,
 
     // update, one cycle after issue
-    input  logic [1:0]   update_macro,
-    input  logic         update_half,
     input  logic         update_end,
     input  logic [17:0]  first_index,
     input  logic [5:0]   link_fill,
@@ -37,7 +36,7 @@ module tbn_binner_bank
     output entry_write_t entry
 );
 
-    // issue: skip the read when a newer copy of the word is in flight
+    // skip the read when a newer word is in flight
     logic read_enable;
     logic select_write;
     logic select_delay;
@@ -60,12 +59,21 @@ module tbn_binner_bank
         end
     end
 
+    // Keep the word source one-hot and the half in this bank, so the
+    // selects of the 64-bit word have a small fanout after the macro read.
+    logic [3:0] select_macro;
+    logic       update_half;
+
     always_ff @(posedge clk) begin
         select_write <= matches_update;
         select_delay <= !matches_update && matches_write;
+        for (int m = 0; m < 4; m++) begin
+            select_macro[m] <= !matches_update && !matches_write && issue_macro == 2'(m);
+        end
+        update_half <= issue_half;
     end
 
-    // macros
+    // connect the four macros
     logic [3:0]       macro_write_enable;
     logic [6:0]       macro_write_address;
     logic [63:0]      macro_write_mask;
@@ -101,7 +109,7 @@ module tbn_binner_bank
         );
     end
 
-    // update: newest copy of the word, then the record of this tile
+    // select the newest word and the record of the tile
     logic [63:0] delay_word;
     logic [63:0] base_word;
     logic [31:0] record;
@@ -113,12 +121,9 @@ module tbn_binner_bank
     logic [63:0] next_word;
 
     always_comb begin
-        if (select_write) begin
-            base_word = write_data_word;
-        end else if (select_delay) begin
-            base_word = delay_word;
-        end else begin
-            base_word = macro_read_data[update_macro];
+        base_word = ({64{select_write}} & write_data_word) | ({64{select_delay}} & delay_word);
+        for (int m = 0; m < 4; m++) begin
+            base_word = base_word | ({64{select_macro[m]}} & macro_read_data[m]);
         end
     end
 
@@ -143,7 +148,7 @@ module tbn_binner_bank
 
     assign next_word = update_half ? {next_record, base_word[31:0]} : {base_word[63:32], next_record};
 
-    // write: table word and list entry
+    // register the word and the entry
     logic        write_clk;
     logic        delay_clk;
     logic [24:0] write_index;

@@ -48,7 +48,7 @@ module tbn_binner_edge #(
         .gated_clk   (row_clk)
     );
 
-    // one tile step, and both together for the last lane
+    // keep the tile steps
     logic [STEP_WIDTH-1:0] step_x;
     logic [STEP_WIDTH-1:0] step_y;
     logic [STEP_WIDTH:0]   step_xy;
@@ -59,7 +59,7 @@ module tbn_binner_edge #(
         step_xy <= {step_x_in[STEP_WIDTH-1], step_x_in} + {step_y_in[STEP_WIDTH-1], step_y_in};
     end
 
-    // value at the current quad and at the first quad of its row
+    // step the value and the row value
     logic [VALUE_WIDTH-1:0] value;
     logic [VALUE_WIDTH-1:0] row_value;
     logic [VALUE_WIDTH-1:0] next_column_value;
@@ -90,7 +90,7 @@ module tbn_binner_edge #(
         end
     end
 
-    // tile tests, lanes in the order (0, 0), (1, 0), (0, 1), (1, 1)
+    // test each lane, in the order (0, 0), (1, 0), (0, 1), (1, 1)
     logic [VALUE_WIDTH-1:0] lane_offset [LANES];
     logic [VALUE_WIDTH-1:0] lane_value [LANES];
 

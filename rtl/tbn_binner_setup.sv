@@ -38,7 +38,7 @@ module tbn_binner_setup (
     localparam int OFFSET_WIDTH = 32;
     localparam int TREE_ROWS = 2 * GRADIENT_WIDTH + 3;
 
-    // rows left after each level of 3:2 compressors
+    // count the rows left after each level of 3:2 compressors
     function automatic int rows_after(input int rows);
         return 2 * (rows / 3) + rows % 3;
     endfunction
@@ -77,7 +77,7 @@ module tbn_binner_setup (
         return row;
     endfunction
 
-    // carry-save sum of gy * dy + gx * dx + corner terms, returned as {sum, carry}
+    // sum gy * dy + gx * dx and the corner terms as {sum, carry}
     function automatic logic [2*EDGE_WIDTH-1:0] edge_tree(
         input logic [GRADIENT_WIDTH-1:0] gradient_y,
         input logic [GRADIENT_WIDTH-1:0] delta_y,
@@ -130,8 +130,7 @@ module tbn_binner_setup (
         return {rows[0], rows[1]};
     endfunction
 
-    // capture: gradients of the three edges and the distances from each
-    // vertex to the first corner
+    // capture the gradients and corner distances of the three edges
     logic [23:0] vertex_x [EDGES];
     logic [23:0] vertex_y [EDGES];
 
@@ -179,7 +178,7 @@ module tbn_binner_setup (
         end
     end
 
-    // tree stage: one edge, its corner and the offset to the box origin
+    // select one edge for the tree
     logic [GRADIENT_WIDTH-1:0] edge_gradient_x;
     logic [GRADIENT_WIDTH-1:0] edge_gradient_y;
     logic [GRADIENT_WIDTH-1:0] edge_delta_x;
@@ -210,7 +209,7 @@ module tbn_binner_setup (
         end
     end
 
-    // box origin minus start quad, in two-tile steps
+    // offset the box origin from the start quad
     assign origin_offset = OFFSET_WIDTH'($signed(edge_gradient_x) * $signed(origin_quads_x))
         + OFFSET_WIDTH'($signed(edge_gradient_y) * $signed(origin_quads_y));
 
@@ -237,7 +236,7 @@ module tbn_binner_setup (
         tree_offset <= origin_offset;
     end
 
-    // carry-propagate stage, in units of 2^11 (1/8 pixel)
+    // add the rows, keeping units of 2^11 (1/8 pixel)
     logic [EDGE_WIDTH-1:0]  edge_value;
     logic [VALUE_WIDTH-1:0] offset_value;
 

@@ -50,7 +50,7 @@ module tbn_control
     input  logic             nonfinite_rejected,
     input  logic             polygon_dropped,
     input  logic             triangle_culled,
-    input  logic [2:0]       entries_written,
+    input  logic [3:0]       entries_written,
     input  logic             vertex_saturated
 );
 
@@ -131,7 +131,7 @@ module tbn_control
         .gated_clk   (limit_clk)
     );
 
-    config_t committed;
+    config_t     committed;
     logic [25:0] heap_limit;
     logic [23:0] clip_limit;
 
@@ -285,29 +285,28 @@ module tbn_control
     end
 
     // frame counters, in register-map order
-    logic [COUNTERS-1:0][2:0]  counter_step;
+    logic [COUNTERS-1:0][3:0]  counter_step;
     logic [COUNTERS-1:0][31:0] counters;
 
-    assign counter_step[0] = {2'b00, primitive_accepted};
-    assign counter_step[1] = {2'b00, triangle_binned};
-    assign counter_step[2] = {2'b00, clip_record_taken};
-    assign counter_step[3] = {1'b0, triangles_rejected};
-    assign counter_step[4] = {2'b00, nonfinite_rejected};
-    assign counter_step[5] = {2'b00, polygon_dropped};
-    assign counter_step[6] = {2'b00, triangle_culled};
+    assign counter_step[0] = 4'(primitive_accepted);
+    assign counter_step[1] = 4'(triangle_binned);
+    assign counter_step[2] = 4'(clip_record_taken);
+    assign counter_step[3] = 4'(triangles_rejected);
+    assign counter_step[4] = 4'(nonfinite_rejected);
+    assign counter_step[5] = 4'(polygon_dropped);
+    assign counter_step[6] = 4'(triangle_culled);
     assign counter_step[7] = entries_written;
 
     for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-        logic counter_clk;
+        logic        counter_clk;
+        logic [31:0] count;
 
         tbn_clock_gate u_counter_gate (
             .clk         (clk),
-            .enable      (counter_step[index] != 3'd0 || start_command || reset),
+            .enable      (counter_step[index] != 4'd0 || start_command || reset),
             .test_enable (scan_en),
             .gated_clk   (counter_clk)
         );
-
-        logic [31:0] count;
 
         always_ff @(posedge counter_clk) begin
             if (reset || start_command) begin

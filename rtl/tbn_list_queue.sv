@@ -42,7 +42,7 @@ module tbn_list_queue
     assign push_data = push_entry.strobe[0] ? {push_entry.data[31:26], push_entry.data[23:0]}
         : {push_entry.data[63:58], push_entry.data[55:32]};
 
-    // storage, one gated register per slot
+    // store each slot under its own gate
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
         logic        slot_clk;
         logic [24:0] stored_index;
@@ -73,7 +73,7 @@ module tbn_list_queue
         assign slot_low[slot] = stored_low;
     end
 
-    // pointers and count
+    // move the pointers
     assign pop_count = pop ? (pop_second ? 2'd2 : 2'd1) : 2'd0;
 
     always_ff @(posedge clk) begin
@@ -92,7 +92,7 @@ module tbn_list_queue
 
     assign free = 3'(DEPTH) - count;
 
-    // head and the entry behind it
+    // read the head and the entry behind it
     assign second_pointer = read_pointer + POINTER_WIDTH'(1);
     assign head_valid = count != 3'd0;
     assign second_valid = count > 3'd1;
@@ -120,7 +120,7 @@ module tbn_list_queue
                                    slot_low[second_pointer]);
     assign second.strobe = {{4{slot_high[second_pointer]}}, {4{slot_low[second_pointer]}}};
 
-    // checks
+    // check for overflow
     always_ff @(posedge clk) begin
         if (!reset) begin
             assert (!(push && count == 3'(DEPTH)));

@@ -44,7 +44,7 @@ module tbn_list_writer
 
     assign unused_controls = ^{frame_start, resume, end_walk_start, configuration};
 
-    // queues
+    // queue the entries of each bank
     logic [QUEUES-1:0]   head_valid;
     logic [QUEUES-1:0]   second_valid;
     entry_write_t        head [QUEUES];
@@ -73,14 +73,14 @@ module tbn_list_writer
             .pop_second   (pop[q] && pair[q])
         );
 
-        // two entries of one tile that fill an aligned word leave together
+        // pair two entries of one tile that fill an aligned word
         assign pair[q] = second_valid[q] && queue_head.word_index == queue_second.word_index
             && queue_head.strobe == 8'h0F && queue_second.strobe == 8'hF0;
         assign head[q] = queue_head;
         assign second_high[q] = queue_second.data[63:32];
     end
 
-    // credits
+    // count the credits
     logic [3:0] credits;
     logic       credit_available;
     logic       send;
@@ -97,7 +97,7 @@ module tbn_list_writer
 
     assign credits_full = credits == 4'(LW_CREDITS);
 
-    // round robin over the four queues and the clip records
+    // take turns among the queues and the clip records
     logic [2:0]          turn;
     logic [QUEUES-1:0]   ahead_of_record;
     logic                record_fire;
@@ -161,7 +161,7 @@ module tbn_list_writer
         end
     end
 
-    // write of the granted queue head
+    // form the write of the granted head
     entry_write_t granted;
     logic [63:0]  merged_data;
     logic [28:0]  word_address;
@@ -170,7 +170,7 @@ module tbn_list_writer
     assign merged_data = {second_high[queue_grant], granted.data[31:0]};
     assign word_address = configuration.list_base[31:3] + {4'd0, granted.word_index};
 
-    // output register
+    // register the port outputs
     logic output_clk;
 
     tbn_clock_gate u_output_gate (
@@ -202,7 +202,7 @@ module tbn_list_writer
 
     assign queues_empty = head_valid == '0;
 
-    // checks
+    // check the credit count
     always_ff @(posedge clk) begin
         if (!reset) begin
             assert (!(lw_credit && credits == 4'(LW_CREDITS) && !send));

@@ -80,9 +80,10 @@ module tbn_regs
         phase_address <= ahb_haddr[11:2];
     end
 
-    // The pin is sampled once, like the first stage of the reset
-    // synchronizer, to tell a transfer after its release from one during
-    // reset. A transfer after the release waits until the reset ends.
+    // Sample the pin once, like the first stage of the reset synchronizer,
+    // to tell a transfer after the release from one during the reset. A
+    // transfer after the release waits until the reset ends. reset_before
+    // keeps a stale sample from counting in the cycle in which the pin falls.
     logic pin_released;
     logic reset_before;
     logic releasing;

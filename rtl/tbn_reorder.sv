@@ -47,16 +47,24 @@ module tbn_reorder
     logic [ROB_SLOTS-1:0] slot_done;
     logic [PLACES-1:0]    place_full [ROB_SLOTS];
     logic [PLACES-1:0]    head_places;
+    logic [2:0]           head_lowest;
     logic                 head_free;
+
+    // output queue: the output register and a waiting register behind it
+    logic                 waiting_valid;
+    logic [127:0]         waiting_low;
+    logic [HIGH_BITS-1:0] waiting_high;
+    logic                 output_free;
+    logic                 promote;
 
     // reader state
     logic       first_pending;
-    logic       low_capture;
-    logic       load_pending;
+    logic       low_arrive;
+    logic       high_arrive;
     logic [7:0] second_address;
-    logic [2:0] head_lowest;
     logic       read_first;
     logic       read_second;
+    logic       reads_idle;
 
     // writer state
     logic                 bypass;
@@ -71,9 +79,6 @@ module tbn_reorder
     logic [7:0]   macro_address;
     logic [127:0] macro_write_data;
     logic [127:0] macro_read_data;
-    logic [127:0] low_half;
-    logic         output_load;
-    logic         output_free;
 
     assign next_slot = tail_slot;
     assign slot_available = reserved_count != 5'(ROB_SLOTS);
@@ -89,21 +94,26 @@ module tbn_reorder
         end
     end
 
-    // A triangle goes straight to the output when it is the next one in draw
-    // order: its slot is the oldest, nothing of that slot is stored or being
-    // read, and the output register is free by the next edge.
     assign output_free = !triangle_valid || triangle_ready;
-    assign bypass = event_valid && event_has_triangle && event_slot == head_slot && head_places == '0 && !first_pending && !load_pending && output_free;
+    assign promote = waiting_valid && output_free;
+    assign reads_idle = !first_pending && !low_arrive && !high_arrive;
+
+    // A triangle skips the macros when it is the next one in draw order: its
+    // slot is the oldest and nothing of that slot is stored or being read. It
+    // needs a free place in the output queue by the next edge.
+    assign bypass = event_valid && event_has_triangle && event_slot == head_slot && head_places == '0 && reads_idle && !(waiting_valid && !output_free);
     assign event_store = event_valid && event_has_triangle && !bypass;
     assign write_now = event_store || stage_valid;
 
-    // Writes win the single port. The second half of a read is issued only
-    // when the output register will be free as its data arrives.
-    assign read_first = !first_pending && head_places != '0 && !write_now;
-    assign read_second = first_pending && !load_pending && !write_now && output_free;
+    // Writes win the single port. A read fills the waiting register, so its
+    // first half is issued only when that register is free at the next edge.
+    assign read_first = !first_pending && head_places != '0 && !write_now && (output_free || (!waiting_valid && !high_arrive));
+    assign read_second = first_pending && !write_now;
 
-    // slot release once done and drained
-    assign head_free = reserved_count != 5'd0 && slot_done[head_slot] && head_places == '0 && !first_pending;
+    // Release the oldest slot once it is done and drained. The release may
+    // come with the second read of its last triangle, since that address is
+    // already held and the slot cannot be written again before the read.
+    assign head_free = reserved_count != 5'd0 && slot_done[head_slot] && head_places == '0 && (!first_pending || read_second);
 
     // slot pointers
     always_ff @(posedge clk) begin
@@ -149,12 +159,12 @@ module tbn_reorder
     always_ff @(posedge clk) begin
         if (reset) begin
             first_pending <= 1'b0;
-            low_capture <= 1'b0;
-            load_pending <= 1'b0;
+            low_arrive <= 1'b0;
+            high_arrive <= 1'b0;
         end else begin
             first_pending <= read_first || (first_pending && !read_second);
-            low_capture <= read_first;
-            load_pending <= read_second;
+            low_arrive <= read_first;
+            high_arrive <= read_second;
         end
     end
 
@@ -214,24 +224,13 @@ module tbn_reorder
         );
     end
 
-    // first half of a triangle read back
-    logic low_clk;
+    // output register, loaded from the waiting register, a read or an event
+    triangle_t read_triangle;
+    logic      output_load;
+    logic      output_clk;
 
-    tbn_clock_gate u_low_gate (
-        .clk         (clk),
-        .enable      (low_capture),
-        .test_enable (scan_en),
-        .gated_clk   (low_clk)
-    );
-
-    always_ff @(posedge low_clk) begin
-        low_half <= macro_read_data;
-    end
-
-    // output register
-    logic output_clk;
-
-    assign output_load = bypass || load_pending;
+    assign read_triangle = {macro_read_data[HIGH_BITS-1:0], waiting_low};
+    assign output_load = output_free && (waiting_valid || high_arrive || (bypass && !waiting_valid));
 
     tbn_clock_gate u_output_gate (
         .clk         (clk),
@@ -241,8 +240,10 @@ module tbn_reorder
     );
 
     always_ff @(posedge output_clk) begin
-        if (load_pending) begin
-            triangle <= {macro_read_data[HIGH_BITS-1:0], low_half};
+        if (waiting_valid) begin
+            triangle <= {waiting_high, waiting_low};
+        end else if (high_arrive) begin
+            triangle <= read_triangle;
         end else begin
             triangle <= event_triangle;
         end
@@ -256,6 +257,53 @@ module tbn_reorder
         end
     end
 
-    assign idle = reserved_count == 5'd0 && !triangle_valid;
+    // waiting register, in two halves because a read fills it one half at a time
+    logic waiting_event;
+    logic waiting_read;
+    logic low_clk;
+    logic high_clk;
+
+    assign waiting_event = bypass && (waiting_valid || !output_free);
+    assign waiting_read = high_arrive && !output_free;
+
+    tbn_clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (low_arrive || waiting_event),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+    );
+
+    tbn_clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (waiting_read || waiting_event),
+        .test_enable (scan_en),
+        .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+        if (low_arrive) begin
+            waiting_low <= macro_read_data;
+        end else begin
+            waiting_low <= event_triangle[127:0];
+        end
+    end
+
+    always_ff @(posedge high_clk) begin
+        if (waiting_read) begin
+            waiting_high <= macro_read_data[HIGH_BITS-1:0];
+        end else begin
+            waiting_high <= event_triangle[$bits(triangle_t)-1:128];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            waiting_valid <= 1'b0;
+        end else begin
+            waiting_valid <= waiting_event || waiting_read || (waiting_valid && !promote);
+        end
+    end
+
+    assign idle = reserved_count == 5'd0 && !triangle_valid && !waiting_valid && !high_arrive;
 
 endmodule

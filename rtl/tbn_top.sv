@@ -387,10 +387,9 @@ module tbn_top #(
     logic [7:0][31:0] snapshot_counters;
     logic [25:0]      snapshot_heap_next;
     logic             units_idle;
-    logic [2:0]       entry_count;
+    logic [3:0]       entry_count;
 
-    // The binner writes at most one entry a bank, so three bits hold the count
-    assign entry_count = 3'(entries_written);
+    assign entry_count = 4'(entries_written);
 
     assign units_idle = assembly_idle && clipper_idle && project_idle && setup_idle && reorder_idle && binner_idle;
 

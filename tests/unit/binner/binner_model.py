@@ -424,7 +424,11 @@ def check(name, directory):
         stats = None
         for words in block:
             if words[0] == "write":
-                address, data, strobe = int(words[2], 16), int(words[3], 16), int(words[4], 16)
+                try:
+                    address, data, strobe = int(words[2], 16), int(words[3], 16), int(words[4], 16)
+                except ValueError:
+                    failures.append(f"frame {number}: unknown write {' '.join(words[2:])}")
+                    continue
                 if strobe not in (0x0F, 0xF0, 0xFF) or address % 8:
                     failures.append(f"frame {number}: bad write {address:x} strobe {strobe:x}")
                     continue

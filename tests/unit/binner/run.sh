@@ -34,7 +34,12 @@ if ! iverilog -g2012 -o "$out/tb_binner.vvp" -s tb_binner $rtl $models "$here/tb
 fi
 
 # run every case against the reference lists
-for name in $($python "$here/binner_model.py" cases); do
+cases=$($python "$here/binner_model.py" cases)
+if [ -z "$cases" ]; then
+    echo "FAIL no cases from binner_model.py"
+    failed=$((failed + 1))
+fi
+for name in $cases; do
     case_dir=$out/$name
     mkdir -p "$case_dir"
     echo "case $name"
@@ -42,11 +47,12 @@ for name in $($python "$here/binner_model.py" cases); do
     if $python "$here/binner_model.py" generate "$name" "$case_dir" \
         && vvp -n "$out/tb_binner.vvp" +dir="$case_dir" > "$case_dir/sim.log" 2>&1 \
         && grep -q "bench finished with 0 errors" "$case_dir/sim.log" \
+        && ! grep -q "^ERROR" "$case_dir/sim.log" \
         && $python "$here/binner_model.py" check "$name" "$case_dir"; then
         echo "PASS $name"
         passed=$((passed + 1))
     else
-        grep -E "^error|finished" "$case_dir/sim.log" | head -5
+        grep -E "^error|^ERROR|finished" "$case_dir/sim.log" | head -5
         echo "FAIL $name"
         failed=$((failed + 1))
     fi

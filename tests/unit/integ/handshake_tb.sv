@@ -129,7 +129,7 @@ module handshake_tb;
     logic        primitive_accepted;
     logic        triangle_binned;
     logic [1:0]  triangles_rejected;
-    logic [2:0]  entries_written;
+    logic [3:0]  entries_written;
     logic        vertex_saturated;
 
     tbn_control u_control (
@@ -360,7 +360,7 @@ module handshake_tb;
         primitive_accepted = 1'b0;
         triangle_binned = 1'b0;
         triangles_rejected = 2'd0;
-        entries_written = 3'd0;
+        entries_written = 4'd0;
         vertex_saturated = 1'b0;
         frame_starts = 0;
         resumes = 0;
@@ -423,6 +423,9 @@ module handshake_tb;
     logic [25:0] limit_before;
     int          repeated;
     int          dropped;
+    int          snapshots;
+    realtime     first_snapshot_time;
+    realtime     snapshot_period;
 
     initial begin
         passed = 0;
@@ -435,6 +438,21 @@ module handshake_tb;
         power_up();
         check(hresp === 1'b0 && irq === 1'b0 && hreadyout === 1'b1, "bus outputs after reset");
         report("power-up");
+
+        // snapshot refresh period
+        $display("handshake: snapshot refresh period");
+        snapshots = 0;
+        repeat (1000) begin
+            @(posedge publish_request);
+            snapshots = snapshots + 1;
+            if (snapshots == 1) begin
+                first_snapshot_time = $realtime;
+            end
+        end
+        snapshot_period = ($realtime - first_snapshot_time) / (snapshots - 1);
+        $display("  one snapshot every %0.2f ns", snapshot_period);
+        check(snapshot_period < 25.0, "snapshot period above 25 ns");
+        report("snapshot period");
 
         // register map
         $display("handshake: register map, masks and zero-wait reads");
@@ -548,12 +566,12 @@ module handshake_tb;
         for (int index = 0; index < 5; index++) begin
             primitive_accepted = 1'b1;
             triangles_rejected = 2'd2;
-            entries_written = 3'd4;
+            entries_written = 4'd4;
             step_gpu();
         end
         primitive_accepted = 1'b0;
         triangles_rejected = 2'd0;
-        entries_written = 3'd0;
+        entries_written = 4'd0;
         heap_next = 26'h12_3456;
         vertex_saturated = 1'b1;
         step_gpu();

@@ -360,15 +360,15 @@ module reorder_tb;
         report("fan order");
 
         // next triangle of the oldest slot arrives while its stored one is read back
-        $display("reorder: event in the cycle that loads a stored triangle");
+        $display("reorder: event in the cycle that a stored triangle arrives from the macros");
         reset_unit();
-        for (int primitive_index = 0; primitive_index < 2; primitive_index++) begin
+        for (int primitive_index = 0; primitive_index < 3; primitive_index++) begin
             reserve <= 1'b1;
             plan_slot[primitive_index] = int'(next_slot);
             plan_sent[primitive_index] = 0;
-            plan_events[primitive_index] = primitive_index + 1;
+            plan_events[primitive_index] = primitive_index == 2 ? 2 : 1;
             for (int place = 0; place < PLACES; place++) begin
-                plan_has[primitive_index][place] = place <= primitive_index;
+                plan_has[primitive_index][place] = place < plan_events[primitive_index];
                 plan_data[primitive_index][place] = random_triangle(primitive_index, place);
             end
             step();
@@ -376,15 +376,21 @@ module reorder_tb;
         reserve <= 1'b0;
         expected[0] = plan_data[0][0];
         expected[1] = plan_data[1][0];
-        expected[2] = plan_data[1][1];
-        expected_total = 3;
-        send_event(0);
-        step();
-        clear_event();
-        step();
-        send_event(1);
-        step();
-        clear_event();
+        expected[2] = plan_data[2][0];
+        expected[3] = plan_data[2][1];
+        expected_total = 4;
+
+        // fill the output register and the waiting register, then store one
+        for (int primitive_index = 0; primitive_index < 3; primitive_index++) begin
+            send_event(primitive_index);
+            step();
+            clear_event();
+            step();
+        end
+        if (u_reorder.head_places == '0) begin
+            $display("  error: third triangle was not stored");
+            errors = errors + 1;
+        end
         repeat (4) step();
         triangle_ready <= 1'b1;
         #0.1;
@@ -395,19 +401,19 @@ module reorder_tb;
             step();
         end
         step();
-        if (!u_reorder.load_pending) begin
-            $display("  error: no stored triangle being loaded");
+        if (!u_reorder.high_arrive) begin
+            $display("  error: no stored triangle arriving from the macros");
             errors = errors + 1;
         end
-        send_event(1);
+        send_event(2);
         step();
         clear_event();
         repeat (10) step();
-        if (received != 3 || !idle) begin
-            $display("  error: received %0d of 3, idle %0b", received, idle);
+        if (received != 4 || !idle) begin
+            $display("  error: received %0d of 4, idle %0b", received, idle);
             errors = errors + 1;
         end
-        report("event during a stored load");
+        report("event during a read");
 
         // full buffer: slot_available falls at 21 reservations
         $display("reorder: all %0d slots reserved", ROB_SLOTS);

@@ -44,5 +44,24 @@ for bench in reorder_tb handshake_tb; do
     failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
 done
 
+# lint the whole block with every unit
+echo "== tbn_top: lint"
+packages=("$root/rtl/tbn_pkg.sv" "$root/rtl/tbn_fp_pkg.sv")
+units=()
+for file in "$root"/rtl/*.sv; do
+    case "$file" in
+        */tbn_pkg.sv | */tbn_fp_pkg.sv) ;;
+        *) units+=("$file") ;;
+    esac
+done
+if verilator --lint-only -Wall --top-module tbn_top "${packages[@]}" "${units[@]}" "$root"/tb/macros/*.sv "$here/ICGx1_ASAP7_75t_L.sv" >"$work/lint.log" 2>&1; then
+    echo "PASS tbn_top lint"
+    passed=$((passed + 1))
+else
+    grep -E '^%(Warning|Error)' "$work/lint.log" | head -n 20
+    echo "FAIL tbn_top lint, see $work/lint.log"
+    failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
