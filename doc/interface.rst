@@ -142,7 +142,7 @@ While ``gpu_rst_n`` is low:
 * ``vtx_ready``, ``prim_ready`` and ``lw_valid`` are low, from the first edge of ``gpu_clk`` after the pin falls and without waiting for that edge for the two ready outputs and ``lw_valid`` (they are gated by the asynchronously asserted synchronizer output).
 * Every batch, primitive and list entry inside the block is lost, the frame ends without DONE, and the credit counter returns to LW_CREDITS (8). The L2 side resets its own credit state with the same pin and returns no credit in that time.
 * The configuration copied by the last START is kept, but the next frame needs a new START.
-* STATUS.GPU_RESET reads 1 within three cycles of ``fab_clk``. Register writes complete as usual. A command written while ``gpu_rst_n`` is low is carried out when it rises.
+* STATUS.GPU_RESET reads 1 within three cycles of ``fab_clk``, and the counters read zero while it is set. Register writes complete as usual, but a command written while ``gpu_rst_n`` is low waits for the release and is carried out then, so a later shadow or CTRL write waits with it.
 * A command whose handshake is in progress when ``gpu_rst_n`` falls can be carried out a second time after the reset. Because the datapath is idle after its reset, only a repeated START has an effect, and it starts a new frame.
 
 While ``fab_rst_n`` is low:
@@ -150,6 +150,7 @@ While ``fab_rst_n`` is low:
 * The register port answers every transfer with OKAY and no wait state, reads return zero, and writes are ignored. ``irq`` is low.
 * IRQ_ENABLE and IRQ_STATUS are cleared. The shadow configuration registers keep their values and cannot be written.
 * The datapath keeps its configuration and finishes the frame in progress. A command whose handshake is in progress when ``fab_rst_n`` falls is carried out once or not at all.
+* The counters and status bits read zero until the first status copy after the release, about 20 ns later.
 * After the release, the first address phase is accepted in any cycle, including the first cycle after ``fab_rst_n`` rises, and is answered with wait states until the register file has left its reset. Each of DONE, HEAP_STOP and CLIP_STOP that holds at the release sets its IRQ_STATUS bit again.
 
 Batches and primitives
@@ -180,7 +181,7 @@ A FLUSH that arrives while the block is stopped drains only after RESUME. When t
    * - FLUSH
      - 1
      - nothing
-     - end the frame as above. Ignored when no frame is active.
+     - end the frame as above, after the clear if it comes during it. Ignored when no frame is active.
    * - RESUME
      - 2
      - HEAP_LIMIT, CLIP_LIMIT
@@ -362,7 +363,7 @@ Registers are 32 bits at word addresses. ``ahb_hsize`` is ignored and every acce
    * - 0x08
      - STATUS
      - R
-     - bit 0 ACTIVE, 1 DONE, 2 HEAP_STOP, 3 CLIP_STOP, 4 SATURATED, 5 GPU_RESET, 6 COMMAND_BUSY
+     - bit 0 ACTIVE (from START until DONE, the clear and the flush included), 1 DONE, 2 HEAP_STOP, 3 CLIP_STOP, 4 SATURATED, 5 GPU_RESET, 6 COMMAND_BUSY
    * - 0x0C
      - IRQ_ENABLE
      - RW

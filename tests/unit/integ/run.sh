@@ -54,7 +54,7 @@ for file in "$root"/rtl/*.sv; do
         *) units+=("$file") ;;
     esac
 done
-if verilator --lint-only -Wall --top-module tbn_top "${packages[@]}" "${units[@]}" "$root"/tb/macros/*.sv "$here/ICGx1_ASAP7_75t_L.sv" >"$work/lint.log" 2>&1; then
+if verilator --lint-only -Wall --top-module tbn_top "$here/lint.vlt" "${packages[@]}" "${units[@]}" "$root"/tb/macros/*.sv "$here/ICGx1_ASAP7_75t_L.sv" >"$work/lint.log" 2>&1; then
     echo "PASS tbn_top lint"
     passed=$((passed + 1))
 else
