@@ -119,7 +119,7 @@ module tbn_binner
     logic [1:0]  setup_edge;
     logic        setup_take;
     logic        walker_free;
-    logic        loading;
+    logic        walk_load;
     logic [4:0]  origin_qx_in;
     logic [4:0]  origin_qy_in;
     logic        two_point_in;
@@ -137,8 +137,8 @@ module tbn_binner
     assign corner_y_in = {16'd0, first_qy_in} << (12 + int'(configuration.tile_code));
 
     // The last edge of a triangle always enters the tree stage in its own
-    // cycle, because the loading walker takes the edge before it, so ready
-    // comes from registers only.
+    // cycle, because the edge before it always moves on to its holding
+    // register, so ready comes from registers only.
     assign triangle_ready = !clear_busy && (!capture_valid || capture_edge == 2'd2);
     assign capture = triangle_valid && triangle_ready;
     assign issue = capture_valid && (!setup_valid || setup_take);
@@ -182,13 +182,34 @@ module tbn_binner
         captured.two_point <= two_point_in;
     end
 
+    // keep the next triangle while its edges wait for the walker
+    logic        pending_clk;
+    logic        pending_load;
+    geometry_t   pending;
+    logic [31:0] pending_entry;
+
+    assign pending_load = capture_valid && capture_edge == 2'd2;
+
+    tbn_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (pending_load),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+        pending <= captured;
+        pending_entry <= captured_entry;
+    end
+
     // set up one edge a cycle
     logic [5:0]  origin_quads_x;
     logic [5:0]  origin_quads_y;
-    logic [40:0] value_start;
-    logic [40:0] value_origin;
-    logic [27:0] step_x;
-    logic [27:0] step_y;
+    logic [EDGES-1:0][40:0] value_start;
+    logic [EDGES-1:0][40:0] value_origin;
+    logic [EDGES-1:0][27:0] step_x;
+    logic [EDGES-1:0][27:0] step_y;
+    logic [1:0]             hold;
 
     assign origin_quads_x = captured.two_point ? {1'b0, captured.box_x_min[5:1]} - {1'b0, captured.start_qx} : 6'd0;
     assign origin_quads_y = captured.two_point ? {1'b0, captured.box_y_min[5:1]} - {1'b0, captured.start_qy} : 6'd0;
@@ -227,19 +248,24 @@ module tbn_binner
         .issue_edge     (capture_edge),
         .origin_quads_x (origin_quads_x),
         .origin_quads_y (origin_quads_y),
+        .hold           (hold),
         .value_start    (value_start),
         .value_origin   (value_origin),
         .step_x         (step_x),
         .step_y         (step_y)
     );
 
-    // The walker takes the first edge of a triangle when its last step
-    // leaves, and the other two in the next cycles.
-    assign setup_take = setup_valid && (setup_edge == 2'd0 ? walker_free : loading);
+    // Edges 0 and 1 move on to their holding registers at once. The walker
+    // takes all three when edge 2 leaves the tree, in the cycle of the last
+    // step of the triangle before.
+    assign hold[0] = setup_valid && setup_edge == 2'd0;
+    assign hold[1] = setup_valid && setup_edge == 2'd1;
+    assign setup_take = setup_valid && (setup_edge != 2'd2 || walker_free);
 
     // walk the three edges
     logic [EDGES-1:0][LANES-1:0] edge_inside;
     logic                        step_column;
+    logic                        step_double;
     logic                        step_row;
     logic                        to_origin;
     logic                        advance;
@@ -251,13 +277,14 @@ module tbn_binner
         ) u_edge (
             .clk          (clk),
             .scan_en      (scan_en),
-            .load         (setup_take && setup_edge == 2'(e)),
-            .value_start  (value_start),
-            .value_origin (value_origin),
-            .step_x_in    (step_x),
-            .step_y_in    (step_y),
+            .load         (walk_load),
+            .value_start  (value_start[e]),
+            .value_origin (value_origin[e]),
+            .step_x_in    (step_x[e]),
+            .step_y_in    (step_y[e]),
             .to_origin    (to_origin),
             .step_column  (step_column),
+            .step_double  (step_double),
             .step_row     (step_row),
             .lane_inside  (edge_inside[e])
         );
@@ -275,8 +302,6 @@ module tbn_binner
     logic [4:0]  quad_x_max;
     logic [4:0]  quad_y_min;
     logic [4:0]  quad_y_max;
-    logic        walk_load;
-    logic        walk_begin;
 
     assign quad_x_min = walk.box_x_min[5:1];
     assign quad_x_max = walk.box_x_max[5:1];
@@ -290,6 +315,10 @@ module tbn_binner
     logic       next_is_start;
     logic       next_is_last;
     logic       box_end;
+    logic       jump_column;
+    logic       jump_row;
+    logic [4:0] target_x;
+    logic [4:0] target_y;
 
     assign row_end = position_x == quad_x_max;
     assign next_x = row_end ? quad_x_min : position_x + 5'd1;
@@ -298,43 +327,42 @@ module tbn_binner
     assign next_is_start = walk.two_point && next_x == walk.start_qx && next_y == walk.start_qy;
     assign next_is_last = next_x == quad_x_max && next_y == quad_y_max;
 
+    // Step over a start quad later in the same row, so it costs no cycle.
+    // A start quad that opens a lower row (a box clamped above the grid) is
+    // visited again and skipped.
+    assign target_x = jump_row ? quad_x_min : (jump_column ? position_x + 5'd2 : next_x);
+    assign target_y = jump_row ? position_y + 5'd1 : next_y;
+
     // A start quad that comes last in raster order ends the walk one step early.
     assign last_step = !at_start && (box_end || (next_is_start && next_is_last));
 
-    assign walker_free = !walk_active && !loading || advance && last_step;
-    assign walk_load = setup_take && setup_edge == 2'd0;
-    assign walk_begin = setup_take && setup_edge == 2'd2;
+    assign walker_free = !walk_active || advance && last_step;
+    assign walk_load = setup_valid && setup_edge == 2'd2 && walker_free;
     assign to_origin = advance && at_start;
-    assign step_column = advance && !at_start && !last_step && !row_end;
-    assign step_row = advance && !at_start && !last_step && row_end;
+    assign step_column = advance && !at_start && !last_step && !row_end && !jump_row;
+    assign step_double = jump_column;
+    assign step_row = advance && !at_start && !last_step && (row_end || jump_row);
 
     always_ff @(posedge clk) begin
         if (restart) begin
             walk_active <= 1'b0;
-            loading <= 1'b0;
             end_mode <= 1'b0;
             at_start <= 1'b0;
         end else if (end_walk_start) begin
             walk_active <= 1'b1;
-            loading <= 1'b0;
             end_mode <= 1'b1;
             at_start <= 1'b0;
         end else begin
-            if (walk_begin) begin
+            if (walk_load) begin
                 walk_active <= 1'b1;
             end else if (advance && last_step) begin
                 walk_active <= 1'b0;
             end
-            if (walk_load) begin
-                loading <= 1'b1;
-            end else if (walk_begin) begin
-                loading <= 1'b0;
-            end
             if (walk_load || advance && last_step) begin
                 end_mode <= 1'b0;
             end
-            if (walk_begin) begin
-                at_start <= walk.two_point;
+            if (walk_load) begin
+                at_start <= pending.two_point;
             end else if (to_origin) begin
                 at_start <= 1'b0;
             end
@@ -360,12 +388,28 @@ module tbn_binner
             walk.box_y_max <= configuration.grid_height_m1;
             walk_entry <= 32'd0;
         end else begin
-            walk <= captured;
-            walk_entry <= captured_entry;
+            walk <= pending;
+            walk_entry <= pending_entry;
         end
     end
 
-    assign position_load = end_walk_start || walk_begin || to_origin || step_column || step_row;
+    assign position_load = end_walk_start || walk_load || to_origin || step_column || step_row;
+
+    // Mark the quad just left of the start quad when the walk moves onto it,
+    // so the jump over the start quad selects the walker's double step from
+    // a register and not after the position compares.
+    logic       start_last;
+    logic       start_row_end;
+    logic [4:0] arrive_x;
+    logic [4:0] arrive_y;
+    logic       arrive_before_start;
+
+    assign start_last = walk.start_qx == quad_x_max && walk.start_qy == quad_y_max;
+    assign start_row_end = walk.start_qx == quad_x_max;
+    assign arrive_x = to_origin ? quad_x_min : target_x;
+    assign arrive_y = to_origin ? quad_y_min : target_y;
+    assign arrive_before_start = walk.two_point && !start_last && arrive_x != quad_x_max
+        && arrive_x + 5'd1 == walk.start_qx && arrive_y == walk.start_qy;
 
     tbn_clock_gate u_position_gate (
         .clk         (clk),
@@ -375,18 +419,25 @@ module tbn_binner
     );
 
     always_ff @(posedge position_clk) begin
+        if (end_walk_start || walk_load) begin
+            jump_column <= 1'b0;
+            jump_row <= 1'b0;
+        end else begin
+            jump_column <= arrive_before_start && !start_row_end;
+            jump_row <= arrive_before_start && start_row_end;
+        end
         if (end_walk_start) begin
             position_x <= 5'd0;
             position_y <= 5'd0;
-        end else if (walk_begin) begin
-            position_x <= walk.two_point ? walk.start_qx : quad_x_min;
-            position_y <= walk.two_point ? walk.start_qy : quad_y_min;
+        end else if (walk_load) begin
+            position_x <= pending.two_point ? pending.start_qx : pending.box_x_min[5:1];
+            position_y <= pending.two_point ? pending.start_qy : pending.box_y_min[5:1];
         end else if (to_origin) begin
             position_x <= quad_x_min;
             position_y <= quad_y_min;
         end else begin
-            position_x <= next_x;
-            position_y <= next_y;
+            position_x <= target_x;
+            position_y <= target_y;
         end
     end
 
@@ -681,7 +732,7 @@ module tbn_binner
         end
     end
 
-    assign idle = !capture_valid && !setup_valid && !walk_active && !loading && update_valid == '0 && write_valid == '0
+    assign idle = !capture_valid && !setup_valid && !walk_active && update_valid == '0 && write_valid == '0
         && !clear_busy && !end_walk_busy && !heap_stopped && !reload_pending;
 
 endmodule

@@ -16,6 +16,7 @@ module tbn_binner_edge #(
     // walk
     input  logic             to_origin,
     input  logic             step_column,
+    input  logic             step_double,
     input  logic             step_row,
     output logic [LANES-1:0] lane_inside
 );
@@ -62,10 +63,13 @@ module tbn_binner_edge #(
     // step the value and the row value
     logic [VALUE_WIDTH-1:0] value;
     logic [VALUE_WIDTH-1:0] row_value;
+    logic [VALUE_WIDTH-1:0] column_step;
     logic [VALUE_WIDTH-1:0] next_column_value;
     logic [VALUE_WIDTH-1:0] next_row_value;
 
-    assign next_column_value = value + {{(VALUE_WIDTH - STEP_WIDTH - 1){step_x[STEP_WIDTH-1]}}, step_x, 1'b0};
+    assign column_step = step_double ? {{(VALUE_WIDTH - STEP_WIDTH - 2){step_x[STEP_WIDTH-1]}}, step_x, 2'b00}
+        : {{(VALUE_WIDTH - STEP_WIDTH - 1){step_x[STEP_WIDTH-1]}}, step_x, 1'b0};
+    assign next_column_value = value + column_step;
     assign next_row_value = row_value + {{(VALUE_WIDTH - STEP_WIDTH - 1){step_y[STEP_WIDTH-1]}}, step_y, 1'b0};
 
     // A two-point triangle keeps the box origin in the row value while

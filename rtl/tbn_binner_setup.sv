@@ -23,11 +23,14 @@ module tbn_binner_setup (
     input  logic [5:0]  origin_quads_x,
     input  logic [5:0]  origin_quads_y,
 
-    // edge values for the walk
-    output logic [40:0] value_start,
-    output logic [40:0] value_origin,
-    output logic [27:0] step_x,
-    output logic [27:0] step_y
+    // keep edges 0 and 1 until the walk takes the triangle
+    input  logic [1:0]  hold,
+
+    // edge values for the walk, edge 2 straight from the tree
+    output logic [2:0][40:0] value_start,
+    output logic [2:0][40:0] value_origin,
+    output logic [2:0][27:0] step_x,
+    output logic [2:0][27:0] step_y
 );
 
     localparam int EDGES = 3;
@@ -36,6 +39,7 @@ module tbn_binner_setup (
     localparam int FRACTION_BITS = 11;
     localparam int VALUE_WIDTH = EDGE_WIDTH - FRACTION_BITS;
     localparam int OFFSET_WIDTH = 32;
+    localparam int STEP_WIDTH = 28;
     localparam int TREE_ROWS = 2 * GRADIENT_WIDTH + 3;
 
     // count the rows left after each level of 3:2 compressors
@@ -237,20 +241,60 @@ module tbn_binner_setup (
     end
 
     // add the rows, keeping units of 2^11 (1/8 pixel)
-    logic [EDGE_WIDTH-1:0]  edge_value;
-    logic [VALUE_WIDTH-1:0] offset_value;
+    logic [EDGE_WIDTH-1:0]     edge_value;
+    logic [VALUE_WIDTH-1:0]    offset_value;
+    logic [VALUE_WIDTH-1:0]    tree_start;
+    logic [VALUE_WIDTH-1:0]    tree_origin;
 
     assign edge_value = tree_sum + tree_carry;
-    assign value_start = edge_value[EDGE_WIDTH-1:FRACTION_BITS];
+    assign tree_start = edge_value[EDGE_WIDTH-1:FRACTION_BITS];
     assign offset_value = {{(VALUE_WIDTH - OFFSET_WIDTH){tree_offset[OFFSET_WIDTH-1]}}, tree_offset} << (1 + int'(tile_code));
-    assign value_origin = value_start + offset_value;
-    assign step_x = {{3{tree_gradient_x[GRADIENT_WIDTH-1]}}, tree_gradient_x} << tile_code;
-    assign step_y = {{3{tree_gradient_y[GRADIENT_WIDTH-1]}}, tree_gradient_y} << tile_code;
+    assign tree_origin = tree_start + offset_value;
 
     // The walk moves in whole tiles, so the fraction below one tile never
     // changes the sign of a tile test.
     logic unused_fraction;
 
     assign unused_fraction = ^edge_value[FRACTION_BITS-1:0];
+
+    // scale the gradients to one tile
+    logic [STEP_WIDTH-1:0] tree_step_x;
+    logic [STEP_WIDTH-1:0] tree_step_y;
+
+    assign tree_step_x = {{(STEP_WIDTH - GRADIENT_WIDTH){tree_gradient_x[GRADIENT_WIDTH-1]}}, tree_gradient_x} << tile_code;
+    assign tree_step_y = {{(STEP_WIDTH - GRADIENT_WIDTH){tree_gradient_y[GRADIENT_WIDTH-1]}}, tree_gradient_y} << tile_code;
+
+    // hold edges 0 and 1 of the next triangle
+    for (genvar e = 0; e < EDGES - 1; e++) begin : g_hold
+        logic                   hold_clk;
+        logic [VALUE_WIDTH-1:0] hold_start;
+        logic [VALUE_WIDTH-1:0] hold_origin;
+        logic [STEP_WIDTH-1:0]  hold_step_x;
+        logic [STEP_WIDTH-1:0]  hold_step_y;
+
+        tbn_clock_gate u_hold_gate (
+            .clk         (clk),
+            .enable      (hold[e]),
+            .test_enable (scan_en),
+            .gated_clk   (hold_clk)
+        );
+
+        always_ff @(posedge hold_clk) begin
+            hold_start <= tree_start;
+            hold_origin <= tree_origin;
+            hold_step_x <= tree_step_x;
+            hold_step_y <= tree_step_y;
+        end
+
+        assign value_start[e] = hold_start;
+        assign value_origin[e] = hold_origin;
+        assign step_x[e] = hold_step_x;
+        assign step_y[e] = hold_step_y;
+    end
+
+    assign value_start[EDGES-1] = tree_start;
+    assign value_origin[EDGES-1] = tree_origin;
+    assign step_x[EDGES-1] = tree_step_x;
+    assign step_y[EDGES-1] = tree_step_y;
 
 endmodule

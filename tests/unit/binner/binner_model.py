@@ -100,6 +100,16 @@ def walk_order(triangle):
     return quads
 
 
+def walk_steps(triangle):
+    """Cycles of the walk: every quad once, and a start quad that opens a lower row twice."""
+    box_x_min, box_x_max, box_y_min, box_y_max = triangle["box"]
+    origin = (box_x_min >> 1, box_y_min >> 1)
+    last = (box_x_max >> 1, box_y_max >> 1)
+    start = triangle["start"]
+    revisit = triangle["has_start"] and start != origin and start != last and start[0] == origin[0]
+    return len(walk_order(triangle)) + (1 if revisit else 0)
+
+
 def entry_word(triangle):
     if triangle["fan"]:
         return (2 << 30) | (triangle["facing"] << 29) | (triangle["fan_position"] << 26) | triangle["tag"]
@@ -214,9 +224,10 @@ def quad_triangle(frame, tile_x0, tile_x1, tile_y0, tile_y1):
 
 
 def case_frames(name):
-    """Frames of a case, and bench settings (gap, credit delay, forward minimums)."""
+    """Frames of a case, and bench settings (gap, credit delay, forward minimums, rate limits)."""
     rng = random.Random(name)
-    settings = {"gap": 3, "credit_min": 1, "credit_max": 4, "forward_write": 0, "forward_delay": 0}
+    settings = {"gap": 3, "credit_min": 1, "credit_max": 4, "forward_write": 0, "forward_delay": 0,
+                "forward_write_across": 0, "forward_delay_across": 0}
     frames = []
 
     if name == "single":
@@ -227,7 +238,7 @@ def case_frames(name):
 
     elif name == "stream":
         # one-tile triangles back to back, within one quad each
-        settings.update(gap=0, credit_min=1, credit_max=1)
+        settings.update(gap=0, credit_min=1, credit_max=1, triangle_cycles=3.0)
         frame = Frame(32, 32, 0, 32, 0x0900_0000, 0x3FF_FFFF)
         tile = 1 << frame.shift
         for _ in range(200):
@@ -240,7 +251,7 @@ def case_frames(name):
 
     elif name == "sliver":
         # a long diagonal sliver, about one covered tile per quad
-        settings.update(gap=0, credit_min=1, credit_max=1)
+        settings.update(gap=0, credit_min=1, credit_max=1, idle_max=0)
         frame = Frame(64, 64, 0, 64, 0x0A00_0000, 0x3FF_FFFF)
         tile = 1 << frame.shift
         add_triangle(frame, [(100, 100), (64 * tile - 100, 32 * tile - 100), (64 * tile - 100, 32 * tile - 60)])
@@ -261,9 +272,8 @@ def case_frames(name):
         frames.append(frame)
 
     elif name == "r1_two_apart":
-        # One word hit by two triangles as close as the walk allows (the next
-        # triangle starts three cycles after the last step), and by the start
-        # and origin quads of one triangle one cycle apart.
+        # One word hit by short triangles in a row, and by the start and
+        # origin quads of one triangle one cycle apart.
         settings.update(gap=0, credit_min=1, credit_max=1, forward_write=1, forward_delay=1)
         frame = Frame(8, 4, 1, 8, 0x0800_0000, 0x3FF_FFFF)
         tile = 1 << frame.shift
@@ -278,6 +288,43 @@ def case_frames(name):
                                      (6 * tile - 20, top + 2 * tile - 20)])
                 add_triangle(frame, [(5 * tile + tile // 2, top + 20), (20, top + 2 * tile - 20),
                                      (6 * tile - 20, top + tile)])
+        frames.append(frame)
+
+    elif name == "r1_back_to_back":
+        # Three-quad triangles that follow each other with no idle cycle. The
+        # first quad of each hits the word of the last quad of the one before
+        # (tiles 4 and 0, or tile 4 twice), or the second quad hits it.
+        settings.update(gap=0, credit_min=1, credit_max=1, forward_write_across=1, forward_delay_across=1,
+                        idle_max=0)
+        frame = Frame(8, 4, 1, 8, 0x0B00_0000, 0x3FF_FFFF)
+        tile = 1 << frame.shift
+        for repeat in range(4):
+            for row in (0, 2):
+                top = row * tile
+                add_triangle(frame, quad_triangle(frame, 0, 5, row, row + 1))
+                add_triangle(frame, quad_triangle(frame, 0, 5, row, row + 1))
+                add_triangle(frame, [(2 * tile + tile // 2, top + 16), (16, top + tile // 2),
+                                     (6 * tile - 16, top + 2 * tile - 16)])
+                add_triangle(frame, [(4 * tile + tile // 2, top + 20), (20, top + 2 * tile - 20),
+                                     (6 * tile - 20, top + 2 * tile - 20)])
+        frames.append(frame)
+
+    elif name == "back_to_back":
+        # thin diagonals of 4 to 49 quads, so the walk never waits for setup
+        settings.update(gap=0, credit_min=1, credit_max=1, idle_max=0)
+        frame = Frame(48, 48, 0, 32, 0x0C00_0000, 0x3FF_FFFF)
+        tile = 1 << frame.shift
+        for _ in range(120):
+            width = rng.randrange(4, 13) * tile
+            height = rng.randrange(4, 13) * tile
+            left = rng.randrange(0, 48 * tile - width)
+            top = rng.randrange(0, 48 * tile - height)
+            thickness = rng.randrange(8, 48)
+            if rng.random() < 0.5:
+                vertices = [(left, top), (left + width, top + height), (left + width, top + height - thickness)]
+            else:
+                vertices = [(left + width, top), (left, top + height), (left + thickness, top + height)]
+            add_triangle(frame, vertices, rng)
         frames.append(frame)
 
     elif name == "same_tile":
@@ -351,8 +398,8 @@ def case_frames(name):
     return frames, settings
 
 
-CASES = ["single", "stream", "sliver", "r1_wide", "r1_two_apart", "same_tile", "random_small", "random_large",
-         "far_vertices", "slow_credits", "heap_stop", "two_frames", "end_only"]
+CASES = ["single", "stream", "sliver", "r1_wide", "r1_two_apart", "r1_back_to_back", "back_to_back", "same_tile",
+         "random_small", "random_large", "far_vertices", "slow_credits", "heap_stop", "two_frames", "end_only"]
 
 
 def signed24(value):
@@ -457,7 +504,7 @@ def check(name, directory):
             elif words[0] == "frame_done":
                 done = (int(words[1], 16), int(words[2]))
             elif words[0] == "forward":
-                forward = (int(words[1]), int(words[2]))
+                forward = tuple(int(word) for word in words[1:])
             elif words[0] == "stats":
                 stats = [int(word) for word in words[1:]]
 
@@ -477,18 +524,34 @@ def check(name, directory):
                             f"reference {[hex(s) for s in stops]}")
         if done is None or done != (heap_next, entries):
             failures.append(f"frame {number}: heap_next and entries {done}, reference {(heap_next, entries)}")
-        if forward is not None:
-            if forward[0] < settings["forward_write"] or forward[1] < settings["forward_delay"]:
-                failures.append(f"frame {number}: forwards {forward} below "
-                                f"{(settings['forward_write'], settings['forward_delay'])}")
+        minimums = (settings["forward_write"], settings["forward_delay"], settings["forward_write_across"],
+                    settings["forward_delay_across"])
+        if forward is None or len(forward) != len(minimums):
+            failures.append(f"frame {number}: no forward counts")
+        elif any(found < least for found, least in zip(forward, minimums)):
+            failures.append(f"frame {number}: forwards {forward} below {minimums}")
         print(f"  frame {number}: {len(frame.triangles)} triangles, {entries} entries, "
               f"{len(stops)} stops, {pairs} paired writes, forwards {forward}")
         if stats is not None and stats[2] > 0:
-            print(f"  frame {number}: first triangle to queue {stats[0]} cycles, to port {stats[1]} cycles, "
-                  f"{stats[2]} triangles accepted in {stats[3] + 1} cycles, {stats[4]} steps in {stats[5]} walk cycles")
+            first_queue, first_port, accepted, accept_span, steps, walk_cycles, loads, idle, step_span = stats
+            print(f"  frame {number}: first triangle to queue {first_queue} cycles, to port {first_port} cycles, "
+                  f"{accepted} triangles accepted in {accept_span + 1} cycles, {steps} steps in {walk_cycles} walk "
+                  f"cycles, {step_span} cycles from first to last step ({step_span / steps:.3f} a step), "
+                  f"{idle} idle cycles with a triangle waiting")
             latency = settings.get("latency")
-            if latency is not None and (stats[0], stats[1]) != latency:
-                failures.append(f"frame {number}: latency {stats[0]}, {stats[1]}, expected {latency}")
+            if latency is not None and (first_queue, first_port) != latency:
+                failures.append(f"frame {number}: latency {first_queue}, {first_port}, expected {latency}")
+            if loads != accepted:
+                failures.append(f"frame {number}: {loads} walks for {accepted} triangles")
+            expected_steps = sum(walk_steps(triangle) for triangle in frame.triangles)
+            if steps != expected_steps:
+                failures.append(f"frame {number}: {steps} walk steps, expected {expected_steps}")
+            if "idle_max" in settings and idle > settings["idle_max"]:
+                failures.append(f"frame {number}: walker idle for {idle} cycles with a triangle waiting")
+            triangle_cycles = accept_span / max(accepted - 1, 1)
+            if triangle_cycles > settings.get("triangle_cycles", triangle_cycles):
+                failures.append(f"frame {number}: {triangle_cycles:.3f} cycles a triangle, "
+                                f"limit {settings['triangle_cycles']}")
 
     for failure in failures[:10]:
         print("  " + failure)

@@ -3,7 +3,7 @@
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
-out=$repo/build/binner/unit
+out=${BINNER_UNIT_OUT:-$repo/build/binner/unit}
 python=${PYTHON:-python3}
 mkdir -p "$out"
 

@@ -154,19 +154,44 @@ module tb_binner;
     // checks inside the binner
     int forward_write;
     int forward_delay;
+    int forward_write_across;
+    int forward_delay_across;
     int entries_total;
+    int walk_number;
+
+    // number the walks, so a forward between two triangles can be told apart
+    always @(posedge clk) begin
+        if (reset || frame_start) begin
+            walk_number <= 0;
+        end else if (u_binner.walk_load) begin
+            walk_number <= walk_number + 1;
+        end
+    end
 
     for (genvar b = 0; b < 4; b++) begin : g_check
+        int update_number;
+        int previous_number;
+        int older_number;
+
         always @(posedge clk) begin
+            update_number <= walk_number;
+            previous_number <= update_number;
+            older_number <= previous_number;
             if (!reset && u_binner.g_bank[b].u_bank.update_valid) begin
                 if ((^u_binner.g_bank[b].u_bank.record) === 1'bx) begin
                     fail($sformatf("bank %0d updated an unknown record", b));
                 end
                 if (u_binner.g_bank[b].u_bank.select_write) begin
                     forward_write++;
+                    if (update_number != previous_number) begin
+                        forward_write_across++;
+                    end
                 end
                 if (u_binner.g_bank[b].u_bank.select_delay) begin
                     forward_delay++;
+                    if (update_number != older_number) begin
+                        forward_delay_across++;
+                    end
                 end
             end
             if (!reset && entry_valid[b] && (^entry[b]) === 1'bx) begin
@@ -237,6 +262,66 @@ module tb_binner;
             end
             if (u_binner.walk_active && !u_binner.end_mode) begin
                 walk_cycles <= walk_cycles + 1;
+            end
+        end
+    end
+
+    // The walker must take each triangle in the cycle of the previous last
+    // step, unless the tree was still setting it up: accepted at C, its
+    // three edges leave the tree at C + 4 at the earliest, and three cycles
+    // after the previous triangle left the tree.
+    longint accept_cycles [$];
+    longint previous_load;
+    longint previous_last_step;
+    longint earliest_load;
+    longint first_step;
+    longint last_step;
+    int     loads;
+    int     idle_waiting;
+
+    always @(posedge clk) begin
+        if (reset || frame_start) begin
+            accept_cycles.delete();
+            previous_load = -100;
+            previous_last_step = -100;
+            first_step = -1;
+            last_step = -1;
+            loads = 0;
+            idle_waiting = 0;
+        end else begin
+            if (!u_binner.walk_active && loads > 0 && accept_cycles.size() > 0) begin
+                idle_waiting++;
+            end
+            if (triangle_valid && triangle_ready) begin
+                accept_cycles.push_back(cycle);
+            end
+            if (u_binner.advance && !u_binner.end_mode) begin
+                if (first_step < 0) begin
+                    first_step = cycle;
+                end
+                last_step = cycle;
+                if (u_binner.last_step) begin
+                    previous_last_step = cycle;
+                end
+            end
+            if (u_binner.walk_load) begin
+                if (accept_cycles.size() == 0) begin
+                    fail("walker took a triangle that was not sent");
+                end else begin
+                    earliest_load = accept_cycles.pop_front() + 4;
+                    if (previous_load + 3 > earliest_load) begin
+                        earliest_load = previous_load + 3;
+                    end
+                    if (previous_last_step > earliest_load) begin
+                        earliest_load = previous_last_step;
+                    end
+                    if (cycle != earliest_load) begin
+                        fail($sformatf("walker took triangle %0d at cycle %0d, expected %0d", loads, cycle,
+                                       earliest_load));
+                    end
+                end
+                previous_load = cycle;
+                loads++;
             end
         end
     end
@@ -327,6 +412,8 @@ module tb_binner;
         limit_used = 0;
         forward_write = 0;
         forward_delay = 0;
+        forward_write_across = 0;
+        forward_delay_across = 0;
         @(posedge clk);
         frame_start <= 1'b1;
         @(posedge clk);
@@ -350,9 +437,11 @@ module tb_binner;
             @(posedge clk);
         end
         repeat (2) @(posedge clk);
-        $fdisplay(log_file, "forward %0d %0d", forward_write, forward_delay);
-        $fdisplay(log_file, "stats %0d %0d %0d %0d %0d %0d", first_queue - first_accept, first_port - first_accept,
-                  accepted, last_accept - first_accept, steps, walk_cycles);
+        $fdisplay(log_file, "forward %0d %0d %0d %0d", forward_write, forward_delay, forward_write_across,
+                  forward_delay_across);
+        $fdisplay(log_file, "stats %0d %0d %0d %0d %0d %0d %0d %0d %0d", first_queue - first_accept,
+                  first_port - first_accept, accepted, last_accept - first_accept, steps, walk_cycles, loads,
+                  idle_waiting, last_step - first_step + 1);
         $fdisplay(log_file, "frame_done %h %0d", heap_next, entries_total);
         $display("frame done after %0d cycles: %0d triangles, %0d writes, forwards %0d %0d",
                  cycle - start_cycle, triangle_count, writes_sent, forward_write, forward_delay);
