@@ -123,7 +123,7 @@ Fans are assembled after projection, so each vertex is projected once. Setup kee
 
 The reorder buffer has 21 slots of six triangles. Each triangle takes two 128-bit entries in the two 256x64 macros side by side, at entry ``slot * 12 + position * 2``. A slot is reserved when the primitive is accepted and freed when its last triangle has gone to the binner, so a primitive never waits for space inside the shared projection pipeline and the clipper cannot deadlock against it. A triangle whose slot is the oldest one outstanding bypasses the macros. A macro write has priority over a read, and a staging register holds the second half of a triangle being written.
 
-The binner computes each triangle's edge functions at the start quad and at the box origin, steps them by additions of shifted gradients, and tests the four tiles of a quad in one cycle. A covered tile is a read-modify-write of its 32-bit record in the tile table, described below. Its entries go to the list writer's queue of its bank, which merges two entries of one tile that fill an aligned word and sends one write a cycle under the credit count.
+The binner computes each triangle's edge functions at the start quad and at the box origin with one shared product tree, one edge a cycle, and steps them by additions of shifted gradients. The next triangle's edges wait in holding registers and are loaded in the cycle of the current triangle's last step, and the walk steps over the start quad when it reaches it, so a stream of large triangles takes one cycle a quad. The four tiles of a quad are tested in one cycle. A covered tile is a read-modify-write of its 32-bit record in the tile table, described below. Its entries go to the list writer's queue of its bank, which merges two entries of one tile that fill an aligned word and sends one write a cycle under the credit count.
 
 .. list-table:: Latency of an isolated unclipped triangle, ``gpu_clk`` cycles
    :header-rows: 1
@@ -140,12 +140,12 @@ The binner computes each triangle's edge functions at the start quad and at the 
      - 4
    * - reorder bypass
      - 1
-   * - binner: edge setup at the start quad, table read, update
-     - 5
+   * - binner: capture, edge setup on the shared tree, table read, update, queue write
+     - 7
    * - list queue and output register
      - 2
    * - total, ``prim_valid`` and ``prim_ready`` to the first ``lw_valid``
-     - about 31, limit 40
+     - 33 measured, limit 40
 
 Unit connections
 ----------------
