@@ -11,7 +11,7 @@ sys.path.insert(0, MODEL_DIRECTORY)
 
 import case_files
 import tbn_model as model
-from fp32 import from_float
+from fp32 import SIGN, fp_fma, fp_mul, fp_neg, fp_rcp, from_float, to_float
 
 DEFAULT_OUTPUT = os.path.join(os.path.dirname(MODEL_DIRECTORY), "tests", "cases")
 
@@ -147,6 +147,92 @@ def settle_limits(stimulus, kind, values):
     require(used < len(values), "%s limits run out" % kind)
     stimulus.limit_records = stimulus.limit_records[:used]
     return simulate(stimulus)
+
+
+# binary32 neighbours
+
+def number_line(bits):
+    """Place of a binary32 value among all values, with both zeros at 0."""
+    magnitude = bits & 0x7FFFFFFF
+    return -magnitude if bits & SIGN else magnitude
+
+
+def step(bits, count):
+    """The binary32 value count places above bits."""
+    place = number_line(bits) + count
+    return place if place >= 0 else -place | SIGN
+
+
+def normals_beside(target, scale, offset, side):
+    """Normalized coordinates whose screen value is closest to target, at or above it for side 1, below for -1."""
+    def above(place):
+        return number_line(fp_fma(step(0, place), scale, offset)) >= number_line(target)
+
+    # bisect for the place where the screen value passes the target
+    rising = not scale & SIGN
+    low = number_line(from_float((to_float(target) - to_float(offset)) / to_float(scale))) - (1 << 24)
+    high = low + (1 << 25)
+    require(above(low) != rising and above(high) == rising, "target %08x out of reach" % target)
+    while high - low > 1:
+        middle = (low + high) // 2
+        if above(middle) == rising:
+            high = middle
+        else:
+            low = middle
+
+    # the places on the asked side, nearest first
+    if (side > 0) == rising:
+        return [step(0, high + count) for count in range(64)]
+    return [step(0, low - count) for count in range(64)]
+
+
+def clip_coordinate(normal, w):
+    """Clip-space coordinate that gives exactly this normalized coordinate with w, or None."""
+    reciprocal = fp_rcp(w)
+    guess = from_float(to_float(normal) * to_float(w))
+    for count in (0, 1, -1, 2, -2, 3, -3):
+        coordinate = step(guess, count)
+        if fp_mul(coordinate, reciprocal) == normal:
+            return coordinate
+    return None
+
+
+def edge_coordinate(pixel, side, scale, offset, w):
+    """Clip-space coordinate that rounds onto the tile edge at pixel (side 1) or one step before it (side -1).
+
+    The screen value lies as close as it can to the rounding point, so that an
+    error in any low bit of the scale or offset moves the vertex to the other tile.
+    """
+    target = from_float(pixel - 1.0 / 512.0)
+    for normal in normals_beside(target, scale, offset, side):
+        coordinate = clip_coordinate(normal, w)
+        if coordinate is not None:
+            return coordinate
+    raise CaseError("no coordinate lands beside pixel %g" % pixel)
+
+
+def tie_significands(factor):
+    """Significands of w whose exact product with factor lies at or next to a rounding tie.
+
+    Returns (significand, rounds_up) pairs. The products lie 1 to 31 units
+    from a tie, exactly on a tie that rounds down to even, or one set bit
+    above such a tie. factor must have an odd significand.
+    """
+    significand = (factor & 0x7FFFFF) | 0x800000
+    found = []
+    for field, high in ((23, False), (24, True)):
+        tie = 1 << (field - 1)
+        targets = [(tie + distance, None) for distance in range(-31, 32) if distance != 0]
+        targets += [(tie, 0)] + [(tie + (1 << bit), 0) for bit in range(field - 1)]
+        for rounding, parity in targets:
+            width = field if parity is None else field + 1
+            value = rounding if parity is None else rounding | parity << field
+            modulus = 1 << width
+            first = value * pow(significand, -1, modulus) % modulus
+            for candidate in range(first, 1 << 24, modulus):
+                if candidate >= 1 << 23 and (significand * candidate >= 1 << 47) == high:
+                    found.append((candidate, rounding > tie))
+    return found
 
 
 # cases
@@ -592,6 +678,137 @@ def make_off_grid():
     return stimulus, simulate(stimulus)
 
 
+def make_boundary():
+    stimulus = Stimulus(seed=144, first_id=0x0E0000)
+    config = stimulus.configure(width=16, height=16, tile_code=0, block_entries=8,
+                                list_base=0x00500000, clip_base=0x00700000, cull=0,
+                                scale=(to_float(0x42805A5B), to_float(0xC280A5A5)),
+                                offset=(to_float(0x42803C3D), to_float(0x4280C3C3)),
+                                guard=(to_float(0x400BA353), to_float(0x3F866667)),
+                                near_w=to_float(0x3F005A5B))
+    rng = stimulus.random
+    view = stimulus.view
+
+    def inner():
+        w = rng.uniform(0.6, 3.0)
+        return view.position(rng.uniform(24.0, 104.0), rng.uniform(24.0, 104.0), w, rng.random())
+
+    def clip_space(x, y, w):
+        return (from_float(x * w), from_float(y * w), from_float(rng.random() * abs(w)), from_float(w))
+
+    # a corner on a tile edge in x and y, with the other two vertices beyond it
+    edges = [(pixel, side) for pixel in range(8, 128, 8) for side in (1, -1)]
+    for _ in range(2):
+        rows = list(edges)
+        rng.shuffle(rows)
+        for (column, column_side), (row, row_side) in zip(edges, rows):
+            w = from_float(rng.uniform(0.6, 3.0))
+            corner = (edge_coordinate(column, column_side, config.vp_scale_x, config.vp_offset_x, w),
+                      edge_coordinate(row, row_side, config.vp_scale_y, config.vp_offset_y, w),
+                      from_float(rng.random() * to_float(w)), w)
+            toward_x = 1 if column < 40 else -1 if column > 88 else rng.choice((1, -1))
+            toward_y = 1 if row < 40 else -1 if row > 88 else rng.choice((1, -1))
+            others = [view.position(column + toward_x * rng.uniform(3.0, 20.0), row + toward_y * rng.uniform(3.0, 20.0),
+                                    rng.uniform(0.6, 3.0), rng.random())
+                      for _ in range(2)]
+            stimulus.triangle([corner] + others)
+
+    # Guard-band vertices whose gx or gy product lies next to a rounding tie. A vertex lies on
+    # the band when its product rounds up and one place outside it when it rounds down, so a
+    # multiplier error that moves the band across the vertex changes the outcome.
+    for axis, factor in ((0, config.gb_x), (1, config.gb_y)):
+        for index, (significand, rounds_up) in enumerate(tie_significands(factor)):
+            w = (127 + index % 2) << 23 | (significand & 0x7FFFFF)
+            limit = fp_mul(factor, w)
+            edge = limit if rounds_up else step(limit, 1)
+            sign = SIGN if index % 4 >= 2 else 0
+            other = from_float(rng.uniform(-0.6, 0.6) * to_float(w))
+            x, y = (edge | sign, other) if axis == 0 else (other, edge | sign)
+            stimulus.triangle([(x, y, from_float(0.5 * to_float(w)), w), inner(), inner()])
+
+    # w on NEAR_W and one place below it
+    for w in (config.near_w, step(config.near_w, -1)) * 4:
+        vertex = (from_float(rng.uniform(-0.8, 0.8) * to_float(w)), from_float(rng.uniform(-0.8, 0.8) * to_float(w)),
+                  from_float(0.25), w)
+        stimulus.triangle([vertex, inner(), inner()])
+
+    # clipped edges that start exactly on the near or the left plane, so t is zero
+    for _ in range(4):
+        on_near = clip_space(rng.uniform(-0.8, 0.8), rng.uniform(-0.8, 0.8), to_float(config.near_w))
+        behind = clip_space(rng.uniform(-0.8, 0.8), rng.uniform(-0.8, 0.8), rng.uniform(-2.0, -0.5))
+        stimulus.triangle([on_near, behind, inner()])
+        w = from_float(rng.uniform(0.8, 2.5))
+        on_left = (fp_neg(fp_mul(config.gb_x, w)), from_float(rng.uniform(-0.8, 0.8) * to_float(w)), from_float(0.5), w)
+        far_left = clip_space(rng.uniform(-6.0, -3.0), rng.uniform(-0.8, 0.8), to_float(w))
+        stimulus.triangle([inner(), on_left, far_left])
+
+    # three vertices at or beyond x = w, x = -w, y = w or y = -w, rejected only when none is on the line
+    for axis in (0, 1):
+        for sign in (0, SIGN):
+            for beyond in (0, 1):
+                vertices = []
+                for index in range(3):
+                    w = rng.uniform(0.8, 2.5)
+                    line = step(from_float(w), beyond if index == 0 else rng.randint(1, 40000))
+                    other = from_float(rng.uniform(-0.8, 0.8) * w)
+                    x, y = (line | sign, other) if axis == 0 else (other, line | sign)
+                    vertices.append((x, y, from_float(0.5), from_float(w)))
+                stimulus.triangle(vertices)
+
+    result = simulate(stimulus)
+    outcomes = result.outcomes
+    require(outcomes.get(model.ACCEPT, 0) >= 80 and outcomes.get("emit", 0) >= 20, "boundary outcomes %r" % outcomes)
+    require(result.counters["REJECT_COUNT"] >= 4, "boundary rejects too few")
+    return stimulus, result
+
+
+def make_fan_queue():
+    stimulus = Stimulus(seed=155, first_id=0x0F0000)
+    config = stimulus.configure(width=64, height=64, tile_code=0, block_entries=16,
+                                list_base=0x01000000, clip_base=0x02000000, cull=0,
+                                scale=(256.0, -256.0), offset=(256.0, 256.0), guard=(1.0, 1.0))
+    rng = stimulus.random
+    view = stimulus.view
+
+    def corner_cut():
+        """A small triangle over a corner of the screen, clipped by two planes to a fan of three binned triangles."""
+        while True:
+            corner_x, corner_y = rng.choice((0.0, 512.0)), rng.choice((0.0, 512.0))
+            toward_x = 1.0 if corner_x == 0.0 else -1.0
+            toward_y = 1.0 if corner_y == 0.0 else -1.0
+            points = [(corner_x - toward_x * rng.uniform(4.0, 20.0), corner_y + toward_y * rng.uniform(2.0, 16.0)),
+                      (corner_x + toward_x * rng.uniform(2.0, 16.0), corner_y - toward_y * rng.uniform(4.0, 20.0)),
+                      (corner_x + toward_x * rng.uniform(16.0, 40.0), corner_y + toward_y * rng.uniform(16.0, 40.0))]
+            vertices = [view.position(px, py, rng.uniform(1.0, 3.0), rng.random()) for px, py in points]
+            triangle = [model.flush_vertex(vertex) for vertex in vertices]
+            outcome, planes = model.classify(config, triangle)
+            polygon = model.clip_polygon(config, triangle, planes) if outcome == model.CLIP else None
+            if polygon is None or len(polygon) < 5:
+                continue
+            screen = [model.project(config, vertex)[:2] for vertex in polygon]
+            fans = [model.Setup(config, [screen[0], screen[k + 1], screen[k + 2]]) for k in range(len(polygon) - 2)]
+            if all(not fan.culled for fan in fans):
+                return vertices
+
+    # Two long slivers hold the binner for about 2000 cycles, a small triangle
+    # fills the reorder output queue, and the fans behind it must be stored.
+    for group in range(4):
+        for start, end in (((2.0, 2.0), (510.0, 510.0)), ((510.0, 2.0), (2.0, 510.0))):
+            thickness = rng.uniform(1.0, 2.0)
+            points = [start, end, (start[0] + thickness, start[1])]
+            stimulus.triangle([view.position(px, py, rng.uniform(1.0, 2.0), rng.random()) for px, py in points])
+        for _ in range(2):
+            cx, cy = rng.uniform(64.0, 448.0), rng.uniform(64.0, 448.0)
+            stimulus.triangle([view.position(cx + rng.uniform(-6.0, 6.0), cy + rng.uniform(-6.0, 6.0)) for _ in range(3)])
+        for _ in range(4):
+            stimulus.triangle(corner_cut())
+        stimulus.end_batch(shuffle=group % 2 == 1)
+
+    result = simulate(stimulus)
+    require(result.counters["CLIP_COUNT"] == 16 and result.counters["CULL_COUNT"] == 0, "fan_queue counters %r" % result.counters)
+    return stimulus, result
+
+
 CASES = (
     ("workload", make_workload),
     ("four_tile", make_four_tile),
@@ -605,6 +822,8 @@ CASES = (
     ("clip_limit", make_clip_limit),
     ("top_walk", make_top_walk),
     ("off_grid", make_off_grid),
+    ("boundary", make_boundary),
+    ("fan_queue", make_fan_queue),
 )
 
 

@@ -1562,6 +1562,8 @@ module tbn_tb;
 
     task automatic test_clip();
         run_case("clip", plain_options());
+        run_case("fan_queue", plain_options());
+        run_case("boundary", plain_options());
     endtask
 
     task automatic test_random();
@@ -1985,7 +1987,30 @@ module tbn_tb;
         foreach (counter_names[index])
             reg_expect(REG_PRIM_COUNT + 12'(4 * index), expected_counter[counter_names[index]], "after fab_rst_n");
 
+        // both resets in test mode
+        note("--- resets with scan_mode high");
+        test_mode_resets();
+
         run_case(small_case, plain_options());
+    endtask
+
+    // In test mode each reset pin acts on its domain directly. IRQ_ENABLE gets a bit whose
+    // condition does not hold, so that the fabric reset must clear it without raising irq.
+    task automatic test_mode_resets();
+        bus_acquire();
+        bus_write(REG_IRQ_ENABLE, IRQ_CLIP_STOP);
+        @(posedge fab_clk);
+        #(DRIVE_DELAY);
+        scan_mode = 1'b1;
+        fab_reset_pulse(FAB_RESET_CYCLES, 0.47, 1'b1, 1'b1, 1'b0);
+        gpu_reset_pulse(GPU_RESET_CYCLES, 0.23, 1'b1, 1'b1);
+
+        // leave test mode once both synchronizers have released
+        repeat (4) @(posedge fab_clk);
+        #(DRIVE_DELAY);
+        scan_mode = 1'b0;
+        bus_release();
+        check_after_gpu_reset();
     endtask
 
     // Sweep one reset over every cycle of a START handshake, with an empty frame each time.
