@@ -19,22 +19,22 @@ First review
      - With 4 lanes, a box of tiles x 0 to 5 reads tile (4, 0) in the cycle in which tile (0, 0), in the other half of the same word, is written. A bypass that compares tile numbers takes the unknown read data and corrupts the pointer.
      - serious
      - Hazards are tracked by word address. The two updates in flight carry whole words and the newest is forwarded through a three-way select.
-     - unit bench ``tests/unit/binner`` (a box three quads wide from tx = 0, two triangles on one word two cycles apart), ``test=walk``, ``test=random``. The macro model returns an unknown word on a same-cycle read and write.
+     - unit bench ``tests/unit/binner`` cases ``r1_wide`` (boxes 6 to 16 tiles wide from tx = 0), ``r1_two_apart`` and ``r1_back_to_back`` (one word hit one and two cycles apart, across a triangle boundary), ``test=walk``, ``test=random``. The macro model returns an unknown word on a same-cycle read and write, and the unit bench fails on any same-word read and write. Passing.
    * - R2
      - A small triangle covering its four tiles needs four port writes, and dense coverage needs about two entries a quad, so one entry per write cannot reach the stated rates.
      - serious
      - Two entries of one tile that fill an aligned word leave as one write. The three rates are stated, the walk is measured on boxes the port can carry, and the port is named as the limit for dense coverage. The four-tile stream stays open (S5).
-     - ``test=workload`` (FIGURE tri_cycles), ``test=walk`` (FIGURE quad_cycles, dense_entries_per_cycle, four_tile_cycles)
+     - ``test=workload`` (tri_cycles 3.0), ``test=walk`` (quad_cycles 1.0 on thin diagonals, dense_entries_per_cycle 0.994, four_tile_cycles 4.023)
    * - R3
      - The second triangle of a full-screen quad on 8-pixel tiles started its raster walk 30 empty quads before its first covered one, so its first write came at about cycle 55 against 40.
      - serious
      - The walk starts at the quad of the topmost vertex in the grid, whose tile is always covered.
-     - ``test=latency`` (FIGURE first_write_cycles from the worse of an isolated small triangle and this case)
+     - ``test=latency`` (first_write_cycles 33, the worse of an isolated small triangle and this case)
    * - R4
      - A clock-gated credit counter kept its value through a synchronous reset, and ready fell one edge after the reset pin, so one transfer completed in reset.
      - serious
      - The synchronized reset is ORed into each gate enable of registers with a reset. ``vtx_ready``, ``prim_ready`` and ``lw_valid`` are gated by the asynchronously asserted synchronizer output.
-     - ``test=reset_gpu``, ``test=reset_both``, and the four-state reset simulation
+     - ``test=reset_gpu``, ``test=reset_both`` (ready and ``lw_valid`` checked low at every edge in reset and before the first). The four-state reset simulation is not written yet.
    * - R5
      - An AHB write to HEAP_LIMIT right after START landed inside the cycles in which the datapath copied the shadows, so a mixed value could be taken.
      - serious
@@ -49,12 +49,12 @@ First review
      - With NEAR_W = 1, v0 (x 5e7, w 1e8) and v1 (x 0, w -1), cancellation gives t = 1 and w = 0, and projection then gives a NaN.
      - serious
      - Interpolation starts from the endpoint nearer the plane, the plane coordinate is set exactly, and a non-finite or w < NEAR_W output drops the polygon and is counted.
-     - clip case with these vertices in ``test=clip``, unit bench ``tests/unit/clipper``
+     - case ``clip`` (these vertices in both windings) in ``test=clip``, unit bench ``tests/unit/clipper``. Passing.
    * - R8
      - With the 30% track cap, M6 gives about 3.3 ohm per square per net, and a one-dimensional estimate reads 6.3% of drop with M6 alone against 3%.
      - serious
      - Heaviest macros at the feed edges, M4 straps in the cell regions, a logic power budget, and IR measured with estimated power at the first placed database.
-     - IR estimate on the placed database (runs/)
+     - IR estimate on the placed database, see the runs table
    * - R9
      - ``vtx_last`` and ``prim_last`` inside the listed groups moved every later pin of the neighbour's order.
      - moderate
@@ -107,9 +107,9 @@ Second review
      - A stream of one-quad triangles that each cover all four tiles, in different quads, needs four writes a triangle, against three cycles.
      - serious
      - Still open. The list format keeps one list a tile, as the requirements state, so the port needs one write for each tile. The suggested pairing of horizontal tile lists would change the table to one record for two tiles. The rate is measured and listed.
-     - ``test=walk`` (FIGURE four_tile_cycles)
+     - ``test=walk`` (four_tile_cycles 4.023, listed as open)
    * - S6
      - A triangle with no vertex in the grid, (2000, 40), (40, 2000), (2000, 2000) on a 64 by 64 grid of 16-pixel tiles, tests 960 empty quads before its only covered tile, so its first write comes about 985 cycles after the primitive port.
      - serious
      - Still open. The specification states the bound for such triangles. A search for a covered start quad before the walk is not built.
-     - case ``off_grid`` in ``test=latency`` (FIGURE off_grid_first_write_cycles, reported)
+     - case ``off_grid`` in ``test=latency`` (off_grid_first_write_cycles 993, listed as open)
