@@ -1,0 +1,127 @@
+# Marjoram-TBN build
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+THREADS := 6
+
+BUILD := build/flow
+PLATFORM_DIR := build/platform/asap7_m7
+ORFS_WORK := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/tbn/base
+TBN_VERILOG ?= $(sort $(wildcard rtl/*.sv))
+SDC := constraints/tbn_func.sdc constraints/tbn_shift.sdc constraints/tbn_common.sdc
+FLOW_TCL := flow/common.tcl flow/settings.tcl
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS, so the list is given here.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(ORFS_WORK)) \
+	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	NUM_CORES=$(THREADS) \
+	VERILOG_FILES="$(abspath $(TBN_VERILOG))" \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	YOSYS_EXE=$(shell command -v yosys)
+
+RUN := $(OPENROAD) -no_init -threads $(THREADS) -exit
+
+# Run one stage script, keep its log, and show its own report lines
+define stage
+	@mkdir -p $(BUILD)/logs
+	@echo "stage $(1): $(RUN) flow/$(1).tcl"
+	@$(RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -25 $(BUILD)/logs/$(1).log; exit 1; }
+	@grep -E "^tbn:|^worst slack|^tns|^Design area|ERROR" $(BUILD)/logs/$(1).log || true
+endef
+
+# Run one check on a database and keep its log
+define check
+	@mkdir -p $(BUILD)/logs
+	@$(4) TBN_CHECK_DB=$(2) $(RUN) scripts/$(1).tcl > $(BUILD)/logs/$(1)$(3).log 2>&1; status=$$?; \
+	grep -E "^$(1):" $(BUILD)/logs/$(1)$(3).log || tail -5 $(BUILD)/logs/$(1)$(3).log; \
+	exit $$status
+endef
+
+.PHONY: all platform synth floorplan placed layout-checks check-floorplan grid-track-share \
+	ir-estimate ci-flow picture clean-flow
+
+all: placed layout-checks
+
+# Seven-layer platform
+platform: $(PLATFORM_DIR)/GENERATED
+
+$(PLATFORM_DIR)/GENERATED: scripts/reduce_platform.py
+	$(PYTHON) scripts/reduce_platform.py --target $(PLATFORM_DIR)
+
+# Synthesis
+synth: $(BUILD)/synth.odb
+
+$(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED flow/config.mk $(TBN_VERILOG) $(SDC)
+	@mkdir -p $(BUILD)/logs
+	@echo "synth: ORFS synthesis of $(words $(TBN_VERILOG)) files, log in $(BUILD)/logs/synth.log"
+	@$(ORFS) clean_synth > $(BUILD)/logs/synth.log 2>&1
+	@$(ORFS) synth >> $(BUILD)/logs/synth.log 2>&1 || { grep -hE "ERROR|error:" $(BUILD)/logs/synth.log \
+		$(ORFS_WORK)/logs/asap7/tbn/base/1_*.log | head; exit 1; }
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_WORK)/reports/asap7/tbn/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	@grep -E "Chip area for top module" $(BUILD)/synth_stat.txt
+
+# Own stages, each reading the database of the one before
+floorplan: $(BUILD)/pdn.odb
+placed: $(BUILD)/placed.odb
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.odb flow/floorplan.tcl $(FLOW_TCL)
+	$(call stage,floorplan)
+$(BUILD)/scan_swap.odb: $(BUILD)/floorplan.odb flow/scan_swap.tcl
+	$(call stage,scan_swap)
+$(BUILD)/tapcell.odb: $(BUILD)/scan_swap.odb flow/tapcell.tcl
+	$(call stage,tapcell)
+$(BUILD)/pdn.odb: $(BUILD)/tapcell.odb flow/pdn.tcl
+	$(call stage,pdn)
+$(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl $(SDC)
+	$(call stage,global_place)
+$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl
+	$(call stage,scan_stitch)
+$(BUILD)/repair.odb: $(BUILD)/scan_stitch.odb flow/repair.tcl
+	$(call stage,repair)
+$(BUILD)/placed.odb: $(BUILD)/repair.odb flow/detail_place.tcl
+	$(call stage,detail_place)
+
+# Project checks on the placed database
+layout-checks: check-floorplan grid-track-share ir-estimate
+
+check-floorplan: $(BUILD)/placed.odb
+	$(call check,check_floorplan,$<)
+grid-track-share: $(BUILD)/placed.odb
+	$(call check,grid_track_share,$<)
+ir-estimate: $(BUILD)/placed.odb
+	$(call check,ir_estimate,$<)
+
+# CI: synthesis through global placement, then the constraint, macro and supply checks
+ci-flow: $(BUILD)/scan_stitch.odb
+	$(call check,check_floorplan,$<,_global,TBN_UNLEGALIZED=1)
+	@mkdir -p $(BUILD)/logs
+	@for mode in func shift; do \
+		TBN_CHECK_DB=$< TBN_MODE=$$mode $(RUN) scripts/ci_flow_checks.tcl > $(BUILD)/logs/ci_flow_$$mode.log 2>&1; status=$$?; \
+		grep -E "^ci_flow_checks:" $(BUILD)/logs/ci_flow_$$mode.log || tail -5 $(BUILD)/logs/ci_flow_$$mode.log; \
+		if [ $$status -ne 0 ]; then exit 1; fi; \
+	done
+
+# Layout picture of the placed database
+picture: $(BUILD)/placed.odb
+	@echo 'read_db $<' > $(BUILD)/write_def.tcl
+	@echo 'write_def $(BUILD)/placed.def' >> $(BUILD)/write_def.tcl
+	$(RUN) $(BUILD)/write_def.tcl > $(BUILD)/logs/write_def.log 2>&1
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def=$(BUILD)/placed.def -rd out=runs/placed.png -rd width=900 \
+		-rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)"
+
+clean-flow:
+	rm -rf $(BUILD) $(PLATFORM_DIR)
+
+include verify.mk

@@ -1,0 +1,73 @@
+# Functional mode
+
+# Clocks
+create_clock -name gpu_clk -period 1250 [get_ports gpu_clk]
+create_clock -name fab_clk -period 2500 [get_ports fab_clk]
+set_clock_uncertainty -setup 38 [get_clocks {gpu_clk fab_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {gpu_clk fab_clk}]
+
+# Test controls. The layout flow sets tbn_test_free to leave them free, so that shift
+# paths are timed and repaired for hold together with the functional ones.
+if {![info exists ::tbn_test_free] || !$::tbn_test_free} {
+    # Scan enable is low in functional mode
+    set_case_analysis 0 [get_ports scan_en]
+    # Test mode is off in functional mode, so the reset synchronizers are not bypassed
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+source constraints/tbn_common.sdc
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set gpu_outside [at_mean_arrival gpu_clk]
+set fab_outside [at_mean_arrival fab_clk]
+
+# Vertex and primitive ports
+set stream_inputs [get_ports {vtx_valid vtx_last vtx_slot[*] vtx_pos[*] prim_valid prim_last prim_id[*] prim_slot0[*] prim_slot1[*] prim_slot2[*]}]
+set_input_delay {*}$gpu_outside -max 560 $stream_inputs
+set_input_delay {*}$gpu_outside -min 0 $stream_inputs
+set_output_delay {*}$gpu_outside -max 560 [get_ports {vtx_ready prim_ready}]
+set_output_delay {*}$gpu_outside -min 0 [get_ports {vtx_ready prim_ready}]
+
+# List-write port
+set list_outputs [get_ports {lw_valid lw_addr[*] lw_data[*] lw_strb[*]}]
+set_output_delay {*}$gpu_outside -max 625 $list_outputs
+set_output_delay {*}$gpu_outside -min 0 $list_outputs
+set_input_delay {*}$gpu_outside -max 500 [get_ports lw_credit]
+set_input_delay {*}$gpu_outside -min 0 [get_ports lw_credit]
+
+# AHB-Lite register port and interrupt
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+set_input_delay {*}$fab_outside -max 1000 $ahb_inputs
+set_input_delay {*}$fab_outside -min 0 $ahb_inputs
+set_output_delay {*}$fab_outside -max 1000 $ahb_outputs
+set_output_delay {*}$fab_outside -min 0 $ahb_outputs
+
+# Scan data pins, 40% of the chain clock's period
+set gpu_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set gpu_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$gpu_outside -max 500 $gpu_scan_in
+set_input_delay {*}$gpu_outside -min 0 $gpu_scan_in
+set_output_delay {*}$gpu_outside -max 500 $gpu_scan_out
+set_output_delay {*}$gpu_outside -min 0 $gpu_scan_out
+set_input_delay {*}$fab_outside -max 1000 [get_ports {scan_in[15]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fab_outside -max 1000 [get_ports {scan_out[15]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[15]}]
+
+# Resets
+
+# gpu_rst_n asserts asynchronously into its reset synchronizer, so like a crossing it gets
+# only a delay bound, of one gpu_clk period.
+set_max_delay 1250 -from [get_ports gpu_rst_n] -ignore_clock_latency
+
+# gpu_rst_n has no clock, so it has no hold relation.
+set_false_path -hold -from [get_ports gpu_rst_n]
+
+# fab_rst_n asserts asynchronously into its reset synchronizer, so like a crossing it gets
+# only a delay bound, of one fab_clk period.
+set_max_delay 2500 -from [get_ports fab_rst_n] -ignore_clock_latency
+
+# fab_rst_n has no clock, so it has no hold relation.
+set_false_path -hold -from [get_ports fab_rst_n]

@@ -1,0 +1,41 @@
+# Floorplan and power grid settings
+
+# Outline
+set tbn_utilization 0.53
+set tbn_utilization_limit 0.62
+set tbn_aspect 1.6
+set tbn_site_width 0.054
+set tbn_row_height 0.27
+set tbn_core_margin 0.0
+
+# Macro spacing, in um
+set tbn_halo 2.0
+set tbn_vertex_channel 12.0
+set tbn_reorder_channel 10.0
+set tbn_table_channel 14.0
+set tbn_binner_width 24.0
+set tbn_mouth_depth 4.0
+set tbn_edge_keepout 14.0
+
+# Pins on M5, in um
+set tbn_pin_layer M5
+set tbn_pin_pitch 0.48
+set tbn_pin_length 0.5
+
+# Power grid, widths and pitches in um
+set tbn_rail_pitch 0.54
+set tbn_m4_width 0.216
+set tbn_m4_pitch 3.78
+set tbn_m5_width 0.12
+set tbn_m5_pitch 5.4
+set tbn_m6_width 0.544
+set tbn_m6_pitch 4.736
+set tbn_m7_width 0.544
+set tbn_m7_pitch 9.472
+set tbn_v6_cut_pitch 0.078
+set tbn_supply_pin_length 1.0
+set tbn_track_share_limit 0.30
+
+# Placement
+set tbn_place_density 0.62
+set tbn_scan_chains 16

@@ -1,0 +1,37 @@
+Project checks on bad inputs
+============================
+
+Each project check was run once on a missing file and once on a damaged
+database or SDC, to see it fail. The damaged inputs were made by scratch
+scripts under ``build/flow/scratch/`` from the stand-in's placed database.
+Every run below exited with status 1.
+
+=======================  ===================================  =================================================
+Check                    Input                                What it reported
+=======================  ===================================  =================================================
+``check_floorplan``      no database                          ``FAIL no database at build/flow/scratch/none.odb``
+``check_floorplan``      VB1 turned to MX and moved 7 um      ``FAIL macro_legal``, ``FAIL vertex_buffers``,
+                         south, ``vtx_pos[3]`` and ``[4]``     ``FAIL keepouts`` (4,010 cells), ``FAIL
+                         swapped, ``scan_out[7]`` cut         north_order`` at ``vtx_pos[4]``, ``FAIL
+                                                              scan_chains`` (chain 7 does not reach
+                                                              ``scan_out[7]``)
+``grid_track_share``     no database                          ``FAIL no database``
+``grid_track_share``     M6 straps doubled, M7 removed        ``FAIL M6: 59.2%``, ``FAIL M7 carries no supply
+                                                              shape``
+``ci_flow_checks``       no SDC                               ``FAIL build/flow/scratch/none.sdc is missing``
+``ci_flow_checks``       ``vtx_valid`` misspelled,            ``FAIL func matches: get_ports vtx_valdi``,
+                         ``lw_credit`` without input delay,   ``FAIL func constrained`` (1 unconstrained
+                         one NAND2 supply pin cut             endpoint), ``FAIL func supply_pins``
+``ir_estimate``          no database                          ``FAIL no database``
+``ir_estimate``          supply pins removed                  ``FAIL VDD has no supply pins to feed it``
+=======================  ===================================  =================================================
+
+The name check in ``ci_flow_checks`` first tested only whether a whole
+``get_ports`` call returned nothing, so one misspelled name in a list of ten
+passed. It now queries each name of a list on its own.
+
+``ir_estimate`` also fails on the stand-in's placed database itself, whose
+drop is far above 21 mV (see the stand-in record). ``ci_flow_checks``
+judges the grid with ``check_power_grid -floorplanning`` before
+legalization, so a cut supply pin of a movable cell is caught by its own
+supply-pin item, as above, and not by the grid item.
