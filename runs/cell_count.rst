@@ -20,7 +20,7 @@ The full RTL at commit 0d6abed, with LANES = 4, was synthesized by ``make synth`
    cell_count: u_gpu_reset_sync           6
    cell_count: total                 123907
 
-The block comes out at 123,907 cells against the planned 50,000, with 15,389 flops. The floating-point units take most of it: projection holds a reciprocal, two multipliers, two FMAs and two fixed-point converters so that it projects one vertex a cycle, the classifier two multipliers, and the clipper an FMA and a divider with two polygon stores of eight vertices in flops. The binner's edge setup and its twelve edge walkers (three edges by four lanes, about 41 bits each) take most of its share.
+The block comes out at 123,907 cells against the planned 50,000, with about 15,000 flops (15,043 in the placed run). The floating-point units take most of it: projection holds a reciprocal, two multipliers, two FMAs and two fixed-point converters so that it projects one vertex a cycle, the classifier two multipliers, and the clipper an FMA and a divider with two polygon stores of eight vertices in flops. The binner's edge setup and its twelve edge walkers (three edges by four lanes, about 41 bits each) take most of its share.
 
 LANES stays at 4. The lanes are a part of ``u_binner`` only, so LANES = 2 would remove a few thousand cells and leave the block above 115,000, and it would halve the walk rate. No value from 2 to 8 comes near 50,000, so the count is recorded as it is and nothing is padded or cut. Only LANES = 4 is implemented and tested; the binner's parameter does not yet build correctly for 2 or 8. The sign-off limit on synthesized size (1.5 times the locked ceiling of 100,000 cells) still holds.
 

@@ -1,8 +1,8 @@
 # Static IR drop estimate
 
 # Run from the project root: TBN_CHECK_DB=build/flow/placed.odb openroad -no_init -exit scripts/ir_estimate.tcl
-# Cell power is estimated by the timer at the typical corner from default activities, and each
-# macro draws its full-rate figure. The grid is fed only at its own pins, the M6 strap ends.
+# Cell power comes from scripts/ir_power.tcl, and each macro draws its full-rate figure.
+# The grid is fed only at its own pins, the M6 strap ends.
 
 source flow/common.tcl
 set database [expr {[info exists ::env(TBN_CHECK_DB)] ? $::env(TBN_CHECK_DB) : "$tbn_build/placed.odb"}]
@@ -14,33 +14,52 @@ if {![file exists $database]} {
 file mkdir $folder
 set supply 0.7
 set limit [expr {0.03 * $supply}]
-set activity 0.1
 set macro_watts {fakeram_256x128 3.2e-3 fakeram_256x64 1.8e-3 fakeregfile_128x64 1.2e-3}
 
-# Load the typical corner
-foreach file [tbn_libraries TT] { read_liberty $file }
+# Read the cell powers; no Liberty is read, so every instance draws exactly what it is given
+set powers $folder/power.tsv
+if {![file exists $powers] || [file mtime $powers] < [file mtime $database]} {
+    puts "ir_estimate: FAIL no cell powers for this database in $powers (run scripts/ir_power.tcl)"
+    exit 1
+}
 read_db $database
-puts "ir_estimate: reading $database"
-set ::env(MIN_ROUTING_LAYER) M2
-set ::env(MAX_ROUTING_LAYER) M7
-set ::env(MIN_CLK_ROUTING_LAYER) M4
-source $tbn_platform/setRC.tcl
-read_sdc constraints/tbn_func.sdc
-estimate_parasitics -placement
-
-# Estimate the cell power
-set_power_activity -input -activity $activity
-report_power
+puts "ir_estimate: reading $database and $powers"
 set block [ord::get_db_block]
+set watts {}
+set stream [open $powers]
+while {[gets $stream line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign [split $line \t] name value
+    dict set watts $name $value
+}
+close $stream
+
+# Give each instance its power, each macro its full-rate figure
+set cells_on [expr {![info exists ::env(TBN_IR_CELLS)] || $::env(TBN_IR_CELLS) ne "none"}]
+set cell_total 0.0
 set macro_total 0.0
+set missing 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
     if {[dict exists $macro_watts $master]} {
-        psm::set_inst_power $inst [sta::cmd_scene] [dict get $macro_watts $master]
-        set macro_total [expr {$macro_total + [dict get $macro_watts $master]}]
+        set value [dict get $macro_watts $master]
+        set macro_total [expr {$macro_total + $value}]
+    } elseif {[dict exists $watts $name]} {
+        set value [expr {$cells_on ? [dict get $watts $name] : 0.0}]
+        set cell_total [expr {$cell_total + $value}]
+    } else {
+        if {![string match TAP* $master]} { incr missing }
+        continue
     }
+    psm::set_inst_power $inst [sta::cmd_scene] $value
 }
-puts [format "ir_estimate: macros draw %.1f mW at full rate" [expr {1e3 * $macro_total}]]
+puts [format "ir_estimate: macros draw %.1f mW at full rate, cells %.1f mW%s" [expr {1e3 * $macro_total}] [expr {1e3 * $cell_total}] \
+    [expr {$cells_on ? "" : " (left out)"}]]
+if {$missing} {
+    puts "ir_estimate: FAIL $missing cells have no power in $powers"
+    exit 1
+}
 
 # Check that the grid is fed only at its pins
 foreach name {VDD VSS} {
@@ -76,17 +95,6 @@ proc worst_drop {file nominal} {
 # Solve each rail; with TBN_IR_CELLS=none the macros draw alone
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
-set cells_on [expr {![info exists ::env(TBN_IR_CELLS)] || $::env(TBN_IR_CELLS) ne "none"}]
-if {!$cells_on} {
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} { psm::set_inst_power $inst [sta::cmd_scene] 1e-15 }
-    }
-    puts "ir_estimate: cells left out, macros alone"
-} else {
-    # design_power gives {internal switching leakage total} for all, then sequential, combinational, clock, macro and pad
-    set groups [sta::design_power [sta::cmd_scene]]
-    puts [format "ir_estimate: cells draw %.1f mW at %.2f input activity" [expr {1e3 * ([lindex $groups 3] - [lindex $groups 19])}] $activity]
-}
 set failed 0
 foreach name {VDD VSS} nominal [list $supply 0.0] {
     set file $folder/$name.voltage.csv
