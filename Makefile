@@ -47,7 +47,7 @@ define check
 endef
 
 .PHONY: all platform synth floorplan placed layout-checks check-floorplan grid-track-share \
-	ir-estimate ci-flow picture clean-flow
+	ir-estimate worst-paths cell-count ci-flow picture clean-flow
 
 all: placed layout-checks
 
@@ -100,7 +100,16 @@ check-floorplan: $(BUILD)/placed.odb
 grid-track-share: $(BUILD)/placed.odb
 	$(call check,grid_track_share,$<)
 ir-estimate: $(BUILD)/placed.odb
+	$(call check,ir_power,$<)
 	$(call check,ir_estimate,$<)
+
+# Worst setup paths at placement, for the RTL
+worst-paths: $(BUILD)/placed.odb
+	$(call check,worst_paths,$<)
+
+# Synthesized cells by unit
+cell-count: $(BUILD)/synth.odb
+	$(call check,cell_count,$<,,TBN_DB=$<)
 
 # CI: synthesis through global placement, then the constraint, macro and supply checks
 ci-flow: $(BUILD)/scan_stitch.odb

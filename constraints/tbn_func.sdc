@@ -58,16 +58,21 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 
+# The reset pins get an input delay only so that their paths have a start point. The
+# bounds below replace the clock relation on every path from them.
+set_input_delay {*}$gpu_outside 0 [get_ports gpu_rst_n]
+set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
+
 # gpu_rst_n asserts asynchronously into its reset synchronizer, so like a crossing it gets
 # only a delay bound, of one gpu_clk period.
 set_max_delay 1250 -from [get_ports gpu_rst_n] -ignore_clock_latency
 
-# gpu_rst_n has no clock, so it has no hold relation.
+# gpu_rst_n is asynchronous to both clocks, so it has no hold relation.
 set_false_path -hold -from [get_ports gpu_rst_n]
 
 # fab_rst_n asserts asynchronously into its reset synchronizer, so like a crossing it gets
 # only a delay bound, of one fab_clk period.
 set_max_delay 2500 -from [get_ports fab_rst_n] -ignore_clock_latency
 
-# fab_rst_n has no clock, so it has no hold relation.
+# fab_rst_n is asynchronous to both clocks, so it has no hold relation.
 set_false_path -hold -from [get_ports fab_rst_n]

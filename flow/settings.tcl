@@ -33,7 +33,7 @@ set tbn_m6_pitch 4.736
 set tbn_m7_width 0.544
 set tbn_m7_pitch 9.472
 set tbn_v6_cut_pitch 0.078
-set tbn_supply_pin_length 1.0
+set tbn_supply_pin_length 5.5
 set tbn_track_share_limit 0.30
 
 # Placement

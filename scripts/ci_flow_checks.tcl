@@ -56,7 +56,7 @@ source $tbn_platform/setRC.tcl
 estimate_parasitics -placement
 with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
 set lines [lmap line [split $report \n] { if {[string trim $line] eq ""} continue; set line }]
-verdict constrained [expr {![llength $lines]}] [expr {[llength $lines] ? "[lindex $lines 0] ([llength $lines] lines)" : "no unconstrained endpoint"}]
+verdict constrained [expr {![llength $lines]}] [expr {[llength $lines] ? [join [lmap line [lrange $lines 0 3] { string trim $line }] "; "] : "no unconstrained endpoint"}]
 with_output_to_variable report { check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks }
 set lines [lmap line [split $report \n] { if {[string trim $line] eq ""} continue; set line }]
 verdict setup [expr {![llength $lines]}] [expr {[llength $lines] ? "[lindex $lines 0] ([llength $lines] lines)" : "clocks, loops and generated clocks clean"}]
