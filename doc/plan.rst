@@ -241,6 +241,115 @@ The update is a read, then the compare and increment in the next cycle, then the
 
 The heap stop is decided before a step is issued. The binner compares HEAP_NEXT, plus the worst-case blocks of the steps in flight and the tiles of the new step, with HEAP_LIMIT. When that bound passes the limit it waits for the steps in flight to finish, and then stops only if the exact HEAP_NEXT plus the new step passes it. The stop point therefore depends only on the triangles and the limits, never on timing.
 
+Floorplan
+---------
+
+The outline is sized from the synthesized netlist. Every DFFHQN flop is
+counted as the SDFH scan flop that replaces it (0.0729 um2 more at x1), the
+cells and the 20 macros are added, and the sum is divided by the starting
+utilization of 53%. The aspect is 1.6:1 with the long edges north and south.
+The height is rounded up to a multiple of 2.16 um, the least common multiple
+of the 0.27 um row and the 48 nm M4 track pitch, so that a macro flush with
+the north or south edge has its M4 pins on tracks. The width is rounded up
+to the 54 nm site.
+
+==========================================  ==============
+Item                                        Value
+==========================================  ==============
+cells at synthesis                          15,815 um2
+scan flops in place of 15,385 plain ones    +1,122 um2
+20 macros                                   8,708 um2
+core area at 53%                            48,386 um2
+core (width by height)                      276.588 by 174.960 um
+==========================================  ==============
+
+The planned netlist of about 50,000 cells and 7,500 um2 would give a core of
+about 221 by 138 um. The synthesized RTL is twice that, so the outline
+follows it until the RTL shrinks. Rows within 0.77 um of the north and south
+edges are removed, because their outer rails would lie half outside the die
+or under the pins and get no vias.
+
+The macros are placed by the floorplan stage from their master names, in the
+order of their instance names. All their pins are on M4 at one edge, the
+west edge in R0, so each pair faces a shared channel with one macro in MY.
+
+=====================  ===========  ========================  =======================================
+Macros                 Orientation  Lower left (um)           Rule
+=====================  ===========  ========================  =======================================
+VB0 (256x128)          MY           (0, 90.96)                flush with the west and north edges
+VB1 (256x128)          R0           (28.728, 90.96)           12 um channel east of VB0
+RB0 (256x64)           MY           (147.636, 64.80)          centred in height, east of centre
+RB1 (256x64)           R0           (174.366, 64.80)          10 um channel east of RB0
+tile table column 0    MY           (215.136, 0)              14 um channel to column 1
+tile table column 1    R0           (237.502, 0)              back to back with column 2
+tile table column 2    MY           (245.862, 0)              14 um channel to column 3
+tile table column 3    R0           (268.228, 0)              flush with the east and south edges
+=====================  ===========  ========================  =======================================
+
+Each column holds one bank, macros 0 and 1 abutted from the south edge and
+macros 2 and 3 abutted from 69.12 um, the next multiple of 2.16 um, so every
+macro has its pins on M4 tracks. The column is 136.32 um tall.
+
+A channel must hold the logic that serves its macros and room for five hold
+buffers on each macro input (BUFx2, 0.0729 um2), at a local density of 60%,
+inside two 2 um halos.
+
+==================  ============  ==========  ===========  ===========  ===========
+Channel             Macro inputs  Hold room   Logic        Needed       Chosen
+==================  ============  ==========  ===========  ===========  ===========
+vertex buffers      2 x 139       101 um2     64 um2       7.3 um       12 um
+reorder buffers     2 x 75        55 um2      47 um2       8.0 um       10 um
+tile table, each    8 x 146       426 um2     200 um2      11.8 um      14 um
+==================  ============  ==========  ===========  ===========  ===========
+
+The vertex channel is wider than needed, because the whole vertex word
+crosses it twice, once as write data and once as read data. The binner lanes
+and list queues take a 24 um band between the reorder pair and the tile
+table, under the list-write pins. A placement blockage covers the space above
+the tile table when it is narrower than 14 um, and soft blockages 4 um deep
+keep logic out of the mouths of the five channels.
+
+Pins
+----
+
+The north pins sit on M5 at a pitch of 0.48 um (ten tracks) in the order of
+the interface tables, bit 0 at the west. The vertex group starts 1 um from the
+west corner, the list-write group ends 1 um west of the tile table, and the
+primitive group is centred between them. On the south edge ``gpu_clk`` is at
+the middle, the AHB, interrupt and scan pins to its west and the resets and
+``fab_clk`` to its east.
+
+Power grid
+----------
+
+Supply enters only through pins at the west and east ends of the M6 straps.
+
+=====  =========  =========  ===========  ====================================
+Layer  Width      Pitch      Track share  Role
+=====  =========  =========  ===========  ====================================
+M1/M2  0.018 um   0.54 um    rails        followpins on every row
+M4     0.216 um   3.78 um    20.3%        in standard-cell regions, centred on
+                                          a rail of its own net
+M5     0.12 um    5.4 um     10.7%        down to the rails and the macros'
+                                          M4 supply pins
+M6     0.544 um   4.736 um   29.6%        full width, the only supply pins
+M7     0.544 um   9.472 um   14.5%        north to south across M6
+=====  =========  =========  ===========  ====================================
+
+A 0.544 um M6 strap, the widest in the layer's width table, keeps every track
+whose centre lies within 0.272 + 0.072 + 0.016 = 0.360 um of its own centre,
+which is 11 tracks at the 64 nm pitch. VDD and VSS take 22 tracks a period,
+so 30% allows a period of at least 73.3 tracks. The grid uses 74 tracks,
+4.736 um, or 29.7% (29.6% measured over the die). M7 runs at twice that pitch.
+An M4 strap of 0.216 um keeps 8 tracks of 48 nm, and seven rail pairs
+(3.78 um) give 20.3%. The V6 arrays use a cut pitch of 78 nm, since the
+default arrays break the 45 nm V6 spacing.
+
+IR drop
+-------
+
+The drop is estimated on the placed database by ``scripts/ir_power.tcl`` and ``scripts/ir_estimate.tcl``, with the supply fed only at the M6 strap ends. The macros alone drop about 15 mV of the 21 mV allowed (3% of 0.7 V). Every further mW of cell power adds about 1.07 mV, which matches a one-dimensional estimate of M6 alone (0.92 mV per mW), so M6 carries nearly all of the current. The limit therefore leaves about 5 mW for the cells, against about 256 mW at a default activity of 0.1. Doubling the M4 straps in the cell regions lowered the drop by 8% in a trial. This target is open, and its measured attempts are recorded in the runs (Static IR estimate at placement).
+
 Verification
 ------------
 
