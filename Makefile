@@ -68,6 +68,7 @@ $(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED flow/config.mk $(TBN_VERILOG) $(SD
 		$(ORFS_WORK)/logs/asap7/tbn/base/1_*.log | head; exit 1; }
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	mkdir -p $(BUILD)/synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth/1_synth.v
 	cp $(ORFS_WORK)/reports/asap7/tbn/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	@grep -E "Chip area for top module" $(BUILD)/synth_stat.txt
 

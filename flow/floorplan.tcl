@@ -41,11 +41,7 @@ set height [expr {max($height, [snap_up [expr {$table_top + $tbn_row_height}] $g
 set width [snap_up [expr {$core_area / $height}] $tbn_site_width]
 puts [format "tbn: core %.3f by %.3f um (%.0f um2 needed, %.2f:1)" $width $height $core_area [expr {$width / $height}]]
 
-set margin $tbn_core_margin
-set die_width [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
-initialize_floorplan -die_area "0 0 $die_width $die_height" \
-    -core_area "$margin $margin [expr {$margin + $width}] [expr {$margin + $height}]" -site asap7sc7p5t
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $tbn_platform/openRoad/make_tracks.tcl
 
 # Drop the rows along the north and south edges. Their outer rails would lie half outside
@@ -77,16 +73,16 @@ if {[llength $vertex] != 2 || [llength $reorder] != 2 || [llength $table] != 16}
 # Vertex buffers at the north-west corner, pins facing a shared channel
 set vertex_width 16.72
 set vertex_height 84.0
-set vertex_y [expr {$margin + $height - $vertex_height}]
-place_macro -macro_name [lindex $vertex 0] -location "$margin $vertex_y" -orientation MY
-set vertex_east [expr {$margin + [snap_up [expr {$vertex_width + $tbn_vertex_channel}] $tbn_site_width]}]
+set vertex_y [expr {$height - $vertex_height}]
+place_macro -macro_name [lindex $vertex 0] -location "0 $vertex_y" -orientation MY
+set vertex_east [snap_up [expr {$vertex_width + $tbn_vertex_channel}] $tbn_site_width]
 place_macro -macro_name [lindex $vertex 1] -location "$vertex_east $vertex_y" -orientation R0
 
 # Tile table at the south-east corner: two column pairs, each facing its own channel,
 # with the two middle columns back to back
 set table_width 8.36
 set table_height 33.6
-set column_x(3) [expr {$margin + $width - $table_width}]
+set column_x(3) [expr {$width - $table_width}]
 set column_x(2) [snap_down [expr {$column_x(3) - $tbn_table_channel - $table_width}] $tbn_site_width]
 set column_x(1) [expr {$column_x(2) - $table_width}]
 set column_x(0) [snap_down [expr {$column_x(1) - $tbn_table_channel - $table_width}] $tbn_site_width]
@@ -94,7 +90,7 @@ set column_orientation {MY R0 MY R0}
 foreach name $table index [lsearch -all $table *] {
     set column [expr {$index / 4}]
     set row [expr {$index % 4}]
-    set y [expr {$margin + ($row / 2) * $table_pair_pitch + ($row % 2) * $table_height}]
+    set y [expr {($row / 2) * $table_pair_pitch + ($row % 2) * $table_height}]
     place_macro -macro_name $name -location "$column_x($column) $y" -orientation [lindex $column_orientation $column]
 }
 set table_west $column_x(0)
@@ -102,7 +98,7 @@ set table_west $column_x(0)
 # Reorder buffers east of centre, between setup and the binner, pins facing a shared channel
 set reorder_width 16.72
 set reorder_height 42.0
-set reorder_y [expr {$margin + [snap_down [expr {($height - $reorder_height) / 2}] $grid_y]}]
+set reorder_y [snap_down [expr {($height - $reorder_height) / 2}] $grid_y]
 set reorder_x(1) [snap_down [expr {$table_west - $tbn_binner_width - $reorder_width}] $tbn_site_width]
 set reorder_x(0) [snap_down [expr {$reorder_x(1) - $tbn_reorder_channel - $reorder_width}] $tbn_site_width]
 place_macro -macro_name [lindex $reorder 0] -location "$reorder_x(0) $reorder_y" -orientation MY
@@ -110,14 +106,13 @@ place_macro -macro_name [lindex $reorder 1] -location "$reorder_x(1) $reorder_y"
 
 # Keep logic out of the sliver above the tile table
 set sliver [expr {$height - $table_top}]
-set table_top [expr {$margin + $table_top}]
 if {$sliver < $tbn_edge_keepout} {
-    create_blockage -region [list [expr {$table_west - $tbn_halo}] $table_top [expr {$margin + $width}] [expr {$margin + $height}]]
+    create_blockage -region [list [expr {$table_west - $tbn_halo}] $table_top $width $height]
     puts [format "tbn: %.2f um sliver above the tile table blocked" $sliver]
 }
 
 # Keep logic out of the channel mouths, where routes enter
-set vertex_channel_west [expr {$margin + $vertex_width}]
+set vertex_channel_west $vertex_width
 set reorder_channel_west [expr {$reorder_x(0) + $reorder_width}]
 set table_channel_west(0) [expr {$column_x(0) + $table_width}]
 set table_channel_west(1) [expr {$column_x(2) + $table_width}]
@@ -148,8 +143,8 @@ proc on_track {x} {
     expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}
 }
 proc place_row {pins start edge} {
-    global tbn_pin_layer tbn_pin_pitch tbn_pin_length die_height
-    set y [expr {$edge eq "north" ? $die_height : 0}]
+    global tbn_pin_layer tbn_pin_pitch tbn_pin_length height
+    set y [expr {$edge eq "north" ? $height : 0}]
     set x [on_track $start]
     foreach pin $pins {
         place_pin -pin_name $pin -layer $tbn_pin_layer -location [list $x $y] \
@@ -159,7 +154,7 @@ proc place_row {pins start edge} {
     return [expr {$x - $tbn_pin_pitch}]
 }
 
-set vertex_start [expr {$margin + 1.0}]
+set vertex_start 1.0
 set vertex_end [place_row $vertex_pins $vertex_start north]
 set list_start [expr {$table_west - 1.0 - ([llength $list_pins] - 1) * $tbn_pin_pitch}]
 set primitive_span [expr {([llength $primitive_pins] - 1) * $tbn_pin_pitch}]
@@ -175,7 +170,7 @@ set south_west [concat ahb_hsel [bus ahb_haddr 12] [bus ahb_htrans 2] ahb_hwrite
     [bus ahb_hwdata 32] ahb_hready [bus ahb_hrdata 32] ahb_hreadyout ahb_hresp irq scan_en scan_mode \
     [bus scan_in 16] [bus scan_out 16]]
 set south_east {gpu_clk gpu_rst_n fab_clk fab_rst_n}
-set middle [on_track [expr {$die_width / 2}]]
+set middle [on_track [expr {$width / 2}]]
 place_row $south_west [expr {$middle - [llength $south_west] * $tbn_pin_pitch}] south
 place_row $south_east $middle south
 

@@ -66,7 +66,13 @@ foreach net_name {VDD VSS} start [list $first [expr {$first + $m4_pitch / 2}]] {
     set wire [odb::dbSWire_create $net ROUTED]
     for {set y $start} {$y + $m4_width / 2 < [$die yMax]} {incr y $m4_pitch} {
         # No rows, so no rail, in the bands along the north and south edges
-        if {![dict exists $rails $net_name $y]} continue
+        if {![dict exists $rails $net_name $y]} {
+            set band [expr {round(($tbn_pin_length + $tbn_row_height) * $units)}]
+            if {$y - [$die yMin] > $band && [$die yMax] - $y > $band} {
+                error "tbn: no $net_name rail at [expr {$y / double($units)}] um for an M4 strap"
+            }
+            continue
+        }
         set low [expr {$y - $m4_width / 2}]
         set high [expr {$y + $m4_width / 2}]
 

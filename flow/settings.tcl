@@ -6,7 +6,6 @@ set tbn_utilization_limit 0.62
 set tbn_aspect 1.6
 set tbn_site_width 0.054
 set tbn_row_height 0.27
-set tbn_core_margin 0.0
 
 # Macro spacing, in um
 set tbn_halo 2.0

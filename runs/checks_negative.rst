@@ -24,14 +24,19 @@ Check                    Input                                What it reported
                          one NAND2 supply pin cut             endpoint), ``FAIL func supply_pins``
 ``ir_estimate``          no database                          ``FAIL no database``
 ``ir_estimate``          supply pins removed                  ``FAIL VDD has no supply pins to feed it``
+``ir_estimate``          no cell power file for the database  ``FAIL no cell powers for this database in
+                                                              build/flow/scratch/ir_empty/power.tsv``
+``ir_power``             no database                          ``FAIL no database``
 =======================  ===================================  =================================================
 
 The name check in ``ci_flow_checks`` first tested only whether a whole
 ``get_ports`` call returned nothing, so one misspelled name in a list of ten
 passed. It now queries each name of a list on its own.
 
-``ir_estimate`` also fails on the stand-in's placed database itself, whose
-drop is far above 21 mV (see the stand-in record). ``ci_flow_checks``
+``ir_estimate`` also fails on every placed database so far, whose drop is
+far above 21 mV (see :doc:`ir_estimate`). The power file runs were made after
+the script was split in two; the other rows used the first version, whose
+missing-file and pin items are unchanged. ``ci_flow_checks``
 judges the grid with ``check_power_grid -floorplanning`` before
 legalization, so a cut supply pin of a movable cell is caught by its own
 supply-pin item, as above, and not by the grid item.

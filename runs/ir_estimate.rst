@@ -59,6 +59,23 @@ of magnitude, and the block cannot meet 3% unless the workload's logic power
 is near 5 mW. The sign-off IR check uses the bench's workload, which does
 not exist yet.
 
+Results in the flow
+-------------------
+
+The flow now makes 5.5 um pins. On the placed database of the current RTL
+(run 6, 123,907 cells):
+
+.. code-block:: text
+
+   ir_power: 133594 instances, 356.7 mW at 0.10 input activity, written to build/flow/ir/power.tsv
+   ir_estimate: macros draw 29.2 mW at full rate, cells 276.5 mW
+   ir_estimate: FAIL VDD: worst drop 337.5 mV (48.21% of 0.70 V) at u_binner/u_setup/_24424_, limit 21 mV, 133594 nodes
+   ir_estimate: FAIL VSS: worst drop 317.6 mV (45.38% of 0.70 V) at u_binner/u_setup/_24014_, limit 21 mV, 133594 nodes
+
+With ``TBN_IR_CELLS=none`` the macros alone drop 15.3 mV on VDD and 16.1 mV
+on VSS, at the second reorder buffer. The cells add 1.17 mV per mW on VDD,
+so the limit leaves them 4.9 mW.
+
 Grid attempt: M4 at twice the density
 -------------------------------------
 

@@ -69,3 +69,35 @@ tile table is narrower than 14 um. The sliver now has its own item
 (``table_sliver``), and the placed database passed all 22 items.
 ``grid_track_share`` passed. ``ir_estimate`` failed, see
 :doc:`ir_estimate`.
+
+The current RTL
+---------------
+
+The RTL changed twice more during these runs. Run 6 took the RTL that
+``runs/cell_count.rst`` counts (123,907 cells, 15,385 flops) through the
+flow with the single-round global placement of :doc:`gpl_speed` and the
+reset input delays of :doc:`sdc_reset_ports`:
+
+.. code-block:: text
+
+   tbn: core 276.588 by 174.960 um (48386 um2 needed, 1.58:1)
+   check_floorplan: 22 passed, 0 failed
+   ci_flow_checks: 6 passed, 0 failed
+   worst_paths: setup WNS -5.0 ps, TNS -54.8 ps, hold WNS -0.6 ps (ideal clocks)
+   worst_paths: 15 endpoints violate setup
+   worst_paths:     -5.0    33  u_binner/clear_busy$_SDFF_PP0_/QN   u_binner/g_bank[0].u_bank/g_macro[0].u_table/u_macro/wmask_in[0]
+   worst_paths:     -4.4    34  u_binner/captured[1]$_DFF_P_/QN     u_binner/u_setup/tree_offset[30]$_DFF_P_/D
+   worst_paths:     -4.4    21  u_binner/clear_busy$_SDFF_PP0_/QN   u_binner/g_bank[3].u_bank/g_macro[3].u_table/u_macro/wmask_in[63]
+
+The stage target of -62 ps is met. Two paths of the binner set the slack:
+
+* ``clear_busy`` reaches the write masks of all 16 tile-table macros, through
+  21 to 33 cells, and the far ones cross the 14 um channels. Registering the
+  mask select per bank would cut both the depth and the fanout.
+* ``captured`` feeds ``u_setup/tree_offset`` through 34 cells, the deepest
+  path in the block.
+
+Both are kept as they are, without exceptions. The early sign-off run
+(``signoff run ... --early build/flow/placed.odb``, from a scratch
+configuration with the two modes and the derived platform LEF) passed lock,
+placement, constrained, exceptions and sdc on this database.

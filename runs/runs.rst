@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Figures are at SS
-in functional mode, from placement parasitics with ideal clocks. Overflow is
-the final global placement overflow. No run has reached routing, so no DRC
-count exists yet.
+Each row is one run of the flow that decided something. Timing is at SS in
+functional mode, from placement parasitics with ideal clocks, so hold is
+only indicative. Overflow is the final global placement overflow. No run has
+reached routing, so no DRC count exists yet. Area is the standard-cell and
+macro area that OpenROAD reports after the stage.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +40,43 @@ count exists yet.
      - not run
      - 17,189
      - :doc:`standin_flow`
+   * - 3
+     - RTL, 121,662 cells
+     - detailed placement
+     - +5.9
+     - 0
+     - -0.4
+     - 0.0997
+     - not run
+     - 25,527
+     - :doc:`real_rtl_placed`
+   * - 4
+     - as run 3
+     - detailed placement, one-round global placement
+     - -13.4
+     - -49.7
+     - n/a
+     - 0.0987
+     - not run
+     - 26,027
+     - :doc:`gpl_speed`
+   * - 5
+     - RTL, 123,907 cells
+     - detailed placement
+     - -5.0
+     - -54.8
+     - -0.6
+     - 0.0987
+     - not run
+     - 26,320
+     - :doc:`ir_estimate`, :doc:`sdc_reset_ports`
+   * - 6
+     - RTL, 123,907 cells
+     - detailed placement, CI checks clean
+     - -5.0
+     - -54.8
+     - -0.6
+     - 0.0987
+     - not run
+     - 26,320
+     - :doc:`real_rtl_placed`

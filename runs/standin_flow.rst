@@ -63,12 +63,11 @@ early sign-off run (``signoff run ... --early``, from a scratch configuration
 under ``build/``) passed lock, placement, constrained, exceptions and sdc
 in both modes.
 
-``ir_estimate`` failed with 281 mV on VDD and 313 mV on VSS. The timer's
-default activities give the stand-in's multiplier chains 228 mW, against a
-plan budget of about 9 mW of logic, so this figure says nothing about the
-block. It does confirm the grid's resistance: a uniform load across the
-225 um width, fed from both edges through M6 alone at 11.6% metal a net,
-predicts 242 mV at this current, and the solver found 281 mV.
+``ir_estimate`` failed with 281 mV on VDD and 313 mV on VSS. That first
+version of the script solved the grid in a session with Liberty, where the
+solver used the timer's own power for every instance (see
+:doc:`ir_estimate`), so the figure only reflects the stand-in's 228 mW of
+cell power from default activities. It says nothing about the block.
 
 Not run: clock tree, routing, DRC and sign-off timing, all outside this
 stage.

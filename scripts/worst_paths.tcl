@@ -26,12 +26,8 @@ set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set hold [worst_slack -min]
 puts [format "worst_paths: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (ideal clocks)" $wns $tns $hold]
-set ending 0
-foreach endpoint [sta::endpoints] {
-    set slack [sta::vertex_worst_slack [lindex [$endpoint vertices] 0] max]
-    if {$slack < 0} { incr ending }
-}
-puts "worst_paths: $ending endpoints with negative setup slack"
+set ending [sta::endpoint_violation_count max]
+puts "worst_paths: $ending endpoints violate setup"
 
 # Worst paths, one per endpoint, with their depth in cells
 set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
