@@ -8,17 +8,17 @@ The block is not signed off. It is placed, not yet routed.
 
 ## Targets and results
 
-Figures come from commit 0d6abed and later commits of the same RTL. The bench figures are from `signoff run signoff/tbn.toml --only lock,design,bench,goals` on commit 0d6abed. The layout figures are from the placed database of run 3 in the runs table (`runs/runs.rst`), with ideal clocks and placement parasitics, and the macros' typical-only Liberty with a 10% derate, so they are estimates.
+Every figure comes from the RTL of commit 0d6abed, which later commits leave unchanged. The bench figures are from `signoff run signoff/tbn.toml --only lock,design,bench,goals` on that commit. The layout figures are from the placed database of run 5 in the runs table (`runs/runs.rst`, flow of commit 647e214), with ideal clocks and placement parasitics, and the macros' typical-only Liberty with a 10% derate, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | +5.9 ps after placement (ideal clocks) | `scripts/worst_paths.tcl` on the placed database |
+| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns (-62 ps at placement) | -5.0 ps after placement (ideal clocks) | `scripts/worst_paths.tcl` on the placed database |
 | small-triangle rate | <= 3 cycles a triangle | 3.0 | bench_tri_cycles, `test=workload` |
 | walk rate x lanes | <= 4 | 1.0 x 4 = 4.0 | bench_quad_cycles, `test=walk` |
 | first list write | <= 40 cycles | 33 | bench_first_write_cycles, `test=latency` |
-| SLVT share | <= 35% of cells | 12.9% | `scripts/slvt_share.tcl` |
-| grid share of M6 and M7 tracks | <= 30% each | 29.8% and 14.6% | `scripts/grid_track_share.tcl` |
-| static IR drop | <= 3% a rail | fails, see Status | `scripts/ir_estimate.tcl` |
+| SLVT share | <= 35% of cells | 16.5% | `scripts/slvt_share.tcl` |
+| grid share of M6 and M7 tracks | <= 30% each | 29.8% and 14.4% | `scripts/grid_track_share.tcl` |
+| static IR drop | <= 3% a rail | about 45% at a default activity of 0.1 (estimate), see Status | `scripts/ir_estimate.tcl` |
 | cells | about 50,000 planned | 123,907 | `runs/cell_count.rst` |
 
 ## Status
@@ -33,7 +33,7 @@ Closed:
 Open:
 
 * Mutants: 25 of 30 caught in the all-modules draw, against 26. The five survivors change nothing visible at the ports; `signoff/pending` gives the reasons.
-* Static IR drop: the estimate on the placed database reads far above 3% even with the macros alone, which points at the grid's connections rather than the power. It is being diagnosed.
+* Static IR drop: on the placed database the macros alone drop about 15 mV and each mW of cell power adds about 1.07 mV, so 3% (21 mV) leaves about 5 mW for the cells, against 256 mW at a default activity of 0.1. M6 carries nearly all of the current; doubling M4 helped by 8%. The workload's own activity and the floorplan attempts are still to be measured (`runs/ir_estimate.rst`).
 * A stream of one-quad triangles that each cover four tiles runs at 4.0 cycles a triangle, because each tile has its own list and the port takes one address a cycle (review case S5).
 * A triangle with no vertex in the grid walks from its box's first quad, so its first write can come late (993 cycles in the `off_grid` case, review case S6).
 * The cell count is 2.5 times the plan, set by the FP32 units that one vertex a cycle needs.
