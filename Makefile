@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
