@@ -15,7 +15,18 @@ package tbn_fp_pkg;
 
     // rows left after each carry-save level of a 24-row array
     localparam int TREE_LEVELS = 7;
-    localparam int TREE_ROWS [TREE_LEVELS + 1] = '{24, 16, 11, 8, 6, 4, 3, 2};
+    function automatic int tree_rows(input int level);
+        case (level)
+            0: return 24;
+            1: return 16;
+            2: return 11;
+            3: return 8;
+            4: return 6;
+            5: return 4;
+            6: return 3;
+            default: return 2;
+        endcase
+    endfunction
 
     // Reduce the 24x24 significand product to a sum and a carry word,
     // returned as {sum, carry}. Every row stays below the product, so no
@@ -32,7 +43,7 @@ package tbn_fp_pkg;
 
         // three rows to two at every level
         for (int level = 0; level < TREE_LEVELS; level++) begin
-            groups = TREE_ROWS[level] / 3;
+            groups = tree_rows(level) / 3;
             for (int i = 0; i < 24; i++) begin
                 next[i] = '0;
             end
@@ -43,11 +54,13 @@ package tbn_fp_pkg;
                 end
             end
             for (int r = 0; r < 2; r++) begin
-                if (3 * groups + r < TREE_ROWS[level]) begin
+                if (3 * groups + r < tree_rows(level)) begin
                     next[2 * groups + r] = rows[3 * groups + r];
                 end
             end
-            rows = next;
+            for (int i = 0; i < 24; i++) begin
+                rows[i] = next[i];
+            end
         end
 
         return {rows[0], rows[1]};

@@ -17,7 +17,9 @@ module tbn_fp_rcp
     // the last runs the number of digit rows listed here, and the last
     // stage resolves the remainder sign and rounds.
     localparam int STAGES = FP_RCP_LATENCY;
-    localparam int ROWS [STAGES - 1] = '{5, 4, 4, 4, 4, 4};
+    function automatic int stage_rows(input int stage);
+        return stage == 0 ? 5 : 4;
+    endfunction
 
     typedef enum logic [1:0] {
         CLASS_NUMBER,
@@ -31,7 +33,11 @@ module tbn_fp_rcp
 
     always_comb begin
         if (a[30:23] == 8'hFF) begin
-            operand_class = a[22:0] != 23'd0 ? CLASS_NAN : CLASS_INF;
+            if (a[22:0] != 23'd0) begin
+                operand_class = CLASS_NAN;
+            end else begin
+                operand_class = CLASS_INF;
+            end
         end else if (a[30:23] == 8'd0) begin
             operand_class = CLASS_ZERO;
         end else begin
@@ -96,7 +102,7 @@ module tbn_fp_rcp
             estimate = '0;
             digit_positive = 1'b0;
             digit_negative = 1'b0;
-            for (int row = 0; row < ROWS[stage]; row++) begin
+            for (int row = 0; row < stage_rows(stage); row++) begin
                 sum_doubled = {sum[25:0], 1'b0};
                 carry_doubled = {carry[25:0], 1'b0};
                 estimate = sum_doubled[26:23] + carry_doubled[26:23];
