@@ -11,6 +11,7 @@ THREADS := 6
 BUILD := build/flow
 PLATFORM_DIR := build/platform/asap7_m7
 ORFS_WORK := $(BUILD)/orfs
+FINAL := $(BUILD)/final
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/tbn/base
 TBN_VERILOG ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/tbn_func.sdc constraints/tbn_shift.sdc constraints/tbn_common.sdc
@@ -47,21 +48,35 @@ define check
 	exit $$status
 endef
 
-.PHONY: all platform synth floorplan placed layout-checks check-floorplan grid-track-share \
-	ir-estimate worst-paths cell-count ci-flow picture clean-flow
+.PHONY: all platform synth floorplan placed routed final gds layout-checks check-floorplan grid-track-share \
+	ir-estimate worst-paths cell-count ci-flow picture clean-flow FORCE
 
-all: placed layout-checks
+all: final layout-checks
+
+# A stage reruns when the content of its scripts changes, not their dates. Each stamp is
+# rewritten only when the checksums of the files behind it differ from the last run.
+STAMPS := $(BUILD)/stamps
+define stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+FORCE:
 
 # Seven-layer platform
 platform: $(PLATFORM_DIR)/GENERATED
+$(eval $(call stamp,platform,scripts/reduce_platform.py))
 
-$(PLATFORM_DIR)/GENERATED: scripts/reduce_platform.py
+$(PLATFORM_DIR)/GENERATED: $(STAMPS)/platform.sum
 	$(PYTHON) scripts/reduce_platform.py --target $(PLATFORM_DIR)
 
 # Synthesis
 synth: $(BUILD)/synth.odb
+$(eval $(call stamp,synth,flow/config.mk $(TBN_VERILOG) $(SDC),$(DONT_USE) $(THREADS)))
 
-$(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED flow/config.mk $(TBN_VERILOG) $(SDC)
+$(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED $(STAMPS)/synth.sum
 	@mkdir -p $(BUILD)/logs
 	@echo "synth: ORFS synthesis of $(words $(TBN_VERILOG)) files, log in $(BUILD)/logs/synth.log"
 	@$(ORFS) clean_synth > $(BUILD)/logs/synth.log 2>&1
@@ -76,23 +91,46 @@ $(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED flow/config.mk $(TBN_VERILOG) $(SD
 # Own stages, each reading the database of the one before
 floorplan: $(BUILD)/pdn.odb
 placed: $(BUILD)/placed.odb
+routed: $(BUILD)/route.odb
+final: $(FINAL)/tbn_final.odb
+gds: $(FINAL)/tbn_final.gds
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.odb flow/floorplan.tcl $(FLOW_TCL)
-	$(call stage,floorplan)
-$(BUILD)/scan_swap.odb: $(BUILD)/floorplan.odb flow/scan_swap.tcl
-	$(call stage,scan_swap)
-$(BUILD)/tapcell.odb: $(BUILD)/scan_swap.odb flow/tapcell.tcl
-	$(call stage,tapcell)
-$(BUILD)/pdn.odb: $(BUILD)/tapcell.odb flow/pdn.tcl
-	$(call stage,pdn)
-$(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl $(SDC)
-	$(call stage,global_place)
-$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl
-	$(call stage,scan_stitch)
-$(BUILD)/repair.odb: $(BUILD)/scan_stitch.odb flow/repair.tcl
-	$(call stage,repair)
-$(BUILD)/placed.odb: $(BUILD)/repair.odb flow/detail_place.tcl
-	$(call stage,detail_place)
+STAGES := floorplan:synth scan_swap:floorplan tapcell:scan_swap pdn:tapcell global_place:pdn \
+	scan_stitch:global_place repair:scan_stitch detail_place:repair cts:detail_place cts_repair:cts \
+	global_route:cts_repair detail_route:global_route
+# Stage script, its input database and its output database
+OUTPUT_detail_place := placed
+OUTPUT_cts_repair := clock
+OUTPUT_global_route := grt
+OUTPUT_detail_route := route
+stage_output = $(or $(OUTPUT_$(1)),$(1))
+# Scripts that a stage sources besides the shared ones
+SOURCES_cts := flow/clock_balance.tcl
+define stage_rule
+$(eval $(call stamp,$(1),flow/$(1).tcl $(SOURCES_$(1)) $(FLOW_TCL) $(SDC)))
+$(BUILD)/$(call stage_output,$(1)).odb: $(BUILD)/$(call stage_output,$(2)).odb $(STAMPS)/$(1).sum
+	$$(call stage,$(1))
+endef
+$(foreach pair,$(STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+# Fill and the final database, DEF and netlist
+$(eval $(call stamp,finish,flow/finish.tcl $(FLOW_TCL)))
+$(FINAL)/tbn_final.odb: $(BUILD)/route.odb $(STAMPS)/finish.sum
+	$(call stage,finish)
+
+# GDS, streamed with the seven-layer platform's layer map
+GDS_LEFS := $(addprefix $(abspath $(PLATFORM_DIR))/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(FINAL)/tbn_final.gds: $(FINAL)/tbn_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FINAL)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL)
+	cd $(FINAL) && GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=tbn_top -rd in_def=tbn_final.def \
+		-rd in_files="$(abspath $(GDS_CELLS))" -rd seal_file="" -rd out_file=tbn_final.gds \
+		-rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > ../logs/gds.log 2>&1 \
+		|| { tail -20 ../logs/gds.log; exit 1; }
+	@grep -E "ERROR|Writing" $(BUILD)/logs/gds.log | head
 
 # Project checks on the placed database
 layout-checks: check-floorplan grid-track-share ir-estimate

@@ -4,11 +4,11 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 EARLY_DB ?= $(BUILD)/scan_stitch.odb
 
-.PHONY: ci bench-signoff unit-tests model-tests cases early-signoff
+.PHONY: ci bench-signoff unit-tests model-tests cases early-signoff signoff own-checks negatives
 
 # Run the sign-off command's RTL checks and the goals
 bench-signoff:
-	$(SIGNOFF) run signoff/tbn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,goals,mutants --out build/signoff/tbn.bench
+	$(SIGNOFF) run signoff/tbn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,goals,mutants,coverage --out build/signoff/tbn.bench
 
 # Run the unit benches of the arithmetic and the units
 unit-tests:
@@ -29,3 +29,56 @@ early-signoff: $(EARLY_DB)
 # Everything that continuous integration runs
 ci: bench-signoff unit-tests model-tests ci-flow early-signoff
 	@echo "ci: 5 passed, 0 failed"
+
+# Full sign-off: the command on the final database and GDS, then the project's own scripts.
+# Both always run, and the target fails unless the command passes and every script passes.
+SIGNOFF_OUT := build/signoff/tbn
+signoff: $(FINAL)/tbn_final.gds
+	@mkdir -p $(BUILD)/logs
+	@echo "signoff: $(SIGNOFF) run signoff/tbn.toml, log in $(BUILD)/logs/signoff.log"
+	@$(SIGNOFF) run signoff/tbn.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1; \
+		grep -E "^(FAIL|OPEN|ERROR) " $(BUILD)/logs/signoff.log; tail -1 $(BUILD)/logs/signoff.log
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+		tail -1 $(BUILD)/logs/signoff.log | grep -q "SIGNOFF PASS" || status=1; \
+		echo "signoff: command $$(tail -1 $(BUILD)/logs/signoff.log | cut -d' ' -f1-2), own checks $$(tail -1 $(BUILD)/logs/own_checks.log)"; \
+		exit $$status
+
+# The project's own scripts on the final views, each with its log
+OWN_CHECKS := scan_shift reset4 floorplan slvt_share grid_track_share gds_layers bench_figures clock_slew
+own-checks: $(FINAL)/tbn_final.gds
+	@mkdir -p $(BUILD)/logs/own
+	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory own-$$check > $(BUILD)/logs/own/$$check.log 2>&1; then \
+			passed=$$((passed + 1)); result=PASS; else failed=$$((failed + 1)); result=FAIL; fi; \
+		echo "own-checks: $$result $$check: $$(grep -vE '^make' $(BUILD)/logs/own/$$check.log | tail -1)"; \
+	done; echo "$$passed passed, $$failed failed" > $(BUILD)/logs/own_checks.log; \
+	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: $(addprefix own-,$(OWN_CHECKS))
+own-scan_shift:
+	bash tests/scan/run.sh $(FINAL)/tbn_final.v
+own-reset4:
+	bash tests/reset4/run.sh
+own-floorplan:
+	$(call check,check_floorplan,$(FINAL)/tbn_final.odb,_final)
+own-slvt_share:
+	TBN_DB=$(FINAL)/tbn_final.odb $(RUN) scripts/slvt_share.tcl
+own-grid_track_share:
+	$(call check,grid_track_share,$(FINAL)/tbn_final.odb,_final)
+own-gds_layers:
+	$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FINAL)/tbn_final.gds
+own-bench_figures:
+	BENCH_BUILD=build/bench sh tests/bench/run.sh
+	$(PYTHON) scripts/bench_figures.py build/bench/logs
+# The constraints set no clock-path slew limit (set_max_transition -clock_path), so there is
+# nothing of the project's own to measure; the command's electrical check judges every slew.
+own-clock_slew:
+	@if grep -l -- "-clock_path" $(SDC); then echo "clock_slew: FAIL the constraints limit clock-path slew, and no script measures it"; exit 1; fi
+	@echo "clock_slew: not run, because no constraint file sets set_max_transition -clock_path"
+
+# Show that each of the project's own checks fails on a bad input
+negatives:
+	bash tests/scan/negative.sh
+	bash tests/reset4/negative.sh
+	bash scripts/gds_layers_negative.sh
+	bash scripts/bench_figures_negative.sh build/bench/logs

@@ -59,9 +59,11 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[15]}]
 # Resets
 
 # The reset pins get an input delay only so that their paths have a start point. The
-# bounds below replace the clock relation on every path from them.
-set_input_delay {*}$gpu_outside 0 [get_ports gpu_rst_n]
-set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
+# bounds below replace the clock relation on every path from them, so the delay is set at
+# the ideal clock edge: a reference pin would add the tree's insertion delay to a bound
+# that is meant to start at the pin.
+set_input_delay -clock gpu_clk 0 [get_ports gpu_rst_n]
+set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 
 # gpu_rst_n asserts asynchronously into its reset synchronizer, so like a crossing it gets
 # only a delay bound, of one gpu_clk period.

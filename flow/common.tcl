@@ -17,12 +17,19 @@ proc tbn_libraries {corner} {
     return $files
 }
 
-# Open a stage's input database with the slow libraries and the functional constraints
-proc tbn_open {stage {timing 1}} {
+# Open a stage's input database with the slow libraries and the functional constraints.
+# With corners "slow fast" both are loaded, for hold repair after the clock tree.
+proc tbn_open {stage {timing 1} {corners slow}} {
     global tbn_build tbn_platform
     puts "tbn: $stage reads $tbn_build/$stage.odb"
-    if {$timing} {
+    if {$timing && $corners eq "slow"} {
         foreach file [tbn_libraries SS] { read_liberty $file }
+    } elseif {$timing} {
+        define_corners {*}$corners
+        set kit_corner {slow SS typical TT fast FF}
+        foreach corner $corners {
+            foreach file [tbn_libraries [dict get $kit_corner $corner]] { read_liberty -corner $corner $file }
+        }
     }
     read_db $tbn_build/$stage.odb
     if {$timing} {
@@ -30,8 +37,15 @@ proc tbn_open {stage {timing 1}} {
         set ::env(MAX_ROUTING_LAYER) M7
         set ::env(MIN_CLK_ROUTING_LAYER) M4
         source $tbn_platform/setRC.tcl
+        tbn_clock_wire
         tbn_read_constraints
     }
+}
+
+# Clock nets are routed on M4 and M5, so they are estimated as M5 wire and not with the
+# platform's average clock wire, which is almost three times as resistive.
+proc tbn_clock_wire {} {
+    set_wire_rc -clock -layer M5
 }
 
 # The flow leaves the test controls free, so that shift paths are timed and held too

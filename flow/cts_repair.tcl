@@ -1,0 +1,32 @@
+# Timing repair after the clock tree
+
+# Budgets now count from the tree's mean arrival, so the constraints are read with the tree built
+set ::clock_tree_built 1
+source flow/common.tcl
+tbn_open cts 1 {slow fast}
+tbn_dont_use
+estimate_parasitics -placement
+
+# Report before repair
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup first, then hold at both corners with room for the extracted wires
+repair_design
+repair_timing -setup -setup_margin $tbn_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
+    -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $tbn_hold_margin -max_buffer_percent 20
+
+# Legalize and connect the new cells
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+tbn_save clock
