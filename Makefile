@@ -31,12 +31,15 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	YOSYS_EXE=$(shell command -v yosys)
 
 RUN := $(OPENROAD) -no_init -threads $(THREADS) -exit
+# Detailed routing takes the most time and scales with threads, so it gets twelve
+THREADS_detail_route := 12
+stage_run = $(OPENROAD) -no_init -threads $(or $(THREADS_$(1)),$(THREADS)) -exit
 
 # Run one stage script, keep its log, and show its own report lines
 define stage
 	@mkdir -p $(BUILD)/logs
-	@echo "stage $(1): $(RUN) flow/$(1).tcl"
-	@$(RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -25 $(BUILD)/logs/$(1).log; exit 1; }
+	@echo "stage $(1): $(call stage_run,$(1)) flow/$(1).tcl"
+	@$(call stage_run,$(1)) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -25 $(BUILD)/logs/$(1).log; exit 1; }
 	@grep -E "^tbn:|^worst slack|^tns|^Design area|ERROR" $(BUILD)/logs/$(1).log || true
 endef
 
@@ -48,7 +51,7 @@ define check
 	exit $$status
 endef
 
-.PHONY: all platform synth floorplan placed routed final gds layout-checks check-floorplan grid-track-share \
+.PHONY: all platform synth floorplan placed routed final gds handoff layout-checks check-floorplan grid-track-share \
 	ir-estimate worst-paths cell-count ci-flow picture clean-flow FORCE
 
 all: final layout-checks
@@ -131,6 +134,22 @@ $(FINAL)/tbn_final.gds: $(FINAL)/tbn_final.odb
 		-rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > ../logs/gds.log 2>&1 \
 		|| { tail -20 ../logs/gds.log; exit 1; }
 	@grep -E "ERROR|Writing" $(BUILD)/logs/gds.log | head
+
+# Hand-off views: GDS, abstract LEF, Liberty and SPEF at each corner, netlist and constraints
+HANDOFF := $(BUILD)/handoff
+handoff: $(FINAL)/tbn_final.gds $(HANDOFF)/tbn_top.lef
+	cp $(FINAL)/tbn_final.gds $(HANDOFF)/tbn_top.gds
+	cp constraints/tbn_func.sdc constraints/tbn_shift.sdc constraints/tbn_common.sdc $(HANDOFF)/
+	cp scripts/reduce_platform.py $(HANDOFF)/
+	@ls $(HANDOFF)
+
+$(HANDOFF)/tbn_top.lef: $(FINAL)/tbn_final.odb flow/handoff.tcl
+	@mkdir -p $(BUILD)/logs
+	@for corner in slow typical fast; do \
+		echo "handoff: $$corner views"; \
+		TBN_CORNER=$$corner $(RUN) flow/handoff.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	done
 
 # Project checks on the placed database
 layout-checks: check-floorplan grid-track-share ir-estimate

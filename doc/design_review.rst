@@ -34,7 +34,7 @@ First review
      - A clock-gated credit counter kept its value through a synchronous reset, and ready fell one edge after the reset pin, so one transfer completed in reset.
      - serious
      - The synchronized reset is ORed into each gate enable of registers with a reset. ``vtx_ready``, ``prim_ready`` and ``lw_valid`` are gated by the asynchronously asserted synchronizer output.
-     - ``test=reset_gpu``, ``test=reset_both`` (ready and ``lw_valid`` checked low at every edge in reset and before the first). The four-state reset simulation is not written yet.
+     - ``test=reset_gpu``, ``test=reset_both`` (ready and ``lw_valid`` checked low at every edge in reset and before the first), and the four-state reset simulation ``tests/reset4`` in Icarus (no control output and no gated clock unknown after the power-up reset or after each reset alone). Passing.
    * - R5
      - An AHB write to HEAP_LIMIT right after START landed inside the cycles in which the datapath copied the shadows, so a mixed value could be taken.
      - serious

@@ -263,6 +263,16 @@ core area at 53%                            48,386 um2
 core (width by height)                      276.588 by 174.960 um
 ==========================================  ==============
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit 322d53d on. The die is the core, with no
+margin, so the outline is 276.588 um wide and 174.960 um tall, 48,392 um2,
+from the synthesized area above at the starting utilization of 53%. From
+here on an RTL change needs a reason from a report, a review finding or a
+failing test, and the outline follows a new synthesis only when such a change
+moves the area by more than the rounding above.
+
 The planned netlist of about 50,000 cells and 7,500 um2 would give a core of
 about 221 by 138 um. The synthesized RTL is twice that, so the outline
 follows it until the RTL shrinks. Rows within 0.77 um of the north and south
@@ -354,6 +364,35 @@ Verification
 ------------
 
 A Python reference model (``model/``), bit-exact with the arithmetic of the interface document, computes the final memory image, the status and the counters of a stimulus. A generator writes each stimulus and its expected results into ``tests/cases/``, and each generated file says so. The self-checking testbench in ``tb/`` reads them and compares the final memory image, the order of entries in each tile's list and the counters. The order of writes across tiles is free, so the bench compares each list and not the order of writes.
+
+Besides the sign-off command, ``make signoff`` runs the project's own checks
+on the final views. Each has a negative script (``make negatives``) that
+shows it failing on a bad input.
+
+====================  ==========================================  ==========================================
+Check                 What it does                                Known limits
+====================  ==========================================  ==========================================
+``tests/scan``        traces the 16 chains of the final netlist   Verilator has no unknown state, so a bad
+                      and shifts a pattern through all of them    stage shows as random data. Both clocks
+                      with cell models from Liberty               run in phase, so a chain that changes
+                                                                  clock is not seen here (the stitching
+                                                                  check is).
+``tests/reset4``      four-state Icarus simulation of the RTL:    Idle ports only. The resets of
+                      no control output or gated clock unknown    ``accept_enable`` in the control unit and
+                      after the power-up reset and after each     the ``|| reset`` terms of the binner's
+                      reset alone                                 heap and headroom gates and the clipper's
+                                                                  record gate can be removed without an
+                                                                  unknown reaching a port while idle.
+``bench_figures``     holds the bench's figures to the            reads the logs of the bench's own runs
+                      throughput and latency targets
+``gds_layers``        fails on any shape above M7 or on a layer   none known
+                      it does not know
+floorplan, SLVT,      utilization, macros, pins and keep-outs;    the layer share counts straps, not vias
+track share           SLVT share; M6 and M7 grid track share
+====================  ==========================================  ==========================================
+
+The constraints set no clock-path slew limit, so no own clock-slew check is
+run, and the sign-off command's electrical check judges every slew.
 
 Timing budgets
 --------------

@@ -1,7 +1,17 @@
 # Clock tree balancing
 
-# Return the pin that sets a sink's group and the clock port above it. The group pin is the
-# CLK pin of the nearest clock gate above the sink, or else the input of its leaf buffer.
+# Tell whether a clock net drives sinks only, and no buffer, inverter or clock gate
+proc tbn_leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
+# Return a sink's group and the clock port above it. A group is the CLK pin of the nearest
+# clock gate above the sink, or else the input pin of its leaf buffer, or, where that buffer
+# also drives the tree below it, the sink's net itself.
 proc tbn_sink_group {iterm} {
     set net [$iterm getNet]
     set group ""
@@ -14,12 +24,14 @@ proc tbn_sink_group {iterm} {
         if {$driver eq ""} break
         set master [[$driver getMaster] getName]
         if {[string match ICG* $master]} {
-            if {$group eq "" || [string match BUF* [[[$group getInst] getMaster] getName]]} {
-                set group [$driver findITerm CLK]
+            if {$group eq "" || [lindex $group 0] ne "gate"} {
+                set group [list gate [$driver findITerm CLK]]
             }
             set net [[$driver findITerm CLK] getNet]
         } elseif {[string match BUF* $master]} {
-            if {$group eq ""} { set group [$driver findITerm A] }
+            if {$group eq ""} {
+                set group [expr {[tbn_leaf_net $net] ? [list leaf [$driver findITerm A]] : [list net $net]}]
+            }
             set net [[$driver findITerm A] getNet]
         } else {
             break
@@ -38,11 +50,12 @@ proc tbn_arrival {iterm} {
 
 # Bring every group of sinks on the clock up to the target arrival
 proc tbn_balance_clock {clock pass {target ""}} {
-    global tbn_balance_tolerance tbn_balance_buffer tbn_balance_step tbn_balance_percentile
+    global tbn_balance_tolerance tbn_balance_buffer tbn_balance_driver tbn_balance_step tbn_balance_percentile
     set block [ord::get_db_block]
 
     # Group the registers' and macros' clock pins
     set groups {}
+    set sinks {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} {
@@ -57,6 +70,7 @@ proc tbn_balance_clock {clock pass {target ""}} {
             lassign [tbn_sink_group $iterm] group root
             if {$root ne $clock || $group eq ""} continue
             dict lappend groups $group [tbn_arrival $iterm]
+            dict lappend sinks $group $iterm
         }
     }
 
@@ -78,16 +92,34 @@ proc tbn_balance_clock {clock pass {target ""}} {
         if {$early < $tbn_balance_tolerance} continue
         set count [expr {min(int($early / $tbn_balance_step + 0.5), 8)}]
         if {!$count} continue
-        lassign [$group getAvgXY] found x y
+        lassign $group kind handle
+
+        # Give the sinks of a net that also feeds the tree a driver of their own first
+        if {$kind eq "net"} {
+            set loads [lmap iterm [dict get $sinks $group] { get_pins [tbn_pin_name $iterm] }]
+            lassign [[lindex [dict get $sinks $group] 0] getAvgXY] found x y
+            insert_buffer -buffer_cell $tbn_balance_driver -net [get_nets [$handle getName]] -load_pins $loads \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name clock_balance_${pass}_$buffers -net_name clock_balance_net_${pass}_$buffers
+            foreach other [[[lindex [dict get $sinks $group] 0] getNet] getITerms] {
+                if {[$other isOutputSignal]} { set handle [[$other getInst] findITerm A] }
+            }
+            incr buffers
+            incr count -1
+        }
+
+        lassign [$handle getAvgXY] found x y
         set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
         for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $tbn_balance_buffer -net [get_nets [[$group getNet] getName]] \
-                -load_pins [get_pins [tbn_pin_name $group]] -location $location \
+            insert_buffer -buffer_cell $tbn_balance_buffer -net [get_nets [[$handle getNet] getName]] \
+                -load_pins [get_pins [tbn_pin_name $handle]] -location $location \
                 -buffer_name clock_balance_${pass}_$buffers -net_name clock_balance_net_${pass}_$buffers
             incr buffers
         }
         incr delayed
-        puts [format "tbn: %s mean %.1f ps, %d sinks, %d buffers" [tbn_pin_name $group] $mean [llength $arrivals] $count]
+        puts [format "tbn: %s group %s, mean %.1f ps, %d sinks, delayed by %d buffers" $kind \
+            [expr {$kind eq "net" ? [[lindex $group 1] getName] : [tbn_pin_name [lindex $group 1]]}] $mean [llength $arrivals] \
+            [expr {$kind eq "net" ? $count + 1 : $count}]]
     }
     puts "tbn: balance pass $pass delayed $delayed groups with $buffers buffers"
     return $target

@@ -15,7 +15,7 @@ report_tns
 # Repair setup first, then hold at both corners with room for the extracted wires
 repair_design
 repair_timing -setup -setup_margin $tbn_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
-    -repair_tns 100 -verbose
+    -repair_tns 30 -verbose
 repair_timing -hold -hold_margin $tbn_hold_margin -max_buffer_percent 20
 
 # Legalize and connect the new cells

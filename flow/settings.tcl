@@ -46,7 +46,7 @@ set tbn_clock_cluster_size 24
 set tbn_clock_cluster_diameter 40
 set tbn_macro_clock_buffer BUFx8_ASAP7_75t_L
 set tbn_setup_margin 10
-set tbn_hold_margin 10
+set tbn_hold_margin 5
 
 # Routing
 set tbn_route_adjustment 0.25
@@ -59,3 +59,4 @@ set tbn_balance_percentile 85
 set tbn_balance_tolerance 12
 set tbn_balance_buffer BUFx4_ASAP7_75t_L
 set tbn_balance_step 18
+set tbn_balance_driver BUFx8_ASAP7_75t_L
