@@ -12,11 +12,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair setup first, then hold at both corners with room for the extracted wires
+# Repair setup. Hold is repaired after global routing, whose wires are much longer than
+# the placement estimate on this block.
 repair_design
 repair_timing -setup -setup_margin $tbn_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
     -repair_tns 30 -verbose
-repair_timing -hold -hold_margin $tbn_hold_margin -max_buffer_percent 20
 
 # Legalize and connect the new cells
 global_connect

@@ -10,6 +10,12 @@ filler_placement $tbn_fill_cells
 global_connect
 check_placement -verbose
 
+# Drop the placement blockages. KLayout streams each one as a shape on a layer of its own
+# (26/0), which the mask set has no use for.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Write the database, the DEF for streaming and the netlist
 write_db $final/tbn_final.odb
 write_def $final/tbn_final.def

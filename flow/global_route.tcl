@@ -23,8 +23,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $tbn_build/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $tbn_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 100
-repair_timing -hold -hold_margin $tbn_hold_margin -max_buffer_percent 20
+repair_timing -setup -setup_margin $tbn_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 30 -verbose
+repair_timing -hold -hold_margin $tbn_hold_margin -max_buffer_percent 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $tbn_build/reports/congestion_repair_timing.rpt

@@ -44,7 +44,6 @@ set tbn_clock_root_buffer BUFx12f_ASAP7_75t_L
 set tbn_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tbn_clock_cluster_size 24
 set tbn_clock_cluster_diameter 40
-set tbn_macro_clock_buffer BUFx8_ASAP7_75t_L
 set tbn_setup_margin 10
 set tbn_hold_margin 5
 
@@ -53,7 +52,7 @@ set tbn_route_adjustment 0.25
 set tbn_route_iterations 64
 
 # Fill
-set tbn_fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set tbn_fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 set tbn_balance_passes 2
 set tbn_balance_percentile 85
 set tbn_balance_tolerance 12
