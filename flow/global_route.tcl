@@ -12,7 +12,9 @@ set_global_routing_layer_adjustment M2-M7 $tbn_route_adjustment
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $tbn_build/reports/congestion.rpt -verbose
 
-# Repair slew, capacitance and timing on the routed wires
+# Repair slew, capacitance and setup on the routed wires. Hold repair on these wires inserts
+# about 120 buffers a minute at this size against about 10,000 misses, most of them scan
+# links, so hold is left to the ECO on the routed database.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -24,7 +26,6 @@ global_route -end_incremental -congestion_report_file $tbn_build/reports/congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $tbn_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 30 -verbose
-repair_timing -hold -hold_margin $tbn_hold_margin -max_buffer_percent 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $tbn_build/reports/congestion_repair_timing.rpt

@@ -49,7 +49,7 @@ set tbn_hold_margin 5
 
 # Routing
 set tbn_route_adjustment 0.25
-set tbn_route_iterations 64
+set tbn_route_iterations 20
 
 # Fill
 set tbn_fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Timing is at SS in
-functional mode, from placement parasitics with ideal clocks, so hold is
-only indicative. Overflow is the final global placement overflow. No run has
-reached routing, so no DRC count exists yet. Area is the standard-cell and
-macro area that OpenROAD reports after the stage.
+functional mode. Up to run 6 it is from placement parasitics with ideal
+clocks, so hold is only indicative, and overflow is the final global
+placement overflow. From run 7 on timing has the clock tree, hold is the
+worse of SS and FF, and overflow is the global router's. Area is the
+standard-cell and macro area that OpenROAD reports after the stage.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +81,14 @@ macro area that OpenROAD reports after the stage.
      - not run
      - 26,320
      - :doc:`real_rtl_placed`
+   * - 7
+     - placed database of run 5 (RTL 0d6abed, logic kept by 322d53d)
+     - global routing, setup repaired (flow of this commit)
+     - see record
+     - see record
+     - -105.1 before repair
+     - 0
+     - not run
+     - see record
+     - :doc:`clock_tree`, :doc:`global_route`
+
