@@ -40,3 +40,28 @@ missing-file and pin items are unchanged. ``ci_flow_checks``
 judges the grid with ``check_power_grid -floorplanning`` before
 legalization, so a cut supply pin of a movable cell is caught by its own
 supply-pin item, as above, and not by the grid item.
+
+The checks that ``make signoff`` adds have their bad inputs in scripts, so
+that ``make negatives`` repeats them. Each script exits 0 only when every
+bad input fails and the good one passes. They were run once each:
+
+=======================  ===================================  =================================================
+Check                    Bad inputs                           What it reported
+=======================  ===================================  =================================================
+``tests/scan``           no argument, a missing and an empty  ``scan_shift: FAIL, chains 5 9 12 fail``: one SI
+                         netlist, and a placed netlist with   tied low, one flop skipped, one SE tied low;
+                         three chains damaged by ``sed``      4 of 4 bad inputs caught
+``tests/reset4``         the RTL with the reset of            ``reset4: FAIL 1 errors, first: vtx_ready 1
+                         ``lw_valid`` removed                 prim_ready 0 lw_valid x``
+``gds_layers``           M8, V7 and Pad shapes, an unknown    9 of 9 inputs judged as expected, for example
+                         layer, a wrong top cell, no M1, a    ``FAIL M8 80/0 above M7``
+                         text file, a missing file
+``bench_figures``        figures raised over their targets,   10 of 10 cases judged as expected, for example
+                         figures and logs removed, an         ``no FIGURE first_write_cycles``
+                         unparsable line, a failing run
+=======================  ===================================  =================================================
+
+The GDS layer check also failed once on a real input: a trial stream of the
+placed database carried the five soft placement blockages as shapes on
+layer 26/0. The finish stage now removes the blockages before streaming,
+and the same stream then passed.
