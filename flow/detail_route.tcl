@@ -3,9 +3,9 @@
 source flow/common.tcl
 tbn_open grt 0
 
-# Route on M2 to M7; pins on M1 are reached from M2
-detailed_route -output_drc $tbn_build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter $tbn_route_iterations -verbose 1
+# Route on M2 to M7, as the global routes do; pins on M1 are reached from M2
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $tbn_build/reports/route_drc.rpt -droute_end_iter $tbn_route_iterations -verbose 1
 
 # The kit's technology file has no antenna rules, so this finds nothing; it stays for the record
 check_antennas

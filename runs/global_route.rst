@@ -42,7 +42,19 @@ hold WNS (ps)                                   -76.0      -105.1
 Setup is repaired on the routed wires with a 10 ps margin on 30% of the
 failing endpoints, after slew and capacitance repair. On the first attempt
 it ended at -30.2 ps with four endpoints failing, on the binner's setup tree
-(``u_binner/u_setup/tree_offset``). Hold repair on the routed wires found
+(``u_binner/u_setup/tree_offset``). With the margin taken off and the wires
+of the repaired nets routed again, the stage ends at:
+
+.. code-block:: text
+
+   worst slack max -39.06
+   worst slack min -107.34
+   tns max -456.64
+   Design area 26959 um^2 56% utilization.
+
+One pin in the binner's setup unit (``u_binner/u_setup/_14390_/A1``) still
+has a slew of 2,321 ps against 320 ps after the repair of slew and
+capacitance, which the routed ECO must look at. Hold repair on the routed wires found
 9,943 failing endpoints, most of them scan links between neighbouring clock
 groups, and inserted about 120 buffers a minute, so after 30 minutes it had
 repaired a sixth of the total negative slack. Neither ``-max_iterations``

@@ -83,12 +83,12 @@ standard-cell and macro area that OpenROAD reports after the stage.
      - :doc:`real_rtl_placed`
    * - 7
      - placed database of run 5 (RTL 0d6abed, logic kept by 322d53d)
-     - global routing, setup repaired (flow of this commit)
-     - see record
-     - see record
-     - -105.1 before repair
+     - global routing, setup repaired, hold not repaired
+     - -39.1
+     - -456.6
+     - -107.3
      - 0
      - not run
-     - see record
+     - 26,959
      - :doc:`clock_tree`, :doc:`global_route`
 

@@ -12,8 +12,8 @@ The bench figures come from `signoff run signoff/tbn.toml --only lock,design,ben
 
 | target | limit | measured | source |
 |---|---|---|---|
-| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | +2.2 ps with the clock tree and placement parasitics; -117.7 ps on the globally routed wires before their repair | `runs/clock_tree.rst`, `runs/global_route.rst` |
-| hold, SS and FF | slack >= 0 | -105.1 ps on the globally routed wires, not repaired yet | `runs/global_route.rst` |
+| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | +2.2 ps with the clock tree and placement parasitics; -39.1 ps (TNS -456.6 ps) on the globally routed wires after their repair | `runs/clock_tree.rst`, `runs/global_route.rst` |
+| hold, SS and FF | slack >= 0 | -107.3 ps on the globally routed wires, not repaired yet | `runs/global_route.rst` |
 | global routing overflow | 0 | 0 | `runs/global_route.rst` |
 | small-triangle rate | <= 3 cycles a triangle | 3.0 | bench_tri_cycles, `test=workload` |
 | one-quad triangles on four tiles | <= 3 cycles a triangle | 4.023 (open) | `scripts/bench_figures.py` |
