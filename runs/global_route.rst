@@ -62,3 +62,21 @@ nor ``-max_buffer_percent 1`` stopped it. Hold is therefore left out of this
 stage and goes to an ECO on the routed database, which is not written yet.
 Stitching the chains again after the tree, in the order of the clock groups,
 would remove most of the scan-link misses at the source.
+
+Detailed routing
+----------------
+
+Detailed routing of this database (``flow/detail_route.tcl``, 12 threads,
+20 iterations at most) was started at the end of the session. Its first
+pass took 11 minutes and left 45,883 violations, and the first repair pass
+brought them to about 7,200 in 20 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 45883.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 60% with 7199 violations.
+
+The run had not ended when this record was written, so the routed
+database, its GDS and the full sign-off run are not part of run 7.
