@@ -33,6 +33,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RUN := $(OPENROAD) -no_init -threads $(THREADS) -exit
 # Detailed routing takes the most time and scales with threads, so it gets twelve
 THREADS_detail_route := 12
+THREADS_eco := 12
 stage_run = $(OPENROAD) -no_init -threads $(or $(THREADS_$(1)),$(THREADS)) -exit
 
 # Run one stage script, keep its log, and show its own report lines
@@ -94,13 +95,13 @@ $(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED $(STAMPS)/synth.sum
 # Own stages, each reading the database of the one before
 floorplan: $(BUILD)/pdn.odb
 placed: $(BUILD)/placed.odb
-routed: $(BUILD)/route.odb
+routed: $(BUILD)/eco.odb
 final: $(FINAL)/tbn_final.odb
 gds: $(FINAL)/tbn_final.gds
 
 STAGES := floorplan:synth scan_swap:floorplan tapcell:scan_swap pdn:tapcell global_place:pdn \
 	scan_stitch:global_place repair:scan_stitch detail_place:repair cts:detail_place cts_repair:cts \
-	global_route:cts_repair detail_route:global_route
+	global_route:cts_repair detail_route:global_route eco:detail_route
 # Stage script, its input database and its output database
 OUTPUT_detail_place := placed
 OUTPUT_cts_repair := clock
@@ -118,7 +119,7 @@ $(foreach pair,$(STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(pair)))
 
 # Fill and the final database, DEF and netlist
 $(eval $(call stamp,finish,flow/finish.tcl $(FLOW_TCL)))
-$(FINAL)/tbn_final.odb: $(BUILD)/route.odb $(STAMPS)/finish.sum
+$(FINAL)/tbn_final.odb: $(BUILD)/eco.odb $(STAMPS)/finish.sum
 	$(call stage,finish)
 
 # GDS, streamed with the seven-layer platform's layer map

@@ -70,11 +70,23 @@ set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 set_max_delay 1250 -from [get_ports gpu_rst_n] -ignore_clock_latency
 
 # gpu_rst_n is asynchronous to both clocks, so it has no hold relation.
-set_false_path -hold -from [get_ports gpu_rst_n]
+if {![info exists ::tbn_test_free] || !$::tbn_test_free} {
+    set_false_path -hold -from [get_ports gpu_rst_n]
+}
 
 # fab_rst_n asserts asynchronously into its reset synchronizer, so like a crossing it gets
 # only a delay bound, of one fab_clk period.
 set_max_delay 2500 -from [get_ports fab_rst_n] -ignore_clock_latency
 
 # fab_rst_n is asynchronous to both clocks, so it has no hold relation.
-set_false_path -hold -from [get_ports fab_rst_n]
+if {![info exists ::tbn_test_free] || !$::tbn_test_free} {
+    set_false_path -hold -from [get_ports fab_rst_n]
+}
+
+# In the shift mode every port, the reset pins too, has an input budget from the mean clock
+# arrival, and the synchronizers' removal checks count from it. The layout flow times the
+# reset pins that way, so that their removal is repaired with the other hold paths.
+if {[info exists ::tbn_test_free] && $::tbn_test_free} {
+    set_input_delay {*}$gpu_outside -min 0 [get_ports gpu_rst_n]
+    set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
+}

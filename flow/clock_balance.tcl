@@ -40,6 +40,70 @@ proc tbn_sink_group {iterm} {
     return [list $group ""]
 }
 
+# Remove up to count balance buffers that drive a group's pin, last inserted first, and
+# return how many were removed. A net group's handle is a net, whose driver is looked at.
+proc tbn_unbalance {handle count} {
+    global tbn_balance_buffer
+    set taken 0
+    while {$taken < $count} {
+        set net [expr {[string match *dbNet* $handle] ? $handle : [$handle getNet]}]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match clock_balance_* [$driver getName]]
+            || [[$driver getMaster] getName] ne $tbn_balance_buffer} break
+        set input [[$driver findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $driver} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {[string match *dbNet* $handle]} { set handle $input }
+        incr taken
+    }
+    return $taken
+}
+
+# Move each leaf buffer to the centre of its sinks. The tree builder leaves a leaf buffer at
+# its branch point, up to 25 um from its cluster in run 7, and the leaf nets are routed on
+# M2 and M3, whose resistance then gave clock pins up to 160 ps of slew at TT. The longer
+# net above the buffer is routed on M4 to M7.
+proc tbn_center_leaf_buffers {{threshold 2.0}} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {$driver eq "" || [llength $xs] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {![tbn_leaf_net $net]} continue
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set master [$driver getMaster]
+        lassign [$driver getLocation] x0 y0
+        set dx [expr {$x0 + [$master getWidth] / 2 - $cx}]
+        set dy [expr {$y0 + [$master getHeight] / 2 - $cy}]
+        if {hypot($dx, $dy) < $threshold * 1000} continue
+        $driver setLocation [expr {int($cx - [$master getWidth] / 2)}] [expr {int($cy - [$master getHeight] / 2)}]
+        $driver setPlacementStatus PLACED
+        incr moved
+    }
+    puts "tbn: moved $moved leaf buffers to the centre of their sinks"
+}
+
 proc tbn_pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -83,12 +147,19 @@ proc tbn_balance_clock {clock pass {target ""}} {
     }
     puts [format "tbn: balance pass %d, %d groups on %s, target %.1f ps" $pass [dict size $groups] $clock $target]
 
-    # Delay each group that is early by more than the tolerance with buffers beside its pin
+    # Delay each group that is early by more than the tolerance with buffers beside its pin,
+    # and take balance buffers off a group that an earlier pass made late
     set buffers 0
     set delayed 0
+    set removed 0
+    set late {}
     dict for {group arrivals} $groups {
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         set early [expr {$target - $mean}]
+        if {$early <= -$tbn_balance_tolerance} {
+            dict set late $group [expr {int(-$early / $tbn_balance_step + 0.5)}]
+            continue
+        }
         if {$early < $tbn_balance_tolerance} continue
         set count [expr {min(int($early / $tbn_balance_step + 0.5), 8)}]
         if {!$count} continue
@@ -121,6 +192,17 @@ proc tbn_balance_clock {clock pass {target ""}} {
             [expr {$kind eq "net" ? [[lindex $group 1] getName] : [tbn_pin_name [lindex $group 1]]}] $mean [llength $arrivals] \
             [expr {$kind eq "net" ? $count + 1 : $count}]]
     }
-    puts "tbn: balance pass $pass delayed $delayed groups with $buffers buffers"
+
+    # Remove buffers last: the timer does not follow database edits until the parasitics are
+    # estimated again, and insert_buffer above needs it to
+    dict for {group count} $late {
+        set name [expr {[lindex $group 0] eq "net" ? [[lindex $group 1] getName] : [tbn_pin_name [lindex $group 1]]}]
+        set taken [tbn_unbalance [lindex $group 1] $count]
+        if {$taken} {
+            incr removed $taken
+            puts "tbn: group $name, $taken balance buffers removed"
+        }
+    }
+    puts "tbn: balance pass $pass delayed $delayed groups with $buffers buffers, removed $removed"
     return $target
 }

@@ -12,11 +12,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair setup. Hold is repaired after global routing, whose wires are much longer than
-# the placement estimate on this block.
+# Repair setup, then hold at SS and FF. Routed wires are longer than the placement estimate
+# on this block, which slows data more than the clock, so hold repaired here with a small
+# margin holds after routing; what is left goes to the routed ECO (flow/eco.tcl).
 repair_design
 repair_timing -setup -setup_margin $tbn_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
     -repair_tns 30 -verbose
+repair_timing -hold -hold_margin $tbn_hold_margin -setup_margin 0 -verbose
 
 # Legalize and connect the new cells
 global_connect

@@ -142,22 +142,52 @@ proc on_track {x} {
     global track_offset track_pitch
     expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}
 }
-proc place_row {pins start edge} {
-    global tbn_pin_layer tbn_pin_pitch tbn_pin_length height
-    set y [expr {$edge eq "north" ? $height : 0}]
+
+# Pins share M5 with the grid's straps, which end a few hundred nm from the die edge. A pin
+# below a strap leaves its via too close to the strap's end (M5.S.2 in run 7), so no pin
+# lies in a strap's column or within 60 nm of it.
+proc clear_of_straps {x} {
+    global tbn_m5_pitch tbn_m5_offset tbn_m5_width
+    set half [expr {$tbn_m5_pitch / 2.0}]
+    set d [expr {fmod($x - $tbn_m5_offset + 100 * $half, $half)}]
+    set distance [expr {min($d, $half - $d)}]
+    # half a strap, half a pin and the 40 nm spacing, rounded up to 60 nm
+    return [expr {$distance >= $tbn_m5_width / 2.0 + 0.060}]
+}
+# Pin positions of a row from its start: one a pitch, skipping the straps' columns
+proc row_positions {count start} {
+    global tbn_pin_pitch
     set x [on_track $start]
-    foreach pin $pins {
-        place_pin -pin_name $pin -layer $tbn_pin_layer -location [list $x $y] \
-            -pin_size [list 0.024 $tbn_pin_length] -force_to_die_boundary
+    set positions {}
+    while {[llength $positions] < $count} {
+        if {[clear_of_straps $x]} { lappend positions $x }
         set x [expr {$x + $tbn_pin_pitch}]
     }
-    return [expr {$x - $tbn_pin_pitch}]
+    return $positions
+}
+# The start of a row of count pins that ends at or before end
+proc row_start {count end} {
+    global tbn_pin_pitch
+    set start [expr {$end - ($count - 1) * $tbn_pin_pitch}]
+    while {[lindex [row_positions $count $start] end] > $end} {
+        set start [expr {$start - $tbn_pin_pitch}]
+    }
+    return $start
+}
+proc place_row {pins start edge} {
+    global tbn_pin_layer tbn_pin_length height
+    set y [expr {$edge eq "north" ? $height : 0}]
+    foreach pin $pins x [row_positions [llength $pins] $start] {
+        place_pin -pin_name $pin -layer $tbn_pin_layer -location [list $x $y] \
+            -pin_size [list 0.024 $tbn_pin_length] -force_to_die_boundary
+    }
+    return $x
 }
 
 set vertex_start 1.0
 set vertex_end [place_row $vertex_pins $vertex_start north]
-set list_start [expr {$table_west - 1.0 - ([llength $list_pins] - 1) * $tbn_pin_pitch}]
-set primitive_span [expr {([llength $primitive_pins] - 1) * $tbn_pin_pitch}]
+set list_start [row_start [llength $list_pins] [expr {$table_west - 1.0}]]
+set primitive_span [expr {[lindex [row_positions [llength $primitive_pins] 0] end] - [on_track 0]}]
 set primitive_start [expr {($vertex_end + $list_start - $primitive_span) / 2}]
 if {$primitive_start < $vertex_end + $tbn_pin_pitch || $primitive_start + $primitive_span > $list_start - $tbn_pin_pitch} {
     error "tbn: the north pin groups do not fit between the vertex buffers and the tile table"
@@ -171,7 +201,7 @@ set south_west [concat ahb_hsel [bus ahb_haddr 12] [bus ahb_htrans 2] ahb_hwrite
     [bus scan_in 16] [bus scan_out 16]]
 set south_east {gpu_clk gpu_rst_n fab_clk fab_rst_n}
 set middle [on_track [expr {$width / 2}]]
-place_row $south_west [expr {$middle - [llength $south_west] * $tbn_pin_pitch}] south
+place_row $south_west [row_start [llength $south_west] [expr {$middle - $tbn_pin_pitch}]] south
 place_row $south_east $middle south
 
 # Report

@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $tbn_rail_pitch -offset 
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $tbn_rail_pitch -offset 0 -followpins
 
 add_pdn_stripe -grid core -layer M5 -width $tbn_m5_width -pitch $tbn_m5_pitch \
-    -spacing [expr {$tbn_m5_pitch / 2 - $tbn_m5_width}] -offset 1.0
+    -spacing [expr {$tbn_m5_pitch / 2 - $tbn_m5_width}] -offset $tbn_m5_offset
 add_pdn_stripe -grid core -layer M6 -width $tbn_m6_width -pitch $tbn_m6_pitch \
     -spacing [expr {$tbn_m6_pitch / 2 - $tbn_m6_width}] -offset 0.8 -extend_to_boundary -snap_to_grid
 add_pdn_stripe -grid core -layer M7 -width $tbn_m7_width -pitch $tbn_m7_pitch \

@@ -27,6 +27,7 @@ set tbn_m4_width 0.216
 set tbn_m4_pitch 3.78
 set tbn_m5_width 0.12
 set tbn_m5_pitch 5.4
+set tbn_m5_offset 1.0
 set tbn_m6_width 0.544
 set tbn_m6_pitch 4.736
 set tbn_m7_width 0.544
@@ -42,10 +43,15 @@ set tbn_scan_chains 16
 # Clock tree
 set tbn_clock_root_buffer BUFx12f_ASAP7_75t_L
 set tbn_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set tbn_clock_cluster_size 24
-set tbn_clock_cluster_diameter 40
+# Leaf nets are routed on M2 and M3: clusters of at most 16 sinks within 20 um keep their
+# clock pins under the 60 ps of slew that sign-off allows at TT (run 7, with 24 and 40 um,
+# reached 160 ps)
+set tbn_clock_cluster_size 16
+set tbn_clock_cluster_diameter 20
 set tbn_setup_margin 10
 set tbn_hold_margin 5
+# Hold margin of the routed ECO, on extracted wires
+set tbn_eco_hold_margin 3
 
 # Routing
 set tbn_route_adjustment 0.25
@@ -53,9 +59,14 @@ set tbn_route_iterations 20
 
 # Fill
 set tbn_fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-set tbn_balance_passes 2
+
+# Clock balancing. The step is the delay that one BUFx4 adds to a group at SS on placement
+# parasitics: 25 to 26 ps a buffer in run 7 (mean over 150 delayed groups), where a step of
+# 18 ps made every delayed group late by about 8 ps a buffer. A later pass removes buffers
+# from a group that an earlier one made late.
+set tbn_balance_passes 3
 set tbn_balance_percentile 85
 set tbn_balance_tolerance 12
 set tbn_balance_buffer BUFx4_ASAP7_75t_L
-set tbn_balance_step 18
+set tbn_balance_step 26
 set tbn_balance_driver BUFx8_ASAP7_75t_L
