@@ -85,8 +85,15 @@ if {![info exists ::tbn_test_free] || !$::tbn_test_free} {
 
 # In the shift mode every port, the reset pins too, has an input budget from the mean clock
 # arrival, and the synchronizers' removal checks count from it. The layout flow times the
-# reset pins that way, so that their removal is repaired with the other hold paths.
+# reset pins' early arrival that way, so that their removal is repaired with the other hold
+# paths. The mean is given as a number, the least over the loaded corners: a reference pin
+# would move the late arrival too, which the bounds above count from the ideal edge.
 if {[info exists ::tbn_test_free] && $::tbn_test_free} {
-    set_input_delay {*}$gpu_outside -min 0 [get_ports gpu_rst_n]
-    set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
+    proc tbn_least_mean_arrival {clock} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {![dict size $means]} { return 0.0 }
+        return [sta::time_sta_ui [tcl::mathfunc::min {*}[dict values $means]]]
+    }
+    set_input_delay -clock gpu_clk -min [tbn_least_mean_arrival gpu_clk] [get_ports gpu_rst_n]
+    set_input_delay -clock fab_clk -min [tbn_least_mean_arrival fab_clk] [get_ports fab_rst_n]
 }
