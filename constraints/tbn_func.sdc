@@ -96,4 +96,15 @@ if {[info exists ::tbn_test_free] && $::tbn_test_free} {
     }
     set_input_delay -clock gpu_clk -min [tbn_least_mean_arrival gpu_clk] [get_ports gpu_rst_n]
     set_input_delay -clock fab_clk -min [tbn_least_mean_arrival fab_clk] [get_ports fab_rst_n]
+
+    # Keep only the synchronizers' removal checks. With scan_mode free the pins also reach
+    # every register's synchronous reset through the bypass, and the least mean, taken at FF,
+    # would put false hold misses of about 200 ps on those paths at SS.
+    set macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~fake*"] -filter "direction==input&&name!~*clk"]
+    set register_inputs {}
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin name] ni {RESETN SETN}} { lappend register_inputs $pin }
+    }
+    set_false_path -hold -from [get_ports {gpu_rst_n fab_rst_n}] \
+        -to [concat $register_inputs $macro_inputs [all_outputs]]
 }

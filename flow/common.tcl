@@ -51,6 +51,7 @@ proc tbn_clock_wire {} {
 # The flow leaves the test controls free, so that shift paths are timed and held too
 proc tbn_read_constraints {} {
     set ::tbn_test_free 1
+    set ::sta_recovery_removal_checks_enabled 1
     read_sdc constraints/tbn_func.sdc
 }
 
