@@ -4,9 +4,10 @@ Runs
 Each row is one run of the flow that decided something. Timing is at SS in
 functional mode. Up to run 6 it is from placement parasitics with ideal
 clocks, so hold is only indicative, and overflow is the final global
-placement overflow. From run 7 on timing has the clock tree, hold is the
-worse of SS and FF, and overflow is the global router's. Area is the
-standard-cell and macro area that OpenROAD reports after the stage.
+placement overflow. From run 7 on timing is sign-off's, on extracted
+parasitics with the clock tree, hold is the worst over all corners, and
+overflow is the global router's. Area is the standard-cell and macro area,
+from OpenROAD after the stage up to run 6 and from sign-off after that.
 
 .. list-table::
    :header-rows: 1
@@ -83,12 +84,12 @@ standard-cell and macro area that OpenROAD reports after the stage.
      - :doc:`real_rtl_placed`
    * - 7
      - placed database of run 5 (RTL 0d6abed, logic kept by 322d53d)
-     - global routing, setup repaired, hold not repaired
-     - -39.1
-     - -456.6
-     - -107.3
+     - GDS and full sign-off, hold not repaired
+     - -2.7
+     - -14.9
+     - -105.7
      - 0
-     - not run
-     - 26,959
-     - :doc:`clock_tree`, :doc:`global_route`
+     - 14 router markers, 1 deck marker (M5.S.2)
+     - 26,759
+     - :doc:`clock_tree`, :doc:`global_route`, :doc:`signoff_run7`
 
