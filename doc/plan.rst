@@ -445,3 +445,58 @@ Port budgets count from the mean clock arrival at the registers. Every port is d
      - 60% of the period
 
 In ``shift`` every port has 4 ns outside the block against a 10 ns period. Paths between ``gpu_clk`` and ``fab_clk`` pass only through the five synchronized levels and the data that they qualify, and are bounded by a maximum delay without clock latency and excluded from hold checks.
+
+Layout flow after placement
+---------------------------
+
+Each stage reads the database of the one before and writes its own, and
+``make`` reruns a stage when the content of its scripts or constraints
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - clock tree
+     - ``flow/cts.tcl``
+     - builds the tree with BUFx12f at the root and BUFx4 to BUFx12f below,
+       in clusters of at most 16 sinks within 20 um and without dummy loads,
+       moves each leaf buffer to the centre of its sinks, then balances the
+       groups of sinks (below one clock gate, one leaf buffer or one macro
+       buffer) to the 85th percentile of their arrivals with BUFx4 steps of
+       26 ps, in three passes that also remove buffers from a group that
+       ends late
+   * - repair after the tree
+     - ``flow/cts_repair.tcl``
+     - reads the constraints with the tree built, repairs slew, capacitance
+       and setup at SS, delays each reset pin to its synchronizer until the
+       removal check holds at FF by 20 ps, and repairs hold at SS and FF with
+       a 5 ps margin
+   * - global routing
+     - ``flow/global_route.tcl``
+     - routes signals on M2 to M7 and clock trunks on M4 to M7, then repairs
+       slew, capacitance and setup on the routed estimate
+   * - detailed routing
+     - ``flow/detail_route.tcl``
+     - routes on the same layers, 20 passes at most
+   * - routed ECO
+     - ``flow/eco.tcl``
+     - extracts the routed wires, repairs slew, hold (3 ps margin) and setup
+       with the routed cells locked, removes the wires of every net whose
+       pins changed, and routes them again
+   * - finish
+     - ``flow/finish.tcl``
+     - places fill, removes placement blockages and writes the final
+       database, DEF and netlist, from which the GDS is streamed
+
+The flow times the test controls free, so that shift paths are repaired with
+the functional ones. In that view the reset pins' early arrival is the least
+mean clock arrival over the loaded corners, as in the ``shift`` mode, and
+their hold relation is kept only to the synchronizers' removal checks.
+Leaf nets are routed on M2 and M3, whose resistance is why the leaf buffers
+are centred and the clusters kept small: the sign-off limit on clock-pin
+slew at TT is 60 ps. The ECO session holds both corners' parasitics and the
+router, and reached 27 GB in a trial, so nothing else large should run
+beside it.

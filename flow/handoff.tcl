@@ -17,10 +17,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tbn_platform/rcx_patterns.rules
 write_spef $handoff/tbn_top_$corner.spef
 
-# Write the timing model without the clock's source latency
+# Write the timing model without the clock's source latency and without the ports' driving
+# cell, which the model would otherwise count into every arc from an input
 read_spef $handoff/tbn_top_$corner.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+set_input_transition 0 [all_inputs]
 write_timing_model $handoff/tbn_top_$corner.lib
 
 # Write the abstract, the netlist and the constraints once, with the typical corner
