@@ -55,6 +55,14 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Give each tie load a tie cell of its own. Synthesis leaves a TIELO in the binner driving
+# 127 pins over 141 by 80 um, whose 2 ns of slew failed sign-off in run 7, and the
+# repairs below leave tie nets alone.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+}
 repair_design
 repair_timing -hold -hold_margin $tbn_eco_hold_margin -setup_margin 0 -max_buffer_percent 10 -verbose
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -verbose
