@@ -2,6 +2,8 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# A release run adds --record, which writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 EARLY_DB ?= $(BUILD)/scan_stitch.odb
 
 .PHONY: ci bench-signoff unit-tests model-tests cases early-signoff signoff own-checks negatives
@@ -36,7 +38,7 @@ SIGNOFF_OUT := build/signoff/tbn
 signoff: $(FINAL)/tbn_final.gds
 	@mkdir -p $(BUILD)/logs
 	@echo "signoff: $(SIGNOFF) run signoff/tbn.toml, log in $(BUILD)/logs/signoff.log"
-	@$(SIGNOFF) run signoff/tbn.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1; \
+	@$(SIGNOFF) run signoff/tbn.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1; \
 		grep -E "^(FAIL|OPEN|ERROR) " $(BUILD)/logs/signoff.log; tail -1 $(BUILD)/logs/signoff.log
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 		tail -1 $(BUILD)/logs/signoff.log | grep -q "SIGNOFF PASS" || status=1; \
