@@ -53,7 +53,7 @@ define check
 endef
 
 .PHONY: all platform synth floorplan placed routed final gds handoff layout-checks check-floorplan grid-track-share \
-	ir-estimate worst-paths cell-count ci-flow picture clean-flow FORCE
+	ir-estimate worst-paths cell-count ci-flow picture picture-routed clean-flow FORCE
 
 all: final layout-checks
 
@@ -188,6 +188,12 @@ picture: $(BUILD)/placed.odb
 	$(RUN) $(BUILD)/write_def.tcl > $(BUILD)/logs/write_def.log 2>&1
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def=$(BUILD)/placed.def -rd out=runs/placed.png -rd width=900 \
 		-rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)"
+
+# Layout picture of the final, routed database
+picture-routed: $(FINAL)/tbn_final.odb
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def=$(FINAL)/tbn_final.def -rd out=runs/routed.png -rd width=1200 \
+		-rd routed=1 -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)"
 
 clean-flow:

@@ -1,6 +1,6 @@
 """Layout picture"""
 
-# Run as: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd lefs="A B" -rd out=FILE.png [-rd width=900]
+# Run as: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd lefs="A B" -rd out=FILE.png [-rd width=900] [-rd routed=1]
 
 import os
 
@@ -38,6 +38,13 @@ styles = {
     "M5.PIN": (0x1a8a3a, 0),
     "M6.PIN": (0x000000, 0),
 }
+
+# Signal wires of a routed design under the supply straps
+if globals().get("routed", "0") == "1":
+    wires = {"M2": (0x9fc5e8, 0), "M3": (0xb6d7a8, 0), "M5": (0xd5a6bd, 0)}
+    styles = {**{name: styles[name] for name in ("OUTLINE", "M1")}, **wires,
+              **{name: style for name, style in styles.items() if name not in ("OUTLINE", "M1")}}
+    styles["M6.PIN"] = styles["M6"]
 sources = {}
 layers = view.begin_layers()
 while not layers.at_end():
@@ -52,7 +59,7 @@ for name, (color, dither) in styles.items():
     props.fill_color = color
     props.frame_color = color
     props.dither_pattern = dither
-    props.transparent = name in ("M4", "M6", "M7")
+    props.transparent = name in ("M2", "M3", "M4", "M5", "M6", "M7")
     props.width = 0
     view.insert_layer(view.end_layers(), props)
 
