@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 tbn_open grt 0
+file mkdir $tbn_build/reports
 
 # Route on M2 to M7, as the global routes do; pins on M1 are reached from M2
 set_routing_layers -signal M2-M7 -clock M4-M7

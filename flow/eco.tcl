@@ -9,6 +9,7 @@ tbn_open route 1 {slow fast}
 tbn_dont_use
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+file mkdir $tbn_build/reports
 
 proc tbn_extract {} {
     global tbn_platform tbn_build
