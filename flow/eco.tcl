@@ -67,7 +67,14 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 repair_design
 repair_timing -hold -hold_margin $tbn_eco_hold_margin -setup_margin 0 -max_buffer_percent 10 -verbose
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -verbose
-detailed_placement
+
+# Place the new cells among the locked ones. Where a channel has no free site near them
+# (the vertex buffer's in run 8), legalize again with every cell free to move.
+if {[catch {detailed_placement} message]} {
+    puts "tbn: legalizing with the routed cells free, after: $message"
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    detailed_placement
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Take the wires off every net whose pins changed or moved, and route them again
