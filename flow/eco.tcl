@@ -68,12 +68,13 @@ repair_design
 repair_timing -hold -hold_margin $tbn_eco_hold_margin -setup_margin 0 -max_buffer_percent 10 -verbose
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -verbose
 
-# Place the new cells among the locked ones. Where a channel has no free site near them
-# (the vertex buffer's in run 8), legalize again with every cell free to move.
+# Place the new cells among the locked ones. Where a channel has no free site within the
+# default 27 um (the vertex buffer's in run 8), legalize again with every cell free to move
+# and three times the reach.
 if {[catch {detailed_placement} message]} {
     puts "tbn: legalizing with the routed cells free, after: $message"
     foreach inst $locked { $inst setPlacementStatus PLACED }
-    detailed_placement
+    detailed_placement -max_displacement {80 80}
 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
