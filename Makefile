@@ -52,7 +52,7 @@ define check
 	exit $$status
 endef
 
-.PHONY: all platform synth floorplan placed routed final gds handoff layout-checks check-floorplan grid-track-share \
+.PHONY: all platform synth floorplan placed routed eco final gds handoff layout-checks check-floorplan grid-track-share \
 	ir-estimate worst-paths cell-count ci-flow picture picture-routed clean-flow FORCE
 
 all: final layout-checks
@@ -95,7 +95,9 @@ $(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED $(STAMPS)/synth.sum
 # Own stages, each reading the database of the one before
 floorplan: $(BUILD)/pdn.odb
 placed: $(BUILD)/placed.odb
-routed: $(BUILD)/eco.odb
+routed: $(BUILD)/route.odb
+# The routed ECO is kept out of the chain until its incremental global routing converges
+eco: $(BUILD)/eco.odb
 final: $(FINAL)/tbn_final.odb
 gds: $(FINAL)/tbn_final.gds
 
@@ -119,7 +121,7 @@ $(foreach pair,$(STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(pair)))
 
 # Fill and the final database, DEF and netlist
 $(eval $(call stamp,finish,flow/finish.tcl $(FLOW_TCL)))
-$(FINAL)/tbn_final.odb: $(BUILD)/eco.odb $(STAMPS)/finish.sum
+$(FINAL)/tbn_final.odb: $(BUILD)/route.odb $(STAMPS)/finish.sum
 	$(call stage,finish)
 
 # GDS, streamed with the seven-layer platform's layer map
