@@ -91,3 +91,83 @@ channel. With every cell free one buffer was still left. The stage now
 legalizes again with every cell free and a reach of 80 um when the first
 attempt fails, which placed all of them (largest move 34.9 um) and changed
 the pins of 7,796 nets.
+
+The ECO's incremental global routing then ran for 25 minutes in maze
+routing on one thread (``updateDirtyRoutes``, seen in a stack trace)
+without finishing, so the ECO was taken out of the chain: the final
+database is now built from the routed one, and ``make eco`` keeps the
+stage for later work. Its repairs are therefore not in run 8's layout.
+Why so many routes were dirty was not found.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit f5445f0 (the sign-off
+step at 14 jobs, 40 minutes) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tbn (not signed off): 21 passed; failed: rtl, ir, slack, clocks,
+   electrical; open: mutants; not applicable: lock, frozen, antenna, rebuilt,
+   levels, faults, record
+   signoff: command SIGNOFF FAIL, own checks 6 passed, 2 failed
+
+The lock check is not applicable in a clone outside the project folder, and
+the record check wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7
+     - Run 8
+   * - setup, func SS (ps)
+     - -2.7 (7 endpoints)
+     - -18.6 (2 endpoints)
+   * - hold, worst corner (ps)
+     - -105.7
+     - -87.2
+   * - hold endpoints failing at SS / FF
+     - 3,936 / 7,614
+     - 450 / 1,766
+   * - clock-pin slew at TT (ps), pins over 60 ps
+     - 160.5, 246
+     - 106.6, 17
+   * - data slew at SS (ns), pins over
+     - 2.08, 261
+     - 2.52, 291
+   * - router markers, deck markers judged
+     - 14, 1
+     - 0, 0
+   * - IR drop, VDD
+     - 10.85%
+     - 11.28%
+   * - cell and macro area (um2), utilization
+     - 26,759, 55.7%
+     - 27,465, 57.2%
+   * - clock latency, skew (ps)
+     - 372, 119
+     - 346, 169
+
+Structure, crossings, equiv, gatesim, routing, drc, lvs, grid, macros,
+power, timing setup in shift, port skew, sdc, exceptions and constrained
+pass. The rtl check fails on 2,957 registers that it reaches only through
+78 RTL registers and 147 netlist registers without a partner, which
+synthesis renamed or merged (``u_clipper.input_select``,
+``u_assembly.u_guard_x``), while equiv proves the final netlist equal to the
+synthesized one.
+
+Of the project's own checks the scan-shift simulation (16 of 16 chains),
+the reset simulation, the SLVT share (16.6%), the grid track share and the
+GDS layer check pass. The bench-figure check fails on the two figures that
+were already open (four_tile 4.023, off_grid 993). The floorplan check
+fails on the final database on two items that it was written for the placed
+one: it counts fill into utilization (93.7%) and expects the channel-mouth
+blockages that the finish stage removes. It is listed as a miss. The
+clock-slew check does not run, because the constraints set no clock-path
+slew limit.
+
+What comes next: the ECO's incremental routing (or a full detailed route
+after the ECO's legalization) to land its hold, setup and tie repairs; the
+17 clock pins on the clipper queue's leaf nets; the RTL names that the rtl
+check needs; the floorplan check on the final database; and IR.

@@ -92,4 +92,13 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 14 router markers, 1 deck marker (M5.S.2)
      - 26,759
      - :doc:`clock_tree`, :doc:`global_route`, :doc:`signoff_run7`
-
+   * - 8
+     - clean checkout, RTL 322d53d, flow f5445f0
+     - GDS and full sign-off, routed ECO out of the chain
+     - -18.6
+     - -30.8
+     - -87.2
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 27,465
+     - :doc:`run8`
