@@ -62,7 +62,7 @@ own-scan_shift:
 own-reset4:
 	bash tests/reset4/run.sh
 own-floorplan:
-	$(call check,check_floorplan,$(FINAL)/tbn_final.odb,_final)
+	$(call check,check_floorplan,$(FINAL)/tbn_final.odb,_final,TBN_FINAL=1)
 own-slvt_share:
 	TBN_DB=$(FINAL)/tbn_final.odb $(RUN) scripts/slvt_share.tcl
 own-grid_track_share:

@@ -1,8 +1,11 @@
 # Floorplan and scan check
 
 # Run from the project root: TBN_CHECK_DB=build/flow/placed.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# On the final database, add TBN_FINAL=1: fill is then left out of utilization, and the
+# channel-mouth blockages, which the finish stage removes, are not judged.
 
 source flow/settings.tcl
+set final [expr {[info exists ::env(TBN_FINAL)] && $::env(TBN_FINAL)}]
 set database [expr {[info exists ::env(TBN_CHECK_DB)] ? $::env(TBN_CHECK_DB) : "build/flow/placed.odb"}]
 if {![file exists $database]} {
     puts "check_floorplan: FAIL no database at $database"
@@ -35,8 +38,13 @@ set macros {}
 set cells {}
 set cell_area 0.0
 set macro_area 0.0
+set fill 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr fill
+        continue
+    }
     set area [expr {[$master getWidth] * double([$master getHeight]) / $units / $units}]
     if {[$master isBlock]} {
         dict lappend macros [$master getName] $inst
@@ -56,7 +64,7 @@ foreach kind {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 set core_area [expr {[$core dx] * double([$core dy]) / $units / $units}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {$utilization >= $tbn_utilization - 0.03 && $utilization <= $tbn_utilization_limit}] \
-    [format "%.1f%% of the core (start %.0f%%, at most %.0f%%)" [expr {100 * $utilization}] [expr {100 * $tbn_utilization}] [expr {100 * $tbn_utilization_limit}]]
+    [format "%.1f%% of the core (start %.0f%%, at most %.0f%%), %d fill cells left out" [expr {100 * $utilization}] [expr {100 * $tbn_utilization}] [expr {100 * $tbn_utilization_limit}] $fill]
 set aspect [expr {[$core dx] / double([$core dy])}]
 verdict aspect [expr {abs($aspect - $tbn_aspect) <= 0.1}] [format "%.2f:1, long edges north and south" $aspect]
 
@@ -183,7 +191,11 @@ verdict table_sliver [expr {$sliver >= round($tbn_edge_keepout * $units) || $cov
     [format "%.2f um above the tile table, %s" [expr {$sliver / double($units)}] [expr {$covered ? "under a placement blockage" : "open to placement"}]]
 set soft 0
 foreach blockage [$block getBlockages] { incr soft [$blockage isSoft] }
-verdict channel_mouths [expr {$soft >= 5}] "$soft soft blockages"
+if {$final} {
+    puts "check_floorplan: NOT JUDGED channel_mouths: the finish stage removes placement blockages, so the placed database's check stands"
+} else {
+    verdict channel_mouths [expr {$soft >= 5}] "$soft soft blockages"
+}
 
 # Pins
 proc bus {name width} {
