@@ -96,7 +96,6 @@ $(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED $(STAMPS)/synth.sum
 floorplan: $(BUILD)/pdn.odb
 placed: $(BUILD)/placed.odb
 routed: $(BUILD)/route.odb
-# The routed ECO is kept out of the chain until its incremental global routing converges
 eco: $(BUILD)/eco.odb
 final: $(FINAL)/tbn_final.odb
 gds: $(FINAL)/tbn_final.gds
@@ -112,6 +111,7 @@ OUTPUT_detail_route := route
 stage_output = $(or $(OUTPUT_$(1)),$(1))
 # Scripts that a stage sources besides the shared ones
 SOURCES_cts := flow/clock_balance.tcl
+SOURCES_eco := flow/clock_leaf_split.tcl
 define stage_rule
 $(eval $(call stamp,$(1),flow/$(1).tcl $(SOURCES_$(1)) $(FLOW_TCL) $(SDC)))
 $(BUILD)/$(call stage_output,$(1)).odb: $(BUILD)/$(call stage_output,$(2)).odb $(STAMPS)/$(1).sum
@@ -121,7 +121,7 @@ $(foreach pair,$(STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(pair)))
 
 # Fill and the final database, DEF and netlist
 $(eval $(call stamp,finish,flow/finish.tcl $(FLOW_TCL)))
-$(FINAL)/tbn_final.odb: $(BUILD)/route.odb $(STAMPS)/finish.sum
+$(FINAL)/tbn_final.odb: $(BUILD)/eco.odb $(STAMPS)/finish.sum
 	$(call stage,finish)
 
 # GDS, streamed with the seven-layer platform's layer map

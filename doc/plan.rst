@@ -483,9 +483,12 @@ changes.
      - routes on the same layers, 20 passes at most
    * - routed ECO
      - ``flow/eco.tcl``
-     - extracts the routed wires, repairs slew, hold (3 ps margin) and setup
-       with the routed cells locked, removes the wires of every net whose
-       pins changed, and routes them again
+     - extracts the routed wires, splits each clock leaf net with a clock pin
+       over 55 ps at SS between its buffer and a copy of it, gives each tie
+       load its own tie cell, and repairs slew, hold (8 ps margin, with the
+       HB1 to HB4 delay cells freed) and setup (5 ps margin) at SS and FF
+       with the routed cells locked, then removes the wires of every net
+       whose pins changed or moved and routes those nets again
    * - finish
      - ``flow/finish.tcl``
      - places fill, removes placement blockages and writes the final
@@ -497,6 +500,11 @@ mean clock arrival over the loaded corners, as in the ``shift`` mode, and
 their hold relation is kept only to the synchronizers' removal checks.
 Leaf nets are routed on M2 and M3, whose resistance is why the leaf buffers
 are centred and the clusters kept small: the sign-off limit on clock-pin
-slew at TT is 60 ps. The ECO session holds both corners' parasitics and the
-router, and reached 27 GB in a trial, so nothing else large should run
-beside it.
+slew at TT is 60 ps. A cluster can still take sinks from two places some
+25 um apart in the clipper queue, and the ECO splits such a leaf.
+Hold repair in the ECO uses the HB delay cells, which the platform otherwise
+bars. With buffers alone it added 4,176 cells, and global routing of that
+database still had 1,052 overflows after five iterations, most of them
+around the clipper queue. The delay cells did the same repair with 138. The ECO session holds both
+corners' parasitics and the router, and reached 27 GB in a trial, so nothing
+else large should run beside it.
