@@ -102,3 +102,13 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 0 router markers, 0 deck markers judged
      - 27,465
      - :doc:`run8`
+   * - 9
+     - run 8's routed database, flow 01cc4c3
+     - routed ECO, GDS and full sign-off
+     - -101.2
+     - -991
+     - -18.0
+     - 0
+     - 0 router markers
+     - 27,966
+     - :doc:`run9`
