@@ -35,7 +35,7 @@ Three ways of landing the repair were tried on the same database:
      - Routing
      - Result
    * - buffers only, whole design routed again
-     - 4,176 BUFx2
+     - 4,176 buffers
      - global routing still clearing overflow after 63 of 100 extra
        iterations (45 minutes); a five-iteration trial left 1,052
        overflows, most of them around the clipper queue
