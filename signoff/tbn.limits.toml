@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; this is a ceiling at twice that
+# planned size: about 50,000 cells in the requirements and 123,907 at the first synthesis;
+# the size check allows 1.5 times this figure, 150,000 cells
 cells = 100000
 
 [limits]
@@ -104,3 +105,18 @@ max = 4.0
 [[goal]]
 figure = "bench_first_write_cycles"
 max = 40
+
+# small triangles whose one-quad box covers all four tiles, one per 3 cycles
+[[goal]]
+figure = "bench_four_tile_cycles"
+max = 3.0
+
+# latency for a triangle with no vertex inside the tile grid
+[[goal]]
+figure = "bench_off_grid_first_write_cycles"
+max = 40
+
+# outline at the starting utilization of 53%, set at RTL freeze (276.588 by 174.960 um)
+[[goal]]
+figure = "die_area_um2"
+max = 48400
