@@ -1,7 +1,7 @@
 Marjoram-TBN interface
 ======================
 
-Marjoram-TBN takes post-transform vertex positions and triangles from the shader-output buffer, clips the triangles that cross the near plane or the guard band, projects and sets up each triangle in 16.8 fixed point, and appends one entry to the list of every screen tile that the triangle covers. The lists are written to memory through the L2 write port. Software programs the block through an AHB-Lite register port on the fabric clock, starts a frame, feeds it, flushes it and then reads the lists.
+Marjoram-TBN takes post-transform vertex positions and triangles from the shader-output buffer, clips the triangles that cross the near plane or the guard band, projects and sets up each triangle in 16.8 fixed point, and appends an entry for every screen tile that the triangle covers to the list that the tile shares with its neighbour. The lists are written to memory through the L2 write port. Software programs the block through an AHB-Lite register port on the fabric clock, starts a frame, feeds it, flushes it and then reads the lists.
 
 This document states what is seen at the ports and in memory. It is complete enough to verify the block from. Where two requests can meet on one address or resource, it gives the outcome or says that the order is free.
 
@@ -269,12 +269,16 @@ Tile test and walk
 
 For the edges i = 0, 1, 2 with j = i + 1 mod 3, the edge function is E_i(P) = (Xj - Xi)(Py - Yi) - (Yj - Yi)(Px - Xi), negated when A2 < 0, so the interior is where all three are positive. A tile spans [tx * T * 256, (tx + 1) * T * 256] in X and the same in Y, boundaries included. Each edge is evaluated exactly at the tile corner where it is largest, taking the right column when dE_i/dPx > 0 and the bottom row when dE_i/dPy > 0, and the left column or top row otherwise. A tile in the clamped box is covered when all three values are zero or more.
 
-The binner walks the box in quads of 2 x 2 tiles aligned to even tile coordinates. It starts at the quad that holds the tile of the topmost vertex whose tile lies in the grid (the smallest Y, then the smallest X, then the lowest vertex index). That tile is always covered. The walk then visits every other quad of the clamped box in raster order, rows from the top and quads from the left in each row, and skips the start quad. A triangle with no vertex in the grid walks the box in raster order from its first quad. Within a quad the tiles are taken in the order (0, 0), (1, 0), (0, 1), (1, 1), and tiles of a quad outside the box are not tested.
+The binner walks the box in quads of 2 x 2 tiles aligned to even tile coordinates. It starts at the quad that holds the tile of the topmost vertex whose tile lies in the grid (the smallest Y, then the smallest X, then the lowest vertex index). That tile is always covered. The walk then visits every other quad of the clamped box in raster order, rows from the top and quads from the left in each row, and skips the start quad. Tiles of a quad outside the box are not tested.
+
+A triangle with no vertex in the grid searches for its start quad first. A set of tiles is touched when at least one of its tiles in the clamped box is covered. The search begins with the square of 32 by 32 quads whose upper left quad is the first quad of the box. Five times, it splits the square into four squares of half the size and keeps the first of the upper left, upper right, lower left and lower right ones that is touched. The quad that is left is the start quad, and the walk goes on from it as above. A triangle that touches no tile in the box is not walked and writes no entry.
+
+With LANES = 2, the value that this block is built with, each quad takes two walk steps, its upper pair of tiles and then its lower pair. With LANES = 4 a quad is one step. A pair is the two tiles (2px, ty) and (2px + 1, ty) of one row of a quad.
 
 Lists
 -----
 
-Every tile of the grid has one list, a chain of blocks of BLOCK_ENTRIES entries of 32 bits. An entry's place is its entry index, counted from LIST_BASE, at byte address LIST_BASE + 4 * index. The first block of tile (tx, ty) starts at index (ty * GRID.WIDTH + tx) * BLOCK_ENTRIES. Further blocks come from the heap, which starts at index GRID.WIDTH * GRID.HEIGHT * BLOCK_ENTRIES and grows in steps of one block.
+The two tiles of a pair share one list, a chain of blocks of BLOCK_ENTRIES words of 64 bits. The low half of a word (bytes 0 to 3) belongs to the even tile (2px, ty) and the high half to the odd tile (2px + 1, ty). A place in memory is given as an entry index, counted in 32-bit entries from LIST_BASE, at byte address LIST_BASE + 4 * index, so a word of a pair's list starts at an even index. With P = ceil(GRID.WIDTH / 2) pairs in a row, the first block of pair (px, ty) starts at index (ty * P + px) * 2 * BLOCK_ENTRIES. Further blocks come from the heap, which starts at index P * GRID.HEIGHT * 2 * BLOCK_ENTRIES and grows in steps of one block (2 * BLOCK_ENTRIES entries).
 
 .. list-table:: List entry formats
    :header-rows: 1
@@ -288,6 +292,12 @@ Every tile of the grid has one list, a chain of blocks of BLOCK_ENTRIES entries 
    * - end of list
      - 00
      - 0
+     - 0
+     - 0
+     - 0
+   * - null
+     - 00
+     - 1
      - 0
      - 0
      - 0
@@ -307,12 +317,16 @@ Every tile of the grid has one list, a chain of blocks of BLOCK_ENTRIES entries 
      - 11
      - 0
      - 0
-     - next block's entry index, bits 25:24
-     - next block's entry index, bits 23:0
+     - next entry index, bits 25:24
+     - next entry index, bits 23:0
 
-Each covered tile appends one entry. The entries of a block fill its first BLOCK_ENTRIES - 2 places in order. The entry that lands on place BLOCK_ENTRIES - 2 is written together with a link in the last place, as one full 64-bit word, and the link points to a block newly taken from the heap. Blocks are taken in the order of triangles, then walk steps, then tiles within the step, so the layout in memory depends only on the triangles and the configuration. FLUSH writes an end-of-list entry at the next free place of every tile's list, at the start of its first block for a tile that got no entry. An end-of-list entry that lands on place BLOCK_ENTRIES - 2 is written alone, without a link.
+A triangle appends one word to the list of each pair in which it covers a tile. The word holds the triangle's entry in the half of each covered tile and a null entry in the other half. The words of a block fill its first BLOCK_ENTRIES - 1 places in order. When a word lands on place BLOCK_ENTRIES - 2, a link word is also written in the last place, and it points to a block newly taken from the heap. Its low half links to the new block's first index and its high half to that index plus one, so each half gives the place of its own tile's next entry. Blocks are taken in the order of triangles, then walk steps, then pairs within the step (upper pair first), so the layout in memory depends only on the triangles, the configuration and LANES.
 
-Before each walk step, the binner stops with HEAP_STOP when HEAP_NEXT + n * BLOCK_ENTRIES > HEAP_LIMIT, where n is the number of tiles of the step inside the box. HEAP_LIMIT is an entry index, so the heap can use the places below it.
+FLUSH writes an end word, with end-of-list entries in both halves, at the next free place of every pair's list, at the start of its first block for a pair that got no word. An end word that lands on place BLOCK_ENTRIES - 2 is written without a link.
+
+You read the list of tile (tx, ty) from the first block of its pair, at every second entry index starting with the pair's first index plus tx mod 2. A null entry is skipped, a link gives the index of the tile's next entry, and the end-of-list entry ends the list.
+
+Before each walk step, the binner stops with HEAP_STOP when HEAP_NEXT + n * 2 * BLOCK_ENTRIES > HEAP_LIMIT, where n is the number of pairs of the step with a tile inside the box. HEAP_LIMIT is an entry index, so the heap can use the places below it.
 
 Clip records
 ------------
@@ -338,7 +352,7 @@ A record is written as 1 + 2n full-word writes. Places past vertex n - 1 are not
 List-write port
 ---------------
 
-The port sends at most one 64-bit write a cycle, and only while it holds a credit. The credit counter starts at LW_CREDITS = 8, the depth of the L2 write buffer, falls by one for each write and rises by one for each cycle with ``lw_credit`` high. A write carries one entry (strobes 0x0F or 0xF0) or two entries of one tile that fill an aligned word (0xFF), or a link word or a clip record word (0xFF). The block never holds an entry back to wait for a partner.
+The port sends at most one 64-bit write a cycle, and only while it holds a credit. The credit counter starts at LW_CREDITS = 8, the depth of the L2 write buffer, falls by one for each write and rises by one for each cycle with ``lw_credit`` high. Every write is a full word (strobes 0xFF): a list word, an end word, a link word or a clip record word.
 
 Registers
 ---------
@@ -447,7 +461,7 @@ Registers are 32 bits at word addresses. ``ahb_hsize`` is ignored and every acce
    * - 0x68
      - ENTRY_COUNT
      - R
-     - triangle and fan entries written
+     - triangle and fan entries written, null entries not counted
    * - 0x6C
      - HEAP_NEXT
      - R
@@ -467,11 +481,11 @@ Shared resources
      - case
      - outcome
    * - tile-table word
-     - two updates of one word (one tile, or the two tiles that share it) in flight together, in consecutive cycles or two cycles apart
+     - two updates of one word (one pair, or the two pairs whose records share it) in flight together, in consecutive cycles or two cycles apart
      - each update sees the result of the one before it in walk order, with no stall
    * - list-write port
-     - entries of different tiles, links, end entries and clip record words
-     - the order between them is free. Entries of one tile leave in draw order, and its end entry after all its other entries.
+     - list words of different pairs, link words, end words and clip record words
+     - the order between them is free. The list words of one pair leave in draw order, and its end word after all its other list words. A link word can leave before or after the words around it. Every write of a frame has left before DONE is set.
    * - vertex banks
      - a batch being filled while another is read
      - the two never share a bank. ``vtx_ready`` waits while the bank to fill is still in use.
@@ -479,8 +493,8 @@ Shared resources
      - a primitive while another is being clipped
      - each accepted primitive has room reserved for six triangles. Triangles reach the binner in primitive order, and those of a fan in fan order.
    * - heap
-     - allocations of several tiles in one step
-     - blocks in tile order within the step, steps in walk order, triangles in draw order
+     - allocations of several pairs in one step
+     - blocks in pair order within the step (upper pair first), steps in walk order, triangles in draw order
    * - clip records
      - several clipped primitives in flight
      - records in primitive order, only for emitted polygons
@@ -494,6 +508,6 @@ Shared resources
 Rates and latency
 -----------------
 
-Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk tests one quad a cycle with 4 lanes. The port sends one write a cycle, which carries one entry, or two when consecutive entries of one tile fill a word. A stream of triangles whose boxes fit one quad is bound by the front end while they cover at most three tiles each. A triangle that covers all four tiles of its quad needs four writes, so a stream of those runs at four cycles a triangle. Dense coverage of large triangles runs at the rate of the port.
+Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk takes one step a cycle, so one quad a cycle with 4 lanes and one quad in two cycles with 2. The port sends one word a cycle. A quad needs at most two list words, plus a link word for each pair whose block fills. A stream of triangles whose boxes fit one quad is therefore bound by the front end, also when each covers all four tiles of its quad. Dense coverage of large triangles needs two words a quad, so it runs at the rate of the port with 4 lanes and at the rate of the walk with 2.
 
-An unclipped triangle with a vertex in the grid reaches its first list write within 40 cycles of its transfer on the primitive port, when nothing is ahead of it and credits are available. A triangle with no vertex in the grid walks from the first quad of its box, so its first write comes one cycle later for each empty quad before the first covered one.
+An unclipped triangle reaches its first list write within 40 cycles of its transfer on the primitive port, when nothing is ahead of it and credits are available. This holds with and without a vertex in the grid, because the search for the start quad takes five cycles.

@@ -102,10 +102,10 @@ Units and pipeline
      - reserves six triangle places for each accepted primitive and returns triangles to draw order
    * - binner
      - ``tbn_binner``
-     - edge setup, the walk, the tile tests of the quad and the read-modify-write of the tile table, table clear and the end-of-list walk
+     - edge setup, the start search, the walk, the tile tests of a pair or a quad and the read-modify-write of the tile table, table clear and the end-of-list walk
    * - list writer
      - ``tbn_list_writer``
-     - four bank queues, clip record writes, word pairing, the credit counter and the ``lw_*`` outputs
+     - four bank queues, clip record writes, the credit counter and the ``lw_*`` outputs
    * - frame control
      - ``tbn_control``
      - the ``gpu_clk`` end of the command and publish handshakes, the committed configuration, the frame sequence and the counters
@@ -123,7 +123,11 @@ Fans are assembled after projection, so each vertex is projected once. Setup kee
 
 The reorder buffer has 21 slots of six triangles. Each triangle takes two 128-bit entries in the two 256x64 macros side by side, at entry ``slot * 12 + position * 2``. A slot is reserved when the primitive is accepted and freed when its last triangle has gone to the binner, so a primitive never waits for space inside the shared projection pipeline and the clipper cannot deadlock against it. A triangle whose slot is the oldest one outstanding bypasses the macros. A macro write has priority over a read, and a staging register holds the second half of a triangle being written.
 
-The binner computes each triangle's edge functions at the start quad and at the box origin with one shared product tree, one edge a cycle, and steps them by additions of shifted gradients. The next triangle's edges wait in holding registers and are loaded in the cycle of the current triangle's last step, and the walk steps over the start quad when it reaches it, so a stream of large triangles takes one cycle a quad. The four tiles of a quad are tested in one cycle. A covered tile is a read-modify-write of its 32-bit record in the tile table, described below. Its entries go to the list writer's queue of its bank, which merges two entries of one tile that fill an aligned word and sends one write a cycle under the credit count.
+The binner computes each triangle's edge functions at the start quad and at the box origin with one shared product tree, one edge a cycle, and steps them by additions of shifted gradients. The next triangle's edges wait in holding registers and are loaded in the cycle of the current triangle's last step, and the walk steps over the start quad when it reaches it. With LANES = 2 the binner tests one pair of tiles a cycle, the upper pair of a quad and then the lower one, so a stream of large triangles takes two cycles a quad. With LANES = 4 it tests a quad a cycle.
+
+The two tiles of a pair share a list, so a triangle writes one 64-bit word for each pair that it covers, with a null entry in the half of an uncovered tile. A quad needs at most two list words, and a stream of one-quad triangles that each cover all four tiles stays at the front end's three cycles a triangle. The two tiles of a pair lie in banks 0 and 1 (upper pair) or 2 and 3 (lower pair) at the same macro, word and half, and the two banks keep the pair's record in step: both read it, both apply the same update when either tile is covered, and both write it back. The even bank sends the list word to its queue, and the odd bank sends the link word when the block fills, so each bank queue takes at most one write a step.
+
+A triangle with no vertex in the grid would otherwise walk from its box's first quad past every empty quad before its first covered one (993 cycles in run 9's off-grid case). The binner first searches for a start quad: five steps of a quadrant search over a square of 32 by 32 quads, each testing the four quadrants at their most inside corners, which is exact for a rectangle of tiles inside the triangle's tile box. A quadrant that reaches past the box is tested at the box's far column or row, whose edge values the product tree's small offset multipliers give with the box origin. A triangle that touches no tile in the box is not walked.
 
 .. list-table:: Latency of an isolated unclipped triangle, ``gpu_clk`` cycles
    :header-rows: 1
@@ -141,7 +145,7 @@ The binner computes each triangle's edge functions at the start quad and at the 
    * - reorder bypass
      - 1
    * - binner: capture, edge setup on the shared tree, table read, update, queue write
-     - 7
+     - 7, or 12 with the start search
    * - list queue and output register
      - 2
    * - total, ``prim_valid`` and ``prim_ready`` to the first ``lw_valid``
@@ -235,11 +239,11 @@ The units meet at the interfaces below. Streams without a ready signal cannot st
 Tile table
 ----------
 
-The tile grid is up to 64 by 64 tiles of 8 to 64 pixels. Tile (tx, ty) lives in bank {ty[0], tx[0]}, macro {ty[1], tx[1]} of that bank, word {ty[5:2], tx[5:3]} and half tx[2], so a quad touches each bank once. Writes use the mask, so only the updated half of a word is written. A tile record is a 26-bit write pointer (an entry index) in bits 25:0 and a 6-bit fill count of the current block in bits 31:26. A fill count of 63 marks a tile that has no entry yet. The clear after START writes all ones to every word of the sixteen macros, one word of each macro a cycle, in 128 cycles. The binner takes the pointer of a marked tile from its first-block index, which it computes when the step is issued.
+The tile grid is up to 64 by 64 tiles of 8 to 64 pixels. Tile (tx, ty) lives in bank {ty[0], tx[0]}, macro {ty[1], tx[1]} of that bank, word {ty[5:2], tx[5:3]} and half tx[2], so a quad touches each bank once. Writes use the mask, so only the updated half of a word is written. A tile record is a 26-bit write pointer (the entry index of its pair's next list word) in bits 25:0 and a 6-bit fill count of the words in the current block in bits 31:26, and the two tiles of a pair always hold the same record. A fill count of 63 marks a pair that has no word yet. The clear after START writes all ones to every word of the sixteen macros, one word of each macro a cycle, in 128 cycles. Each bank keeps its own clear counter beside its column, because one counter driving the write masks of all sixteen macros missed setup by 101 ps in run 9. The binner takes the pointer of a marked pair from its first-block index, which it computes when the step is issued.
 
 The update is a read, then the compare and increment in the next cycle, then the write in the cycle after. Back-to-back hits on one tile must not stall. Two tiles share a word, and a box three quads wide reads tile (4, y) in the cycle in which tile (0, y) of the same word is written, so hazards are tracked by word, not by tile. The word addresses (bank, macro, word) of the two updates still in flight are compared with the read when it is issued, each update in flight carries its whole 64-bit word, and the update takes the newest word through a three-way select before it changes its own half. The compare, select, 26-bit increment and block switch fit in one cycle after the registered macro read. The macro's clock-to-output is 218 ps at its typical view, 240 ps with the 10% derate that a typical-only view takes. The simulation model of the two-port macro returns an unknown word when one word is read and written in the same cycle, so the bench exercises the forwarding.
 
-The heap stop is decided before a step is issued. The binner compares HEAP_NEXT, plus the worst-case blocks of the steps in flight and the tiles of the new step, with HEAP_LIMIT. When that bound passes the limit it waits for the steps in flight to finish, and then stops only if the exact HEAP_NEXT plus the new step passes it. The stop point therefore depends only on the triangles and the limits, never on timing.
+The heap stop is decided before a step is issued. The binner compares HEAP_NEXT, plus the worst-case blocks of the steps in flight and the pairs of the new step, with HEAP_LIMIT. When that bound passes the limit it waits for the steps in flight to finish, and then stops only if the exact HEAP_NEXT plus the new step passes it. The stop point therefore depends only on the triangles and the limits, never on timing.
 
 Floorplan
 ---------
@@ -272,6 +276,27 @@ from the synthesized area above at the starting utilization of 53%. From
 here on an RTL change needs a reason from a report, a review finding or a
 failing test, and the outline follows a new synthesis only when such a change
 moves the area by more than the rounding above.
+
+Changes at closure
+~~~~~~~~~~~~~~~~~~
+
+Run 9 left five causes in the RTL, and they are changed together in one rebuild from synthesis.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - lists shared by the two tiles of a pair, one 64-bit word a pair
+     - one-quad triangles on four tiles ran at 4.023 cycles against 3, because each tile had its own list and the port takes one address a cycle (review case S5)
+   * - start search for a triangle with no vertex in the grid
+     - the off-grid case reached its first write after 993 cycles against 40 (review case S6)
+   * - LANES = 2
+     - no lane count reaches the planned size, and 2 comes nearest it. The rate for large boxes scales with the lanes, so two lanes take two cycles a quad
+   * - a clear counter in each bank
+     - one register drove the write masks of all sixteen tile-table macros and missed setup by 101 ps
+   * - unsigned queue index in the list writer's arbiter
+     - a signed 2-bit index was read as unsigned by Verilator and as signed by synthesis, so the RTL and the netlist could order a clip record differently against queues 2 and 3
 
 The planned netlist of about 50,000 cells and 7,500 um2 would give a core of
 about 221 by 138 um. The synthesized RTL is twice that, so the outline

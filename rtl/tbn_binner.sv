@@ -3,7 +3,7 @@
 module tbn_binner
     import tbn_pkg::*;
 #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic                          clk,
     input  logic                          reset,
@@ -20,7 +20,7 @@ module tbn_binner
 
     // list writer, one queue per bank
     output logic [3:0]                    entry_valid,
-    output entry_write_t [3:0]            entry,
+    output list_word_t [3:0]              entry,
     input  logic [3:0][2:0]               entry_free,
 
     // status
@@ -32,11 +32,16 @@ module tbn_binner
     output logic                          idle
 );
 
-    // Only LANES = 4 is built so far, one lane per bank. Wider quads need
-    // more lane offsets in tbn_binner_edge and a second tile per bank.
+    // LANES = 2 tests one pair of tiles a step and LANES = 4 a quad, each
+    // tile in its own bank.
     localparam int BANKS = 4;
     localparam int EDGES = 3;
     localparam int COUNT_WIDTH = $clog2(LANES + 1);
+    localparam int MULTIPLES = 2 * BANKS;
+
+    if (LANES != 2 && LANES != 4) begin : g_lanes_check
+        $error("tbn_binner is built with LANES = 2 or 4");
+    end
 
     // keep the box and start quad of a triangle
     typedef struct packed {
@@ -47,6 +52,7 @@ module tbn_binner
         logic [4:0]  start_qx;
         logic [4:0]  start_qy;
         logic        two_point;
+        logic        search;
     } geometry_t;
 
     logic restart;
@@ -65,7 +71,8 @@ module tbn_binner
     logic [6:0]  grid_width;
     logic [6:0]  grid_height;
     logic [5:0]  link_fill;
-    logic [9:0]  block_multiple [2 * LANES + 1];
+    logic [9:0]  block_multiple [MULTIPLES + 1];
+    logic [6:0]  pair_columns;
     logic        constant_clk;
     logic [12:0] row_entries;
     logic [18:0] heap_base;
@@ -76,10 +83,13 @@ module tbn_binner
     assign link_fill = 6'(block_entries - 7'd2);
 
     always_comb begin
-        for (int count = 0; count <= 2 * LANES; count++) begin
+        for (int count = 0; count <= MULTIPLES; count++) begin
             block_multiple[count] = 10'(count * int'(block_entries));
         end
     end
+
+    // A row of pairs covers an even number of tiles.
+    assign pair_columns = grid_width + {6'd0, grid_width[0]};
 
     tbn_clock_gate u_constant_gate (
         .clk         (clk),
@@ -90,8 +100,8 @@ module tbn_binner
 
     // Load during the clear, so no product sits in the path of a step.
     always_ff @(posedge constant_clk) begin
-        row_entries <= 13'(grid_width * block_entries);
-        heap_base <= 19'(grid_width * grid_height * block_entries);
+        row_entries <= 13'(pair_columns * block_entries);
+        heap_base <= 19'(pair_columns * grid_height * block_entries);
     end
 
     // clear the table
@@ -180,6 +190,7 @@ module tbn_binner
         captured.start_qx <= triangle.start_qx;
         captured.start_qy <= triangle.start_qy;
         captured.two_point <= two_point_in;
+        captured.search <= !triangle.has_start;
     end
 
     // keep the next triangle while its edges wait for the walker
@@ -209,10 +220,16 @@ module tbn_binner
     logic [EDGES-1:0][40:0] value_origin;
     logic [EDGES-1:0][27:0] step_x;
     logic [EDGES-1:0][27:0] step_y;
+    logic [EDGES-1:0][40:0] far_x;
+    logic [EDGES-1:0][40:0] far_y;
     logic [1:0]             hold;
+    logic [5:0]             box_columns;
+    logic [5:0]             box_rows;
 
     assign origin_quads_x = captured.two_point ? {1'b0, captured.box_x_min[5:1]} - {1'b0, captured.start_qx} : 6'd0;
     assign origin_quads_y = captured.two_point ? {1'b0, captured.box_y_min[5:1]} - {1'b0, captured.start_qy} : 6'd0;
+    assign box_columns = captured.box_x_max - {captured.box_x_min[5:1], 1'b0};
+    assign box_rows = captured.box_y_max - {captured.box_y_min[5:1], 1'b0};
 
     always_ff @(posedge clk) begin
         if (restart) begin
@@ -248,19 +265,118 @@ module tbn_binner
         .issue_edge     (capture_edge),
         .origin_quads_x (origin_quads_x),
         .origin_quads_y (origin_quads_y),
+        .box_columns    (box_columns),
+        .box_rows       (box_rows),
         .hold           (hold),
         .value_start    (value_start),
         .value_origin   (value_origin),
         .step_x         (step_x),
-        .step_y         (step_y)
+        .step_y         (step_y),
+        .far_x          (far_x),
+        .far_y          (far_y)
     );
 
     // Edges 0 and 1 move on to their holding registers at once. The walker
     // takes all three when edge 2 leaves the tree, in the cycle of the last
-    // step of the triangle before.
+    // step of the triangle before. A triangle with no vertex in the grid
+    // goes to the start search instead, which keeps its own copy.
+    logic                   search_start;
+    logic                   search_busy;
+    logic                   search_done;
+    logic                   search_found;
+    logic                   search_take;
+    logic                   search_load;
+    logic                   setup_load;
+    logic [4:0]             found_qx;
+    logic [4:0]             found_qy;
+    logic [EDGES-1:0][40:0] found_value;
+
     assign hold[0] = setup_valid && setup_edge == 2'd0;
     assign hold[1] = setup_valid && setup_edge == 2'd1;
-    assign setup_take = setup_valid && (setup_edge != 2'd2 || walker_free);
+    assign search_start = setup_valid && setup_edge == 2'd2 && pending.search && !search_busy;
+    assign setup_load = setup_valid && setup_edge == 2'd2 && !pending.search && !search_busy && walker_free;
+    assign setup_take = setup_valid && (setup_edge != 2'd2 || setup_load || search_start);
+
+    tbn_binner_search u_search (
+        .clk          (clk),
+        .restart      (restart),
+        .scan_en      (scan_en),
+        .start        (search_start),
+        .last_qx      (pending.box_x_max[5:1] - pending.box_x_min[5:1]),
+        .last_qy      (pending.box_y_max[5:1] - pending.box_y_min[5:1]),
+        .value_origin (value_origin),
+        .step_x       (step_x),
+        .step_y       (step_y),
+        .far_x        (far_x),
+        .far_y        (far_y),
+        .busy         (search_busy),
+        .done         (search_done),
+        .found        (search_found),
+        .start_qx     (found_qx),
+        .start_qy     (found_qy),
+        .value_start  (found_value),
+        .take         (search_take)
+    );
+
+    // keep the searched triangle beside the search
+    logic                   searched_clk;
+    geometry_t              searched;
+    logic [31:0]            searched_entry;
+    logic [EDGES-1:0][40:0] searched_origin;
+    logic [EDGES-1:0][27:0] searched_step_x;
+    logic [EDGES-1:0][27:0] searched_step_y;
+    logic [4:0]             searched_qx;
+    logic [4:0]             searched_qy;
+
+    tbn_clock_gate u_searched_gate (
+        .clk         (clk),
+        .enable      (search_start),
+        .test_enable (scan_en),
+        .gated_clk   (searched_clk)
+    );
+
+    always_ff @(posedge searched_clk) begin
+        searched <= pending;
+        searched_entry <= pending_entry;
+        searched_origin <= value_origin;
+        searched_step_x <= step_x;
+        searched_step_y <= step_y;
+    end
+
+    // A triangle that touches no tile in its box is not walked.
+    assign search_load = search_done && search_found && walker_free;
+    assign search_take = search_done && (!search_found || walker_free);
+    assign searched_qx = searched.box_x_min[5:1] + found_qx;
+    assign searched_qy = searched.box_y_min[5:1] + found_qy;
+
+    // select the walk's source
+    geometry_t              load_geometry;
+    logic [31:0]            load_entry;
+    logic [EDGES-1:0][40:0] load_start;
+    logic [EDGES-1:0][40:0] load_origin;
+    logic [EDGES-1:0][27:0] load_step_x;
+    logic [EDGES-1:0][27:0] load_step_y;
+
+    always_comb begin
+        if (search_done) begin
+            load_geometry = searched;
+            load_geometry.start_qx = searched_qx;
+            load_geometry.start_qy = searched_qy;
+            load_geometry.two_point = searched_qx != searched.box_x_min[5:1] || searched_qy != searched.box_y_min[5:1];
+            load_entry = searched_entry;
+            load_start = found_value;
+            load_origin = searched_origin;
+            load_step_x = searched_step_x;
+            load_step_y = searched_step_y;
+        end else begin
+            load_geometry = pending;
+            load_entry = pending_entry;
+            load_start = value_start;
+            load_origin = value_origin;
+            load_step_x = step_x;
+            load_step_y = step_y;
+        end
+    end
 
     // walk the three edges
     logic [EDGES-1:0][LANES-1:0] edge_inside;
@@ -269,6 +385,9 @@ module tbn_binner
     logic                        step_row;
     logic                        to_origin;
     logic                        advance;
+    logic                        move;
+    logic                        quad_done;
+    logic                        walk_lower;
     logic                        last_step;
 
     for (genvar e = 0; e < EDGES; e++) begin : g_edge
@@ -278,14 +397,15 @@ module tbn_binner
             .clk          (clk),
             .scan_en      (scan_en),
             .load         (walk_load),
-            .value_start  (value_start[e]),
-            .value_origin (value_origin[e]),
-            .step_x_in    (step_x[e]),
-            .step_y_in    (step_y[e]),
+            .value_start  (load_start[e]),
+            .value_origin (load_origin[e]),
+            .step_x_in    (load_step_x[e]),
+            .step_y_in    (load_step_y[e]),
             .to_origin    (to_origin),
             .step_column  (step_column),
             .step_double  (step_double),
             .step_row     (step_row),
+            .lower        (walk_lower),
             .lane_inside  (edge_inside[e])
         );
     end
@@ -307,6 +427,11 @@ module tbn_binner
     assign quad_x_max = walk.box_x_max[5:1];
     assign quad_y_min = walk.box_y_min[5:1];
     assign quad_y_max = walk.box_y_max[5:1];
+
+    // The walk has no use for the search flag once it is loaded.
+    logic unused_search;
+
+    assign unused_search = walk.search;
 
     // find the next quad in raster order
     logic       row_end;
@@ -336,12 +461,16 @@ module tbn_binner
     // A start quad that comes last in raster order ends the walk one step early.
     assign last_step = !at_start && (box_end || (next_is_start && next_is_last));
 
-    assign walker_free = !walk_active || advance && last_step;
-    assign walk_load = setup_valid && setup_edge == 2'd2 && walker_free;
-    assign to_origin = advance && at_start;
-    assign step_column = advance && !at_start && !last_step && !row_end && !jump_row;
+    // With two lanes a quad takes its upper and then its lower pair, and a
+    // skipped start quad takes no step.
+    assign quad_done = LANES == 4 || walk_lower || skip_here;
+    assign move = advance && quad_done;
+    assign walker_free = !walk_active || move && last_step;
+    assign walk_load = setup_load || search_load;
+    assign to_origin = move && at_start;
+    assign step_column = move && !at_start && !last_step && !row_end && !jump_row;
     assign step_double = jump_column;
-    assign step_row = advance && !at_start && !last_step && (row_end || jump_row);
+    assign step_row = move && !at_start && !last_step && (row_end || jump_row);
 
     always_ff @(posedge clk) begin
         if (restart) begin
@@ -355,17 +484,25 @@ module tbn_binner
         end else begin
             if (walk_load) begin
                 walk_active <= 1'b1;
-            end else if (advance && last_step) begin
+            end else if (move && last_step) begin
                 walk_active <= 1'b0;
             end
-            if (walk_load || advance && last_step) begin
+            if (walk_load || move && last_step) begin
                 end_mode <= 1'b0;
             end
             if (walk_load) begin
-                at_start <= pending.two_point;
+                at_start <= load_geometry.two_point;
             end else if (to_origin) begin
                 at_start <= 1'b0;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (restart || end_walk_start || walk_load || move || LANES == 4) begin
+            walk_lower <= 1'b0;
+        end else if (advance) begin
+            walk_lower <= 1'b1;
         end
     end
 
@@ -388,8 +525,8 @@ module tbn_binner
             walk.box_y_max <= configuration.grid_height_m1;
             walk_entry <= 32'd0;
         end else begin
-            walk <= pending;
-            walk_entry <= pending_entry;
+            walk <= load_geometry;
+            walk_entry <= load_entry;
         end
     end
 
@@ -430,8 +567,8 @@ module tbn_binner
             position_x <= 5'd0;
             position_y <= 5'd0;
         end else if (walk_load) begin
-            position_x <= pending.two_point ? pending.start_qx : pending.box_x_min[5:1];
-            position_y <= pending.two_point ? pending.start_qy : pending.box_y_min[5:1];
+            position_x <= load_geometry.two_point ? load_geometry.start_qx : load_geometry.box_x_min[5:1];
+            position_y <= load_geometry.two_point ? load_geometry.start_qy : load_geometry.box_y_min[5:1];
         end else if (to_origin) begin
             position_x <= quad_x_min;
             position_y <= quad_y_min;
@@ -441,10 +578,14 @@ module tbn_binner
         end
     end
 
-    // test the tiles of the quad
+    // test the tiles of the step
     logic [LANES-1:0] in_box;
     logic [LANES-1:0] covered;
-    logic [LANES-1:0] lanes_go;
+    logic [BANKS-1:0] tile_in_box;
+    logic [BANKS-1:0] tile_covered;
+    logic [1:0]       pair_in_box;
+    logic [1:0]       pair_covered;
+    logic [BANKS-1:0] lanes_go;
     logic             skip_here;
 
     logic [5:0] lane_tile_x [LANES];
@@ -453,15 +594,39 @@ module tbn_binner
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             lane_tile_x[lane] = {position_x, 1'(lane % 2)};
-            lane_tile_y[lane] = {position_y, 1'((lane / 2) % 2)};
+            lane_tile_y[lane] = {position_y, LANES == 2 ? walk_lower : 1'((lane / 2) % 2)};
             in_box[lane] = lane_tile_x[lane] >= walk.box_x_min && lane_tile_x[lane] <= walk.box_x_max
                 && lane_tile_y[lane] >= walk.box_y_min && lane_tile_y[lane] <= walk.box_y_max;
             covered[lane] = in_box[lane] && (end_mode || (edge_inside[0][lane] && edge_inside[1][lane] && edge_inside[2][lane]));
         end
     end
 
+    // Each tile of a quad has its own bank, and two lanes serve the banks of
+    // the upper or the lower pair.
+    always_comb begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            if (LANES == 2) begin
+                tile_in_box[bank] = 1'(bank / 2) == walk_lower && in_box[bank % 2];
+                tile_covered[bank] = 1'(bank / 2) == walk_lower && covered[bank % 2];
+            end else begin
+                tile_in_box[bank] = in_box[bank];
+                tile_covered[bank] = covered[bank];
+            end
+        end
+        for (int pair = 0; pair < 2; pair++) begin
+            pair_in_box[pair] = tile_in_box[2 * pair] || tile_in_box[2 * pair + 1];
+            pair_covered[pair] = tile_covered[2 * pair] || tile_covered[2 * pair + 1];
+        end
+    end
+
+    // Both banks of a pair update its shared record.
     assign skip_here = walk.two_point && !at_start && position_x == walk.start_qx && position_y == walk.start_qy;
-    assign lanes_go = advance && !skip_here ? covered : '0;
+
+    always_comb begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            lanes_go[bank] = advance && !skip_here && pair_covered[bank / 2];
+        end
+    end
 
     // check room in every queue
     logic [BANKS-1:0] update_valid;
@@ -472,7 +637,7 @@ module tbn_binner
     always_comb begin
         room = 1'b1;
         for (int bank = 0; bank < BANKS; bank++) begin
-            if ({1'b0, entry_free[bank]} < 4'(update_valid[bank]) + 4'(write_valid[bank]) + 4'(in_box[bank])) begin
+            if ({1'b0, entry_free[bank]} < 4'(update_valid[bank]) + 4'(write_valid[bank]) + 4'(pair_in_box[bank / 2])) begin
                 room = 1'b0;
             end
         end
@@ -483,7 +648,7 @@ module tbn_binner
     logic               reload_pending;
     logic               reload;
     logic signed [27:0] headroom;
-    logic [2*LANES:0]   headroom_fits;
+    logic [MULTIPLES:0] headroom_fits;
     logic [2:0]         update_count;
     logic [2:0]         box_count;
     logic               heap_fits;
@@ -495,20 +660,21 @@ module tbn_binner
         box_count = '0;
         for (int bank = 0; bank < BANKS; bank++) begin
             update_count = update_count + 3'(update_valid[bank]);
-            box_count = box_count + 3'(in_box[bank]);
+            box_count = box_count + 3'(pair_in_box[bank / 2]);
         end
     end
 
     // Count every update in flight as a new block, so the bound holds
-    // before their blocks are known. The compares come from registers and
-    // the step only selects one.
+    // before their blocks are known. A pair's block is counted once in each
+    // of its two banks. The compares come from registers and the step only
+    // selects one.
     always_comb begin
-        for (int count = 0; count <= 2 * LANES; count++) begin
+        for (int count = 0; count <= MULTIPLES; count++) begin
             headroom_fits[count] = headroom >= $signed({18'd0, block_multiple[count]});
         end
     end
 
-    assign heap_fits = headroom_fits[{1'b0, update_count} + {1'b0, box_count}];
+    assign heap_fits = headroom_fits[4'(update_count) + 4'(box_count)];
     assign heap_blocked = !end_mode && !skip_here && !heap_fits;
     assign stop_now = walk_active && heap_blocked && update_count == 3'd0 && !heap_stopped && !reload_pending && !resume;
     assign advance = walk_active && room && !heap_blocked && !heap_stopped && !reload_pending;
@@ -571,26 +737,32 @@ module tbn_binner
         update_entry <= walk_entry;
     end
 
-    // take heap blocks in lane order
+    // take heap blocks in pair order
     logic [25:0]        heap_block [BANKS];
     logic [17:0]        first_index [BANKS];
     logic [2:0]         full_count;
-    logic [25:0]        heap_candidate [LANES + 1];
-    logic signed [27:0] headroom_candidate [LANES + 1];
+    logic [25:0]        heap_candidate [BANKS + 1];
+    logic signed [27:0] headroom_candidate [BANKS + 1];
 
     // Form every possible next value from registers, so the block
     // switches of the step only select among them late in the cycle.
     always_comb begin
-        for (int count = 0; count <= LANES; count++) begin
+        for (int count = 0; count <= BANKS; count++) begin
             heap_candidate[count] = heap_next + {16'd0, block_multiple[count]};
             headroom_candidate[count] = headroom - $signed({18'd0, block_multiple[count]});
         end
     end
 
+    // The two banks of a pair report a full block together, so a pair
+    // moves the heap by two block multiples, one block of its list.
     always_comb begin
         full_count = '0;
         for (int bank = 0; bank < BANKS; bank++) begin
-            heap_block[bank] = heap_candidate[full_count];
+            if (bank % 2 == 0) begin
+                heap_block[bank] = heap_candidate[full_count];
+            end else begin
+                heap_block[bank] = heap_block[bank - 1];
+            end
             full_count = full_count + 3'(update_full[bank]);
         end
     end
@@ -598,9 +770,6 @@ module tbn_binner
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
             first_index[bank] = update_first;
-            if (bank % 2 == 1) begin
-                first_index[bank] = first_index[bank] + {11'd0, block_entries};
-            end
             if (bank / 2 == 1) begin
                 first_index[bank] = first_index[bank] + {5'd0, row_entries};
             end
@@ -682,19 +851,26 @@ module tbn_binner
     assign issue_matches_update = {issue_macro, issue_word} == {update_macro, update_word};
     assign issue_matches_write = {issue_macro, issue_word} == {write_macro, write_word};
 
+    logic [BANKS-1:0]      bank_entry_valid;
+    logic [BANKS-1:0][1:0] entry_tiles;
+
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-        tbn_binner_bank u_bank (
+        tbn_binner_bank #(
+            .ODD (1'(b % 2))
+        ) u_bank (
             .clk                  (clk),
-            .reset                (restart),
+            .reset                (reset),
+            .restart              (restart),
             .scan_en              (scan_en),
-            .clear                (clear_busy),
-            .clear_word           (clear_word),
+            .frame_start          (frame_start),
             .issue                (lanes_go[b]),
             .issue_macro          (issue_macro),
             .issue_word           (issue_word),
             .issue_half           (issue_half),
             .issue_matches_update (issue_matches_update),
             .issue_matches_write  (issue_matches_write),
+            .issue_low            (tile_covered[b - b % 2]),
+            .issue_high           (tile_covered[b - b % 2 + 1]),
             .update_end           (update_end),
             .first_index          (first_index[b]),
             .link_fill            (link_fill),
@@ -705,19 +881,23 @@ module tbn_binner
             .write_word           (write_word),
             .write_half           (write_half),
             .write_entry          (write_entry),
-            .entry_valid          (write_valid[b]),
-            .entry                (entry[b])
+            .write_valid          (write_valid[b]),
+            .entry_valid          (bank_entry_valid[b]),
+            .entry                (entry[b]),
+            .entry_tiles          (entry_tiles[b])
         );
     end
 
-    assign entry_valid = write_valid;
+    assign entry_valid = bank_entry_valid;
 
-    // report the status
+    // count the entries written, null entries left out
     always_comb begin
         entries_written = '0;
         if (!write_end) begin
-            for (int bank = 0; bank < BANKS; bank++) begin
-                entries_written = entries_written + COUNT_WIDTH'(write_valid[bank]);
+            for (int bank = 0; bank < BANKS; bank += 2) begin
+                if (write_valid[bank]) begin
+                    entries_written = entries_written + COUNT_WIDTH'(entry_tiles[bank][0]) + COUNT_WIDTH'(entry_tiles[bank][1]);
+                end
             end
         end
     end
@@ -732,7 +912,7 @@ module tbn_binner
         end
     end
 
-    assign idle = !capture_valid && !setup_valid && !walk_active && update_valid == '0 && write_valid == '0
-        && !clear_busy && !end_walk_busy && !heap_stopped && !reload_pending;
+    assign idle = !capture_valid && !setup_valid && !search_busy && !walk_active && update_valid == '0
+        && write_valid == '0 && !clear_busy && !end_walk_busy && !heap_stopped && !reload_pending;
 
 endmodule

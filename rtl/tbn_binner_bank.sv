@@ -2,39 +2,61 @@
 
 module tbn_binner_bank
     import tbn_pkg::*;
-(
-    input  logic         clk,
-    input  logic         reset,
-    input  logic         scan_en,
-
-    // table clear
-    input  logic         clear,
-    input  logic [6:0]   clear_word,
+#(
+    // The even bank of a pair sends its list words, the odd bank its link words.
+    parameter bit ODD = 1'b0
+) (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        restart,
+    input  logic        scan_en,
+    input  logic        frame_start,
 
     // issue
-    input  logic         issue,
-    input  logic [1:0]   issue_macro,
-    input  logic [6:0]   issue_word,
-    input  logic         issue_half,
-    input  logic         issue_matches_update,
-    input  logic         issue_matches_write,
+    input  logic        issue,
+    input  logic [1:0]  issue_macro,
+    input  logic [6:0]  issue_word,
+    input  logic        issue_half,
+    input  logic        issue_matches_update,
+    input  logic        issue_matches_write,
+    input  logic        issue_low,
+    input  logic        issue_high,
 
     // update, one cycle after issue
-    input  logic         update_end,
-    input  logic [17:0]  first_index,
-    input  logic [5:0]   link_fill,
-    input  logic [25:0]  heap_block,
-    output logic         update_valid,
-    output logic         update_full,
+    input  logic        update_end,
+    input  logic [17:0] first_index,
+    input  logic [5:0]  link_fill,
+    input  logic [25:0] heap_block,
+    output logic        update_valid,
+    output logic        update_full,
 
     // write, two cycles after issue
-    input  logic [1:0]   write_macro,
-    input  logic [6:0]   write_word,
-    input  logic         write_half,
-    input  logic [31:0]  write_entry,
-    output logic         entry_valid,
-    output entry_write_t entry
+    input  logic [1:0]  write_macro,
+    input  logic [6:0]  write_word,
+    input  logic        write_half,
+    input  logic [31:0] write_entry,
+    output logic        write_valid,
+    output logic        entry_valid,
+    output list_word_t  entry,
+    output logic [1:0]  entry_tiles
 );
+
+    // clear the macros of this bank
+    logic       clear;
+    logic [6:0] clear_word;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            clear <= 1'b0;
+            clear_word <= 7'd0;
+        end else if (frame_start) begin
+            clear <= 1'b1;
+            clear_word <= 7'd0;
+        end else if (clear) begin
+            clear <= clear_word != 7'(CLEAR_CYCLES - 1);
+            clear_word <= clear_word + 7'd1;
+        end
+    end
 
     // skip the read when a newer word is in flight
     logic read_enable;
@@ -42,7 +64,6 @@ module tbn_binner_bank
     logic select_delay;
     logic matches_update;
     logic matches_write;
-    logic write_valid;
 
     assign matches_update = issue_matches_update && update_valid;
     assign matches_write = issue_matches_write && write_valid;
@@ -52,7 +73,7 @@ module tbn_binner_bank
     assign read_enable = issue && !matches_update && !matches_write;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (restart) begin
             update_valid <= 1'b0;
         end else begin
             update_valid <= issue;
@@ -63,6 +84,8 @@ module tbn_binner_bank
     // selects of the 64-bit word have a small fanout after the macro read.
     logic [3:0] select_macro;
     logic       update_half;
+    logic       update_low;
+    logic       update_high;
 
     always_ff @(posedge clk) begin
         select_write <= matches_update;
@@ -71,6 +94,8 @@ module tbn_binner_bank
             select_macro[m] <= !matches_update && !matches_write && issue_macro == 2'(m);
         end
         update_half <= issue_half;
+        update_low <= issue_low;
+        update_high <= issue_high;
     end
 
     // connect the four macros
@@ -109,7 +134,7 @@ module tbn_binner_bank
         );
     end
 
-    // select the newest word and the record of the tile
+    // select the newest word and the record of the pair
     logic [63:0] delay_word;
     logic [63:0] base_word;
     logic [31:0] record;
@@ -134,24 +159,25 @@ module tbn_binner_bank
     assign update_full = update_valid && !update_end && !untouched && fill == link_fill;
     assign place = untouched ? {8'd0, first_index} : pointer;
 
-    // A first block starts at an even index, so its second place is the
-    // start with bit 0 set.
+    // A list word takes two entry places, and every block starts at an even
+    // index, so the pointer moves by two.
     always_comb begin
         if (update_full) begin
             next_record = {6'd0, heap_block};
         end else if (untouched) begin
-            next_record = {6'd1, 8'd0, first_index[17:1], 1'b1};
+            next_record = {6'd1, 8'd0, first_index[17:1] + 17'd1, 1'b0};
         end else begin
-            next_record = {fill + 6'd1, pointer + 26'd1};
+            next_record = {fill + 6'd1, pointer[25:1] + 25'd1, 1'b0};
         end
     end
 
     assign next_word = update_half ? {next_record, base_word[31:0]} : {base_word[63:32], next_record};
 
-    // register the word and the entry
+    // register the word and the list word
     logic        write_clk;
     logic        delay_clk;
     logic [24:0] write_index;
+    logic        write_full;
     logic        write_low;
     logic        write_high;
 
@@ -165,12 +191,13 @@ module tbn_binner_bank
     always_ff @(posedge write_clk) begin
         write_data_word <= next_word;
         write_index <= place[25:1];
-        write_low <= update_full || !place[0];
-        write_high <= update_full || place[0];
+        write_full <= update_full;
+        write_low <= update_low || update_end;
+        write_high <= update_high || update_end;
     end
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (restart) begin
             write_valid <= 1'b0;
         end else begin
             write_valid <= update_valid;
@@ -190,25 +217,39 @@ module tbn_binner_bank
 
     // The link is the new record's pointer, so it is taken from the word.
     logic [25:0] link_index;
-    logic [31:0] low_data;
-    logic [31:0] high_data;
 
     assign link_index = write_half ? write_data_word[57:32] : write_data_word[25:0];
-    assign low_data = write_low ? write_entry : 32'd0;
 
-    always_comb begin
-        if (write_low && write_high) begin
-            high_data = {2'b11, 4'd0, link_index};
-        end else if (write_high) begin
-            high_data = write_entry;
-        end else begin
-            high_data = 32'd0;
-        end
+    // Places of list words are even.
+    logic unused_place;
+
+    assign unused_place = place[0];
+
+    if (ODD) begin : g_link
+        // The link word follows the word that fills place BLOCK_ENTRIES - 2.
+        assign entry_valid = write_valid && write_full;
+        assign entry.word_index = write_index + 25'd1;
+        assign entry.link = 1'b1;
+        assign entry.low = 1'b1;
+        assign entry.high = 1'b1;
+        assign entry.payload = {4'd0, link_index};
+        assign entry_tiles = 2'b00;
+
+        logic unused_list;
+
+        assign unused_list = ^{write_low, write_high, write_entry};
+    end else begin : g_list
+        assign entry_valid = write_valid;
+        assign entry.word_index = write_index;
+        assign entry.link = 1'b0;
+        assign entry.low = write_low;
+        assign entry.high = write_high;
+        assign entry.payload = {write_entry[31:26], write_entry[23:0]};
+        assign entry_tiles = {write_high, write_low};
+
+        logic unused_link;
+
+        assign unused_link = ^{write_full, link_index, write_entry[25:24]};
     end
-
-    assign entry_valid = write_valid;
-    assign entry.word_index = write_index;
-    assign entry.data = {high_data, low_data};
-    assign entry.strobe = {{4{write_high}}, {4{write_low}}};
 
 endmodule

@@ -18,6 +18,7 @@ module tbn_binner_edge #(
     input  logic             step_column,
     input  logic             step_double,
     input  logic             step_row,
+    input  logic             lower,
     output logic [LANES-1:0] lane_inside
 );
 
@@ -95,20 +96,42 @@ module tbn_binner_edge #(
     end
 
     // test each lane, in the order (0, 0), (1, 0), (0, 1), (1, 1)
+    logic [VALUE_WIDTH-1:0] offset_x;
+    logic [VALUE_WIDTH-1:0] offset_y;
+    logic [VALUE_WIDTH-1:0] offset_xy;
     logic [VALUE_WIDTH-1:0] lane_offset [LANES];
     logic [VALUE_WIDTH-1:0] lane_value [LANES];
 
+    assign offset_x = {{(VALUE_WIDTH - STEP_WIDTH){step_x[STEP_WIDTH-1]}}, step_x};
+    assign offset_y = {{(VALUE_WIDTH - STEP_WIDTH){step_y[STEP_WIDTH-1]}}, step_y};
+    assign offset_xy = {{(VALUE_WIDTH - STEP_WIDTH - 1){step_xy[STEP_WIDTH]}}, step_xy};
+
+    // Two lanes test the upper pair of the quad and then the lower one.
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            case (lane % 4)
-                1: lane_offset[lane] = {{(VALUE_WIDTH - STEP_WIDTH){step_x[STEP_WIDTH-1]}}, step_x};
-                2: lane_offset[lane] = {{(VALUE_WIDTH - STEP_WIDTH){step_y[STEP_WIDTH-1]}}, step_y};
-                3: lane_offset[lane] = {{(VALUE_WIDTH - STEP_WIDTH - 1){step_xy[STEP_WIDTH]}}, step_xy};
-                default: lane_offset[lane] = '0;
-            endcase
+            if (LANES == 2) begin
+                if (lane == 1) begin
+                    lane_offset[lane] = lower ? offset_xy : offset_x;
+                end else begin
+                    lane_offset[lane] = lower ? offset_y : '0;
+                end
+            end else begin
+                case (lane % 4)
+                    1: lane_offset[lane] = offset_x;
+                    2: lane_offset[lane] = offset_y;
+                    3: lane_offset[lane] = offset_xy;
+                    default: lane_offset[lane] = '0;
+                endcase
+            end
             lane_value[lane] = value + lane_offset[lane];
             lane_inside[lane] = !lane_value[lane][VALUE_WIDTH-1];
         end
+    end
+
+    if (LANES != 2) begin : g_quad
+        logic unused_lower;
+
+        assign unused_lower = lower;
     end
 
 endmodule

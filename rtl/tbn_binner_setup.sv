@@ -22,6 +22,8 @@ module tbn_binner_setup (
     input  logic [1:0]  issue_edge,
     input  logic [5:0]  origin_quads_x,
     input  logic [5:0]  origin_quads_y,
+    input  logic [5:0]  box_columns,
+    input  logic [5:0]  box_rows,
 
     // keep edges 0 and 1 until the walk takes the triangle
     input  logic [1:0]  hold,
@@ -30,7 +32,9 @@ module tbn_binner_setup (
     output logic [2:0][40:0] value_start,
     output logic [2:0][40:0] value_origin,
     output logic [2:0][27:0] step_x,
-    output logic [2:0][27:0] step_y
+    output logic [2:0][27:0] step_y,
+    output logic [2:0][40:0] far_x,
+    output logic [2:0][40:0] far_y
 );
 
     localparam int EDGES = 3;
@@ -217,6 +221,13 @@ module tbn_binner_setup (
     assign origin_offset = OFFSET_WIDTH'($signed(edge_gradient_x) * $signed(origin_quads_x))
         + OFFSET_WIDTH'($signed(edge_gradient_y) * $signed(origin_quads_y));
 
+    // offset the box's last column and row from its first tile, for the start search
+    logic [OFFSET_WIDTH-1:0] far_offset_x;
+    logic [OFFSET_WIDTH-1:0] far_offset_y;
+
+    assign far_offset_x = OFFSET_WIDTH'($signed(edge_gradient_x) * $signed({1'b0, box_columns}));
+    assign far_offset_y = OFFSET_WIDTH'($signed(edge_gradient_y) * $signed({1'b0, box_rows}));
+
     logic tree_clk;
 
     tbn_clock_gate u_tree_gate (
@@ -231,6 +242,8 @@ module tbn_binner_setup (
     logic [GRADIENT_WIDTH-1:0] tree_gradient_x;
     logic [GRADIENT_WIDTH-1:0] tree_gradient_y;
     logic [OFFSET_WIDTH-1:0]   tree_offset;
+    logic [OFFSET_WIDTH-1:0]   tree_far_x;
+    logic [OFFSET_WIDTH-1:0]   tree_far_y;
 
     always_ff @(posedge tree_clk) begin
         {tree_sum, tree_carry} <= edge_tree(edge_gradient_y, edge_delta_y, edge_gradient_x, edge_delta_x,
@@ -238,6 +251,8 @@ module tbn_binner_setup (
         tree_gradient_x <= edge_gradient_x;
         tree_gradient_y <= edge_gradient_y;
         tree_offset <= origin_offset;
+        tree_far_x <= far_offset_x;
+        tree_far_y <= far_offset_y;
     end
 
     // add the rows, keeping units of 2^11 (1/8 pixel)
@@ -250,6 +265,12 @@ module tbn_binner_setup (
     assign tree_start = edge_value[EDGE_WIDTH-1:FRACTION_BITS];
     assign offset_value = {{(VALUE_WIDTH - OFFSET_WIDTH){tree_offset[OFFSET_WIDTH-1]}}, tree_offset} << (1 + int'(tile_code));
     assign tree_origin = tree_start + offset_value;
+
+    logic [VALUE_WIDTH-1:0] tree_value_far_x;
+    logic [VALUE_WIDTH-1:0] tree_value_far_y;
+
+    assign tree_value_far_x = {{(VALUE_WIDTH - OFFSET_WIDTH){tree_far_x[OFFSET_WIDTH-1]}}, tree_far_x} << tile_code;
+    assign tree_value_far_y = {{(VALUE_WIDTH - OFFSET_WIDTH){tree_far_y[OFFSET_WIDTH-1]}}, tree_far_y} << tile_code;
 
     // The walk moves in whole tiles, so the fraction below one tile never
     // changes the sign of a tile test.
@@ -271,6 +292,8 @@ module tbn_binner_setup (
         logic [VALUE_WIDTH-1:0] hold_origin;
         logic [STEP_WIDTH-1:0]  hold_step_x;
         logic [STEP_WIDTH-1:0]  hold_step_y;
+        logic [VALUE_WIDTH-1:0] hold_far_x;
+        logic [VALUE_WIDTH-1:0] hold_far_y;
 
         tbn_clock_gate u_hold_gate (
             .clk         (clk),
@@ -284,17 +307,23 @@ module tbn_binner_setup (
             hold_origin <= tree_origin;
             hold_step_x <= tree_step_x;
             hold_step_y <= tree_step_y;
+            hold_far_x <= tree_value_far_x;
+            hold_far_y <= tree_value_far_y;
         end
 
         assign value_start[e] = hold_start;
         assign value_origin[e] = hold_origin;
         assign step_x[e] = hold_step_x;
         assign step_y[e] = hold_step_y;
+        assign far_x[e] = hold_far_x;
+        assign far_y[e] = hold_far_y;
     end
 
     assign value_start[EDGES-1] = tree_start;
     assign value_origin[EDGES-1] = tree_origin;
     assign step_x[EDGES-1] = tree_step_x;
     assign step_y[EDGES-1] = tree_step_y;
+    assign far_x[EDGES-1] = tree_value_far_x;
+    assign far_y[EDGES-1] = tree_value_far_y;
 
 endmodule

@@ -13,9 +13,9 @@ module tbn_list_writer
     input  logic               resume,
     input  logic               end_walk_start,
 
-    // entries from the binner, one queue per bank
+    // list words from the binner, one queue per bank
     input  logic [3:0]         entry_valid,
-    input  entry_write_t [3:0] entry,
+    input  list_word_t [3:0]   entry,
     output logic [3:0][2:0]    entry_free,
 
     // clip records
@@ -44,40 +44,25 @@ module tbn_list_writer
 
     assign unused_controls = ^{frame_start, resume, end_walk_start, configuration};
 
-    // queue the entries of each bank
+    // queue the words of each bank
     logic [QUEUES-1:0]   head_valid;
-    logic [QUEUES-1:0]   second_valid;
-    entry_write_t        head [QUEUES];
-    logic [31:0]         second_high [QUEUES];
+    list_word_t          head [QUEUES];
     logic [QUEUES-1:0]   pop;
-    logic [QUEUES-1:0]   pair;
 
     for (genvar q = 0; q < QUEUES; q++) begin : g_queue
-        entry_write_t queue_head;
-        entry_write_t queue_second;
-
         tbn_list_queue #(
             .DEPTH (DEPTH)
         ) u_queue (
-            .clk          (clk),
-            .reset        (reset),
-            .scan_en      (scan_en),
-            .push         (entry_valid[q]),
-            .push_entry   (entry[q]),
-            .free         (entry_free[q]),
-            .head_valid   (head_valid[q]),
-            .head         (queue_head),
-            .second_valid (second_valid[q]),
-            .second       (queue_second),
-            .pop          (pop[q]),
-            .pop_second   (pop[q] && pair[q])
+            .clk        (clk),
+            .reset      (reset),
+            .scan_en    (scan_en),
+            .push       (entry_valid[q]),
+            .push_word  (entry[q]),
+            .free       (entry_free[q]),
+            .head_valid (head_valid[q]),
+            .head       (head[q]),
+            .pop        (pop[q])
         );
-
-        // pair two entries of one tile that fill an aligned word
-        assign pair[q] = second_valid[q] && queue_head.word_index == queue_second.word_index
-            && queue_head.strobe == 8'h0F && queue_second.strobe == 8'hF0;
-        assign head[q] = queue_head;
-        assign second_high[q] = queue_second.data[63:32];
     end
 
     // count the credits
@@ -115,6 +100,8 @@ module tbn_list_writer
 
     assign request = {1'b0, head_valid};
 
+    // Index the queues with an unsigned value, so that simulation and
+    // synthesis read queues 2 and 3 alike.
     always_comb begin
         ahead_of_record = '0;
         record_reached = 1'b0;
@@ -122,8 +109,10 @@ module tbn_list_writer
             if (source_at(turn, step) == RECORD) begin
                 record_reached = 1'b1;
             end
-            if (!record_reached) begin
-                ahead_of_record[2'(source_at(turn, step))] = 1'b1;
+            for (int q = 0; q < QUEUES; q++) begin
+                if (!record_reached && source_at(turn, step) == q) begin
+                    ahead_of_record[q] = 1'b1;
+                end
             end
         end
     end
@@ -162,13 +151,25 @@ module tbn_list_writer
     end
 
     // form the write of the granted head
-    entry_write_t granted;
-    logic [63:0]  merged_data;
-    logic [28:0]  word_address;
+    list_word_t  granted;
+    logic [31:0] granted_entry;
+    logic [63:0] granted_data;
+    logic [28:0] word_address;
 
     assign granted = head[queue_grant];
-    assign merged_data = {second_high[queue_grant], granted.data[31:0]};
+    assign granted_entry = {granted.payload[29:24], 2'b00, granted.payload[23:0]};
     assign word_address = configuration.list_base[31:3] + {4'd0, granted.word_index};
+
+    // A link block starts at an even index, so the high half's link is the
+    // index with bit 0 set.
+    always_comb begin
+        if (granted.link) begin
+            granted_data = {6'b110000, granted.payload[25:1], 1'b1, 6'b110000, granted.payload[25:0]};
+        end else begin
+            granted_data[31:0] = granted.low ? granted_entry : NULL_ENTRY;
+            granted_data[63:32] = granted.high ? granted_entry : NULL_ENTRY;
+        end
+    end
 
     // register the port outputs
     logic output_clk;
@@ -187,8 +188,8 @@ module tbn_list_writer
             lw_strb <= record_write.strobe;
         end else begin
             lw_addr <= {word_address, 3'b000};
-            lw_data <= pair[queue_grant] ? merged_data : granted.data;
-            lw_strb <= pair[queue_grant] ? 8'hFF : granted.strobe;
+            lw_data <= granted_data;
+            lw_strb <= 8'hFF;
         end
     end
 

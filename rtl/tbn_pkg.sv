@@ -5,6 +5,7 @@ package tbn_pkg;
     localparam int LW_CREDITS = 8;
     localparam int ROB_SLOTS = 21;
     localparam int CLEAR_CYCLES = 128;
+    localparam logic [31:0] NULL_ENTRY = 32'h2000_0000;
 
     // committed configuration
     typedef struct packed {
@@ -65,12 +66,14 @@ package tbn_pkg;
         logic [4:0]  start_qy;
     } triangle_t;
 
-    // list entry write from one binner lane
+    // list word of one tile pair, or a link word, from one bank
     typedef struct packed {
         logic [24:0] word_index;
-        logic [63:0] data;
-        logic [7:0]  strobe;
-    } entry_write_t;
+        logic        link;
+        logic        low;
+        logic        high;
+        logic [29:0] payload;
+    } list_word_t;
 
     // full-word write with a byte address
     typedef struct packed {

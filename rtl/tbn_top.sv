@@ -5,7 +5,7 @@
 /* verilator lint_off SYNCASYNCNET */
 
 module tbn_top #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     // vertex port
     input  logic         vtx_valid,
@@ -320,7 +320,7 @@ module tbn_top #(
     logic [$clog2(LANES + 1)-1:0] entries_written;
     logic                         binner_idle;
     logic [3:0]                   entry_valid;
-    entry_write_t [3:0]           entry;
+    list_word_t [3:0]             entry;
     logic [3:0][2:0]              entry_free;
 
     tbn_binner #(
