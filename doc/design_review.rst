@@ -106,10 +106,55 @@ Second review
    * - S5
      - A stream of one-quad triangles that each cover all four tiles, in different quads, needs four writes a triangle, against three cycles.
      - serious
-     - Still open. The list format keeps one list a tile, as the requirements state, so the port needs one write for each tile. The suggested pairing of horizontal tile lists would change the table to one record for two tiles. The rate is measured and listed.
-     - ``test=walk`` (four_tile_cycles 4.023, listed as open)
+     - Run 9 measured 4.023 cycles with one list a tile. The two tiles of a pair now share a list (third review), so a quad needs at most two writes.
+     - ``test=walk`` (four_tile_cycles)
    * - S6
      - A triangle with no vertex in the grid, (2000, 40), (40, 2000), (2000, 2000) on a 64 by 64 grid of 16-pixel tiles, tests 960 empty quads before its only covered tile, so its first write comes about 985 cycles after the primitive port.
      - serious
-     - Still open. The specification states the bound for such triangles. A search for a covered start quad before the walk is not built.
-     - case ``off_grid`` in ``test=latency`` (off_grid_first_write_cycles 993, listed as open)
+     - Run 9 measured 993 cycles. A quadrant search now finds a touched start quad before the walk (third review).
+     - cases ``off_grid`` and ``off_grid_random`` in ``test=latency`` (off_grid_first_write_cycles)
+
+Third review
+------------
+
+The third review read the changed plan: lists shared by the two tiles of a pair, the start search, two lanes as the built value and a clear counter in each bank. Its reader checked the search by brute force on 13,362 random triangles with no vertex in the grid, on grids of 2 to 64 tiles, and found it equal to an exact search in every case, and found it wrong in 1,144 cases of one set when the quadrants were not clamped to the box's last column and row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - With two lanes, dense coverage fills the port with one list word a step, so each link word costs a step. A stream of full-grid triangles on a 64 by 64 grid with BLOCK_ENTRIES = 8 runs at 2.29 cycles a quad against 2.0.
+     - serious
+     - The port carries one word a cycle, and a link cannot share a word with a list entry. The specification states the dense rate as 2 + 2 / (BLOCK_ENTRIES - 1) cycles a quad and the walk's rate for boxes whose words the port carries. The bench reports the dense rate beside the walk's rate.
+     - ``test=walk`` (FIGURE dense_entries_per_cycle beside quad_cycles)
+   * - T2
+     - With 4 lanes, a dense quad's four 32-bit entries need 128 bits against the port's 64 bits a cycle, so dense coverage runs at about 2.3 cycles a quad against 1.0.
+     - moderate
+     - No lane count reaches one cycle a quad on dense coverage with the port that the requirements fix. The specification and the README name the port as the limit, and the lane scaling is claimed for boxes whose words the port carries.
+     - specification, rates and latency
+   * - T3
+     - A stream of one-quad triangles with no vertex in the grid would wait for five search levels each, at least five cycles a triangle against three.
+     - moderate
+     - The search starts from the smallest square of 2^L quads that holds the box, so a one-quad box needs no search and boxes up to 4 by 4 quads keep three cycles a triangle. The result is the one that a square of 32 quads gives.
+     - unit bench, off-grid cases; ``test=latency``
+   * - T4
+     - The latency table leaves out the upper-pair step of two lanes. The off-grid case S6 starts at quad (31, 31), whose only covered tile (63, 63) is in the lower pair, so its first write comes at about 39 cycles of 40.
+     - minor
+     - The table gives the step. The bench holds the off-grid figure to 40 cycles as a goal.
+     - ``test=latency`` (off_grid_first_write_cycles)
+   * - T5
+     - Sparse coverage doubles list memory. 700 one-tile triangles on one tile take 6,336 bytes of heap against 3,168 with one list a tile, so a heap sized for the old format raises HEAP_STOP.
+     - minor
+     - The specification gives 8 bytes a covered pair and a heap-sizing rule, and says that BLOCK_ENTRIES counts words.
+     - case ``heap``
+   * - T6
+     - The requirements accept 2 to 8 lanes, and the specification defines a walk step only for 2 and 4.
+     - minor
+     - Two and four lanes are built and tested. Eight lanes are not built yet (README, open items).
+     - unit bench at 2 and 4

@@ -51,10 +51,10 @@ Rates
      - one unclipped triangle every three cycles
      - three reads of a single-port vertex bank
    * - box walk
-     - one 2 x 2 quad a cycle with 4 lanes
+     - one 2 x 2 quad in two cycles with the built 2 lanes
      - the lanes
    * - list-write port
-     - one write a cycle, one or two entries
-     - the port
+     - one 64-bit word a cycle, the entries of one tile pair
+     - the port and the credit return
 
-Small triangles covering up to three tiles run at the front end's rate. Dense coverage of large triangles and streams of triangles that each cover four tiles run at the port's rate, so plan the L2 write bandwidth for one 64-bit write every cycle. Measured figures are in the README.
+Triangles whose boxes fit one quad run at the front end's rate, also when each covers all four tiles. Dense coverage of large triangles runs at the port's rate of 2 + 2 / (BLOCK_ENTRIES - 1) cycles a quad, so plan the L2 write bandwidth for one 64-bit write every cycle and return each credit within 8 cycles. Measured figures are in the README.

@@ -271,7 +271,7 @@ For the edges i = 0, 1, 2 with j = i + 1 mod 3, the edge function is E_i(P) = (X
 
 The binner walks the box in quads of 2 x 2 tiles aligned to even tile coordinates. It starts at the quad that holds the tile of the topmost vertex whose tile lies in the grid (the smallest Y, then the smallest X, then the lowest vertex index). That tile is always covered. The walk then visits every other quad of the clamped box in raster order, rows from the top and quads from the left in each row, and skips the start quad. Tiles of a quad outside the box are not tested.
 
-A triangle with no vertex in the grid searches for its start quad first. A set of tiles is touched when at least one of its tiles in the clamped box is covered. The search begins with the square of 32 by 32 quads whose upper left quad is the first quad of the box. Five times, it splits the square into four squares of half the size and keeps the first of the upper left, upper right, lower left and lower right ones that is touched. The quad that is left is the start quad, and the walk goes on from it as above. A triangle that touches no tile in the box is not walked and writes no entry.
+A triangle with no vertex in the grid searches for its start quad first, unless its box lies in one quad. A set of tiles is touched when at least one of its tiles in the clamped box is covered. With the box m quads wide and n quads tall, L is the smallest number for which 2^L is at least the larger of m and n. The search begins with the square of 2^L by 2^L quads whose upper left quad is the first quad of the box. L times, it splits the square into four squares of half the size and keeps the first of the upper left, upper right, lower left and lower right ones that is touched. The quad that is left is the start quad, and the walk goes on from it as above. A triangle that touches no tile in its box is not walked and writes no entry. A triangle with no vertex in the grid whose box lies in one quad walks that quad as its start quad.
 
 With LANES = 2, the value that this block is built with, each quad takes two walk steps, its upper pair of tiles and then its lower pair. With LANES = 4 a quad is one step. A pair is the two tiles (2px, ty) and (2px + 1, ty) of one row of a quad.
 
@@ -320,13 +320,13 @@ The two tiles of a pair share one list, a chain of blocks of BLOCK_ENTRIES words
      - next entry index, bits 25:24
      - next entry index, bits 23:0
 
-A triangle appends one word to the list of each pair in which it covers a tile. The word holds the triangle's entry in the half of each covered tile and a null entry in the other half. The words of a block fill its first BLOCK_ENTRIES - 1 places in order. When a word lands on place BLOCK_ENTRIES - 2, a link word is also written in the last place, and it points to a block newly taken from the heap. Its low half links to the new block's first index and its high half to that index plus one, so each half gives the place of its own tile's next entry. Blocks are taken in the order of triangles, then walk steps, then pairs within the step (upper pair first), so the layout in memory depends only on the triangles, the configuration and LANES.
+A triangle appends one word to the list of each pair in which it covers a tile, so it takes 8 bytes of list memory for each such pair, and BLOCK_ENTRIES counts words. The word holds the triangle's entry in the half of each covered tile and a null entry in the other half. The words of a block fill its first BLOCK_ENTRIES - 1 places in order. When a word lands on place BLOCK_ENTRIES - 2, a link word is also written in the last place, and it points to a block newly taken from the heap. Its low half links to the new block's first index and its high half to that index plus one, so each half gives the place of its own tile's next entry. Blocks are taken in the order of triangles, then walk steps, then pairs within the step (upper pair first), so the layout in memory depends only on the triangles, the configuration and LANES.
 
 FLUSH writes an end word, with end-of-list entries in both halves, at the next free place of every pair's list, at the start of its first block for a pair that got no word. An end word that lands on place BLOCK_ENTRIES - 2 is written without a link.
 
 You read the list of tile (tx, ty) from the first block of its pair, at every second entry index starting with the pair's first index plus tx mod 2. A null entry is skipped, a link gives the index of the tile's next entry, and the end-of-list entry ends the list.
 
-Before each walk step, the binner stops with HEAP_STOP when HEAP_NEXT + n * 2 * BLOCK_ENTRIES > HEAP_LIMIT, where n is the number of pairs of the step with a tile inside the box. HEAP_LIMIT is an entry index, so the heap can use the places below it.
+Before each walk step, the binner stops with HEAP_STOP when HEAP_NEXT + n * 2 * BLOCK_ENTRIES > HEAP_LIMIT, where n is the number of pairs of the step with a tile inside the box. HEAP_LIMIT is an entry index, so the heap can use the places below it. A pair that receives w words in a frame takes floor((w - 1) / (BLOCK_ENTRIES - 1)) heap blocks, counting its end word, so you can size the heap from the expected words a pair.
 
 Clip records
 ------------
@@ -413,7 +413,7 @@ Registers are 32 bits at word addresses. ``ahb_hsize`` is ignored and every acce
    * - 0x38
      - BLOCK_ENTRIES
      - RW
-     - bits 6:0, even, 8 to 64
+     - bits 6:0, even, 8 to 64, words of a block
    * - 0x3C
      - LIST_BASE
      - RW
@@ -508,6 +508,8 @@ Shared resources
 Rates and latency
 -----------------
 
-Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk takes one step a cycle, so one quad a cycle with 4 lanes and one quad in two cycles with 2. The port sends one word a cycle. A quad needs at most two list words, plus a link word for each pair whose block fills. A stream of triangles whose boxes fit one quad is therefore bound by the front end, also when each covers all four tiles of its quad. Dense coverage of large triangles needs two words a quad, so it runs at the rate of the port with 4 lanes and at the rate of the walk with 2.
+Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk takes one step a cycle, so one quad in two cycles with 2 lanes and one quad a cycle with 4. The port sends one word a cycle while each credit comes back within LW_CREDITS cycles. A quad needs at most two list words, plus a link word for each pair whose block fills. A stream of triangles whose boxes fit one quad is therefore bound by the front end, also when each covers all four tiles of its quad. A start search of L levels takes L + 1 cycles, and the search overlaps the walk of the triangle before, so boxes up to 4 by 4 quads keep the front end's rate.
+
+Dense coverage of large triangles needs two list words a quad and a link word for each pair every BLOCK_ENTRIES - 1 words, so it is bound by the port at 2 + 2 / (BLOCK_ENTRIES - 1) cycles a quad with either lane count (2.29 at BLOCK_ENTRIES = 8, 2.03 at 64). A quad's four 32-bit entries need 128 bits against the port's 64 bits a cycle, so one cycle a quad on dense coverage is out of reach of the port at any lane count. The walk's rate of one step a cycle holds for boxes whose words the port can carry, such as thin slivers.
 
 An unclipped triangle reaches its first list write within 40 cycles of its transfer on the primitive port, when nothing is ahead of it and credits are available. This holds with and without a vertex in the grid, because the search for the start quad takes five cycles.

@@ -127,7 +127,7 @@ The binner computes each triangle's edge functions at the start quad and at the 
 
 The two tiles of a pair share a list, so a triangle writes one 64-bit word for each pair that it covers, with a null entry in the half of an uncovered tile. A quad needs at most two list words, and a stream of one-quad triangles that each cover all four tiles stays at the front end's three cycles a triangle. The two tiles of a pair lie in banks 0 and 1 (upper pair) or 2 and 3 (lower pair) at the same macro, word and half, and the two banks keep the pair's record in step: both read it, both apply the same update when either tile is covered, and both write it back. The even bank sends the list word to its queue, and the odd bank sends the link word when the block fills, so each bank queue takes at most one write a step.
 
-A triangle with no vertex in the grid would otherwise walk from its box's first quad past every empty quad before its first covered one (993 cycles in run 9's off-grid case). The binner first searches for a start quad: five steps of a quadrant search over a square of 32 by 32 quads, each testing the four quadrants at their most inside corners, which is exact for a rectangle of tiles inside the triangle's tile box. A quadrant that reaches past the box is tested at the box's far column or row, whose edge values the product tree's small offset multipliers give with the box origin. A triangle that touches no tile in the box is not walked.
+A triangle with no vertex in the grid would otherwise walk from its box's first quad past every empty quad before its first covered one (993 cycles in run 9's off-grid case). The binner first searches for a start quad: up to five steps of a quadrant search over the smallest square of 2^L quads that holds the box, each testing the four quadrants at their most inside corners, which is exact for a rectangle of tiles inside the triangle's tile box. A quadrant that reaches past the box is tested at the box's far column or row, whose edge values the product tree's small offset multipliers give with the box origin. A triangle that touches no tile in the box is not walked.
 
 .. list-table:: Latency of an isolated unclipped triangle, ``gpu_clk`` cycles
    :header-rows: 1
@@ -145,7 +145,7 @@ A triangle with no vertex in the grid would otherwise walk from its box's first 
    * - reorder bypass
      - 1
    * - binner: capture, edge setup on the shared tree, table read, update, queue write
-     - 7, or 12 with the start search
+     - 7, one more when the first covered tile is in the lower pair with two lanes, and L + 1 more for a start search of L levels
    * - list queue and output register
      - 2
    * - total, ``prim_valid`` and ``prim_ready`` to the first ``lw_valid``
@@ -241,7 +241,7 @@ Tile table
 
 The tile grid is up to 64 by 64 tiles of 8 to 64 pixels. Tile (tx, ty) lives in bank {ty[0], tx[0]}, macro {ty[1], tx[1]} of that bank, word {ty[5:2], tx[5:3]} and half tx[2], so a quad touches each bank once. Writes use the mask, so only the updated half of a word is written. A tile record is a 26-bit write pointer (the entry index of its pair's next list word) in bits 25:0 and a 6-bit fill count of the words in the current block in bits 31:26, and the two tiles of a pair always hold the same record. A fill count of 63 marks a pair that has no word yet. The clear after START writes all ones to every word of the sixteen macros, one word of each macro a cycle, in 128 cycles. Each bank keeps its own clear counter beside its column, because one counter driving the write masks of all sixteen macros missed setup by 101 ps in run 9. The binner takes the pointer of a marked pair from its first-block index, which it computes when the step is issued.
 
-The update is a read, then the compare and increment in the next cycle, then the write in the cycle after. Back-to-back hits on one tile must not stall. Two tiles share a word, and a box three quads wide reads tile (4, y) in the cycle in which tile (0, y) of the same word is written, so hazards are tracked by word, not by tile. The word addresses (bank, macro, word) of the two updates still in flight are compared with the read when it is issued, each update in flight carries its whole 64-bit word, and the update takes the newest word through a three-way select before it changes its own half. The compare, select, 26-bit increment and block switch fit in one cycle after the registered macro read. The macro's clock-to-output is 218 ps at its typical view, 240 ps with the 10% derate that a typical-only view takes. The simulation model of the two-port macro returns an unknown word when one word is read and written in the same cycle, so the bench exercises the forwarding.
+The update is a read, then the compare and increment in the next cycle, then the write in the cycle after. Back-to-back hits on one tile must not stall. Two pairs share a word, and with 4 lanes a box three quads wide reads tile (4, y) in the cycle in which tile (0, y) of the same word is written, so hazards are tracked by word, not by tile. The word addresses (bank, macro, word) of the two updates still in flight are compared with the read when it is issued, each update in flight carries its whole 64-bit word, and the update takes the newest word through a three-way select before it changes its own half. The compare, select, 26-bit increment and block switch fit in one cycle after the registered macro read. The macro's clock-to-output is 218 ps at its typical view, 240 ps with the 10% derate that a typical-only view takes. The simulation model of the two-port macro returns an unknown word when one word is read and written in the same cycle, so the bench exercises the forwarding.
 
 The heap stop is decided before a step is issued. The binner compares HEAP_NEXT, plus the worst-case blocks of the steps in flight and the pairs of the new step, with HEAP_LIMIT. When that bound passes the limit it waits for the steps in flight to finish, and then stops only if the exact HEAP_NEXT plus the new step passes it. The stop point therefore depends only on the triangles and the limits, never on timing.
 

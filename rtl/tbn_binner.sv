@@ -53,6 +53,7 @@ module tbn_binner
         logic [4:0]  start_qy;
         logic        two_point;
         logic        search;
+        logic [2:0]  levels;
     } geometry_t;
 
     logic restart;
@@ -144,6 +145,26 @@ module tbn_binner
     assign first_qx_in = triangle.has_start ? triangle.start_qx : origin_qx_in;
     assign first_qy_in = triangle.has_start ? triangle.start_qy : origin_qy_in;
     assign corner_x_in = {16'd0, first_qx_in} << (12 + int'(configuration.tile_code));
+
+    // The search square is the smallest power of two of quads that holds
+    // the box, so a one-quad box needs no search.
+    logic [4:0] span_qx_in;
+    logic [4:0] span_qy_in;
+    logic [4:0] span_in;
+    logic [2:0] levels_in;
+
+    assign span_qx_in = triangle.box_x_max[5:1] - triangle.box_x_min[5:1];
+    assign span_qy_in = triangle.box_y_max[5:1] - triangle.box_y_min[5:1];
+    assign span_in = span_qx_in | span_qy_in;
+
+    always_comb begin
+        levels_in = 3'd0;
+        for (int bit_index = 0; bit_index < 5; bit_index++) begin
+            if (span_in[bit_index]) begin
+                levels_in = 3'(bit_index + 1);
+            end
+        end
+    end
     assign corner_y_in = {16'd0, first_qy_in} << (12 + int'(configuration.tile_code));
 
     // The last edge of a triangle always enters the tree stage in its own
@@ -190,7 +211,8 @@ module tbn_binner
         captured.start_qx <= triangle.start_qx;
         captured.start_qy <= triangle.start_qy;
         captured.two_point <= two_point_in;
-        captured.search <= !triangle.has_start;
+        captured.search <= !triangle.has_start && levels_in != 3'd0;
+        captured.levels <= levels_in;
     end
 
     // keep the next triangle while its edges wait for the walker
@@ -290,10 +312,17 @@ module tbn_binner
     logic [4:0]             found_qx;
     logic [4:0]             found_qy;
     logic [EDGES-1:0][40:0] found_value;
+    geometry_t              searched;
+    logic [31:0]            searched_entry;
+    logic [EDGES-1:0][40:0] searched_origin;
+    logic [EDGES-1:0][27:0] searched_step_x;
+    logic [EDGES-1:0][27:0] searched_step_y;
+    logic [4:0]             searched_qx;
+    logic [4:0]             searched_qy;
 
     assign hold[0] = setup_valid && setup_edge == 2'd0;
     assign hold[1] = setup_valid && setup_edge == 2'd1;
-    assign search_start = setup_valid && setup_edge == 2'd2 && pending.search && !search_busy;
+    assign search_start = setup_valid && setup_edge == 2'd2 && pending.search && (!search_busy || search_take);
     assign setup_load = setup_valid && setup_edge == 2'd2 && !pending.search && !search_busy && walker_free;
     assign setup_take = setup_valid && (setup_edge != 2'd2 || setup_load || search_start);
 
@@ -302,13 +331,16 @@ module tbn_binner
         .restart      (restart),
         .scan_en      (scan_en),
         .start        (search_start),
+        .levels       (pending.levels),
         .last_qx      (pending.box_x_max[5:1] - pending.box_x_min[5:1]),
         .last_qy      (pending.box_y_max[5:1] - pending.box_y_min[5:1]),
         .value_origin (value_origin),
-        .step_x       (step_x),
-        .step_y       (step_y),
+        .start_step_x (step_x),
+        .start_step_y (step_y),
         .far_x        (far_x),
         .far_y        (far_y),
+        .step_x       (searched_step_x),
+        .step_y       (searched_step_y),
         .busy         (search_busy),
         .done         (search_done),
         .found        (search_found),
@@ -320,13 +352,6 @@ module tbn_binner
 
     // keep the searched triangle beside the search
     logic                   searched_clk;
-    geometry_t              searched;
-    logic [31:0]            searched_entry;
-    logic [EDGES-1:0][40:0] searched_origin;
-    logic [EDGES-1:0][27:0] searched_step_x;
-    logic [EDGES-1:0][27:0] searched_step_y;
-    logic [4:0]             searched_qx;
-    logic [4:0]             searched_qy;
 
     tbn_clock_gate u_searched_gate (
         .clk         (clk),
@@ -431,7 +456,7 @@ module tbn_binner
     // The walk has no use for the search flag once it is loaded.
     logic unused_search;
 
-    assign unused_search = walk.search;
+    assign unused_search = ^{walk.search, walk.levels};
 
     // find the next quad in raster order
     logic       row_end;

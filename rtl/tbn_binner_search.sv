@@ -7,13 +7,18 @@ module tbn_binner_search (
 
     // a triangle with no vertex in the grid
     input  logic                    start,
+    input  logic [2:0]              levels,
     input  logic [4:0]              last_qx,
     input  logic [4:0]              last_qy,
     input  logic [2:0][40:0]        value_origin,
-    input  logic [2:0][27:0]        step_x,
-    input  logic [2:0][27:0]        step_y,
+    input  logic [2:0][27:0]        start_step_x,
+    input  logic [2:0][27:0]        start_step_y,
     input  logic [2:0][40:0]        far_x,
     input  logic [2:0][40:0]        far_y,
+
+    // the triangle's steps, held from the cycle after start
+    input  logic [2:0][27:0]        step_x,
+    input  logic [2:0][27:0]        step_y,
 
     // result
     output logic                    busy,
@@ -28,16 +33,16 @@ module tbn_binner_search (
     localparam int EDGES = 3;
     localparam int VALUE_WIDTH = 41;
     localparam int STEP_WIDTH = 28;
-    localparam int LEVELS = 5;
 
     // count the levels
     logic [2:0] level;
+    logic [2:0] top_level;
     logic       searching;
     logic       first_level;
     logic       step;
 
     assign searching = level != 3'd0;
-    assign first_level = level == 3'(LEVELS);
+    assign first_level = level == top_level;
     assign busy = searching || done;
 
     always_ff @(posedge clk) begin
@@ -45,7 +50,7 @@ module tbn_binner_search (
             level <= 3'd0;
             done <= 1'b0;
         end else if (start) begin
-            level <= 3'(LEVELS);
+            level <= levels;
             done <= 1'b0;
         end else if (searching) begin
             level <= level - 3'd1;
@@ -84,38 +89,52 @@ module tbn_binner_search (
     logic [3:0]            touched;
     logic [1:0]            choice;
 
-    // Each edge keeps the near and far values of both quadrant columns and
-    // rows. X values hold the origin value, Y values are offsets from it.
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] near_value_x [2];
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] near_value_y [2];
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] far_value_x [2];
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] far_value_y [2];
+    // Each edge keeps the value at the square's first tile, split into its
+    // x part (with the origin value) and its y part, the width of a
+    // quadrant, and the value at the box's last column and row.
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] near_x_value;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] near_y_value;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] width_x;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] width_y;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] box_value_x;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] box_value_y;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] width_x [3];
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] width_y [3];
-    logic [EDGES-1:0]                  rising_x;
-    logic [EDGES-1:0]                  rising_y;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] unit_x;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] unit_y;
-
-    // A quadrant is tested at its most inside corner: the far column where
-    // the edge rises with x, and the box's last column when the quadrant
-    // reaches past it.
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] second_x;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] second_y;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_x [2];
     logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_y [2];
     logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_value [4];
 
-    always_comb begin
-        for (int e = 0; e < EDGES; e++) begin
-            for (int i = 0; i < 2; i++) begin
-                corner_x[i][e] = !rising_x[e] ? near_value_x[i][e] : (clip_x[i] ? box_value_x[e] : far_value_x[i][e]);
-                corner_y[i][e] = !rising_y[e] ? near_value_y[i][e] : (clip_y[i] ? box_value_y[e] : far_value_y[i][e]);
-            end
-            for (int q = 0; q < 4; q++) begin
-                corner_value[q][e] = corner_x[q % 2][e] + corner_y[q / 2][e];
-                edge_inside[e][q] = !corner_value[q][e][VALUE_WIDTH-1];
-            end
+    // A quadrant is tested at its most inside corner: its last tile column
+    // where the edge rises with x, and the box's last column when the
+    // quadrant reaches past it.
+    for (genvar e = 0; e < EDGES; e++) begin : g_corner
+        logic [VALUE_WIDTH-1:0] unit_x;
+        logic [VALUE_WIDTH-1:0] unit_y;
+        logic [VALUE_WIDTH-1:0] far_x_value [2];
+        logic [VALUE_WIDTH-1:0] far_y_value [2];
+        logic                   rising_x;
+        logic                   rising_y;
+
+        assign unit_x = {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]};
+        assign unit_y = {{(VALUE_WIDTH - STEP_WIDTH){step_y[e][STEP_WIDTH-1]}}, step_y[e]};
+        assign rising_x = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
+        assign rising_y = !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
+
+        assign second_x[e] = near_x_value[e] + width_x[e];
+        assign second_y[e] = near_y_value[e] + width_y[e];
+        assign far_x_value[0] = near_x_value[e] + width_x[e] - unit_x;
+        assign far_y_value[0] = near_y_value[e] + width_y[e] - unit_y;
+        assign far_x_value[1] = near_x_value[e] + (width_x[e] << 1) - unit_x;
+        assign far_y_value[1] = near_y_value[e] + (width_y[e] << 1) - unit_y;
+
+        assign corner_x[0][e] = !rising_x ? near_x_value[e] : (clip_x[0] ? box_value_x[e] : far_x_value[0]);
+        assign corner_x[1][e] = !rising_x ? second_x[e] : (clip_x[1] ? box_value_x[e] : far_x_value[1]);
+        assign corner_y[0][e] = !rising_y ? near_y_value[e] : (clip_y[0] ? box_value_y[e] : far_y_value[0]);
+        assign corner_y[1][e] = !rising_y ? second_y[e] : (clip_y[1] ? box_value_y[e] : far_y_value[1]);
+
+        for (genvar q = 0; q < 4; q++) begin : g_quadrant
+            assign corner_value[q][e] = corner_x[q % 2][e] + corner_y[q / 2][e];
+            assign edge_inside[e][q] = !corner_value[q][e][VALUE_WIDTH-1];
         end
     end
 
@@ -154,6 +173,7 @@ module tbn_binner_search (
         if (start) begin
             origin_x <= 5'd0;
             origin_y <= 5'd0;
+            top_level <= levels;
         end else begin
             origin_x <= near_x[choice[0]][4:0];
             origin_y <= near_y[choice[1]][4:0];
@@ -169,61 +189,34 @@ module tbn_binner_search (
         end
     end
 
+    // A quadrant of the first level is 2^(levels - 1) quads wide, so
+    // 2^levels tiles. The widths are the step times a power of two, so the
+    // right shifts are exact.
     for (genvar e = 0; e < EDGES; e++) begin : g_edge
-        logic [VALUE_WIDTH-1:0] step_value_x;
-        logic [VALUE_WIDTH-1:0] step_value_y;
-        logic [VALUE_WIDTH-1:0] chosen_x;
-        logic [VALUE_WIDTH-1:0] chosen_y;
+        logic [VALUE_WIDTH-1:0] start_unit_x;
+        logic [VALUE_WIDTH-1:0] start_unit_y;
 
-        assign step_value_x = {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]};
-        assign step_value_y = {{(VALUE_WIDTH - STEP_WIDTH){step_y[e][STEP_WIDTH-1]}}, step_y[e]};
-        assign chosen_x = near_value_x[choice[0]][e];
-        assign chosen_y = near_value_y[choice[1]][e];
+        assign start_unit_x = {{(VALUE_WIDTH - STEP_WIDTH){start_step_x[e][STEP_WIDTH-1]}}, start_step_x[e]};
+        assign start_unit_y = {{(VALUE_WIDTH - STEP_WIDTH){start_step_y[e][STEP_WIDTH-1]}}, start_step_y[e]};
 
-        // The widths are multiples of a power of two of the step, so the
-        // shifts are exact.
         always_ff @(posedge search_clk) begin
             if (start) begin
-                rising_x[e] <= !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
-                rising_y[e] <= !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
-                unit_x[e] <= step_value_x;
-                unit_y[e] <= step_value_y;
+                near_x_value[e] <= value_origin[e];
+                near_y_value[e] <= '0;
+                width_x[e] <= start_unit_x << levels;
+                width_y[e] <= start_unit_y << levels;
                 box_value_x[e] <= value_origin[e] + far_x[e];
                 box_value_y[e] <= far_y[e];
-                near_value_x[0][e] <= value_origin[e];
-                near_value_x[1][e] <= value_origin[e] + (step_value_x << 5);
-                far_value_x[0][e] <= value_origin[e] + (step_value_x << 5) - step_value_x;
-                far_value_x[1][e] <= value_origin[e] + (step_value_x << 6) - step_value_x;
-                near_value_y[0][e] <= '0;
-                near_value_y[1][e] <= step_value_y << 5;
-                far_value_y[0][e] <= (step_value_y << 5) - step_value_y;
-                far_value_y[1][e] <= (step_value_y << 6) - step_value_y;
-                width_x[0][e] <= step_value_x << 4;
-                width_x[1][e] <= (step_value_x << 4) - step_value_x;
-                width_x[2][e] <= (step_value_x << 5) - step_value_x;
-                width_y[0][e] <= step_value_y << 4;
-                width_y[1][e] <= (step_value_y << 4) - step_value_y;
-                width_y[2][e] <= (step_value_y << 5) - step_value_y;
             end else begin
-                near_value_x[0][e] <= chosen_x;
-                near_value_x[1][e] <= chosen_x + width_x[0][e];
-                far_value_x[0][e] <= chosen_x + width_x[1][e];
-                far_value_x[1][e] <= chosen_x + width_x[2][e];
-                near_value_y[0][e] <= chosen_y;
-                near_value_y[1][e] <= chosen_y + width_y[0][e];
-                far_value_y[0][e] <= chosen_y + width_y[1][e];
-                far_value_y[1][e] <= chosen_y + width_y[2][e];
-                width_x[0][e] <= $signed(width_x[0][e]) >>> 1;
-                width_x[1][e] <= ($signed(width_x[0][e]) >>> 1) - unit_x[e];
-                width_x[2][e] <= width_x[1][e];
-                width_y[0][e] <= $signed(width_y[0][e]) >>> 1;
-                width_y[1][e] <= ($signed(width_y[0][e]) >>> 1) - unit_y[e];
-                width_y[2][e] <= width_y[1][e];
+                near_x_value[e] <= choice[0] ? second_x[e] : near_x_value[e];
+                near_y_value[e] <= choice[1] ? second_y[e] : near_y_value[e];
+                width_x[e] <= $signed(width_x[e]) >>> 1;
+                width_y[e] <= $signed(width_y[e]) >>> 1;
             end
         end
 
         // the start quad's value, at its upper left tile
-        assign value_start[e] = near_value_x[0][e] + near_value_y[0][e];
+        assign value_start[e] = near_x_value[e] + near_y_value[e];
     end
 
     assign start_qx = origin_x;
