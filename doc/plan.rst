@@ -408,8 +408,6 @@ Check                 What it does                                Known limits
                       reset alone                                 heap and headroom gates and the clipper's
                                                                   record gate can be removed without an
                                                                   unknown reaching a port while idle.
-``bench_figures``     holds the bench's figures to the            reads the logs of the bench's own runs
-                      throughput and latency targets
 ``gds_layers``        fails on any shape above M7 or on a layer   none known
                       it does not know
 floorplan, SLVT,      utilization, macros, pins and keep-outs;    the layer share counts straps, not vias

@@ -32,15 +32,15 @@ module tbn_binner
     output logic                          idle
 );
 
-    // LANES = 2 tests one pair of tiles a step and LANES = 4 a quad, each
-    // tile in its own bank.
+    // LANES = 2 tests one pair of tiles a step, LANES = 4 a quad and
+    // LANES = 8 two quads, each tile of a quad in its own bank.
     localparam int BANKS = 4;
     localparam int EDGES = 3;
     localparam int COUNT_WIDTH = $clog2(LANES + 1);
     localparam int MULTIPLES = 2 * BANKS;
 
-    if (LANES != 2 && LANES != 4) begin : g_lanes_check
-        $error("tbn_binner is built with LANES = 2 or 4");
+    if (LANES != 2 && LANES != 4 && LANES != 8) begin : g_lanes_check
+        $error("tbn_binner is built with LANES = 2, 4 or 8");
     end
 
     // keep the box and start quad of a triangle
@@ -54,6 +54,9 @@ module tbn_binner
         logic        two_point;
         logic        search;
         logic [2:0]  levels;
+        logic        stacked;
+        logic [4:0]  last_qx;
+        logic [4:0]  last_qy;
     } geometry_t;
 
     logic restart;
@@ -139,11 +142,29 @@ module tbn_binner
     logic [20:0] corner_x_in;
     logic [20:0] corner_y_in;
 
+    // With eight lanes a step holds two quads, side by side from the box's
+    // first column, or stacked from its first row when the box is one quad
+    // wide. The walk keeps the position of a step's first quad.
+    logic       stacked_in;
+    logic       wide_x_in;
+    logic       wide_y_in;
+    logic [4:0] start_ax_in;
+    logic [4:0] start_ay_in;
+    logic [4:0] last_qx_in;
+    logic [4:0] last_qy_in;
+
     assign origin_qx_in = triangle.box_x_min[5:1];
     assign origin_qy_in = triangle.box_y_min[5:1];
-    assign two_point_in = triangle.has_start && (triangle.start_qx != origin_qx_in || triangle.start_qy != origin_qy_in);
-    assign first_qx_in = triangle.has_start ? triangle.start_qx : origin_qx_in;
-    assign first_qy_in = triangle.has_start ? triangle.start_qy : origin_qy_in;
+    assign stacked_in = LANES == 8 && triangle.box_x_max[5:1] == origin_qx_in;
+    assign wide_x_in = LANES == 8 && !stacked_in;
+    assign wide_y_in = stacked_in;
+    assign start_ax_in = wide_x_in ? origin_qx_in + ((triangle.start_qx - origin_qx_in) & 5'h1E) : triangle.start_qx;
+    assign start_ay_in = wide_y_in ? origin_qy_in + ((triangle.start_qy - origin_qy_in) & 5'h1E) : triangle.start_qy;
+    assign last_qx_in = wide_x_in ? origin_qx_in + ((triangle.box_x_max[5:1] - origin_qx_in) & 5'h1E) : triangle.box_x_max[5:1];
+    assign last_qy_in = wide_y_in ? origin_qy_in + ((triangle.box_y_max[5:1] - origin_qy_in) & 5'h1E) : triangle.box_y_max[5:1];
+    assign two_point_in = triangle.has_start && (start_ax_in != origin_qx_in || start_ay_in != origin_qy_in);
+    assign first_qx_in = triangle.has_start ? start_ax_in : origin_qx_in;
+    assign first_qy_in = triangle.has_start ? start_ay_in : origin_qy_in;
     assign corner_x_in = {16'd0, first_qx_in} << (12 + int'(configuration.tile_code));
 
     // The search square is the smallest power of two of quads that holds
@@ -208,8 +229,11 @@ module tbn_binner
         captured.box_x_max <= triangle.box_x_max;
         captured.box_y_min <= triangle.box_y_min;
         captured.box_y_max <= triangle.box_y_max;
-        captured.start_qx <= triangle.start_qx;
-        captured.start_qy <= triangle.start_qy;
+        captured.start_qx <= start_ax_in;
+        captured.start_qy <= start_ay_in;
+        captured.stacked <= stacked_in;
+        captured.last_qx <= last_qx_in;
+        captured.last_qy <= last_qy_in;
         captured.two_point <= two_point_in;
         captured.search <= !triangle.has_start && levels_in != 3'd0;
         captured.levels <= levels_in;
@@ -371,8 +395,25 @@ module tbn_binner
     // A triangle that touches no tile in its box is not walked.
     assign search_load = search_done && search_found && walker_free;
     assign search_take = search_done && (!search_found || walker_free);
-    assign searched_qx = searched.box_x_min[5:1] + found_qx;
-    assign searched_qy = searched.box_y_min[5:1] + found_qy;
+    // With eight lanes the walk starts at the step that holds the found
+    // quad, one quad back from it when it is the step's second.
+    logic                   searched_wide_x;
+    logic                   searched_wide_y;
+    logic                   found_second;
+    logic [EDGES-1:0][40:0] searched_start;
+
+    assign searched_wide_x = LANES == 8 && !searched.stacked;
+    assign searched_wide_y = LANES == 8 && searched.stacked;
+    assign found_second = searched_wide_x && found_qx[0] || searched_wide_y && found_qy[0];
+    assign searched_qx = searched.box_x_min[5:1] + (searched_wide_x ? {found_qx[4:1], 1'b0} : found_qx);
+    assign searched_qy = searched.box_y_min[5:1] + (searched_wide_y ? {found_qy[4:1], 1'b0} : found_qy);
+
+    for (genvar e = 0; e < EDGES; e++) begin : g_searched
+        logic [27:0] back_step;
+
+        assign back_step = searched_wide_x ? searched_step_x[e] : searched_step_y[e];
+        assign searched_start[e] = found_second ? found_value[e] - {{12{back_step[27]}}, back_step, 1'b0} : found_value[e];
+    end
 
     // select the walk's source
     geometry_t              load_geometry;
@@ -389,7 +430,7 @@ module tbn_binner
             load_geometry.start_qy = searched_qy;
             load_geometry.two_point = searched_qx != searched.box_x_min[5:1] || searched_qy != searched.box_y_min[5:1];
             load_entry = searched_entry;
-            load_start = found_value;
+            load_start = searched_start;
             load_origin = searched_origin;
             load_step_x = searched_step_x;
             load_step_y = searched_step_y;
@@ -412,7 +453,7 @@ module tbn_binner
     logic                        advance;
     logic                        move;
     logic                        quad_done;
-    logic                        walk_lower;
+    logic                        second_step;
     logic                        last_step;
 
     for (genvar e = 0; e < EDGES; e++) begin : g_edge
@@ -430,7 +471,9 @@ module tbn_binner
             .step_column  (step_column),
             .step_double  (step_double),
             .step_row     (step_row),
-            .lower        (walk_lower),
+            .wide_x       (wide_x),
+            .wide_y       (wide_y),
+            .second       (second_step),
             .lane_inside  (edge_inside[e])
         );
     end
@@ -448,10 +491,20 @@ module tbn_binner
     logic [4:0]  quad_y_min;
     logic [4:0]  quad_y_max;
 
+    // The last positions are those of the last step's first quad.
+    logic       wide_x;
+    logic       wide_y;
+    logic [4:0] stride_x;
+    logic [4:0] stride_y;
+
     assign quad_x_min = walk.box_x_min[5:1];
-    assign quad_x_max = walk.box_x_max[5:1];
+    assign quad_x_max = walk.last_qx;
     assign quad_y_min = walk.box_y_min[5:1];
-    assign quad_y_max = walk.box_y_max[5:1];
+    assign quad_y_max = walk.last_qy;
+    assign wide_x = LANES == 8 && !walk.stacked;
+    assign wide_y = LANES == 8 && walk.stacked;
+    assign stride_x = wide_x ? 5'd2 : 5'd1;
+    assign stride_y = wide_y ? 5'd2 : 5'd1;
 
     // The walk has no use for the search flag once it is loaded.
     logic unused_search;
@@ -471,8 +524,8 @@ module tbn_binner
     logic [4:0] target_y;
 
     assign row_end = position_x == quad_x_max;
-    assign next_x = row_end ? quad_x_min : position_x + 5'd1;
-    assign next_y = row_end ? position_y + 5'd1 : position_y;
+    assign next_x = row_end ? quad_x_min : position_x + stride_x;
+    assign next_y = row_end ? position_y + stride_y : position_y;
     assign box_end = row_end && position_y == quad_y_max;
     assign next_is_start = walk.two_point && next_x == walk.start_qx && next_y == walk.start_qy;
     assign next_is_last = next_x == quad_x_max && next_y == quad_y_max;
@@ -480,15 +533,19 @@ module tbn_binner
     // Step over a start quad later in the same row, so it costs no cycle.
     // A start quad that opens a lower row (a box clamped above the grid) is
     // visited again and skipped.
-    assign target_x = jump_row ? quad_x_min : (jump_column ? position_x + 5'd2 : next_x);
-    assign target_y = jump_row ? position_y + 5'd1 : next_y;
+    assign target_x = jump_row ? quad_x_min : (jump_column ? position_x + (stride_x << 1) : next_x);
+    assign target_y = jump_row ? position_y + stride_y : next_y;
 
     // A start quad that comes last in raster order ends the walk one step early.
     assign last_step = !at_start && (box_end || (next_is_start && next_is_last));
 
-    // With two lanes a quad takes its upper and then its lower pair, and a
-    // skipped start quad takes no step.
-    assign quad_done = LANES == 4 || walk_lower || skip_here;
+    // With two lanes a quad takes its upper and then its lower pair. With
+    // eight, a step whose two quads both have covered tiles updates the
+    // table for one quad a cycle. A skipped start step takes no cycle.
+    logic first_has;
+    logic second_has;
+
+    assign quad_done = LANES == 4 || second_step || skip_here || LANES == 8 && !(first_has && second_has);
     assign move = advance && quad_done;
     assign walker_free = !walk_active || move && last_step;
     assign walk_load = setup_load || search_load;
@@ -525,9 +582,9 @@ module tbn_binner
 
     always_ff @(posedge clk) begin
         if (restart || end_walk_start || walk_load || move || LANES == 4) begin
-            walk_lower <= 1'b0;
+            second_step <= 1'b0;
         end else if (advance) begin
-            walk_lower <= 1'b1;
+            second_step <= 1'b1;
         end
     end
 
@@ -543,11 +600,18 @@ module tbn_binner
     );
 
     // The end walk visits the whole grid with an end-of-list entry.
+    logic end_stacked;
+
+    assign end_stacked = LANES == 8 && configuration.grid_width_m1[5:1] == 5'd0;
+
     always_ff @(posedge walk_clk) begin
         if (end_walk_start) begin
             walk <= '0;
             walk.box_x_max <= configuration.grid_width_m1;
             walk.box_y_max <= configuration.grid_height_m1;
+            walk.stacked <= end_stacked;
+            walk.last_qx <= end_stacked || LANES != 8 ? configuration.grid_width_m1[5:1] : {configuration.grid_width_m1[5:2], 1'b0};
+            walk.last_qy <= end_stacked ? {configuration.grid_height_m1[5:2], 1'b0} : configuration.grid_height_m1[5:1];
             walk_entry <= 32'd0;
         end else begin
             walk <= load_geometry;
@@ -571,7 +635,7 @@ module tbn_binner
     assign arrive_x = to_origin ? quad_x_min : target_x;
     assign arrive_y = to_origin ? quad_y_min : target_y;
     assign arrive_before_start = walk.two_point && !start_last && arrive_x != quad_x_max
-        && arrive_x + 5'd1 == walk.start_qx && arrive_y == walk.start_qy;
+        && arrive_x + stride_x == walk.start_qx && arrive_y == walk.start_qy;
 
     tbn_clock_gate u_position_gate (
         .clk         (clk),
@@ -616,10 +680,16 @@ module tbn_binner
     logic [5:0] lane_tile_x [LANES];
     logic [5:0] lane_tile_y [LANES];
 
+    // Lanes 4 to 7 test the step's second quad, east of the first or below it.
+    logic [4:0] lane_quad_x [LANES];
+    logic [4:0] lane_quad_y [LANES];
+
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            lane_tile_x[lane] = {position_x, 1'(lane % 2)};
-            lane_tile_y[lane] = {position_y, LANES == 2 ? walk_lower : 1'((lane / 2) % 2)};
+            lane_quad_x[lane] = position_x + (lane >= 4 && wide_x ? 5'd1 : 5'd0);
+            lane_quad_y[lane] = position_y + (lane >= 4 && wide_y ? 5'd1 : 5'd0);
+            lane_tile_x[lane] = {lane_quad_x[lane], 1'(lane % 2)};
+            lane_tile_y[lane] = {lane_quad_y[lane], LANES == 2 ? second_step : 1'((lane / 2) % 2)};
             in_box[lane] = lane_tile_x[lane] >= walk.box_x_min && lane_tile_x[lane] <= walk.box_x_max
                 && lane_tile_y[lane] >= walk.box_y_min && lane_tile_y[lane] <= walk.box_y_max;
             covered[lane] = in_box[lane] && (end_mode || (edge_inside[0][lane] && edge_inside[1][lane] && edge_inside[2][lane]));
@@ -628,11 +698,30 @@ module tbn_binner
 
     // Each tile of a quad has its own bank, and two lanes serve the banks of
     // the upper or the lower pair.
+    logic issue_second;
+
+    always_comb begin
+        first_has = 1'b0;
+        second_has = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane < 4) begin
+                first_has = first_has || covered[lane];
+            end else begin
+                second_has = second_has || covered[lane];
+            end
+        end
+    end
+
+    assign issue_second = LANES == 8 && (second_step || !first_has);
+
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
             if (LANES == 2) begin
-                tile_in_box[bank] = 1'(bank / 2) == walk_lower && in_box[bank % 2];
-                tile_covered[bank] = 1'(bank / 2) == walk_lower && covered[bank % 2];
+                tile_in_box[bank] = 1'(bank / 2) == second_step && in_box[bank % 2];
+                tile_covered[bank] = 1'(bank / 2) == second_step && covered[bank % 2];
+            end else if (LANES == 8) begin
+                tile_in_box[bank] = issue_second ? in_box[4 + bank] : in_box[bank];
+                tile_covered[bank] = issue_second ? covered[4 + bank] : covered[bank];
             end else begin
                 tile_in_box[bank] = in_box[bank];
                 tile_covered[bank] = covered[bank];
@@ -732,10 +821,15 @@ module tbn_binner
     logic [17:0] issue_first;
     logic        issue_any;
 
-    assign issue_macro = {position_y[0], position_x[0]};
-    assign issue_word = {position_y[4:1], position_x[4:2]};
-    assign issue_half = position_x[1];
-    assign issue_first = 18'((position_y * row_entries + position_x * block_entries) << 1);
+    logic [4:0] issue_qx;
+    logic [4:0] issue_qy;
+
+    assign issue_qx = position_x + (issue_second && wide_x ? 5'd1 : 5'd0);
+    assign issue_qy = position_y + (issue_second && wide_y ? 5'd1 : 5'd0);
+    assign issue_macro = {issue_qy[0], issue_qx[0]};
+    assign issue_word = {issue_qy[4:1], issue_qx[4:2]};
+    assign issue_half = issue_qx[1];
+    assign issue_first = 18'((issue_qy * row_entries + issue_qx * block_entries) << 1);
     assign issue_any = lanes_go != '0;
 
     logic        update_clk;
@@ -888,6 +982,7 @@ module tbn_binner
             .restart              (restart),
             .scan_en              (scan_en),
             .frame_start          (frame_start),
+            .read_window          (walk_active),
             .issue                (lanes_go[b]),
             .issue_macro          (issue_macro),
             .issue_word           (issue_word),

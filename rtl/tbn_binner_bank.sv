@@ -13,6 +13,7 @@ module tbn_binner_bank
     input  logic        frame_start,
 
     // issue
+    input  logic        read_window,
     input  logic        issue,
     input  logic [1:0]  issue_macro,
     input  logic [6:0]  issue_word,
@@ -124,6 +125,8 @@ module tbn_binner_bank
 
         tbn_regfile_128x64 u_table (
             .clk           (clk),
+            .scan_en       (scan_en),
+            .read_window   (read_window && issue_macro == 2'(m)),
             .read_enable   (read_enable && issue_macro == 2'(m)),
             .read_address  (issue_word),
             .read_data     (macro_read_data[m]),

@@ -18,7 +18,9 @@ module tbn_binner_edge #(
     input  logic             step_column,
     input  logic             step_double,
     input  logic             step_row,
-    input  logic             lower,
+    input  logic             wide_x,
+    input  logic             wide_y,
+    input  logic             second,
     output logic [LANES-1:0] lane_inside
 );
 
@@ -68,10 +70,18 @@ module tbn_binner_edge #(
     logic [VALUE_WIDTH-1:0] next_column_value;
     logic [VALUE_WIDTH-1:0] next_row_value;
 
-    assign column_step = step_double ? {{(VALUE_WIDTH - STEP_WIDTH - 2){step_x[STEP_WIDTH-1]}}, step_x, 2'b00}
-        : {{(VALUE_WIDTH - STEP_WIDTH - 1){step_x[STEP_WIDTH-1]}}, step_x, 1'b0};
+    // A step is one quad wide and tall, or two quads in the wide direction
+    // with eight lanes.
+    logic [VALUE_WIDTH-1:0] unit_x;
+    logic [VALUE_WIDTH-1:0] unit_y;
+    logic [VALUE_WIDTH-1:0] row_step;
+
+    assign unit_x = {{(VALUE_WIDTH - STEP_WIDTH){step_x[STEP_WIDTH-1]}}, step_x};
+    assign unit_y = {{(VALUE_WIDTH - STEP_WIDTH){step_y[STEP_WIDTH-1]}}, step_y};
+    assign column_step = unit_x << (1 + int'(step_double) + int'(LANES == 8 && wide_x));
+    assign row_step = unit_y << (1 + int'(LANES == 8 && wide_y));
     assign next_column_value = value + column_step;
-    assign next_row_value = row_value + {{(VALUE_WIDTH - STEP_WIDTH - 1){step_y[STEP_WIDTH-1]}}, step_y, 1'b0};
+    assign next_row_value = row_value + row_step;
 
     // A two-point triangle keeps the box origin in the row value while
     // the start quad is tested.
@@ -107,13 +117,18 @@ module tbn_binner_edge #(
     assign offset_xy = {{(VALUE_WIDTH - STEP_WIDTH - 1){step_xy[STEP_WIDTH]}}, step_xy};
 
     // Two lanes test the upper pair of the quad and then the lower one.
+    // Lanes 4 to 7 test the second quad, east of the first or below it.
+    logic [VALUE_WIDTH-1:0] quad_offset;
+
+    assign quad_offset = wide_y ? unit_y << 1 : unit_x << 1;
+
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             if (LANES == 2) begin
                 if (lane == 1) begin
-                    lane_offset[lane] = lower ? offset_xy : offset_x;
+                    lane_offset[lane] = second ? offset_xy : offset_x;
                 end else begin
-                    lane_offset[lane] = lower ? offset_y : '0;
+                    lane_offset[lane] = second ? offset_y : '0;
                 end
             end else begin
                 case (lane % 4)
@@ -122,16 +137,18 @@ module tbn_binner_edge #(
                     3: lane_offset[lane] = offset_xy;
                     default: lane_offset[lane] = '0;
                 endcase
+                if (lane >= 4) begin
+                    lane_offset[lane] = lane_offset[lane] + quad_offset;
+                end
             end
             lane_value[lane] = value + lane_offset[lane];
             lane_inside[lane] = !lane_value[lane][VALUE_WIDTH-1];
         end
     end
 
-    if (LANES != 2) begin : g_quad
-        logic unused_lower;
+    // Only some lane counts read the step's shape and the second step.
+    logic unused_shape;
 
-        assign unused_lower = lower;
-    end
+    assign unused_shape = ^{wide_x, wide_y, second};
 
 endmodule

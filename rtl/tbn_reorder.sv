@@ -216,6 +216,7 @@ module tbn_reorder
     for (genvar half = 0; half < 2; half++) begin : g_macro
         tbn_sram_256x64 u_sram (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (macro_enable),
             .write      (write_now),
             .address    (macro_address),

@@ -96,6 +96,7 @@ module tbn_vertex_buffer (
 
         tbn_sram_256x128 u_bank (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (write_here || read_here),
             .write      (write_here),
             .address    (fill_target ? vtx_slot : read_slot),
@@ -118,9 +119,5 @@ module tbn_vertex_buffer (
             assert (!(vertex_write && fill_bank == read_bank));
         end
     end
-
-    // Every register here is state or loads every cycle, so nothing is gated.
-    logic unused_scan_en;
-    assign unused_scan_en = scan_en;
 
 endmodule
