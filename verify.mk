@@ -46,7 +46,7 @@ signoff: $(FINAL)/tbn_final.gds
 		exit $$status
 
 # The project's own scripts on the final views, each with its log
-OWN_CHECKS := scan_shift reset4 floorplan slvt_share grid_track_share gds_layers bench_figures clock_slew
+OWN_CHECKS := scan_shift reset4 floorplan slvt_share grid_track_share gds_layers clock_slew
 own-checks: $(FINAL)/tbn_final.gds
 	@mkdir -p $(BUILD)/logs/own
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -69,9 +69,6 @@ own-grid_track_share:
 	$(call check,grid_track_share,$(FINAL)/tbn_final.odb,_final)
 own-gds_layers:
 	$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FINAL)/tbn_final.gds
-own-bench_figures:
-	BENCH_BUILD=build/bench sh tests/bench/run.sh
-	$(PYTHON) scripts/bench_figures.py build/bench/logs
 # The constraints set no clock-path slew limit (set_max_transition -clock_path), so there is
 # nothing of the project's own to measure; the command's electrical check judges every slew.
 own-clock_slew:
@@ -83,4 +80,3 @@ negatives:
 	bash tests/scan/negative.sh
 	bash tests/reset4/negative.sh
 	bash scripts/gds_layers_negative.sh
-	bash scripts/bench_figures_negative.sh build/bench/logs

@@ -91,11 +91,15 @@ module tbn_binner_search (
 
     // Each edge keeps the value at the square's first tile, split into its
     // x part (with the origin value) and its y part, the width of a
-    // quadrant, and the value at the box's last column and row.
+    // quadrant, the distance from a quadrant's first to its last tile where
+    // the edge rises (zero where it does not), and the value at the box's
+    // last column and row.
     logic [EDGES-1:0][VALUE_WIDTH-1:0] near_x_value;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] near_y_value;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] width_x;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] width_y;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] reach_x;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] reach_y;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] box_value_x;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] box_value_y;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] second_x;
@@ -108,29 +112,19 @@ module tbn_binner_search (
     // where the edge rises with x, and the box's last column when the
     // quadrant reaches past it.
     for (genvar e = 0; e < EDGES; e++) begin : g_corner
-        logic [VALUE_WIDTH-1:0] unit_x;
-        logic [VALUE_WIDTH-1:0] unit_y;
-        logic [VALUE_WIDTH-1:0] far_x_value [2];
-        logic [VALUE_WIDTH-1:0] far_y_value [2];
-        logic                   rising_x;
-        logic                   rising_y;
+        logic rising_x;
+        logic rising_y;
 
-        assign unit_x = {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]};
-        assign unit_y = {{(VALUE_WIDTH - STEP_WIDTH){step_y[e][STEP_WIDTH-1]}}, step_y[e]};
         assign rising_x = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
         assign rising_y = !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
 
         assign second_x[e] = near_x_value[e] + width_x[e];
         assign second_y[e] = near_y_value[e] + width_y[e];
-        assign far_x_value[0] = near_x_value[e] + width_x[e] - unit_x;
-        assign far_y_value[0] = near_y_value[e] + width_y[e] - unit_y;
-        assign far_x_value[1] = near_x_value[e] + (width_x[e] << 1) - unit_x;
-        assign far_y_value[1] = near_y_value[e] + (width_y[e] << 1) - unit_y;
 
-        assign corner_x[0][e] = !rising_x ? near_x_value[e] : (clip_x[0] ? box_value_x[e] : far_x_value[0]);
-        assign corner_x[1][e] = !rising_x ? second_x[e] : (clip_x[1] ? box_value_x[e] : far_x_value[1]);
-        assign corner_y[0][e] = !rising_y ? near_y_value[e] : (clip_y[0] ? box_value_y[e] : far_y_value[0]);
-        assign corner_y[1][e] = !rising_y ? second_y[e] : (clip_y[1] ? box_value_y[e] : far_y_value[1]);
+        assign corner_x[0][e] = rising_x && clip_x[0] ? box_value_x[e] : near_x_value[e] + reach_x[e];
+        assign corner_x[1][e] = rising_x && clip_x[1] ? box_value_x[e] : second_x[e] + reach_x[e];
+        assign corner_y[0][e] = rising_y && clip_y[0] ? box_value_y[e] : near_y_value[e] + reach_y[e];
+        assign corner_y[1][e] = rising_y && clip_y[1] ? box_value_y[e] : second_y[e] + reach_y[e];
 
         for (genvar q = 0; q < 4; q++) begin : g_quadrant
             assign corner_value[q][e] = corner_x[q % 2][e] + corner_y[q / 2][e];
@@ -195,9 +189,21 @@ module tbn_binner_search (
     for (genvar e = 0; e < EDGES; e++) begin : g_edge
         logic [VALUE_WIDTH-1:0] start_unit_x;
         logic [VALUE_WIDTH-1:0] start_unit_y;
+        logic [VALUE_WIDTH-1:0] unit_x;
+        logic [VALUE_WIDTH-1:0] unit_y;
+        logic                   start_rising_x;
+        logic                   start_rising_y;
+        logic                   rising_x;
+        logic                   rising_y;
 
         assign start_unit_x = {{(VALUE_WIDTH - STEP_WIDTH){start_step_x[e][STEP_WIDTH-1]}}, start_step_x[e]};
         assign start_unit_y = {{(VALUE_WIDTH - STEP_WIDTH){start_step_y[e][STEP_WIDTH-1]}}, start_step_y[e]};
+        assign start_rising_x = !start_step_x[e][STEP_WIDTH-1] && start_step_x[e] != '0;
+        assign start_rising_y = !start_step_y[e][STEP_WIDTH-1] && start_step_y[e] != '0;
+        assign unit_x = {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]};
+        assign unit_y = {{(VALUE_WIDTH - STEP_WIDTH){step_y[e][STEP_WIDTH-1]}}, step_y[e]};
+        assign rising_x = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
+        assign rising_y = !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
 
         always_ff @(posedge search_clk) begin
             if (start) begin
@@ -205,6 +211,8 @@ module tbn_binner_search (
                 near_y_value[e] <= '0;
                 width_x[e] <= start_unit_x << levels;
                 width_y[e] <= start_unit_y << levels;
+                reach_x[e] <= start_rising_x ? (start_unit_x << levels) - start_unit_x : '0;
+                reach_y[e] <= start_rising_y ? (start_unit_y << levels) - start_unit_y : '0;
                 box_value_x[e] <= value_origin[e] + far_x[e];
                 box_value_y[e] <= far_y[e];
             end else begin
@@ -212,6 +220,8 @@ module tbn_binner_search (
                 near_y_value[e] <= choice[1] ? second_y[e] : near_y_value[e];
                 width_x[e] <= $signed(width_x[e]) >>> 1;
                 width_y[e] <= $signed(width_y[e]) >>> 1;
+                reach_x[e] <= rising_x ? ($signed(width_x[e]) >>> 1) - unit_x : '0;
+                reach_y[e] <= rising_y ? ($signed(width_y[e]) >>> 1) - unit_y : '0;
             end
         end
 

@@ -56,10 +56,9 @@ Check                    Bad inputs                           What it reported
 ``gds_layers``           M8, V7 and Pad shapes, an unknown    9 of 9 inputs judged as expected, for example
                          layer, a wrong top cell, no M1, a    ``FAIL M8 80/0 above M7``
                          text file, a missing file
-``bench_figures``        figures raised over their targets,   10 of 10 cases judged as expected, for example
-                         figures and logs removed, an         ``no FIGURE first_write_cycles``
-                         unparsable line, a failing run
 =======================  ===================================  =================================================
+
+The bench-figure check was removed once the sign-off command's goals held every figure that it judged (the four-tile rate and the off-grid latency joined the locked goals). Until then it judged 10 of 10 bad inputs as expected.
 
 The GDS layer check also failed once on a real input: a trial stream of the
 placed database carried the five soft placement blockages as shapes on
