@@ -320,13 +320,13 @@ The two tiles of a pair share one list, a chain of blocks of BLOCK_ENTRIES words
      - next entry index, bits 25:24
      - next entry index, bits 23:0
 
-A triangle appends one word to the list of each pair in which it covers a tile, so it takes 8 bytes of list memory for each such pair, and BLOCK_ENTRIES counts words. The word holds the triangle's entry in the half of each covered tile and a null entry in the other half. The words of a block fill its first BLOCK_ENTRIES - 1 places in order. When a word lands on place BLOCK_ENTRIES - 2, a link word is also written in the last place, and it points to a block newly taken from the heap. Its low half links to the new block's first index and its high half to that index plus one, so each half gives the place of its own tile's next entry. Blocks are taken in the order of triangles, then walk steps, then pairs within the step (upper pair first), so the layout in memory depends only on the triangles, the configuration and LANES.
+A triangle appends one word to the list of each pair in which it covers a tile, so it takes 8 bytes of list memory for each such pair, and BLOCK_ENTRIES counts words. The word holds the triangle's entry in the half of each covered tile and a null entry in the other half. The words of a block fill its places in order up to place BLOCK_ENTRIES - 2. A heap block is filled from place 0. The first block of pair (px, ty) is filled from place s = (px XOR ty) mod 4, and its places below s are not written. The stagger makes pairs that receive words at the same rate take their new blocks in different triangles, so the link words spread out on the port. When a word lands on place BLOCK_ENTRIES - 2, a link word is also written in the last place, and it points to a block newly taken from the heap. Its low half links to the new block's first index and its high half to that index plus one, so each half gives the place of its own tile's next entry. Blocks are taken in the order of triangles, then walk steps, then pairs within the step (upper pair first), so the layout in memory depends only on the triangles, and the configuration.
 
-FLUSH writes an end word, with end-of-list entries in both halves, at the next free place of every pair's list, at the start of its first block for a pair that got no word. An end word that lands on place BLOCK_ENTRIES - 2 is written without a link.
+FLUSH writes an end word, with end-of-list entries in both halves, at the next free place of every pair's list, at place s of its first block for a pair that got no word. An end word that lands on place BLOCK_ENTRIES - 2 is written without a link.
 
-You read the list of tile (tx, ty) from the first block of its pair, at every second entry index starting with the pair's first index plus tx mod 2. A null entry is skipped, a link gives the index of the tile's next entry, and the end-of-list entry ends the list.
+You read the list of tile (tx, ty) from place s of its pair's first block, at every second entry index starting with the pair's first index plus 2s plus tx mod 2. A null entry is skipped, a link gives the index of the tile's next entry, and the end-of-list entry ends the list.
 
-Before each walk step, the binner stops with HEAP_STOP when HEAP_NEXT + n * 2 * BLOCK_ENTRIES > HEAP_LIMIT, where n is the number of pairs of the step with a tile inside the box. HEAP_LIMIT is an entry index, so the heap can use the places below it. A pair that receives w words in a frame takes floor((w - 1) / (BLOCK_ENTRIES - 1)) heap blocks, counting its end word, so you can size the heap from the expected words a pair.
+Before each walk step, the binner stops with HEAP_STOP when HEAP_NEXT + n * 2 * BLOCK_ENTRIES > HEAP_LIMIT, where n is the number of pairs of the step with a tile inside the box. HEAP_LIMIT is an entry index, so the heap can use the places below it. A pair that receives w words in a frame, counting its end word, takes at most floor((w + 3) / (BLOCK_ENTRIES - 1)) heap blocks, so you can size the heap from the expected words a pair.
 
 Clip records
 ------------

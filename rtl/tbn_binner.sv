@@ -21,7 +21,7 @@ module tbn_binner
     // list writer, one queue per bank
     output logic [3:0]                    entry_valid,
     output list_word_t [3:0]              entry,
-    input  logic [3:0][2:0]               entry_free,
+    input  logic [3:0][FREE_WIDTH-1:0]    entry_free,
 
     // status
     output logic [$clog2(LANES + 1)-1:0]  entries_written,
@@ -751,7 +751,7 @@ module tbn_binner
     always_comb begin
         room = 1'b1;
         for (int bank = 0; bank < BANKS; bank++) begin
-            if ({1'b0, entry_free[bank]} < 4'(update_valid[bank]) + 4'(write_valid[bank]) + 4'(pair_in_box[bank / 2])) begin
+            if (FREE_WIDTH'(entry_free[bank]) < FREE_WIDTH'(update_valid[bank]) + FREE_WIDTH'(write_valid[bank]) + FREE_WIDTH'(pair_in_box[bank / 2])) begin
                 room = 1'b0;
             end
         end
@@ -838,6 +838,7 @@ module tbn_binner
     logic        update_half;
     logic        update_end;
     logic [17:0] update_first;
+    logic [1:0]  update_stagger;
     logic [31:0] update_entry;
 
     tbn_clock_gate u_update_gate (
@@ -853,12 +854,14 @@ module tbn_binner
         update_half <= issue_half;
         update_end <= end_mode;
         update_first <= issue_first;
+        update_stagger <= {issue_qx[1] ^ issue_qy[0], issue_qx[0]};
         update_entry <= walk_entry;
     end
 
     // take heap blocks in pair order
     logic [25:0]        heap_block [BANKS];
     logic [17:0]        first_index [BANKS];
+    logic [1:0]         first_place [BANKS];
     logic [2:0]         full_count;
     logic [25:0]        heap_candidate [BANKS + 1];
     logic signed [27:0] headroom_candidate [BANKS + 1];
@@ -886,9 +889,13 @@ module tbn_binner
         end
     end
 
+    // A pair's first word lies at place (px XOR ty) mod 4 of its first
+    // block, so pairs that receive words at the same rate take their new
+    // blocks in different triangles and the link words spread out.
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
-            first_index[bank] = update_first;
+            first_place[bank] = {update_stagger[1], update_stagger[0] ^ 1'(bank / 2)};
+            first_index[bank] = update_first + {15'd0, first_place[bank], 1'b0};
             if (bank / 2 == 1) begin
                 first_index[bank] = first_index[bank] + {5'd0, row_entries};
             end
@@ -993,6 +1000,7 @@ module tbn_binner
             .issue_high           (tile_covered[b - b % 2 + 1]),
             .update_end           (update_end),
             .first_index          (first_index[b]),
+            .first_place          (first_place[b]),
             .link_fill            (link_fill),
             .heap_block           (heap_block[b]),
             .update_valid         (update_valid[b]),

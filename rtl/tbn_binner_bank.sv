@@ -26,6 +26,7 @@ module tbn_binner_bank
     // update, one cycle after issue
     input  logic        update_end,
     input  logic [17:0] first_index,
+    input  logic [1:0]  first_place,
     input  logic [5:0]  link_fill,
     input  logic [25:0] heap_block,
     output logic        update_valid,
@@ -168,7 +169,7 @@ module tbn_binner_bank
         if (update_full) begin
             next_record = {6'd0, heap_block};
         end else if (untouched) begin
-            next_record = {6'd1, 8'd0, first_index[17:1] + 17'd1, 1'b0};
+            next_record = {6'(first_place) + 6'd1, 8'd0, first_index[17:1] + 17'd1, 1'b0};
         end else begin
             next_record = {fill + 6'd1, pointer[25:1] + 25'd1, 1'b0};
         end

@@ -3,7 +3,7 @@
 module tbn_list_queue
     import tbn_pkg::*;
 #(
-    parameter int DEPTH = 4
+    parameter int DEPTH = LIST_DEPTH
 ) (
     input  logic       clk,
     input  logic       reset,
@@ -11,7 +11,7 @@ module tbn_list_queue
 
     input  logic       push,
     input  list_word_t push_word,
-    output logic [2:0] free,
+    output logic [FREE_WIDTH-1:0] free,
 
     output logic       head_valid,
     output list_word_t head,
@@ -23,7 +23,7 @@ module tbn_list_queue
 
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [POINTER_WIDTH-1:0] write_pointer;
-    logic [2:0]               count;
+    logic [FREE_WIDTH-1:0]    count;
     list_word_t               slot_word [DEPTH];
 
     // store each slot under its own gate
@@ -58,18 +58,18 @@ module tbn_list_queue
             if (pop) begin
                 read_pointer <= read_pointer + POINTER_WIDTH'(1);
             end
-            count <= count + 3'(push) - 3'(pop);
+            count <= count + FREE_WIDTH'(push) - FREE_WIDTH'(pop);
         end
     end
 
-    assign free = 3'(DEPTH) - count;
-    assign head_valid = count != 3'd0;
+    assign free = FREE_WIDTH'(DEPTH) - count;
+    assign head_valid = count != '0;
     assign head = slot_word[read_pointer];
 
     // check for overflow
     always_ff @(posedge clk) begin
         if (!reset) begin
-            assert (!(push && count == 3'(DEPTH)));
+            assert (!(push && count == FREE_WIDTH'(DEPTH)));
             assert (!(pop && !head_valid));
         end
     end

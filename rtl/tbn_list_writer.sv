@@ -3,7 +3,7 @@
 module tbn_list_writer
     import tbn_pkg::*;
 #(
-    parameter int DEPTH = 4
+    parameter int DEPTH = LIST_DEPTH
 ) (
     input  logic               clk,
     input  logic               reset,
@@ -16,7 +16,7 @@ module tbn_list_writer
     // list words from the binner, one queue per bank
     input  logic [3:0]         entry_valid,
     input  list_word_t [3:0]   entry,
-    output logic [3:0][2:0]    entry_free,
+    output logic [3:0][FREE_WIDTH-1:0] entry_free,
 
     // clip records
     input  logic               record_valid,

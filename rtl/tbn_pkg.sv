@@ -6,6 +6,8 @@ package tbn_pkg;
     localparam int ROB_SLOTS = 21;
     localparam int CLEAR_CYCLES = 128;
     localparam logic [31:0] NULL_ENTRY = 32'h2000_0000;
+    localparam int LIST_DEPTH = 4;
+    localparam int FREE_WIDTH = $clog2(LIST_DEPTH + 1);
 
     // committed configuration
     typedef struct packed {

@@ -321,7 +321,7 @@ module tbn_top #(
     logic                         binner_idle;
     logic [3:0]                   entry_valid;
     list_word_t [3:0]             entry;
-    logic [3:0][2:0]              entry_free;
+    logic [3:0][FREE_WIDTH-1:0]   entry_free;
 
     tbn_binner #(
         .LANES (LANES)
