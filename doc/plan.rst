@@ -123,9 +123,9 @@ Fans are assembled after projection, so each vertex is projected once. Setup kee
 
 The reorder buffer has 21 slots of six triangles. Each triangle takes two 128-bit entries in the two 256x64 macros side by side, at entry ``slot * 12 + position * 2``. A slot is reserved when the primitive is accepted and freed when its last triangle has gone to the binner, so a primitive never waits for space inside the shared projection pipeline and the clipper cannot deadlock against it. A triangle whose slot is the oldest one outstanding bypasses the macros. A macro write has priority over a read, and a staging register holds the second half of a triangle being written.
 
-The binner computes each triangle's edge functions at the start quad and at the box origin with one shared product tree, one edge a cycle, and steps them by additions of shifted gradients. The next triangle's edges wait in holding registers and are loaded in the cycle of the current triangle's last step, and the walk steps over the start quad when it reaches it. With LANES = 2 the binner tests one pair of tiles a cycle, the upper pair of a quad and then the lower one, so a stream of large triangles takes two cycles a quad. With LANES = 4 it tests a quad a cycle.
+The binner computes each triangle's edge functions at the start quad and at the box origin with one shared product tree, one edge a cycle, and steps them by additions of shifted gradients. The next triangle's edges wait in holding registers and are loaded in the cycle of the current triangle's last step, and the walk steps over the start quad when it reaches it. With LANES = 2 the binner tests one pair of tiles a cycle, the upper pair of a quad and then the lower one, so a stream of large triangles takes two cycles a quad. With LANES = 4 it tests a quad a cycle. With LANES = 8 it tests two quads a step, side by side or stacked when the box is one quad wide (review case R11), and updates the table for one quad a cycle. Each covered quad needs at least one list word, so updating two quads in one cycle would gain nothing against the port's one word a cycle.
 
-The two tiles of a pair share a list, so a triangle writes one 64-bit word for each pair that it covers, with a null entry in the half of an uncovered tile. A quad needs at most two list words, and a stream of one-quad triangles that each cover all four tiles stays at the front end's three cycles a triangle. The two tiles of a pair lie in banks 0 and 1 (upper pair) or 2 and 3 (lower pair) at the same macro, word and half, and the two banks keep the pair's record in step: both read it, both apply the same update when either tile is covered, and both write it back. The even bank sends the list word to its queue, and the odd bank sends the link word when the block fills, so each bank queue takes at most one write a step.
+The two tiles of a pair share a list, so a triangle writes one 64-bit word for each pair that it covers, with a null entry in the half of an uncovered tile. A quad needs at most two list words, and a stream of one-quad triangles that each cover all four tiles stays at the front end's three cycles a triangle. The two tiles of a pair lie in banks 0 and 1 (upper pair) or 2 and 3 (lower pair) at the same macro, word and half, and the two banks keep the pair's record in step: both read it, both apply the same update when either tile is covered, and both write it back. The even bank sends the list word to its queue, and the odd bank sends the link word when the block fills, so each bank queue takes at most one write a step. A pair's first block is filled from place (px XOR ty) mod 4. Without that stagger, a round-robin stream of four-tile triangles over 64 quads filled every pair's block in the same 64 triangles, asked the port for four writes every three cycles, and ran at 3.347 cycles a triangle.
 
 A triangle with no vertex in the grid would otherwise walk from its box's first quad past every empty quad before its first covered one (993 cycles in run 9's off-grid case). The binner first searches for a start quad: up to five steps of a quadrant search over the smallest square of 2^L quads that holds the box, each testing the four quadrants at their most inside corners, which is exact for a rectangle of tiles inside the triangle's tile box. A quadrant that reaches past the box is tested at the box's far column or row, whose edge values the product tree's small offset multipliers give with the box origin. A triangle that touches no tile in the box is not walked.
 
