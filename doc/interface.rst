@@ -273,7 +273,7 @@ The binner walks the box in quads of 2 x 2 tiles aligned to even tile coordinate
 
 A triangle with no vertex in the grid searches for its start quad first, unless its box lies in one quad. A set of tiles is touched when at least one of its tiles in the clamped box is covered. With the box m quads wide and n quads tall, L is the smallest number for which 2^L is at least the larger of m and n. The search begins with the square of 2^L by 2^L quads whose upper left quad is the first quad of the box. L times, it splits the square into four squares of half the size and keeps the first of the upper left, upper right, lower left and lower right ones that is touched. The quad that is left is the start quad, and the walk goes on from it as above. A triangle that touches no tile in its box is not walked and writes no entry. A triangle with no vertex in the grid whose box lies in one quad walks that quad as its start quad.
 
-With LANES = 2, the value that this block is built with, each quad takes two walk steps, its upper pair of tiles and then its lower pair. With LANES = 4 a quad is one step. With LANES = 8 a step is two quads, side by side in pairs of quad columns counted from the box's first quad column, or stacked in pairs of quad rows counted from its first quad row when the box is one quad wide. The walk then starts with the step that holds the start quad, visits the other steps in raster order and skips the start step. The table is updated for one quad a cycle: a step takes one cycle for its first quad, or for its second when the first has no covered tile, and a second cycle for its second quad when both have covered tiles. For LANES = 8 the heap check below is made before each of these cycles, with n the pairs with a tile in the box of that cycle's quad. A pair is the two tiles (2px, ty) and (2px + 1, ty) of one row of a quad.
+With LANES = 2, the value that this block is built with, each quad takes two walk steps, its upper pair of tiles and then its lower pair. A start quad found by the search whose upper pair is not touched takes only its lower pair's step. With LANES = 4 a quad is one step. With LANES = 8 a step is two quads, side by side in pairs of quad columns counted from the box's first quad column, or stacked in pairs of quad rows counted from its first quad row when the box is one quad wide. The walk then starts with the step that holds the start quad, visits the other steps in raster order and skips the start step. The table is updated for one quad a cycle: a step takes one cycle for its first quad, or for its second when the first has no covered tile, and a second cycle for its second quad when both have covered tiles. For LANES = 8 the heap check below is made before each of these cycles, with n the pairs with a tile in the box of that cycle's quad. A pair is the two tiles (2px, ty) and (2px + 1, ty) of one row of a quad.
 
 Lists
 -----

@@ -336,6 +336,7 @@ module tbn_binner
     logic [4:0]             found_qx;
     logic [4:0]             found_qy;
     logic [EDGES-1:0][40:0] found_value;
+    logic                   found_lower;
     geometry_t              searched;
     logic [31:0]            searched_entry;
     logic [EDGES-1:0][40:0] searched_origin;
@@ -356,13 +357,12 @@ module tbn_binner
         .scan_en      (scan_en),
         .start        (search_start),
         .levels       (pending.levels),
-        .last_qx      (pending.box_x_max[5:1] - pending.box_x_min[5:1]),
-        .last_qy      (pending.box_y_max[5:1] - pending.box_y_min[5:1]),
         .value_origin (value_origin),
-        .start_step_x (step_x),
-        .start_step_y (step_y),
         .far_x        (far_x),
         .far_y        (far_y),
+        .last_qx      (searched.box_x_max[5:1] - searched.box_x_min[5:1]),
+        .last_qy      (searched.box_y_max[5:1] - searched.box_y_min[5:1]),
+        .first_row_odd (searched.box_y_min[0]),
         .step_x       (searched_step_x),
         .step_y       (searched_step_y),
         .busy         (search_busy),
@@ -371,6 +371,7 @@ module tbn_binner
         .start_qx     (found_qx),
         .start_qy     (found_qy),
         .value_start  (found_value),
+        .upper_untouched (found_lower),
         .take         (search_take)
     );
 
@@ -580,8 +581,14 @@ module tbn_binner
         end
     end
 
+    // Two lanes start a searched triangle at the lower pair of its start
+    // quad when the upper pair holds no touched tile.
     always_ff @(posedge clk) begin
-        if (restart || end_walk_start || walk_load || move || LANES == 4) begin
+        if (restart || end_walk_start || LANES == 4) begin
+            second_step <= 1'b0;
+        end else if (walk_load) begin
+            second_step <= LANES == 2 && search_load && found_lower;
+        end else if (move) begin
             second_step <= 1'b0;
         end else if (advance) begin
             second_step <= 1'b1;

@@ -8,15 +8,14 @@ module tbn_binner_search (
     // a triangle with no vertex in the grid
     input  logic                    start,
     input  logic [2:0]              levels,
-    input  logic [4:0]              last_qx,
-    input  logic [4:0]              last_qy,
     input  logic [2:0][40:0]        value_origin,
-    input  logic [2:0][27:0]        start_step_x,
-    input  logic [2:0][27:0]        start_step_y,
     input  logic [2:0][40:0]        far_x,
     input  logic [2:0][40:0]        far_y,
 
-    // the triangle's steps, held from the cycle after start
+    // the triangle's box and steps, held from the cycle after start
+    input  logic [4:0]              last_qx,
+    input  logic [4:0]              last_qy,
+    input  logic                    first_row_odd,
     input  logic [2:0][27:0]        step_x,
     input  logic [2:0][27:0]        step_y,
 
@@ -27,6 +26,7 @@ module tbn_binner_search (
     output logic [4:0]              start_qx,
     output logic [4:0]              start_qy,
     output logic [2:0][40:0]        value_start,
+    output logic                    upper_untouched,
     input  logic                    take
 );
 
@@ -34,24 +34,41 @@ module tbn_binner_search (
     localparam int VALUE_WIDTH = 41;
     localparam int STEP_WIDTH = 28;
 
-    // count the levels
+    // add three values as sum and carry rows
+    function automatic logic [2*VALUE_WIDTH-1:0] carry_save(input logic [VALUE_WIDTH-1:0] a,
+                                                          input logic [VALUE_WIDTH-1:0] b,
+                                                          input logic [VALUE_WIDTH-1:0] c);
+        logic [VALUE_WIDTH-1:0] sum;
+        logic [VALUE_WIDTH-1:0] carry;
+        sum = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {sum, carry};
+    endfunction
+
+    // Take the triangle in one cycle, form the widths and the box values
+    // in the next, then run one level a cycle.
     logic [2:0] level;
     logic [2:0] top_level;
+    logic       prepare;
     logic       searching;
     logic       first_level;
-    logic       step;
 
     assign searching = level != 3'd0;
     assign first_level = level == top_level;
-    assign busy = searching || done;
+    assign busy = prepare || searching || done;
 
     always_ff @(posedge clk) begin
         if (restart) begin
+            prepare <= 1'b0;
             level <= 3'd0;
             done <= 1'b0;
         end else if (start) begin
-            level <= levels;
+            prepare <= 1'b1;
+            level <= 3'd0;
             done <= 1'b0;
+        end else if (prepare) begin
+            prepare <= 1'b0;
+            level <= top_level;
         end else if (searching) begin
             level <= level - 3'd1;
             done <= level == 3'd1;
@@ -84,11 +101,6 @@ module tbn_binner_search (
         end
     end
 
-    // test the four quadrants of each edge
-    logic [EDGES-1:0][3:0] edge_inside;
-    logic [3:0]            touched;
-    logic [1:0]            choice;
-
     // Each edge keeps the value at the square's first tile, split into its
     // x part (with the origin value) and its y part, the width of a
     // quadrant, the distance from a quadrant's first to its last tile where
@@ -100,36 +112,69 @@ module tbn_binner_search (
     logic [EDGES-1:0][VALUE_WIDTH-1:0] width_y;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] reach_x;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] reach_y;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] box_value_x;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] box_value_y;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] box_x;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] box_y;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] second_x;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] second_y;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_x [2];
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_y [2];
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_value [4];
+    logic [EDGES-1:0][3:0]             edge_inside;
+    logic [3:0]                        touched;
+    logic [1:0]                        choice;
 
     // A quadrant is tested at its most inside corner: its last tile column
     // where the edge rises with x, and the box's last column when the
-    // quadrant reaches past it.
+    // quadrant reaches past it. The three or fewer terms of each axis are
+    // summed as carry-save rows, so a test takes one carry chain.
     for (genvar e = 0; e < EDGES; e++) begin : g_corner
-        logic rising_x;
-        logic rising_y;
+        logic                   rising_x;
+        logic                   rising_y;
+        logic [VALUE_WIDTH-1:0] term_x [2][3];
+        logic [VALUE_WIDTH-1:0] term_y [2][3];
 
         assign rising_x = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
         assign rising_y = !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
 
-        assign second_x[e] = near_x_value[e] + width_x[e];
-        assign second_y[e] = near_y_value[e] + width_y[e];
-
-        assign corner_x[0][e] = rising_x && clip_x[0] ? box_value_x[e] : near_x_value[e] + reach_x[e];
-        assign corner_x[1][e] = rising_x && clip_x[1] ? box_value_x[e] : second_x[e] + reach_x[e];
-        assign corner_y[0][e] = rising_y && clip_y[0] ? box_value_y[e] : near_y_value[e] + reach_y[e];
-        assign corner_y[1][e] = rising_y && clip_y[1] ? box_value_y[e] : second_y[e] + reach_y[e];
+        always_comb begin
+            for (int i = 0; i < 2; i++) begin
+                if (rising_x && clip_x[i]) begin
+                    term_x[i][0] = box_x[e];
+                    term_x[i][1] = '0;
+                    term_x[i][2] = '0;
+                end else begin
+                    term_x[i][0] = near_x_value[e];
+                    term_x[i][1] = reach_x[e];
+                    term_x[i][2] = i == 1 ? width_x[e] : '0;
+                end
+                if (rising_y && clip_y[i]) begin
+                    term_y[i][0] = box_y[e];
+                    term_y[i][1] = '0;
+                    term_y[i][2] = '0;
+                end else begin
+                    term_y[i][0] = near_y_value[e];
+                    term_y[i][1] = reach_y[e];
+                    term_y[i][2] = i == 1 ? width_y[e] : '0;
+                end
+            end
+        end
 
         for (genvar q = 0; q < 4; q++) begin : g_quadrant
-            assign corner_value[q][e] = corner_x[q % 2][e] + corner_y[q / 2][e];
-            assign edge_inside[e][q] = !corner_value[q][e][VALUE_WIDTH-1];
+            logic [2*VALUE_WIDTH-1:0] row_x;
+            logic [2*VALUE_WIDTH-1:0] row_y;
+            logic [2*VALUE_WIDTH-1:0] row_a;
+            logic [2*VALUE_WIDTH-1:0] row_b;
+            logic [VALUE_WIDTH-1:0]   corner_value;
+
+            assign row_x = carry_save(term_x[q % 2][0], term_x[q % 2][1], term_x[q % 2][2]);
+            assign row_y = carry_save(term_y[q / 2][0], term_y[q / 2][1], term_y[q / 2][2]);
+            assign row_a = carry_save(row_x[2*VALUE_WIDTH-1:VALUE_WIDTH], row_x[VALUE_WIDTH-1:0],
+                                      row_y[2*VALUE_WIDTH-1:VALUE_WIDTH]);
+            assign row_b = carry_save(row_a[2*VALUE_WIDTH-1:VALUE_WIDTH], row_a[VALUE_WIDTH-1:0],
+                                      row_y[VALUE_WIDTH-1:0]);
+            assign corner_value = row_b[2*VALUE_WIDTH-1:VALUE_WIDTH] + row_b[VALUE_WIDTH-1:0];
+            assign edge_inside[e][q] = !corner_value[VALUE_WIDTH-1];
         end
+
+        assign second_x[e] = near_x_value[e] + width_x[e];
+        assign second_y[e] = near_y_value[e] + width_y[e];
     end
 
     always_comb begin
@@ -151,14 +196,12 @@ module tbn_binner_search (
         end
     end
 
-    assign step = searching;
-
     // load the square and step into the chosen quadrant
     logic search_clk;
 
     tbn_clock_gate u_search_gate (
         .clk         (clk),
-        .enable      (start || step),
+        .enable      (start || prepare || searching),
         .test_enable (scan_en),
         .gated_clk   (search_clk)
     );
@@ -168,7 +211,7 @@ module tbn_binner_search (
             origin_x <= 5'd0;
             origin_y <= 5'd0;
             top_level <= levels;
-        end else begin
+        end else if (searching) begin
             origin_x <= near_x[choice[0]][4:0];
             origin_y <= near_y[choice[1]][4:0];
         end
@@ -178,7 +221,7 @@ module tbn_binner_search (
     always_ff @(posedge search_clk) begin
         if (start) begin
             found <= 1'b1;
-        end else if (first_level) begin
+        end else if (searching && first_level) begin
             found <= touched != 4'd0;
         end
     end
@@ -187,34 +230,32 @@ module tbn_binner_search (
     // 2^levels tiles. The widths are the step times a power of two, so the
     // right shifts are exact.
     for (genvar e = 0; e < EDGES; e++) begin : g_edge
-        logic [VALUE_WIDTH-1:0] start_unit_x;
-        logic [VALUE_WIDTH-1:0] start_unit_y;
         logic [VALUE_WIDTH-1:0] unit_x;
         logic [VALUE_WIDTH-1:0] unit_y;
-        logic                   start_rising_x;
-        logic                   start_rising_y;
+        logic [VALUE_WIDTH-1:0] first_width_x;
+        logic [VALUE_WIDTH-1:0] first_width_y;
         logic                   rising_x;
         logic                   rising_y;
 
-        assign start_unit_x = {{(VALUE_WIDTH - STEP_WIDTH){start_step_x[e][STEP_WIDTH-1]}}, start_step_x[e]};
-        assign start_unit_y = {{(VALUE_WIDTH - STEP_WIDTH){start_step_y[e][STEP_WIDTH-1]}}, start_step_y[e]};
-        assign start_rising_x = !start_step_x[e][STEP_WIDTH-1] && start_step_x[e] != '0;
-        assign start_rising_y = !start_step_y[e][STEP_WIDTH-1] && start_step_y[e] != '0;
         assign unit_x = {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]};
         assign unit_y = {{(VALUE_WIDTH - STEP_WIDTH){step_y[e][STEP_WIDTH-1]}}, step_y[e]};
+        assign first_width_x = unit_x << top_level;
+        assign first_width_y = unit_y << top_level;
         assign rising_x = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
         assign rising_y = !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
 
         always_ff @(posedge search_clk) begin
             if (start) begin
                 near_x_value[e] <= value_origin[e];
+                box_x[e] <= far_x[e];
+                box_y[e] <= far_y[e];
+            end else if (prepare) begin
                 near_y_value[e] <= '0;
-                width_x[e] <= start_unit_x << levels;
-                width_y[e] <= start_unit_y << levels;
-                reach_x[e] <= start_rising_x ? (start_unit_x << levels) - start_unit_x : '0;
-                reach_y[e] <= start_rising_y ? (start_unit_y << levels) - start_unit_y : '0;
-                box_value_x[e] <= value_origin[e] + far_x[e];
-                box_value_y[e] <= far_y[e];
+                width_x[e] <= first_width_x;
+                width_y[e] <= first_width_y;
+                reach_x[e] <= rising_x ? first_width_x - unit_x : '0;
+                reach_y[e] <= rising_y ? first_width_y - unit_y : '0;
+                box_x[e] <= near_x_value[e] + box_x[e];
             end else begin
                 near_x_value[e] <= choice[0] ? second_x[e] : near_x_value[e];
                 near_y_value[e] <= choice[1] ? second_y[e] : near_y_value[e];
@@ -231,5 +272,28 @@ module tbn_binner_search (
 
     assign start_qx = origin_x;
     assign start_qy = origin_y;
+
+    // Test the upper pair of the start quad, so that two lanes can start at
+    // its lower pair when the upper one holds no touched tile.
+    logic [EDGES-1:0] upper_inside;
+    logic             upper_in_box;
+
+    for (genvar e = 0; e < EDGES; e++) begin : g_upper
+        logic                     rising_x;
+        logic [VALUE_WIDTH-1:0]   upper_x;
+        logic [VALUE_WIDTH-1:0]   upper_step;
+        logic [2*VALUE_WIDTH-1:0] upper_row;
+        logic [VALUE_WIDTH-1:0]   upper_value;
+
+        assign rising_x = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
+        assign upper_x = rising_x && origin_x == last_qx ? box_x[e] : near_x_value[e];
+        assign upper_step = rising_x && origin_x != last_qx ? {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]} : '0;
+        assign upper_row = carry_save(upper_x, upper_step, near_y_value[e]);
+        assign upper_value = upper_row[2*VALUE_WIDTH-1:VALUE_WIDTH] + upper_row[VALUE_WIDTH-1:0];
+        assign upper_inside[e] = !upper_value[VALUE_WIDTH-1];
+    end
+
+    assign upper_in_box = !(origin_y == 5'd0 && first_row_odd);
+    assign upper_untouched = !upper_in_box || upper_inside != '1;
 
 endmodule

@@ -221,13 +221,6 @@ module tbn_binner_setup (
     assign origin_offset = OFFSET_WIDTH'($signed(edge_gradient_x) * $signed(origin_quads_x))
         + OFFSET_WIDTH'($signed(edge_gradient_y) * $signed(origin_quads_y));
 
-    // offset the box's last column and row from its first tile, for the start search
-    logic [OFFSET_WIDTH-1:0] far_offset_x;
-    logic [OFFSET_WIDTH-1:0] far_offset_y;
-
-    assign far_offset_x = OFFSET_WIDTH'($signed(edge_gradient_x) * $signed({1'b0, box_columns}));
-    assign far_offset_y = OFFSET_WIDTH'($signed(edge_gradient_y) * $signed({1'b0, box_rows}));
-
     logic tree_clk;
 
     tbn_clock_gate u_tree_gate (
@@ -242,8 +235,8 @@ module tbn_binner_setup (
     logic [GRADIENT_WIDTH-1:0] tree_gradient_x;
     logic [GRADIENT_WIDTH-1:0] tree_gradient_y;
     logic [OFFSET_WIDTH-1:0]   tree_offset;
-    logic [OFFSET_WIDTH-1:0]   tree_far_x;
-    logic [OFFSET_WIDTH-1:0]   tree_far_y;
+    logic [5:0]                tree_columns;
+    logic [5:0]                tree_rows;
 
     always_ff @(posedge tree_clk) begin
         {tree_sum, tree_carry} <= edge_tree(edge_gradient_y, edge_delta_y, edge_gradient_x, edge_delta_x,
@@ -251,8 +244,8 @@ module tbn_binner_setup (
         tree_gradient_x <= edge_gradient_x;
         tree_gradient_y <= edge_gradient_y;
         tree_offset <= origin_offset;
-        tree_far_x <= far_offset_x;
-        tree_far_y <= far_offset_y;
+        tree_columns <= box_columns;
+        tree_rows <= box_rows;
     end
 
     // add the rows, keeping units of 2^11 (1/8 pixel)
@@ -266,9 +259,16 @@ module tbn_binner_setup (
     assign offset_value = {{(VALUE_WIDTH - OFFSET_WIDTH){tree_offset[OFFSET_WIDTH-1]}}, tree_offset} << (1 + int'(tile_code));
     assign tree_origin = tree_start + offset_value;
 
-    logic [VALUE_WIDTH-1:0] tree_value_far_x;
-    logic [VALUE_WIDTH-1:0] tree_value_far_y;
+    // Offset the box's last column and row from its first tile for the start
+    // search. The products are formed after the tree register, off the
+    // tree's path.
+    logic [OFFSET_WIDTH-1:0] tree_far_x;
+    logic [OFFSET_WIDTH-1:0] tree_far_y;
+    logic [VALUE_WIDTH-1:0]  tree_value_far_x;
+    logic [VALUE_WIDTH-1:0]  tree_value_far_y;
 
+    assign tree_far_x = OFFSET_WIDTH'($signed(tree_gradient_x) * $signed({1'b0, tree_columns}));
+    assign tree_far_y = OFFSET_WIDTH'($signed(tree_gradient_y) * $signed({1'b0, tree_rows}));
     assign tree_value_far_x = {{(VALUE_WIDTH - OFFSET_WIDTH){tree_far_x[OFFSET_WIDTH-1]}}, tree_far_x} << tile_code;
     assign tree_value_far_y = {{(VALUE_WIDTH - OFFSET_WIDTH){tree_far_y[OFFSET_WIDTH-1]}}, tree_far_y} << tile_code;
 

@@ -62,9 +62,11 @@ module tbn_list_queue
         end
     end
 
+    // An empty queue offers the word being pushed, so a word can leave in
+    // the cycle in which it arrives.
     assign free = FREE_WIDTH'(DEPTH) - count;
-    assign head_valid = count != '0;
-    assign head = slot_word[read_pointer];
+    assign head_valid = count != '0 || push;
+    assign head = count != '0 ? slot_word[read_pointer] : push_word;
 
     // check for overflow
     always_ff @(posedge clk) begin
