@@ -31,15 +31,16 @@ foreach inst [$block getInsts] {
 }
 puts [format "tbn: cells %.1f um2, scan adds %.1f um2 on %d flops, macros %.1f um2" $cell_area $scan_growth $flops $macro_area]
 
-# Size the outline from the starting utilization
+# Keep the outline frozen at RTL freeze and report the utilization that this netlist gives
 set core_area [expr {($cell_area + $scan_growth + $macro_area) / $tbn_utilization}]
+set width $tbn_die_width
+set height $tbn_die_height
 set grid_y [expr {$tbn_row_height * 8}]
 set table_pair_pitch [snap_up [expr {2 * 33.6}] $grid_y]
 set table_top [expr {$table_pair_pitch + 2 * 33.6}]
-set height [expr {round(sqrt($core_area / $tbn_aspect) / $grid_y) * $grid_y}]
-set height [expr {max($height, [snap_up [expr {$table_top + $tbn_row_height}] $grid_y])}]
-set width [snap_up [expr {$core_area / $height}] $tbn_site_width]
-puts [format "tbn: core %.3f by %.3f um (%.0f um2 needed, %.2f:1)" $width $height $core_area [expr {$width / $height}]]
+set start_utilization [expr {($cell_area + $scan_growth + $macro_area) / ($width * $height)}]
+puts [format "tbn: core %.3f by %.3f um, start utilization %.1f%% (%.0f um2 at %.0f%%)" $width $height \
+    [expr {100.0 * $start_utilization}] $core_area [expr {100.0 * $tbn_utilization}]]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $tbn_platform/openRoad/make_tracks.tcl

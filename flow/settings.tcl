@@ -1,6 +1,8 @@
 # Floorplan and power grid settings
 
-# Outline
+# Outline, frozen at RTL freeze from the synthesized area at 53%
+set tbn_die_width 276.588
+set tbn_die_height 174.960
 set tbn_utilization 0.53
 set tbn_utilization_limit 0.62
 set tbn_aspect 1.6
@@ -50,8 +52,6 @@ set tbn_clock_cluster_size 16
 set tbn_clock_cluster_diameter 20
 set tbn_setup_margin 10
 set tbn_hold_margin 5
-# Hold margin of the routed ECO, on extracted wires
-set tbn_eco_hold_margin 3
 
 # Routing
 set tbn_route_adjustment 0.25
