@@ -456,6 +456,9 @@ module tbn_binner
     logic                        quad_done;
     logic                        second_step;
     logic                        last_step;
+    logic                        wide_x;
+    logic                        wide_y;
+    logic                        skip_here;
 
     for (genvar e = 0; e < EDGES; e++) begin : g_edge
         tbn_binner_edge #(
@@ -493,8 +496,6 @@ module tbn_binner
     logic [4:0]  quad_y_max;
 
     // The last positions are those of the last step's first quad.
-    logic       wide_x;
-    logic       wide_y;
     logic [4:0] stride_x;
     logic [4:0] stride_y;
 
@@ -682,7 +683,6 @@ module tbn_binner
     logic [1:0]       pair_in_box;
     logic [1:0]       pair_covered;
     logic [BANKS-1:0] lanes_go;
-    logic             skip_here;
 
     logic [5:0] lane_tile_x [LANES];
     logic [5:0] lane_tile_y [LANES];
