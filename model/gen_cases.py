@@ -2,6 +2,7 @@
 """Test case generator"""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -20,6 +21,9 @@ NO_HEAP_LIMIT = 0x03FFFFFF
 NO_CLIP_LIMIT = 0x00FFFFFF
 QUIET_NAN = 0x7FC00000
 NONFINITE_PATTERNS = (0x7FC00000, 0xFFC00001, 0x7F800001, 0x7F800000, 0xFF800000)
+
+# lanes of the block that the cases are written for, set by --lanes
+lanes = model.DEFAULT_LANES
 
 
 class CaseError(Exception):
@@ -127,7 +131,7 @@ class Stimulus:
 
 
 def simulate(stimulus):
-    return model.run(*stimulus.records())
+    return model.run(*stimulus.records(), lanes=lanes)
 
 
 def setup_of(config, vertices):
@@ -292,22 +296,42 @@ def make_four_tile():
                                 scale=(64.0, -64.0), offset=(64.0, 64.0), guard=(2.0, 2.0))
     rng = stimulus.random
 
-    # step through the 64 quads so that no two successive triangles share one
-    for index in range(600):
-        quad = index * 37 % 64
-        qx, qy = quad % 8, quad // 8
+    # Four vertices around the centre of a quad give two triangles that hold the centre and so
+    # cover all four tiles. Sharing them keeps the vertex port at two vertices a triangle, below
+    # the front end's rate, so that the figure measures the binner and the list port.
+    def quad_triangles(qx, qy):
         while True:
-            vertices = [stimulus.view.position(qx * 16 + rng.uniform(1.0, 15.0),
-                                               qy * 16 + rng.uniform(1.0, 15.0),
-                                               rng.uniform(1.0, 4.0), rng.random())
-                        for _ in range(3)]
-            setup = setup_of(config, vertices)
-            if setup.area2 > 0:
-                vertices = [vertices[0], vertices[2], vertices[1]]
-                setup = setup_of(config, vertices)
-            if not setup.culled and one_quad(setup) and len(setup.covered_tiles()) == 4:
-                break
-        stimulus.triangle(vertices)
+            vertices = []
+            for corner in range(4):
+                angle = math.pi / 4 + corner * math.pi / 2 + rng.uniform(-0.5, 0.5)
+                radius = rng.uniform(3.0, 7.0)
+                vertex = stimulus.view.position(qx * 16 + 8 + radius * math.cos(angle), qy * 16 + 8 + radius * math.sin(angle),
+                                                rng.uniform(1.0, 4.0), rng.random())
+                vertices.append(vertex)
+            kept = []
+            for left_out in range(4):
+                corners = [index for index in range(4) if index != left_out]
+                setup = setup_of(config, [vertices[index] for index in corners])
+                if setup.area2 > 0:
+                    corners = [corners[0], corners[2], corners[1]]
+                    setup = setup_of(config, [vertices[index] for index in corners])
+                if not setup.culled and one_quad(setup) and len(setup.covered_tiles()) == 4:
+                    kept.append(corners)
+            if len(kept) >= 2:
+                slots = [stimulus.vertex(vertex) for vertex in vertices]
+                return [[slots[index] for index in corners] for corners in kept[:2]]
+
+    # Step through the 64 quads so that no two successive triangles share one. Each batch sends the
+    # first triangle of every quad and then the second one.
+    sent = 0
+    while sent < 600:
+        pending = [quad_triangles(quad % 8, quad // 8) for quad in (index * 37 % 64 for index in range(64))]
+        for choice in (0, 1):
+            for triangles in pending:
+                if sent < 600:
+                    stimulus.prim(triangles[choice])
+                    sent += 1
+        stimulus.end_batch()
 
     result = simulate(stimulus)
     require(result.counters["ENTRY_COUNT"] == 4 * 600, "four_tile triangles miss tiles")
@@ -358,7 +382,8 @@ def make_dense():
                                 scale=(192.0, -160.0), offset=(192.0, 160.0), guard=(4.0, 4.0))
     rng = stimulus.random
 
-    # large triangles, kept when they cover 60% of their clamped box or more
+    # Large triangles, kept when they cover 24 tiles or more and 60% of their clamped box, so
+    # that each one needs more walk steps and list words than the front end's three cycles.
     for index in range(130):
         while True:
             vertices = [stimulus.view.position(rng.uniform(-200.0, 584.0), rng.uniform(-200.0, 520.0),
@@ -369,7 +394,8 @@ def make_dense():
                 continue
             left, top, right, bottom = setup.clamped_box
             box_tiles = (right - left + 1) * (bottom - top + 1)
-            if box_tiles >= 12 and len(setup.covered_tiles()) >= 0.6 * box_tiles:
+            covered = len(setup.covered_tiles())
+            if covered >= 24 and covered >= 0.6 * box_tiles:
                 break
         stimulus.triangle(vertices)
 
@@ -668,14 +694,75 @@ def make_off_grid():
     config = stimulus.configure(width=64, height=64, tile_code=1, block_entries=8,
                                 list_base=0x00200000, clip_base=0x00100000, cull=0,
                                 scale=(512.0, 512.0), offset=(512.0, 512.0), guard=(4.0, 4.0))
-    vertices = [stimulus.view.position(2000.0, 40.0),
-                stimulus.view.position(40.0, 2000.0),
-                stimulus.view.position(2000.0, 2000.0)]
-    stimulus.triangle(vertices)
 
-    setup = setup_of(config, vertices)
-    require(setup.start_tile is None, "off_grid has a vertex in the grid")
+    # the review triangle, then the same shape moved so that its clamped box is the whole grid
+    shapes = ([(2000.0, 40.0), (40.0, 2000.0), (2000.0, 2000.0)],
+              [(2000.0, -40.0), (-40.0, 2000.0), (2000.0, 2000.0)])
+    for points in shapes:
+        vertices = [stimulus.view.position(px, py) for px, py in points]
+        stimulus.triangle(vertices)
+        setup = setup_of(config, vertices)
+        require(setup.start_tile is None, "off_grid has a vertex in the grid")
+        require(setup.start_quad is not None, "off_grid triangle touches no tile")
+
+    require(setup.clamped_box == (0, 0, 63, 63), "second off_grid box %r is not the whole grid" % (setup.clamped_box,))
     return stimulus, simulate(stimulus)
+
+
+def make_off_grid_random():
+    stimulus = Stimulus(seed=166, first_id=0x100000)
+    config = stimulus.configure(width=37, height=29, tile_code=0, block_entries=8,
+                                list_base=0x00900000, clip_base=0x00800000, cull=0,
+                                scale=(148.0, -116.0), offset=(148.0, 116.0), guard=(6.0, 6.0))
+    rng = stimulus.random
+    width, height = 37 * 8, 29 * 8
+
+    def outside():
+        """A pixel whose tile lies outside the grid, at most a grid size beyond it."""
+        while True:
+            px = rng.uniform(-1.0 * width, 2.0 * width)
+            py = rng.uniform(-1.0 * height, 2.0 * height)
+            if not (0.0 <= px < width and 0.0 <= py < height):
+                return px, py
+
+    def on_far_edge():
+        """A vertex exactly on the right or bottom edge of the grid, which belongs to the tile past it."""
+        if rng.random() < 0.5:
+            return (from_float(1.0), from_float(rng.uniform(-1.0, 1.0)), from_float(0.5), from_float(1.0))
+        return (from_float(rng.uniform(-1.0, 1.0)), from_float(-1.0), from_float(0.5), from_float(1.0))
+
+    # Triangles with no vertex in the grid, by the tiles they cover: none, a few, many,
+    # and boxes that span the whole grid.
+    wanted = {"none": 14, "few": 22, "many": 14, "whole": 6}
+    found = dict.fromkeys(wanted, 0)
+    while found != wanted:
+        w = rng.uniform(1.0, 3.0)
+        vertices = [stimulus.view.position(*outside(), w=w, depth=rng.random()) for _ in range(3)]
+        if rng.random() < 0.15:
+            vertices[rng.randrange(3)] = on_far_edge()
+        triangle = [model.flush_vertex(vertex) for vertex in vertices]
+        if model.classify(config, triangle)[0] != model.ACCEPT:
+            continue
+        setup = setup_of(config, vertices)
+        if setup.culled or setup.start_tile is not None:
+            continue
+        covered = len(setup.covered_tiles())
+        if setup.clamped_box == (0, 0, 36, 28) and covered > 0:
+            kind = "whole"
+        elif covered == 0:
+            kind = "none"
+        elif covered <= 8:
+            kind = "few"
+        else:
+            kind = "many"
+        if found[kind] < wanted[kind]:
+            found[kind] += 1
+            stimulus.triangle(vertices)
+
+    result = simulate(stimulus)
+    require(result.info["searched"] == sum(wanted.values()), "off_grid_random has a vertex in the grid")
+    require(result.info["unwalked"] == wanted["none"], "off_grid_random walks a triangle that touches no tile")
+    return stimulus, result
 
 
 def make_boundary():
@@ -822,6 +909,7 @@ CASES = (
     ("clip_limit", make_clip_limit),
     ("top_walk", make_top_walk),
     ("off_grid", make_off_grid),
+    ("off_grid_random", make_off_grid_random),
     ("boundary", make_boundary),
     ("fan_queue", make_fan_queue),
 )
@@ -830,8 +918,13 @@ CASES = (
 def main(argv):
     parser = argparse.ArgumentParser(description="Write the test cases and their expected results.")
     parser.add_argument("--out", default=DEFAULT_OUTPUT, help="folder that receives one folder per case")
+    parser.add_argument("--lanes", type=int, choices=model.LANE_COUNTS, default=model.DEFAULT_LANES,
+                        help="lanes of the block, which set the stop counts (default: %(default)s)")
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     arguments = parser.parse_args(argv)
+
+    global lanes
+    lanes = arguments.lanes
 
     known = dict(CASES)
     for name in arguments.cases:
@@ -839,8 +932,9 @@ def main(argv):
             parser.error("unknown case %s (known: %s)" % (name, ", ".join(known)))
     selected = [(name, make) for name, make in CASES if not arguments.cases or name in arguments.cases]
 
-    print("%-14s %6s %6s %6s %6s %6s %5s %5s" % ("case", "prims", "binned", "quads", "entries", "places",
-                                                  "heap", "clip"))
+    print("cases for %d lanes" % lanes)
+    print("%-16s %6s %6s %6s %6s %6s %6s %6s %7s %5s %5s" % ("case", "prims", "binned", "quads", "steps", "words",
+                                                           "links", "entries", "places", "heap", "clip"))
     for name, make in selected:
         try:
             stimulus, result = make()
@@ -849,9 +943,9 @@ def main(argv):
             return 1
         case_files.write_case(os.path.join(arguments.out, name), stimulus.records(), result, model.COUNTER_NAMES)
         info = result.info
-        print("%-14s %6d %6d %6d %6d %6d %5d %5d" % (
-            name, info["primitives"], info["binned"], info["quads"], info["entries"], len(result.memory),
-            result.counters["HEAP_STOPS"], result.counters["CLIP_STOPS"]))
+        print("%-16s %6d %6d %6d %6d %6d %6d %6d %7d %5d %5d" % (
+            name, info["primitives"], info["binned"], info["quads"], info["steps"], info["words"], info["links"],
+            info["entries"], len(result.memory), result.counters["HEAP_STOPS"], result.counters["CLIP_STOPS"]))
     return 0
 
 

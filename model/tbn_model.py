@@ -1,5 +1,6 @@
 """Marjoram-TBN reference model"""
 
+import functools
 import os
 import sys
 
@@ -68,6 +69,14 @@ ENTRY_END = 0
 ENTRY_TRIANGLE = 1
 ENTRY_FAN = 2
 ENTRY_LINK = 3
+NULL_ENTRY = 0x20000000
+
+LANE_COUNTS = (2, 4, 8)
+DEFAULT_LANES = 2
+
+# The start search halves a square of 32 by 32 quads five times.
+SEARCH_QUADS = 32
+SEARCH_SPLITS = 5
 
 MAX_POLYGON = 8
 CLIP_RECORD_BYTES = 256
@@ -126,17 +135,34 @@ class Config:
             registers[names[offset]] = value & 0xFFFFFFFF
         return cls(registers)
 
+    # A grid of odd width still has a pair in its last column, whose odd tile lies past the grid.
     @property
-    def tile_count(self):
-        return self.grid_width * self.grid_height
+    def pairs_per_row(self):
+        return (self.grid_width + 1) // 2
+
+    @property
+    def block_size(self):
+        return 2 * self.block_entries
 
     @property
     def heap_start(self):
-        return self.tile_count * self.block_entries
+        return self.pairs_per_row * self.grid_height * self.block_size
 
-    def first_block(self, tile):
-        tx, ty = tile
-        return (ty * self.grid_width + tx) * self.block_entries
+    def pairs(self):
+        return [(px, ty) for ty in range(self.grid_height) for px in range(self.pairs_per_row)]
+
+    def first_block(self, pair):
+        px, ty = pair
+        return (ty * self.pairs_per_row + px) * self.block_size
+
+    def first_place(self, pair):
+        """Place s of a pair's first block, where its list starts."""
+        px, ty = pair
+        return (px ^ ty) % 4
+
+    def first_index(self, pair):
+        """Entry index of the first word of a pair's list."""
+        return self.first_block(pair) + 2 * self.first_place(pair)
 
 
 # vertex tests
@@ -354,35 +380,143 @@ class Setup:
                 return False
         return True
 
+    def box_tiles(self, columns, rows):
+        """Tiles of a rectangle, given as inclusive column and row ranges, that lie in the clamped box."""
+        left, top, right, bottom = self.clamped_box
+        first_column, last_column = max(columns[0], left), min(columns[1], right)
+        first_row, last_row = max(rows[0], top), min(rows[1], bottom)
+        return [(tx, ty) for ty in range(first_row, last_row + 1) for tx in range(first_column, last_column + 1)]
+
+    def touches(self, columns, rows):
+        return any(self.covers(tile) for tile in self.box_tiles(columns, rows))
+
+    def search(self):
+        """Start quad of a triangle with no vertex in the grid, or None when it touches no tile."""
+        left, top, right, bottom = self.clamped_box
+        qx, qy = left >> 1, top >> 1
+        size = SEARCH_QUADS
+        for _ in range(SEARCH_SPLITS):
+            size //= 2
+            for dx, dy in ((0, 0), (1, 0), (0, 1), (1, 1)):
+                x, y = qx + dx * size, qy + dy * size
+                if self.touches((2 * x, 2 * (x + size) - 1), (2 * y, 2 * (y + size) - 1)):
+                    qx, qy = x, y
+                    break
+            else:
+                return None
+        return (qx, qy)
+
     @property
+    def searched(self):
+        return self.start_tile is None
+
+    @property
+    def one_quad(self):
+        left, top, right, bottom = self.clamped_box
+        return left >> 1 == right >> 1 and top >> 1 == bottom >> 1
+
+    # A box of one quad is walked without a search, even when it touches no tile,
+    # so its steps still make their heap checks.
+    @functools.cached_property
     def start_quad(self):
-        if self.start_tile is None:
-            return None
-        return (self.start_tile[0] >> 1, self.start_tile[1] >> 1)
+        if self.start_tile is not None:
+            return (self.start_tile[0] >> 1, self.start_tile[1] >> 1)
+        if self.one_quad:
+            left, top, right, bottom = self.clamped_box
+            return (left >> 1, top >> 1)
+        return self.search()
 
     def walk(self):
-        """Quads of the clamped box in walk order."""
-        left, top, right, bottom = self.clamped_box
+        """Quads of the clamped box in the walk order of two and four lanes, none when the triangle is not walked."""
         start = self.start_quad
-        if start is not None:
-            yield start
+        if start is None:
+            return
+        yield start
+        left, top, right, bottom = self.clamped_box
         for qy in range(top >> 1, (bottom >> 1) + 1):
             for qx in range(left >> 1, (right >> 1) + 1):
                 if (qx, qy) != start:
                     yield (qx, qy)
 
+    @property
+    def stacked(self):
+        """Eight lanes stack the two quads of a step when the box is one quad wide."""
+        left, top, right, bottom = self.clamped_box
+        return left >> 1 == right >> 1
+
+    def double_steps(self):
+        """Steps of eight lanes in walk order, each (first quad, second quad).
+
+        The second quad of a step can lie past the box, and then has no tile in it.
+        """
+        start = self.start_quad
+        if start is None:
+            return
+        left, top, right, bottom = self.clamped_box
+        first_x, first_y, last_x, last_y = left >> 1, top >> 1, right >> 1, bottom >> 1
+        if self.stacked:
+            firsts = [(first_x, qy) for qy in range(first_y, last_y + 1, 2)]
+            start_first = (first_x, first_y + ((start[1] - first_y) & ~1))
+        else:
+            firsts = [(qx, qy) for qy in range(first_y, last_y + 1) for qx in range(first_x, last_x + 1, 2)]
+            start_first = (first_x + ((start[0] - first_x) & ~1), start[1])
+        for quad in [start_first] + [quad for quad in firsts if quad != start_first]:
+            second = (quad[0], quad[1] + 1) if self.stacked else (quad[0] + 1, quad[1])
+            yield quad, second
+
+    def quad_touched(self, quad):
+        return any(self.covers(tile) for tile in self.quad_tiles(quad))
+
+    def update_quads(self):
+        """Quads of the table cycles of eight lanes in order.
+
+        A step takes its first quad, or its second when the first has no covered
+        tile, and then its second when both have covered tiles.
+        """
+        for first, second in self.double_steps():
+            if self.quad_touched(first):
+                yield first
+                if self.quad_touched(second):
+                    yield second
+            else:
+                yield second
+
+    def quad_pairs(self, quad):
+        """Pairs of a quad with a tile inside the box, the upper pair first."""
+        qx, qy = quad
+        return [pair for pair in ((qx, 2 * qy), (qx, 2 * qy + 1)) if self.pair_tiles(pair)]
+
+    def pair_tiles(self, pair):
+        """Tiles of a pair inside the clamped box, the even tile first."""
+        px, ty = pair
+        return self.box_tiles((2 * px, 2 * px + 1), (ty, ty))
+
     def quad_tiles(self, quad):
         """Tiles of a quad inside the clamped box, in lane order."""
-        left, top, right, bottom = self.clamped_box
         qx, qy = quad
-        tiles = []
-        for dy in (0, 1):
-            for dx in (0, 1):
-                tx = 2 * qx + dx
-                ty = 2 * qy + dy
-                if left <= tx <= right and top <= ty <= bottom:
-                    tiles.append((tx, ty))
-        return tiles
+        return self.pair_tiles((qx, 2 * qy)) + self.pair_tiles((qx, 2 * qy + 1))
+
+    def steps(self, lanes):
+        """Heap checks of the walk in order, each the list of its pairs that have a tile inside the box.
+
+        With two and four lanes a check comes before each walk step, and with two
+        lanes every quad takes two steps, so a step whose row lies outside the box
+        holds no pair. With eight lanes a check comes before each table cycle.
+        """
+        if lanes not in LANE_COUNTS:
+            raise ModelError("LANES %r is not one of %s" % (lanes, LANE_COUNTS))
+        if lanes == 8:
+            for quad in self.update_quads():
+                yield self.quad_pairs(quad)
+            return
+        for qx, qy in self.walk():
+            pairs = [(qx, 2 * qy), (qx, 2 * qy + 1)]
+            inside = [pair for pair in pairs if self.pair_tiles(pair)]
+            if lanes == 4:
+                yield inside
+            else:
+                for pair in pairs:
+                    yield [pair] if pair in inside else []
 
     def covered_tiles(self):
         """Covered tiles in walk order."""
@@ -404,19 +538,23 @@ def link_entry(index):
 
 
 class Result:
-    def __init__(self, memory, counters, info, outcomes, polygon_sizes):
+    def __init__(self, memory, counters, info, outcomes, polygon_sizes, stops):
         self.memory = memory
         self.counters = counters
         self.info = info
         self.outcomes = outcomes
         self.polygon_sizes = polygon_sizes
+        self.stops = stops
 
 
 class Frame:
     """One frame from START to DONE."""
 
-    def __init__(self, config, heap_limits=(), clip_limits=()):
+    def __init__(self, config, heap_limits=(), clip_limits=(), lanes=DEFAULT_LANES):
+        if lanes not in LANE_COUNTS:
+            raise ModelError("LANES %r is not one of %s" % (lanes, LANE_COUNTS))
         self.config = config
+        self.lanes = lanes
         self.memory = {}
         self.counts = dict.fromkeys(COUNTER_NAMES, 0)
         self.saturated = False
@@ -425,8 +563,15 @@ class Frame:
         self.clip_limit = config.clip_limit
         self.limits = {"heap": list(heap_limits), "clip": list(clip_limits)}
         self.stops = {"heap": 0, "clip": 0}
-        self.tiles = {}
+        self.stop_points = []
+        self.lists = {pair: (config.first_index(pair), config.first_place(pair)) for pair in config.pairs()}
         self.quads = 0
+        self.steps = 0
+        self.words = 0
+        self.links = 0
+        self.searched = 0
+        self.unwalked = 0
+        self.longest_walk = 0
         self.outcomes = {}
         self.polygon_sizes = []
         self.flushed = False
@@ -453,8 +598,10 @@ class Frame:
     # one kind is assumed not to raise a pending stop of the other kind a
     # second time, so the cases never let both kinds be pending together.
     # Running out of values is an error, since the testbench would wait for ever.
+    # Each stop notes HEAP_NEXT or CLIP_COUNT, which hold still while the block waits.
     def next_limit(self, kind):
         self.stops[kind] += 1
+        self.stop_points.append((kind, self.heap_next if kind == "heap" else self.counts["CLIP_COUNT"]))
         pending = self.limits[kind]
         if not pending:
             raise ModelError("stop %d on %s needs a further %s value in limits.txt"
@@ -548,42 +695,65 @@ class Frame:
             return
         self.count("TRI_COUNT")
         entry = make_entry(setup.facing)
-        for quad in setup.walk():
-            tiles = setup.quad_tiles(quad)
-            self.reserve_heap(len(tiles))
-            self.quads += 1
-            for tile in tiles:
-                if setup.covers(tile):
-                    self.append(tile, entry)
+        self.searched += setup.searched and not setup.one_quad
+        if setup.start_quad is None:
+            self.unwalked += 1
+            return
+        self.quads += sum(1 for _ in setup.walk())
+        steps = 0
+        for pairs in setup.steps(self.lanes):
+            self.reserve_heap(len(pairs))
+            steps += 1
+            for pair in pairs:
+                covered = [tile for tile in setup.pair_tiles(pair) if setup.covers(tile)]
+                if covered:
+                    self.append(pair, covered, entry)
+        self.steps += steps
+        self.longest_walk = max(self.longest_walk, steps)
 
-    def reserve_heap(self, tiles):
-        while self.heap_next + tiles * self.config.block_entries > self.heap_limit:
+    # A step that holds no pair stops only when HEAP_LIMIT lies below HEAP_NEXT. Whether
+    # the walk takes such a step at all is not settled, so the model refuses that case.
+    def reserve_heap(self, pairs):
+        while self.heap_next + pairs * self.config.block_size > self.heap_limit:
+            if pairs == 0:
+                raise ModelError("HEAP_LIMIT %08x lies below HEAP_NEXT %08x at a step with no pair in the box"
+                                 % (self.heap_limit, self.heap_next))
             self.heap_limit = self.next_limit("heap")
 
-    def append(self, tile, entry):
+    def write_word(self, index, low, high):
+        self.write_entry(index, low)
+        self.write_entry(index + 1, high)
+
+    def append(self, pair, covered, entry):
         block_entries = self.config.block_entries
-        place, fill = self.tiles.get(tile, (self.config.first_block(tile), 0))
-        self.write_entry(place, entry)
-        self.count("ENTRY_COUNT")
-        if fill == block_entries - 2:
+        px, ty = pair
+        index, place = self.lists[pair]
+        low = entry if (2 * px, ty) in covered else NULL_ENTRY
+        high = entry if (2 * px + 1, ty) in covered else NULL_ENTRY
+        self.write_word(index, low, high)
+        self.words += 1
+        self.count("ENTRY_COUNT", len(covered))
+
+        # the word on the last place but one also links the block to a new one
+        if place == block_entries - 2:
             block = self.heap_next
-            self.heap_next += block_entries
+            self.heap_next += self.config.block_size
             if self.heap_next > 1 << 26:
                 raise ModelError("heap passes the 26-bit entry index")
-            self.write_entry(place + 1, link_entry(block))
-            place, fill = block, 0
+            self.write_word(index + 2, link_entry(block), link_entry(block + 1))
+            self.links += 1
+            index, place = block, 0
         else:
-            place, fill = place + 1, fill + 1
-        self.tiles[tile] = (place, fill)
+            index, place = index + 2, place + 1
+        self.lists[pair] = (index, place)
 
     # end of frame
 
     def flush(self):
         self.flushed = True
-        for ty in range(self.config.grid_height):
-            for tx in range(self.config.grid_width):
-                place, fill = self.tiles.get((tx, ty), (self.config.first_block((tx, ty)), 0))
-                self.write_entry(place, ENTRY_END)
+        for pair in self.config.pairs():
+            index, place = self.lists[pair]
+            self.write_word(index, ENTRY_END, ENTRY_END)
         return self.result()
 
     def result(self):
@@ -596,16 +766,23 @@ class Frame:
             "primitives": self.counts["PRIM_COUNT"],
             "binned": self.counts["TRI_COUNT"],
             "quads": self.quads,
+            "steps": self.steps,
+            "words": self.words,
+            "links": self.links,
             "entries": self.counts["ENTRY_COUNT"],
+            "searched": self.searched,
+            "unwalked": self.unwalked,
+            "longest_walk": self.longest_walk,
             "grid_width": self.config.grid_width,
             "grid_height": self.config.grid_height,
             "tile_code": self.config.tile_code,
+            "lanes": self.lanes,
         }
         return Result(dict(sorted(self.memory.items())), counters, info,
-                      dict(self.outcomes), list(self.polygon_sizes))
+                      dict(self.outcomes), list(self.polygon_sizes), list(self.stop_points))
 
 
-def run(config_writes, vertex_records, prim_records, limit_records):
+def run(config_writes, vertex_records, prim_records, limit_records, lanes=DEFAULT_LANES):
     """Run one frame from the records of a test case.
 
     vertex_records hold (slot, x, y, z, w, last), prim_records
@@ -617,7 +794,7 @@ def run(config_writes, vertex_records, prim_records, limit_records):
     for kind, value in limit_records:
         if kind not in ("heap", "clip"):
             raise ModelError("unknown limit kind %r" % kind)
-    frame = Frame(config, heap_limits, clip_limits)
+    frame = Frame(config, heap_limits, clip_limits, lanes)
 
     # A slot that was never written reads an undefined position, and a batch
     # left open or never freed stalls the ports, so all three are refused.
@@ -659,9 +836,12 @@ def check_case(folder):
     """Run a case folder and compare with its expected files; return the differences."""
     import case_files
 
+    # The stop counts depend on the lanes that the case was written for.
     stimulus = case_files.read_stimulus(folder)
-    result = run(*stimulus)
     memory, counters, info = case_files.read_expected(folder)
+    if "lanes" not in info:
+        return ["info.txt gives no lanes"]
+    result = run(*stimulus, lanes=info["lanes"])
 
     problems = []
     for name in COUNTER_NAMES:
@@ -670,6 +850,9 @@ def check_case(folder):
     for key, value in result.info.items():
         if info.get(key) != value:
             problems.append("info %s: expected %s, model %x" % (key, _hex(info.get(key)), value))
+    stops = case_files.read_expected_stops(folder)
+    if stops != result.stops:
+        problems.append("stops: expected %r, model %r" % (stops[:4], result.stops[:4]))
     for address in sorted(set(memory) | set(result.memory)):
         if memory.get(address) != result.memory.get(address):
             problems.append("place %08x: expected %s, model %s"

@@ -26,6 +26,7 @@ module tbn_tb;
     localparam logic [11:0] REG_CLIP_BASE = 12'h044;
     localparam logic [11:0] REG_CLIP_LIMIT = 12'h048;
     localparam logic [11:0] REG_PRIM_COUNT = 12'h04C;
+    localparam logic [11:0] REG_CLIP_COUNT = 12'h054;
     localparam logic [11:0] REG_HEAP_NEXT = 12'h06C;
 
     localparam logic [31:0] ID_VALUE = 32'h5442_4E01;
@@ -59,7 +60,6 @@ module tbn_tb;
     localparam int BUS_SERVICE = 2;
 
     localparam int LW_CREDITS = 8;
-    localparam int LANES = 4;
     localparam int GPU_RESET_CYCLES = 16;
     localparam int FAB_RESET_CYCLES = 8;
 
@@ -129,6 +129,13 @@ module tbn_tb;
     real fab_period = 2.5;
     real fab_phase = 0.37;
     real watchdog_us = 400.0;
+
+    // A netlist has no LANES parameter to read, so the lane count comes from TBN_LANES, 2 unless the build
+    // defines it. A build on the RTL can define TBN_RTL to compare it with the parameter of tbn_top.
+`ifndef TBN_LANES
+`define TBN_LANES 2
+`endif
+    int lanes = `TBN_LANES;
 
     // bench state
     int error_count = 0;
@@ -284,9 +291,12 @@ module tbn_tb;
     prim_record_t case_prims [$];
     logic [31:0] case_heap_limits [$];
     logic [31:0] case_clip_limits [$];
+    logic [31:0] expected_heap_stop_next [$];
+    logic [31:0] expected_clip_stop_count [$];
     logic [31:0] expected_memory [logic [31:0]];
     logic [31:0] expected_counter [string];
     logic [31:0] case_info [string];
+    bit expected_entry_id [logic [23:0]];
 
     function automatic int open_case_file(string name, string file);
         string path = {cases_dir, "/", name, "/", file};
@@ -317,6 +327,8 @@ module tbn_tb;
         case_prims.delete();
         case_heap_limits.delete();
         case_clip_limits.delete();
+        expected_heap_stop_next.delete();
+        expected_clip_stop_count.delete();
         expected_memory.delete();
         expected_counter.delete();
         case_info.delete();
@@ -373,6 +385,18 @@ module tbn_tb;
         end
         $fclose(descriptor);
 
+        // read HEAP_NEXT and CLIP_COUNT at each stop
+        descriptor = open_case_file(name, "expected_stops.txt");
+        while ($fgets(line, descriptor) > 0) begin
+            if (!record_line(line)) continue;
+            count = $sscanf(line, "%s %h", key, fields[0]);
+            if (count != 2) fatal($sformatf("%s/expected_stops.txt: bad line '%s'", name, line));
+            if (key == "heap") expected_heap_stop_next.push_back(fields[0]);
+            else if (key == "clip") expected_clip_stop_count.push_back(fields[0]);
+            else fatal($sformatf("%s/expected_stops.txt: unknown kind '%s'", name, key));
+        end
+        $fclose(descriptor);
+
         // read expected counters and figures
         descriptor = open_case_file(name, "expected_counters.txt");
         while ($fgets(line, descriptor) > 0) begin
@@ -394,6 +418,24 @@ module tbn_tb;
 
         if (case_info.exists("primitives") && case_info["primitives"] != case_prims.size())
             fatal($sformatf("%s: info.txt gives %0d primitives, prims.txt holds %0d", name, case_info["primitives"], case_prims.size()));
+
+        // The stop counts and limits of a case hold only for the lanes it was written for.
+        if (!case_info.exists("lanes")) fatal($sformatf("%s/info.txt has no 'lanes'", name));
+        if (case_info["lanes"] != lanes)
+            error($sformatf("%s was written for %0d lanes, the design has %0d", name, case_info["lanes"], lanes));
+
+        // note the primitives that own a triangle entry, outside the clip records
+        begin
+            logic [31:0] clip_base = 32'h0;
+            longint record_bytes = expected_counter.exists("CLIP_COUNT") ? 256 * longint'(expected_counter["CLIP_COUNT"]) : 0;
+            foreach (case_config[index])
+                if (case_config[index].offset == REG_CLIP_BASE) clip_base = case_config[index].value & 32'hFFFF_FF00;
+            expected_entry_id.delete();
+            foreach (expected_memory[address]) begin
+                if (longint'(address) >= longint'(clip_base) && longint'(address) < longint'(clip_base) + record_bytes) continue;
+                if (expected_memory[address][31:30] == 2'b01) expected_entry_id[expected_memory[address][23:0]] = 1'b1;
+            end
+        end
         note($sformatf("case %s: %0d register writes, %0d vertices, %0d primitives, %0d places, %0d heap and %0d clip limits",
                        name, case_config.size(), case_vertices.size(), case_prims.size(), expected_memory.num(),
                        case_heap_limits.size(), case_clip_limits.size()));
@@ -423,9 +465,17 @@ module tbn_tb;
         return case_info[key];
     endfunction
 
+    // Entry index of a pair's first word, at place s = (px XOR ty) mod 4 of its first block. Pairs are
+    // numbered in rows of pairs_per_row.
+    function automatic int first_list_index(int pair, int pairs_per_row, int block_entries);
+        int place = ((pair % pairs_per_row) ^ (pair / pairs_per_row)) % 4;
+        return pair * 2 * block_entries + 2 * place;
+    endfunction
+
     // Build an empty frame of the bench's own, whose only writes are the end entries.
     function automatic void make_empty_case(string name, int width, int height, int block_entries, logic [31:0] list_base);
-        int first_heap_index = width * height * block_entries;
+        int pairs = (width + 1) / 2 * height;
+        int first_heap_index = pairs * 2 * block_entries;
 
         case_name = name;
         case_config.delete();
@@ -433,6 +483,8 @@ module tbn_tb;
         case_prims.delete();
         case_heap_limits.delete();
         case_clip_limits.delete();
+        expected_heap_stop_next.delete();
+        expected_clip_stop_count.delete();
         expected_memory.delete();
         expected_counter.delete();
         case_info.delete();
@@ -452,8 +504,12 @@ module tbn_tb;
         case_config.push_back('{REG_CLIP_BASE, 32'h0040_0000});
         case_config.push_back('{REG_CLIP_LIMIT, 32'h00FF_FFFF});
 
-        for (int tile = 0; tile < width * height; tile++)
-            expected_memory[list_base + 32'(4 * tile * block_entries)] = 32'h0;
+        // an end word at place s of every pair's first block
+        for (int pair = 0; pair < pairs; pair++) begin
+            int first = first_list_index(pair, (width + 1) / 2, block_entries);
+            expected_memory[list_base + 32'(4 * first)] = 32'h0;
+            expected_memory[list_base + 32'(4 * first + 4)] = 32'h0;
+        end
 
         foreach (counter_names[index]) expected_counter[counter_names[index]] = 32'h0;
         expected_counter["HEAP_NEXT"] = 32'(first_heap_index);
@@ -461,6 +517,7 @@ module tbn_tb;
         expected_counter["HEAP_STOPS"] = 32'h0;
         expected_counter["CLIP_STOPS"] = 32'h0;
         case_info["primitives"] = 32'h0;
+        expected_entry_id.delete();
     endfunction
 
     string counter_names [8] = '{"PRIM_COUNT", "TRI_COUNT", "CLIP_COUNT", "REJECT_COUNT",
@@ -488,7 +545,8 @@ module tbn_tb;
     longint last_entry_cycle = -1;
     longint last_write_cycle = -1;
     longint first_entry_of_id [logic [23:0]];
-    longint place_cycle [logic [31:0]];
+    longint place_write [logic [31:0]];
+    longint credit_empty_cycles = 0;
 
     function automatic void clear_frame_state();
         memory.delete();
@@ -500,14 +558,15 @@ module tbn_tb;
         last_entry_cycle = -1;
         last_write_cycle = -1;
         first_entry_of_id.delete();
-        place_cycle.delete();
+        place_write.delete();
+        credit_empty_cycles = 0;
         prim_transfer_cycle.delete();
         prim_transfer_time.delete();
     endfunction
 
     function automatic void store_place(logic [31:0] address, logic [31:0] value);
         memory[address] = value;
-        place_cycle[address] = gpu_cycle;
+        place_write[address] = write_count;
 
         // sort the place into record or list
         if (frame_record_bytes > 0 && address >= frame_clip_base && longint'(address) < longint'(frame_clip_base) + frame_record_bytes) begin
@@ -531,8 +590,8 @@ module tbn_tb;
             error($sformatf("list write without a credit: address %08h data %016h", lw_addr, lw_data));
         if (lw_addr[2:0] != 3'b000)
             error($sformatf("misaligned list write: address %08h", lw_addr));
-        if (lw_strb != 8'h0F && lw_strb != 8'hF0 && lw_strb != 8'hFF)
-            error($sformatf("list write with strobes %02h at address %08h", lw_strb, lw_addr));
+        if (lw_strb != 8'hFF)
+            error($sformatf("list write with strobes %02h at address %08h, every write must be a full word", lw_strb, lw_addr));
         begin
             longint entries_before = entry_count;
             if (lw_strb[3:0] == 4'hF) store_place({lw_addr[31:3], 3'b000}, lw_data[31:0]);
@@ -567,6 +626,7 @@ module tbn_tb;
                 block_credits--;
             end
             if (lw_credit) block_credits++;
+            if (block_credits == 0) credit_empty_cycles++;
 
             // return one due credit in the next cycle
             foreach (credit_due[index]) begin
@@ -859,19 +919,31 @@ module tbn_tb;
         vtx_valid = 1'b0;
     endtask
 
-    // Send one primitive only after the writes of the one before have finished and every credit is back.
+    // Send one primitive only after the one before has finished and every credit is back. A walk can go on
+    // without writes after its last covered tile, so the bench also waits for the longest walk of the case
+    // at one step a cycle, and a primitive without entries is waited for by that time alone.
     task automatic wait_until_isolated(int index);
         longint start = gpu_cycle;
+        longint previous;
+        longint walk_cycles;
+        bit previous_writes;
+
         if (index == 0) begin
             while (vertex_feed_busy && gpu_cycle - start < 400 && !feed_abort) @(posedge gpu_clk);
             return;
         end
+        previous = prim_transfer_cycle[index - 1];
+        previous_writes = expected_entry_id.exists(case_prims[index - 1].id);
+        walk_cycles = longint'(info_value("longest_walk")) + longint'(QUIET_CYCLES);
         forever begin
             @(posedge gpu_clk);
             if (feed_abort) return;
-            if (last_write_cycle > prim_transfer_cycle[index - 1] && gpu_cycle - last_write_cycle >= longint'(QUIET_CYCLES)
-                && block_credits == LW_CREDITS && credit_due.size() == 0) return;
-            if (gpu_cycle - start > 4000) return;
+            if ((!previous_writes || last_write_cycle > previous) && gpu_cycle - last_write_cycle >= longint'(QUIET_CYCLES)
+                && gpu_cycle - previous >= walk_cycles && block_credits == LW_CREDITS && credit_due.size() == 0) return;
+            if (gpu_cycle - start > 4000 + 2 * walk_cycles) begin
+                error($sformatf("%s: primitive %0d waited %0d cycles for the one before to finish", case_name, index, gpu_cycle - start));
+                return;
+            end
         end
     endtask
 
@@ -1012,6 +1084,10 @@ module tbn_tb;
         if (heap) begin
             heap_stops++;
             reg_read(REG_HEAP_NEXT, heap_next, BUS_SERVICE);
+
+            // The block stops before the step that could pass the limit, so HEAP_NEXT is the model's.
+            if (heap_stops <= expected_heap_stop_next.size() && heap_next !== expected_heap_stop_next[heap_stops - 1])
+                error($sformatf("HEAP_STOP %0d at HEAP_NEXT %08h, expected %08h", heap_stops, heap_next, expected_heap_stop_next[heap_stops - 1]));
             if (heap_limit_index >= case_heap_limits.size()) begin
                 error($sformatf("HEAP_STOP %0d raised with no heap limit left in limits.txt (HEAP_NEXT %08h)", heap_stops, heap_next));
                 frame_abort = 1'b1;
@@ -1022,12 +1098,16 @@ module tbn_tb;
             end
         end
         if (clip) begin
+            logic [31:0] records;
             clip_stops++;
+            reg_read(REG_CLIP_COUNT, records, BUS_SERVICE);
+            if (clip_stops <= expected_clip_stop_count.size() && records !== expected_clip_stop_count[clip_stops - 1])
+                error($sformatf("CLIP_STOP %0d with CLIP_COUNT %0d, expected %0d", clip_stops, records, expected_clip_stop_count[clip_stops - 1]));
             if (clip_limit_index >= case_clip_limits.size()) begin
                 error($sformatf("CLIP_STOP %0d raised with no clip limit left in limits.txt", clip_stops));
                 frame_abort = 1'b1;
             end else begin
-                note($sformatf("CLIP_STOP %0d, CLIP_LIMIT now %08h", clip_stops, case_clip_limits[clip_limit_index]));
+                note($sformatf("CLIP_STOP %0d at CLIP_COUNT %0d, CLIP_LIMIT now %08h", clip_stops, records, case_clip_limits[clip_limit_index]));
                 reg_write(REG_CLIP_LIMIT, case_clip_limits[clip_limit_index], BUS_SERVICE);
                 clip_limit_index++;
             end
@@ -1124,11 +1204,14 @@ module tbn_tb;
         end
     endtask
 
-    // Clipped primitives take a few hundred cycles each, so the budget counts the clip records too.
-    function automatic longint frame_budget();
+    // Clipped primitives take a few hundred cycles each, so the budget counts the clip records too. An
+    // isolated primitive waits for the longest walk of the case and a quiet spell after it.
+    function automatic longint frame_budget(bit isolated = 1'b0);
         longint records = expected_counter.exists("CLIP_COUNT") ? longint'(expected_counter["CLIP_COUNT"]) : 0;
-        return 20000 + 16 * longint'(case_vertices.size() + case_prims.size()) + 4 * longint'(expected_memory.num())
-               + 4000 * longint'(case_heap_limits.size() + case_clip_limits.size()) + 2000 * records;
+        longint budget = 20000 + 16 * longint'(case_vertices.size() + case_prims.size()) + 4 * longint'(expected_memory.num())
+                         + 4000 * longint'(case_heap_limits.size() + case_clip_limits.size()) + 2000 * records;
+        if (isolated) budget += longint'(case_prims.size()) * (longint'(info_value("longest_walk")) + 4 * QUIET_CYCLES);
+        return budget;
     endfunction
 
     // Compare the memory image exactly.
@@ -1180,6 +1263,15 @@ module tbn_tb;
         check_counter("HEAP_NEXT", value, wrong);
         reg_read(REG_STATUS, status);
         check_counter("SATURATED", 32'(status[ST_SATURATED]), wrong);
+
+        // After DONE only DONE and SATURATED may be set, COMMAND_BUSY aside.
+        if (expected_counter.exists("SATURATED")) begin
+            logic [31:0] expected_status = (32'h1 << ST_DONE) | (32'(expected_counter["SATURATED"] != 0) << ST_SATURATED);
+            if ((status & ~(32'h1 << ST_COMMAND_BUSY)) !== expected_status) begin
+                wrong++;
+                error($sformatf("%s: STATUS reads %08h after DONE, expected %08h", case_name, status, expected_status));
+            end
+        end
         check_counter("HEAP_STOPS", 32'(heap_stops), wrong);
         check_counter("CLIP_STOPS", 32'(clip_stops), wrong);
         check_counter("ENTRY_COUNT", 32'(entry_count), wrong);
@@ -1197,35 +1289,74 @@ module tbn_tb;
         end
     endfunction
 
-    // Follow each tile's list through its links and check that its places were written in list order,
-    // so entries left in draw order and the end entry after them.
+    // Follow each pair's list from place s of its first block through its links, and check that its words
+    // left the port in list order, so in draw order with the end word last. Link words may leave at any time
+    // and are not ordered.
     task automatic check_list_order();
         logic [31:0] grid = committed_config.exists(REG_GRID) ? committed_config[REG_GRID] : 32'h0;
         logic [31:0] list_base = committed_config.exists(REG_LIST_BASE) ? committed_config[REG_LIST_BASE] : 32'h0;
         int block_entries = committed_config.exists(REG_BLOCK_ENTRIES) ? int'(committed_config[REG_BLOCK_ENTRIES] & 32'h7E) : 0;
-        int tiles = (int'(grid[5:0]) + 1) * (int'(grid[13:8]) + 1);
+        int pairs_per_row = (int'(grid[5:0]) + 2) / 2;
+        int pairs = pairs_per_row * (int'(grid[13:8]) + 1);
         int wrong = 0;
+        int words = 0;
 
-        if (block_entries < 8) return;
-        for (int tile = 0; tile < tiles; tile++) begin
-            longint index = longint'(tile) * block_entries;
-            longint previous_cycle = -1;
+        if (block_entries < 8) begin
+            error($sformatf("%s: BLOCK_ENTRIES %0d is below 8, list order not checked", case_name, block_entries));
+            return;
+        end
+        for (int pair = 0; pair < pairs; pair++) begin
+            longint index = longint'(first_list_index(pair, pairs_per_row, block_entries));
+            longint previous_write = -1;
+            bit ended = 1'b0;
+            int wrong_before = wrong;
             for (int step = 0; step <= memory.num(); step++) begin
                 logic [31:0] address = list_base + 32'(4 * index);
-                if (!memory.exists(address)) break;
-                if (place_cycle[address] < previous_cycle) begin
+                logic [31:0] low;
+                logic [31:0] high;
+                if (!memory.exists(address) || !memory.exists(address + 32'h4)) begin
+                    wrong++;
+                    if (wrong <= 4) error($sformatf("%s: list of pair %0d reaches place %08h, which was never written", case_name, pair, address));
+                    break;
+                end
+                low = memory[address];
+                high = memory[address + 32'h4];
+
+                // follow a link word without ordering it
+                if (low[31:30] == 2'b11) begin
+                    if (high[31:30] != 2'b11 || high[25:0] != low[25:0] + 26'd1) begin
+                        wrong++;
+                        if (wrong <= 4) error($sformatf("%s: pair %0d link word at %08h holds %08h %08h", case_name, pair, address, low, high));
+                    end
+                    index = longint'(low[25:0]);
+                    continue;
+                end
+
+                if (place_write[address] <= previous_write) begin
                     wrong++;
                     if (wrong <= 4)
-                        error($sformatf("%s: tile %0d place %08h written at cycle %0d, before the place ahead of it in its list (cycle %0d)",
-                                        case_name, tile, address, place_cycle[address], previous_cycle));
+                        error($sformatf("%s: pair %0d word at %08h left as write %0d, not after the word ahead of it in its list (write %0d)",
+                                        case_name, pair, address, place_write[address], previous_write));
                 end
-                previous_cycle = place_cycle[address];
-                if (memory[address][31:30] == 2'b00) break;
-                if (memory[address][31:30] == 2'b11) index = longint'(memory[address][25:0]);
-                else index++;
+                previous_write = place_write[address];
+                words++;
+                if (low == 32'h0 || high == 32'h0) begin
+                    if (low != high) begin
+                        wrong++;
+                        if (wrong <= 4) error($sformatf("%s: pair %0d word at %08h holds %08h %08h, half an end word", case_name, pair, address, low, high));
+                    end
+                    ended = 1'b1;
+                    break;
+                end
+                index += 2;
+            end
+            if (!ended && wrong == wrong_before) begin
+                wrong++;
+                error($sformatf("%s: list of pair %0d has no end word", case_name, pair));
             end
         end
-        if (wrong > 0) error($sformatf("%s: %0d places written out of list order", case_name, wrong));
+        if (wrong > 0) error($sformatf("%s: %0d faults in the order of %0d pair lists", case_name, wrong, pairs));
+        else note($sformatf("%s: %0d words in %0d pair lists left in list order", case_name, words, pairs));
     endtask
 
     task automatic frame_check_body();
@@ -1301,7 +1432,7 @@ module tbn_tb;
         load_case(name);
         frame_start(options);
         start_feeders(options);
-        frame_service(options, frame_budget());
+        frame_service(options, frame_budget(options.isolated));
         stop_feeders();
         frame_check();
     endtask
@@ -1500,16 +1631,21 @@ module tbn_tb;
         span = entry_span();
         note($sformatf("slivers: %0d quads, %0d entries in %0d writes over %0d cycles", info_value("quads"), entry_count, entry_write_count, span));
         figure("quad_cycles", real'(span) / real'(info_value("quads")));
-        figure_integer("lanes", LANES);
+        figure_integer("lanes", lanes);
 
+        // A list word carries one or two entries and no null entry is counted, so this rate counts covered tiles.
         run_case("dense", options);
         span = entry_span();
-        note($sformatf("dense: %0d entries in %0d writes over %0d cycles", entry_count, entry_write_count, span));
+        note($sformatf("dense: %0d entries (covered tiles) in %0d writes over %0d cycles, dense_entries_per_cycle counts covered tiles",
+                       entry_count, entry_write_count, span));
         figure("dense_entries_per_cycle", real'(entry_count) / real'(span));
 
         run_case("four_tile", options);
         span = entry_span();
         note($sformatf("four_tile: %0d triangles, %0d entries in %0d writes over %0d cycles", info_value("binned"), entry_count, entry_write_count, span));
+        if (prim_transfer_cycle.size() > 1)
+            note($sformatf("four_tile: %0d primitives taken over %0d cycles of the primitive port, %0d cycles without a credit",
+                           prim_transfer_cycle.size(), prim_transfer_cycle[$] - prim_transfer_cycle[0] + 1, credit_empty_cycles));
         figure("four_tile_cycles", real'(span) / real'(info_value("binned")));
     endtask
 
@@ -1553,12 +1689,33 @@ module tbn_tb;
 
         worst = 0;
         run_case("off_grid", options);
+        latency = off_grid_latency();
+        if (latency > worst) worst = latency;
+        run_case("off_grid_random", options);
+        latency = off_grid_latency();
+        if (latency > worst) worst = latency;
+        figure_integer("off_grid_first_write_cycles", worst);
+    endtask
+
+    // Worst first write of the loaded case, over the primitives that own an entry.
+    function automatic longint off_grid_latency();
+        longint worst = 0;
+        int skipped = 0;
         foreach (case_prims[index]) begin
+            longint latency;
+            if (!expected_entry_id.exists(case_prims[index].id)) begin
+                skipped++;
+                if (first_entry_of_id.exists(case_prims[index].id))
+                    error($sformatf("%s: primitive %0d (ID %06h) touches no tile but has an entry", case_name, index, case_prims[index].id));
+                continue;
+            end
             latency = triangle_latency(index);
             if (latency > worst) worst = latency;
         end
-        figure_integer("off_grid_first_write_cycles", worst);
-    endtask
+        note($sformatf("%s: worst first write %0d cycles over %0d primitives, %0d that touch no tile not timed",
+                       case_name, worst, case_prims.size() - skipped, skipped));
+        return worst;
+    endfunction
 
     task automatic test_clip();
         run_case("clip", plain_options());
@@ -2167,6 +2324,15 @@ module tbn_tb;
         endcase
         void'($value$plusargs("fab_phase_ns=%f", fab_phase));
         note($sformatf("test %s, seed %0d, gpu_clk %0.3f ns, fab_clk %0.3f ns, phase %0.3f ns", test_name, seed, gpu_period, fab_period, fab_phase));
+
+        // check the lane count
+`ifdef TBN_RTL
+        if (dut.LANES != lanes) fatal($sformatf("TBN_LANES is %0d, tbn_top has LANES = %0d", lanes, dut.LANES));
+        else note($sformatf("LANES %0d, equal to the parameter of tbn_top", lanes));
+`else
+        note($sformatf("LANES %0d from TBN_LANES, not compared with the design", lanes));
+`endif
+        if (lanes != 2 && lanes != 4 && lanes != 8) fatal($sformatf("LANES %0d is not 2, 4 or 8", lanes));
 
         clocks_running = 1'b1;
 

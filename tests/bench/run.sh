@@ -10,6 +10,16 @@ mkdir -p "$build/logs"
 # take the RTL from design.json, unless BENCH_RTL names other files
 rtl=${BENCH_RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 
+# The bench takes the lane count from TBN_LANES (BENCH_LANES, 2 by default). A netlist has no LANES
+# parameter, so the bench compares the count with tbn_top only when BENCH_NETLIST is unset.
+defines="-DTBN_LANES=${BENCH_LANES:-2}"
+if [ -z "${BENCH_NETLIST:-}" ]; then
+    defines="$defines -DTBN_RTL"
+    echo "bench on the RTL, LANES ${BENCH_LANES:-2} compared with tbn_top"
+else
+    echo "bench on a netlist, LANES ${BENCH_LANES:-2} not compared"
+fi
+
 # The clock-gate wrapper uses the kit's ICG cell, which has no simulation model in the kit, so a latch
 # model of it is written here. Sign-off brings its own model of kit cells.
 cat > "$build/icg_model.sv" <<'MODEL'
@@ -46,7 +56,7 @@ make_flags="OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE="
 echo "building tbn_tb"
 rm -rf "$build/obj"
 # shellcheck disable=SC2086
-if ! verilator $verilator_flags --Mdir "$build/obj" --top-module tbn_tb -o tbn_tb -Itb -Irtl -I. \
+if ! verilator $verilator_flags $defines --Mdir "$build/obj" --top-module tbn_tb -o tbn_tb -Itb -Irtl -I. \
         $sources > "$build/logs/build.log" 2>&1; then
     grep -m 20 '%Error' "$build/logs/build.log"
     echo "build failed, see $build/logs/build.log"

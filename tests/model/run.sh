@@ -3,6 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-mkdir -p build/model
-echo "model: running self-tests"
+# MODEL_BUILD moves the scratch folder out of build/
+export MODEL_BUILD=${MODEL_BUILD:-build/model}
+mkdir -p "$MODEL_BUILD"
+echo "model: running self-tests, scratch in $MODEL_BUILD"
 python3 tests/model/test_model.py
