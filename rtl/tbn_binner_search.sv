@@ -13,9 +13,9 @@ module tbn_binner_search (
     input  logic [2:0][40:0]        far_y,
 
     // the triangle's box and steps, held from the cycle after start
-    input  logic [4:0]              last_qx,
-    input  logic [4:0]              last_qy,
-    input  logic                    first_row_odd,
+    input  logic [4:0]              box_last_qx,
+    input  logic [4:0]              box_last_qy,
+    input  logic                    box_row_odd,
     input  logic [2:0][27:0]        step_x,
     input  logic [2:0][27:0]        step_y,
 
@@ -77,6 +77,20 @@ module tbn_binner_search (
         end
     end
 
+    // keep the box's last quad, as offsets from its first, and whether its
+    // first row is odd
+    logic [4:0] last_qx;
+    logic [4:0] last_qy;
+    logic       first_row_odd;
+
+    always_ff @(posedge clk) begin
+        if (prepare) begin
+            last_qx <= box_last_qx;
+            last_qy <= box_last_qy;
+            first_row_odd <= box_row_odd;
+        end
+    end
+
     // find the quadrants inside the box
     logic [4:0] half;
     logic [4:0] origin_x;
@@ -122,59 +136,30 @@ module tbn_binner_search (
 
     // A quadrant is tested at its most inside corner: its last tile column
     // where the edge rises with x, and the box's last column when the
-    // quadrant reaches past it. The three or fewer terms of each axis are
-    // summed as carry-save rows, so a test takes one carry chain.
+    // quadrant reaches past it.
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_x [2];
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_y [2];
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_value [4];
+
     for (genvar e = 0; e < EDGES; e++) begin : g_corner
-        logic                   rising_x;
-        logic                   rising_y;
-        logic [VALUE_WIDTH-1:0] term_x [2][3];
-        logic [VALUE_WIDTH-1:0] term_y [2][3];
+        logic rising_x;
+        logic rising_y;
 
         assign rising_x = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
         assign rising_y = !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
 
-        always_comb begin
-            for (int i = 0; i < 2; i++) begin
-                if (rising_x && clip_x[i]) begin
-                    term_x[i][0] = box_x[e];
-                    term_x[i][1] = '0;
-                    term_x[i][2] = '0;
-                end else begin
-                    term_x[i][0] = near_x_value[e];
-                    term_x[i][1] = reach_x[e];
-                    term_x[i][2] = i == 1 ? width_x[e] : '0;
-                end
-                if (rising_y && clip_y[i]) begin
-                    term_y[i][0] = box_y[e];
-                    term_y[i][1] = '0;
-                    term_y[i][2] = '0;
-                end else begin
-                    term_y[i][0] = near_y_value[e];
-                    term_y[i][1] = reach_y[e];
-                    term_y[i][2] = i == 1 ? width_y[e] : '0;
-                end
-            end
-        end
-
-        for (genvar q = 0; q < 4; q++) begin : g_quadrant
-            logic [2*VALUE_WIDTH-1:0] row_x;
-            logic [2*VALUE_WIDTH-1:0] row_y;
-            logic [2*VALUE_WIDTH-1:0] row_a;
-            logic [2*VALUE_WIDTH-1:0] row_b;
-            logic [VALUE_WIDTH-1:0]   corner_value;
-
-            assign row_x = carry_save(term_x[q % 2][0], term_x[q % 2][1], term_x[q % 2][2]);
-            assign row_y = carry_save(term_y[q / 2][0], term_y[q / 2][1], term_y[q / 2][2]);
-            assign row_a = carry_save(row_x[2*VALUE_WIDTH-1:VALUE_WIDTH], row_x[VALUE_WIDTH-1:0],
-                                      row_y[2*VALUE_WIDTH-1:VALUE_WIDTH]);
-            assign row_b = carry_save(row_a[2*VALUE_WIDTH-1:VALUE_WIDTH], row_a[VALUE_WIDTH-1:0],
-                                      row_y[VALUE_WIDTH-1:0]);
-            assign corner_value = row_b[2*VALUE_WIDTH-1:VALUE_WIDTH] + row_b[VALUE_WIDTH-1:0];
-            assign edge_inside[e][q] = !corner_value[VALUE_WIDTH-1];
-        end
-
         assign second_x[e] = near_x_value[e] + width_x[e];
         assign second_y[e] = near_y_value[e] + width_y[e];
+
+        assign corner_x[0][e] = rising_x && clip_x[0] ? box_x[e] : near_x_value[e] + reach_x[e];
+        assign corner_x[1][e] = rising_x && clip_x[1] ? box_x[e] : second_x[e] + reach_x[e];
+        assign corner_y[0][e] = rising_y && clip_y[0] ? box_y[e] : near_y_value[e] + reach_y[e];
+        assign corner_y[1][e] = rising_y && clip_y[1] ? box_y[e] : second_y[e] + reach_y[e];
+
+        for (genvar q = 0; q < 4; q++) begin : g_quadrant
+            assign corner_value[q][e] = corner_x[q % 2][e] + corner_y[q / 2][e];
+            assign edge_inside[e][q] = !corner_value[q][e][VALUE_WIDTH-1];
+        end
     end
 
     always_comb begin
