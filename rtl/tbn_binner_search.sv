@@ -116,16 +116,18 @@ module tbn_binner_search (
     end
 
     // Each edge keeps the value at the square's first tile, split into its
-    // x part (with the origin value) and its y part, the width of a
-    // quadrant, the distance from a quadrant's first to its last tile where
-    // the edge rises (zero where it does not), and the value at the box's
-    // last column and row.
+    // x part (with the origin value) and its y part, the same less one
+    // tile's step where the edge rises, the width of a quadrant, and the
+    // value at the box's last column and row. A quadrant's last tile is then
+    // one width past the first's value less a step.
     logic [EDGES-1:0][VALUE_WIDTH-1:0] near_x_value;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] near_y_value;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] width_x;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] width_y;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] reach_x;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] reach_y;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] back_x_value;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] back_y_value;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] last_x_value;
+    logic [EDGES-1:0][VALUE_WIDTH-1:0] last_y_value;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] box_x;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] box_y;
     logic [EDGES-1:0][VALUE_WIDTH-1:0] second_x;
@@ -151,10 +153,13 @@ module tbn_binner_search (
         assign second_x[e] = near_x_value[e] + width_x[e];
         assign second_y[e] = near_y_value[e] + width_y[e];
 
-        assign corner_x[0][e] = rising_x && clip_x[0] ? box_x[e] : near_x_value[e] + reach_x[e];
-        assign corner_x[1][e] = rising_x && clip_x[1] ? box_x[e] : second_x[e] + reach_x[e];
-        assign corner_y[0][e] = rising_y && clip_y[0] ? box_y[e] : near_y_value[e] + reach_y[e];
-        assign corner_y[1][e] = rising_y && clip_y[1] ? box_y[e] : second_y[e] + reach_y[e];
+        assign last_x_value[e] = back_x_value[e] + width_x[e];
+        assign last_y_value[e] = back_y_value[e] + width_y[e];
+
+        assign corner_x[0][e] = !rising_x ? near_x_value[e] : (clip_x[0] ? box_x[e] : last_x_value[e]);
+        assign corner_x[1][e] = !rising_x ? second_x[e] : (clip_x[1] ? box_x[e] : back_x_value[e] + (width_x[e] << 1));
+        assign corner_y[0][e] = !rising_y ? near_y_value[e] : (clip_y[0] ? box_y[e] : last_y_value[e]);
+        assign corner_y[1][e] = !rising_y ? second_y[e] : (clip_y[1] ? box_y[e] : back_y_value[e] + (width_y[e] << 1));
 
         for (genvar q = 0; q < 4; q++) begin : g_quadrant
             assign corner_value[q][e] = corner_x[q % 2][e] + corner_y[q / 2][e];
@@ -219,15 +224,11 @@ module tbn_binner_search (
         logic [VALUE_WIDTH-1:0] unit_y;
         logic [VALUE_WIDTH-1:0] first_width_x;
         logic [VALUE_WIDTH-1:0] first_width_y;
-        logic                   rising_x;
-        logic                   rising_y;
 
         assign unit_x = {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]};
         assign unit_y = {{(VALUE_WIDTH - STEP_WIDTH){step_y[e][STEP_WIDTH-1]}}, step_y[e]};
         assign first_width_x = unit_x << top_level;
         assign first_width_y = unit_y << top_level;
-        assign rising_x = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
-        assign rising_y = !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
 
         always_ff @(posedge search_clk) begin
             if (start) begin
@@ -236,18 +237,18 @@ module tbn_binner_search (
                 box_y[e] <= far_y[e];
             end else if (prepare) begin
                 near_y_value[e] <= '0;
+                back_x_value[e] <= near_x_value[e] - unit_x;
+                back_y_value[e] <= -unit_y;
                 width_x[e] <= first_width_x;
                 width_y[e] <= first_width_y;
-                reach_x[e] <= rising_x ? first_width_x - unit_x : '0;
-                reach_y[e] <= rising_y ? first_width_y - unit_y : '0;
                 box_x[e] <= near_x_value[e] + box_x[e];
             end else begin
                 near_x_value[e] <= choice[0] ? second_x[e] : near_x_value[e];
                 near_y_value[e] <= choice[1] ? second_y[e] : near_y_value[e];
+                back_x_value[e] <= choice[0] ? last_x_value[e] : back_x_value[e];
+                back_y_value[e] <= choice[1] ? last_y_value[e] : back_y_value[e];
                 width_x[e] <= $signed(width_x[e]) >>> 1;
                 width_y[e] <= $signed(width_y[e]) >>> 1;
-                reach_x[e] <= rising_x ? ($signed(width_x[e]) >>> 1) - unit_x : '0;
-                reach_y[e] <= rising_y ? ($signed(width_y[e]) >>> 1) - unit_y : '0;
             end
         end
 
