@@ -1026,13 +1026,20 @@ module tbn_binner
     assign entry_valid = bank_entry_valid;
 
     // count the entries written, null entries left out
+    logic [3:0] written_tiles;
+
+    assign written_tiles = {entry_tiles[2] & {2{write_valid[2]}}, entry_tiles[0] & {2{write_valid[0]}}};
+
+    // Odd banks send link words, which carry no entry.
+    logic unused_tiles;
+
+    assign unused_tiles = ^{entry_tiles[1], entry_tiles[3]};
+
     always_comb begin
         entries_written = '0;
         if (!write_end) begin
-            for (int bank = 0; bank < BANKS; bank += 2) begin
-                if (write_valid[bank]) begin
-                    entries_written = entries_written + COUNT_WIDTH'(entry_tiles[bank][0]) + COUNT_WIDTH'(entry_tiles[bank][1]);
-                end
+            for (int tile = 0; tile < 4; tile++) begin
+                entries_written = entries_written + COUNT_WIDTH'(written_tiles[tile]);
             end
         end
     end

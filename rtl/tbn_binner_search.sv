@@ -115,55 +115,54 @@ module tbn_binner_search (
         end
     end
 
-    // Each edge keeps the value at the square's first tile, split into its
-    // x part (with the origin value) and its y part, the same less one
-    // tile's step where the edge rises, the width of a quadrant, and the
-    // value at the box's last column and row. A quadrant's last tile is then
-    // one width past the first's value less a step.
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] near_x_value;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] near_y_value;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] width_x;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] width_y;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] back_x_value;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] back_y_value;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] last_x_value;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] last_y_value;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] box_x;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] box_y;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] second_x;
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] second_y;
-    logic [EDGES-1:0][3:0]             edge_inside;
-    logic [3:0]                        touched;
-    logic [1:0]                        choice;
+    // Each edge keeps, for each axis, a base value, the values at the most
+    // inside corners of the two quadrants of that axis, the quadrant width
+    // and one and a half widths, and the value at the box's last column or
+    // row. The x values hold the origin value and the y values are offsets
+    // from it. Where the edge rises along the axis, the base is the
+    // square's first tile less one step, and a quadrant's corner is its last
+    // tile. Otherwise the base is the first tile and a corner is a
+    // quadrant's first tile. The next level's corners are the present ones,
+    // or the base plus a half or one and a half widths, so a level needs one
+    // carry chain on its test path.
+    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] base;
+    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] corner_near;
+    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] corner_far;
+    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] width;
+    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] width_and_half;
+    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] box_value;
+    logic [EDGES-1:0][1:0]                  rising;
+    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] unit;
+    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] near_value;
+    logic [EDGES-1:0][3:0]                  edge_inside;
+    logic [3:0]                             touched;
+    logic [1:0]                             choice;
+    logic [1:0][1:0]                        clip;
 
-    // A quadrant is tested at its most inside corner: its last tile column
-    // where the edge rises with x, and the box's last column when the
-    // quadrant reaches past it.
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_x [2];
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_y [2];
-    logic [EDGES-1:0][VALUE_WIDTH-1:0] corner_value [4];
+    assign clip[0] = clip_x;
+    assign clip[1] = clip_y;
 
     for (genvar e = 0; e < EDGES; e++) begin : g_corner
-        logic rising_x;
-        logic rising_y;
+        logic [1:0][VALUE_WIDTH-1:0] corner [2];
 
-        assign rising_x = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
-        assign rising_y = !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
+        assign unit[e][0] = {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]};
+        assign unit[e][1] = {{(VALUE_WIDTH - STEP_WIDTH){step_y[e][STEP_WIDTH-1]}}, step_y[e]};
+        assign rising[e][0] = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
+        assign rising[e][1] = !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
 
-        assign second_x[e] = near_x_value[e] + width_x[e];
-        assign second_y[e] = near_y_value[e] + width_y[e];
-
-        assign last_x_value[e] = back_x_value[e] + width_x[e];
-        assign last_y_value[e] = back_y_value[e] + width_y[e];
-
-        assign corner_x[0][e] = !rising_x ? near_x_value[e] : (clip_x[0] ? box_x[e] : last_x_value[e]);
-        assign corner_x[1][e] = !rising_x ? second_x[e] : (clip_x[1] ? box_x[e] : back_x_value[e] + (width_x[e] << 1));
-        assign corner_y[0][e] = !rising_y ? near_y_value[e] : (clip_y[0] ? box_y[e] : last_y_value[e]);
-        assign corner_y[1][e] = !rising_y ? second_y[e] : (clip_y[1] ? box_y[e] : back_y_value[e] + (width_y[e] << 1));
+        // A quadrant that reaches past the box is tested at the box's last
+        // column or row where the edge rises.
+        for (genvar a = 0; a < 2; a++) begin : g_axis
+            assign corner[0][a] = rising[e][a] && clip[a][0] ? box_value[e][a] : corner_near[e][a];
+            assign corner[1][a] = rising[e][a] && clip[a][1] ? box_value[e][a] : corner_far[e][a];
+            assign near_value[e][a] = rising[e][a] ? base[e][a] + unit[e][a] : base[e][a];
+        end
 
         for (genvar q = 0; q < 4; q++) begin : g_quadrant
-            assign corner_value[q][e] = corner_x[q % 2][e] + corner_y[q / 2][e];
-            assign edge_inside[e][q] = !corner_value[q][e][VALUE_WIDTH-1];
+            logic [VALUE_WIDTH-1:0] corner_value;
+
+            assign corner_value = corner[q % 2][0] + corner[q / 2][1];
+            assign edge_inside[e][q] = !corner_value[VALUE_WIDTH-1];
         end
     end
 
@@ -217,43 +216,61 @@ module tbn_binner_search (
     end
 
     // A quadrant of the first level is 2^(levels - 1) quads wide, so
-    // 2^levels tiles. The widths are the step times a power of two, so the
-    // right shifts are exact.
+    // 2^levels tiles. The widths are the step times a power of two, or
+    // three times one, so the right shifts are exact.
     for (genvar e = 0; e < EDGES; e++) begin : g_edge
-        logic [VALUE_WIDTH-1:0] unit_x;
-        logic [VALUE_WIDTH-1:0] unit_y;
-        logic [VALUE_WIDTH-1:0] first_width_x;
-        logic [VALUE_WIDTH-1:0] first_width_y;
+        for (genvar a = 0; a < 2; a++) begin : g_axis
+            logic [VALUE_WIDTH-1:0] first_width;
+            logic [VALUE_WIDTH-1:0] origin;
+            logic [VALUE_WIDTH-1:0] first_base;
+            logic [VALUE_WIDTH-1:0] half_width;
+            logic [VALUE_WIDTH-1:0] first_half;
+            logic [VALUE_WIDTH-1:0] half_step;
+            logic [VALUE_WIDTH-1:0] width_and_half_step;
+            logic                   chosen;
+            logic [VALUE_WIDTH-1:0] box_offset;
 
-        assign unit_x = {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]};
-        assign unit_y = {{(VALUE_WIDTH - STEP_WIDTH){step_y[e][STEP_WIDTH-1]}}, step_y[e]};
-        assign first_width_x = unit_x << top_level;
-        assign first_width_y = unit_y << top_level;
+            assign first_width = unit[e][a] << top_level;
+            assign origin = a == 0 ? box_value[e][0] : '0;
+            assign first_base = rising[e][a] ? origin - unit[e][a] : origin;
+            // Shift apart from the sums, so the shifts stay arithmetic.
+            assign half_width = $signed(width[e][a]) >>> 1;
+            assign first_half = $signed(first_width) >>> 1;
+            assign half_step = base[e][a] + half_width;
+            assign width_and_half_step = base[e][a] + width_and_half[e][a];
+            assign chosen = choice[a];
 
-        always_ff @(posedge search_clk) begin
-            if (start) begin
-                near_x_value[e] <= value_origin[e];
-                box_x[e] <= far_x[e];
-                box_y[e] <= far_y[e];
-            end else if (prepare) begin
-                near_y_value[e] <= '0;
-                back_x_value[e] <= near_x_value[e] - unit_x;
-                back_y_value[e] <= -unit_y;
-                width_x[e] <= first_width_x;
-                width_y[e] <= first_width_y;
-                box_x[e] <= near_x_value[e] + box_x[e];
-            end else begin
-                near_x_value[e] <= choice[0] ? second_x[e] : near_x_value[e];
-                near_y_value[e] <= choice[1] ? second_y[e] : near_y_value[e];
-                back_x_value[e] <= choice[0] ? last_x_value[e] : back_x_value[e];
-                back_y_value[e] <= choice[1] ? last_y_value[e] : back_y_value[e];
-                width_x[e] <= $signed(width_x[e]) >>> 1;
-                width_y[e] <= $signed(width_y[e]) >>> 1;
+            // The x origin value waits in the box register until the box's
+            // offset is added to it.
+            always_ff @(posedge search_clk) begin
+                if (start) begin
+                    box_value[e][a] <= a == 0 ? value_origin[e] : '0;
+                    box_offset <= a == 0 ? far_x[e] : far_y[e];
+                end else if (prepare) begin
+                    base[e][a] <= first_base;
+                    corner_near[e][a] <= rising[e][a] ? first_base + first_width : first_base;
+                    corner_far[e][a] <= first_base + (rising[e][a] ? first_width << 1 : first_width);
+                    width[e][a] <= first_width;
+                    width_and_half[e][a] <= first_width + first_half;
+                    box_value[e][a] <= origin + box_offset;
+                end else begin
+                    if (rising[e][a]) begin
+                        base[e][a] <= chosen ? corner_near[e][a] : base[e][a];
+                        corner_near[e][a] <= chosen ? width_and_half_step : half_step;
+                        corner_far[e][a] <= chosen ? corner_far[e][a] : corner_near[e][a];
+                    end else begin
+                        base[e][a] <= chosen ? corner_far[e][a] : base[e][a];
+                        corner_near[e][a] <= chosen ? corner_far[e][a] : corner_near[e][a];
+                        corner_far[e][a] <= chosen ? width_and_half_step : half_step;
+                    end
+                    width[e][a] <= $signed(width[e][a]) >>> 1;
+                    width_and_half[e][a] <= $signed(width_and_half[e][a]) >>> 1;
+                end
             end
         end
 
         // the start quad's value, at its upper left tile
-        assign value_start[e] = near_x_value[e] + near_y_value[e];
+        assign value_start[e] = near_value[e][0] + near_value[e][1];
     end
 
     assign start_qx = origin_x;
@@ -265,16 +282,14 @@ module tbn_binner_search (
     logic             upper_in_box;
 
     for (genvar e = 0; e < EDGES; e++) begin : g_upper
-        logic                     rising_x;
         logic [VALUE_WIDTH-1:0]   upper_x;
         logic [VALUE_WIDTH-1:0]   upper_step;
         logic [2*VALUE_WIDTH-1:0] upper_row;
         logic [VALUE_WIDTH-1:0]   upper_value;
 
-        assign rising_x = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
-        assign upper_x = rising_x && origin_x == last_qx ? box_x[e] : near_x_value[e];
-        assign upper_step = rising_x && origin_x != last_qx ? {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]} : '0;
-        assign upper_row = carry_save(upper_x, upper_step, near_y_value[e]);
+        assign upper_x = rising[e][0] && origin_x == last_qx ? box_value[e][0] : near_value[e][0];
+        assign upper_step = rising[e][0] && origin_x != last_qx ? unit[e][0] : '0;
+        assign upper_row = carry_save(upper_x, upper_step, near_value[e][1]);
         assign upper_value = upper_row[2*VALUE_WIDTH-1:VALUE_WIDTH] + upper_row[VALUE_WIDTH-1:0];
         assign upper_inside[e] = !upper_value[VALUE_WIDTH-1];
     end

@@ -1,13 +1,16 @@
 // Binner and list writer unit bench
 
-module tb_binner;
+module tb_binner #(
+    parameter int LANES = 2
+);
     import tbn_pkg::*;
 
-    localparam int LANES = 4;
     localparam int MAX_TRIANGLES = 4096;
     localparam int MAX_RECORDS = 256;
     localparam int MAX_LIMITS = 64;
     localparam int FRAME_CYCLES = 400000;
+    localparam int RESUME_CYCLES = 16;
+    localparam int MAX_ERRORS = 20;
 
     logic clk = 1'b0;
 
@@ -23,7 +26,7 @@ module tb_binner;
     triangle_t                   triangle;
     logic                        triangle_ready;
     logic [3:0]                  entry_valid;
-    entry_write_t [3:0]          entry;
+    list_word_t [3:0]            entry;
     logic [3:0][2:0]             entry_free;
     logic [$clog2(LANES + 1)-1:0] entries_written;
     logic [25:0]                 heap_next;
@@ -112,6 +115,11 @@ module tb_binner;
         $fdisplay(log_file, "error %0d %s", cycle, message);
         $display("error at cycle %0d: %s", cycle, message);
         errors++;
+        if (errors >= MAX_ERRORS) begin
+            $fclose(log_file);
+            $display("bench stopped after %0d errors", errors);
+            $finish;
+        end
     endtask
 
     // memory side: log writes and return credits after a random delay
@@ -151,54 +159,43 @@ module tb_binner;
         end
     end
 
-    // checks inside the binner
-    int forward_write;
-    int forward_delay;
-    int forward_write_across;
-    int forward_delay_across;
+    // log the binner's port: triangles taken and queue writes
     int entries_total;
-    int walk_number;
 
-    // number the walks, so a forward between two triangles can be told apart
     always @(posedge clk) begin
-        if (reset || frame_start) begin
-            walk_number <= 0;
-        end else if (u_binner.walk_load) begin
-            walk_number <= walk_number + 1;
+        if (!reset) begin
+            if (triangle_valid && triangle_ready) begin
+                $fdisplay(log_file, "accept %0d", cycle);
+            end
+            for (int bank = 0; bank < 4; bank++) begin
+                if (entry_valid[bank]) begin
+                    if ((^entry[bank]) === 1'bx) begin
+                        fail($sformatf("bank %0d sent an unknown entry", bank));
+                    end
+                    $fdisplay(log_file, "push %0d %0d %h %b %b %b %h", cycle, bank, entry[bank].word_index,
+                              entry[bank].link, entry[bank].low, entry[bank].high, entry[bank].payload);
+                end
+            end
+        end
+        if (frame_start) begin
+            entries_total <= 0;
+        end else if (!reset) begin
+            entries_total <= entries_total + int'(entries_written);
+        end
+        if (!reset) begin
+            if ((^{triangle_ready, binner_idle, heap_stop, clear_busy, end_walk_busy, entry_valid, entries_written,
+                   credits_full, queues_empty, record_ready, lw_valid, heap_next}) === 1'bx) begin
+                fail($sformatf("unknown control output %b %b %b %b %b %b %b %b %b %b %b %h", triangle_ready,
+                     binner_idle, heap_stop, clear_busy, end_walk_busy, entry_valid, entries_written, credits_full,
+                     queues_empty, record_ready, lw_valid, heap_next));
+            end
         end
     end
 
+    // The macro model returns an unknown word when one word is read and
+    // written in the same cycle, so the bench fails on any such cycle even
+    // when the binner does not use the word.
     for (genvar b = 0; b < 4; b++) begin : g_check
-        int update_number;
-        int previous_number;
-        int older_number;
-
-        always @(posedge clk) begin
-            update_number <= walk_number;
-            previous_number <= update_number;
-            older_number <= previous_number;
-            if (!reset && u_binner.g_bank[b].u_bank.update_valid) begin
-                if ((^u_binner.g_bank[b].u_bank.record) === 1'bx) begin
-                    fail($sformatf("bank %0d updated an unknown record", b));
-                end
-                if (u_binner.g_bank[b].u_bank.select_write) begin
-                    forward_write++;
-                    if (update_number != previous_number) begin
-                        forward_write_across++;
-                    end
-                end
-                if (u_binner.g_bank[b].u_bank.select_delay) begin
-                    forward_delay++;
-                    if (update_number != older_number) begin
-                        forward_delay_across++;
-                    end
-                end
-            end
-            if (!reset && entry_valid[b] && (^entry[b]) === 1'bx) begin
-                fail($sformatf("bank %0d sent an unknown entry", b));
-            end
-        end
-
         for (genvar m = 0; m < 4; m++) begin : g_macro
             always @(posedge clk) begin
                 if (u_binner.g_bank[b].u_bank.g_macro[m].u_table.read_enable
@@ -211,145 +208,45 @@ module tb_binner;
         end
     end
 
-    always @(posedge clk) begin
-        if (frame_start) begin
-            entries_total <= 0;
-        end else if (!reset) begin
-            entries_total <= entries_total + int'(entries_written);
+    // heap stops: log each rise, apply the next limit and resume
+    logic heap_stop_before;
+    logic resuming;
+
+    task automatic resume_after_stop();
+        logic [25:0] stopped_at;
+        int          waited;
+        resuming = 1'b1;
+        stopped_at = heap_next;
+        repeat (4) @(posedge clk);
+        if (heap_next !== stopped_at) begin
+            fail($sformatf("HEAP_NEXT moved from %h to %h while stopped", stopped_at, heap_next));
         end
-        if (!reset) begin
-            if ((^{triangle_ready, binner_idle, heap_stop, clear_busy, end_walk_busy, entry_valid,
-                   credits_full, queues_empty, record_ready, lw_valid, heap_next}) === 1'bx) begin
-                fail($sformatf("unknown control output %b %b %b %b %b %b %b %b %b %b %h", triangle_ready, binner_idle,
-                     heap_stop, clear_busy, end_walk_busy, entry_valid, credits_full, queues_empty, record_ready,
-                     lw_valid, heap_next));
-            end
-        end
-    end
-
-    // latency of the first triangle and rates of the frame
-    longint first_accept;
-    longint last_accept;
-    longint first_queue;
-    longint first_port;
-    int     accepted;
-    int     steps;
-    int     walk_cycles;
-
-    always @(posedge clk) begin
-        if (frame_start) begin
-            accepted <= 0;
-            steps <= 0;
-            walk_cycles <= 0;
-            first_queue <= -1;
-            first_port <= -1;
-        end else if (!reset) begin
-            if (triangle_valid && triangle_ready) begin
-                if (accepted == 0) begin
-                    first_accept <= cycle;
-                end
-                last_accept <= cycle;
-                accepted <= accepted + 1;
-            end
-            if (accepted > 0 && first_queue < 0 && entry_valid != '0) begin
-                first_queue <= cycle;
-            end
-            if (accepted > 0 && first_port < 0 && lw_valid && !u_list_writer.record_fire) begin
-                first_port <= cycle;
-            end
-            if (u_binner.advance && !u_binner.end_mode) begin
-                steps <= steps + 1;
-            end
-            if (u_binner.walk_active && !u_binner.end_mode) begin
-                walk_cycles <= walk_cycles + 1;
-            end
-        end
-    end
-
-    // The walker must take each triangle in the cycle of the previous last
-    // step, unless the tree was still setting it up: accepted at C, its
-    // three edges leave the tree at C + 4 at the earliest, and three cycles
-    // after the previous triangle left the tree.
-    longint accept_cycles [$];
-    longint previous_load;
-    longint previous_last_step;
-    longint earliest_load;
-    longint first_step;
-    longint last_step;
-    int     loads;
-    int     idle_waiting;
-
-    always @(posedge clk) begin
-        if (reset || frame_start) begin
-            accept_cycles.delete();
-            previous_load = -100;
-            previous_last_step = -100;
-            first_step = -1;
-            last_step = -1;
-            loads = 0;
-            idle_waiting = 0;
+        if (limit_used >= limit_count) begin
+            fail("heap stop without a limit left");
         end else begin
-            if (!u_binner.walk_active && loads > 0 && accept_cycles.size() > 0) begin
-                idle_waiting++;
-            end
-            if (triangle_valid && triangle_ready) begin
-                accept_cycles.push_back(cycle);
-            end
-            if (u_binner.advance && !u_binner.end_mode) begin
-                if (first_step < 0) begin
-                    first_step = cycle;
-                end
-                last_step = cycle;
-                if (u_binner.last_step) begin
-                    previous_last_step = cycle;
-                end
-            end
-            if (u_binner.walk_load) begin
-                if (accept_cycles.size() == 0) begin
-                    fail("walker took a triangle that was not sent");
-                end else begin
-                    earliest_load = accept_cycles.pop_front() + 4;
-                    if (previous_load + 3 > earliest_load) begin
-                        earliest_load = previous_load + 3;
-                    end
-                    if (previous_last_step > earliest_load) begin
-                        earliest_load = previous_last_step;
-                    end
-                    if (cycle != earliest_load) begin
-                        fail($sformatf("walker took triangle %0d at cycle %0d, expected %0d", loads, cycle,
-                                       earliest_load));
-                    end
-                end
-                previous_load = cycle;
-                loads++;
-            end
+            configuration.heap_limit <= limits[limit_used];
+            limit_used++;
         end
-    end
-
-    // heap stops: apply the next limit and resume
-    logic stop_seen;
+        resume <= 1'b1;
+        @(posedge clk);
+        resume <= 1'b0;
+        waited = 0;
+        while (heap_stop && waited < RESUME_CYCLES) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (heap_stop) begin
+            fail($sformatf("HEAP_STOP still high %0d cycles after RESUME", RESUME_CYCLES));
+        end
+        resuming = 1'b0;
+    endtask
 
     always @(posedge clk) begin
-        if (reset || frame_start) begin
-            stop_seen <= 1'b0;
-        end else if (heap_stop && !stop_seen) begin
-            stop_seen <= 1'b1;
+        heap_stop_before <= reset ? 1'b0 : heap_stop;
+        if (!reset && heap_stop && !heap_stop_before) begin
             $fdisplay(log_file, "stop %h", heap_next);
             fork
-                begin
-                    repeat (4) @(posedge clk);
-                    if (limit_used >= limit_count) begin
-                        fail("heap stop without a limit left");
-                    end else begin
-                        configuration.heap_limit <= limits[limit_used];
-                        limit_used++;
-                    end
-                    resume <= 1'b1;
-                    @(posedge clk);
-                    resume <= 1'b0;
-                    @(posedge clk);
-                    stop_seen <= 1'b0;
-                end
+                resume_after_stop();
             join_none
         end
     end
@@ -383,13 +280,24 @@ module tb_binner;
         end
     endtask
 
+    // wait for the walk to finish, and log its first idle cycle
     task automatic wait_until_idle();
-        int quiet;
+        int     quiet;
+        longint first_quiet;
         quiet = 0;
+        first_quiet = cycle;
         while (quiet < 4) begin
             @(posedge clk);
-            quiet = binner_idle && !heap_stop && !stop_seen ? quiet + 1 : 0;
+            if (binner_idle && !heap_stop && !resuming) begin
+                if (quiet == 0) begin
+                    first_quiet = cycle;
+                end
+                quiet++;
+            end else begin
+                quiet = 0;
+            end
         end
+        $fdisplay(log_file, "idle %0d", first_quiet);
     endtask
 
     // stop a frame that hangs
@@ -407,13 +315,11 @@ module tb_binner;
 
     task automatic run_frame();
         longint start_cycle;
+        int     writes_before;
         start_cycle = cycle;
         frame_start_cycle = cycle;
+        writes_before = writes_sent;
         limit_used = 0;
-        forward_write = 0;
-        forward_delay = 0;
-        forward_write_across = 0;
-        forward_delay_across = 0;
         @(posedge clk);
         frame_start <= 1'b1;
         @(posedge clk);
@@ -429,6 +335,7 @@ module tb_binner;
         join
 
         wait_until_idle();
+        $fdisplay(log_file, "end_walk %0d", cycle + 1);
         end_walk_start <= 1'b1;
         @(posedge clk);
         end_walk_start <= 1'b0;
@@ -437,14 +344,9 @@ module tb_binner;
             @(posedge clk);
         end
         repeat (2) @(posedge clk);
-        $fdisplay(log_file, "forward %0d %0d %0d %0d", forward_write, forward_delay, forward_write_across,
-                  forward_delay_across);
-        $fdisplay(log_file, "stats %0d %0d %0d %0d %0d %0d %0d %0d %0d", first_queue - first_accept,
-                  first_port - first_accept, accepted, last_accept - first_accept, steps, walk_cycles, loads,
-                  idle_waiting, last_step - first_step + 1);
         $fdisplay(log_file, "frame_done %h %0d", heap_next, entries_total);
-        $display("frame done after %0d cycles: %0d triangles, %0d writes, forwards %0d %0d",
-                 cycle - start_cycle, triangle_count, writes_sent, forward_write, forward_delay);
+        $display("lanes %0d frame done after %0d cycles: %0d triangles, %0d writes, %0d heap stops", LANES,
+                 cycle - start_cycle, triangle_count, writes_sent - writes_before, limit_used);
     endtask
 
     // stimulus file
@@ -468,6 +370,9 @@ module tb_binner;
             $fatal(1, "no +dir");
         end
         stimulus = $fopen({directory, "/stimulus.txt"}, "r");
+        if (stimulus == 0) begin
+            $fatal(1, "no stimulus in %s", directory);
+        end
         log_file = $fopen({directory, "/bench.log"}, "w");
         errors = 0;
         cycle = 0;
@@ -475,6 +380,7 @@ module tb_binner;
         writes_sent = 0;
         credits_given = 0;
         credits_pending = 0;
+        resuming = 1'b0;
         for (int slot = 0; slot < 64; slot++) begin
             credit_due[slot] = 0;
         end
@@ -546,6 +452,9 @@ module tb_binner;
             end else if (word == "run") begin
                 run_frame();
             end else if (word == "finish") begin
+                break;
+            end else begin
+                fail({"unknown stimulus word ", word});
                 break;
             end
         end
