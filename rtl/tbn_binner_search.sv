@@ -45,8 +45,8 @@ module tbn_binner_search (
         return {sum, carry};
     endfunction
 
-    // Take the triangle in one cycle, form the widths and the box values
-    // in the next, then run one level a cycle.
+    // Take the triangle in one cycle, form the widths, corners and box
+    // values in the next, then run one level a cycle.
     logic [2:0] level;
     logic [2:0] top_level;
     logic       prepare;
@@ -77,78 +77,96 @@ module tbn_binner_search (
         end
     end
 
-    // keep the box's last quad, as offsets from its first, and whether its
-    // first row is odd
-    logic [4:0] last_qx;
-    logic [4:0] last_qy;
-    logic       first_row_odd;
+    logic search_clk;
 
-    always_ff @(posedge clk) begin
-        if (prepare) begin
-            last_qx <= box_last_qx;
-            last_qy <= box_last_qy;
-            first_row_odd <= box_row_odd;
+    tbn_clock_gate u_search_gate (
+        .clk         (clk),
+        .enable      (start || prepare || searching),
+        .test_enable (scan_en),
+        .gated_clk   (search_clk)
+    );
+
+    // test the four quadrants of each edge
+    logic [EDGES-1:0][3:0] edge_inside;
+    logic [3:0]            touched;
+    logic [1:0]            choice;
+
+    // Each axis keeps the square's first quad as an offset from the box's
+    // first quad, the half width in quads, the box's last quad, and, for the
+    // present level, which quadrants start inside the box and which reach
+    // past its last quad. The next level's flags are formed with the choice,
+    // so the tests read them from registers.
+    logic [1:0][4:0]      origin;
+    logic [1:0][4:0]      last_quad;
+    logic [4:0]           half;
+    logic [1:0][1:0]      exists;
+    logic [1:0][1:0]      clip;
+    logic                 first_row_odd;
+    logic [1:0][1:0][5:0] next_near;
+    logic [1:0][4:0]      next_origin;
+    logic [4:0]           next_half;
+
+    assign next_half = half >> 1;
+
+    for (genvar a = 0; a < 2; a++) begin : g_square
+        assign next_origin[a] = choice[a] ? origin[a] + half : origin[a];
+        for (genvar i = 0; i < 2; i++) begin : g_child
+            assign next_near[a][i] = {1'b0, next_origin[a]} + (i == 1 ? {1'b0, next_half} : 6'd0);
+        end
+
+        always_ff @(posedge search_clk) begin
+            if (start) begin
+                origin[a] <= 5'd0;
+            end else if (prepare) begin
+                last_quad[a] <= a == 0 ? box_last_qx : box_last_qy;
+                for (int i = 0; i < 2; i++) begin
+                    exists[a][i] <= (i == 1 ? 6'd1 << (top_level - 3'd1) : 6'd0) <= {1'b0, a == 0 ? box_last_qx : box_last_qy};
+                    clip[a][i] <= 6'(i + 1) << (top_level - 3'd1) > {1'b0, a == 0 ? box_last_qx : box_last_qy};
+                end
+            end else if (searching) begin
+                origin[a] <= next_origin[a];
+                for (int i = 0; i < 2; i++) begin
+                    exists[a][i] <= next_near[a][i] <= {1'b0, last_quad[a]};
+                    clip[a][i] <= next_near[a][i] + {1'b0, next_half} > {1'b0, last_quad[a]};
+                end
+            end
         end
     end
 
-    // find the quadrants inside the box
-    logic [4:0] half;
-    logic [4:0] origin_x;
-    logic [4:0] origin_y;
-    logic [5:0] near_x [2];
-    logic [5:0] near_y [2];
-    logic [1:0] exists_x;
-    logic [1:0] exists_y;
-    logic [1:0] clip_x;
-    logic [1:0] clip_y;
-
-    assign half = 5'd1 << (level - 3'd1);
-
-    always_comb begin
-        for (int i = 0; i < 2; i++) begin
-            near_x[i] = {1'b0, origin_x} + (i == 1 ? {1'b0, half} : 6'd0);
-            near_y[i] = {1'b0, origin_y} + (i == 1 ? {1'b0, half} : 6'd0);
-            exists_x[i] = near_x[i] <= {1'b0, last_qx};
-            exists_y[i] = near_y[i] <= {1'b0, last_qy};
-            clip_x[i] = near_x[i] + {1'b0, half} > {1'b0, last_qx};
-            clip_y[i] = near_y[i] + {1'b0, half} > {1'b0, last_qy};
+    always_ff @(posedge search_clk) begin
+        if (start) begin
+            top_level <= levels;
+        end else if (prepare) begin
+            half <= 5'd1 << (top_level - 3'd1);
+            first_row_odd <= box_row_odd;
+        end else if (searching) begin
+            half <= next_half;
         end
     end
 
     // Each edge keeps, for each axis, a base value, the values at the most
-    // inside corners of the two quadrants of that axis, the quadrant width
-    // and one and a half widths, and the value at the box's last column or
-    // row. The x values hold the origin value and the y values are offsets
-    // from it. Where the edge rises along the axis, the base is the
-    // square's first tile less one step, and a quadrant's corner is its last
-    // tile. Otherwise the base is the first tile and a corner is a
-    // quadrant's first tile. The next level's corners are the present ones,
-    // or the base plus a half or one and a half widths, so a level needs one
-    // carry chain on its test path.
+    // inside corners of the two quadrants of that axis, and the quadrant
+    // width, with the value at the box's last column or row. The x values
+    // hold the origin value and the y values are offsets from it. Where the
+    // edge rises along the axis, the base is the square's first tile less
+    // one step, and a quadrant's corner is its last tile. Otherwise the base
+    // is the first tile and a corner is a quadrant's first tile. The next
+    // level's corners are the present ones, or the base plus a half or one
+    // and a half widths, so a level's test path holds one carry chain.
     logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] base;
     logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] corner_near;
     logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] corner_far;
     logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] width;
-    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] width_and_half;
     logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] box_value;
     logic [EDGES-1:0][1:0]                  rising;
     logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] unit;
     logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] near_value;
-    logic [EDGES-1:0][3:0]                  edge_inside;
-    logic [3:0]                             touched;
-    logic [1:0]                             choice;
-    logic [1:0][1:0]                        clip;
-
-    assign clip[0] = clip_x;
-    assign clip[1] = clip_y;
 
     for (genvar e = 0; e < EDGES; e++) begin : g_corner
         logic [1:0][VALUE_WIDTH-1:0] corner [2];
 
         assign unit[e][0] = {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]};
         assign unit[e][1] = {{(VALUE_WIDTH - STEP_WIDTH){step_y[e][STEP_WIDTH-1]}}, step_y[e]};
-        assign rising[e][0] = !step_x[e][STEP_WIDTH-1] && step_x[e] != '0;
-        assign rising[e][1] = !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
 
         // A quadrant that reaches past the box is tested at the box's last
         // column or row where the edge rises.
@@ -168,7 +186,7 @@ module tbn_binner_search (
 
     always_comb begin
         for (int q = 0; q < 4; q++) begin
-            touched[q] = exists_x[q % 2] && exists_y[q / 2] && edge_inside[0][q] && edge_inside[1][q] && edge_inside[2][q];
+            touched[q] = exists[0][q % 2] && exists[1][q / 2] && edge_inside[0][q] && edge_inside[1][q] && edge_inside[2][q];
         end
     end
 
@@ -185,27 +203,6 @@ module tbn_binner_search (
         end
     end
 
-    // load the square and step into the chosen quadrant
-    logic search_clk;
-
-    tbn_clock_gate u_search_gate (
-        .clk         (clk),
-        .enable      (start || prepare || searching),
-        .test_enable (scan_en),
-        .gated_clk   (search_clk)
-    );
-
-    always_ff @(posedge search_clk) begin
-        if (start) begin
-            origin_x <= 5'd0;
-            origin_y <= 5'd0;
-            top_level <= levels;
-        end else if (searching) begin
-            origin_x <= near_x[choice[0]][4:0];
-            origin_y <= near_y[choice[1]][4:0];
-        end
-    end
-
     // A triangle that touches no quadrant of the whole square touches no tile.
     always_ff @(posedge search_clk) begin
         if (start) begin
@@ -216,28 +213,30 @@ module tbn_binner_search (
     end
 
     // A quadrant of the first level is 2^(levels - 1) quads wide, so
-    // 2^levels tiles. The widths are the step times a power of two, or
-    // three times one, so the right shifts are exact.
+    // 2^levels tiles. The widths are the step times a power of two, so the
+    // right shifts are exact.
     for (genvar e = 0; e < EDGES; e++) begin : g_edge
         for (genvar a = 0; a < 2; a++) begin : g_axis
             logic [VALUE_WIDTH-1:0] first_width;
-            logic [VALUE_WIDTH-1:0] origin;
+            logic [VALUE_WIDTH-1:0] origin_value;
             logic [VALUE_WIDTH-1:0] first_base;
             logic [VALUE_WIDTH-1:0] half_width;
-            logic [VALUE_WIDTH-1:0] first_half;
             logic [VALUE_WIDTH-1:0] half_step;
             logic [VALUE_WIDTH-1:0] width_and_half_step;
-            logic                   chosen;
             logic [VALUE_WIDTH-1:0] box_offset;
+            logic                   step_rising;
+            logic                   chosen;
 
+            assign step_rising = a == 0 ? !step_x[e][STEP_WIDTH-1] && step_x[e] != '0
+                : !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
             assign first_width = unit[e][a] << top_level;
-            assign origin = a == 0 ? box_value[e][0] : '0;
-            assign first_base = rising[e][a] ? origin - unit[e][a] : origin;
-            // Shift apart from the sums, so the shifts stay arithmetic.
+            assign origin_value = a == 0 ? box_value[e][0] : '0;
+            assign first_base = step_rising ? origin_value - unit[e][a] : origin_value;
+
+            // Shift apart from the sums, so the shift stays arithmetic.
             assign half_width = $signed(width[e][a]) >>> 1;
-            assign first_half = $signed(first_width) >>> 1;
             assign half_step = base[e][a] + half_width;
-            assign width_and_half_step = base[e][a] + width_and_half[e][a];
+            assign width_and_half_step = half_step + width[e][a];
             assign chosen = choice[a];
 
             // The x origin value waits in the box register until the box's
@@ -247,12 +246,12 @@ module tbn_binner_search (
                     box_value[e][a] <= a == 0 ? value_origin[e] : '0;
                     box_offset <= a == 0 ? far_x[e] : far_y[e];
                 end else if (prepare) begin
+                    rising[e][a] <= step_rising;
                     base[e][a] <= first_base;
-                    corner_near[e][a] <= rising[e][a] ? first_base + first_width : first_base;
-                    corner_far[e][a] <= first_base + (rising[e][a] ? first_width << 1 : first_width);
+                    corner_near[e][a] <= step_rising ? first_base + first_width : first_base;
+                    corner_far[e][a] <= first_base + (step_rising ? first_width << 1 : first_width);
                     width[e][a] <= first_width;
-                    width_and_half[e][a] <= first_width + first_half;
-                    box_value[e][a] <= origin + box_offset;
+                    box_value[e][a] <= origin_value + box_offset;
                 end else begin
                     if (rising[e][a]) begin
                         base[e][a] <= chosen ? corner_near[e][a] : base[e][a];
@@ -263,8 +262,7 @@ module tbn_binner_search (
                         corner_near[e][a] <= chosen ? corner_far[e][a] : corner_near[e][a];
                         corner_far[e][a] <= chosen ? width_and_half_step : half_step;
                     end
-                    width[e][a] <= $signed(width[e][a]) >>> 1;
-                    width_and_half[e][a] <= $signed(width_and_half[e][a]) >>> 1;
+                    width[e][a] <= half_width;
                 end
             end
         end
@@ -273,8 +271,8 @@ module tbn_binner_search (
         assign value_start[e] = near_value[e][0] + near_value[e][1];
     end
 
-    assign start_qx = origin_x;
-    assign start_qy = origin_y;
+    assign start_qx = origin[0];
+    assign start_qy = origin[1];
 
     // Test the upper pair of the start quad, so that two lanes can start at
     // its lower pair when the upper one holds no touched tile.
@@ -287,14 +285,14 @@ module tbn_binner_search (
         logic [2*VALUE_WIDTH-1:0] upper_row;
         logic [VALUE_WIDTH-1:0]   upper_value;
 
-        assign upper_x = rising[e][0] && origin_x == last_qx ? box_value[e][0] : near_value[e][0];
-        assign upper_step = rising[e][0] && origin_x != last_qx ? unit[e][0] : '0;
+        assign upper_x = rising[e][0] && origin[0] == last_quad[0] ? box_value[e][0] : near_value[e][0];
+        assign upper_step = rising[e][0] && origin[0] != last_quad[0] ? unit[e][0] : '0;
         assign upper_row = carry_save(upper_x, upper_step, near_value[e][1]);
         assign upper_value = upper_row[2*VALUE_WIDTH-1:VALUE_WIDTH] + upper_row[VALUE_WIDTH-1:0];
         assign upper_inside[e] = !upper_value[VALUE_WIDTH-1];
     end
 
-    assign upper_in_box = !(origin_y == 5'd0 && first_row_odd);
+    assign upper_in_box = !(origin[1] == 5'd0 && first_row_odd);
     assign upper_untouched = !upper_in_box || upper_inside != '1;
 
 endmodule

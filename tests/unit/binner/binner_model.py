@@ -960,12 +960,21 @@ def check_frame(number, frame, lanes, settings, events, result):
             if span > limit:
                 failures.append(f"frame {number}: walk took {span} cycles for {quads} quads, limit {limit:.0f}")
 
-    # front-end rate, three cycles a triangle unless its walk takes longer
+    # front-end rate, three cycles a triangle unless its walk or the next
+    # triangle's start search (L + 2 cycles for L levels, in the
+    # specification's rates) takes longer
     if settings.get("front_rate") and accepts and idle is not None:
         walks = {}
         for triangle_number, words in result.steps:
             walks[triangle_number] = walks.get(triangle_number, 0) + max(1, len(words))
-        bound = sum(max(3, walks.get(index, 0)) for index in range(len(frame.triangles)))
+        searches = [search_levels(triangle.setup) + 2
+                    if triangle.setup.searched and not triangle.setup.one_quad else 0
+                    for triangle in frame.triangles]
+        # A triangle's search starts when the triangle before it starts its
+        # walk, so each walk overlaps the next triangle's search.
+        count = len(frame.triangles)
+        bound = sum(max(3, walks.get(index, 0), searches[index + 1] if index + 1 < count else 0)
+                    for index in range(count)) + (searches[0] if count else 0)
         span = idle - accepts[0]
         notes.append(f"frame {number}: {span} cycles for {len(frame.triangles)} triangles, model {bound}")
         if span > RATE_FACTOR * bound + RATE_CYCLES:

@@ -4,7 +4,7 @@
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
 out=${BINNER_UNIT_OUT:-$repo/build/binner/unit}
-lane_counts=${BINNER_UNIT_LANES:-2 4}
+lane_counts=${BINNER_UNIT_LANES:-2 4 8}
 python=${PYTHON:-python3}
 mkdir -p "$out"
 
