@@ -842,7 +842,6 @@ module tbn_binner
     logic        update_clk;
     logic [1:0]  update_macro;
     logic [6:0]  update_word;
-    logic        update_half;
     logic        update_end;
     logic [17:0] update_first;
     logic [1:0]  update_stagger;
@@ -858,7 +857,6 @@ module tbn_binner
     always_ff @(posedge update_clk) begin
         update_macro <= issue_macro;
         update_word <= issue_word;
-        update_half <= issue_half;
         update_end <= end_mode;
         update_first <= issue_first;
         update_stagger <= {issue_qx[1] ^ issue_qy[0], issue_qx[0]};
@@ -958,7 +956,6 @@ module tbn_binner
     logic        write_clk;
     logic [1:0]  write_macro;
     logic [6:0]  write_word;
-    logic        write_half;
     logic        write_end;
     logic [31:0] write_entry;
 
@@ -972,7 +969,6 @@ module tbn_binner
     always_ff @(posedge write_clk) begin
         write_macro <= update_macro;
         write_word <= update_word;
-        write_half <= update_half;
         write_end <= update_end;
         write_entry <= update_entry;
     end
@@ -1014,7 +1010,6 @@ module tbn_binner
             .update_full          (update_full[b]),
             .write_macro          (write_macro),
             .write_word           (write_word),
-            .write_half           (write_half),
             .write_entry          (write_entry),
             .write_valid          (write_valid[b]),
             .entry_valid          (bank_entry_valid[b]),

@@ -35,7 +35,6 @@ module tbn_binner_bank
     // write, two cycles after issue
     input  logic [1:0]  write_macro,
     input  logic [6:0]  write_word,
-    input  logic        write_half,
     input  logic [31:0] write_entry,
     output logic        write_valid,
     output logic        entry_valid,
@@ -184,6 +183,7 @@ module tbn_binner_bank
     logic        write_full;
     logic        write_low;
     logic        write_high;
+    logic        write_half;
 
     tbn_clock_gate u_write_gate (
         .clk         (clk),
@@ -194,6 +194,7 @@ module tbn_binner_bank
 
     always_ff @(posedge write_clk) begin
         write_data_word <= next_word;
+        write_half <= update_half;
         write_index <= place[25:1];
         write_full <= update_full;
         write_low <= update_low || update_end;

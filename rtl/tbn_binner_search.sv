@@ -160,7 +160,6 @@ module tbn_binner_search (
     logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] box_value;
     logic [EDGES-1:0][1:0]                  rising;
     logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] unit;
-    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] near_value;
 
     for (genvar e = 0; e < EDGES; e++) begin : g_corner
         logic [1:0][VALUE_WIDTH-1:0] corner [2];
@@ -173,7 +172,6 @@ module tbn_binner_search (
         for (genvar a = 0; a < 2; a++) begin : g_axis
             assign corner[0][a] = rising[e][a] && clip[a][0] ? box_value[e][a] : corner_near[e][a];
             assign corner[1][a] = rising[e][a] && clip[a][1] ? box_value[e][a] : corner_far[e][a];
-            assign near_value[e][a] = rising[e][a] ? base[e][a] + unit[e][a] : base[e][a];
         end
 
         for (genvar q = 0; q < 4; q++) begin : g_quadrant
@@ -268,7 +266,16 @@ module tbn_binner_search (
         end
 
         // the start quad's value, at its upper left tile
-        assign value_start[e] = near_value[e][0] + near_value[e][1];
+        logic [VALUE_WIDTH-1:0]   start_step_x;
+        logic [VALUE_WIDTH-1:0]   start_step_y;
+        logic [2*VALUE_WIDTH-1:0] start_row;
+        logic [2*VALUE_WIDTH-1:0] start_rows;
+
+        assign start_step_x = rising[e][0] ? unit[e][0] : '0;
+        assign start_step_y = rising[e][1] ? unit[e][1] : '0;
+        assign start_row = carry_save(base[e][0], base[e][1], start_step_x);
+        assign start_rows = carry_save(start_row[2*VALUE_WIDTH-1:VALUE_WIDTH], start_row[VALUE_WIDTH-1:0], start_step_y);
+        assign value_start[e] = start_rows[2*VALUE_WIDTH-1:VALUE_WIDTH] + start_rows[VALUE_WIDTH-1:0];
     end
 
     assign start_qx = origin[0];
@@ -280,15 +287,23 @@ module tbn_binner_search (
     logic             upper_in_box;
 
     for (genvar e = 0; e < EDGES; e++) begin : g_upper
+        logic                     last_column;
         logic [VALUE_WIDTH-1:0]   upper_x;
-        logic [VALUE_WIDTH-1:0]   upper_step;
+        logic [VALUE_WIDTH-1:0]   upper_step_x;
+        logic [VALUE_WIDTH-1:0]   upper_step_y;
         logic [2*VALUE_WIDTH-1:0] upper_row;
+        logic [2*VALUE_WIDTH-1:0] upper_rows;
         logic [VALUE_WIDTH-1:0]   upper_value;
 
-        assign upper_x = rising[e][0] && origin[0] == last_quad[0] ? box_value[e][0] : near_value[e][0];
-        assign upper_step = rising[e][0] && origin[0] != last_quad[0] ? unit[e][0] : '0;
-        assign upper_row = carry_save(upper_x, upper_step, near_value[e][1]);
-        assign upper_value = upper_row[2*VALUE_WIDTH-1:VALUE_WIDTH] + upper_row[VALUE_WIDTH-1:0];
+        // The pair's x corner is its second tile where the edge rises, or
+        // the box's last column when the quad is the box's last.
+        assign last_column = origin[0] == last_quad[0];
+        assign upper_x = rising[e][0] && last_column ? box_value[e][0] : base[e][0];
+        assign upper_step_x = !rising[e][0] || last_column ? '0 : unit[e][0] << 1;
+        assign upper_step_y = rising[e][1] ? unit[e][1] : '0;
+        assign upper_row = carry_save(upper_x, base[e][1], upper_step_x);
+        assign upper_rows = carry_save(upper_row[2*VALUE_WIDTH-1:VALUE_WIDTH], upper_row[VALUE_WIDTH-1:0], upper_step_y);
+        assign upper_value = upper_rows[2*VALUE_WIDTH-1:VALUE_WIDTH] + upper_rows[VALUE_WIDTH-1:0];
         assign upper_inside[e] = !upper_value[VALUE_WIDTH-1];
     end
 

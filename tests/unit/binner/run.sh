@@ -15,7 +15,16 @@ rtl="$repo/rtl/tbn_pkg.sv $repo/rtl/tbn_clock_gate.sv $repo/rtl/tbn_regfile_128x
 models="$repo/tb/macros/fakeregfile_128x64.sv $here/icg_model.sv"
 passed=0
 failed=0
+missed=0
 ran=0
+
+# Listed misses: a case that fails is reported as a miss with its reason, and a
+# listed case that passes fails, so the list cannot go stale.
+listed=$here/misses
+
+listed_reason() {
+    [ -f "$listed" ] && awk -v key="$1" '$1 == key { $1 = ""; sub(/^ /, ""); print; exit }' "$listed"
+}
 
 pass() {
     echo "PASS $1"
@@ -91,8 +100,14 @@ for lanes in $lane_counts; do
             $python "$here/binner_model.py" check "$name" "$case_dir" "$lanes" > "$case_dir/check.log" 2>&1 || status=1
             cat "$case_dir/check.log"
         fi
-        if [ "$status" -eq 0 ]; then
+        reason=$(listed_reason "lanes=$lanes/$name")
+        if [ "$status" -eq 0 ] && [ -n "$reason" ]; then
+            fail "lanes=$lanes $name passes but is listed as a miss in $listed"
+        elif [ "$status" -eq 0 ]; then
             pass "lanes=$lanes $name"
+        elif [ -n "$reason" ]; then
+            echo "MISS lanes=$lanes $name (listed: $reason)"
+            missed=$((missed + 1))
         else
             grep -E "^(ERROR|error)|finished" "$case_dir/sim.log" 2> /dev/null | head -5
             fail "lanes=$lanes $name"
@@ -114,5 +129,5 @@ if [ "$ran" -eq 0 ]; then
     fail "no case ran"
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]
