@@ -8,9 +8,10 @@ EARLY_DB ?= $(BUILD)/scan_stitch.odb
 
 .PHONY: ci bench-signoff unit-tests model-tests cases early-signoff signoff own-checks negatives
 
-# Run the sign-off command's RTL checks and the goals
+# Run the sign-off command's RTL checks. The goals wait for the full sign-off, because the
+# die area among them is measured on the layout.
 bench-signoff:
-	$(SIGNOFF) run signoff/tbn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,goals,mutants,coverage --out build/signoff/tbn.bench
+	$(SIGNOFF) run signoff/tbn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/tbn.bench
 
 # Run the unit benches of the arithmetic and the units
 unit-tests:

@@ -320,7 +320,7 @@ The two tiles of a pair share one list, a chain of blocks of BLOCK_ENTRIES words
      - next entry index, bits 25:24
      - next entry index, bits 23:0
 
-A triangle appends one word to the list of each pair in which it covers a tile, so it takes 8 bytes of list memory for each such pair, and BLOCK_ENTRIES counts words. The word holds the triangle's entry in the half of each covered tile and a null entry in the other half. The words of a block fill its places in order up to place BLOCK_ENTRIES - 2. A heap block is filled from place 0. The first block of pair (px, ty) is filled from place s = (px XOR ty) mod 4, and its places below s are not written. The stagger makes pairs that receive words at the same rate take their new blocks in different triangles, so the link words spread out on the port. When a word lands on place BLOCK_ENTRIES - 2, a link word is also written in the last place, and it points to a block newly taken from the heap. Its low half links to the new block's first index and its high half to that index plus one, so each half gives the place of its own tile's next entry. Blocks are taken in the order of triangles, then walk steps, then pairs within the step (upper pair first), so the layout in memory depends only on the triangles, and the configuration.
+A triangle appends one word to the list of each pair in which it covers a tile, so it takes 8 bytes of list memory for each such pair, and BLOCK_ENTRIES counts words. The word holds the triangle's entry in the half of each covered tile and a null entry in the other half. The words of a block fill its places in order up to place BLOCK_ENTRIES - 2. A heap block is filled from place 0. The first block of pair (px, ty) is filled from place s = (px XOR ty) mod 4, and its places below s are not written. The stagger makes pairs that receive words at the same rate take their new blocks in different triangles, so the link words spread out on the port. When a word lands on place BLOCK_ENTRIES - 2, a link word is also written in the last place, and it points to a block newly taken from the heap. Its low half links to the new block's first index and its high half to that index plus one, so each half gives the place of its own tile's next entry. Blocks are taken in the order of triangles, then walk steps, then pairs within the step (upper pair first), so the layout in memory depends only on the triangles and the configuration. It is the same with two and four lanes, and eight lanes can take heap blocks in another order.
 
 FLUSH writes an end word, with end-of-list entries in both halves, at the next free place of every pair's list, at place s of its first block for a pair that got no word. An end word that lands on place BLOCK_ENTRIES - 2 is written without a link.
 
@@ -508,7 +508,7 @@ Shared resources
 Rates and latency
 -----------------
 
-Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk takes one step a cycle, so one quad in two cycles with 2 lanes and one quad a cycle with 4. The port sends one word a cycle while each credit comes back within LW_CREDITS cycles. A quad needs at most two list words, plus a link word for each pair whose block fills. A stream of triangles whose boxes fit one quad is therefore bound by the front end, also when each covers all four tiles of its quad. A start search of L levels takes L + 1 cycles, and the search overlaps the walk of the triangle before, so boxes up to 4 by 4 quads keep the front end's rate.
+Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk takes one step a cycle, so one quad in two cycles with 2 lanes and one quad a cycle with 4. The port sends one word a cycle while each credit comes back within LW_CREDITS cycles. A quad needs at most two list words, plus a link word for each pair whose block fills. A stream of triangles whose boxes fit one quad is therefore bound by the front end, also when each covers all four tiles of its quad. A start search of L levels takes L + 2 cycles and overlaps the walk of the triangle before, so off-grid triangles whose boxes fit 2 by 2 quads keep the front end's rate.
 
 Dense coverage of large triangles needs two list words a quad and a link word for each pair every BLOCK_ENTRIES - 1 words, so it is bound by the port at 2 + 2 / (BLOCK_ENTRIES - 1) cycles a quad with either lane count (2.29 at BLOCK_ENTRIES = 8, 2.03 at 64). A quad's four 32-bit entries need 128 bits against the port's 64 bits a cycle, so one cycle a quad on dense coverage is out of reach of the port at any lane count. The walk's rate of one step a cycle holds for boxes whose words the port can carry, such as thin slivers.
 

@@ -1,7 +1,7 @@
 Marjoram-TBN design plan
 ========================
 
-Marjoram-TBN is the tile binner of one geometry front end. It is built on ASAP7 with a seven-layer stack (M1 to M7), at 800 MHz at the SS corner (0.63 V, 100 C), with about 50,000 cells and 20 macros. It is laid out flat as one level named ``tbn`` with the top module ``tbn_top``. What is seen at its ports and in memory is specified in the interface document (Marjoram-TBN interface). This plan gives the structure behind it, the clocking, the floorplan, the power grid and the budgets.
+Marjoram-TBN is the tile binner of one geometry front end. It is built on ASAP7 with a seven-layer stack (M1 to M7), at 800 MHz at the SS corner (0.63 V, 100 C), with 20 macros and, at its closure synthesis, 149,388 cells against the requirements' estimate of about 50,000 (runs, cell count). It is laid out flat as one level named ``tbn`` with the top module ``tbn_top``. What is seen at its ports and in memory is specified in the interface document (Marjoram-TBN interface). This plan gives the structure behind it, the clocking, the floorplan, the power grid and the budgets.
 
 Clocks, resets and modes
 ------------------------
@@ -145,11 +145,11 @@ A triangle with no vertex in the grid would otherwise walk from its box's first 
    * - reorder bypass
      - 1
    * - binner: capture, edge setup on the shared tree, table read, update, queue write
-     - 7, one more when the first covered tile is in the lower pair with two lanes, and L + 1 more for a start search of L levels
-   * - list queue and output register
-     - 2
+     - 7, one more when the first covered tile is in the lower pair with two lanes, and L + 2 more for a start search of L levels
+   * - list queue and output register (an empty queue passes the word on in the cycle it arrives)
+     - 1
    * - total, ``prim_valid`` and ``prim_ready`` to the first ``lw_valid``
-     - 33 measured, limit 40
+     - 32 measured, 40 with the start search of five levels, limit 40
 
 Unit connections
 ----------------

@@ -25,3 +25,27 @@ The block comes out at 123,907 cells against the planned 50,000, with about 15,0
 LANES stays at 4. The lanes are a part of ``u_binner`` only, so LANES = 2 would remove a few thousand cells and leave the block above 115,000, and it would halve the walk rate. No value from 2 to 8 comes near 50,000, so the count is recorded as it is and nothing is padded or cut. Only LANES = 4 is implemented and tested; the binner's parameter does not yet build correctly for 2 or 8. The sign-off limit on synthesized size (1.5 times the locked ceiling of 100,000 cells) still holds.
 
 The synthesis behind the placed database was made from the RTL of about an hour earlier and counted 121,546 cells, 1.9% fewer.
+
+Closure synthesis
+-----------------
+
+The closure RTL (pair lists, the start search, two lanes) was synthesized in the build folder of run 10 and counted the same way.
+
+.. code-block:: text
+
+   cell_count: u_binner               61676
+   cell_count: u_project              31452
+   cell_count: u_clipper              20816
+   cell_count: u_assembly             13254
+   cell_count: u_setup                 7843
+   cell_count: u_list_writer           4386
+   cell_count: u_reorder               4002
+   cell_count: u_control               2861
+   cell_count: u_regs                  2671
+   cell_count: u_vertex_buffer          390
+   cell_count: (top)                     25
+   cell_count: u_fab_reset_sync           6
+   cell_count: u_gpu_reset_sync           6
+   cell_count: total                 149388
+
+LANES is now 2, the value that comes nearest the planned size, and the binner also builds and passes its unit bench at 4 and 8. Two lanes alone saved little, because the pair lists keep all four table banks busy. The binner doubled, mostly in the start search (3,222 um2 of 27,403 um2 synthesized), whose four quadrant tests a level on 41-bit edge values, for three edges, take carry chains that the flow maps for speed. The list queues halved, since a queue entry no longer pairs two entries. The total lies 612 cells under the size check's 150,000, so the search is the first place to look for area.
