@@ -47,7 +47,7 @@ signoff: $(FINAL)/tbn_final.gds
 		exit $$status
 
 # The project's own scripts on the final views, each with its log
-OWN_CHECKS := scan_shift reset4 floorplan slvt_share grid_track_share gds_layers clock_slew
+OWN_CHECKS := scan_shift reset4 floorplan slvt_share grid_track_share gds_layers clock_tree
 own-checks: $(FINAL)/tbn_final.gds
 	@mkdir -p $(BUILD)/logs/own
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -70,14 +70,21 @@ own-grid_track_share:
 	$(call check,grid_track_share,$(FINAL)/tbn_final.odb,_final)
 own-gds_layers:
 	$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FINAL)/tbn_final.gds
-# The constraints set no clock-path slew limit (set_max_transition -clock_path), so there is
-# nothing of the project's own to measure; the command's electrical check judges every slew.
-own-clock_slew:
-	@if grep -l -- "-clock_path" $(SDC); then echo "clock_slew: FAIL the constraints limit clock-path slew, and no script measures it"; exit 1; fi
-	@echo "clock_slew: not run, because no constraint file sets set_max_transition -clock_path"
+# Clock-path slew, skew and insertion on the final database with the routed ECO's extraction,
+# in both modes at every corner
+CLOCK_TREE_RUNS := func:slow func:typical func:fast shift:slow shift:typical shift:fast
+own-clock_tree:
+	@mkdir -p $(BUILD)/logs
+	@passed=0; failed=0; for run in $(CLOCK_TREE_RUNS); do \
+		mode=$${run%:*}; corner=$${run#*:}; log=$(BUILD)/logs/clock_tree_$${mode}_$$corner.log; \
+		if TBN_CHECK_DB=$(FINAL)/tbn_final.odb TBN_SPEF=$(BUILD)/eco.spef TBN_MODE=$$mode TBN_CORNER=$$corner \
+			$(RUN) scripts/clock_tree_check.tcl > $$log 2>&1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		grep -E "^clock_tree_check: (PASS|FAIL)" $$log || tail -3 $$log; \
+	done; echo "clock_tree: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Show that each of the project's own checks fails on a bad input
 negatives:
 	bash tests/scan/negative.sh
 	bash tests/reset4/negative.sh
 	bash scripts/gds_layers_negative.sh
+	bash tests/clock_tree/negative.sh

@@ -6,6 +6,12 @@ create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 set_clock_uncertainty -setup 38 [get_clocks {gpu_clk fab_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {gpu_clk fab_clk}]
 
+# Hold every pin on a clock path to 60 ps, the clock-pin slew that sign-off allows at TT. The
+# limit applies at every corner, so a tree that meets it at SS, where slews run 5 to 13% above
+# TT on routed wires, keeps that margin at TT. It covers the buffers' own pins too, because a
+# slow edge on a trunk net moves the arrival of every sink below it.
+set_max_transition -clock_path 60 [get_clocks {gpu_clk fab_clk}]
+
 # Test controls. The layout flow sets tbn_test_free to leave them free, so that shift
 # paths are timed and repaired for hold together with the functional ones.
 if {![info exists ::tbn_test_free] || !$::tbn_test_free} {

@@ -6,6 +6,9 @@ create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 38 [get_clocks {gpu_clk fab_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {gpu_clk fab_clk}]
 
+# Clock-path slew as in the functional mode: the tree is the same, and so is sign-off's 60 ps
+set_max_transition -clock_path 60 [get_clocks {gpu_clk fab_clk}]
+
 # Scan enable is high while shifting
 set_case_analysis 1 [get_ports scan_en]
 

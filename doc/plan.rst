@@ -414,8 +414,10 @@ floorplan, SLVT,      utilization, macros, pins and keep-outs;    the layer shar
 track share           SLVT share; M6 and M7 grid track share
 ====================  ==========================================  ==========================================
 
-The constraints set no clock-path slew limit, so no own clock-slew check is
-run, and the sign-off command's electrical check judges every slew.
+The project's clock-tree check (``scripts/clock_tree_check.tcl``) reads the
+slew at every clock-tree pin, and the skew and insertion at the register and
+macro clock pins, in both modes at every corner, one session each, and holds
+them to the constraints' clock-path limit and the targets below.
 
 Timing budgets
 --------------
@@ -468,6 +470,59 @@ Port budgets count from the mean clock arrival at the registers. Every port is d
      - 60% of the period
 
 In ``shift`` every port has 4 ns outside the block against a 10 ns period. Paths between ``gpu_clk`` and ``fab_clk`` pass only through the five synchronized levels and the data that they qualify, and are bounded by a maximum delay without clock latency and excluded from hold checks.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The targets hold for ``gpu_clk`` at every corner and in both modes. They are
+measured on the rising arrival at each register and macro clock pin, midway
+between its early and late value. Skew is the spread of these arrivals and
+insertion is their mean. The macros join the register tree once it is built,
+each clock pin on a buffer of its own, so they count like any register.
+
+Port budgets count from the mean arrival, so insertion costs the ports
+nothing, while a register away from the mean loses that distance on its port
+paths. Insertion does cost every path whose two clock paths part in the tree,
+because the 5% early and late derates act on both paths below the point where
+they part, which shows up as about 10% of that part. The setup uncertainty
+(38 ps) and the hold uncertainty (10 ps) stay in the constraints after the
+tree, so neither of them covers skew.
+
+Hold at FF sets the limit, on paths with no logic between two flops. Every
+scan link is such a path, and one whose two flops share a leaf holds with
+14 ps to spare. A link between two groups of the tree (two clock gates, or a
+gate and the free registers) also sees the difference in their arrivals and
+the derates below their common part. In run 9 the links saw up to 121 ps of
+skew at FF and took 12,321 of its 13,554 hold cells. The targets let such a
+link hold with one delay cell at most.
+
+==============================================================  =======
+Hold budget of a scan link at FF                                 ps
+==============================================================  =======
+clock-to-QN of SDFHx1, with the early derate                     28.4
+SI hold time                                                     -4.7
+hold uncertainty                                                 -10.0
+left with both flops on one leaf                                 13.7
+one HB4xp67 delay cell, with the early derate                    +33
+left for skew and derates between two groups                     47
+derates on 365 ps of insertion at SS (223 ps at FF), below a
+common part of 50 ps at FF                                       -17
+skew left at FF                                                  30
+==============================================================  =======
+
+In run 9 the FF figures were 0.61 of the SS insertion and 0.73 of the SS skew,
+so 30 ps at FF is 41 ps at SS. The insertion target is what the tree needs at
+this size, 364 ps at the tree stage in run 9, and a smaller tree would leave
+more of the budget to skew. The targets are therefore 40 ps of skew and
+365 ps of insertion, held at every corner, of which SS has the largest
+figures. At 40 ps every register is within 40 ps of the mean, which the
+tightest port budget (587 ps inside the block, on the list-write outputs)
+absorbs.
+
+Every pin on a clock path is held to 60 ps of slew at every corner by
+``set_max_transition -clock_path`` in both modes, the limit that sign-off
+sets on clock pins at TT. The tree stage builds to 50 ps at SS on placement
+parasitics, to leave room for the routed wires.
 
 Layout flow after placement
 ---------------------------

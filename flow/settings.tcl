@@ -41,6 +41,8 @@ set tbn_track_share_limit 0.30
 # Placement
 set tbn_place_density 0.62
 set tbn_scan_chains 16
+# A scan link to another clock group counts as this much longer, in um, when chains are ordered
+set tbn_scan_group_penalty 3.0
 
 # Clock tree
 set tbn_clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -50,6 +52,29 @@ set tbn_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # reached 160 ps)
 set tbn_clock_cluster_size 16
 set tbn_clock_cluster_diameter 20
+# Each macro clock pin gets a buffer of its own on the tree, fed from within 25 um where it
+# can be (about 40 ps at SS with the stub). Each group that ends late is fed from an earlier
+# net through a buffer (about 30 ps), from a tree buffer within 40 um and at least three levels
+# below its clock pin, and no tree buffer feeds more than one.
+set tbn_clock_macro_buffer BUFx12f_ASAP7_75t_L
+set tbn_clock_macro_delay 40
+set tbn_clock_macro_reach 25
+set tbn_clock_feed_buffer BUFx8_ASAP7_75t_L
+set tbn_clock_feed_delay 30
+set tbn_clock_feed_level 3
+set tbn_clock_feed_reach 40
+set tbn_clock_feed_limit 1
+# A clock gate drives a buffer of its own where its output is too slow
+set tbn_clock_gate_buffer BUFx8_ASAP7_75t_L
+# Repeaters on the wire from a clock pin to a root of the tree, in um
+set tbn_clock_repeater_distance 60
+# Clock-path slew that the tree is built to at SS on placement parasitics, under the 60 ps of the
+# constraints, for the routed wires
+set tbn_clock_slew_target 50
+# Targets for gpu_clk at every corner: the spread of the arrivals at register and macro clock
+# pins, and their mean (derived in the plan, Clock tree targets)
+set tbn_clock_skew_target 40
+set tbn_clock_insertion_target 365
 set tbn_setup_margin 10
 set tbn_hold_margin 5
 
@@ -60,13 +85,14 @@ set tbn_route_iterations 20
 # Fill
 set tbn_fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
-# Clock balancing. The step is the delay that one BUFx4 adds to a group at SS on placement
-# parasitics: 25 to 26 ps a buffer in run 7 (mean over 150 delayed groups), where a step of
-# 18 ps made every delayed group late by about 8 ps a buffer. A later pass removes buffers
-# from a group that an earlier one made late.
+# Clock balancing. Every group is brought to the 90% point of the groups' mean arrivals at
+# SS on placement parasitics. The step is the delay that one BUFx4 adds to a group: 25 to 26 ps
+# a buffer in run 7 (mean over 150 delayed groups), where a step of 18 ps made every delayed
+# group late by about 8 ps a buffer. A later pass removes buffers from a group that an earlier
+# one made late.
 set tbn_balance_passes 3
-set tbn_balance_percentile 85
+set tbn_balance_percentile 90
 set tbn_balance_tolerance 12
 set tbn_balance_buffer BUFx4_ASAP7_75t_L
-set tbn_balance_step 26
+set tbn_balance_step 25
 set tbn_balance_driver BUFx8_ASAP7_75t_L
