@@ -47,7 +47,7 @@ signoff: $(FINAL)/tbn_final.gds
 		exit $$status
 
 # The project's own scripts on the final views, each with its log
-OWN_CHECKS := scan_shift reset4 floorplan slvt_share grid_track_share gds_layers clock_tree
+OWN_CHECKS := scan_shift reset4 floorplan slvt_share grid_track_share ir gds_layers clock_tree
 own-checks: $(FINAL)/tbn_final.gds
 	@mkdir -p $(BUILD)/logs/own
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -68,6 +68,9 @@ own-slvt_share:
 	TBN_DB=$(FINAL)/tbn_final.odb $(RUN) scripts/slvt_share.tcl
 own-grid_track_share:
 	$(call check,grid_track_share,$(FINAL)/tbn_final.odb,_final)
+# Static IR drop of the final views, each macro at its full-rate figure alone
+own-ir:
+	TBN_CHECK_DB=$(FINAL)/tbn_final.odb TBN_IR_NETLIST=$(FINAL)/tbn_final.v $(RUN) scripts/ir_check.tcl
 own-gds_layers:
 	$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FINAL)/tbn_final.gds
 # Clock-path slew, skew and insertion on the final database with the routed ECO's extraction,
@@ -86,5 +89,6 @@ own-clock_tree:
 negatives:
 	bash tests/scan/negative.sh
 	bash tests/reset4/negative.sh
+	bash tests/ir/negative.sh $(BUILD)/ir_check
 	bash scripts/gds_layers_negative.sh
 	bash tests/clock_tree/negative.sh

@@ -56,12 +56,16 @@ set m4_pitch [expr {round($tbn_m4_pitch * $units)}]
 set reach [expr {round(($tbn_table_channel + $tbn_halo) * $units)}]
 set halo [expr {round($tbn_halo * $units)}]
 set first [lindex [lsort -integer [dict keys [dict get $rails VDD]]] 1]
+# The VSS straps start on the VSS rail nearest to half a pitch above the VDD straps. That is
+# exactly half a pitch only for an odd number of rail pairs.
+set rail_pitch [expr {round($tbn_rail_pitch * $units)}]
+set vss_offset [expr {round(($m4_pitch / 2.0 - $rail_pitch / 2.0) / $rail_pitch) * $rail_pitch + $rail_pitch / 2}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [list [$inst getBBox] [$inst getOrient]] }
 }
 set m4_straps 0
-foreach net_name {VDD VSS} start [list $first [expr {$first + $m4_pitch / 2}]] {
+foreach net_name {VDD VSS} start [list $first [expr {$first + $vss_offset}]] {
     set net [$block findNet $net_name]
     set wire [odb::dbSWire_create $net ROUTED]
     for {set y $start} {$y + $m4_width / 2 < [$die yMax]} {incr y $m4_pitch} {

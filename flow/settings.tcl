@@ -25,8 +25,10 @@ set tbn_pin_length 0.5
 
 # Power grid, widths and pitches in um
 set tbn_rail_pitch 0.54
-set tbn_m4_width 0.216
-set tbn_m4_pitch 3.78
+# M4 straps of 0.312 um are the widest that stay 72 nm from the via pads on the other net's
+# rails, and six rail pairs apart they take 20 of 67.5 tracks (29.6%)
+set tbn_m4_width 0.312
+set tbn_m4_pitch 3.24
 set tbn_m5_width 0.12
 set tbn_m5_pitch 5.4
 set tbn_m5_offset 1.0
