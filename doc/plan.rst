@@ -363,7 +363,7 @@ Supply enters only through pins at the west and east ends of the M6 straps.
 Layer  Width      Pitch      Track share  Role
 =====  =========  =========  ===========  ====================================
 M1/M2  0.018 um   0.54 um    rails        followpins on every row
-M4     0.216 um   3.78 um    20.3%        in standard-cell regions, centred on
+M4     0.312 um   3.24 um    29.6%        in standard-cell regions, centred on
                                           a rail of its own net
 M5     0.12 um    5.4 um     10.7%        down to the rails and the macros'
                                           M4 supply pins
@@ -376,14 +376,16 @@ whose centre lies within 0.272 + 0.072 + 0.016 = 0.360 um of its own centre,
 which is 11 tracks at the 64 nm pitch. VDD and VSS take 22 tracks a period,
 so 30% allows a period of at least 73.3 tracks. The grid uses 74 tracks,
 4.736 um, or 29.7% (29.6% measured over the die). M7 runs at twice that pitch.
-An M4 strap of 0.216 um keeps 8 tracks of 48 nm, and seven rail pairs
-(3.78 um) give 20.3%. The V6 arrays use a cut pitch of 78 nm, since the
+An M4 strap of 0.312 um, the widest that stays 72 nm from the via pads on
+the other net's rails, keeps 10 tracks of 48 nm, and six rail pairs (3.24 um)
+give 29.6% in the cell regions (20.2% over the die). The macros' pins fill
+their channel edges, so M4 does not continue through the channels. The V6 arrays use a cut pitch of 78 nm, since the
 default arrays break the 45 nm V6 spacing.
 
 IR drop
 -------
 
-The drop is estimated on the placed database by ``scripts/ir_power.tcl`` and ``scripts/ir_estimate.tcl``, with the supply fed only at the M6 strap ends. The macros alone drop about 15 mV of the 21 mV allowed (3% of 0.7 V). Every further mW of cell power adds about 1.07 mV, which matches a one-dimensional estimate of M6 alone (0.92 mV per mW), so M6 carries nearly all of the current. The limit therefore leaves about 5 mW for the cells, against about 256 mW at a default activity of 0.1. Doubling the M4 straps in the cell regions lowered the drop by 8% in a trial. This target is open, and its measured attempts are recorded in the runs (Static IR estimate at placement).
+The drop is estimated on the placed database by ``scripts/ir_power.tcl`` and ``scripts/ir_estimate.tcl``, with the supply fed only at the M6 strap ends. The macros alone drop about 15 mV of the 21 mV allowed (3% of 0.7 V). Every further mW of cell power adds about 1.07 mV, which matches a one-dimensional estimate of M6 alone (0.92 mV per mW), so M6 carries nearly all of the current. The limit therefore leaves about 5 mW for the cells, against about 256 mW at a default activity of 0.1. Doubling the M4 straps in the cell regions lowered the drop by 8% in a trial. The sign-off command's ir check adds the requirements' full-rate figure of each macro to the macro's own Liberty power, which charges 1.345 pJ on every clock edge, so it counts every macro twice. The project's own solve (``scripts/ir_check.tcl``) gives each macro its full-rate figure alone and each cell its power from the workload's activity, and stands in at 3%. On run 9's final layout it reads 5.39% on VDD. A scaling of layer resistances there showed that M6 carries most of the east-west current (half its resistance gives 22.8 mV against 37.7), and that the drop grows by about 0.72 mV for each mW of cell power. The grid attempt widened the M4 straps (35.8 mV), the floorplan attempt moved the reorder pair east and left a density band (no gain at the peak), and the power attempt gates the macros' clocks when they are not accessed, which lowers the command's figure but not the own solve's. Meeting 3% needs cell power under about 7 mW, against 29.8 mW in the workload.
 
 Verification
 ------------
