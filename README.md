@@ -23,7 +23,8 @@ Bench figures are from the top-level bench on the closure RTL (commit named in `
 | data slew | <= 320 ps | run 9: 419 ps on 33 pins at SS (open) | sign-off electrical |
 | routing, DRC, LVS, equivalence, crossings | no marker, pass | run 9: pass | sign-off |
 | netlist against the RTL | pass | run 9: 2,955 registers through 225 unpaired ones (open) | sign-off rtl |
-| static IR drop | <= 3% a rail | run 9: 11.29% on VDD (open) | sign-off ir |
+| static IR drop | <= 3% a rail | run 9: 5.39% on VDD by the project's own solve, which stands in because the command counts each macro twice (11.29% there) (open) | `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
+| clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | tree stage on run 9's placement: 38.6 ps, 359.5 ps, 54.5 ps at SS; run 9 final: 165.1 ps, 345.1 ps, 184.9 ps (open) | `scripts/clock_tree_check.tcl` |
 | die area | <= 48,400 um2 | 48,392 um2 (276.588 by 174.960 um, frozen) | sign-off goals |
 | utilization | start 53% | closure RTL: 59.5% at the frozen outline | `flow/floorplan.tcl` |
 | scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | run 9: pass (SLVT 16.1%) | own checks |
@@ -38,12 +39,14 @@ Closed:
 * The specification (`doc/interface.rst`) with lists shared by tile pairs, the start search and the lane counts, the plan, the integration notes and the design review with its third table.
 * The reference model and its generated cases, the top-level bench (11 runs pass, every bench goal met), and the binner's unit bench at two, four and eight lanes.
 * The whole flow from a clean checkout to the GDS, shown on the frozen RTL by runs 8 and 9, with the routed ECO in the chain.
-* The project's own checks in `make signoff`, each with a negative script (`make negatives`). The bench-figure check is gone, because the sign-off command's goals now hold every figure that it judged.
+* The project's own checks in `make signoff`, each with a negative script (`make negatives`), now with the clock-tree check (slew at every tree pin, skew and insertion, both modes, every corner) and the own IR solve. The bench-figure check is gone, because the sign-off command's goals now hold every figure that it judged.
+* Clock-tree targets derived from the scan-link hold budget (`doc/plan.rst`, clock tree targets), a 60 ps clock-path slew limit in both SDCs, and scan chains ordered by placement (45,229 um of links down to 24,624 um on run 9's placement).
 
 Open:
 
 * Run 10, the layout of the closure RTL, has reached placement. The start search's level loop misses setup at placement (`runs/closure_rtl.rst`), and the starting utilization is 59.5% against the 53% that set the outline.
-* Hold, data slew, the rtl check and static IR drop stand as run 9 left them (rows in `signoff/pending`); the rtl check and IR need run 10.
+* Hold, data slew and the rtl check stand as run 9 left them (rows in `signoff/pending`), and need run 10.
+* Static IR drop: 5.39% by the own solve on run 9 after three attempts on the grid, the floorplan and the power (`runs/ir_closure.rst`); 3% needs the cells under about 7 mW against 29.8 mW in the workload.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
 * The cell count is nearly three times the plan: the FP32 units hold most of it and the start search adds about 3,000 um2.
 
