@@ -78,7 +78,7 @@ $(PLATFORM_DIR)/GENERATED: $(STAMPS)/platform.sum
 
 # Synthesis
 synth: $(BUILD)/synth.odb
-$(eval $(call stamp,synth,flow/config.mk $(TBN_VERILOG) $(SDC),$(DONT_USE) $(THREADS)))
+$(eval $(call stamp,synth,flow/config.mk flow/synth_registers.tcl $(TBN_VERILOG) $(SDC),$(DONT_USE) $(THREADS)))
 
 $(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED $(STAMPS)/synth.sum
 	@mkdir -p $(BUILD)/logs

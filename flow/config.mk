@@ -30,3 +30,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # the generic ABC pass before mapping costs depth, so both are left out.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# Registers keep the RTL's names, words and encodings, so that the netlist pairs
+# register by register with the RTL
+export SYNTH_CANONICALIZE_TCL = $(abspath flow/synth_registers.tcl)

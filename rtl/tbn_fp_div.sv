@@ -68,7 +68,7 @@ module tbn_fp_div
     logic [4:0]    count;
     logic          rounding;
     logic [24:0]   remainder;
-    logic [23:0]   divisor;
+    logic [22:0]   divisor;
     logic [23:0]   quotient;
     logic          sign;
     logic signed [9:0] exponent;
@@ -89,16 +89,17 @@ module tbn_fp_div
         end
     end
 
-    // one restoring digit per cycle
+    // One restoring digit per cycle. The divisor register holds the fraction
+    // alone, and its leading one is added here.
     logic [25:0] difference;
 
-    assign difference = {1'b0, remainder} - {2'b0, divisor};
+    assign difference = {1'b0, remainder} - {3'b001, divisor};
 
     always_ff @(posedge clk) begin
         if (accept) begin
             count <= 5'd0;
             remainder <= dividend;
-            divisor <= {1'b1, b[22:0]};
+            divisor <= b[22:0];
             quotient <= 24'd0;
             sign <= a[31] ^ b[31];
             exponent <= quotient_exponent;

@@ -70,7 +70,7 @@ module tbn_fp_fma
     logic signed [10:0] shift;
     logic [6:0]  shift_clamped;
     logic [97:0] addend_shifted;
-    logic signed [10:0] base_exponent;
+    logic signed [9:0]  base_exponent;
     logic        subtract;
 
     assign product_exponent = $signed({3'b0, a[30:23]}) + $signed({3'b0, b[30:23]}) - 11'sd100;
@@ -78,7 +78,10 @@ module tbn_fp_fma
     assign shift_clamped = shift < 11'sd0 ? 7'd0 : (shift > 11'sd74 ? 7'd74 : shift[6:0]);
     assign addend_shifted = {zero_c ? 24'd0 : {1'b1, c[22:0]}, 74'd0} >> shift_clamped;
     assign subtract = !zero_c && (sign_product != c[31]);
-    assign base_exponent = shift < 11'sd0 && !zero_c ? $signed({3'b0, c[30:23]}) : product_exponent;
+
+    // The base exponent lies in [-100, 410], within 10 signed bits, so stages 1
+    // and 2 keep no copy of its sign bit and stage 3 widens it again.
+    assign base_exponent = 10'(shift < 11'sd0 && !zero_c ? $signed({3'b0, c[30:23]}) : product_exponent);
 
     // stage 1: carry-save product, aligned addend
     logic        s1_valid;
@@ -88,7 +91,7 @@ module tbn_fp_fma
     logic        s1_sticky;
     logic        s1_carry_in;
     logic        s1_sign;
-    logic signed [10:0] s1_exponent;
+    logic signed [9:0] s1_exponent;
     logic        s1_special;
     logic [31:0] s1_special_result;
 
@@ -146,7 +149,7 @@ module tbn_fp_fma
     logic [73:0] s2_magnitude;
     logic        s2_sticky;
     logic        s2_sign;
-    logic signed [10:0] s2_exponent;
+    logic signed [9:0] s2_exponent;
     logic        s2_special;
     logic [31:0] s2_special_result;
 
@@ -205,7 +208,7 @@ module tbn_fp_fma
         s3_sticky <= s2_sticky;
         s3_sign <= s2_sign;
         s3_zero <= !normalized[73];
-        s3_exponent <= s2_exponent - $signed({4'd0, leading_zeros});
+        s3_exponent <= 11'(s2_exponent) - $signed({4'd0, leading_zeros});
         s3_special <= s2_special;
         s3_special_result <= s2_special_result;
     end

@@ -61,7 +61,7 @@ module tbn_reorder
     logic       first_pending;
     logic       low_arrive;
     logic       high_arrive;
-    logic [7:0] second_address;
+    logic [7:1] second_address;
     logic       read_first;
     logic       read_second;
     logic       reads_idle;
@@ -70,7 +70,7 @@ module tbn_reorder
     logic                 bypass;
     logic                 event_store;
     logic                 stage_valid;
-    logic [7:0]           stage_address;
+    logic [7:1]           stage_address;
     logic [HIGH_BITS-1:0] stage_data;
     logic                 write_now;
 
@@ -168,9 +168,17 @@ module tbn_reorder
         end
     end
 
+    // A first half sits at an even address, so the second half's address is
+    // kept without its bit 0, which is always one.
+    logic [7:0] head_address;
+    logic [7:0] event_address;
+
+    assign head_address = entry_address(head_slot, head_lowest);
+    assign event_address = entry_address(event_slot, event_position);
+
     always_ff @(posedge clk) begin
         if (read_first) begin
-            second_address <= entry_address(head_slot, head_lowest) + 8'd1;
+            second_address <= head_address[7:1];
         end
     end
 
@@ -185,7 +193,7 @@ module tbn_reorder
     );
 
     always_ff @(posedge stage_clk) begin
-        stage_address <= entry_address(event_slot, event_position) + 8'd1;
+        stage_address <= event_address[7:1];
         stage_data <= event_triangle[$bits(triangle_t)-1:128];
     end
 
@@ -200,13 +208,13 @@ module tbn_reorder
     // storage macros, one 128-bit entry across the pair
     always_comb begin
         if (event_store) begin
-            macro_address = entry_address(event_slot, event_position);
+            macro_address = event_address;
         end else if (stage_valid) begin
-            macro_address = stage_address;
+            macro_address = {stage_address, 1'b1};
         end else if (read_second) begin
-            macro_address = second_address;
+            macro_address = {second_address, 1'b1};
         end else begin
-            macro_address = entry_address(head_slot, head_lowest);
+            macro_address = head_address;
         end
     end
 
