@@ -100,6 +100,7 @@ module tbn_binner_bank
     end
 
     // connect the four macros
+    logic             write_half;
     logic [3:0]       macro_write_enable;
     logic [6:0]       macro_write_address;
     logic [63:0]      macro_write_mask;
@@ -183,7 +184,6 @@ module tbn_binner_bank
     logic        write_full;
     logic        write_low;
     logic        write_high;
-    logic        write_half;
 
     tbn_clock_gate u_write_gate (
         .clk         (clk),
