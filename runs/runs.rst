@@ -112,3 +112,13 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 0 router markers
      - 27,966
      - :doc:`run9`
+   * - 10 (development)
+     - closure RTL, flow of this session, build folder of run 10
+     - repair after placement, five times as the search changed
+     - -155.4 (placement)
+     - -36,616 (placement)
+     - +0.2 (ideal clocks)
+     - n/a
+     - not run
+     - 29,617 (placement)
+     - :doc:`closure_rtl`
