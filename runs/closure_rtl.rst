@@ -8,7 +8,7 @@ and a triangle with no vertex in the grid reached its first list write after
 changes, with two lanes as the built value, a clear counter in each tile-table
 bank and an unsigned index in the list writer's arbiter (plan, changes at
 closure). The figures below come from the top-level bench
-(``tests/bench/run.sh``) on the RTL of each step, and the timing from
+(``tests/bench/run.sh``) on the RTL of each step, the last at commit 55d3bcb, and the timing from
 development placements in the build folder of run 10 (synthesis, floorplan,
 scan, placement and repair, estimated parasitics, ideal clocks).
 

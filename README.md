@@ -8,7 +8,7 @@ The block is not signed off. The picture and the layout figures below are from r
 
 ## Targets and results
 
-Bench figures are from the top-level bench on the closure RTL (commit named in `runs/closure_rtl.rst`). Layout figures are from run 9 (`runs/run9.rst`), run 8's routed database of the frozen RTL of commit 322d53d taken through the routed ECO of commit 01cc4c3, and are kept until run 10 replaces them. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
+Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the closure RTL of commit 55d3bcb, the last RTL change. Layout figures are from run 9 (`runs/run9.rst`), run 8's routed database of the frozen RTL of commit 322d53d taken through the routed ECO of commit 01cc4c3, and are kept until run 10 replaces them. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -22,13 +22,13 @@ Bench figures are from the top-level bench on the closure RTL (commit named in `
 | hold, SS to FF, both modes | slack >= 0 | run 9: -18.0 ps at FF, 17 endpoints (open) | sign-off slack |
 | data slew | <= 320 ps | run 9: 419 ps on 33 pins at SS (open) | sign-off electrical |
 | routing, DRC, LVS, equivalence, crossings | no marker, pass | run 9: pass | sign-off |
-| netlist against the RTL | pass | run 9: 2,955 registers through 225 unpaired ones (open) | sign-off rtl |
+| netlist against the RTL | pass | run 9: 2,955 registers through 225 unpaired ones; with the register-keeping synthesis every register pairs on the synthesized, placed and repaired databases of run 9's RTL (open until a final database) | sign-off rtl |
 | static IR drop | <= 3% a rail | run 9: 5.39% on VDD by the project's own solve, which stands in because the command counts each macro twice (11.29% there) (open) | `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
 | clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | tree stage on run 9's placement: 38.6 ps, 359.5 ps, 54.5 ps at SS; run 9 final: 165.1 ps, 345.1 ps, 184.9 ps (open) | `scripts/clock_tree_check.tcl` |
 | die area | <= 48,400 um2 | 48,392 um2 (276.588 by 174.960 um, frozen) | sign-off goals |
-| utilization | start 53% | closure RTL: 59.5% at the frozen outline | `flow/floorplan.tcl` |
+| utilization | start 53% | closure RTL: 59.6% at the frozen outline | `flow/floorplan.tcl` |
 | scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | run 9: pass (SLVT 16.1%) | own checks |
-| cells | about 50,000 planned | about 140,000 synthesized (open) | `runs/cell_count.rst` |
+| cells | about 50,000 planned; the size check allows 150,000 | 149,388 synthesized (open) | `runs/cell_count.rst` |
 
 ## Status
 
@@ -44,7 +44,7 @@ Closed:
 
 Open:
 
-* Run 10, the layout of the closure RTL, has reached placement. The start search's level loop misses setup at placement (`runs/closure_rtl.rst`), and the starting utilization is 59.5% against the 53% that set the outline.
+* Run 10, the layout of the closure RTL, has reached placement. The start search's level loop misses setup at placement (`runs/closure_rtl.rst`), and the starting utilization is 59.6% against the 53% that set the outline.
 * Hold, data slew and the rtl check stand as run 9 left them (rows in `signoff/pending`), and need run 10.
 * Static IR drop: 5.39% by the own solve on run 9 after three attempts on the grid, the floorplan and the power (`runs/ir_closure.rst`); 3% needs the cells under about 7 mW against 29.8 mW in the workload.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
