@@ -94,6 +94,14 @@ corners held as registers              3,081 um2    -418 ps, with the quadrant f
                                                     edge directions formed in the test path
 =====================================  ===========  =========================================
 
+The fifth revision keeps the corners in registers but forms the quadrant
+flags and edge directions with the previous choice, so a level's test reads
+registers only (3,222 um2). With the bank's own write half, the start value
+formed as carry-save rows and the register-keeping synthesis, the placement
+of commit 55d3bcb reads -45.7 ps worst setup and -765 ps total on 91
+endpoints after repair, most of them in the search's level loop and the
+banks' record update.
+
 A preparing cycle took the start-cycle sums off the setup path, and an empty
 list queue now passes a word on in the cycle it arrives, which gives that
 cycle back. A differential simulation of two revisions on 3,000 random

@@ -113,12 +113,12 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 27,966
      - :doc:`run9`
    * - 10 (development)
-     - closure RTL, flow of this session, build folder of run 10
-     - repair after placement, five times as the search changed
-     - -155.4 (placement)
-     - -36,616 (placement)
+     - closure RTL 55d3bcb with the register-keeping synthesis, build folder of run 10
+     - repair after placement (six placements as the search changed), tree stage started
+     - -45.7 (placement)
+     - -765 (placement)
      - +0.2 (ideal clocks)
      - n/a
      - not run
-     - 29,617 (placement)
+     - 29,698 (placement)
      - :doc:`closure_rtl`

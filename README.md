@@ -18,7 +18,7 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | first list write | <= 40 cycles | 32 | bench, closure RTL |
 | first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench, closure RTL |
 | coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass | sign-off coverage, mutants, closure RTL |
-| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 9: -101.2 ps at one tile-table macro's write mask (cause removed in the closure RTL); closure RTL at placement: below zero in the start search (open) | sign-off slack; `runs/closure_rtl.rst` |
+| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 9: -101.2 ps at one tile-table macro's write mask (cause removed in the closure RTL); closure RTL at placement: -45.7 ps on 91 endpoints, most in the start search's level loop (open) | sign-off slack; `runs/closure_rtl.rst` |
 | hold, SS to FF, both modes | slack >= 0 | run 9: -18.0 ps at FF, 17 endpoints (open) | sign-off slack |
 | data slew | <= 320 ps | run 9: 419 ps on 33 pins at SS (open) | sign-off electrical |
 | routing, DRC, LVS, equivalence, crossings | no marker, pass | run 9: pass | sign-off |
@@ -44,7 +44,7 @@ Closed:
 
 Open:
 
-* Run 10, the layout of the closure RTL, has reached placement. The start search's level loop misses setup at placement (`runs/closure_rtl.rst`), and the starting utilization is 59.6% against the 53% that set the outline.
+* Run 10, the layout of the closure RTL, has reached placement. The start search's level loop and the banks' record update miss setup by up to 45.7 ps at placement (`runs/closure_rtl.rst`), the clock tree stage was running when the session ended, and the starting utilization is 59.6% against the 53% that set the outline.
 * Hold, data slew and the rtl check stand as run 9 left them (rows in `signoff/pending`), and need run 10.
 * Static IR drop: 5.39% by the own solve on run 9 after three attempts on the grid, the floorplan and the power (`runs/ir_closure.rst`); 3% needs the cells under about 7 mW against 29.8 mW in the workload.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
