@@ -73,14 +73,14 @@ own-ir:
 	TBN_CHECK_DB=$(FINAL)/tbn_final.odb TBN_IR_NETLIST=$(FINAL)/tbn_final.v $(RUN) scripts/ir_check.tcl
 own-gds_layers:
 	$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FINAL)/tbn_final.gds
-# Clock-path slew, skew and insertion on the final database with the routed ECO's extraction,
+# Clock-path slew, skew and insertion on the final database with the last routing stage's extraction,
 # in both modes at every corner
 CLOCK_TREE_RUNS := func:slow func:typical func:fast shift:slow shift:typical shift:fast
 own-clock_tree:
 	@mkdir -p $(BUILD)/logs
 	@passed=0; failed=0; for run in $(CLOCK_TREE_RUNS); do \
 		mode=$${run%:*}; corner=$${run#*:}; log=$(BUILD)/logs/clock_tree_$${mode}_$$corner.log; \
-		if TBN_CHECK_DB=$(FINAL)/tbn_final.odb TBN_SPEF=$(BUILD)/eco.spef TBN_MODE=$$mode TBN_CORNER=$$corner \
+		if TBN_CHECK_DB=$(FINAL)/tbn_final.odb TBN_SPEF=$(FINAL_SPEF) TBN_MODE=$$mode TBN_CORNER=$$corner \
 			$(RUN) scripts/clock_tree_check.tcl > $$log 2>&1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 		grep -E "^clock_tree_check: (PASS|FAIL)" $$log || tail -3 $$log; \
 	done; echo "clock_tree: $$passed passed, $$failed failed"; test $$failed -eq 0

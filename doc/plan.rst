@@ -569,6 +569,17 @@ changes.
        HB1 to HB4 delay cells freed) and setup (5 ps margin) at SS and FF
        with the routed cells locked, then removes the wires of every net
        whose pins changed or moved and routes those nets again
+   * - repair on the routed wires
+     - ``flow/route_repair.tcl``
+     - reads the ECO's extraction at SS, TT and FF and runs up to three
+       rounds while any endpoint or pin misses: slew and capacitance (10%
+       margin, and a buffer halfway to the loads that repair leaves over the
+       limit), hold (5 ps margin, delay cells freed), setup (5 ps margin),
+       with the routed cells locked; it then routes every signal net again
+       along the global routes, extracts, and stops early on router markers.
+       With the wires of the unchanged nets kept, the router stopped with
+       DRT-1231 on scan pins of nets it had ripped up, so all wires are laid
+       again
    * - finish
      - ``flow/finish.tcl``
      - places fill, removes placement blockages and writes the final

@@ -1,0 +1,284 @@
+# Repair on the routed wires
+
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/clock_leaf_split.tcl
+
+# Repair rounds on the routed wires after the ECO. The margins are in ps for setup and hold,
+# and in percent of the Liberty limits for slew and capacitance. They stand here, and not in
+# flow/settings.tcl, since only this stage reads them.
+set tbn_repair_rounds 3
+set tbn_repair_setup_margin 5
+set tbn_repair_hold_margin 5
+set tbn_repair_slew_margin 10
+set tbn_repair_cap_margin 10
+set tbn_lap_start [clock milliseconds]
+tbn_open eco 1 {slow typical fast}
+tbn_dont_use
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+file mkdir $tbn_build/reports
+
+# Print the time of the step just done and the memory of the session
+proc tbn_lap {step} {
+    global tbn_lap_start
+    set now [clock milliseconds]
+    set status [exec cat /proc/[pid]/status]
+    regexp {VmRSS:\s+(\d+)} $status -> resident
+    regexp {VmHWM:\s+(\d+)} $status -> peak
+    puts [format "tbn: %s took %.1f min, memory %.1f GB, peak %.1f GB" $step \
+        [expr {($now - $tbn_lap_start) / 60000.0}] [expr {$resident / 1048576.0}] [expr {$peak / 1048576.0}]]
+    set tbn_lap_start $now
+}
+
+# Read the same SPEF at every corner, since the kit has one set of extraction rules
+proc tbn_read_parasitics {spef} {
+    foreach corner {slow typical fast} { read_spef -corner $corner $spef }
+}
+
+# Extract the routed wires and read them at every corner
+proc tbn_extract {} {
+    global tbn_platform tbn_build
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $tbn_platform/rcx_patterns.rules
+    write_spef $tbn_build/route_repair.spef
+    tbn_read_parasitics $tbn_build/route_repair.spef
+}
+
+# Report what sign-off judges, and return the number of failing endpoints and pins
+proc tbn_report {label} {
+    puts "tbn: $label"
+    puts [format "tbn: setup at SS WNS %.1f ps TNS %.1f ps" \
+        [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+    puts [format "tbn: hold WNS %.1f ps at SS, %.1f ps at TT, %.1f ps at FF" [sta::worst_slack -min -corner slow] \
+        [sta::worst_slack -min -corner typical] [sta::worst_slack -min -corner fast]]
+    set setup [sta::endpoint_violation_count max]
+    set hold [sta::endpoint_violation_count min]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    puts "tbn: failing endpoints $setup setup and $hold hold, pins over the limit $slew slew and $capacitance capacitance"
+    return [expr {$setup + $hold + $slew + $capacitance}]
+}
+
+# Name a cell's footprint without its threshold voltage. The L and SL cells of one size have
+# the same pin shapes, so a swap between them needs no new wires.
+proc tbn_footprint {master} {
+    return [regsub {_ASAP7_75t_S?L$} $master ""]
+}
+
+# List each net's pins with their cells' footprints and places
+proc tbn_net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names [lmap bterm [$net getBTerms] { $bterm getName }]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set footprint [tbn_footprint [[$inst getMaster] getName]]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]/$footprint@[join [$inst getLocation] ,]/[$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# List each cell's master
+proc tbn_cell_masters {block} {
+    set masters {}
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    return $masters
+}
+
+# Read the pins of a slew report's violations. A line that names a violation in any other form
+# stops the stage, since a pin left out would pass unrepaired.
+proc tbn_slew_violators {report} {
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set names {}
+    foreach line $lines {
+        if {![string match "*VIOLATED*" $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+            error "tbn: cannot read the slew report line: $line"
+        }
+        lappend names $name
+    }
+    puts "tbn: [llength $names] pins over the slew limit in $report"
+    return $names
+}
+
+# Put the loads that are still over the slew limit behind a buffer halfway between their
+# driver and their centre. Buffering in repair_design follows estimated Steiner wires, which on
+# some routed nets carry less than half the extracted capacitance, so it leaves these loads alone.
+proc tbn_buffer_slow_loads {buffer_cell report} {
+    report_check_types -max_slew -violators -no_line_splits > $report
+    set nets {}
+    set loads {}
+    foreach name [tbn_slew_violators $report] {
+        # Leave ports to their own buffers, and stop on a name that is neither a pin nor a port
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            get_ports $name
+            continue
+        }
+        if {[get_property $pin direction] ne "input"} continue
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+        dict set nets [get_full_name $net] $net
+        dict lappend loads [get_full_name $net] $pin
+    }
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    dict for {name pins} $loads {
+        set net [dict get $nets $name]
+        set pins [lsort -unique $pins]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            puts "tbn: $name is left as it is: not driven by exactly one cell"
+            continue
+        }
+        lassign [tbn_centre [lmap pin $pins { sta::sta_to_db_pin $pin }]] x y
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok driver_x driver_y
+        set location [list [expr {($x + $driver_x) / 2.0 / $microns}] [expr {($y + $driver_y) / 2.0 / $microns}]]
+        # Name the buffer and its net, since insert_buffer crashes without the names
+        set names {-buffer_name slew_split -net_name slew_split_net}
+        if {[llength $pins] > 1} {
+            insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -location $location {*}$names
+        } else {
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location {*}$names
+        }
+        incr count
+    }
+    puts "tbn: $count nets with loads over the slew limit get a buffer"
+}
+
+# Read the ECO's own extraction of these wires and report
+tbn_lap "opening"
+tbn_read_parasitics $tbn_build/eco.spef
+# The final parasitics are the ECO's until a round routes again
+file copy -force $tbn_build/eco.spef $tbn_build/route_repair.spef
+set misses [tbn_report "before the repair"]
+report_check_types -max_slew -max_capacitance -violators
+tbn_lap "reading the parasitics"
+
+# Estimate only the nets that a repair changes, from their placement, while every other net
+# keeps its extracted parasitics. Without this the changed nets carry no wire at all and the
+# repair is optimistic.
+est::set_parasitics_src placement
+set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set rounds 0
+
+for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
+    puts "tbn: round $round of at most $tbn_repair_rounds"
+    set rounds $round
+    set pins_before [tbn_net_pins $block]
+    set masters_before [tbn_cell_masters $block]
+    global_route -start_incremental
+
+    # Lock the routed cells, so that only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    tbn_lap "round $round taking stock"
+
+    # Repair slew and capacitance against the Liberty limits that sign-off reads
+    repair_design -slew_margin $tbn_repair_slew_margin -cap_margin $tbn_repair_cap_margin -verbose
+    tbn_buffer_slow_loads BUFx4_ASAP7_75t_L $tbn_build/reports/route_repair_slew_$round.rpt
+    tbn_lap "round $round slew and capacitance repair"
+
+    # Free the delay cells for hold repair alone
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $tbn_repair_hold_margin -setup_margin 0 -max_buffer_percent 10 -verbose
+    set_dont_use $delay_cells
+    tbn_lap "round $round hold repair"
+
+    repair_timing -setup -setup_margin $tbn_repair_setup_margin -sequence "vt_swap,sizeup,swap,buffer" -verbose
+    tbn_lap "round $round setup repair"
+
+    # Free the cells whose footprint changed, and place them and the new cells among the locked ones
+    set resized 0
+    set swapped 0
+    set removed 0
+    dict for {name master} $masters_before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            incr removed
+            continue
+        }
+        set new_master [[$inst getMaster] getName]
+        if {$new_master eq $master} continue
+        if {[tbn_footprint $new_master] eq [tbn_footprint $master]} {
+            incr swapped
+        } else {
+            incr resized
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set added [expr {[llength [$block getInsts]] - [dict size $masters_before] + $removed}]
+    if {[catch {detailed_placement} message]} {
+        puts "tbn: legalizing with a reach of 100 um, after: $message"
+        detailed_placement -max_displacement {100 100}
+    }
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+    tbn_lap "round $round legalization"
+
+    # Count the nets whose pins changed or moved
+    set pins_after [tbn_net_pins $block]
+    set changed 0
+    dict for {name pins} $pins_after {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        incr changed
+    }
+    puts "tbn: round $round added $added cells, resized $resized, swapped the threshold of $swapped, removed $removed, changed $changed nets"
+    if {$changed == 0} {
+        global_route -end_incremental
+        set misses [tbn_report "after round $round, which changed no net"]
+        break
+    }
+
+    # Give the changed nets new global routes, while every other net keeps its own
+    global_route -end_incremental -congestion_report_file $tbn_build/reports/congestion_route_repair_$round.rpt
+    global_connect
+    tbn_lap "round $round global routing"
+
+    # Take every wire off and route the design again along the global routes. With the wires
+    # of the unchanged nets kept, the router stopped three times in one round with DRT-1231 on
+    # a scan pin (SE or SI) of a kept net that it had ripped up, although pin access had found
+    # points for every pin.
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -output_drc $tbn_build/reports/route_repair_drc_$round.rpt -droute_end_iter $tbn_route_iterations -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+    puts "tbn: round $round left $markers router markers"
+    tbn_lap "round $round detailed routing"
+
+    tbn_extract
+    set misses [tbn_report "after round $round"]
+    tbn_lap "round $round extraction"
+    if {$markers > 0} {
+        puts "tbn: stopping after round $round, whose routing left markers"
+        break
+    }
+}
+
+tbn_save route_repair
+tbn_lap "saving"
+
+# Report what is left
+puts "tbn: $rounds rounds run, $misses failing endpoints and pins left"
+report_check_types -max_slew -max_capacitance -violators
+tbn_report_clock_slew 55
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
