@@ -8,7 +8,7 @@ This document states what is seen at the ports and in memory. It is complete eno
 Ports
 -----
 
-All ports except the AHB-Lite group, ``irq`` and ``fab_rst_n`` are synchronous to ``gpu_clk``. A transfer on a valid/ready port takes place at a rising edge of its clock at which both are high. Ready never depends combinationally on valid.
+The vertex, primitive and list-write ports are synchronous to ``gpu_clk``, and the AHB-Lite group and ``irq`` to ``fab_clk``. Both resets are asynchronous. A transfer on a valid/ready port takes place at a rising edge of its clock at which both are high. Ready never depends combinationally on valid. ``lw_addr``, ``lw_data`` and ``lw_strb`` have no reset and are meaningful only while ``lw_valid`` is high. ``ahb_hrdata`` is zero outside the data phase of a read, and ``ahb_hresp`` is always low.
 
 .. list-table:: Vertex port (``gpu_clk``)
    :header-rows: 1
@@ -135,22 +135,23 @@ Clocks and resets
 
 The two clocks are asynchronous. Both must run while either reset is asserted.
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain. ``gpu_rst_n`` must stay low for at least 16 cycles of ``gpu_clk``, which covers its synchronizer, the pipelines it clears and three cycles of ``fab_clk`` for the register file to see it. ``fab_rst_n`` must stay low for at least 8 cycles of ``fab_clk``. The two resets can be asserted and released in any order.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain, at the second rising edge of that domain's clock after the pin rises. ``gpu_rst_n`` must stay low for at least 16 cycles of ``gpu_clk``, which covers its synchronizer, the pipelines it clears and three cycles of ``fab_clk`` for the register file to see it. ``fab_rst_n`` must stay low for at least 8 cycles of ``fab_clk``. The two resets can be asserted and released in any order.
 
 While ``gpu_rst_n`` is low:
 
-* ``vtx_ready``, ``prim_ready`` and ``lw_valid`` are low, from the first edge of ``gpu_clk`` after the pin falls and without waiting for that edge for the two ready outputs and ``lw_valid`` (they are gated by the asynchronously asserted synchronizer output).
+* ``vtx_ready``, ``prim_ready`` and ``lw_valid`` fall as soon as the pin falls, without waiting for an edge of ``gpu_clk``, because they are gated by the asynchronously asserted synchronizer output. No transfer completes at the first edge after the pin falls.
 * Every batch, primitive and list entry inside the block is lost, the frame ends without DONE, and the credit counter returns to LW_CREDITS (8). The L2 side resets its own credit state with the same pin and returns no credit in that time.
 * The configuration copied by the last START is kept, but the next frame needs a new START.
-* STATUS.GPU_RESET reads 1 within three cycles of ``fab_clk``, and the counters read zero while it is set. Register writes complete as usual, but a command written while ``gpu_rst_n`` is low waits for the release and is carried out then, so a later shadow or CTRL write waits with it.
+* STATUS.GPU_RESET reads 1 within three cycles of ``fab_clk``, and STATUS bits 4:0, the counters and HEAP_NEXT read zero while it is set. Register writes complete as usual, but a command written while ``gpu_rst_n`` is low waits for the release and is carried out then, so a later shadow or CTRL write waits with it.
 * A command whose handshake is in progress when ``gpu_rst_n`` falls can be carried out a second time after the reset. Because the datapath is idle after its reset, only a repeated START has an effect, and it starts a new frame.
+* After the release, ``vtx_ready`` is high from the first cycle, and ``prim_ready`` stays low until a START has cleared the tile table.
 
 While ``fab_rst_n`` is low:
 
-* The register port answers every transfer with OKAY and no wait state, reads return zero, and writes are ignored. ``irq`` is low.
+* The register port answers every transfer with OKAY and no wait state, reads return zero, and writes are ignored. ``irq`` is low from the first edge of ``fab_clk`` after the pin falls.
 * IRQ_ENABLE and IRQ_STATUS are cleared. The shadow configuration registers keep their values and cannot be written.
 * The datapath keeps its configuration and finishes the frame in progress. A command whose handshake is in progress when ``fab_rst_n`` falls is carried out once or not at all.
-* The counters and status bits read zero until the first status copy after the release, about 20 ns later.
+* STATUS bits 4:0, the counters and HEAP_NEXT read zero until the first status copy after the release, about 20 ns later.
 * After the release, the first address phase is accepted in any cycle, including the first cycle after ``fab_rst_n`` rises, and is answered with wait states until the register file has left its reset. Each of DONE, HEAP_STOP and CLIP_STOP that holds at the release sets its IRQ_STATUS bit again.
 
 Batches and primitives
@@ -158,7 +159,7 @@ Batches and primitives
 
 Vertices arrive in batches of up to 256. The block holds two batches, so the shader-output buffer can fill one while the block reads the other. A vertex is written to ``vtx_slot`` of the batch being filled, and the vertex with ``vtx_last`` high closes the batch. ``vtx_ready`` is low while both batches are filled or in use.
 
-Each primitive names three slots of the oldest closed batch. ``prim_ready`` is high only while a frame is active, a closed batch is present, and the block has room for the primitive. The primitive with ``prim_last`` high is the last one of its batch, and the batch is freed after its vertices have been read. Every batch must therefore end with a primitive that has ``prim_last`` high. A slot that was not written in the batch reads an undefined position, and a slot written twice keeps the later vertex. A batch may be filled before START.
+Each primitive names three slots of the oldest closed batch. ``prim_ready`` is high only while a frame is active, a closed batch is present, and the block has room for the primitive. The primitive with ``prim_last`` high is the last one of its batch, and the batch is freed after its vertices have been read. Every batch must therefore end with a primitive that has ``prim_last`` high. A slot that was not written in the batch reads an undefined position, and a slot written twice keeps the later vertex. A batch may be filled before START. START and FLUSH leave the batches in place and only ``gpu_rst_n`` empties them, so a batch that is not freed in one frame is read by the first primitives of the next.
 
 Frames
 ------
@@ -181,11 +182,11 @@ A FLUSH that arrives while the block is stopped drains only after RESUME. When t
    * - FLUSH
      - 1
      - nothing
-     - end the frame as above, after the clear if it comes during it. Ignored when no frame is active.
+     - end the frame as above, after the clear if it comes during it. Ignored when no frame is active or the frame is already flushing.
    * - RESUME
      - 2
      - HEAP_LIMIT, CLIP_LIMIT
-     - leave HEAP_STOP and CLIP_STOP and check the limits again
+     - leave HEAP_STOP and CLIP_STOP and check the limits again. Carried out at any time, also when nothing is stopped.
 
 A write with several command bits set carries out only the lowest one.
 
@@ -248,21 +249,21 @@ The signed distances are:
      - fma(GB_Y, w, -y)
      - y = mul(GB_Y, w)
 
-The intersection of a and b is interpolated from the endpoint p with the smaller magnitude of d (a on a tie), with q the other endpoint: t = div(d_p, sub(d_p, d_q)), then each component c of x, y, z and w becomes fma(t, sub(q.c, p.c), p.c). The plane's coordinate is then replaced as the table gives, using the new w. This keeps w away from zero when the distances cancel.
+The intersection of a and b is interpolated from the endpoint p with the smaller magnitude of d (a on a tie or when either distance is a NaN), with q the other endpoint: t = div(d_p, sub(d_p, d_q)), then each component c of x, y, z and w becomes fma(t, sub(q.c, p.c), p.c). The plane's coordinate is then replaced as the table gives, using the new w. This keeps w away from zero when the distances cancel.
 
 After the last plane, a polygon of fewer than three vertices is counted in REJECT_COUNT. A polygon that would grow past eight vertices on any plane (the later planes are then not run), or has a vertex that is not finite or has w < NEAR_W, is dropped and counted in DROP_COUNT. Any other polygon of n vertices gets the next clip record and is emitted as a fan of n - 2 triangles (p0, p[k+1], p[k+2]) with fan position k = 0 to n - 3.
 
 Projection
 ----------
 
-Each vertex of an accepted triangle or an emitted polygon is projected with r = rcp(w), then sx = fma(mul(x, r), VP_SCALE_X, VP_OFFSET_X) and sy = fma(mul(y, r), VP_SCALE_Y, VP_OFFSET_Y). Screen coordinates are signed 16.8 fixed point, X = RNE(sx * 256) exactly, saturated to the range -2^23 to 2^23 - 1 (a NaN gives 0). Saturation, or a NaN, of a vertex that is used sets STATUS.SATURATED until the next START. A vertex is used when it belongs to an accepted triangle or an emitted polygon, even if its triangle is culled later. A value that rounds exactly onto an end of the range is not saturated. Because a guard-band-accepted vertex has |x| <= GB_X * w, saturation is avoided when GB_X * |VP_SCALE_X| + |VP_OFFSET_X| and GB_Y * |VP_SCALE_Y| + |VP_OFFSET_Y| stay below 32,767 pixels.
+Each vertex of an accepted triangle or an emitted polygon is projected with r = rcp(w), then sx = fma(mul(x, r), VP_SCALE_X, VP_OFFSET_X) and sy = fma(mul(y, r), VP_SCALE_Y, VP_OFFSET_Y). Screen coordinates are signed 16.8 fixed point, X = RNE(sx * 256) exactly, saturated to the range -2^23 to 2^23 - 1 (a NaN gives 0). Saturation, or a NaN, of a vertex that is used sets STATUS.SATURATED until the next START. A vertex is used when it belongs to an accepted triangle or an emitted polygon, even if its triangle is culled later. A value that rounds exactly onto an end of the range is not saturated. Because a guard-band-accepted vertex has abs(x) <= GB_X * w, saturation is avoided when GB_X * abs(VP_SCALE_X) + abs(VP_OFFSET_X) and GB_Y * abs(VP_SCALE_Y) + abs(VP_OFFSET_Y) stay below 32,767 pixels.
 
 Setup and culling
 -----------------
 
 With the screen vertices (X0, Y0), (X1, Y1), (X2, Y2) in 1/256 pixel, the doubled signed area is A2 = (X1 - X0)(Y2 - Y0) - (X2 - X0)(Y1 - Y0), computed exactly. A triangle is culled when A2 is zero, when A2 > 0 and CULL bit 0 is set, or when A2 < 0 and CULL bit 1 is set. Its facing bit is 1 when A2 < 0.
 
-The tile size is T = 8 << GRID.TILE pixels, and a coordinate's tile is its value shifted right arithmetically by s = 11 + GRID.TILE bits. The tile box runs from the tile of the smallest to the tile of the largest X and Y of the three vertices. A triangle whose box lies wholly left of, right of, above or below the grid of GRID.WIDTH by GRID.HEIGHT tiles is culled, and otherwise the box is clamped to the grid. Every cull is counted in CULL_COUNT. Each triangle that remains is binned and counted in TRI_COUNT.
+The tile size is T = 8 << GRID.TILE pixels, and a coordinate's tile is its value shifted right arithmetically by 11 + GRID.TILE bits. The tile box runs from the tile of the smallest to the tile of the largest X and Y of the three vertices. A triangle whose box lies wholly left of, right of, above or below the grid of GRID.WIDTH by GRID.HEIGHT tiles is culled, and otherwise the box is clamped to the grid. Every cull is counted in CULL_COUNT. Each triangle that remains is binned and counted in TRI_COUNT.
 
 Tile test and walk
 ------------------
@@ -273,7 +274,7 @@ The binner walks the box in quads of 2 x 2 tiles aligned to even tile coordinate
 
 A triangle with no vertex in the grid searches for its start quad first, unless its box lies in one quad. A set of tiles is touched when at least one of its tiles in the clamped box is covered. With the box m quads wide and n quads tall, L is the smallest number for which 2^L is at least the larger of m and n. The search begins with the square of 2^L by 2^L quads whose upper left quad is the first quad of the box. L times, it splits the square into four squares of half the size and keeps the first of the upper left, upper right, lower left and lower right ones that is touched. The quad that is left is the start quad, and the walk goes on from it as above. A triangle that touches no tile in its box is not walked and writes no entry. A triangle with no vertex in the grid whose box lies in one quad walks that quad as its start quad.
 
-With LANES = 2, the value that this block is built with, each quad takes two walk steps, its upper pair of tiles and then its lower pair. A start quad found by the search whose upper pair is not touched takes only its lower pair's step. With LANES = 4 a quad is one step. With LANES = 8 a step is two quads, side by side in pairs of quad columns counted from the box's first quad column, or stacked in pairs of quad rows counted from its first quad row when the box is one quad wide. The walk then starts with the step that holds the start quad, visits the other steps in raster order and skips the start step. The table is updated for one quad a cycle: a step takes one cycle for its first quad, or for its second when the first has no covered tile, and a second cycle for its second quad when both have covered tiles. For LANES = 8 the heap check below is made before each of these cycles, with n the pairs with a tile in the box of that cycle's quad. A pair is the two tiles (2px, ty) and (2px + 1, ty) of one row of a quad.
+With LANES = 2, the value that this block is built with, each quad takes two walk steps, its upper pair of tiles and then its lower pair, also when one of the pairs lies outside the box. A start quad found by the search whose upper pair is not touched takes only its lower pair's step. With LANES = 4 a quad is one step. With LANES = 8 a step is two quads, side by side in pairs of quad columns counted from the box's first quad column, or stacked in pairs of quad rows counted from its first quad row when the box is one quad wide. The walk then starts with the step that holds the start quad, visits the other steps in raster order and skips the start step. With LANES = 8 the table is updated for one quad a cycle: a step takes one cycle for its first quad, or for its second when the first has no covered tile, and a second cycle for its second quad when both have covered tiles. The heap check below is then made before each of these cycles, with n the pairs with a tile in the box of that cycle's quad. A pair is the two tiles (2px, ty) and (2px + 1, ty) of one row of a quad.
 
 Lists
 -----
@@ -326,7 +327,7 @@ FLUSH writes an end word, with end-of-list entries in both halves, at the next f
 
 You read the list of tile (tx, ty) from place s of its pair's first block, at every second entry index starting with the pair's first index plus 2s plus tx mod 2. A null entry is skipped, a link gives the index of the tile's next entry, and the end-of-list entry ends the list.
 
-Before each walk step, the binner stops with HEAP_STOP when HEAP_NEXT + n * 2 * BLOCK_ENTRIES > HEAP_LIMIT, where n is the number of pairs of the step with a tile inside the box. HEAP_LIMIT is an entry index, so the heap can use the places below it. A pair that receives w words in a frame, counting its end word, takes at most floor((w + 3) / (BLOCK_ENTRIES - 1)) heap blocks, so you can size the heap from the expected words a pair.
+Before each walk step, the binner stops with HEAP_STOP when HEAP_NEXT + n * 2 * BLOCK_ENTRIES > HEAP_LIMIT, where n is the number of pairs of the step with a tile inside the box. HEAP_LIMIT is an entry index, so the heap can use the places below it. The end words of FLUSH take no block and are never stopped. A pair that receives w words in a frame, counting its end word, takes exactly floor((s + w - 1) / (BLOCK_ENTRIES - 1)) heap blocks, which is at most floor((w + 2) / (BLOCK_ENTRIES - 1)), so you can size the heap from the expected words a pair. With LANES = 2 a step holds at most one pair, so a frame runs without a stop when HEAP_LIMIT is at least one block above the HEAP_NEXT that the frame ends with.
 
 Clip records
 ------------
@@ -339,7 +340,7 @@ Each emitted polygon gets the next clip record index r, counted from 0 at START,
    * - bytes
      - contents
    * - 0 to 3
-     - primitive ID in bits 23:0, vertex count n in bits 27:24
+     - primitive ID in bits 23:0, vertex count n in bits 27:24, zero in bits 31:28
    * - 4 to 7
      - zero
    * - 8 to 15
@@ -352,12 +353,14 @@ A record is written as 1 + 2n full-word writes. Places past vertex n - 1 are not
 List-write port
 ---------------
 
-The port sends at most one 64-bit write a cycle, and only while it holds a credit. The credit counter starts at LW_CREDITS = 8, the depth of the L2 write buffer, falls by one for each write and rises by one for each cycle with ``lw_credit`` high. Every write is a full word (strobes 0xFF): a list word, an end word, a link word or a clip record word.
+The port sends at most one 64-bit write a cycle, and only while it holds a credit. The credit counter starts at LW_CREDITS = 8, the depth of the L2 write buffer, falls by one for each write and rises by one for each cycle with ``lw_credit`` high. A credit and a write in the same cycle are both counted. A credit returned in cycle c can carry a write in cycle c + 2 at the earliest, so the writes up to and including cycle c never exceed LW_CREDITS plus the credits returned up to and including cycle c - 2. The L2 side must never return more credits than it has taken writes. Every write is a full word (strobes 0xFF): a list word, an end word, a link word or a clip record word.
+
+The lists and the heap up to HEAP_LIMIT must not overlap the clip records up to CLIP_LIMIT, and neither may pass the end of the 32-bit address space. A place written twice gets an unspecified value, because the order of writes is free.
 
 Registers
 ---------
 
-Registers are 32 bits at word addresses. ``ahb_hsize`` is ignored and every access reads or writes the whole word. NONSEQ and SEQ transfers are accepted, and IDLE and BUSY are ignored. The slave always answers OKAY. Reads have no wait state. A write to a shadow register or CTRL waits (``ahb_hreadyout`` low) while a command handshake is in progress, so a command never sees a register change. Unused addresses read as zero and ignore writes.
+Registers are 32 bits at word addresses. ``ahb_hsize`` and ``ahb_haddr`` bits 1:0 are ignored, and every access reads or writes the whole word. NONSEQ and SEQ transfers are accepted, and IDLE and BUSY are ignored. The slave always answers OKAY. Reads have no wait state. A write to a shadow register or CTRL waits (``ahb_hreadyout`` low) while a command handshake is in progress, so a command never sees a register change. Writes to other registers never wait. A read in the transfer that follows a write returns the new value. Unused addresses read as zero and ignore writes, and so do writes to the read-only registers.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -377,7 +380,7 @@ Registers are 32 bits at word addresses. ``ahb_hsize`` is ignored and every acce
    * - 0x08
      - STATUS
      - R
-     - bit 0 ACTIVE (from START until DONE, the clear and the flush included), 1 DONE, 2 HEAP_STOP, 3 CLIP_STOP, 4 SATURATED, 5 GPU_RESET, 6 COMMAND_BUSY
+     - bit 0 ACTIVE (from START until DONE, the clear and the flush included), 1 DONE (from the end of the frame until the next START), 2 HEAP_STOP, 3 CLIP_STOP, 4 SATURATED, 5 GPU_RESET, 6 COMMAND_BUSY (from a CTRL write with a command bit set until its handshake ends, about seven cycles of ``fab_clk``)
    * - 0x0C
      - IRQ_ENABLE
      - RW
@@ -461,15 +464,17 @@ Registers are 32 bits at word addresses. ``ahb_hsize`` is ignored and every acce
    * - 0x68
      - ENTRY_COUNT
      - R
-     - triangle and fan entries written, null entries not counted
+     - triangle and fan entries written, null, link and end-of-list entries not counted
    * - 0x6C
      - HEAP_NEXT
      - R
-     - entry index of the next heap block
+     - entry index of the next heap block, the heap start from START on, zero after ``gpu_rst_n``
 
-The configuration registers are shadows. They keep their values through either reset and take effect only when START (or RESUME, for the two limits) copies them. Values outside the stated ranges give unspecified lists. The status bits and counters are copies that the block refreshes about every 20 ns, and every copy is consistent in itself, so counters read after DONE are final. Counters wrap at 2^32 and are zeroed by START and by ``gpu_rst_n``. A BLOCK_ENTRIES write keeps bits 6:1 and reads bit 0 as zero. The SATURATED bit stays set until the next START.
+The configuration registers are shadows. They keep their values through either reset and take effect only when START (or RESUME, for the two limits) copies them. A read returns the value last written, which can differ from the value that the frame in progress uses. They have no value after power-up, so you must write every one of them before the first START. Values outside the stated ranges give unspecified lists. A BLOCK_ENTRIES write keeps bits 6:1 and reads bit 0 as zero, and bits that the table does not name read as zero.
 
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. An IRQ_STATUS bit is set each time its condition arises, so a stop that is raised again after RESUME sets HEAP_STOP or CLIP_STOP again.
+STATUS bits 4:0, the counters and HEAP_NEXT are copies that the block refreshes about every 20 ns, and every copy is consistent in itself, so counters read after DONE are final. GPU_RESET and COMMAND_BUSY are not part of the copy. Counters wrap at 2^32 and are zeroed by START and by ``gpu_rst_n``. The SATURATED bit stays set until the next START.
+
+``irq`` is registered and follows IRQ_STATUS AND IRQ_ENABLE one cycle of ``fab_clk`` later, high while any bit of it is set. An IRQ_STATUS bit is set each time its condition arises, so a stop that is raised again after RESUME sets HEAP_STOP or CLIP_STOP again. IRQ_STATUS is cleared only by its own writes and by ``fab_rst_n``, not by START.
 
 Shared resources
 ----------------
@@ -501,6 +506,15 @@ Shared resources
    * - shadow registers
      - a register write during a command handshake
      - the write waits until the handshake ends
+   * - shadow registers
+     - a register write during a frame
+     - the frame keeps the values copied by START, and by RESUME for the two limits. A read returns the written value.
+   * - IRQ_STATUS
+     - a write that clears a bit in the cycle in which its condition sets it
+     - the bit stays set
+   * - credit counter
+     - ``lw_credit`` high in a cycle in which a write leaves
+     - both are counted as the List-write port section gives
    * - command channel
      - a command written while another is in progress
      - the write waits, and the commands are carried out in order
@@ -508,8 +522,8 @@ Shared resources
 Rates and latency
 -----------------
 
-Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk takes one step a cycle, so one quad in two cycles with 2 lanes and one quad a cycle with 4. The port sends one word a cycle while each credit comes back within LW_CREDITS cycles. A quad needs at most two list words, plus a link word for each pair whose block fills. A stream of triangles whose boxes fit one quad is therefore bound by the front end, also when each covers all four tiles of its quad. A start search of L levels takes L + 2 cycles and overlaps the walk of the triangle before, so off-grid triangles whose boxes fit 2 by 2 quads keep the front end's rate.
+Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk takes one step a cycle, so one quad in two cycles with 2 lanes and one quad a cycle with 4. The port sends one word a cycle while each credit comes back at most LW_CREDITS - 2 = 6 cycles after its write. A quad needs at most two list words, plus a link word for each pair whose block fills. A stream of triangles whose boxes fit one quad is therefore bound by the front end, also when each covers all four tiles of its quad. A start search of L levels takes L + 2 cycles and overlaps the walk of the triangle before, so off-grid triangles whose boxes fit 2 by 2 quads keep the front end's rate.
 
 Dense coverage of large triangles needs two list words a quad and a link word for each pair every BLOCK_ENTRIES - 1 words, so it is bound by the port at 2 + 2 / (BLOCK_ENTRIES - 1) cycles a quad with either lane count (2.29 at BLOCK_ENTRIES = 8, 2.03 at 64). A quad's four 32-bit entries need 128 bits against the port's 64 bits a cycle, so one cycle a quad on dense coverage is out of reach of the port at any lane count. The walk's rate of one step a cycle holds for boxes whose words the port can carry, such as thin slivers.
 
-An unclipped triangle reaches its first list write within 40 cycles of its transfer on the primitive port, when nothing is ahead of it and credits are available. This holds with and without a vertex in the grid, because the search for the start quad takes five cycles.
+An unclipped triangle reaches its first list write within 40 cycles of its transfer on the primitive port, when nothing is ahead of it and credits are available. This holds with and without a vertex in the grid, because the search for the start quad takes at most seven cycles (L + 2 with L at most 5).
