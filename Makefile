@@ -57,7 +57,7 @@ define check
 endef
 
 .PHONY: all platform synth floorplan placed routed eco route_repair final gds handoff layout-checks check-floorplan grid-track-share \
-	ir-estimate worst-paths cell-count ci-flow picture picture-routed clean-flow FORCE
+	ir-estimate worst-paths cell-count ci-flow picture picture-routed picture-readme clean-flow FORCE
 
 all: final layout-checks
 
@@ -202,6 +202,12 @@ picture: $(BUILD)/placed.odb
 picture-routed: $(FINAL)/tbn_final.odb
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def=$(FINAL)/tbn_final.def -rd out=runs/routed.png -rd width=1200 \
 		-rd routed=1 -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)"
+
+# README picture of the final database: macros, units, pin groups and a legend
+picture-readme: $(FINAL)/tbn_final.odb
+	$(KLAYOUT) -zz -r scripts/readme_picture.py -rd def=$(FINAL)/tbn_final.def -rd out=runs/layout.png -rd width=900 \
+		-rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)"
 
 clean-flow:
