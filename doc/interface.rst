@@ -140,7 +140,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 While ``gpu_rst_n`` is low:
 
 * ``vtx_ready``, ``prim_ready`` and ``lw_valid`` fall as soon as the pin falls, without waiting for an edge of ``gpu_clk``, because they are gated by the asynchronously asserted synchronizer output. No transfer completes at the first edge after the pin falls.
-* Every batch, primitive and list entry inside the block is lost, the frame ends without DONE, and the credit counter returns to LW_CREDITS (8). The L2 side resets its own credit state with the same pin and returns no credit in that time.
+* Every batch, primitive and list entry inside the block is lost, the frame ends without DONE, and the credit counter returns to LW_CREDITS (8). The L2 side resets its own credit state with the same pin and returns no credit in that time, nor at the first two rising edges of ``gpu_clk`` after the pin rises, while the block's synchronizer still holds it in reset.
 * The configuration copied by the last START is kept, but the next frame needs a new START.
 * STATUS.GPU_RESET reads 1 within three cycles of ``fab_clk``, and STATUS bits 4:0, the counters and HEAP_NEXT read zero while it is set. Register writes complete as usual, but a command written while ``gpu_rst_n`` is low waits for the release and is carried out then, so a later shadow or CTRL write waits with it.
 * A command whose handshake is in progress when ``gpu_rst_n`` falls can be carried out a second time after the reset. Because the datapath is idle after its reset, only a repeated START has an effect, and it starts a new frame.
