@@ -327,6 +327,7 @@ module tbn_binner
     // step of the triangle before. A triangle with no vertex in the grid
     // goes to the start search instead, which keeps its own copy.
     logic                   search_start;
+    logic                   search_request;
     logic                   search_busy;
     logic                   search_done;
     logic                   search_found;
@@ -347,7 +348,8 @@ module tbn_binner
 
     assign hold[0] = setup_valid && setup_edge == 2'd0;
     assign hold[1] = setup_valid && setup_edge == 2'd1;
-    assign search_start = setup_valid && setup_edge == 2'd2 && pending.search && (!search_busy || search_take);
+    assign search_request = setup_valid && setup_edge == 2'd2 && pending.search;
+    assign search_start = search_request && (!search_busy || search_take);
     assign setup_load = setup_valid && setup_edge == 2'd2 && !pending.search && !search_busy && walker_free;
     assign setup_take = setup_valid && (setup_edge != 2'd2 || setup_load || search_start);
 
@@ -355,6 +357,7 @@ module tbn_binner
         .clk          (clk),
         .restart      (restart),
         .scan_en      (scan_en),
+        .request      (search_request),
         .start        (search_start),
         .levels       (pending.levels),
         .value_origin (value_origin),
@@ -447,6 +450,7 @@ module tbn_binner
 
     // walk the three edges
     logic [EDGES-1:0][LANES-1:0] edge_inside;
+    logic                        walk_enable;
     logic                        step_column;
     logic                        step_double;
     logic                        step_row;
@@ -467,6 +471,7 @@ module tbn_binner
             .clk          (clk),
             .scan_en      (scan_en),
             .load         (walk_load),
+            .walk_enable  (walk_enable),
             .value_start  (load_start[e]),
             .value_origin (load_origin[e]),
             .step_x_in    (load_step_x[e]),
@@ -550,6 +555,11 @@ module tbn_binner
     assign quad_done = LANES == 4 || second_step || skip_here || LANES == 8 && !(first_has && second_has);
     assign move = advance && quad_done;
     assign walker_free = !walk_active || move && last_step;
+
+    // Cover every load and step with terms from registers, for the clock
+    // gates of the walk. A load also needs a free walker, which settles late.
+    assign walk_enable = walk_active || setup_valid && setup_edge == 2'd2 && !pending.search && !search_busy
+        || search_done && search_found;
     assign walk_load = setup_load || search_load;
     assign to_origin = move && at_start;
     assign step_column = move && !at_start && !last_step && !row_end && !jump_row;
@@ -847,20 +857,24 @@ module tbn_binner
     logic [1:0]  update_stagger;
     logic [31:0] update_entry;
 
+    // The update clock runs for the whole walk, because the issue settles
+    // too late for a clock gate.
     tbn_clock_gate u_update_gate (
         .clk         (clk),
-        .enable      (issue_any),
+        .enable      (walk_active),
         .test_enable (scan_en),
         .gated_clk   (update_clk)
     );
 
     always_ff @(posedge update_clk) begin
-        update_macro <= issue_macro;
-        update_word <= issue_word;
-        update_end <= end_mode;
-        update_first <= issue_first;
-        update_stagger <= {issue_qx[1] ^ issue_qy[0], issue_qx[0]};
-        update_entry <= walk_entry;
+        if (issue_any) begin
+            update_macro <= issue_macro;
+            update_word <= issue_word;
+            update_end <= end_mode;
+            update_first <= issue_first;
+            update_stagger <= {issue_qx[1] ^ issue_qy[0], issue_qx[0]};
+            update_entry <= walk_entry;
+        end
     end
 
     // take heap blocks in pair order

@@ -42,19 +42,26 @@ module tbn_binner_bank
     output logic [1:0]  entry_tiles
 );
 
-    // clear the macros of this bank
+    // Clear the macros of this bank. Each macro has its own copy of the
+    // clear state beside it, because one register driving the masks, data
+    // and addresses of all four macros needed a buffer chain of over 1 ns
+    // after the clock tree.
     logic       clear;
+    logic [3:0] macro_clear;
     logic [6:0] clear_word;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             clear <= 1'b0;
+            macro_clear <= 4'd0;
             clear_word <= 7'd0;
         end else if (frame_start) begin
             clear <= 1'b1;
+            macro_clear <= 4'hf;
             clear_word <= 7'd0;
         end else if (clear) begin
             clear <= clear_word != 7'(CLEAR_CYCLES - 1);
+            macro_clear <= {4{clear_word != 7'(CLEAR_CYCLES - 1)}};
             clear_word <= clear_word + 7'd1;
         end
     end
@@ -101,28 +108,28 @@ module tbn_binner_bank
 
     // connect the four macros
     logic             write_half;
+    logic [3:0]       macro_half;
     logic [3:0]       macro_write_enable;
-    logic [6:0]       macro_write_address;
-    logic [63:0]      macro_write_mask;
-    logic [63:0]      macro_write_data;
+    logic [3:0][6:0]  macro_write_address;
+    logic [3:0][63:0] macro_write_mask;
+    logic [3:0][63:0] macro_write_data;
     logic [3:0][63:0] macro_read_data;
     logic [63:0]      write_data_word;
 
-    assign macro_write_address = clear ? clear_word : write_word;
-    always_comb begin
-        if (clear) begin
-            macro_write_mask = '1;
-        end else if (write_half) begin
-            macro_write_mask = {{32{1'b1}}, 32'd0};
-        end else begin
-            macro_write_mask = {32'd0, {32{1'b1}}};
-        end
-    end
-
-    assign macro_write_data = clear ? '1 : write_data_word;
-
     for (genvar m = 0; m < 4; m++) begin : g_macro
-        assign macro_write_enable[m] = clear || (write_valid && write_macro == 2'(m));
+        assign macro_write_address[m] = macro_clear[m] ? clear_word : write_word;
+        assign macro_write_data[m] = macro_clear[m] ? '1 : write_data_word;
+        assign macro_write_enable[m] = macro_clear[m] || (write_valid && write_macro == 2'(m));
+
+        always_comb begin
+            if (macro_clear[m]) begin
+                macro_write_mask[m] = '1;
+            end else if (macro_half[m]) begin
+                macro_write_mask[m] = {{32{1'b1}}, 32'd0};
+            end else begin
+                macro_write_mask[m] = {32'd0, {32{1'b1}}};
+            end
+        end
 
         tbn_regfile_128x64 u_table (
             .clk           (clk),
@@ -132,9 +139,9 @@ module tbn_binner_bank
             .read_address  (issue_word),
             .read_data     (macro_read_data[m]),
             .write_enable  (macro_write_enable[m]),
-            .write_address (macro_write_address),
-            .write_mask    (macro_write_mask),
-            .write_data    (macro_write_data)
+            .write_address (macro_write_address[m]),
+            .write_mask    (macro_write_mask[m]),
+            .write_data    (macro_write_data[m])
         );
     end
 
@@ -195,6 +202,7 @@ module tbn_binner_bank
     always_ff @(posedge write_clk) begin
         write_data_word <= next_word;
         write_half <= update_half;
+        macro_half <= {4{update_half}};
         write_index <= place[25:1];
         write_full <= update_full;
         write_low <= update_low || update_end;

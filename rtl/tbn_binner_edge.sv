@@ -13,7 +13,8 @@ module tbn_binner_edge #(
     input  logic [27:0]      step_x_in,
     input  logic [27:0]      step_y_in,
 
-    // walk
+    // walk, with walk_enable high in every cycle that loads or steps
+    input  logic             walk_enable,
     input  logic             to_origin,
     input  logic             step_column,
     input  logic             step_double,
@@ -38,16 +39,19 @@ module tbn_binner_edge #(
         .gated_clk   (gradient_clk)
     );
 
+    // The value clocks run for the whole walk. The load and step selects
+    // settle late in the cycle, and a clock gate, which sits early in the
+    // clock tree, would have to see them 150 ps sooner than a register does.
     tbn_clock_gate u_value_gate (
         .clk         (clk),
-        .enable      (load || to_origin || step_column || step_row),
+        .enable      (walk_enable),
         .test_enable (scan_en),
         .gated_clk   (value_clk)
     );
 
     tbn_clock_gate u_row_gate (
         .clk         (clk),
-        .enable      (load || step_row),
+        .enable      (walk_enable),
         .test_enable (scan_en),
         .gated_clk   (row_clk)
     );
@@ -92,7 +96,7 @@ module tbn_binner_edge #(
             value <= row_value;
         end else if (step_row) begin
             value <= next_row_value;
-        end else begin
+        end else if (step_column) begin
             value <= next_column_value;
         end
     end
@@ -100,7 +104,7 @@ module tbn_binner_edge #(
     always_ff @(posedge row_clk) begin
         if (load) begin
             row_value <= value_origin;
-        end else begin
+        end else if (step_row) begin
             row_value <= next_row_value;
         end
     end

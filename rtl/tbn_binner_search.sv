@@ -5,7 +5,9 @@ module tbn_binner_search (
     input  logic                    restart,
     input  logic                    scan_en,
 
-    // a triangle with no vertex in the grid
+    // a triangle with no vertex in the grid, with request high from the
+    // cycle it waits for the search and start high in the cycle it is taken
+    input  logic                    request,
     input  logic                    start,
     input  logic [2:0]              levels,
     input  logic [2:0][40:0]        value_origin,
@@ -79,9 +81,11 @@ module tbn_binner_search (
 
     logic search_clk;
 
+    // The start settles late, after the walker's state, so the clock runs
+    // from the request on and the registers select the start themselves.
     tbn_clock_gate u_search_gate (
         .clk         (clk),
-        .enable      (start || prepare || searching),
+        .enable      (request || prepare || searching),
         .test_enable (scan_en),
         .gated_clk   (search_clk)
     );
@@ -102,11 +106,28 @@ module tbn_binner_search (
     logic [1:0][1:0]      exists;
     logic [1:0][1:0]      clip;
     logic                 first_row_odd;
+    logic                 last_column;
     logic [1:0][1:0][5:0] next_near;
     logic [1:0][4:0]      next_origin;
     logic [4:0]           next_half;
 
     assign next_half = half >> 1;
+
+    // Note whether the origin is at the box's last column. Both compares
+    // are made from registers, so the choice only selects between them.
+    logic stay_at_last;
+    logic move_to_last;
+
+    assign stay_at_last = origin[0] == last_quad[0];
+    assign move_to_last = origin[0] + half == last_quad[0];
+
+    always_ff @(posedge search_clk) begin
+        if (prepare) begin
+            last_column <= box_last_qx == 5'd0;
+        end else if (searching) begin
+            last_column <= choice[0] ? move_to_last : stay_at_last;
+        end
+    end
 
     for (genvar a = 0; a < 2; a++) begin : g_square
         assign next_origin[a] = choice[a] ? origin[a] + half : origin[a];
@@ -228,7 +249,6 @@ module tbn_binner_search (
             assign step_rising = a == 0 ? !step_x[e][STEP_WIDTH-1] && step_x[e] != '0
                 : !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
             assign first_width = unit[e][a] << top_level;
-            assign origin_value = a == 0 ? box_value[e][0] : '0;
             assign first_base = step_rising ? origin_value - unit[e][a] : origin_value;
 
             // Shift apart from the sums, so the shift stays arithmetic.
@@ -237,20 +257,45 @@ module tbn_binner_search (
             assign width_and_half_step = half_step + width[e][a];
             assign chosen = choice[a];
 
-            // The x origin value waits in the box register until the box's
-            // offset is added to it.
+            // Hold the triangle's origin value and box offset in every
+            // cycle outside a search, so that they do not wait for the start,
+            // which settles late. While a found start waits for the walker,
+            // the clock runs for the next triangle, whose values are the
+            // ones held when it starts.
+            if (a == 0) begin : g_origin
+                logic [VALUE_WIDTH-1:0] held;
+
+                always_ff @(posedge search_clk) begin
+                    if (!prepare && !searching) begin
+                        held <= value_origin[e];
+                    end
+                end
+
+                assign origin_value = held;
+            end else begin : g_no_origin
+                assign origin_value = '0;
+            end
+
             always_ff @(posedge search_clk) begin
-                if (start) begin
-                    box_value[e][a] <= a == 0 ? value_origin[e] : '0;
+                if (!prepare && !searching) begin
                     box_offset <= a == 0 ? far_x[e] : far_y[e];
-                end else if (prepare) begin
+                end
+            end
+
+            always_ff @(posedge search_clk) begin
+                if (prepare) begin
+                    box_value[e][a] <= origin_value + box_offset;
+                end
+            end
+
+            always_ff @(posedge search_clk) begin
+                if (prepare) begin
                     rising[e][a] <= step_rising;
                     base[e][a] <= first_base;
                     corner_near[e][a] <= step_rising ? first_base + first_width : first_base;
                     corner_far[e][a] <= first_base + (step_rising ? first_width << 1 : first_width);
                     width[e][a] <= first_width;
-                    box_value[e][a] <= origin_value + box_offset;
-                end else begin
+                end else if (searching) begin
                     if (rising[e][a]) begin
                         base[e][a] <= chosen ? corner_near[e][a] : base[e][a];
                         corner_near[e][a] <= chosen ? width_and_half_step : half_step;
@@ -287,7 +332,6 @@ module tbn_binner_search (
     logic             upper_in_box;
 
     for (genvar e = 0; e < EDGES; e++) begin : g_upper
-        logic                     last_column;
         logic [VALUE_WIDTH-1:0]   upper_x;
         logic [VALUE_WIDTH-1:0]   upper_step_x;
         logic [VALUE_WIDTH-1:0]   upper_step_y;
@@ -296,8 +340,9 @@ module tbn_binner_search (
         logic [VALUE_WIDTH-1:0]   upper_value;
 
         // The pair's x corner is its second tile where the edge rises, or
-        // the box's last column when the quad is the box's last.
-        assign last_column = origin[0] == last_quad[0];
+        // the box's last column when the quad is the box's last. The search
+        // registers whether the origin is at the last column, so that the
+        // compare stays off the path to the walker's first step.
         assign upper_x = rising[e][0] && last_column ? box_value[e][0] : base[e][0];
         assign upper_step_x = !rising[e][0] || last_column ? '0 : unit[e][0] << 1;
         assign upper_step_y = rising[e][1] ? unit[e][1] : '0;
