@@ -298,6 +298,30 @@ Run 9 left five causes in the RTL, and they are changed together in one rebuild 
    * - unsigned queue index in the list writer's arbiter
      - a signed 2-bit index was read as unsigned by Verilator and as signed by synthesis, so the RTL and the netlist could order a clip record differently against queues 2 and 3
 
+Run 10 built the tree on that RTL and then missed setup by 211.7 ps before
+repair, at paths that the ideal clocks of placement had not shown. A clock
+gate sits early in the tree, 120 to 230 ps ahead of the registers that it
+clocks, so an enable that settles late in the cycle misses at the gate. A
+second cause was fanout: the bank's clear register fed 540 macro pins through
+a chain of buffers. Five changes, each with the same function, followed in
+one more rebuild (run 11).
+
+.. list-table:: RTL changes after run 10's clock tree
+   :header-rows: 1
+
+   * - change
+     - slack at the tree stage of run 10
+   * - a copy of the clear state and of the write half at each tile-table macro
+     - -101.8 ps at the write masks
+   * - the search's clock gate opens on the request, and only the origin, level and found registers load at the start, which waits for the walker
+     - -211.7 ps at the search's gate, -65.1 ps at its box registers
+   * - a register that notes whether the search's origin is at the box's last column
+     - -120.3 ps into the walker's second step
+   * - the walk's value and row clocks run for the whole walk, with the load and step selects in the registers
+     - -95.4 ps at the value gate
+   * - the update clock runs for the whole walk, with the issue select in the registers
+     - -71.3 ps at the update gate
+
 The planned netlist of about 50,000 cells and 7,500 um2 would give a core of
 about 221 by 138 um. The synthesized RTL is twice that, so the outline
 follows it until the RTL shrinks. Rows within 0.77 um of the north and south
