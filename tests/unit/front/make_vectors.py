@@ -20,7 +20,7 @@ MAX_EVENTS = 6
 MAX_POLYGON = 8
 
 
-# packing helpers
+# packing functions
 
 def pack(fields):
     """Pack (value, width) pairs, first pair in the most significant bits."""

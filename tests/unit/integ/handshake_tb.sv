@@ -373,7 +373,7 @@ module handshake_tb;
         settle();
     endtask
 
-    // frame helpers
+    // frame tasks
     task automatic start_frame;
         int starts_before;
         starts_before = frame_starts;
