@@ -202,11 +202,17 @@ module tbn_binner_bank
     always_ff @(posedge write_clk) begin
         write_data_word <= next_word;
         write_half <= update_half;
-        macro_half <= {4{update_half}};
         write_index <= place[25:1];
         write_full <= update_full;
         write_low <= update_low || update_end;
         write_high <= update_high || update_end;
+    end
+
+    // Keep one register a macro, since synthesis merges equal bits of one register.
+    for (genvar m = 0; m < 4; m++) begin : g_half
+        always_ff @(posedge write_clk) begin
+            macro_half[m] <= update_half;
+        end
     end
 
     always_ff @(posedge clk) begin

@@ -47,6 +47,23 @@ module tbn_binner_search (
         return {sum, carry};
     endfunction
 
+    // Tell whether a + b is negative. The carry into the sign bit comes from
+    // a prefix tree, because the tests sit on the level loop and on the path
+    // to the walker's first step, where a carry chain was too slow.
+    function automatic logic sum_negative(input logic [VALUE_WIDTH-1:0] a, input logic [VALUE_WIDTH-1:0] b);
+        logic [VALUE_WIDTH-1:0] carry_out;
+        logic [VALUE_WIDTH-1:0] carry_pass;
+        carry_out = a & b;
+        carry_pass = a | b;
+        for (int span = 1; span < VALUE_WIDTH - 1; span = span * 2) begin
+            for (int index = VALUE_WIDTH - 2; index >= span; index--) begin
+                carry_out[index] = carry_out[index] | carry_pass[index] & carry_out[index - span];
+                carry_pass[index] = carry_pass[index] & carry_pass[index - span];
+            end
+        end
+        return a[VALUE_WIDTH-1] ^ b[VALUE_WIDTH-1] ^ carry_out[VALUE_WIDTH-2];
+    endfunction
+
     // Take the triangle in one cycle, form the widths, corners and box
     // values in the next, then run one level a cycle.
     logic [2:0] level;
@@ -196,10 +213,7 @@ module tbn_binner_search (
         end
 
         for (genvar q = 0; q < 4; q++) begin : g_quadrant
-            logic [VALUE_WIDTH-1:0] corner_value;
-
-            assign corner_value = corner[q % 2][0] + corner[q / 2][1];
-            assign edge_inside[e][q] = !corner_value[VALUE_WIDTH-1];
+            assign edge_inside[e][q] = !sum_negative(corner[q % 2][0], corner[q / 2][1]);
         end
     end
 
@@ -337,7 +351,6 @@ module tbn_binner_search (
         logic [VALUE_WIDTH-1:0]   upper_step_y;
         logic [2*VALUE_WIDTH-1:0] upper_row;
         logic [2*VALUE_WIDTH-1:0] upper_rows;
-        logic [VALUE_WIDTH-1:0]   upper_value;
 
         // The pair's x corner is its second tile where the edge rises, or
         // the box's last column when the quad is the box's last. The search
@@ -348,8 +361,7 @@ module tbn_binner_search (
         assign upper_step_y = rising[e][1] ? unit[e][1] : '0;
         assign upper_row = carry_save(upper_x, base[e][1], upper_step_x);
         assign upper_rows = carry_save(upper_row[2*VALUE_WIDTH-1:VALUE_WIDTH], upper_row[VALUE_WIDTH-1:0], upper_step_y);
-        assign upper_value = upper_rows[2*VALUE_WIDTH-1:VALUE_WIDTH] + upper_rows[VALUE_WIDTH-1:0];
-        assign upper_inside[e] = !upper_value[VALUE_WIDTH-1];
+        assign upper_inside[e] = !sum_negative(upper_rows[2*VALUE_WIDTH-1:VALUE_WIDTH], upper_rows[VALUE_WIDTH-1:0]);
     end
 
     assign upper_in_box = !(origin[1] == 5'd0 && first_row_odd);

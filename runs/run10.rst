@@ -1,0 +1,74 @@
+Run 10: the closure RTL through the clock tree
+==============================================
+
+Run 10 took the closure RTL of commit 55d3bcb, with the register-keeping
+synthesis, from synthesis through the clock tree and its repair in one build
+folder. It was run to find what the tree does to the new RTL before the
+final rebuild, and it decided five RTL changes and one synthesis change.
+
+Clock tree stage
+----------------
+
+After placement and repair, with ideal clocks, setup read -45.7 ps. Once the
+tree was built it read -211.7 ps, and 1,104 endpoints failed after the
+repair that follows the tree (-65.5 ps, TNS -8.9 ns).
+
+.. code-block:: text
+
+   worst slack max -211.69
+   tns max -51310.25
+   Endpoint: u_binner/u_search/u_search_gate/u_icg
+             (rising clock gating-check end-point clocked by gpu_clk)
+       449.3  clock network delay (propagated), launch
+       222.5  clock network delay (propagated), capture at the gate
+      -211.7  slack (VIOLATED)
+
+The tree reached the register and macro clock pins at 395 to 436 ps (gpu_clk,
+SS, placement parasitics), but the 199 clock gates sit at 173 to 378 ps,
+because each gate drives a tree of its own below it. An
+enable that settles late in the cycle therefore loses 120 to 230 ps at its
+gate. The worst classes, read from the tree stage's database before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ps)
+     - cause
+   * - configuration to the search's clock-gate enable
+     - -211.7
+     - the search started only when the walker could take its last result, which settles late, and the start was also the gate's enable
+   * - search origin to the walker's second step
+     - -120.3
+     - the compare of the origin with the box's last column fed 123 select bits of the upper-pair test
+   * - bank clear register to the tile-table write masks
+     - -101.8
+     - one register drove the masks, data and addresses of four macros (540 pins) through twelve buffers in series
+   * - walker position to the edge value gate
+     - -95.4
+     - the load and step selects were the gate's enable
+   * - second step to the update gate
+     - -71.3
+     - the issue was the gate's enable
+   * - configuration to the search's box registers
+     - -65.1
+     - the late start selected 500 registers
+
+Changes
+-------
+
+The five RTL changes are listed in the plan (changes at closure, second
+table). Each keeps the function: the bench figures and the binner's unit bench
+at two, four and eight lanes are unchanged, and the two-lane off-grid stream
+stays at 725 cycles.
+
+The synthesized netlist of those changes (run 11) had 151,264 cells, over the
+size check's 150,000. ABC had added 9,904 buffers on high fanouts, chains of
+BUFx2 among them, with no placement to size them against. The flow now removes
+them after synthesis (``flow/synth_buffers.tcl``), so that sign-off reads a
+netlist of 141,360 cells, and placement repair buffers the same nets from
+their loads. The size check passed on that netlist, and sign-off's gatesim check passed
+its 11 items on it (the twelfth, on the final netlist, had no netlist to
+read).
+
+Run 10 continued on the old RTL to test the later stages of the flow.
