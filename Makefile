@@ -144,21 +144,60 @@ $(FINAL)/tbn_final.gds: $(FINAL)/tbn_final.odb
 		|| { tail -20 ../logs/gds.log; exit 1; }
 	@grep -E "ERROR|Writing" $(BUILD)/logs/gds.log | head
 
-# Hand-off views: GDS, abstract LEF, Liberty and SPEF at each corner, netlist and constraints
+# Hand-off views, each mode and corner in an OpenROAD session of its own
 HANDOFF := $(BUILD)/handoff
-handoff: $(FINAL)/tbn_final.gds $(HANDOFF)/tbn_top.lef
-	cp $(FINAL)/tbn_final.gds $(HANDOFF)/tbn_top.gds
-	cp constraints/tbn_func.sdc constraints/tbn_shift.sdc constraints/tbn_common.sdc $(HANDOFF)/
-	cp scripts/reduce_platform.py $(HANDOFF)/
-	@ls $(HANDOFF)
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+THREADS_handoff := 4
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/,tbn_top.lef tbn_top.v tbn_top_pg.v $(HANDOFF_CORNERS:%=tbn_top_%.spef))
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/tbn_top_$(mode)_%.lib))
+HANDOFF_VIEWS := $(HANDOFF)/tbn_top.gds $(HANDOFF_LAYOUT) $(HANDOFF_MODES:%=$(HANDOFF)/tbn_top_%.sdc) $(HANDOFF_MODELS) \
+	$(HANDOFF)/reduce_platform.py
 
-$(HANDOFF)/tbn_top.lef: $(FINAL)/tbn_final.odb flow/handoff.tcl
-	@mkdir -p $(BUILD)/logs
-	@for corner in slow typical fast; do \
-		echo "handoff: $$corner views"; \
-		TBN_CORNER=$$corner $(RUN) flow/handoff.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 \
-			|| { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
-	done
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/compare_%.log)
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+	@ls -l $(HANDOFF)
+
+# Run one hand-off script with the given settings and keep its log
+define handoff_session
+	@mkdir -p $(BUILD)/logs $(HANDOFF) $(HANDOFF_WORK)
+	@echo "handoff: $(1) $(3)"
+	@$(3) $(call stage_run,handoff) flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
+	@grep -E "^tbn:" $(BUILD)/logs/$(2).log
+endef
+
+$(HANDOFF)/tbn_top.gds: $(FINAL)/tbn_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/reduce_platform.py: scripts/reduce_platform.py
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Parasitics, abstract and netlists, which need no corner
+$(HANDOFF_LAYOUT) &: $(FINAL)/tbn_final.odb flow/handoff.tcl flow/common.tcl
+	$(call handoff_session,handoff,handoff)
+
+# Clock arrivals, constraints and timing models. The constraints need the arrivals of every
+# corner, and each model is written from its mode's constraints.
+define handoff_mode
+$(HANDOFF)/tbn_top_$(1).sdc: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/arrival_$(1)_%.txt) flow/handoff_sdc.tcl
+	$$(call handoff_session,handoff_sdc,handoff_sdc_$(1),TBN_MODE=$(1))
+$(HANDOFF_WORK)/compare_$(1).log: $(HANDOFF)/tbn_top_$(1).sdc $(HANDOFF)/tbn_top.v $(HANDOFF)/tbn_top_slow.spef \
+		scripts/handoff_sdc_compare.sh scripts/handoff_sdc_slack.tcl
+	@THREADS=$(THREADS_handoff) bash scripts/handoff_sdc_compare.sh $(1) slow > $$@.new 2>&1 || { cat $$@.new; exit 1; }
+	@grep -v ": timing " $$@.new
+	@mv $$@.new $$@
+endef
+define handoff_corner
+$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(HANDOFF)/tbn_top_$(2).spef constraints/tbn_$(1).sdc constraints/tbn_common.sdc \
+		flow/handoff_arrival.tcl
+	$$(call handoff_session,handoff_arrival,handoff_arrival_$(1)_$(2),TBN_MODE=$(1) TBN_CORNER=$(2))
+$(HANDOFF)/tbn_top_$(1)_$(2).lib: $(HANDOFF)/tbn_top_$(1).sdc $(HANDOFF)/tbn_top_$(2).spef flow/handoff_model.tcl
+	$$(call handoff_session,handoff_model,handoff_model_$(1)_$(2),TBN_MODE=$(1) TBN_CORNER=$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(mode),$(corner)))))
 
 # Project checks on the placed database
 layout-checks: check-floorplan grid-track-share ir-estimate

@@ -47,7 +47,7 @@ signoff: $(FINAL)/tbn_final.gds
 		exit $$status
 
 # The project's own scripts on the final views, each with its log
-OWN_CHECKS := scan_shift reset4 floorplan slvt_share grid_track_share ir gds_layers clock_tree
+OWN_CHECKS := scan_shift reset4 floorplan handoff_lef slvt_share grid_track_share ir gds_layers clock_tree
 own-checks: $(FINAL)/tbn_final.gds
 	@mkdir -p $(BUILD)/logs/own
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -64,6 +64,9 @@ own-reset4:
 	bash tests/reset4/run.sh
 own-floorplan:
 	$(call check,check_floorplan,$(FINAL)/tbn_final.odb,_final,TBN_FINAL=1)
+# The hand-off abstract against the final database: outline, pin edges and order, supply pins, obstructions
+own-handoff_lef: $(HANDOFF)/tbn_top.lef
+	$(call check,check_floorplan,$(FINAL)/tbn_final.odb,_lef,TBN_FINAL=1 TBN_CHECK_LEF=$<)
 own-slvt_share:
 	TBN_DB=$(FINAL)/tbn_final.odb $(RUN) scripts/slvt_share.tcl
 own-grid_track_share:
@@ -92,3 +95,4 @@ negatives:
 	bash tests/ir/negative.sh $(BUILD)/ir_check
 	bash scripts/gds_layers_negative.sh
 	bash tests/clock_tree/negative.sh
+	bash tests/floorplan/negative.sh $(FINAL)/tbn_final.odb $(HANDOFF)/tbn_top.lef

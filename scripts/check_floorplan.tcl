@@ -3,6 +3,7 @@
 # Run from the project root: TBN_CHECK_DB=build/flow/placed.odb openroad -no_init -exit scripts/check_floorplan.tcl
 # On the final database, add TBN_FINAL=1: fill is then left out of utilization, and the
 # channel-mouth blockages, which the finish stage removes, are not judged.
+# TBN_CHECK_LEF names a hand-off abstract, which is then checked against the database too.
 
 source flow/settings.tcl
 set final [expr {[info exists ::env(TBN_FINAL)] && $::env(TBN_FINAL)}]
@@ -329,6 +330,174 @@ verdict scan_chains [expr {![llength $problems] && $stitched == $scan_flops}] \
 set gpu_lengths [lrange $lengths 0 end-1]
 set spread [expr {[llength $gpu_lengths] ? [tcl::mathfunc::max {*}$gpu_lengths] - [tcl::mathfunc::min {*}$gpu_lengths] : -1}]
 verdict scan_balance [expr {$spread >= 0 && $spread <= 2}] "gpu_clk chain lengths [lsort -integer -unique $gpu_lengths], fab_clk [lindex $lengths end]"
+
+# Hand-off abstract
+
+# Tell whether boxes cover the outline, one column between box edges at a time
+proc covers {boxes width height} {
+    set edges [lmap box $boxes { list [lindex $box 0] [lindex $box 2] }]
+    set xs [lsort -integer -unique [concat 0 $width {*}$edges]]
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+        if {$x0 < 0 || $x1 > $width} continue
+        set spans {}
+        foreach box $boxes {
+            lassign $box left bottom right top
+            if {$left <= $x0 && $right >= $x1} { lappend spans [list $bottom $top] }
+        }
+        set reach 0
+        foreach span [lsort -integer -index 0 $spans] {
+            if {[lindex $span 0] > $reach} { return 0 }
+            set reach [expr {max($reach, [lindex $span 1])}]
+        }
+        if {$reach < $height} { return 0 }
+    }
+    return 1
+}
+
+# Read the abstract into a library of its own
+if {[info exists ::env(TBN_CHECK_LEF)]} {
+    set abstract_file $::env(TBN_CHECK_LEF)
+    set abstract NULL
+    set problem "is missing"
+    if {[file readable $abstract_file]} {
+        set known [[ord::get_db] getLibs]
+        if {[catch { read_lef -library $abstract_file } message]} {
+            set problem "is unreadable: $message"
+        } else {
+            set problem "holds no macro [$block getName]"
+            foreach lib [[ord::get_db] getLibs] {
+                if {$lib ni $known && [$lib findMaster [$block getName]] ne "NULL"} { set abstract [$lib findMaster [$block getName]] }
+            }
+        }
+    }
+    verdict lef_read [expr {$abstract ne "NULL"}] "$abstract_file [expr {$abstract ne "NULL" ? "holds macro [$block getName]" : $problem}]"
+}
+if {[info exists ::env(TBN_CHECK_LEF)] && $abstract ne "NULL"} {
+    set width [$abstract getWidth]
+    set height [$abstract getHeight]
+    verdict lef_outline [expr {$width == [$die dx] && $height == [$die dy] && [$abstract getOrigin] eq {0 0} && [$abstract getType] eq "BLOCK"}] \
+        "[um $width] by [um $height] um, origin [$abstract getOrigin], class [$abstract getType], the die [um [$die dx]] by [um [$die dy]] um"
+
+    # Read the pins, in the abstract's own coordinates
+    set shapes {}
+    set directions {}
+    set uses {}
+    foreach mterm [$abstract getMTerms] {
+        set name [$mterm getName]
+        dict set directions $name [$mterm getIoType]
+        dict set uses $name [$mterm getSigType]
+        dict set shapes $name {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                dict lappend shapes $name [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    # Judge the signal pins' edges and order as on the database
+    foreach edge {north south} {
+        set wrong {}
+        set order_broken {}
+        set last -1
+        foreach name [set $edge] {
+            if {![dict exists $shapes $name] || [llength [dict get $shapes $name]] != 1} {
+                lappend wrong "$name has [expr {[dict exists $shapes $name] ? [llength [dict get $shapes $name]] : 0}] shapes"
+                continue
+            }
+            lassign [lindex [dict get $shapes $name] 0] layer x0 y0 x1 y1
+            set on_edge [expr {$edge eq "north" ? $y1 == $height && $y0 >= 0 : $y0 == 0 && $y1 <= $height}]
+            if {!$on_edge || $layer ne $tbn_pin_layer || $x0 < 0 || $x1 > $width} { lappend wrong "$name on $layer at ([um $x0], [um $y0])" }
+            if {$x0 <= $last} { lappend order_broken $name }
+            set last $x0
+        }
+        verdict lef_${edge}_pins [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 3] "; "] : "[llength [set $edge]] pins on $tbn_pin_layer at the $edge edge of the abstract"}]
+        verdict lef_${edge}_order [expr {![llength $order_broken]}] [expr {[llength $order_broken] ? "out of order at [lrange $order_broken 0 3]" : "west to east as the plan lists them, bit 0 at the west"}]
+    }
+
+    # Compare every signal pin with the database
+    set x_offset [$die xMin]
+    set y_offset [$die yMin]
+    set mismatched {}
+    set signals 0
+    foreach term [$block getBTerms] {
+        set name [$term getName]
+        if {[$term getSigType] in {POWER GROUND}} continue
+        incr signals
+        if {![dict exists $shapes $name]} {
+            lappend mismatched "$name missing"
+            continue
+        }
+        set expected {}
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend expected [list [[$box getTechLayer] getName] [expr {[$box xMin] - $x_offset}] [expr {[$box yMin] - $y_offset}] \
+                    [expr {[$box xMax] - $x_offset}] [expr {[$box yMax] - $y_offset}]]
+            }
+        }
+        if {[lsort $expected] ne [lsort [dict get $shapes $name]]} { lappend mismatched "$name at [dict get $shapes $name], database $expected" }
+        if {[dict get $directions $name] ne [$term getIoType]} { lappend mismatched "$name [dict get $directions $name], database [$term getIoType]" }
+    }
+    foreach name [dict keys $shapes] {
+        if {[$block findBTerm $name] eq "NULL"} { lappend mismatched "$name not in the database" }
+    }
+    verdict lef_pin_shapes [expr {![llength $mismatched]}] [expr {[llength $mismatched] ? [join [lrange $mismatched 0 3] "; "] : "$signals signal pins with the database's shape and direction"}]
+
+    # Supply pins: each one at an end of one of its net's M6 straps, and every strap end a pin
+    set wrong {}
+    set ports 0
+    set ends 0
+    foreach term [$block getBTerms] {
+        set name [$term getName]
+        if {[$term getSigType] ni {POWER GROUND}} continue
+        if {![dict exists $shapes $name]} {
+            lappend wrong "$name missing"
+            continue
+        }
+        if {[dict get $uses $name] ne [$term getSigType]} { lappend wrong "$name used as [dict get $uses $name]" }
+        set straps {}
+        foreach wire [[$term getNet] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getDX] <= [$box getDY]} continue
+                lappend straps [list [expr {[$box xMin] - $x_offset}] [expr {[$box yMin] - $y_offset}] [expr {[$box xMax] - $x_offset}] [expr {[$box yMax] - $y_offset}]]
+            }
+        }
+        foreach shape [dict get $shapes $name] {
+            lassign $shape layer x0 y0 x1 y1
+            set found 0
+            foreach strap $straps {
+                lassign $strap left bottom right top
+                if {$y0 == $bottom && $y1 == $top && (($x0 == 0 && $left == 0 && $x1 <= $right) || ($x1 == $width && $right == $width && $x0 >= $left))} { set found 1 }
+            }
+            if {$layer ne "M6" || !$found} { lappend wrong "$name on $layer at ([um $x0], [um $y0]) to ([um $x1], [um $y1])" }
+            incr ports
+        }
+        foreach strap $straps {
+            lassign $strap left bottom right top
+            foreach side {west east} {
+                if {$side eq "west" ? $left != 0 : $right != $width} continue
+                incr ends
+                set covered 0
+                foreach shape [dict get $shapes $name] {
+                    lassign $shape layer x0 y0 x1 y1
+                    if {$layer eq "M6" && $y0 == $bottom && $y1 == $top && ($side eq "west" ? $x0 == 0 : $x1 == $width)} { set covered 1 }
+                }
+                if {!$covered} { lappend wrong "$name strap at y [um $bottom] has no pin at its $side end" }
+            }
+        }
+    }
+    verdict lef_supply_pins [expr {![llength $wrong] && $ports > 0}] [expr {[llength $wrong] ? [join [lrange $wrong 0 3] "; "] : "$ports supply pins on M6, one at each of the $ends strap ends on the west and east edges"}]
+
+    # Obstructions over the whole outline on every routing layer
+    set obstructions {}
+    foreach box [$abstract getObstructions] {
+        dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set open {}
+    foreach layer $routing {
+        if {![dict exists $obstructions $layer] || ![covers [dict get $obstructions $layer] $width $height]} { lappend open $layer }
+    }
+    verdict lef_obstructions [expr {![llength $open]}] [expr {[llength $open] ? "not blocked over the whole outline: $open" : "$routing blocked over the whole outline"}]
+}
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
