@@ -82,7 +82,7 @@ $(PLATFORM_DIR)/GENERATED: $(STAMPS)/platform.sum
 
 # Synthesis
 synth: $(BUILD)/synth.odb
-$(eval $(call stamp,synth,flow/config.mk flow/synth_registers.tcl flow/synth_buffers.tcl flow/common.tcl $(TBN_VERILOG) $(SDC),$(DONT_USE) $(THREADS)))
+$(eval $(call stamp,synth,flow/config.mk flow/synth_registers.tcl $(TBN_VERILOG) $(SDC),$(DONT_USE) $(THREADS)))
 
 $(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED $(STAMPS)/synth.sum
 	@mkdir -p $(BUILD)/logs
@@ -90,11 +90,11 @@ $(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED $(STAMPS)/synth.sum
 	@$(ORFS) clean_synth > $(BUILD)/logs/synth.log 2>&1
 	@$(ORFS) synth >> $(BUILD)/logs/synth.log 2>&1 || { grep -hE "ERROR|error:" $(BUILD)/logs/synth.log \
 		$(ORFS_WORK)/logs/asap7/tbn/base/1_*.log | head; exit 1; }
-	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth_abc.odb
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	mkdir -p $(BUILD)/synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth/1_synth.v
 	cp $(ORFS_WORK)/reports/asap7/tbn/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	@grep -E "Chip area for top module" $(BUILD)/synth_stat.txt
-	$(RUN) flow/synth_buffers.tcl > $(BUILD)/logs/synth_buffers.log 2>&1 || { tail -20 $(BUILD)/logs/synth_buffers.log; exit 1; }
-	@grep -E "^tbn:" $(BUILD)/logs/synth_buffers.log
 
 # Own stages, each reading the database of the one before
 floorplan: $(BUILD)/pdn.odb
