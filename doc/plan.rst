@@ -239,7 +239,7 @@ The units meet at the interfaces below. Streams without a ready signal cannot st
 Tile table
 ----------
 
-The tile grid is up to 64 by 64 tiles of 8 to 64 pixels. Tile (tx, ty) lives in bank {ty[0], tx[0]}, macro {ty[1], tx[1]} of that bank, word {ty[5:2], tx[5:3]} and half tx[2], so a quad touches each bank once. Writes use the mask, so only the updated half of a word is written. A tile record is a 26-bit write pointer (the entry index of its pair's next list word) in bits 25:0 and a 6-bit fill count of the words in the current block in bits 31:26, and the two tiles of a pair always hold the same record. A fill count of 63 marks a pair that has no word yet. The clear after START writes all ones to every word of the sixteen macros, one word of each macro a cycle, in 128 cycles. Each bank keeps its own clear counter beside its column, because one counter driving the write masks of all sixteen macros missed setup by 101 ps in run 9. The binner takes the pointer of a marked pair from its first-block index, which it computes when the step is issued.
+The tile grid is up to 64 by 64 tiles of 8 to 64 pixels. Tile (tx, ty) lives in bank {ty[0], tx[0]}, macro {ty[1], tx[1]} of that bank, word {ty[5:2], tx[5:3]} and half tx[2], so a quad touches each bank once. Writes use the mask, so only the updated half of a word is written. A tile record is a 26-bit write pointer (the entry index of its pair's next list word) in bits 25:0 and a 6-bit fill count of the words in the current block in bits 31:26, and the two tiles of a pair always hold the same record. A fill count of 63 marks a pair that has no word yet. The clear after START writes a fill count of 63 into both halves of every word of the sixteen macros, one word of each macro a cycle, in 128 cycles, and leaves the pointers as they are. Each bank keeps its own clear counter beside its column, because one counter driving the write masks of all sixteen macros missed setup by 101 ps in run 9. The binner takes the pointer of a marked pair from its first-block index, which it computes when the step is issued.
 
 The update is a read, then the compare and increment in the next cycle, then the write in the cycle after. Back-to-back hits on one tile must not stall. Two pairs share a word, and with 4 lanes a box three quads wide reads tile (4, y) in the cycle in which tile (0, y) of the same word is written, so hazards are tracked by word, not by tile. The word addresses (bank, macro, word) of the two updates still in flight are compared with the read when it is issued, each update in flight carries its whole 64-bit word, and the update takes the newest word through a three-way select before it changes its own half. The compare, select, 26-bit increment and block switch fit in one cycle after the registered macro read. The macro's clock-to-output is 218 ps at its typical view, 240 ps with the 10% derate that a typical-only view takes. The simulation model of the two-port macro returns an unknown word when one word is read and written in the same cycle, so the bench exercises the forwarding.
 

@@ -30,6 +30,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # the generic ABC pass before mapping costs depth, so both are left out.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Leave a port that only passes a net on as a wire, without a buffer cell
+export SYNTH_INSBUF = 0
 
 # Registers keep the RTL's names, words and encodings, so that the netlist pairs
 # register by register with the RTL

@@ -43,9 +43,9 @@ module tbn_binner_bank
 );
 
     // Clear the macros of this bank. Each macro has its own copy of the
-    // clear state beside it, because one register driving the masks, data
-    // and addresses of all four macros needed a buffer chain of over 1 ns
-    // after the clock tree.
+    // clear state beside it for its write mask and enable, because one
+    // register driving the masks, data and addresses of all four macros
+    // needed a buffer chain of over 1 ns after the clock tree.
     logic       clear;
     logic [3:0] macro_clear;
     logic [6:0] clear_word;
@@ -107,8 +107,12 @@ module tbn_binner_bank
     end
 
     // connect the four macros
+    localparam logic [63:0] CLEAR_WORD = {6'h3f, 26'd0, 6'h3f, 26'd0};
+
     logic             write_half;
     logic [3:0]       macro_half;
+    logic [6:0]       table_address;
+    logic [63:0]      table_data;
     logic [3:0]       macro_write_enable;
     logic [3:0][6:0]  macro_write_address;
     logic [3:0][63:0] macro_write_mask;
@@ -116,9 +120,15 @@ module tbn_binner_bank
     logic [3:0][63:0] macro_read_data;
     logic [63:0]      write_data_word;
 
+    // The clear marks every pair as having no word yet, with a fill count of
+    // 63 in both halves. The pointers are not read while the count is 63, so
+    // the clear drives only twelve data bits.
+    assign table_address = clear ? clear_word : write_word;
+    assign table_data = write_data_word | (clear ? CLEAR_WORD : 64'd0);
+
     for (genvar m = 0; m < 4; m++) begin : g_macro
-        assign macro_write_address[m] = macro_clear[m] ? clear_word : write_word;
-        assign macro_write_data[m] = macro_clear[m] ? '1 : write_data_word;
+        assign macro_write_address[m] = table_address;
+        assign macro_write_data[m] = table_data;
         assign macro_write_enable[m] = macro_clear[m] || (write_valid && write_macro == 2'(m));
 
         always_comb begin

@@ -63,12 +63,32 @@ at two, four and eight lanes are unchanged, and the two-lane off-grid stream
 stays at 725 cycles.
 
 The synthesized netlist of those changes (run 11) had 151,264 cells, over the
-size check's 150,000. ABC had added 9,904 buffers on high fanouts, chains of
-BUFx2 among them, with no placement to size them against. The flow now removes
-them after synthesis (``flow/synth_buffers.tcl``), so that sign-off reads a
-netlist of 141,360 cells, and placement repair buffers the same nets from
-their loads. The size check passed on that netlist, and sign-off's gatesim check passed
-its 11 items on it (the twelfth, on the final netlist, had no netlist to
-read).
+size check's 150,000. ABC had added 9,904 buffers, almost all of them in
+fanout-10 trees. Two attempts followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - cells
+     - setup after placement repair
+   * - run 10, closure RTL with ABC's buffers
+     - 149,525
+     - -45.7 ps, 91 endpoints
+   * - run 12, ABC's buffers removed after synthesis
+     - 141,095
+     - -395.0 ps, 1,773 endpoints
+   * - run 12's placement, gain-based buffering in the placement repair
+     - n/a
+     - -822.0 ps before setup repair, with 29,314 buffers added
+
+Without ABC's trees the placement repair buffered the same nets as daisy
+chains, up to six BUFx12f in series on one register output, and setup repair
+could not recover them. ABC's buffers stay. The cells were cut in the RTL
+instead: the clear writes only the two fill counts of a word (a count of 63
+marks a pair with no word, and its pointer is not read), so it drives twelve
+data bits of a bank's macros and not 64 of each, the data and address
+selects are shared by a bank's macros again, and synthesis no longer puts a
+buffer on a port that only passes a net on (SYNTH_INSBUF = 0).
 
 Run 10 continued on the old RTL to test the later stages of the flow.
