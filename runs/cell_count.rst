@@ -49,3 +49,33 @@ The closure RTL (pair lists, the start search, two lanes) was synthesized in the
    cell_count: total                 149388
 
 LANES is now 2, the value that comes nearest the planned size, and the binner also builds and passes its unit bench at 4 and 8. Two lanes alone saved little, because the pair lists keep all four table banks busy. The binner doubled, mostly in the start search (3,222 um2 of 27,403 um2 synthesized), whose four quadrant tests a level on 41-bit edge values, for three edges, take carry chains that the flow maps for speed. The list queues halved, since a queue entry no longer pairs two entries. The total lies 612 cells under the size check's 150,000, so the search is the first place to look for area.
+
+Timing changes after run 10
+---------------------------
+
+Run 13 synthesized the RTL of commit 67f0799, with the timing changes that
+run 10's clock tree called for (:doc:`run10`), counted the same way.
+
+.. code-block:: text
+
+   cell_count: u_binner               62262
+   cell_count: u_project              32137
+   cell_count: u_clipper              20682
+   cell_count: u_assembly             13167
+   cell_count: u_setup                 7703
+   cell_count: u_list_writer           4289
+   cell_count: u_reorder               3247
+   cell_count: u_control               2861
+   cell_count: u_regs                  2641
+   cell_count: u_vertex_buffer          390
+   cell_count: (top)                      9
+   cell_count: u_fab_reset_sync           6
+   cell_count: u_gpu_reset_sync           6
+   cell_count: total                 149400
+
+The first synthesis of those changes had 151,107 cells, most of the growth
+in copies of the clear data select at each tile-table macro. With the clear
+limited to the fill counts, the selects shared by a bank again and no buffer
+cells on pass-through ports, the total is 149,400, 600 under the size check.
+About 10,000 of the cells are ABC's fanout buffers, which placement needs
+(:doc:`run10`).
