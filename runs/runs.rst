@@ -112,13 +112,43 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 0 router markers
      - 27,966
      - :doc:`run9`
-   * - 10 (development)
-     - closure RTL 55d3bcb with the register-keeping synthesis, build folder of run 10
-     - repair after placement (six placements as the search changed), tree stage started
-     - -45.7 (placement)
-     - -765 (placement)
-     - +0.2 (ideal clocks)
+   * - 10
+     - closure RTL 55d3bcb with the register-keeping synthesis
+     - global routing and its repair; stopped at the start of detailed routing
+     - -228.5 (global routing); -66.2 after the tree's repair
+     - -186,702 (global routing)
+     - +1.4 (after the tree's repair, placement parasitics)
+     - 0
+     - not run
+     - 31,209 (global routing)
+     - :doc:`closure_rtl`, :doc:`run10`
+   * - 11
+     - timing changes of 15e903d
+     - placement, stopped for the change of run 12
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - not run
-     - 29,698 (placement)
-     - :doc:`closure_rtl`
+     - 27,617 (synthesis)
+     - :doc:`run10`
+   * - 12
+     - 273a76d without ABC's buffers
+     - clock tree
+     - -395.0 (placement, ideal clocks)
+     - -284,856 (placement)
+     - n/a
+     - n/a
+     - not run
+     - 29,626 (placement)
+     - :doc:`run10`
+   * - 13
+     - 67f0799
+     - in progress
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 27,456 (synthesis)
+     - :doc:`run10`

@@ -2,53 +2,72 @@
 
 Marjoram-TBN is the tile binner of a mobile GPU's geometry front end. It takes post-transform vertices and triangles from the shader-output buffer, clips triangles that cross the near plane or the guard band, projects and sets up each triangle in 16.8 fixed point, restores draw order, and appends an entry for every screen tile that a triangle covers to the list that the tile shares with its neighbour, through the L2 write port. It is built on ASAP7 at 800 MHz with a seven-layer stack (M1 to M7) and 20 SRAM macros, as one flat level `tbn` with the top module `tbn_top`.
 
-![routed layout](runs/routed.png)
+![layout of the tile binner](runs/layout.png)
 
-The block is not signed off. The picture and the layout figures below are from run 9, on the RTL before the closure changes. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) now meets every rate and latency target in the bench, and its layout run (run 10) has reached placement only, so no layout figure of it is signed off yet. Every miss has a row in `signoff/pending` with its figure.
+The picture shows the frozen outline with its 20 macros, the standard cells shaded by unit and the pin groups on the north and south edges, drawn by `make picture-readme` from run 10's clock-tree database.
+
+The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its layout has reached the clock tree (runs 10 to 13), and the timing changes that the tree called for are in the RTL of commit 67f0799, whose layout run (run 13) was in progress when these figures were written. The last routed and signed-off figures are still run 9's, on the RTL before the closure changes. Every miss has a row in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the closure RTL of commit 55d3bcb, the last RTL change. Layout figures are from run 9 (`runs/run9.rst`), run 8's routed database of the frozen RTL of commit 322d53d taken through the routed ECO of commit 01cc4c3, and are kept until run 10 replaces them. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
+Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the RTL of commit 67f0799. Layout figures marked run 9 are from `runs/run9.rst` (run 8's routed database of the frozen RTL of commit 322d53d, through the routed ECO of commit 01cc4c3); run 10 is in `runs/run10.rst`. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| small-triangle rate | <= 3 cycles a triangle | 3.000 | bench, closure RTL |
-| one-quad triangles on four tiles | <= 3 cycles a triangle | 2.998 (run 9 RTL: 4.023) | bench, closure RTL |
-| walk rate x lanes | <= 4 | 1.999 x 2 = 3.998 | bench, closure RTL |
-| first list write | <= 40 cycles | 32 | bench, closure RTL |
-| first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench, closure RTL |
-| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass | sign-off coverage, mutants, closure RTL |
-| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 9: -101.2 ps at one tile-table macro's write mask (cause removed in the closure RTL); closure RTL at placement: -45.7 ps on 91 endpoints, most in the start search's level loop (open) | sign-off slack; `runs/closure_rtl.rst` |
+| small-triangle rate | <= 3 cycles a triangle | 3.000 | bench |
+| one-quad triangles on four tiles | <= 3 cycles a triangle | 2.998 (run 9 RTL: 4.023) | bench |
+| walk rate x lanes | <= 4 | 1.999 x 2 = 3.998 | bench |
+| first list write | <= 40 cycles | 32 | bench |
+| first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench |
+| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass | sign-off coverage, mutants |
+| cells | about 50,000 planned; the size check allows 150,000 | 149,400 synthesized (run 13) | `runs/cell_count.rst` |
+| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 9: -101.2 ps (cause removed); run 10 after the tree and its repair: -66.2 ps, after global routing and its repair: -228.5 ps (open) | sign-off slack; `runs/run10.rst` |
 | hold, SS to FF, both modes | slack >= 0 | run 9: -18.0 ps at FF, 17 endpoints (open) | sign-off slack |
 | data slew | <= 320 ps | run 9: 419 ps on 33 pins at SS (open) | sign-off electrical |
 | routing, DRC, LVS, equivalence, crossings | no marker, pass | run 9: pass | sign-off |
-| netlist against the RTL | pass | run 9: 2,955 registers through 225 unpaired ones; with the register-keeping synthesis every register pairs on the synthesized, placed and repaired databases of run 9's RTL (open until a final database) | sign-off rtl |
-| static IR drop | <= 3% a rail | run 9: 5.39% on VDD by the project's own solve, which stands in because the command counts each macro twice (11.29% there) (open) | `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
-| clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | tree stage on run 9's placement: 38.6 ps, 359.5 ps, 54.5 ps at SS; run 9 final: 165.1 ps, 345.1 ps, 184.9 ps (open) | `scripts/clock_tree_check.tcl` |
+| netlist against the RTL | pass | run 9: 2,955 registers differ; every register pairs on the synthesized, placed and repaired databases of run 9's RTL with the register-keeping synthesis (open until a final database) | sign-off rtl |
+| static IR drop | <= 3% a rail | run 9: 5.39% on VDD by the project's own solve, which stands in because the command counts each macro twice (11.29% there, also with signoff 1.6d) (open) | `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
+| clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | run 10 tree stage: 40.3 ps, 413.3 ps, under 50 ps at SS (open) | `scripts/clock_tree_check.tcl` |
 | die area | <= 48,400 um2 | 48,392 um2 (276.588 by 174.960 um, frozen) | sign-off goals |
-| utilization | start 53% | closure RTL: 59.6% at the frozen outline | `flow/floorplan.tcl` |
+| utilization | start 53% | 59.7% at the frozen outline (run 13) | `flow/floorplan.tcl` |
 | scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | run 9: pass (SLVT 16.1%) | own checks |
-| cells | about 50,000 planned; the size check allows 150,000 | 149,388 synthesized (open) | `runs/cell_count.rst` |
 
 ## Status
 
-The RTL froze at commit 322d53d with the outline of 276.588 by 174.960 um, and the closure changes of `doc/plan.rst` (changes at closure) were made after it, each for a review case or a run's figure, in one rebuild from synthesis. The outline stays.
+The RTL froze at commit 322d53d with the outline of 276.588 by 174.960 um. The closure changes of `doc/plan.rst` (changes at closure) were made after it, each for a review case or a run's figure, and the outline stays.
 
 Closed:
 
-* The specification (`doc/interface.rst`) with lists shared by tile pairs, the start search and the lane counts, the plan, the integration notes and the design review with its third table.
+* The specification (`doc/interface.rst`), reviewed once more against the RTL and the model after the closure changes, the plan, the integration notes (`doc/integration.rst`) and the design review with its third table.
 * The reference model and its generated cases, the top-level bench (11 runs pass, every bench goal met), and the binner's unit bench at two, four and eight lanes.
-* The whole flow from a clean checkout to the GDS, shown on the frozen RTL by runs 8 and 9, with the routed ECO in the chain.
-* The project's own checks in `make signoff`, each with a negative script (`make negatives`), now with the clock-tree check (slew at every tree pin, skew and insertion, both modes, every corner) and the own IR solve. The bench-figure check is gone, because the sign-off command's goals now hold every figure that it judged.
-* Clock-tree targets derived from the scan-link hold budget (`doc/plan.rst`, clock tree targets), a 60 ps clock-path slew limit in both SDCs, and scan chains ordered by placement (45,229 um of links down to 24,624 um on run 9's placement).
+* The hand-off views as a product of `make handoff` (below), each mode and corner in its own session, with stand-alone SDCs checked against the source constraints, and the abstract checked by the floorplan check with a negative script. They were last built from run 9's final database.
+* The project's own checks in `make signoff`, each with a negative script (`make negatives`).
+* The repair stage on the routed wires after the routed ECO (`flow/route_repair.tcl`): on run 9's ECO database one round took setup from -101.2 to +0.1 ps, hold at FF from -18.0 to +2.5 ps and the pins over the slew limit from 37 to 0.
 
 Open:
 
-* Run 10, the layout of the closure RTL, has reached placement. The start search's level loop and the banks' record update miss setup by up to 45.7 ps at placement (`runs/closure_rtl.rst`), the clock tree stage was running when the session ended, and the starting utilization is 59.6% against the 53% that set the outline.
-* Hold, data slew and the rtl check stand as run 9 left them (rows in `signoff/pending`), and need run 10.
+* Timing after the clock tree and after global routing. Run 10 showed the clock gates sitting 120 to 230 ps ahead of their registers, so late enables missed at the gates; the RTL now keeps late selects off the gates and wide fanouts off single registers (`doc/plan.rst`, changes at closure). Global routing then cost run 10 another 160 ps on long list-writer and walker nets, which is not yet resolved.
+* Hold, data slew and the rtl check stand as run 9 left them and need a final database of the present RTL.
 * Static IR drop: 5.39% by the own solve on run 9 after three attempts on the grid, the floorplan and the power (`runs/ir_closure.rst`); 3% needs the cells under about 7 mW against 29.8 mW in the workload.
+* The clock tree's insertion: 413 ps against the 365 ps target, which was taken from run 9's smaller tree.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
-* The cell count is nearly three times the plan: the FP32 units hold most of it and the start search adds about 3,000 um2.
+* The cell count is three times the plan and 600 under the size check.
+
+## Hand-off views
+
+`make handoff` writes every view into `build/flow/handoff/` from the final database. None is committed.
+
+| view | file |
+|---|---|
+| layout | `tbn_top.gds` |
+| abstract | `tbn_top.lef` |
+| timing models, functional mode | `tbn_top_func_slow.lib`, `tbn_top_func_typical.lib`, `tbn_top_func_fast.lib` |
+| timing models, shift mode | `tbn_top_shift_slow.lib`, `tbn_top_shift_typical.lib`, `tbn_top_shift_fast.lib` |
+| parasitics | `tbn_top_slow.spef`, `tbn_top_typical.spef`, `tbn_top_fast.spef` (the same file three times: the kit has one set of extraction rules) |
+| constraints | `tbn_top_func.sdc`, `tbn_top_shift.sdc` |
+| netlist with scan chains | `tbn_top.v` |
+| netlist with supplies | `tbn_top_pg.v` |
+| platform reduction script | `reduce_platform.py` |
 
 ## Using the repository
 
@@ -62,6 +81,6 @@ The test command, which continuous integration runs, is:
 
 It runs the sign-off command's RTL checks (lock, design, bench, mutants and coverage), the unit benches (the binner at two, four and eight lanes), the model's tests, the flow from synthesis through global placement with its checks, and the sign-off command's early check on that database, side by side where they share nothing. The goals wait for `make signoff`, because the die area among them is measured on the layout.
 
-`make final` runs the flow to the filled, routed database, `make gds` streams it through the seven-layer layer map, `make handoff` writes the hand-off views, and `make signoff` runs the sign-off command on the final views and then the project's own checks (`make negatives` shows each of them failing on a bad input). A release run is `make signoff SIGNOFF_ARGS=--record`, which also writes the run's figures to `runs/signoff.csv`. A stage reruns when the checksum of its scripts or constraints changes. The routed ECO holds both corners' parasitics and the router in one session and peaked at 25.8 GB in run 9, so run nothing else large beside it. `scripts/reduce_platform.py` derives the seven-layer platform from the installed kit at build time, and `make picture-routed` draws the routed database.
+`make final` runs the flow to the filled, routed database, `make gds` streams it through the seven-layer layer map, `make handoff` writes the hand-off views, and `make signoff` runs the sign-off command on the final views and then the project's own checks (`make negatives` shows each of them failing on a bad input). A release run is `make signoff SIGNOFF_ARGS=--record`, which also writes the run's figures to `runs/signoff.csv`. A stage reruns when the checksum of its scripts or constraints changes. The routed ECO and the repair after it each hold the corners' parasitics and the router in one session and peaked at about 26 GB on run 9, so run nothing else large beside them. `scripts/reduce_platform.py` derives the seven-layer platform from the installed kit at build time, `make picture-readme` draws the picture above from the final database, and `make picture-routed` draws its wires.
 
 The documents are in `doc/`: the design plan (with the layout flow), the interface specification, the integration notes and the design review. Run records are in `runs/`.
