@@ -580,8 +580,9 @@ changes.
        a 5 ps margin
    * - global routing
      - ``flow/global_route.tcl``
-     - routes signals on M2 to M7 and clock trunks on M4 to M7, then repairs
-       slew, capacitance and setup on the routed estimate
+     - routes signals on M2 to M7 and clock trunks on M4 to M7, with layers
+       assigned by resistance so that long nets go up, then repairs slew,
+       capacitance and setup on the routed estimate
    * - detailed routing
      - ``flow/detail_route.tcl``
      - routes on the same layers, 20 passes at most

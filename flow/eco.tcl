@@ -122,7 +122,7 @@ foreach net [$block getNets] {
     incr changed
 }
 puts "tbn: $changed nets changed by the ECO"
-global_route -end_incremental -congestion_report_file $tbn_build/reports/congestion_eco.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $tbn_build/reports/congestion_eco.rpt
 global_connect
 check_placement -verbose
 

@@ -239,13 +239,13 @@ for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
     }
     puts "tbn: round $round added $added cells, resized $resized, swapped the threshold of $swapped, removed $removed, changed $changed nets"
     if {$changed == 0} {
-        global_route -end_incremental
+        global_route -end_incremental -resistance_aware
         set misses [tbn_report "after round $round, which changed no net"]
         break
     }
 
     # Give the changed nets new global routes, while every other net keeps its own
-    global_route -end_incremental -congestion_report_file $tbn_build/reports/congestion_route_repair_$round.rpt
+    global_route -end_incremental -resistance_aware -congestion_report_file $tbn_build/reports/congestion_route_repair_$round.rpt
     global_connect
     tbn_lap "round $round global routing"
 

@@ -91,4 +91,33 @@ data bits of a bank's macros and not 64 of each, the data and address
 selects are shared by a bank's macros again, and synthesis no longer puts a
 buffer on a port that only passes a net on (SYNTH_INSBUF = 0).
 
-Run 10 continued on the old RTL to test the later stages of the flow.
+Global routing
+--------------
+
+Run 10 went on with the old RTL to global routing. On the routes, setup read
+-543.7 ps before repair, against -66.2 ps on placement parasitics after the
+tree's repair, and the repair at global routing left -228.5 ps with TNS
+-186.7 ns on 2,248 endpoints. The worst paths ran through the list writer's
+fanout trees, whose BUFx2 stages drove 34 to 40 fF each with 200 to 400 ps
+slews: long nets that the router had laid on M2 and M3, at 0.046 and 0.036
+ohm a um against 0.012 to 0.020 on M4 to M7.
+
+.. list-table:: Run 10's clock-stage database, global routing alone, setup at SS before repair
+   :header-rows: 1
+
+   * - layer assignment
+     - worst setup (ps)
+     - worst endpoint
+   * - stock
+     - -543.7
+     - u_list_writer/g_queue[3].u_queue/count[2]
+   * - stock, 10% critical nets
+     - -543.7
+     - u_list_writer/g_queue[3].u_queue/count[2]
+   * - by resistance (``-resistance_aware``)
+     - -49.7
+     - u_binner/second_step
+
+The flow now assigns layers by resistance in every global routing, also the
+incremental ones of the ECO and the repair after it. Detailed routing of
+run 10 was stopped at its start, since its timing was far from met.
