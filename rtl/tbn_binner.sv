@@ -208,6 +208,20 @@ module tbn_binner
         end
     end
 
+    // Give each of the setup's four operand selects its own copy of the edge
+    // count, because one register fed them through four levels of buffers.
+    logic [3:0][1:0] setup_select;
+
+    for (genvar copy = 0; copy < 4; copy++) begin : g_setup_select
+        always_ff @(posedge clk) begin
+            if (restart || capture) begin
+                setup_select[copy] <= 2'd0;
+            end else if (issue) begin
+                setup_select[copy] <= setup_select[copy] + 2'd1;
+            end
+        end
+    end
+
     logic        capture_clk;
     geometry_t   captured;
     logic [31:0] captured_entry;
@@ -308,7 +322,7 @@ module tbn_binner
         .corner_x       (corner_x_in),
         .corner_y       (corner_y_in),
         .issue          (issue),
-        .issue_edge     (capture_edge),
+        .issue_edge     (setup_select),
         .origin_quads_x (origin_quads_x),
         .origin_quads_y (origin_quads_y),
         .box_columns    (box_columns),

@@ -123,7 +123,7 @@ module tbn_binner_search (
     logic [1:0][1:0]      exists;
     logic [1:0][1:0]      clip;
     logic                 first_row_odd;
-    logic                 last_column;
+    logic [EDGES-1:0]     last_column;
     logic [1:0][1:0][5:0] next_near;
     logic [1:0][4:0]      next_origin;
     logic [4:0]           next_half;
@@ -132,17 +132,21 @@ module tbn_binner_search (
 
     // Note whether the origin is at the box's last column. Both compares
     // are made from registers, so the choice only selects between them.
+    // Each edge has its own copy, because one register fed 123 selects
+    // through a chain of buffers.
     logic stay_at_last;
     logic move_to_last;
 
     assign stay_at_last = origin[0] == last_quad[0];
     assign move_to_last = origin[0] + half == last_quad[0];
 
-    always_ff @(posedge search_clk) begin
-        if (prepare) begin
-            last_column <= box_last_qx == 5'd0;
-        end else if (searching) begin
-            last_column <= choice[0] ? move_to_last : stay_at_last;
+    for (genvar e = 0; e < EDGES; e++) begin : g_last_column
+        always_ff @(posedge search_clk) begin
+            if (prepare) begin
+                last_column[e] <= box_last_qx == 5'd0;
+            end else if (searching) begin
+                last_column[e] <= choice[0] ? move_to_last : stay_at_last;
+            end
         end
     end
 
@@ -356,8 +360,8 @@ module tbn_binner_search (
         // the box's last column when the quad is the box's last. The search
         // registers whether the origin is at the last column, so that the
         // compare stays off the path to the walker's first step.
-        assign upper_x = rising[e][0] && last_column ? box_value[e][0] : base[e][0];
-        assign upper_step_x = !rising[e][0] || last_column ? '0 : unit[e][0] << 1;
+        assign upper_x = rising[e][0] && last_column[e] ? box_value[e][0] : base[e][0];
+        assign upper_step_x = !rising[e][0] || last_column[e] ? '0 : unit[e][0] << 1;
         assign upper_step_y = rising[e][1] ? unit[e][1] : '0;
         assign upper_row = carry_save(upper_x, base[e][1], upper_step_x);
         assign upper_rows = carry_save(upper_row[2*VALUE_WIDTH-1:VALUE_WIDTH], upper_row[VALUE_WIDTH-1:0], upper_step_y);

@@ -19,7 +19,7 @@ module tbn_binner_setup (
 
     // one edge a cycle through the product tree
     input  logic        issue,
-    input  logic [1:0]  issue_edge,
+    input  logic [3:0][1:0] issue_edge,
     input  logic [5:0]  origin_quads_x,
     input  logic [5:0]  origin_quads_y,
     input  logic [5:0]  box_columns,
@@ -197,10 +197,10 @@ module tbn_binner_setup (
     logic [EDGE_WIDTH-1:0]     corner_terms_y;
     logic [OFFSET_WIDTH-1:0]   origin_offset;
 
-    assign edge_gradient_x = gradient_x[issue_edge];
-    assign edge_gradient_y = gradient_y[issue_edge];
-    assign edge_delta_x = delta_x[issue_edge];
-    assign edge_delta_y = delta_y[issue_edge];
+    assign edge_gradient_x = gradient_x[issue_edge[0]];
+    assign edge_gradient_y = gradient_y[issue_edge[1]];
+    assign edge_delta_x = delta_x[issue_edge[2]];
+    assign edge_delta_y = delta_y[issue_edge[3]];
     assign right_column = !edge_gradient_x[GRADIENT_WIDTH-1] && edge_gradient_x != '0;
     assign bottom_row = !edge_gradient_y[GRADIENT_WIDTH-1] && edge_gradient_y != '0;
 
