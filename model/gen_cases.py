@@ -765,6 +765,50 @@ def make_off_grid_random():
     return stimulus, result
 
 
+def make_off_grid_corners():
+    stimulus = Stimulus(seed=177, first_id=0x110000)
+    config = stimulus.configure(width=64, height=64, tile_code=3, block_entries=8,
+                                list_base=0x01400000, clip_base=0x01200000, cull=0,
+                                scale=(2048.0, -2048.0), offset=(2048.0, 2048.0), guard=(6.0, 6.0))
+    rng = stimulus.random
+    size = 64 * 64
+
+    # A long edge cuts the corner at u and v pixels from it. Its ends lie beyond the two
+    # sides of the grid and the third vertex beyond the corner, so no vertex is in the
+    # grid. The edge's gradient and the box width vary widely, so the edge function's
+    # change across the box spans many magnitudes, far above those of smaller tiles.
+    def corner_cut(corner_x, corner_y):
+        inward_x = 1.0 if corner_x == 0.0 else -1.0
+        inward_y = 1.0 if corner_y == 0.0 else -1.0
+        while True:
+            u, v = rng.uniform(20.0, 500.0), rng.uniform(20.0, 500.0)
+            beyond_y, beyond_x = rng.uniform(100.0, 8000.0), rng.uniform(100.0, 8000.0)
+            points = [(u * (1.0 + beyond_y / v), -beyond_y),
+                      (-beyond_x, v * (1.0 + beyond_x / u)),
+                      (-rng.uniform(20.0, 400.0), -rng.uniform(20.0, 400.0))]
+            pixels = [(corner_x + inward_x * x, corner_y + inward_y * y) for x, y in points]
+
+            # keep every vertex inside the guard band, so that no triangle is clipped
+            if any(abs(coordinate - size / 2) > 5.5 * size / 2 for pixel in pixels for coordinate in pixel):
+                continue
+            vertices = [stimulus.view.position(px, py, rng.uniform(1.0, 3.0), rng.random()) for px, py in pixels]
+            setup = setup_of(config, vertices)
+            left, top, right, bottom = setup.clamped_box
+            if setup.culled or setup.start_tile is not None or right - left < 8:
+                continue
+            if 1 <= len(setup.covered_tiles()) <= 40:
+                return vertices
+
+    for _ in range(12):
+        for corner in ((0.0, 0.0), (size, 0.0), (0.0, size), (size, size)):
+            stimulus.triangle(corner_cut(*corner))
+
+    result = simulate(stimulus)
+    require(result.outcomes.get(model.ACCEPT, 0) == 48, "off_grid_corners outcomes %r" % result.outcomes)
+    require(result.info["searched"] == 48 and result.info["unwalked"] == 0, "off_grid_corners info %r" % result.info)
+    return stimulus, result
+
+
 def make_boundary():
     stimulus = Stimulus(seed=144, first_id=0x0E0000)
     config = stimulus.configure(width=16, height=16, tile_code=0, block_entries=8,
@@ -910,6 +954,7 @@ CASES = (
     ("top_walk", make_top_walk),
     ("off_grid", make_off_grid),
     ("off_grid_random", make_off_grid_random),
+    ("off_grid_corners", make_off_grid_corners),
     ("boundary", make_boundary),
     ("fan_queue", make_fan_queue),
 )

@@ -1211,6 +1211,9 @@ module tbn_tb;
         longint budget = 20000 + 16 * longint'(case_vertices.size() + case_prims.size()) + 4 * longint'(expected_memory.num())
                          + 4000 * longint'(case_heap_limits.size() + case_clip_limits.size()) + 2000 * records;
         if (isolated) budget += longint'(case_prims.size()) * (longint'(info_value("longest_walk")) + 4 * QUIET_CYCLES);
+
+        // add the walk, one step a cycle, for cases whose boxes are large and sparsely covered
+        if (case_info.exists("steps")) budget += longint'(case_info["steps"]);
         return budget;
     endfunction
 
@@ -1695,6 +1698,9 @@ module tbn_tb;
         latency = off_grid_latency();
         if (latency > worst) worst = latency;
         figure_integer("off_grid_first_write_cycles", worst);
+
+        // searched boxes of 64 px tiles, kept out of the latency figure
+        run_case("off_grid_corners", plain_options());
     endtask
 
     // Worst first write of the loaded case, over the primitives that own an entry.
