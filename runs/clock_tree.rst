@@ -76,3 +76,42 @@ Hold is repaired after global routing. The wires that global routing
 reports are much longer than the placement estimate on this block, and a
 hold repair on placement parasitics inserted 2,120 to 3,641 buffers that
 the later setup repair then had to work around.
+
+Balance target at the closure size
+----------------------------------
+
+The closure RTL has about 16,600 register and macro clock pins, and its tree
+came out above the 365 ps insertion target of the plan, which was taken from
+run 9's tree. Two trials on run 13's placed database changed only the
+balance target and the reach of the feeds, with the tree stage alone (SS,
+placement parasitics, gpu_clk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - balance target
+     - feed reach, feeds a buffer
+     - late groups fed, left late
+     - skew (ps)
+     - insertion, mean (ps)
+   * - 90% point (the flow's setting, run 13)
+     - 40 um, 1
+     - 22, 0
+     - 42.2
+     - 400.1
+   * - 75% point
+     - 40 um, 1
+     - 53, 18
+     - 96.7
+     - 359.5
+   * - 80% point
+     - 80 um, 2
+     - 64, 0
+     - 43.9
+     - 366.7
+
+A lower target brings the insertion down only where every late group can be
+fed from an earlier net, and the groups left late set the skew. With twice
+the reach, the 80% point took 33 ps off the insertion at about the same skew,
+but it still misses both targets, so the flow keeps its setting. Run 14's
+tree stage gave 50.4 ps of skew and 388.3 ps of insertion.
