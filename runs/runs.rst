@@ -143,12 +143,22 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 29,626 (placement)
      - :doc:`run10`
    * - 13
-     - 67f0799
-     - in progress
-     - n/a
-     - n/a
-     - n/a
+     - 67f0799, global routing by resistance from fe6d906
+     - global routing and its repair, stopped for run 14
+     - -49.2 after the tree's repair; -74.6 on the routes before their repair
+     - -413 after the tree's repair
+     - +2.5 (after the tree's repair, placement parasitics)
+     - 0
+     - not run
+     - 30,433 (tree stage)
+     - :doc:`run10`, :doc:`run14`
+   * - 14
+     - ea88501
+     - in progress; +5.6 ps setup and +3.6 ps hold after the tree's repair
+     - +5.6 (after the tree's repair, placement parasitics)
+     - 0
+     - +3.6
      - n/a
      - not run
-     - 27,456 (synthesis)
-     - :doc:`run10`
+     - 31,006 (after the tree's repair)
+     - :doc:`run14`

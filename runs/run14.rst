@@ -1,0 +1,34 @@
+Run 14: the timing changes through the clock tree
+=================================================
+
+Run 14 builds the RTL of commit ea88501 from an empty build folder: the
+closure RTL with the timing changes that runs 10 and 13 called for
+(:doc:`run10`), the table clear limited to the fill counts, the copied
+last-column and edge-count registers, and global routing by resistance. The
+outline is the frozen one.
+
+.. list-table:: Run 14 stage by stage (SS, gpu_clk)
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 149,135 cells, 27,426 um2
+   * - floorplan
+     - start utilization 59.6% (18,895 um2 of cells, 1,255 um2 of scan, 8,708 um2 of macros)
+   * - placement repair, ideal clocks
+     - -4.6 ps, TNS -4.6 ps
+   * - clock tree, placement parasitics
+     - skew 50.4 ps, insertion 388.3 ps (mean), register and macro pins at 369.8 to 420.2 ps
+   * - repair after the tree
+     - setup +5.6 ps, hold +3.6 ps, TNS 0, 31,006 um2
+
+Before the tree's repair the worst paths were the binner setup's clock-gate
+enable (-86.3 ps), the second step to the tile-table read enables (-72.6 ps)
+and walker selects into the edge values (-62.4 ps); the repair met them all.
+The two paths that the copied registers were made for read -31.7 ps (last
+column, from -87.1 in run 13) and no longer appeared (edge count, from
+-81.1).
+
+The clock tree misses its targets (40 ps of skew and 365 ps of insertion);
+:doc:`clock_tree` has the trials on the balance target.
