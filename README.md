@@ -6,11 +6,11 @@ Marjoram-TBN is the tile binner of a mobile GPU's geometry front end. It takes p
 
 The picture shows the frozen outline with its 20 macros, the standard cells shaded by unit and the pin groups on the north and south edges, drawn by `make picture-readme` from run 10's clock-tree database.
 
-The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its layout has reached the clock tree (runs 10 to 13), and the timing changes that the tree called for are in the RTL of commit 67f0799, whose layout run (run 13) was in progress when these figures were written. The last routed and signed-off figures are still run 9's, on the RTL before the closure changes. Every miss has a row in `signoff/pending` with its figure.
+The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its layout runs (runs 10 to 14) have reached global routing, and the timing changes that they called for are in the RTL of commit ea88501, whose layout (run 14, `runs/run14.rst`) meets setup and hold after the clock tree's repair and was being routed when these figures were written. The last routed and signed-off figures are still run 9's, on the RTL before the closure changes. Every miss has a row in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the RTL of commit 67f0799. Layout figures marked run 9 are from `runs/run9.rst` (run 8's routed database of the frozen RTL of commit 322d53d, through the routed ECO of commit 01cc4c3); run 10 is in `runs/run10.rst`. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
+Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the RTL of commit ea88501. Layout figures marked run 9 are from `runs/run9.rst` (run 8's routed database of the frozen RTL of commit 322d53d, through the routed ECO of commit 01cc4c3); runs 10 to 14 are in `runs/run10.rst` and `runs/run14.rst`. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -20,16 +20,16 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | first list write | <= 40 cycles | 32 | bench |
 | first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench |
 | coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass | sign-off coverage, mutants |
-| cells | about 50,000 planned; the size check allows 150,000 | 149,400 synthesized (run 13) | `runs/cell_count.rst` |
-| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 9: -101.2 ps (cause removed); run 10 after the tree and its repair: -66.2 ps, after global routing and its repair: -228.5 ps (open) | sign-off slack; `runs/run10.rst` |
-| hold, SS to FF, both modes | slack >= 0 | run 9: -18.0 ps at FF, 17 endpoints (open) | sign-off slack |
+| cells | about 50,000 planned; the size check allows 150,000 | 149,135 synthesized (run 14) | `runs/cell_count.rst` |
+| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 9: -101.2 ps (cause removed); run 14 after the tree and its repair: +5.6 ps on placement parasitics (open until routed and extracted) | sign-off slack; `runs/run14.rst` |
+| hold, SS to FF, both modes | slack >= 0 | run 9: -18.0 ps at FF, 17 endpoints; run 14 after the tree's repair: +3.6 ps on placement parasitics (open until routed) | sign-off slack |
 | data slew | <= 320 ps | run 9: 419 ps on 33 pins at SS (open) | sign-off electrical |
 | routing, DRC, LVS, equivalence, crossings | no marker, pass | run 9: pass | sign-off |
 | netlist against the RTL | pass | run 9: 2,955 registers differ; every register pairs on the synthesized, placed and repaired databases of run 9's RTL with the register-keeping synthesis (open until a final database) | sign-off rtl |
 | static IR drop | <= 3% a rail | run 9: 5.39% on VDD by the project's own solve, which stands in because the command counts each macro twice (11.29% there, also with signoff 1.6d) (open) | `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
-| clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | run 10 tree stage: 40.3 ps, 413.3 ps, under 50 ps at SS (open) | `scripts/clock_tree_check.tcl` |
+| clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | run 14 tree stage: 50.4 ps, 388.3 ps, under 50 ps at SS (open) | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
 | die area | <= 48,400 um2 | 48,392 um2 (276.588 by 174.960 um, frozen) | sign-off goals |
-| utilization | start 53% | 59.7% at the frozen outline (run 13) | `flow/floorplan.tcl` |
+| utilization | start 53% | 59.6% at the frozen outline (run 14) | `flow/floorplan.tcl` |
 | scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | run 9: pass (SLVT 16.1%) | own checks |
 
 ## Status
@@ -46,12 +46,12 @@ Closed:
 
 Open:
 
-* Timing after the clock tree and after global routing. Run 10 showed the clock gates sitting 120 to 230 ps ahead of their registers, so late enables missed at the gates; the RTL now keeps late selects off the gates and wide fanouts off single registers (`doc/plan.rst`, changes at closure). Global routing then cost run 10 another 160 ps on long list-writer and walker nets, which is not yet resolved.
+* Timing on the routed and extracted wires of the present RTL. Run 10 showed the clock gates sitting 120 to 230 ps ahead of their registers, so late enables missed at the gates; the RTL now keeps late selects off the gates and wide fanouts off single registers (`doc/plan.rst`, changes at closure), and run 14 meets setup and hold after the tree's repair. Global routing now assigns layers by resistance, which took run 10's routed estimate from -543.7 to -49.7 ps before repair.
 * Hold, data slew and the rtl check stand as run 9 left them and need a final database of the present RTL.
 * Static IR drop: 5.39% by the own solve on run 9 after three attempts on the grid, the floorplan and the power (`runs/ir_closure.rst`); 3% needs the cells under about 7 mW against 29.8 mW in the workload.
-* The clock tree's insertion: 413 ps against the 365 ps target, which was taken from run 9's smaller tree.
+* The clock tree: 50.4 ps of skew and 388 ps of insertion at run 14's tree stage, against 40 and 365 ps; the insertion target was taken from run 9's smaller tree.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
-* The cell count is three times the plan and 600 under the size check.
+* The cell count is three times the plan and 865 under the size check.
 
 ## Hand-off views
 
