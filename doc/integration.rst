@@ -119,7 +119,7 @@ The two clocks are asynchronous, and no relation between their sources is needed
      - 60 ps at most
      - AHB-Lite port, shadow registers, interrupt, chain 15
 
-Each clock tree starts at its clock pin. In the final layout of run 9 the mean arrival of ``gpu_clk`` at the register and macro clock pins was 345.1 ps, with 165.1 ps of skew, by the project's clock-tree check. Run 10's tree stage, on placement parasitics, gave 413.3 ps (skew 40.3 ps) for ``gpu_clk`` and 267.2 ps (skew 23.6 ps) for ``fab_clk`` at SS. These are estimates, and the figures of the frozen outline will come with the final database of run 10 and its Liberty views.
+Each clock tree starts at its clock pin. In the final layout of run 9 the mean arrival of ``gpu_clk`` at the register and macro clock pins was 345.1 ps, with 165.1 ps of skew, by the project's clock-tree check. Run 14's tree stage, on placement parasitics, gave 388.3 ps (skew 50.4 ps) for ``gpu_clk`` and 267.2 ps (skew 26.8 ps) for ``fab_clk`` at SS. These are estimates, and the figures of the frozen outline will come with the final database of run 14 and its Liberty views.
 
 Data cross between the clocks only through the levels below, each through a two-flop synchronizer (``tbn_sync``) in the receiving domain, and through the data that a handshake holds still. The constraints bound every path between the two clocks to one ``gpu_clk`` period (1,250 ps in ``func``), counted without clock latency, and check no hold on them.
 
@@ -260,7 +260,7 @@ Rates
      - the pipeline and the start search
      - 32 cycles, 40 with no vertex in the grid
 
-Triangles whose boxes fit one quad run at the front end's rate, also when each covers all four tiles. Dense coverage of large triangles runs at the port's rate of 2 + 2 / (BLOCK_ENTRIES - 1) cycles a quad, so plan the L2 write bandwidth for one 64-bit write every cycle and return each credit at most 6 cycles after its write (LW_CREDITS - 2, as the interface document gives). The measured figures come from the top-level bench on the closure RTL, the RTL of run 10.
+Triangles whose boxes fit one quad run at the front end's rate, also when each covers all four tiles. Dense coverage of large triangles runs at the port's rate of 2 + 2 / (BLOCK_ENTRIES - 1) cycles a quad, so plan the L2 write bandwidth for one 64-bit write every cycle and return each credit at most 6 cycles after its write (LW_CREDITS - 2, as the interface document gives). The measured figures come from the top-level bench on the RTL of run 14.
 
 Resets
 ------
@@ -310,11 +310,11 @@ The block has full scan with 16 chains, stitched by the layout flow after global
 
    * - chains
      - clock
-     - flops a chain, run 10 (stitched database)
+     - flops a chain, run 14 (stitched database)
      - flops a chain, run 9 (final netlist)
    * - 0 to 14
      - ``gpu_clk``
-     - 1,092
+     - 1,103 (1,102 on one chain)
      - 981 on chains 0, 2, 3, 5, 6, 8, 9, 11, 12 and 14, 980 on the others
    * - 15
      - ``fab_clk``
@@ -322,12 +322,12 @@ The block has full scan with 16 chains, stitched by the layout flow after global
      - 675
    * - all
      -
-     - 17,055
+     - 17,219
      - 15,385
 
 To shift, drive ``scan_en`` and ``scan_mode`` high and run both clock pins at 100 MHz (the ``shift`` mode). ``scan_en`` selects the scan input of every scan flop and is also the test enable of every clock gate, so gated registers shift too. ``scan_mode`` bypasses the reset synchronizers. Both are low in functional operation. The scan flop (SDFH) has only an inverting output, so every stage inverts the bit that it passes on, and the test patterns must take the polarity of each chain from the final netlist.
 
-The flow splits the ``gpu_clk`` flops by placement into 15 regions of nearly equal flop count, gives them to chains 0 to 14 from west to east as seen from the scan pins, and orders each chain by nearest neighbour from its ``scan_in`` pin, where a link to another clock group counts 3 um longer. Passes of 2-opt then shorten the chain. Chain 15 holds every ``fab_clk`` flop. The first stage of a synchronizer always precedes its second stage, and no chain ends on a first stage. In run 10 the 17,039 links are 25,548 um long in all, the longest 55.3 um, and 2,221 of them change clock group.
+The flow splits the ``gpu_clk`` flops by placement into 15 regions of nearly equal flop count, gives them to chains 0 to 14 from west to east as seen from the scan pins, and orders each chain by nearest neighbour from its ``scan_in`` pin, where a link to another clock group counts 3 um longer. Passes of 2-opt then shorten the chain. Chain 15 holds every ``fab_clk`` flop. The first stage of a synchronizer always precedes its second stage, and no chain ends on a first stage. In run 14 the 17,203 links are 26,023 um long in all, the longest 65.1 um, and 2,188 of them change clock group.
 
 Supply and IR drop
 ------------------
@@ -439,7 +439,7 @@ Hand-off views
      - ``reduce_platform.py``
      - one
 
-The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The hand-off of run 9, made before the mode-specific views, holds one Liberty view a corner for ``func`` (``tbn_top_<corner>.lib``), no ``tbn_top_pg.v`` and no ``tbn_top_shift.sdc``, and is drawn on its 279.72 by 172.80 um outline. The first hand-off on the frozen outline will come from the final database of run 10.
+The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The hand-off of run 9, made before the mode-specific views, holds one Liberty view a corner for ``func`` (``tbn_top_<corner>.lib``), no ``tbn_top_pg.v`` and no ``tbn_top_shift.sdc``, and is drawn on its 279.72 by 172.80 um outline. The first hand-off on the frozen outline will come from the final database of run 14.
 
 To rebuild every view from a clean checkout, point ``build`` at a folder outside the checkout (for example with a symbolic link), set ``FLOW_HOME`` to the ``flow`` folder of OpenROAD-flow-scripts, and run:
 
