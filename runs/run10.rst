@@ -119,5 +119,8 @@ ohm a um against 0.012 to 0.020 on M4 to M7.
      - u_binner/second_step
 
 The flow now assigns layers by resistance in every global routing, also the
-incremental ones of the ECO and the repair after it. Detailed routing of
+incremental ones of the ECO and the repair after it. Run 13 (the RTL of commit
+67f0799) was the first full global routing with it: no overflow, 37.2% of
+the routing resources used, -74.6 ps before the repair and -35.7 ps (TNS
+-118 ps) after it, where run 10 had -543.7 and -228.5 ps. Detailed routing of
 run 10 was stopped at its start, since its timing was far from met.

@@ -144,9 +144,9 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - :doc:`run10`
    * - 13
      - 67f0799, global routing by resistance from fe6d906
-     - global routing and its repair, stopped for run 14
-     - -49.2 after the tree's repair; -74.6 on the routes before their repair
-     - -413 after the tree's repair
+     - global routing and its repair, then stopped for run 14
+     - -35.7 after global routing and its repair (-74.6 before it, -49.2 after the tree's repair)
+     - -118 (global routing)
      - +2.5 (after the tree's repair, placement parasitics)
      - 0
      - not run
