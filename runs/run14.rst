@@ -22,6 +22,10 @@ outline is the frozen one.
      - skew 50.4 ps, insertion 388.3 ps (mean), register and macro pins at 369.8 to 420.2 ps
    * - repair after the tree
      - setup +5.6 ps, hold +3.6 ps, TNS 0, 31,006 um2
+   * - global routing, layers by resistance
+     - no overflow, 36.4% of the resources, 1,499,272 um of wire; setup -41.1 ps before the repair
+   * - repair on the global routes
+     - setup -8.8 ps, TNS -14.8 ps; hold -17.4 ps, which the ECO repairs on the routed wires
 
 Before the tree's repair the worst paths were the binner setup's clock-gate
 enable (-86.3 ps), the second step to the tile-table read enables (-72.6 ps)
@@ -32,3 +36,6 @@ column, from -87.1 in run 13) and no longer appeared (edge count, from
 
 The clock tree misses its targets (40 ps of skew and 365 ps of insertion);
 :doc:`clock_tree` has the trials on the balance target.
+
+Detailed routing started from this database, since the routes had no
+overflow and setup was within 9 ps.

@@ -154,11 +154,11 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - :doc:`run10`, :doc:`run14`
    * - 14
      - ea88501
-     - in progress; +5.6 ps setup and +3.6 ps hold after the tree's repair
-     - +5.6 (after the tree's repair, placement parasitics)
+     - global routing and its repair; detailed routing started
+     - -8.8 (global routing); +5.6 after the tree's repair
+     - -14.8 (global routing)
+     - -17.4 (global routing, before the ECO's hold repair); +3.6 after the tree's repair
      - 0
-     - +3.6
-     - n/a
      - not run
      - 31,006 (after the tree's repair)
      - :doc:`run14`
