@@ -29,7 +29,7 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | static IR drop | <= 3% a rail | run 9: 5.39% on VDD by the project's own solve, which stands in because the command counts each macro twice (11.29% there, also with signoff 1.6d) (open) | `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
 | clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | run 14 tree stage: 50.4 ps, 388.3 ps, under 50 ps at SS (open) | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
 | die area | <= 48,400 um2 | 48,392 um2 (276.588 by 174.960 um, frozen) | sign-off goals |
-| utilization | start 53% | 59.6% at the frozen outline (run 14) | `flow/floorplan.tcl` |
+| utilization | start 53%; the floorplan check allows 62% on the layout | start 59.6% at the frozen outline, 64.3% after global routing (run 14) (open) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
 | scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | run 9: pass (SLVT 16.1%) | own checks |
 
 ## Status
@@ -51,7 +51,7 @@ Open:
 * Static IR drop: 5.39% by the own solve on run 9 after three attempts on the grid, the floorplan and the power (`runs/ir_closure.rst`); 3% needs the cells under about 7 mW against 29.8 mW in the workload.
 * The clock tree: 50.4 ps of skew and 388 ps of insertion at run 14's tree stage, against 40 and 365 ps; the insertion target was taken from run 9's smaller tree.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
-* The cell count is three times the plan and 865 under the size check.
+* The cell count is three times the plan and 865 under the size check. Inside the frozen outline it starts at 59.6% utilization against 53% and reaches 64.3% after global routing, over the floorplan check's 62%; the die-area goal leaves no room for a larger outline.
 
 ## Hand-off views
 
