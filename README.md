@@ -19,7 +19,7 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | walk rate x lanes | <= 4 | 1.999 x 2 = 3.998 | bench |
 | first list write | <= 40 cycles | 32 | bench |
 | first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench |
-| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass | sign-off coverage, mutants |
+| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass; 28 of 30 mutants caught, the two survivors argued in `runs/mutants.rst` | sign-off coverage, mutants |
 | cells | about 50,000 planned; the size check allows 150,000 | 149,135 synthesized (run 14) | `runs/cell_count.rst` |
 | gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 9: -101.2 ps (cause removed); run 14 after the tree and its repair: +5.6 ps on placement parasitics, after global routing and its repair: -8.8 ps, TNS -14.8 ps (open until routed and extracted) | sign-off slack; `runs/run14.rst` |
 | hold, SS to FF, both modes | slack >= 0 | run 9: -18.0 ps at FF, 17 endpoints; run 14 after the tree's repair: +3.6 ps on placement parasitics (open until routed) | sign-off slack |
@@ -30,7 +30,7 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | run 14 tree stage: 50.4 ps, 388.3 ps, under 50 ps at SS (open) | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
 | die area | <= 48,400 um2 | 48,392 um2 (276.588 by 174.960 um, frozen) | sign-off goals |
 | utilization | start 53%; the floorplan check allows 62% on the layout | start 59.6% at the frozen outline, 64.3% after global routing (run 14) (open) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
-| scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | run 9: pass (SLVT 16.1%) | own checks |
+| scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | run 9: pass; SLVT 16.6% on run 14's routed placement | own checks |
 
 ## Status
 
