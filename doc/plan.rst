@@ -303,14 +303,14 @@ repair, at paths that the ideal clocks of placement had not shown. A clock
 gate sits early in the tree, 120 to 230 ps ahead of the registers that it
 clocks, so an enable that settles late in the cycle misses at the gate. A
 second cause was fanout: the bank's clear register fed 540 macro pins through
-a chain of buffers. Five changes, each with the same function, followed in
-one more rebuild (run 11).
+a chain of buffers. The changes below, each with the same function at the
+ports, followed in the rebuilds of runs 11 to 14.
 
 .. list-table:: RTL changes after run 10's clock tree
    :header-rows: 1
 
    * - change
-     - slack at the tree stage of run 10
+     - figure that called for it, at the tree stage unless noted
    * - a copy of the clear state and of the write half at each tile-table macro
      - -101.8 ps at the write masks
    * - the search's clock gate opens on the request, and only the origin, level and found registers load at the start, which waits for the walker
@@ -321,6 +321,14 @@ one more rebuild (run 11).
      - -95.4 ps at the value gate
    * - the update clock runs for the whole walk, with the issue select in the registers
      - -71.3 ps at the update gate
+   * - one write-half register a macro, each in a process of its own, since synthesis merged equal bits of one register
+     - -133.9 ps at the write masks (run 11)
+   * - the signs of the quadrant and upper-pair sums from a prefix carry tree
+     - -125.8 ps into the walker's second step (run 11)
+   * - a last-column register for each edge of the search, and a copy of the edge count for each of the setup's four operand selects
+     - -87.1 and -81.1 ps (run 13)
+   * - the clear writes only the fill counts, the pointer of a pair with no word is not read, so it drives 12 data bits of a bank's macros
+     - 151,107 cells against the size check's 150,000 (run 12)
 
 The planned netlist of about 50,000 cells and 7,500 um2 would give a core of
 about 221 by 138 um. The synthesized RTL is twice that, so the outline
