@@ -38,4 +38,17 @@ The clock tree misses its targets (40 ps of skew and 365 ps of insertion);
 :doc:`clock_tree` has the trials on the balance target.
 
 Detailed routing started from this database, since the routes had no
-overflow and setup was within 9 ps.
+overflow and setup was within 9 ps. It took 51 minutes at 12 threads and
+22.5 GB, and its markers fell from 71,131 after the first pass to one
+after the twentieth:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:VSS net:ahb_hrdata[4]
+       bbox = (103.6600, 0.5630) - (103.7280, 0.5720) on Layer M5
+
+The marker lies at the pin of ``ahb_hrdata[4]`` on the south edge. The routed
+ECO routes again the nets that it changes, and the repair after it routes
+every net again, so the router's check in sign-off judges what is left after
+both.

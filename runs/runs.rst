@@ -154,11 +154,11 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - :doc:`run10`, :doc:`run14`
    * - 14
      - ea88501
-     - global routing and its repair; detailed routing started
+     - detailed routing (one marker), routed ECO started
      - -8.8 (global routing); +5.6 after the tree's repair
      - -14.8 (global routing)
      - -17.4 (global routing, before the ECO's hold repair); +3.6 after the tree's repair
      - 0
-     - not run
+     - 1 router marker
      - 31,006 (after the tree's repair)
      - :doc:`run14`
