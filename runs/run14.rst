@@ -52,3 +52,23 @@ The marker lies at the pin of ``ahb_hrdata[4]`` on the south edge. The routed
 ECO routes again the nets that it changes, and the repair after it routes
 every net again, so the router's check in sign-off judges what is left after
 both.
+
+Routed ECO
+----------
+
+The ECO extracted the routed wires and read, before its repairs:
+
+.. code-block:: text
+
+   worst slack max -57.50
+   worst slack min -17.00
+   tns max -6315.22
+   tbn: hold violators 146, setup violators 377
+   tbn: clock-pin slew 50.7 ps at u_control/configuration[114]$_DFF_P_/CLK, 0 pins over 55 ps
+
+Setup on the routed wires is 49 ps worse than the global routes' estimate
+(-8.8 ps). The ECO's repairs changed 5,079 nets, and their detailed routing
+(16,274 markers after its second pass) was still running when the session
+ended, so the ECO, the repair on the routed wires, the finish and the
+sign-off of run 14 are not done. They continue from ``route.odb`` in run 14's
+build folder, whose inputs are unchanged.

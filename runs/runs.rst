@@ -154,10 +154,10 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - :doc:`run10`, :doc:`run14`
    * - 14
      - ea88501
-     - detailed routing (one marker), routed ECO started
-     - -8.8 (global routing); +5.6 after the tree's repair
-     - -14.8 (global routing)
-     - -17.4 (global routing, before the ECO's hold repair); +3.6 after the tree's repair
+     - detailed routing (one marker); the routed ECO was stopped by the end of the session
+     - -57.5 (routed and extracted, before the ECO); -8.8 after global routing
+     - -6,315 (routed, before the ECO)
+     - -17.0 (routed, before the ECO), 146 endpoints
      - 0
      - 1 router marker
      - 31,006 (after the tree's repair)
