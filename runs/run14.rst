@@ -67,8 +67,20 @@ The ECO extracted the routed wires and read, before its repairs:
    tbn: clock-pin slew 50.7 ps at u_control/configuration[114]$_DFF_P_/CLK, 0 pins over 55 ps
 
 Setup on the routed wires is 49 ps worse than the global routes' estimate
-(-8.8 ps). The ECO's repairs changed 5,079 nets, and their detailed routing
-(16,274 markers after its second pass) was still running when the session
-ended, so the ECO, the repair on the routed wires, the finish and the
-sign-off of run 14 are not done. They continue from ``route.odb`` in run 14's
-build folder, whose inputs are unchanged.
+(-8.8 ps). The ECO's repairs changed 5,079 nets, routed them again and read,
+on its own extraction:
+
+.. code-block:: text
+
+   tbn: after the ECO
+   worst slack max -24.94
+   worst slack min -0.07
+   tns max -351.42
+   tbn: hold violators 1, setup violators 48
+   tbn: clock-pin slew 44.4 ps at u_control/configuration[114]$_DFF_P_/CLK, 0 pins over 55 ps
+
+Its routing left two markers. The repair on the routed wires
+(``flow/route_repair.tcl``) started from ``eco.odb`` and was stopped by the
+end of the session, so it, the finish and the sign-off of run 14 are not
+done. They continue from ``eco.odb`` in run 14's build folder, whose inputs
+are unchanged.

@@ -154,11 +154,11 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - :doc:`run10`, :doc:`run14`
    * - 14
      - ea88501
-     - detailed routing (one marker); the routed ECO was stopped by the end of the session
-     - -57.5 (routed and extracted, before the ECO); -8.8 after global routing
-     - -6,315 (routed, before the ECO)
-     - -17.0 (routed, before the ECO), 146 endpoints
+     - routed ECO; the repair on the routed wires was stopped by the end of the session
+     - -24.9 after the ECO (-57.5 before it, -8.8 after global routing)
+     - -351 after the ECO, 48 endpoints
+     - -0.07 after the ECO, 1 endpoint (-17.0 before it)
      - 0
-     - 1 router marker
+     - 2 router markers after the ECO
      - 31,006 (after the tree's repair)
      - :doc:`run14`

@@ -6,7 +6,7 @@ Marjoram-TBN is the tile binner of a mobile GPU's geometry front end. It takes p
 
 The picture shows the frozen outline with its 20 macros, the standard cells shaded by unit and the pin groups on the north and south edges, drawn by `make picture-readme` from run 14's globally routed database.
 
-The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its layout runs (runs 10 to 14) have reached global routing, and the timing changes that they called for are in the RTL of commit ea88501, whose layout (run 14, `runs/run14.rst`) met setup and hold after the clock tree's repair, read -8.8 ps after global routing and its repair and -57.5 ps on the routed, extracted wires before the routed ECO, which was running when these figures were written. The last routed and signed-off figures are still run 9's, on the RTL before the closure changes. Every miss has a row in `signoff/pending` with its figure.
+The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its layout runs (runs 10 to 14) have reached global routing, and the timing changes that they called for are in the RTL of commit ea88501, whose layout (run 14, `runs/run14.rst`) met setup and hold after the clock tree's repair, read -8.8 ps after global routing and its repair, and -24.9 ps setup and -0.07 ps hold on its own extraction after the routed ECO; the repair on the routed wires, which follows the ECO, was running when these figures were written. The last routed and signed-off figures are still run 9's, on the RTL before the closure changes. Every miss has a row in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -21,8 +21,8 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench |
 | coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass; 28 of 30 mutants caught, the two survivors argued in `runs/mutants.rst` | sign-off coverage, mutants |
 | cells | about 50,000 planned; the size check allows 150,000 | 149,135 synthesized (run 14) | `runs/cell_count.rst` |
-| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 9: -101.2 ps (cause removed); run 14 after the tree and its repair: +5.6 ps on placement parasitics, after global routing and its repair: -8.8 ps, TNS -14.8 ps; routed and extracted before the ECO: -57.5 ps, TNS -6.3 ns on 377 endpoints (open) | sign-off slack; `runs/run14.rst` |
-| hold, SS to FF, both modes | slack >= 0 | run 9: -18.0 ps at FF, 17 endpoints; run 14 after the tree's repair: +3.6 ps on placement parasitics; routed and extracted before the ECO: -17.0 ps on 146 endpoints (open) | sign-off slack |
+| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 9: -101.2 ps (cause removed); run 14 after the tree and its repair: +5.6 ps on placement parasitics, after global routing and its repair: -8.8 ps, TNS -14.8 ps; routed and extracted: -57.5 ps before the ECO, -24.9 ps on 48 endpoints after it (open) | sign-off slack; `runs/run14.rst` |
+| hold, SS to FF, both modes | slack >= 0 | run 9: -18.0 ps at FF, 17 endpoints; run 14 after the tree's repair: +3.6 ps on placement parasitics; routed and extracted: -17.0 ps before the ECO, -0.07 ps on one endpoint after it (open) | sign-off slack |
 | data slew | <= 320 ps | run 9: 419 ps on 33 pins at SS (open) | sign-off electrical |
 | routing, DRC, LVS, equivalence, crossings | no marker, pass | run 9: pass | sign-off |
 | netlist against the RTL | pass | run 9: 2,955 registers differ; every register pairs on the synthesized, placed and repaired databases of run 9's RTL with the register-keeping synthesis (open until a final database) | sign-off rtl |
