@@ -59,11 +59,6 @@ what = "constant_output"
 names = ["ahb_hresp"]
 reason = "the slave never answers ERROR: unmapped addresses read zero and ignore writes (register map in the specification)"
 
-[[allow]]
-what = "constant_output"
-names = ["lw_strb"]
-reason = "every list-write transfer is a full word since lists are shared by tile pairs (specification: list-write port); the strobes stay because the requirements fix the port with them"
-
 # Clock-domain crossings (architecture: clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
