@@ -3,7 +3,7 @@ Integration notes
 
 Marjoram-TBN is the tile binner of one geometry front end. It is delivered as one flat hard block, ``tbn`` with the top module ``tbn_top``, on ASAP7 with the seven metal layers M1 to M7, 20 SRAM macros, ``gpu_clk`` at 800 MHz and the fabric clock ``fab_clk`` at 400 MHz. The behaviour at the ports is specified in the interface document (Marjoram-TBN interface), and the structure behind it in the design plan (Marjoram-TBN design plan).
 
-Every figure names the run that it comes from. Run 9 is the last finished layout. It was built on the RTL before the closure changes and on an outline of 279.72 by 172.80 um, so its views do not fit the frozen outline below. Run 10 is the layout of the closure RTL on the frozen outline, and it has reached the clock tree stage. The block is not signed off. Timing figures of a layout rest on the typical-only macro views and are estimates.
+Every figure names the run that it comes from. Run 9 is the last finished layout. It was built on the RTL before the closure changes and on an outline of 279.72 by 172.80 um, so its views do not fit the frozen outline below. Run 14 is the first full layout of the closure RTL on the frozen outline. Its sign-off failed: its macro clocks ran free of their clock gates, and its saved wires had lost the router's minimum-area patches, two faults of the flow that are fixed for run 15. Its views are not for integration. The block is not signed off. Timing figures of a layout rest on the typical-only macro views and are estimates.
 
 Outline and pins
 ----------------
@@ -119,7 +119,7 @@ The two clocks are asynchronous, and no relation between their sources is needed
      - 60 ps at most
      - AHB-Lite port, shadow registers, interrupt, chain 15
 
-Each clock tree starts at its clock pin. In the final layout of run 9 the mean arrival of ``gpu_clk`` at the register and macro clock pins was 345.1 ps, with 165.1 ps of skew, by the project's clock-tree check. Run 14's tree stage, on placement parasitics, gave 388.3 ps (skew 50.4 ps) for ``gpu_clk`` and 267.2 ps (skew 26.8 ps) for ``fab_clk`` at SS. These are estimates, and the figures of the frozen outline will come with the final database of run 14 and its Liberty views.
+Each clock tree starts at its clock pin. In the final layout of run 9 the mean arrival of ``gpu_clk`` at the register and macro clock pins was 345.1 ps, with 165.1 ps of skew, by the project's clock-tree check. Run 14's tree stage, on placement parasitics, gave 388.3 ps (skew 50.4 ps) for ``gpu_clk`` and 267.2 ps (skew 26.8 ps) for ``fab_clk`` at SS. These are estimates. The final database of run 14 hung the macros' clock pins on the ungated tree, so its clock figures do not stand for the block; those of the frozen outline will come with the final database of run 15 and its Liberty views.
 
 Data cross between the clocks only through the levels below, each through a two-flop synchronizer (``tbn_sync``) in the receiving domain, and through the data that a handshake holds still. The constraints bound every path between the two clocks to one ``gpu_clk`` period (1,250 ps in ``func``), counted without clock latency, and check no hold on them.
 
@@ -399,7 +399,7 @@ The static IR drop is not signed off. The project's own solve (``scripts/ir_chec
 Keep-outs and the abstract
 --------------------------
 
-The LEF abstract of run 9, which the flow writes the same way for every run, obstructs the whole outline on every metal layer from M1 to M7 and on the threshold-voltage layers LVTN, LVTP, SLVTN and SLVTP. No chip route can cross the block, and with M7 as the top layer of the stack nothing passes over it. Route around the block and reach its pins from outside the outline, on M5 at the north and south edges and on M6 at the west and east edges.
+The LEF abstract, which the flow writes the same way for every run (read on run 9's and on run 14's final databases), obstructs the whole outline on every metal layer from M1 to M7 and on the threshold-voltage layers LVTN, LVTP, SLVTN and SLVTP. No chip route can cross the block, and with M7 as the top layer of the stack nothing passes over it. Route around the block and reach its pins from outside the outline, on M5 at the north and south edges and on M6 at the west and east edges.
 
 Inside the block, every macro has a 2 um halo, soft blockages 4 um deep keep cells out of the mouths of the five macro channels, and the rows within 0.77 um of the north and south edges are removed, because their rails would lie half outside the die or under the pins. The floorplan also blocks the space above the tile table when it is narrower than 14 um. With the frozen outline it is 38.64 um tall, so run 10 has no such blockage.
 
@@ -439,7 +439,7 @@ Hand-off views
      - ``reduce_platform.py``
      - one
 
-The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The hand-off of run 9, made before the mode-specific views, holds one Liberty view a corner for ``func`` (``tbn_top_<corner>.lib``), no ``tbn_top_pg.v`` and no ``tbn_top_shift.sdc``, and is drawn on its 279.72 by 172.80 um outline. The first hand-off on the frozen outline will come from the final database of run 14.
+The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The hand-off of run 9, made before the mode-specific views, holds one Liberty view a corner for ``func`` (``tbn_top_<corner>.lib``), no ``tbn_top_pg.v`` and no ``tbn_top_shift.sdc``, and is drawn on its 279.72 by 172.80 um outline. The abstract, netlists and parasitics of run 14's final database were written on the frozen outline, and the abstract passes the floorplan check's pin, edge, supply and obstruction items; since that database is not signed off, the first hand-off for integration will come from a final database that is.
 
 To rebuild every view from a clean checkout, point ``build`` at a folder outside the checkout (for example with a symbolic link), set ``FLOW_HOME`` to the ``flow`` folder of OpenROAD-flow-scripts, and run:
 

@@ -79,8 +79,143 @@ on its own extraction:
    tbn: hold violators 1, setup violators 48
    tbn: clock-pin slew 44.4 ps at u_control/configuration[114]$_DFF_P_/CLK, 0 pins over 55 ps
 
-Its routing left two markers. The repair on the routed wires
-(``flow/route_repair.tcl``) started from ``eco.odb`` and was stopped by the
-end of the session, so it, the finish and the sign-off of run 14 are not
-done. They continue from ``eco.odb`` in run 14's build folder, whose inputs
-are unchanged.
+Its routing left two markers.
+
+Repair on the routed wires
+--------------------------
+
+The repair stage (``flow/route_repair.tcl``, commit df8b4cd) continued from
+``eco.odb`` in run 14's build folder, whose stamped inputs were unchanged
+since ea88501. On the ECO's extraction it read -24.9 ps setup (48
+endpoints), -0.1 ps hold at FF (1) and 20 pins over the slew limit. Its one
+round added 120 cells, resized 13, swapped the threshold of 26 and changed
+250 nets, then routed every net again: 80.9 minutes at 8 threads and
+28.6 GB at the peak, with two router markers left (Metal spacing between
+``VSS`` and the south pins ``ahb_hrdata[4]`` and ``ahb_hwrite`` on M5), so
+the stage stopped after that round:
+
+.. code-block:: text
+
+   tbn: after round 1
+   tbn: setup at SS WNS -25.3 ps TNS -898.6 ps
+   tbn: hold WNS 7.6 ps at SS, 3.7 ps at TT, -1.9 ps at FF
+   tbn: failing endpoints 105 setup and 2 hold, pins over the limit 1 slew and 0 capacitance
+
+Laying every wire again moved the slack of the long search paths by tens of
+ps: all 105 failing endpoints are registers of ``u_binner/u_search``
+(``base``, ``corner_near``, ``corner_far``), most of them from
+``u_binner/u_search/rising[0]`` through 25 cells and a fanout tree of
+buffers at the end. The round's own repair, on placement estimates of the
+changed nets, could not see that.
+
+Threshold swaps
+---------------
+
+Since no further round of full routing fits, the threshold swaps of
+``flow/route_swap.tcl`` (commit 49bbaa9) were written as a stage of their
+own: L to SL on the cells of paths that miss setup, which needs no cell to
+move and no wire to change. In six rounds it swapped 535 cells:
+
+.. code-block:: text
+
+   tbn: before the swaps
+   tbn: setup at SS WNS -25.3 ps TNS -898.6 ps
+   tbn: after round 1
+   tbn: setup at SS WNS -10.0 ps TNS -50.1 ps
+   tbn: after round 6
+   tbn: setup at SS WNS -4.9 ps TNS -4.9 ps
+   tbn: hold WNS 7.6 ps at SS, 3.7 ps at TT, -1.9 ps at FF
+   tbn: failing endpoints 1 setup and 2 hold, pins over the limit 1 slew and 0 capacitance
+
+What is left needs a cell or a wire changed: the setup path
+(``u_binner/u_search/base[1]`` to ``u_binner/g_edge[0].u_edge/value[40]``)
+is SL from end to end, the two hold paths at FF run from the port
+``ahb_hwdata[0]`` through L buffers into ``u_regs/g_float[0]`` and
+``g_float[3].u_shadow/value[0]``, and the pin over the slew limit
+(``u_clipper/u_queue/_4118_/B``, 325.7 ps against 320 at SS) is driven by an
+SL ``NOR2x1`` over a long wire.
+
+Sign-off of the repair stage's database
+---------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran the sign-off command (signoff
+1.6d) on the final views of the repair stage's database, before the swap
+stage existed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tbn (not signed off): 19 passed; failed: equiv, structure, routing, drc, lvs; open: rtl, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures it recorded are in ``runs/signoff.csv``. The goals, the bench,
+coverage, mutants, gate-level simulation, crossings, grid, power,
+parasitics, clocks, constraints and corners passed. The failures have three
+causes, two of them faults of the flow that no earlier run had reached:
+
+* The macros' clocks. The closure RTL gates each macro's clock with its own
+  clock gate (the power attempt on IR). The clock tree stage takes the
+  macros' clock pins off before the tree is built and then hangs each on a
+  buffer fed from the tree above every gate, as it did for run 9's ungated
+  macros, so the 36 macro clock pins ran free in the layout. The
+  equivalence and rtl checks found all 36 (``equiv``: 36 of 2,764 macro
+  inputs differ from the synthesized netlist; ``rtl``: the same 36, and 233
+  of 17,368 registers undecided behind them). The fix (commit 73de65a)
+  hangs each macro buffer on its gate's output and feeds the gate from the
+  tree; on run 14's placed database the tree stage then gave 47.8 ps of
+  skew and 388.3 ps of insertion, with all 36 pins behind their gates.
+* The wires of the saved database. The repair stage saved its database after
+  extracting, and extraction orders each net's wire into one path and drops
+  the router's minimum-area patches: the DEF of the saved database held 437
+  rectangles (the via definitions among them), where that of ``eco.odb``
+  held 280,063. The routing check then read 29,579 minimum-area
+  markers on M2 (35,663 on M2 to M6) and 600 corner-spacing markers, the GDS
+  lost 300 wires, vias or pins of the database (``lvs`` and ``drc``:
+  ``gds/wires``), and the deck read 35,248 V1 cuts without their M2 end-cap
+  (V1.M2.EN.2) in 101 of the die's 504 windows. The sign-off command's own
+  note names the cause. The fix (commit 73de65a) saves the database after
+  each round's routing and before its extraction.
+* What the repair left: setup -25.3 ps on 105 endpoints (``slack``), hold
+  -1.5 ps at FF in shift mode from ``fab_rst_n`` to ``u_regs/pin_released``
+  (one endpoint), one pin at 325.7 ps against 320 (``electrical``), the two
+  router markers at the south pins, and the drop (``ir``: 10.31% on VDD and
+  10.53% on VSS, a 'tool:' row, since the check counts each macro twice).
+  The ``structure`` check named the allowance of a constant ``lw_strb``,
+  which the closure RTL drives from its records; the allowance is removed
+  (commit 49bbaa9).
+
+The project's own checks ran after it, on the final views of the swap
+stage's database (``make signoff`` rebuilt the finish and the GDS from it):
+
+.. list-table:: Own checks on run 14's final views
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - pass, 16 of 16 chains
+   * - four-state reset
+     - pass
+   * - floorplan, and the same on the hand-off abstract
+     - fail on utilization alone: 64.9% of the core against 62% (20 of 21
+       and 29 of 30 items pass, the abstract's pin order, edges, supply
+       pins and obstructions among them)
+   * - SLVT share
+     - pass, 16.7% of the cells against 35%
+   * - grid track share
+     - pass
+   * - static IR drop, own solve
+     - fail: 37.1 mV (5.30%) on VDD and 37.4 mV (5.35%) on VSS against
+       21 mV, cells 33.9 mW and macros 29.2 mW at full rate
+   * - layers in the GDS
+     - pass, no shape above M7
+   * - clock tree, SS
+     - fail: gpu_clk skew 67.7 ps (40), insertion 372.7 ps (365), slew
+       62.7 ps on two pins (60); fab_clk passes. The check also reported
+       the 36 macro clock-gate outputs as clock nets without parasitics,
+       since they drove nothing
+   * - clock tree, TT and FF
+     - skew 53.6 and 44.5 ps fail; insertion 279.2 and 225.6 ps and slew
+       pass
+
+Run 14 is not signed off, and its database cannot be: its macro clocks and
+its wires differ from what the RTL and the router gave. Run 15 starts from
+run 14's placed database with both fixes (commits 73de65a and later).

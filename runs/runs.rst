@@ -153,12 +153,22 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 30,433 (tree stage)
      - :doc:`run10`, :doc:`run14`
    * - 14
-     - ea88501
-     - routed ECO; the repair on the routed wires was stopped by the end of the session
-     - -24.9 after the ECO (-57.5 before it, -8.8 after global routing)
-     - -351 after the ECO, 48 endpoints
-     - -0.07 after the ECO, 1 endpoint (-17.0 before it)
+     - ea88501; repair and swap stages of df8b4cd and 49bbaa9
+     - sign-off of the repair stage's final views (SIGNOFF FAIL); own checks on the swap stage's
+     - -25.3 (sign-off; -24.9 after the ECO, -8.8 after global routing); -4.9 after the threshold swaps (flow)
+     - -899, 105 endpoints (sign-off); -4.9, 1 endpoint after the swaps (flow)
+     - -1.5 at FF, shift, 1 endpoint (sign-off)
      - 0
-     - 2 router markers after the ECO
-     - 31,006 (after the tree's repair)
+     - 2 router markers; 35,663 minimum-area markers in the saved database, whose patches extraction dropped
+     - 31,184 (22,476 of cells and 8,708 of macros, sign-off)
+     - :doc:`run14`
+   * - 15
+     - ea88501 with the flow of e8b90cd (macro clocks behind their gates, save before extraction)
+     - started from run 14's placed database; running at the end of the session
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 30,316 (tree stage)
      - :doc:`run14`

@@ -6,11 +6,11 @@ Marjoram-TBN is the tile binner of a mobile GPU's geometry front end. It takes p
 
 The picture shows the frozen outline with its 20 macros, the standard cells shaded by unit and the pin groups on the north and south edges, drawn by `make picture-readme` from run 14's globally routed database.
 
-The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its layout runs (runs 10 to 14) have reached global routing, and the timing changes that they called for are in the RTL of commit ea88501, whose layout (run 14, `runs/run14.rst`) met setup and hold after the clock tree's repair, read -8.8 ps after global routing and its repair, and -24.9 ps setup and -0.07 ps hold on its own extraction after the routed ECO; the repair on the routed wires, which follows the ECO, was running when these figures were written. The last routed and signed-off figures are still run 9's, on the RTL before the closure changes. Every miss has a row in `signoff/pending` with its figure.
+The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its first full layout, run 14 (RTL of commit ea88501, built from an empty folder, with the repair stage of df8b4cd and the threshold-swap stage of 49bbaa9), went through the sign-off command on its final views: SIGNOFF FAIL, with 19 checks passed (`runs/run14.rst`). Two of the failures are faults of the flow that no earlier run had reached, both found by the command and both fixed at commit 73de65a: the clock tree stage hung the macros' clock pins on the ungated tree, past the clock gates that the closure RTL gives each macro (equiv, rtl), and the repair stage saved its database after extraction, which dropped the router's minimum-area patches (routing, drc, lvs). Run 15 carries both fixes from run 14's placed database and was running when these figures were written. Every miss has a row in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the RTL of commit ea88501. Layout figures marked run 9 are from `runs/run9.rst` (run 8's routed database of the frozen RTL of commit 322d53d, through the routed ECO of commit 01cc4c3); runs 10 to 14 are in `runs/run10.rst` and `runs/run14.rst`. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
+Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the RTL of commit ea88501. Layout figures marked run 14 are from its sign-off run (signoff 1.6d, on the final views of the repair stage's database, with the figures in `runs/signoff.csv`) or, where marked, from the flow's own reports (`runs/run14.rst`); run 9 (`runs/run9.rst`) was the last layout of the RTL before the closure changes. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -21,16 +21,16 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench |
 | coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass; 28 of 30 mutants caught, the two survivors argued in `runs/mutants.rst` | sign-off coverage, mutants |
 | cells | about 50,000 planned; the size check allows 150,000 | 149,135 synthesized (run 14) | `runs/cell_count.rst` |
-| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 9: -101.2 ps (cause removed); run 14 after the tree and its repair: +5.6 ps on placement parasitics, after global routing and its repair: -8.8 ps, TNS -14.8 ps; routed and extracted: -57.5 ps before the ECO, -24.9 ps on 48 endpoints after it (open) | sign-off slack; `runs/run14.rst` |
-| hold, SS to FF, both modes | slack >= 0 | run 9: -18.0 ps at FF, 17 endpoints; run 14 after the tree's repair: +3.6 ps on placement parasitics; routed and extracted: -17.0 ps before the ECO, -0.07 ps on one endpoint after it (open) | sign-off slack |
-| data slew | <= 320 ps | run 9: 419 ps on 33 pins at SS (open) | sign-off electrical |
-| routing, DRC, LVS, equivalence, crossings | no marker, pass | run 9: pass | sign-off |
-| netlist against the RTL | pass | run 9: 2,955 registers differ; every register pairs on the synthesized, placed and repaired databases of run 9's RTL with the register-keeping synthesis (open until a final database) | sign-off rtl |
-| static IR drop | <= 3% a rail | run 9: 5.39% on VDD by the project's own solve, which stands in because the command counts each macro twice (11.29% there, also with signoff 1.6d) (open) | `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
-| clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | run 14 tree stage: 50.4 ps, 388.3 ps, under 50 ps at SS (open) | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
+| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 14: -25.3 ps on 105 endpoints of the start search after the repair stage laid every wire again (sign-off); -4.9 ps on one endpoint after the threshold swaps (flow) (open) | sign-off slack; `runs/run14.rst` |
+| hold, SS to FF, both modes | slack >= 0 | run 14: -1.5 ps at FF in shift mode on one endpoint (fab_rst_n to u_regs/pin_released); func met (open) | sign-off slack |
+| data slew | <= 320 ps | run 14: 325.7 ps on one pin at SS (open) | sign-off electrical |
+| routing, DRC, LVS, equivalence, crossings | no marker, pass | run 14: crossings pass; routing, drc and lvs fail on the wires that extraction stripped of their patches, with two router markers at south pins besides; equivalence fails on the 36 macro clock pins (flow faults fixed at 73de65a, open until run 15) | sign-off |
+| netlist against the RTL | pass | run 14: every register pairs; the 36 macro clock pins differ, and 233 registers behind them are undecided (open until run 15) | sign-off rtl |
+| static IR drop | <= 3% a rail | run 9: 5.39% on VDD by the project's own solve, which stands in because the command counts each macro twice (run 14: 10.31% by the command); run 14 by the own solve: 5.30% on VDD and 5.35% on VSS, cells 33.9 mW (open) | `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
+| clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | run 14 final at SS: 67.7 ps, 372.7 ps, 62.7 ps on two pins (tree stage: 50.4 ps, 388.3 ps) (open) | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
 | die area | <= 48,400 um2 | 48,392 um2 (276.588 by 174.960 um, frozen) | sign-off goals |
-| utilization | start 53%; the floorplan check allows 62% on the layout | start 59.6% at the frozen outline, 64.3% after global routing (run 14) (open) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
-| scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | run 9: pass; SLVT 16.6% on run 14's routed placement | own checks |
+| utilization | start 53%; the floorplan check allows 62% on the layout | start 59.6% at the frozen outline, 64.9% on run 14's final database (open) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
+| scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | run 14: 16 of 16 chains, SLVT 16.7%, track shares pass, no shape above M7 | own checks |
 
 ## Status
 
@@ -40,18 +40,20 @@ Closed:
 
 * The specification (`doc/interface.rst`), reviewed once more against the RTL and the model after the closure changes, the plan, the integration notes (`doc/integration.rst`) and the design review with its third table.
 * The reference model and its generated cases, the top-level bench (11 runs pass, every bench goal met), and the binner's unit bench at two, four and eight lanes.
-* The hand-off views as a product of `make handoff` (below), each mode and corner in its own session, with stand-alone SDCs checked against the source constraints, and the abstract checked by the floorplan check with a negative script. They were last built from run 9's final database.
+* The hand-off views as a product of `make handoff` (below), each mode and corner in its own session, with stand-alone SDCs checked against the source constraints, and the abstract checked by the floorplan check with a negative script. The abstract of run 14's final database passes every item of that check but utilization.
 * The project's own checks in `make signoff`, each with a negative script (`make negatives`).
-* The repair stage on the routed wires after the routed ECO (`flow/route_repair.tcl`): on run 9's ECO database one round took setup from -101.2 to +0.1 ps, hold at FF from -18.0 to +2.5 ps and the pins over the slew limit from 37 to 0.
+* The flow through sign-off: run 14 reached the sign-off command's full run, and the two faults that it showed are fixed in the flow (commit 73de65a).
 
 Open:
 
-* Timing on the routed and extracted wires of the present RTL. Run 10 showed the clock gates sitting 120 to 230 ps ahead of their registers, so late enables missed at the gates; the RTL now keeps late selects off the gates and wide fanouts off single registers (`doc/plan.rst`, changes at closure), and run 14 meets setup and hold after the tree's repair. Global routing now assigns layers by resistance, which took run 10's routed estimate from -543.7 to -49.7 ps before repair.
-* Hold, data slew and the rtl check stand as run 9 left them and need a final database of the present RTL.
+* Run 15, with the macro clocks behind their gates and the repair stage's database saved before extraction, from run 14's placed database. The next step is to let it reach `make signoff SIGNOFF_ARGS=--record`, then a run from an empty build folder for the release.
+* Setup (-25.3 ps on 105 endpoints after the repair stage laid every wire again; -4.9 ps after the threshold swaps), hold (-1.5 ps on one shift-mode endpoint) and data slew (one pin at 325.7 ps), all on run 14. Laying every wire again in each round of the repair stage moves the long search paths by tens of ps, which is why the swap stage, which changes no wire, follows it.
+* Two router markers at the south pins `ahb_hrdata[4]` and `ahb_hwrite` (Metal spacing to `VSS` on M5), whose cause is not found yet.
 * Static IR drop: 5.39% by the own solve on run 9 after three attempts on the grid, the floorplan and the power (`runs/ir_closure.rst`); 3% needs the cells under about 7 mW against 29.8 mW in the workload.
-* The clock tree: 50.4 ps of skew and 388 ps of insertion at run 14's tree stage, against 40 and 365 ps; the insertion target was taken from run 9's smaller tree.
+* The clock tree: on run 14's final database at SS, 67.7 ps of skew and 372.7 ps of insertion against 40 and 365 ps, and two clock pins at 62.7 ps of slew against 60 (the project's clock-tree check, which also reported the 36 macro clock-gate outputs that drove nothing); the insertion target was taken from run 9's smaller tree.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
-* The cell count is three times the plan and 865 under the size check. Inside the frozen outline it starts at 59.6% utilization against 53% and reaches 64.3% after global routing, over the floorplan check's 62%; the die-area goal leaves no room for a larger outline.
+* The cell count is three times the plan and under the size check. Inside the frozen outline it starts at 59.6% utilization against 53% and reaches 64.9% on run 14's final database, over the floorplan check's 62%; the die-area goal leaves no room for a larger outline.
+* Release 1.0 is not made: no final database of the present RTL and flow has passed sign-off.
 
 ## Hand-off views
 
