@@ -223,18 +223,20 @@ proc tbn_balance_clock {clock pass target {level gate}} {
     puts "tbn: balance pass $pass delayed $delayed groups with $buffers buffers, removed $removed"
 }
 
-# Take every macro clock pin off its net, and return the pins
+# Take every macro clock pin off its net, and return each pin with the net that it came from.
+# The net stays: where the RTL gates a macro's clock, it is the gate's output, and the pin goes
+# back behind that gate.
 proc tbn_detach_macro_clocks {} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
-            lappend detached $iterm
+            lappend detached $iterm [$iterm getNet]
             $iterm disconnect
         }
     }
-    puts "tbn: [llength $detached] macro clock pins taken off the clock for the tree builder"
+    puts "tbn: [expr {[llength $detached] / 2}] macro clock pins taken off the clock for the tree builder"
     return $detached
 }
 
@@ -334,25 +336,66 @@ proc tbn_remove_idle_buffers {net} {
     }
 }
 
-# Give each macro clock pin a clock buffer of its own beside it, fed from the latest buffer of
-# the clock's tree within reach, above every gate, that arrives early enough for the balancing
-# to bring the pin to the target, or else from the nearest such buffer. A macro clock pin is
-# 25 fF, too much for a leaf net to take, and one buffer for the two pins of a register file
-# gave them 62 ps of slew.
+# Return the clock gate that drives a net, or nothing
+proc tbn_gate_of {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Choose the latest buffer of the clock's tree within reach, above every gate, that arrives by
+# the given time, or else the nearest such buffer
+proc tbn_macro_feed {drivers x y latest clock} {
+    global tbn_clock_macro_reach
+    set best [tbn_choose_driver $drivers $x $y $latest [expr {$tbn_clock_macro_reach * 1000}]]
+    if {$best eq ""} { set best [tbn_choose_driver $drivers $x $y $latest] }
+    if {$best eq ""} { error "tbn: no buffer on $clock arrives before $latest ps" }
+    return $best
+}
+
+# Give each macro clock pin a clock buffer of its own beside it. A macro clock pin is 25 fF, too
+# much for a leaf net to take, and one buffer for the two pins of a register file gave them
+# 62 ps of slew. Where the RTL gates the macro's clock, the buffer hangs on the gate's output,
+# as the RTL has it, and the gate's clock pin gets a buffer of its own beside the gate; that
+# buffer, or the macro's own buffer of an ungated pin, is fed from the latest buffer of the
+# clock's tree within reach, above every gate, that arrives early enough for the balancing to
+# bring the pin to the target, or else from the nearest such buffer.
 proc tbn_attach_macro_clocks {detached clock target} {
-    global tbn_clock_macro_buffer tbn_clock_macro_delay tbn_clock_macro_reach
+    global tbn_clock_macro_buffer tbn_clock_macro_delay tbn_clock_gate_delay
     set drivers [tbn_tree_drivers $clock]
-    foreach iterm $detached {
+    set fed {}
+    foreach {iterm old_net} $detached {
         lassign [$iterm getAvgXY] found x y
-        set latest [expr {$target - $tbn_clock_macro_delay}]
-        set best [tbn_choose_driver $drivers $x $y $latest [expr {$tbn_clock_macro_reach * 1000}]]
-        if {$best eq ""} { set best [tbn_choose_driver $drivers $x $y $latest] }
-        if {$best eq ""} { error "tbn: no buffer on $clock arrives before $latest ps" }
-        lassign $best distance bx by output arrival
-        set net [tbn_clock_buffer $tbn_clock_macro_buffer clock_macro [$output getNet] $x $y]
+        set gate [tbn_gate_of $old_net]
+        if {$gate eq ""} {
+            lassign [tbn_macro_feed $drivers $x $y [expr {$target - $tbn_clock_macro_delay}] $clock] \
+                distance bx by output arrival
+            set input [$output getNet]
+            set via ""
+        } else {
+            set gate_clock [$gate findITerm CLK]
+            if {![dict exists $fed [$gate getName]]} {
+                lassign [$gate_clock getAvgXY] found gx gy
+                set latest [expr {$target - $tbn_clock_macro_delay - $tbn_clock_gate_delay}]
+                lassign [tbn_macro_feed $drivers $gx $gy $latest $clock] distance bx by output arrival
+                set leaf [$gate_clock getNet]
+                $gate_clock disconnect
+                $gate_clock connect [tbn_clock_buffer $tbn_clock_macro_buffer clock_gate_feed [$output getNet] $gx $gy]
+                if {$leaf ne "NULL"} { tbn_remove_idle_buffers $leaf }
+                dict set fed [$gate getName] [list $distance $output $arrival]
+            }
+            lassign [dict get $fed [$gate getName]] distance output arrival
+            set input $old_net
+            set via " behind [$gate getName]"
+        }
+        set net [tbn_clock_buffer $tbn_clock_macro_buffer clock_macro $input $x $y]
         $iterm connect $net
-        puts [format "tbn: %s clocked through %s from %s, %.1f um away, at %.1f ps" [tbn_pin_name $iterm] \
-            [[[$net getFirstOutput] getInst] getName] [tbn_pin_name $output] [expr {$distance / 1000.0}] $arrival]
+        puts [format "tbn: %s clocked through %s%s from %s, %.1f um away, at %.1f ps" [tbn_pin_name $iterm] \
+            [[[$net getFirstOutput] getInst] getName] $via [tbn_pin_name $output] [expr {$distance / 1000.0}] $arrival]
     }
 }
 

@@ -43,6 +43,9 @@ detailed_placement
 estimate_parasitics -placement
 set target [tbn_group_percentile gpu_clk $tbn_balance_percentile]
 puts [format "tbn: balance target %.1f ps, the %d%% point of the groups' mean arrivals" $target $tbn_balance_percentile]
+# A macro whose clock the RTL gates is fed ahead of its gate by the gate's delay at SS with a
+# clock buffer for its load
+set tbn_clock_gate_delay 40
 tbn_attach_macro_clocks $macro_clocks gpu_clk $target
 estimate_parasitics -placement
 tbn_feed_late_groups gpu_clk $target

@@ -169,6 +169,10 @@ est::set_parasitics_src placement
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set rounds 0
 
+# The ECO's database is the result until a round routes again
+tbn_save route_repair
+set extracted 0
+
 for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
     puts "tbn: round $round of at most $tbn_repair_rounds"
     set rounds $round
@@ -241,6 +245,14 @@ for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
     if {$changed == 0} {
         global_route -end_incremental -resistance_aware
         set misses [tbn_report "after round $round, which changed no net"]
+        # Threshold swaps alone need no routing. After an extraction the wires in this session
+        # are ordered, so they are saved only before any; the swap stage after this one swaps
+        # thresholds on the saved database in either case.
+        if {!$extracted} {
+            tbn_save route_repair
+        } else {
+            puts "tbn: round $round changed thresholds only, which are left to the swap stage"
+        }
         break
     }
 
@@ -262,6 +274,12 @@ for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
     puts "tbn: round $round left $markers router markers"
     tbn_lap "round $round detailed routing"
 
+    # Save the wires as the router laid them, before extraction. Extraction orders each net's
+    # wire into one path and drops the router's minimum-area patches: run 14's database saved
+    # after it had 437 patches where the router laid about 280,000, and its DEF streamed with
+    # 300 wires missing and 35,248 V1 cuts without their M2 end-cap.
+    tbn_save route_repair
+    set extracted 1
     tbn_extract
     set misses [tbn_report "after round $round"]
     tbn_lap "round $round extraction"
@@ -271,8 +289,7 @@ for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
     }
 }
 
-tbn_save route_repair
-tbn_lap "saving"
+tbn_lap "the rounds"
 
 # Report what is left
 puts "tbn: $rounds rounds run, $misses failing endpoints and pins left"
