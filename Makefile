@@ -120,8 +120,8 @@ stage_output = $(or $(OUTPUT_$(1)),$(1))
 # Scripts that a stage sources besides the shared ones
 SOURCES_cts := flow/clock_balance.tcl
 SOURCES_eco := flow/clock_leaf_split.tcl
-SOURCES_route_repair := flow/clock_leaf_split.tcl
-SOURCES_route_swap := flow/clock_leaf_split.tcl
+SOURCES_route_repair := flow/clock_leaf_split.tcl flow/route_common.tcl
+SOURCES_route_swap := flow/clock_leaf_split.tcl flow/route_common.tcl
 define stage_rule
 $(eval $(call stamp,$(1),flow/$(1).tcl $(SOURCES_$(1)) $(FLOW_TCL) $(SDC)))
 $(BUILD)/$(call stage_output,$(1)).odb: $(BUILD)/$(call stage_output,$(2)).odb $(STAMPS)/$(1).sum

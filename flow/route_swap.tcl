@@ -16,6 +16,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/clock_leaf_split.tcl
+source flow/route_common.tcl
 
 set tbn_swap_setup_margin 3
 set tbn_swap_hold_margin 2
@@ -25,18 +26,8 @@ tbn_dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
-foreach corner {slow typical fast} { read_spef -corner $corner $tbn_build/route_repair.spef }
+tbn_read_parasitics $tbn_build/route_repair.spef
 file copy -force $tbn_build/route_repair.spef $tbn_build/route_swap.spef
-
-proc tbn_report {label} {
-    puts "tbn: $label"
-    puts [format "tbn: setup at SS WNS %.1f ps TNS %.1f ps" \
-        [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
-    puts [format "tbn: hold WNS %.1f ps at SS, %.1f ps at TT, %.1f ps at FF" [sta::worst_slack -min -corner slow] \
-        [sta::worst_slack -min -corner typical] [sta::worst_slack -min -corner fast]]
-    puts "tbn: failing endpoints [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold,\
-        pins over the limit [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance"
-}
 
 # The twin of a master at the other threshold voltage, or "" where there is none
 proc tbn_twin {name to} {
@@ -111,24 +102,12 @@ proc tbn_cell_setup_slack {inst} {
     return $worst
 }
 
-# The pins over the slew limit at any corner. A line that names a violation in any other form
-# stops the stage, since a pin left out would pass unrepaired.
+# The pins over the slew limit at any corner
 proc tbn_slew_pins {} {
     global tbn_build
     set report $tbn_build/reports/route_swap_slew.rpt
     report_check_types -max_slew -violators -no_line_splits > $report
-    set file [open $report]
-    set lines [split [read $file] \n]
-    close $file
-    set names {}
-    foreach line $lines {
-        if {![string match "*VIOLATED*" $line]} continue
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
-            error "tbn: cannot read the slew report line: $line"
-        }
-        lappend names $name
-    }
-    return $names
+    return [tbn_slew_violators $report]
 }
 
 tbn_report "before the swaps"
