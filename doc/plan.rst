@@ -579,7 +579,11 @@ changes.
        groups of sinks (below one clock gate, one leaf buffer or one macro
        buffer) to the 85th percentile of their arrivals with BUFx4 steps of
        26 ps, in three passes that also remove buffers from a group that
-       ends late
+       ends late. The macros' clock pins are off the clock while the tree is
+       built; each then gets a BUFx12f of its own, which hangs on the output
+       of the macro's own clock gate, as the RTL has it, with the gate's
+       clock pin fed by a BUFx12f from the tree (run 14 hung them on the
+       ungated tree, which the equivalence check found)
    * - repair after the tree
      - ``flow/cts_repair.tcl``
      - reads the constraints with the tree built, repairs slew, capacitance
@@ -609,10 +613,22 @@ changes.
        margin, and a buffer halfway to the loads that repair leaves over the
        limit), hold (5 ps margin, delay cells freed), setup (5 ps margin),
        with the routed cells locked; it then routes every signal net again
-       along the global routes, extracts, and stops early on router markers.
-       With the wires of the unchanged nets kept, the router stopped with
-       DRT-1231 on scan pins of nets it had ripped up, so all wires are laid
-       again
+       along the global routes, saves the database, extracts, and stops
+       early on router markers. With the wires of the unchanged nets kept,
+       the router stopped with DRT-1231 on scan pins of nets it had ripped
+       up, so all wires are laid again. The database is saved before the
+       extraction, which orders each net's wire into one path and drops the
+       router's minimum-area patches (run 14)
+   * - threshold swaps on the routed wires
+     - ``flow/route_swap.tcl``
+     - reads the repair stage's database and extraction at SS, TT and FF,
+       and in rounds swaps L cells to SL on every path that misses setup at
+       SS by less than 3 ps and at the driver of every pin over the slew
+       limit, and SL cells back to L on paths within 2 ps of a hold miss
+       where setup keeps 28 ps; registers, clock gates and clock-network
+       cells are never swapped. The L and SL cells of one size share outline
+       and pins, so no cell moves and no wire changes, and the stage's
+       extraction is the repair stage's
    * - finish
      - ``flow/finish.tcl``
      - places fill, removes placement blockages and writes the final
