@@ -238,9 +238,9 @@ for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
     tbn_lap "round $round detailed routing"
 
     # Save the wires as the router laid them, before extraction. Extraction orders each net's
-    # wire into one path and drops the router's minimum-area patches: run 14's database saved
-    # after it had 437 patches where the router laid about 280,000, and its DEF streamed with
-    # 300 wires missing and 35,248 V1 cuts without their M2 end-cap.
+    # wire into one path and drops the router's minimum-area patches: the DEF of run 14's
+    # database, saved after it, held 437 rectangles where the ECO's held 280,063, and its GDS
+    # lost 300 wires and left 35,248 V1 cuts without their M2 end-cap.
     tbn_save route_repair
     set extracted 1
     tbn_extract
