@@ -3,7 +3,7 @@ Integration notes
 
 Marjoram-TBN is the tile binner of one geometry front end. It is delivered as one flat hard block, ``tbn`` with the top module ``tbn_top``, on ASAP7 with the seven metal layers M1 to M7, 20 SRAM macros, ``gpu_clk`` at 800 MHz and the fabric clock ``fab_clk`` at 400 MHz. The behaviour at the ports is specified in the interface document (Marjoram-TBN interface), and the structure behind it in the design plan (Marjoram-TBN design plan).
 
-Every figure names the run that it comes from. Run 9 is the last finished layout. It was built on the RTL before the closure changes and on an outline of 279.72 by 172.80 um, so its views do not fit the frozen outline below. Run 14 is the first full layout of the closure RTL on the frozen outline. Its sign-off failed: its macro clocks ran free of their clock gates, and its saved wires had lost the router's minimum-area patches, two faults of the flow that are fixed for run 15. Its views are not for integration. The block is not signed off. Timing figures of a layout rest on the typical-only macro views and are estimates.
+Every figure names the run that it comes from. Run 9 is the last finished layout. It was built on the RTL before the closure changes and on an outline of 279.72 by 172.80 um, so its views do not fit the frozen outline below. Run 14 is the first full layout of the closure RTL on the frozen outline. Its sign-off failed: its macro clocks ran free of their clock gates, and its saved wires had lost the router's minimum-area patches, two faults of the flow that are fixed for run 16. Its views are not for integration. The block is not signed off. Timing figures of a layout rest on the typical-only macro views and are estimates.
 
 Outline and pins
 ----------------
@@ -119,7 +119,7 @@ The two clocks are asynchronous, and no relation between their sources is needed
      - 60 ps at most
      - AHB-Lite port, shadow registers, interrupt, chain 15
 
-Each clock tree starts at its clock pin. In the final layout of run 9 the mean arrival of ``gpu_clk`` at the register and macro clock pins was 345.1 ps, with 165.1 ps of skew, by the project's clock-tree check. Run 14's tree stage, on placement parasitics, gave 388.3 ps (skew 50.4 ps) for ``gpu_clk`` and 267.2 ps (skew 26.8 ps) for ``fab_clk`` at SS. These are estimates. The final database of run 14 hung the macros' clock pins on the ungated tree, so its clock figures do not stand for the block; those of the frozen outline will come with the final database of run 15 and its Liberty views.
+Each clock tree starts at its clock pin. In the final layout of run 9 the mean arrival of ``gpu_clk`` at the register and macro clock pins was 345.1 ps, with 165.1 ps of skew, by the project's clock-tree check. Run 14's tree stage, on placement parasitics, gave 388.3 ps (skew 50.4 ps) for ``gpu_clk`` and 267.2 ps (skew 26.8 ps) for ``fab_clk`` at SS. These are estimates. The final database of run 14 hung the macros' clock pins on the ungated tree, so its clock figures do not stand for the block; those of the frozen outline will come with the final database of run 16 and its Liberty views.
 
 Data cross between the clocks only through the levels below, each through a two-flop synchronizer (``tbn_sync``) in the receiving domain, and through the data that a handshake holds still. The constraints bound every path between the two clocks to one ``gpu_clk`` period (1,250 ps in ``func``), counted without clock latency, and check no hold on them.
 

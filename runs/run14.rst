@@ -158,7 +158,7 @@ causes, two of them faults of the flow that no earlier run had reached:
   macros, so the 36 macro clock pins ran free in the layout. The
   equivalence and rtl checks found all 36 (``equiv``: 36 of 2,764 macro
   inputs differ from the synthesized netlist; ``rtl``: the same 36, and 233
-  of 17,368 registers undecided behind them). The fix (commit 73de65a)
+  of 17,368 registers undecided behind them). The fix (commit 9a5e451)
   hangs each macro buffer on its gate's output and feeds the gate from the
   tree; on run 14's placed database the tree stage then gave 47.8 ps of
   skew and 388.3 ps of insertion, with all 36 pins behind their gates.
@@ -171,7 +171,7 @@ causes, two of them faults of the flow that no earlier run had reached:
   lost 300 wires, vias or pins of the database (``lvs`` and ``drc``:
   ``gds/wires``), and the deck read 35,248 V1 cuts without their M2 end-cap
   (V1.M2.EN.2) in 101 of the die's 504 windows. The sign-off command's own
-  note names the cause. The fix (commit 73de65a) saves the database after
+  note names the cause. The fix (commit 9a5e451) saves the database after
   each round's routing and before its extraction.
 * What the repair left: setup -25.3 ps on 105 endpoints (``slack``), hold
   -1.5 ps at FF in shift mode from ``fab_rst_n`` to ``u_regs/pin_released``
@@ -217,5 +217,20 @@ stage's database (``make signoff`` rebuilt the finish and the GDS from it):
        pass
 
 Run 14 is not signed off, and its database cannot be: its macro clocks and
-its wires differ from what the RTL and the router gave. Run 15 starts from
-run 14's placed database with both fixes (commits 73de65a and later).
+its wires differ from what the RTL and the router gave.
+
+Run 15: the fixes from run 14's placed database
+-----------------------------------------------
+
+Run 15 ran the flow of commit e8b90cd (the fixes, on a branch later taken
+into main as 9a5e451 to 2b7b692) from a copy of run 14's build folder up to
+detailed placement, whose stamped inputs are unchanged. Its tree stage hung
+all 36 macro clock pins behind their own gates, each gate fed from the tree
+by a BUFx12f beside it, and gave 47.8 ps of skew and 388.3 ps of insertion
+at SS on placement parasitics (run 14: 50.4 and 388.3 ps). After the tree's
+repair setup read +4.8 ps and hold +1.5 ps; global routing had no overflow
+(36.3% of the resources, 1,495,628 um of wire), and after its repair setup
+read +2.0 ps with no failing endpoint and hold -5.2 ps, which the routed
+ECO repairs (run 14: -8.8 ps and -17.4 ps). Run 15 was stopped at the start
+of detailed routing, so that run 16 could build the same flow from an empty
+build folder for the release record.

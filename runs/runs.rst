@@ -163,12 +163,22 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 31,184 (22,476 of cells and 8,708 of macros, sign-off)
      - :doc:`run14`
    * - 15
-     - ea88501 with the flow of e8b90cd (macro clocks behind their gates, save before extraction)
-     - started from run 14's placed database; running at the end of the session
+     - ea88501 with the flow of e8b90cd (macro clocks behind their gates, save before extraction), from run 14's placed database
+     - global routing and its repair, then stopped for run 16
+     - +2.0 after global routing and its repair (-42.3 before it, +4.8 after the tree's repair)
+     - 0 (global routing)
+     - -5.2 (global routing, repaired by the ECO)
+     - 0
+     - not run
+     - 31,107 (global routing)
+     - :doc:`run14`
+   * - 16
+     - 2b7b692 from an empty build folder
+     - running at the end of the session
      - n/a
      - n/a
      - n/a
      - n/a
      - not run
-     - 30,316 (tree stage)
+     - n/a
      - :doc:`run14`
