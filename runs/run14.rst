@@ -219,6 +219,13 @@ stage's database (``make signoff`` rebuilt the finish and the GDS from it):
 Run 14 is not signed off, and its database cannot be: its macro clocks and
 its wires differ from what the RTL and the router gave.
 
+Pictures
+--------
+
+``runs/layout.png`` (the README's picture, ``make picture-readme``) and
+``runs/routed.png`` (``make picture-routed``) are drawn from run 14's final
+database, the swap stage's.
+
 Run 15: the fixes from run 14's placed database
 -----------------------------------------------
 
