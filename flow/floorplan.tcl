@@ -146,14 +146,16 @@ proc on_track {x} {
 
 # Pins share M5 with the grid's straps, which end a few hundred nm from the die edge. A pin
 # below a strap leaves its via too close to the strap's end (M5.S.2 in run 7), so no pin
-# lies in a strap's column or within 60 nm of it.
+# lies in a strap's column, and every pin keeps the spacing that M5's spacing table asks
+# next to a strap: 72 nm from metal wider than 25 nm. With 68 nm, the wires of ahb_hrdata[4]
+# and ahb_hwrite met the ends of two VSS straps in run 14 (the router's two markers).
 proc clear_of_straps {x} {
     global tbn_m5_pitch tbn_m5_offset tbn_m5_width
     set half [expr {$tbn_m5_pitch / 2.0}]
     set d [expr {fmod($x - $tbn_m5_offset + 100 * $half, $half)}]
     set distance [expr {min($d, $half - $d)}]
-    # half a strap, half a pin and the 40 nm spacing, rounded up to 60 nm
-    return [expr {$distance >= $tbn_m5_width / 2.0 + 0.060}]
+    # half a strap, the 72 nm spacing and half a pin
+    return [expr {$distance >= $tbn_m5_width / 2.0 + 0.072 + 0.012}]
 }
 # Pin positions of a row from its start: one a pitch, skipping the straps' columns
 proc row_positions {count start} {
