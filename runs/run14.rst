@@ -176,7 +176,10 @@ causes, two of them faults of the flow that no earlier run had reached:
 * What the repair left: setup -25.3 ps on 105 endpoints (``slack``), hold
   -1.5 ps at FF in shift mode from ``fab_rst_n`` to ``u_regs/pin_released``
   (one endpoint), one pin at 325.7 ps against 320 (``electrical``), the two
-  router markers at the south pins, and the drop (``ir``: 10.31% on VDD and
+  router markers at the south pins (each pin stood 68 nm from the end of a
+  120 nm VSS strap on M5, where M5's spacing table asks 72 nm next to
+  metal wider than 25 nm; the floorplan keeps every pin clear by that since
+  commit 76d360e), and the drop (``ir``: 10.31% on VDD and
   10.53% on VSS, a 'tool:' row, since the check counts each macro twice).
   The ``structure`` check named the allowance of a constant ``lw_strb``,
   which the closure RTL drives from its records; the allowance is removed
@@ -240,4 +243,7 @@ repair setup read +4.8 ps and hold +1.5 ps; global routing had no overflow
 read +2.0 ps with no failing endpoint and hold -5.2 ps, which the routed
 ECO repairs (run 14: -8.8 ps and -17.4 ps). Run 15 was stopped at the start
 of detailed routing, so that run 16 could build the same flow from an empty
-build folder for the release record.
+build folder for the release record. Run 16 started at commit 2b7b692 and
+was restarted from an empty folder at 76d360e ten minutes later, once the
+cause of the two router markers was found, since the pin clearance changes
+the floorplan.

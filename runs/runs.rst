@@ -173,7 +173,7 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 31,107 (global routing)
      - :doc:`run14`
    * - 16
-     - 2b7b692 from an empty build folder
+     - 76d360e from an empty build folder
      - running at the end of the session
      - n/a
      - n/a

@@ -6,7 +6,7 @@ Marjoram-TBN is the tile binner of a mobile GPU's geometry front end. It takes p
 
 The picture shows the frozen outline with its 20 macros, the standard cells shaded by unit and the pin groups on the north and south edges, drawn by `make picture-readme` from run 14's final database (`runs/routed.png` shows its wires, drawn by `make picture-routed`).
 
-The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its first full layout, run 14 (RTL of commit ea88501, built from an empty folder, with the repair stage of df8b4cd and the threshold-swap stage of 49bbaa9), went through the sign-off command on its final views: SIGNOFF FAIL, with 19 checks passed (`runs/run14.rst`). Two of the failures are faults of the flow that no earlier run had reached, both found by the command and both fixed at commit 9a5e451: the clock tree stage hung the macros' clock pins on the ungated tree, past the clock gates that the closure RTL gives each macro (equiv, rtl), and the repair stage saved its database after extraction, which dropped the router's minimum-area patches (routing, drc, lvs). Run 16 builds the present RTL and flow (commit 2b7b692) from an empty build folder with both fixes and was running when these figures were written; run 15, the same fixes from run 14's placed database, met setup after global routing (+2.0 ps) and was stopped there to give run 16 the machine. Every miss has a row in `signoff/pending` with its figure.
+The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its first full layout, run 14 (RTL of commit ea88501, built from an empty folder, with the repair stage of df8b4cd and the threshold-swap stage of 49bbaa9), went through the sign-off command on its final views: SIGNOFF FAIL, with 19 checks passed (`runs/run14.rst`). Two of the failures are faults of the flow that no earlier run had reached, both found by the command and both fixed at commit 9a5e451: the clock tree stage hung the macros' clock pins on the ungated tree, past the clock gates that the closure RTL gives each macro (equiv, rtl), and the repair stage saved its database after extraction, which dropped the router's minimum-area patches (routing, drc, lvs). Run 16 builds the present RTL and flow (commit 76d360e, which also keeps the pins clear of the power straps) from an empty build folder with both fixes and was running when these figures were written; run 15, the same fixes from run 14's placed database, met setup after global routing (+2.0 ps) and was stopped there to give run 16 the machine. Every miss has a row in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 14: -25.3 ps on 105 endpoints of the start search after the repair stage laid every wire again (sign-off); -4.9 ps on one endpoint after the threshold swaps (flow) (open) | sign-off slack; `runs/run14.rst` |
 | hold, SS to FF, both modes | slack >= 0 | run 14: -1.5 ps at FF in shift mode on one endpoint (fab_rst_n to u_regs/pin_released); func met (open) | sign-off slack |
 | data slew | <= 320 ps | run 14: 325.7 ps on one pin at SS (open) | sign-off electrical |
-| routing, DRC, LVS, equivalence, crossings | no marker, pass | run 14: crossings pass; routing, drc and lvs fail on the wires that extraction stripped of their patches, with two router markers at south pins besides; equivalence fails on the 36 macro clock pins (flow faults fixed at 9a5e451, open until run 16) | sign-off |
+| routing, DRC, LVS, equivalence, crossings | no marker, pass | run 14: crossings pass; routing, drc and lvs fail on the wires that extraction stripped of their patches, with two router markers at south pins besides (pins 68 nm from straps, fixed at 76d360e); equivalence fails on the 36 macro clock pins (flow faults fixed at 9a5e451, open until run 16) | sign-off |
 | netlist against the RTL | pass | run 14: every register pairs; the 36 macro clock pins differ, and 233 registers behind them are undecided (open until run 16) | sign-off rtl |
 | static IR drop | <= 3% a rail | run 9: 5.39% on VDD by the project's own solve, which stands in because the command counts each macro twice (run 14: 10.31% by the command); run 14 by the own solve: 5.30% on VDD and 5.35% on VSS, cells 33.9 mW (open) | `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
 | clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | run 14 final at SS: 67.7 ps, 372.7 ps, 62.7 ps on two pins (tree stage: 50.4 ps, 388.3 ps) (open) | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
@@ -46,9 +46,9 @@ Closed:
 
 Open:
 
-* Run 16: `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 2b7b692 with an empty build folder, with the macro clocks behind their gates and the repair stage's database saved before extraction. It takes longer than one working session; its build folder keeps each finished stage, so `make` continues it. Then `make handoff` from its final database, and the release.
+* Run 16: `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 76d360e with an empty build folder, with the macro clocks behind their gates and the repair stage's database saved before extraction. It takes longer than one working session; its build folder keeps each finished stage, so `make` continues it. Then `make handoff` from its final database, and the release.
 * Setup (-25.3 ps on 105 endpoints after the repair stage laid every wire again; -4.9 ps after the threshold swaps), hold (-1.5 ps on one shift-mode endpoint) and data slew (one pin at 325.7 ps), all on run 14. Laying every wire again in each round of the repair stage moves the long search paths by tens of ps, which is why the swap stage, which changes no wire, follows it.
-* Two router markers at the south pins `ahb_hrdata[4]` and `ahb_hwrite` (Metal spacing to `VSS` on M5), whose cause is not found yet.
+* Two router markers at the south pins `ahb_hrdata[4]` and `ahb_hwrite` (Metal spacing to `VSS` on M5): the pins stood 68 nm from the ends of two 120 nm straps, where M5's spacing table asks 72 nm. The floorplan keeps every pin clear by that since commit 76d360e (run 16).
 * Static IR drop: 5.39% by the own solve on run 9 after three attempts on the grid, the floorplan and the power (`runs/ir_closure.rst`); 3% needs the cells under about 7 mW against 29.8 mW in the workload.
 * The clock tree: on run 14's final database at SS, 67.7 ps of skew and 372.7 ps of insertion against 40 and 365 ps, and two clock pins at 62.7 ps of slew against 60 (the project's clock-tree check, which also reported the 36 macro clock-gate outputs that drove nothing); the insertion target was taken from run 9's smaller tree.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
