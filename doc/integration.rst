@@ -10,7 +10,7 @@ Outline and pins
 
 The outline is 276.588 um wide and 174.960 um tall (48,392 um2), with the origin at the lower left corner and the core equal to the die. It was frozen with the RTL and is used from run 10 on.
 
-Every signal pin is a 24 nm by 0.5 um rectangle on M5 at the die edge, on an M5 track. Pins of a group stand 0.48 um apart and skip the columns of the M5 power straps, so a group can have a gap of one place. Within each group the order is the order of the interface tables, bit 0 first, from west to east. The positions below are pin centres read from the stitched database of run 10.
+Every signal pin is a 24 nm by 0.5 um rectangle on M5 at the die edge, on an M5 track. Pins of a group stand 0.48 um apart and skip the columns of the M5 power straps, keeping 72 nm of M5 spacing from each strap, so a group can have a gap of one place. Within each group the order is the order of the interface tables, bit 0 first, from west to east. The positions below are pin centres read from the floorplan of run 16 (commit 76d360e); runs 10 to 14 let a pin stand 68 nm from a strap, so their groups spanned up to 2 um less.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -20,37 +20,37 @@ Every signal pin is a 24 nm by 0.5 um rectangle on M5 at the die edge, on an M5 
      - edge
      - layer
      - order, west to east
-     - x (um), run 10
+     - x (um), run 16
    * - vertex port
      - 139
      - north
      - M5
      - ``vtx_valid``, ``vtx_ready``, ``vtx_slot[0:7]``, ``vtx_pos[0:127]``, ``vtx_last``
-     - 1.50 to 74.46
+     - 1.50 to 75.90
    * - primitive port
      - 51
      - north
      - M5
      - ``prim_valid``, ``prim_ready``, ``prim_id[0:23]``, ``prim_slot0[0:7]``, ``prim_slot1[0:7]``, ``prim_slot2[0:7]``, ``prim_last``
-     - 103.26 to 129.18
+     - 103.02 to 130.38
    * - list-write port
      - 106
      - north
      - M5
      - ``lw_credit``, ``lw_valid``, ``lw_addr[0:31]``, ``lw_data[0:63]``, ``lw_strb[0:7]``
-     - 158.46 to 213.66
+     - 156.54 to 213.66
    * - AHB-Lite port and interrupt
      - 87
      - south
      - M5
      - ``ahb_hsel``, ``ahb_haddr[0:11]``, ``ahb_htrans[0:1]``, ``ahb_hwrite``, ``ahb_hsize[0:2]``, ``ahb_hwdata[0:31]``, ``ahb_hready``, ``ahb_hrdata[0:31]``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
-     - 74.46 to 119.58
+     - 72.54 to 119.10
    * - scan
      - 34
      - south
      - M5
      - ``scan_en``, ``scan_mode``, ``scan_in[0:15]``, ``scan_out[0:15]``
-     - 120.06 to 137.34
+     - 119.58 to 137.34
    * - clocks and resets
      - 4
      - south
