@@ -222,6 +222,25 @@ stage's database (``make signoff`` rebuilt the finish and the GDS from it):
 Run 14 is not signed off, and its database cannot be: its macro clocks and
 its wires differ from what the RTL and the router gave.
 
+Hand-off views
+--------------
+
+``make handoff`` (commit 3ce9653) wrote all 16 views from run 14's final
+database, the first hand-off on the frozen outline: GDS, abstract, both
+netlists, parasitics, and the Liberty models of both modes at SS, TT and
+FF, each corner in a session of its own, with the stand-alone SDCs. Each
+model's session read the worst slack of its mode and corner:
+
+.. code-block:: text
+
+   tbn: func SS worst setup slack -4.94 ps
+   tbn: func FF worst hold slack 0.11 ps
+   tbn: shift FF worst hold slack -1.96 ps
+   handoff_sdc_compare: PASS func slow, worst setup and hold slack within 1 ps
+   handoff_sdc_compare: PASS shift slow, worst setup and hold slack within 1 ps
+
+The views are not for integration, since the database is not signed off.
+
 Pictures
 --------
 
