@@ -42,12 +42,12 @@ Closed:
 * The reference model and its generated cases, the top-level bench (11 runs pass, every bench goal met), and the binner's unit bench at two, four and eight lanes.
 * The hand-off views as a product of `make handoff` (below), each mode and corner in its own session, with stand-alone SDCs checked against the source constraints, and the abstract checked by the floorplan check with a negative script. The abstract of run 14's final database passes every item of that check but utilization.
 * The project's own checks in `make signoff`, each with a negative script (`make negatives`).
-* The flow through sign-off: run 14 reached the sign-off command's full run, and the two faults that it showed are fixed in the flow (commit 9a5e451).
+* The flow through sign-off: run 14 reached the sign-off command's full run, and the faults that it showed are fixed: the macro clocks and the saved wires in the flow (commit 9a5e451), the pins' clearance from the straps in the floorplan (commit 76d360e).
 
 Open:
 
 * Run 16: `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 76d360e with an empty build folder, with the macro clocks behind their gates and the repair stage's database saved before extraction. It takes longer than one working session; its build folder keeps each finished stage, so `make` continues it. Then `make handoff` from its final database, and the release.
-* Setup (-25.3 ps on 105 endpoints after the repair stage laid every wire again; -4.9 ps after the threshold swaps), hold (-1.5 ps on one shift-mode endpoint) and data slew (one pin at 325.7 ps), all on run 14. Laying every wire again in each round of the repair stage moves the long search paths by tens of ps, which is why the swap stage, which changes no wire, follows it.
+* Setup (-25.3 ps on 105 endpoints after the repair stage laid every wire again; -4.9 ps after the threshold swaps), hold (-1.5 ps on one shift-mode endpoint) and data slew (one pin at 325.7 ps), all on run 14. Laying every wire again in each round of the repair stage moves the long search paths by tens of ps, which is why the swap stage, which changes no wire, follows it. The same start-search paths set run 16's setup after the tree's repair (-48.9 ps): each level's choice of quadrant drives the base and corner registers of all three edges, and a buffer tree for that fanout ends every such path.
 * Two router markers at the south pins `ahb_hrdata[4]` and `ahb_hwrite` (Metal spacing to `VSS` on M5): the pins stood 68 nm from the ends of two 120 nm straps, where M5's spacing table asks 72 nm. The floorplan keeps every pin clear by that since commit 76d360e (run 16).
 * Static IR drop: 5.39% by the own solve on run 9 after three attempts on the grid, the floorplan and the power (`runs/ir_closure.rst`); 3% needs the cells under about 7 mW against 29.8 mW in the workload.
 * The clock tree: on run 14's final database at SS, 67.7 ps of skew and 372.7 ps of insertion against 40 and 365 ps, and two clock pins at 62.7 ps of slew against 60 (the project's clock-tree check, which also reported the 36 macro clock-gate outputs that drove nothing); the insertion target was taken from run 9's smaller tree.
