@@ -174,11 +174,11 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - :doc:`run14`
    * - 16
      - 76d360e from an empty build folder
-     - global routing and its repair; detailed routing running at the end of the session
+     - detailed routing (no marker); the routed ECO running at the end of the session
      - -15.4 after global routing and its repair (-48.9 after the tree's repair)
      - -27 (global routing)
      - -11.0 (global routing, repaired by the ECO)
      - 0
-     - not run
+     - 0 router markers after detailed routing
      - 31,055 (global routing)
      - :doc:`run14`

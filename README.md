@@ -6,7 +6,7 @@ Marjoram-TBN is the tile binner of a mobile GPU's geometry front end. It takes p
 
 The picture shows the frozen outline with its 20 macros, the standard cells shaded by unit and the pin groups on the north and south edges, drawn by `make picture-readme` from run 14's final database (`runs/routed.png` shows its wires, drawn by `make picture-routed`).
 
-The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its first full layout, run 14 (RTL of commit ea88501, built from an empty folder, with the repair stage of df8b4cd and the threshold-swap stage of 49bbaa9), went through the sign-off command on its final views: SIGNOFF FAIL, with 19 checks passed (`runs/run14.rst`). Two of the failures are faults of the flow that no earlier run had reached, both found by the command and both fixed at commit 9a5e451: the clock tree stage hung the macros' clock pins on the ungated tree, past the clock gates that the closure RTL gives each macro (equiv, rtl), and the repair stage saved its database after extraction, which dropped the router's minimum-area patches (routing, drc, lvs). Run 16 builds the present RTL and flow (commit 76d360e, which also keeps the pins clear of the power straps) from an empty build folder with both fixes and was in detailed routing when these figures were written, after -15.4 ps of setup at global routing (`runs/run14.rst`); run 15, the same fixes from run 14's placed database, met setup after global routing (+2.0 ps) and was stopped there to give run 16 the machine. Every miss has a row in `signoff/pending` with its figure.
+The block is not signed off. The closure RTL (pair lists, the start search, two lanes, a clear counter in each tile-table bank) meets every rate and latency target in the bench. Its first full layout, run 14 (RTL of commit ea88501, built from an empty folder, with the repair stage of df8b4cd and the threshold-swap stage of 49bbaa9), went through the sign-off command on its final views: SIGNOFF FAIL, with 19 checks passed (`runs/run14.rst`). Two of the failures are faults of the flow that no earlier run had reached, both found by the command and both fixed at commit 9a5e451: the clock tree stage hung the macros' clock pins on the ungated tree, past the clock gates that the closure RTL gives each macro (equiv, rtl), and the repair stage saved its database after extraction, which dropped the router's minimum-area patches (routing, drc, lvs). Run 16 builds the present RTL and flow (commit 76d360e, which also keeps the pins clear of the power straps) from an empty build folder with both fixes and was in the routed ECO when these figures were written, after -15.4 ps of setup at global routing and a detailed routing with no router marker (`runs/run14.rst`); run 15, the same fixes from run 14's placed database, met setup after global routing (+2.0 ps) and was stopped there to give run 16 the machine. Every miss has a row in `signoff/pending` with its figure.
 
 ## Targets and results
 
