@@ -300,5 +300,5 @@ the start search's paths (``u_binner/u_search/corner_near`` and ``base``,
 the same endpoints as run 14's repair stage) 48.9 ps short; global routing's
 repair took them to -15.4 ps. Detailed routing ended with no router marker
 (run 14: one, at the pin that the floorplan now keeps clear of the strap),
-in 49 minutes at 12 threads with a peak of 22.3 GB; its database is saved,
+in 48 minutes at 12 threads with a peak of 22.3 GB; its database is saved,
 and the routed ECO was running when this record was written.
