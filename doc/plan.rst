@@ -608,13 +608,16 @@ changes.
        whose pins changed or moved and routes those nets again
    * - repair on the routed wires
      - ``flow/route_repair.tcl``
-     - reads the ECO's extraction at SS, TT and FF and runs up to three
-       rounds while any endpoint or pin misses: slew and capacitance (10%
-       margin, and a buffer halfway to the loads that repair leaves over the
-       limit), hold (5 ps margin, delay cells freed), setup (5 ps margin),
-       with the routed cells locked; it then routes every signal net again
-       along the global routes, saves the database, extracts, and stops
-       early on router markers. With the wires of the unchanged nets kept,
+     - reads the ECO's extraction at SS, TT and FF and runs one round
+       where any endpoint or pin misses: slew and capacitance (10% margin,
+       and a buffer halfway to the loads that repair leaves over the limit),
+       hold (8 ps margin, delay cells freed), setup (20 ps margin), with the
+       routed cells locked; it then routes every signal net again along the
+       global routes, saves the database and extracts. One round, with
+       margins that cover the spread of a new routing, since each round
+       lays every wire again (81 minutes in run 14) and moved the long paths
+       by as much as it repaired (run 14: -24.9 ps before, a 5 ps margin on the
+       estimate, -25.3 ps once routed). With the wires of the unchanged nets kept,
        the router stopped with DRT-1231 on scan pins of nets it had ripped
        up, so all wires are laid again. The database is saved before the
        extraction, which orders each net's wire into one path and drops the
@@ -624,9 +627,12 @@ changes.
      - reads the repair stage's database and extraction at SS, TT and FF,
        and in rounds swaps L cells to SL on every path that misses setup at
        SS by less than 3 ps and at the driver of every pin over the slew
-       limit, and SL cells back to L on paths within 2 ps of a hold miss
-       where setup keeps 28 ps; registers, clock gates and clock-network
-       cells are never swapped. The L and SL cells of one size share outline
+       limit, the register that starts such a path where every path through
+       its data pins keeps 2 ps of hold at every corner (run 14's last miss,
+       -4.9 ps, was SL from the register's output on; with the register
+       swapped its database read +3.4 ps), and SL cells back to L on paths
+       within 2 ps of a hold miss where setup keeps 28 ps; clock gates and
+       clock-network cells are never swapped. The L and SL cells of one size share outline
        and pins, so no cell moves and no wire changes, and the stage's
        extraction is the repair stage's
    * - finish

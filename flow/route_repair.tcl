@@ -8,9 +8,19 @@ source flow/route_common.tcl
 # Repair rounds on the routed wires after the ECO. The margins are in ps for setup and hold,
 # and in percent of the Liberty limits for slew and capacitance. They stand here, and not in
 # flow/settings.tcl, since only this stage reads them.
-set tbn_repair_rounds 3
-set tbn_repair_setup_margin 5
-set tbn_repair_hold_margin 5
+#
+# One round: each round lays every wire again (81 minutes at eight threads in run 14), and the
+# new wires move the long paths by as much as the round repairs. Run 14's round repaired setup from
+# -24.9 ps to its 5 ps margin on the estimate and read -25.3 ps on 105 endpoints once routed, and hold at
+# FF from -0.1 ps to -1.9 ps. The margins therefore cover the routing's own spread: 20 ps of
+# setup and 8 ps of hold, the ECO's hold margin, after which the ECO's own routing left -0.1 ps.
+# On run 14's ECO database these margins added 386 cells (48 of them hold buffers) and changed
+# 841 nets in 5 minutes of repair, for +17.9 ps of setup and +5.9 ps of hold on the estimate,
+# against 120 cells and 250 nets at 5 ps of each. The threshold-swap stage after this one takes
+# what the new routing leaves.
+set tbn_repair_rounds 1
+set tbn_repair_setup_margin 20
+set tbn_repair_hold_margin 8
 set tbn_repair_slew_margin 10
 set tbn_repair_cap_margin 10
 set tbn_lap_start [clock milliseconds]

@@ -8,9 +8,15 @@
 # own. It swaps:
 #   - L to SL on cells of paths that miss setup at SS by less than the margin, and on the driver
 #     of a pin over the slew limit;
+#   - L to SL on the register that starts such a path, where every path through the register's
+#     data pins keeps the hold margin at every corner after the swap (else it swaps back): its
+#     clock-to-output is the part of the path that the cells after it cannot give back, and run
+#     14's last miss (-4.9 ps) was SL from the register's output on;
 #   - SL back to L on cells of paths that miss hold at any corner, where the cell's setup slack
 #     at SS keeps the margin after the swap.
-# Clock-network cells and registers are never swapped, so the clock tree stays as built.
+# Clock gates and clock-network cells are never swapped, so the clock tree stays as built; a
+# register's clock pin is 0.476 fF at SL against 0.462 fF at L (SDFHx1 at SS), which no leaf
+# net feels.
 # The stage stops with an error if any swap would change a cell's footprint.
 
 set ::clock_tree_built 1
@@ -89,6 +95,46 @@ proc tbn_path_cells {path} {
     return $cells
 }
 
+# A register whose threshold may change: a flop of the core library with a twin, no clock gate
+proc tbn_register_swappable {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![$master isSequential]} { return 0 }
+    set name [$master getName]
+    if {[string match ICG* $name]} { return 0 }
+    return [expr {[tbn_twin $name SL] ne ""}]
+}
+
+# The register that starts a path, or "" where a port or a macro starts it
+proc tbn_path_start_register {path} {
+    set pin [get_property [get_property $path startpoint] full_name]
+    if {[string first / $pin] < 0} { return "" }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    if {![tbn_register_swappable $inst]} { return "" }
+    return $inst
+}
+
+# The worst hold slack over all corners through any data pin of a cell (its clock pin aside)
+proc tbn_cell_hold_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND CLOCK}} continue
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || [get_property $pin is_register_clock]} continue
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Undo a swap that broke a margin
+proc tbn_swap_back {inst} {
+    global db tbn_swapped
+    lassign [dict get $tbn_swapped [$inst getName]] original
+    replace_cell [$inst getName] [lindex [get_lib_cells */$original] 0]
+    dict unset tbn_swapped [$inst getName]
+}
+
 # The worst setup slack at SS through any output pin of a cell
 proc tbn_cell_setup_slack {inst} {
     set worst 1e9
@@ -120,9 +166,25 @@ for {set round 1} {$round <= $tbn_swap_rounds} {incr round} {
         -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
     # Collect the cells of every path first: a swap frees the paths that the search returned
     set cells {}
-    foreach path $paths { lappend cells {*}[tbn_path_cells $path] }
+    set registers {}
+    foreach path $paths {
+        lappend cells {*}[tbn_path_cells $path]
+        set register [tbn_path_start_register $path]
+        if {$register ne ""} { lappend registers $register }
+    }
     foreach inst [lsort -unique $cells] {
         if {[tbn_swappable $inst] && [tbn_swap $inst SL]} { incr count }
+    }
+    # Registers that start the failing paths, each kept only where hold keeps its margin
+    foreach inst [lsort -unique $registers] {
+        if {![tbn_swap $inst SL]} continue
+        set hold [tbn_cell_hold_slack $inst]
+        if {$hold < $tbn_swap_hold_margin} {
+            tbn_swap_back $inst
+            puts [format "tbn: register %s stays L, hold slack %.1f ps at SL" [$inst getName] $hold]
+        } else {
+            incr count
+        }
     }
     # Slew: the driver of each pin over the limit
     foreach name [tbn_slew_pins] {
