@@ -18,6 +18,11 @@
 # register's clock pin is 0.476 fF at SL against 0.462 fF at L (SDFHx1 at SS), which no leaf
 # net feels.
 # The stage stops with an error if any swap would change a cell's footprint.
+#
+# Each round's timing is computed again in full after its swaps (sta::delays_invalid). In run
+# 16 the incremental update after a round that swapped registers and slew drivers read setup at
+# -1188.1 ps and TNS at -1.37e6 ps, where the same swaps on a freshly loaded database read
+# -23.7 ps, so the later rounds chose their cells from wrong slacks.
 
 set ::clock_tree_built 1
 source flow/common.tcl
@@ -178,6 +183,7 @@ for {set round 1} {$round <= $tbn_swap_rounds} {incr round} {
     # Registers that start the failing paths, each kept only where hold keeps its margin
     foreach inst [lsort -unique $registers] {
         if {![tbn_swap $inst SL]} continue
+        sta::delays_invalid
         set hold [tbn_cell_hold_slack $inst]
         if {$hold < $tbn_swap_hold_margin} {
             tbn_swap_back $inst
@@ -214,6 +220,7 @@ for {set round 1} {$round <= $tbn_swap_rounds} {incr round} {
         }
     }
     puts "tbn: round $round swapped $count cells"
+    sta::delays_invalid
     tbn_report "after round $round"
     if {$count == 0} break
 }
@@ -230,6 +237,7 @@ dict for {name masters} $tbn_swapped { puts $file "$name [join $masters { -> }]"
 close $file
 
 tbn_save route_swap
+sta::delays_invalid
 tbn_report "after the swaps"
 report_check_types -max_slew -max_capacitance -violators
 tbn_report_clock_slew 55
