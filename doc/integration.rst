@@ -3,7 +3,7 @@ Integration notes
 
 Marjoram-TBN is the tile binner of one geometry front end. It is delivered as one flat hard block, ``tbn`` with the top module ``tbn_top``, on ASAP7 with the seven metal layers M1 to M7, 20 SRAM macros, ``gpu_clk`` at 800 MHz and the fabric clock ``fab_clk`` at 400 MHz. The behaviour at the ports is specified in the interface document (Marjoram-TBN interface), and the structure behind it in the design plan (Marjoram-TBN design plan).
 
-Every figure names the run that it comes from. Run 9 is the last finished layout. It was built on the RTL before the closure changes and on an outline of 279.72 by 172.80 um, so its views do not fit the frozen outline below. Run 14 is the first full layout of the closure RTL on the frozen outline. Its sign-off failed: its macro clocks ran free of their clock gates, and its saved wires had lost the router's minimum-area patches, two faults of the flow that are fixed for run 16. Its views are not for integration. The block is not signed off. Timing figures of a layout rest on the typical-only macro views and are estimates.
+Every figure names the run that it comes from. Run 16 is the release run (release 1.0, commit 997eb9b): the closure RTL on the frozen outline of 276.588 by 174.960 um, built from an empty build folder, with the hand-off views written from its final database. Its sign-off did not pass: setup misses by 23.7 ps on 15 endpoints, one shift-mode hold path by 2.0 ps, and the static IR drop exceeds 3%, so the block is not signed off and its views are not for integration; they show what the signed-off views will look like. Run 14 was the first full layout of the closure RTL, and run 9 the last one before it, on an outline of 279.72 by 172.80 um. Timing figures of a layout rest on the typical-only macro views and are estimates.
 
 Outline and pins
 ----------------
@@ -119,7 +119,7 @@ The two clocks are asynchronous, and no relation between their sources is needed
      - 60 ps at most
      - AHB-Lite port, shadow registers, interrupt, chain 15
 
-Each clock tree starts at its clock pin. In the final layout of run 9 the mean arrival of ``gpu_clk`` at the register and macro clock pins was 345.1 ps, with 165.1 ps of skew, by the project's clock-tree check. Run 14's tree stage, on placement parasitics, gave 388.3 ps (skew 50.4 ps) for ``gpu_clk`` and 267.2 ps (skew 26.8 ps) for ``fab_clk`` at SS. These are estimates. The final database of run 14 hung the macros' clock pins on the ungated tree, so its clock figures do not stand for the block; those of the frozen outline will come with the final database of run 16 and its Liberty views.
+Each clock tree starts at its clock pin. On the final database of run 16, by the project's clock-tree check at SS, the register clock pins of ``gpu_clk`` see their edge from 337.8 to 409.4 ps after the pin (mean 381.3 ps, skew 71.6 ps) and the macro clock pins from 356.0 to 400.7 ps; those of ``fab_clk`` from 249.3 to 276.3 ps (mean 265.4 ps, skew 27.0 ps). These are estimates. The hand-off Liberty views carry the block's clock latency in their arcs. In the final layout of run 9 the mean arrival of ``gpu_clk`` was 345.1 ps, with 165.1 ps of skew.
 
 Data cross between the clocks only through the levels below, each through a two-flop synchronizer (``tbn_sync``) in the receiving domain, and through the data that a handshake holds still. The constraints bound every path between the two clocks to one ``gpu_clk`` period (1,250 ps in ``func``), counted without clock latency, and check no hold on them.
 
@@ -310,7 +310,7 @@ The block has full scan with 16 chains, stitched by the layout flow after global
 
    * - chains
      - clock
-     - flops a chain, run 14 (stitched database)
+     - flops a chain, run 16 (stitched database)
      - flops a chain, run 9 (final netlist)
    * - 0 to 14
      - ``gpu_clk``
@@ -327,7 +327,7 @@ The block has full scan with 16 chains, stitched by the layout flow after global
 
 To shift, drive ``scan_en`` and ``scan_mode`` high and run both clock pins at 100 MHz (the ``shift`` mode). ``scan_en`` selects the scan input of every scan flop and is also the test enable of every clock gate, so gated registers shift too. ``scan_mode`` bypasses the reset synchronizers. Both are low in functional operation. The scan flop (SDFH) has only an inverting output, so every stage inverts the bit that it passes on, and the test patterns must take the polarity of each chain from the final netlist.
 
-The flow splits the ``gpu_clk`` flops by placement into 15 regions of nearly equal flop count, gives them to chains 0 to 14 from west to east as seen from the scan pins, and orders each chain by nearest neighbour from its ``scan_in`` pin, where a link to another clock group counts 3 um longer. Passes of 2-opt then shorten the chain. Chain 15 holds every ``fab_clk`` flop. The first stage of a synchronizer always precedes its second stage, and no chain ends on a first stage. In run 14 the 17,203 links are 26,023 um long in all, the longest 65.1 um, and 2,188 of them change clock group.
+The flow splits the ``gpu_clk`` flops by placement into 15 regions of nearly equal flop count, gives them to chains 0 to 14 from west to east as seen from the scan pins, and orders each chain by nearest neighbour from its ``scan_in`` pin, where a link to another clock group counts 3 um longer. Passes of 2-opt then shorten the chain. Chain 15 holds every ``fab_clk`` flop. The first stage of a synchronizer always precedes its second stage, and no chain ends on a first stage. In run 16 the 17,203 links are 25,827 um long in all, the longest 53.7 um, and 2,176 of them change clock group.
 
 Supply and IR drop
 ------------------
@@ -392,14 +392,14 @@ The track shares are those derived in the design plan (Power grid), and the grid
      - 44.8 mA
      - 84.3 mA
 
-These currents are estimates for the workload of the top-level bench. The cells draw 29.78 mW at TT with the activity of the workload, and the macros 29.20 mW at the full-rate figures of the specification (3.2 mW for a 256x128, 1.8 mW for a 256x64 and 1.2 mW for a 128x64 macro), 58.98 mW in all. They are the branch currents out of the pin shapes in a static solve with the grid and powers of the project's own solve, which gave the same worst drops (37.7 and 36.5 mV). Run 10's figures will come from its final layout.
+These currents are estimates for the workload of the top-level bench. The cells draw 29.78 mW at TT with the activity of the workload, and the macros 29.20 mW at the full-rate figures of the specification (3.2 mW for a 256x128, 1.8 mW for a 256x64 and 1.2 mW for a 128x64 macro), 58.98 mW in all. They are the branch currents out of the pin shapes in a static solve with the grid and powers of the project's own solve, which gave the same worst drops (37.7 and 36.5 mV). On run 16's final layout the own solve's powers total 63.05 mW (cells 33.85 mW, macros 29.20 mW), 90.1 mA a rail at 0.7 V; their split between the edges was not computed for run 16.
 
-The static IR drop is not signed off. The project's own solve (``scripts/ir_check.tcl``, ``make own-ir``) read 37.7 mV (5.39%) on ``VDD`` and 36.5 mV (5.22%) on ``VSS`` on the final layout of run 9, against 21 mV (3% of 0.7 V). The worst point lies in the reorder channel at (174.96, 103.95) um. The miss stands as the row ``ir`` in ``signoff/pending``. The sign-off command's own ir check read 11.29%, because it adds the full-rate figure of each macro to its Liberty power and so counts every macro twice. The run record *Static IR drop: how it is counted, and three attempts* gives the causes. The block's figure counts from its M6 pins held at the ideal supply, and the chip's drop up to those pins adds to it, so your grid must hold its own share of the drop.
+The static IR drop is not signed off. The project's own solve (``scripts/ir_check.tcl``, ``make own-ir``) read 35.1 mV (5.01%) on ``VDD`` and 36.7 mV (5.24%) on ``VSS`` on the final layout of run 16, against 21 mV (3% of 0.7 V), with the cells at 33.85 mW from the workload's activity and the macros at their 29.20 mW full-rate figure; the worst points lie at clock buffers near the north edge, at (151.61, 160.65) and (143.75, 169.56) um. On run 9's layout it read 37.7 mV (5.39%) and 36.5 mV (5.22%). The miss stands as the row ``ir`` in ``signoff/pending``. The sign-off command's own ir check read 5.59% on ``VDD`` and 5.72% on ``VSS`` on run 16 (11.29% on run 9, whose RTL did not yet gate the macro clocks), because it adds the full-rate figure of each macro to its Liberty power and so counts every macro twice. The run record *Static IR drop: how it is counted, and three attempts* gives the causes. The block's figure counts from its M6 pins held at the ideal supply, and the chip's drop up to those pins adds to it, so your grid must hold its own share of the drop.
 
 Keep-outs and the abstract
 --------------------------
 
-The LEF abstract, which the flow writes the same way for every run (read on run 9's and on run 14's final databases), obstructs the whole outline on every metal layer from M1 to M7 and on the threshold-voltage layers LVTN, LVTP, SLVTN and SLVTP. No chip route can cross the block, and with M7 as the top layer of the stack nothing passes over it. Route around the block and reach its pins from outside the outline, on M5 at the north and south edges and on M6 at the west and east edges.
+The LEF abstract, which the flow writes the same way for every run (read on the final databases of runs 9, 14 and 16), obstructs the whole outline on every metal layer from M1 to M7 and on the threshold-voltage layers LVTN, LVTP, SLVTN and SLVTP. No chip route can cross the block, and with M7 as the top layer of the stack nothing passes over it. Route around the block and reach its pins from outside the outline, on M5 at the north and south edges and on M6 at the west and east edges.
 
 Inside the block, every macro has a 2 um halo, soft blockages 4 um deep keep cells out of the mouths of the five macro channels, and the rows within 0.77 um of the north and south edges are removed, because their rails would lie half outside the die or under the pins. The floorplan also blocks the space above the tile table when it is narrower than 14 um. With the frozen outline it is 38.64 um tall, so run 10 has no such blockage.
 
@@ -439,7 +439,7 @@ Hand-off views
      - ``reduce_platform.py``
      - one
 
-The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The hand-off of run 9, made before the mode-specific views, holds one Liberty view a corner for ``func`` (``tbn_top_<corner>.lib``), no ``tbn_top_pg.v`` and no ``tbn_top_shift.sdc``, and is drawn on its 279.72 by 172.80 um outline. The abstract, netlists and parasitics of run 14's final database were written on the frozen outline, and the abstract passes the floorplan check's pin, edge, supply and obstruction items; since that database is not signed off, the first hand-off for integration will come from a final database that is.
+The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The hand-off of run 9, made before the mode-specific views, holds one Liberty view a corner for ``func`` (``tbn_top_<corner>.lib``), no ``tbn_top_pg.v`` and no ``tbn_top_shift.sdc``, and is drawn on its 279.72 by 172.80 um outline. The views of run 16's final database were written on the frozen outline by ``make handoff``: the stand-alone SDCs read within 1 ps of the source constraints' worst setup and hold slack in both modes, and the abstract passes the floorplan check's pin, edge, supply and obstruction items. Since that database is not signed off, the first hand-off for integration will come from a final database that is.
 
 To rebuild every view from a clean checkout, point ``build`` at a folder outside the checkout (for example with a symbolic link), set ``FLOW_HOME`` to the ``flow`` folder of OpenROAD-flow-scripts, and run:
 

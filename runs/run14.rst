@@ -267,38 +267,7 @@ was restarted from an empty folder at 76d360e ten minutes later, once the
 cause of the two router markers was found, since the pin clearance changes
 the floorplan.
 
-Run 16 so far
--------------
+Run 16
+------
 
-Run 16 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
-76d360e with an empty build folder. Up to global routing, at SS:
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - run 16
-     - run 14
-   * - synthesis
-     - 149,135 cells
-     - 149,135 cells
-   * - placement repair, ideal clocks
-     - -35.1 ps, TNS -186 ps
-     - -4.6 ps
-   * - clock tree, placement parasitics
-     - skew 52.4 ps, insertion 407.5 ps, all 36 macro clock pins behind their gates
-     - skew 50.4 ps, insertion 388.3 ps, macro clocks on the ungated tree
-   * - repair after the tree
-     - setup -48.9 ps, TNS -807 ps, hold +3.7 ps
-     - setup +5.6 ps, hold +3.6 ps
-   * - global routing and its repair
-     - no overflow, 1,481,965 um; setup -15.4 ps, TNS -27 ps, hold -11.0 ps
-     - no overflow, 1,499,272 um; setup -8.8 ps, TNS -14.8 ps, hold -17.4 ps
-
-The pins' new places changed placement enough that the tree's repair left
-the start search's paths (``u_binner/u_search/corner_near`` and ``base``,
-the same endpoints as run 14's repair stage) 48.9 ps short; global routing's
-repair took them to -15.4 ps. Detailed routing ended with no router marker
-(run 14: one, at the pin that the floorplan now keeps clear of the strap),
-in 48 minutes at 12 threads with a peak of 22.3 GB; its database is saved,
-and the routed ECO was running when this record was written.
+Run 16, the present RTL and flow from an empty build folder, has a record of its own (:doc:`run16`).

@@ -173,12 +173,12 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 31,107 (global routing)
      - :doc:`run14`
    * - 16
-     - 76d360e from an empty build folder
-     - detailed routing (no marker); the routed ECO running at the end of the session
-     - -15.4 after global routing and its repair (-48.9 after the tree's repair)
-     - -27 (global routing)
-     - -11.0 (global routing, repaired by the ECO)
+     - ea88501 from an empty build folder; flow of 76d360e through the routed ECO, the repair stage of 6b943fb, the swap stage of 7056a61 (release 1.0, commit 997eb9b)
+     - sign-off of the final views (SIGNOFF OPEN: 26 passed, open ir and slack); hand-off views
+     - -23.7 (sign-off; -56.0 after the ECO, -39.0 after the repair stage, -15.4 after global routing)
+     - -207, 15 endpoints (sign-off)
+     - -2.0 at FF, shift, 1 endpoint (sign-off)
      - 0
-     - 0 router markers after detailed routing
-     - 31,055 (global routing)
-     - :doc:`run14`
+     - 0 (sign-off routing and DRC pass)
+     - 31,083 (22,375 of cells and 8,708 of macros, sign-off)
+     - :doc:`run16`
