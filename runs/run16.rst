@@ -201,7 +201,12 @@ Own checks
 ----------
 
 ``make signoff`` runs the project's own checks after the sign-off command,
-on the same final views:
+on the same final views, and ended with:
+
+.. code-block:: text
+
+   signoff: command SIGNOFF OPEN, own checks 5 passed, 4 failed
+
 
 .. list-table:: Own checks on run 16's final views
    :header-rows: 1
