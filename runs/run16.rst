@@ -111,6 +111,45 @@ registers and slew drivers in one round went wrong. Commit 7056a61 computes
 the timing again in full after each round; the second pass read the true
 figures in every round and chose the same cells.
 
+Where the worst setup path spends its time
+------------------------------------------
+
+Sign-off's worst path at SS (``u_binner/u_search/rising[0]`` to
+``corner_near[109]``, -23.7 ps) in the record run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from, to (ps)
+     - time (ps)
+   * - launch clock, through the search's clock gate, and clock-to-output
+     - 0, 475.3
+     - 475.3
+   * - edge sums, quadrant tests and the choice of quadrant (to the AOI22
+       that gives the choice)
+     - 475.3, 1114.3
+     - 639.0
+   * - the choice's buffers: 13 BUFx6f to BUFx16f in series, nine that
+       each drive the next and one branch (``wire*`` and ``load_slew*``
+       cells of the slew and wire repair among them), then four
+       ``rebuffer*`` cells of the timing repair
+     - 1114.3, 1453.5
+     - 339.2
+   * - the register's next-value select
+     - 1453.5, 1601.9
+     - 148.4
+
+The capture register's clock arrives 65.8 ps before the launch register's
+(350.6 against 416.4 ps). A third of the data path is the chain that
+carries the choice to the base and corner registers of all three edges and
+both axes, a net spread over the search's whole placement and buffered as
+one long chain by slew and wire repair. A copy of the choice for each edge,
+each placed by its edge's registers, would shorten that chain; since
+synthesis and ABC merge equal logic, the copies need a boundary that
+synthesis keeps. The chain might also be rebuilt as a tree by the flow. Neither
+is tried.
+
 Margins of the repair stage
 ---------------------------
 

@@ -53,7 +53,7 @@ Closed:
 
 Open:
 
-* Setup: -23.7 ps on 15 start-search endpoints (run 16). Each level of the search's quadrant choice drives the base and corner registers of all three edges, so every such path of about 25 cells ends in a buffer tree for that fanout, and the layout's noise decides how far it misses: after the tree's repair -48.9 ps, after the routed ECO -56.0 ps, after the repair stage -39.0 ps, after the threshold swaps -23.7 ps (run 14: -25.3 ps at sign-off). A copy of the choice for each edge, kept apart in synthesis, is the cause-level fix; it changes the RTL and needs the benches and a new run, and is not tried.
+* Setup: -23.7 ps on 15 start-search endpoints (run 16). Each level of the search's quadrant choice drives the base and corner registers of all three edges, so every such path of about 25 cells ends in a buffer tree for that fanout, and the layout's noise decides how far it misses: after the tree's repair -48.9 ps, after the routed ECO -56.0 ps, after the repair stage -39.0 ps, after the threshold swaps -23.7 ps (run 14: -25.3 ps at sign-off). On the worst path 339 ps of the 1,127 ps from the launch register's output go to 13 buffers in series that carry the choice across the search's placement (`runs/run16.rst`). A copy of the choice for each edge, kept apart in synthesis and placed by its edge's registers, is the cause-level fix; it changes the RTL and needs the benches and a new run, and is not tried.
 * Hold: -2.0 ps on one shift-mode endpoint from `fab_rst_n` (run 16; run 14: -1.5 ps, the same path). The flow's timing view keeps the reset pins' hold relation only to their synchronizers, so no repair stage sees this path; the fix is to hold it in the flow's view too.
 * Static IR drop: 5.01% on VDD and 5.24% on VSS by the own solve on run 16's final database (the command: 5.59% and 5.72%); three attempts on the grid, the floorplan and the power are recorded in `runs/ir_closure.rst`, and 3% needs the cells under about 7 mW.
 * The clock tree: on run 16's final database at SS, 71.6 ps of skew and 381.3 ps of insertion against 40 and 365 ps, and two clock pins at 93.0 and 72.3 ps of slew against 60 (`clkbuf_leaf_12_u_setup/triangle_clk/A`, `clkbuf_leaf_43_gpu_clk/A`); the insertion target was taken from run 9's smaller tree.
