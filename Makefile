@@ -13,7 +13,7 @@ PLATFORM_DIR := build/platform/asap7_m7
 ORFS_WORK := $(BUILD)/orfs
 FINAL := $(BUILD)/final
 # Parasitics of the final wires, extracted by the last routing stage (fill adds no wire)
-FINAL_SPEF := $(BUILD)/route_swap.spef
+FINAL_SPEF := $(BUILD)/route_shift.spef
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/tbn/base
 TBN_VERILOG ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/tbn_func.sdc constraints/tbn_shift.sdc constraints/tbn_common.sdc
@@ -40,6 +40,7 @@ THREADS_eco := 12
 THREADS_route_repair := 8
 # The threshold swaps hold the same three corners' parasitics, without the router
 THREADS_route_swap := 8
+THREADS_route_shift := 8
 stage_run = $(OPENROAD) -no_init -threads $(or $(THREADS_$(1)),$(THREADS)) -exit
 
 # Run one stage script, keep its log, and show its own report lines
@@ -58,7 +59,7 @@ define check
 	exit $$status
 endef
 
-.PHONY: all platform synth floorplan placed routed eco route_repair route_swap final gds handoff layout-checks check-floorplan grid-track-share \
+.PHONY: all platform synth floorplan placed routed eco route_repair route_swap route_shift final gds handoff layout-checks check-floorplan grid-track-share \
 	ir-estimate worst-paths cell-count ci-flow picture picture-routed picture-readme clean-flow FORCE
 
 all: final layout-checks
@@ -105,12 +106,14 @@ routed: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 route_repair: $(BUILD)/route_repair.odb
 route_swap: $(BUILD)/route_swap.odb
+route_shift: $(BUILD)/route_shift.odb
 final: $(FINAL)/tbn_final.odb
 gds: $(FINAL)/tbn_final.gds
 
 STAGES := floorplan:synth scan_swap:floorplan tapcell:scan_swap pdn:tapcell global_place:pdn \
 	scan_stitch:global_place repair:scan_stitch detail_place:repair cts:detail_place cts_repair:cts \
-	global_route:cts_repair detail_route:global_route eco:detail_route route_repair:eco route_swap:route_repair
+	global_route:cts_repair detail_route:global_route eco:detail_route route_repair:eco route_swap:route_repair \
+	route_shift:route_swap
 # Stage script, its input database and its output database
 OUTPUT_detail_place := placed
 OUTPUT_cts_repair := clock
@@ -121,7 +124,8 @@ stage_output = $(or $(OUTPUT_$(1)),$(1))
 SOURCES_cts := flow/clock_balance.tcl
 SOURCES_eco := flow/clock_leaf_split.tcl
 SOURCES_route_repair := flow/clock_leaf_split.tcl flow/route_common.tcl
-SOURCES_route_swap := flow/clock_leaf_split.tcl flow/route_common.tcl
+SOURCES_route_swap := flow/clock_leaf_split.tcl flow/route_common.tcl flow/swap_common.tcl
+SOURCES_route_shift := flow/route_common.tcl flow/swap_common.tcl
 define stage_rule
 $(eval $(call stamp,$(1),flow/$(1).tcl $(SOURCES_$(1)) $(FLOW_TCL) $(SDC)))
 $(BUILD)/$(call stage_output,$(1)).odb: $(BUILD)/$(call stage_output,$(2)).odb $(STAMPS)/$(1).sum
@@ -131,7 +135,7 @@ $(foreach pair,$(STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(pair)))
 
 # Fill and the final database, DEF and netlist
 $(eval $(call stamp,finish,flow/finish.tcl $(FLOW_TCL)))
-$(FINAL)/tbn_final.odb: $(BUILD)/route_swap.odb $(STAMPS)/finish.sum
+$(FINAL)/tbn_final.odb: $(BUILD)/route_shift.odb $(STAMPS)/finish.sum
 	$(call stage,finish)
 
 # GDS, streamed with the seven-layer platform's layer map

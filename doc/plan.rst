@@ -624,17 +624,33 @@ changes.
        router's minimum-area patches (run 14)
    * - threshold swaps on the routed wires
      - ``flow/route_swap.tcl``
-     - reads the repair stage's database and extraction at SS, TT and FF,
-       and in rounds swaps L cells to SL on every path that misses setup at
-       SS by less than 3 ps and at the driver of every pin over the slew
-       limit, the register that starts such a path where every path through
-       its data pins keeps 2 ps of hold at every corner (run 14's last miss,
-       -4.9 ps, was SL from the register's output on; with the register
-       swapped its database read +3.4 ps), and SL cells back to L on paths
-       within 2 ps of a hold miss where setup keeps 28 ps; clock gates and
-       clock-network cells are never swapped. The L and SL cells of one size share outline
-       and pins, so no cell moves and no wire changes, and the stage's
-       extraction is the repair stage's
+     - reads the repair stage's database and extraction at SS, TT and FF.
+       Rounds on the data paths swap L cells to SL on every path that misses
+       setup at SS by less than 3 ps, on the worst path from every register
+       with an output under that margin, and at the driver of every pin over
+       the slew limit; they swap the registers that start or end such paths
+       where every path through their pins keeps 2 ps of hold at every
+       corner (run 14's last miss, -4.9 ps, was SL from the register's
+       output on), and SL cells back to L on paths within 2 ps of a hold miss
+       where setup keeps 28 ps. Rounds on the clock then swap, for each
+       failing path, the L clock buffer nearest the launch register that the
+       capture register's clock does not pass, which brings the launch
+       earlier; a set of such swaps stays only where setup TNS improves, WNS
+       does not fall and hold keeps its margin at every corner, and where a
+       set fails each buffer is tried alone. Data and clock rounds repeat in
+       up to three passes. Clock gates are never swapped. The L and SL cells
+       of one size share outline and pins, so no cell moves and no wire
+       changes, and the stage's extraction is the repair stage's
+   * - shift-mode hold on the routed wires
+     - ``flow/route_shift.tcl``
+     - reads the swap stage's database with the shift-mode constraints at
+       SS, TT and FF, where every port, the reset pins too, has a least input
+       delay of zero from the mean clock arrival, and takes the hold misses
+       that the flow's own view does not hold (run 16: ``fab_rst_n`` to
+       ``u_regs/pin_released``, -2.0 ps at FF): it swaps the capture
+       register to SL, whose hold time is the shorter, and the L clock buffer
+       nearest it that the launch clock does not pass, in rounds that stay
+       only where the worst hold improves and no corner falls under 2 ps
    * - finish
      - ``flow/finish.tcl``
      - places fill, removes placement blockages and writes the final

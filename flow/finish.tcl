@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/common.tcl
-tbn_open route_swap 0
+tbn_open route_shift 0
 set final $tbn_build/final
 file mkdir $final
 

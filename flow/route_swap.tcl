@@ -9,14 +9,17 @@
 #   - L to SL on cells of paths that miss setup at SS by less than the margin, and on the driver
 #     of a pin over the slew limit;
 #   - L to SL on the register that starts such a path, where every path through the register's
-#     data pins keeps the hold margin at every corner after the swap (else it swaps back): its
+#     pins keeps the hold margin at every corner after the swap (else it swaps back): its
 #     clock-to-output is the part of the path that the cells after it cannot give back, and run
 #     14's last miss (-4.9 ps) was SL from the register's output on;
+#   - L to SL on the register that ends such a path, under the same hold test, since the SL
+#     flop's setup time is the shorter;
+#   - L to SL on clock buffers of the launch register's clock that the capture register's clock
+#     does not pass, in rounds that are kept only where setup improves and hold keeps its margin;
 #   - SL back to L on cells of paths that miss hold at any corner, where the cell's setup slack
 #     at SS keeps the margin after the swap.
-# Clock gates and clock-network cells are never swapped, so the clock tree stays as built; a
-# register's clock pin is 0.476 fF at SL against 0.462 fF at L (SDFHx1 at SS), which no leaf
-# net feels.
+# Clock gates are never swapped. A register's clock pin is 0.476 fF at SL against 0.462 fF at L
+# (SDFHx1 at SS), which no leaf net feels.
 # The stage stops with an error if any swap would change a cell's footprint.
 #
 # Each round's timing is computed again in full after its swaps (sta::delays_invalid). In run
@@ -28,6 +31,7 @@ set ::clock_tree_built 1
 source flow/common.tcl
 source flow/clock_leaf_split.tcl
 source flow/route_common.tcl
+source flow/swap_common.tcl
 
 set tbn_swap_setup_margin 3
 set tbn_swap_hold_margin 2
@@ -35,20 +39,9 @@ set tbn_swap_rounds 8
 tbn_open route_repair 1 {slow typical fast}
 tbn_dont_use
 set block [ord::get_db_block]
-set db [ord::get_db]
 set_propagated_clock [all_clocks]
 tbn_read_parasitics $tbn_build/route_repair.spef
 file copy -force $tbn_build/route_repair.spef $tbn_build/route_swap.spef
-
-# The twin of a master at the other threshold voltage, or "" where there is none
-proc tbn_twin {name to} {
-    if {$to eq "SL"} {
-        if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]} { return "" }
-    } else {
-        if {![regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L twin]} { return "" }
-    }
-    return $twin
-}
 
 # Cells that may be swapped: logic and buffers off the clock network, no registers or gates
 proc tbn_swappable {inst} {
@@ -65,28 +58,6 @@ proc tbn_swappable {inst} {
     return 1
 }
 
-# Swap one cell to its twin, keeping its outline and pins
-set tbn_swapped {}
-proc tbn_swap {inst to} {
-    global db tbn_swapped
-    set master [$inst getMaster]
-    set twin_name [tbn_twin [$master getName] $to]
-    if {$twin_name eq ""} { return 0 }
-    set twin [$db findMaster $twin_name]
-    if {$twin eq "NULL"} { return 0 }
-    if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-        error "tbn: $twin_name and [$master getName] differ in size"
-    }
-    foreach mterm [$master getMTerms] {
-        if {[$twin findMTerm [$mterm getName]] eq "NULL"} {
-            error "tbn: $twin_name has no pin [$mterm getName]"
-        }
-    }
-    replace_cell [$inst getName] [lindex [get_lib_cells */$twin_name] 0]
-    dict set tbn_swapped [$inst getName] [list [$master getName] $twin_name]
-    return 1
-}
-
 # The cells that drive a path's points, in order
 proc tbn_path_cells {path} {
     set cells {}
@@ -100,44 +71,14 @@ proc tbn_path_cells {path} {
     return $cells
 }
 
-# A register whose threshold may change: a flop of the core library with a twin, no clock gate
-proc tbn_register_swappable {inst} {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || ![$master isSequential]} { return 0 }
-    set name [$master getName]
-    if {[string match ICG* $name]} { return 0 }
-    return [expr {[tbn_twin $name SL] ne ""}]
-}
-
-# The register that starts a path, or "" where a port or a macro starts it
-proc tbn_path_start_register {path} {
-    set pin [get_property [get_property $path startpoint] full_name]
-    if {[string first / $pin] < 0} { return "" }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
-    if {![tbn_register_swappable $inst]} { return "" }
-    return $inst
-}
-
-# The worst hold slack over all corners through any data pin of a cell (its clock pin aside)
-proc tbn_cell_hold_slack {inst} {
-    set worst 1e9
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND CLOCK}} continue
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} continue
-        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq "" || [get_property $pin is_register_clock]} continue
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack < $worst} { set worst $slack }
+# The registers that start and end a path and may be swapped; ports and macros are left out
+proc tbn_path_registers {path} {
+    set registers {}
+    foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set inst [tbn_point_register $point]
+        if {$inst ne "" && [tbn_register_swappable $inst]} { lappend registers $inst }
     }
-    return $worst
-}
-
-# Undo a swap that broke a margin
-proc tbn_swap_back {inst} {
-    global db tbn_swapped
-    lassign [dict get $tbn_swapped [$inst getName]] original
-    replace_cell [$inst getName] [lindex [get_lib_cells */$original] 0]
-    dict unset tbn_swapped [$inst getName]
+    return $registers
 }
 
 # The worst setup slack at SS through any output pin of a cell
@@ -161,80 +102,200 @@ proc tbn_slew_pins {} {
     return [tbn_slew_violators $report]
 }
 
+# The registers with an output pin under the setup margin at SS: each launches a path that
+# misses it
+proc tbn_launch_registers {margin} {
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[tbn_point_register_inst $inst] eq ""} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} continue
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $margin} {
+                lappend registers $inst
+                break
+            }
+        }
+    }
+    return $registers
+}
+
+# Rounds of data-path swaps, until a round swaps nothing; returns the number of swaps
+proc tbn_data_rounds {} {
+    global tbn_swap_rounds tbn_swap_setup_margin tbn_swap_hold_margin
+    set total 0
+    for {set round 1} {$round <= $tbn_swap_rounds} {incr round} {
+        set count 0
+        # Setup: every L cell on each path that misses the margin at SS
+        set paths [find_timing_paths -path_delay max -corner slow -slack_max $tbn_swap_setup_margin \
+            -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+        # Collect the cells of every path first: a swap frees the paths that the search returned
+        set cells {}
+        set registers {}
+        foreach path $paths {
+            lappend cells {*}[tbn_path_cells $path]
+            foreach register [tbn_path_registers $path] { lappend registers $register }
+        }
+        # Every register that launches a miss, and the worst path from each, which the worst
+        # path into its endpoint can hide
+        foreach launch [tbn_launch_registers $tbn_swap_setup_margin] {
+            if {[tbn_register_swappable $launch]} { lappend registers $launch }
+            foreach path [find_timing_paths -from [get_cells [$launch getName]] -path_delay max -corner slow \
+                -slack_max $tbn_swap_setup_margin -group_path_count 20 -endpoint_path_count 1] {
+                lappend cells {*}[tbn_path_cells $path]
+            }
+        }
+        foreach inst [lsort -unique $cells] {
+            if {[tbn_swappable $inst] && [tbn_swap $inst SL]} { incr count }
+        }
+        # Registers that start or end the failing paths, swapped together and each kept only
+        # where hold keeps its margin. A path between two swapped registers that falls under
+        # the margin sends both back.
+        set trial {}
+        foreach inst [lsort -unique $registers] {
+            if {[tbn_swap $inst SL]} { lappend trial $inst }
+        }
+        if {[llength $trial]} { sta::delays_invalid }
+        foreach inst $trial {
+            set hold [tbn_cell_hold_slack $inst]
+            if {$hold < $tbn_swap_hold_margin} {
+                tbn_swap_back $inst
+                puts [format "tbn: register %s stays L, hold slack %.1f ps at SL" [$inst getName] $hold]
+            } else {
+                incr count
+            }
+        }
+        # Slew: the driver of each pin over the limit
+        foreach name [tbn_slew_pins] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+                if {[tbn_swappable $inst] && [tbn_swap $inst SL]} { incr count }
+            }
+        }
+        # Hold: SL cells on each failing path go back to L where setup keeps its margin
+        foreach corner {fast typical slow} {
+            set paths [find_timing_paths -path_delay min -corner $corner -slack_max $tbn_swap_hold_margin \
+                -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+            set cells {}
+            foreach path $paths { lappend cells {*}[tbn_path_cells $path] }
+            set candidates {}
+            foreach inst [lsort -unique $cells] {
+                if {![tbn_swappable $inst]} continue
+                if {[tbn_cell_setup_slack $inst] < 25 + $tbn_swap_setup_margin} continue
+                lappend candidates $inst
+            }
+            foreach inst $candidates {
+                if {[tbn_swap $inst L]} { incr count }
+            }
+        }
+        puts "tbn: round $round swapped $count cells"
+        sta::delays_invalid
+        tbn_report "after round $round"
+        incr total $count
+        if {$count == 0} break
+    }
+    return $total
+}
+
+# The clock buffer nearest the launch register that the capture register's clock does not
+# pass, is still L and has an SL twin, or "" where there is none
+proc tbn_launch_clock_buffer {path} {
+    set launch [tbn_point_register [get_property $path startpoint]]
+    set capture [tbn_point_register [get_property $path endpoint]]
+    if {$launch eq "" || $capture eq ""} { return "" }
+    return [tbn_own_clock_buffer [tbn_clock_cells $launch] [tbn_clock_cells $capture]]
+}
+
+# The figures that decide whether clock swaps stay
+proc tbn_figures {} {
+    return [list [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+        [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner typical] \
+        [sta::worst_slack -min -corner fast]]
+}
+
+# Swap a set of clock buffers and keep them where setup TNS improves, WNS does not fall, and
+# hold at every corner keeps the margin or its value before; else swap them back
+set tbn_clock_swaps {}
+proc tbn_try_clock_swaps {buffers label} {
+    global tbn_swap_hold_margin tbn_clock_swaps
+    lassign [tbn_figures] wns tns hold_slow hold_typical hold_fast
+    dict for {name buffer} $buffers { tbn_swap $buffer SL }
+    sta::delays_invalid
+    lassign [tbn_figures] new_wns new_tns new_slow new_typical new_fast
+    set kept [expr {$new_tns > $tns && $new_wns >= $wns}]
+    foreach before [list $hold_slow $hold_typical $hold_fast] after [list $new_slow $new_typical $new_fast] {
+        if {$after < min($before, $tbn_swap_hold_margin)} { set kept 0 }
+    }
+    puts [format "tbn: %s, %d buffers: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps, hold at FF %.1f to %.1f ps, %s" \
+        $label [dict size $buffers] $wns $new_wns $tns $new_tns $hold_fast $new_fast [expr {$kept ? "kept" : "undone"}]]
+    if {$kept} {
+        lappend tbn_clock_swaps {*}[dict keys $buffers]
+    } else {
+        dict for {name buffer} $buffers { tbn_swap_back $buffer }
+        sta::delays_invalid
+    }
+    return $kept
+}
+
+# Clock swaps for the setup misses that the data path cannot take. A launch register whose
+# clock leaf or branch is SL gets its clock earlier, while the capture register's clock stays.
+# Each round takes, for every failing path, the launch clock's L buffer nearest the register
+# that the capture clock does not pass, and tries them together; where that fails, it tries
+# each alone. An earlier clock also makes every path into the buffer's registers longer and
+# every path out of them shorter, which the figures take in. Returns the number of swaps.
+set tbn_skew_rounds 6
+proc tbn_clock_rounds {} {
+    global tbn_skew_rounds
+    set total 0
+    for {set round 1} {$round <= $tbn_skew_rounds} {incr round} {
+        if {[sta::worst_slack -max -corner slow] >= 0} break
+        set buffers {}
+        foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+            -group_path_count 500 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+            set buffer [tbn_launch_clock_buffer $path]
+            if {$buffer ne ""} { dict set buffers [$buffer getName] $buffer }
+        }
+        if {![dict size $buffers]} {
+            puts "tbn: clock round $round finds no buffer to swap"
+            break
+        }
+        if {[tbn_try_clock_swaps $buffers "clock round $round"]} {
+            incr total [dict size $buffers]
+            continue
+        }
+        set kept 0
+        dict for {name buffer} $buffers {
+            if {[tbn_try_clock_swaps [dict create $name $buffer] "clock round $round, $name alone"]} { incr kept }
+        }
+        incr total $kept
+        if {!$kept} break
+    }
+    return $total
+}
+
 tbn_report "before the swaps"
 report_check_types -max_slew -max_capacitance -violators
 
-for {set round 1} {$round <= $tbn_swap_rounds} {incr round} {
-    set count 0
-    # Setup: every L cell on each path that misses the margin at SS
-    set paths [find_timing_paths -path_delay max -corner slow -slack_max $tbn_swap_setup_margin \
-        -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
-    # Collect the cells of every path first: a swap frees the paths that the search returned
-    set cells {}
-    set registers {}
-    foreach path $paths {
-        lappend cells {*}[tbn_path_cells $path]
-        set register [tbn_path_start_register $path]
-        if {$register ne ""} { lappend registers $register }
-    }
-    foreach inst [lsort -unique $cells] {
-        if {[tbn_swappable $inst] && [tbn_swap $inst SL]} { incr count }
-    }
-    # Registers that start the failing paths, each kept only where hold keeps its margin
-    foreach inst [lsort -unique $registers] {
-        if {![tbn_swap $inst SL]} continue
-        sta::delays_invalid
-        set hold [tbn_cell_hold_slack $inst]
-        if {$hold < $tbn_swap_hold_margin} {
-            tbn_swap_back $inst
-            puts [format "tbn: register %s stays L, hold slack %.1f ps at SL" [$inst getName] $hold]
-        } else {
-            incr count
-        }
-    }
-    # Slew: the driver of each pin over the limit
-    foreach name [tbn_slew_pins] {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-            if {[tbn_swappable $inst] && [tbn_swap $inst SL]} { incr count }
-        }
-    }
-    # Hold: SL cells on each failing path go back to L where setup keeps its margin
-    foreach corner {fast typical slow} {
-        set paths [find_timing_paths -path_delay min -corner $corner -slack_max $tbn_swap_hold_margin \
-            -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
-        set cells {}
-        foreach path $paths { lappend cells {*}[tbn_path_cells $path] }
-        set candidates {}
-        foreach inst [lsort -unique $cells] {
-            if {![tbn_swappable $inst]} continue
-            if {[tbn_cell_setup_slack $inst] < 25 + $tbn_swap_setup_margin} continue
-            lappend candidates $inst
-        }
-        foreach inst $candidates {
-            if {[tbn_swap $inst L]} { incr count }
-        }
-    }
-    puts "tbn: round $round swapped $count cells"
-    sta::delays_invalid
-    tbn_report "after round $round"
-    if {$count == 0} break
+# Data-path rounds, then clock rounds, until neither swaps
+set tbn_passes 3
+for {set pass 1} {$pass <= $tbn_passes} {incr pass} {
+    set data [tbn_data_rounds]
+    set clock [tbn_clock_rounds]
+    puts "tbn: pass $pass swapped $data cells on data paths and $clock clock buffers"
+    if {$data + $clock == 0 || [sta::worst_slack -max -corner slow] >= 0} break
 }
+puts "tbn: [llength $tbn_clock_swaps] clock buffers swapped to SL: [join $tbn_clock_swaps { }]"
 
 # Every cell keeps its place and every net its wire
-set moved 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} { incr moved }
-}
-if {$moved} { error "tbn: $moved cells are not placed" }
+tbn_check_placed
 puts "tbn: [dict size $tbn_swapped] cells changed threshold voltage, none moved, no wire changed"
-set file [open $tbn_build/reports/route_swap.txt w]
-dict for {name masters} $tbn_swapped { puts $file "$name [join $masters { -> }]" }
-close $file
+tbn_write_swaps $tbn_build/reports/route_swap.txt
 
 tbn_save route_swap
 sta::delays_invalid

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 source flow/common.tcl
 proc setting {name default} { expr {[info exists ::env($name)] ? $::env($name) : $default} }
 set database [setting TBN_CHECK_DB $tbn_build/final/tbn_final.odb]
-set parasitics [setting TBN_SPEF $tbn_build/route_swap.spef]
+set parasitics [setting TBN_SPEF $tbn_build/route_shift.spef]
 set mode [setting TBN_MODE func]
 set corner [setting TBN_CORNER slow]
 set sdc [setting TBN_SDC constraints/tbn_$mode.sdc]
