@@ -182,3 +182,13 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 0 (sign-off routing and DRC pass)
      - 31,083 (22,375 of cells and 8,708 of macros, sign-off)
      - :doc:`run16`
+   * - 17
+     - run 16's build folder to the repair stage; swap stage and shift-mode hold stage of a354bc4; sign-off in a fresh clone of 9624f46
+     - sign-off of the final views (SIGNOFF OPEN: 26 passed, open ir and slack); hand-off views
+     - -4.1 (sign-off; -19.9 after the data-path swaps, -39.0 after the repair stage)
+     - -5.8, 3 endpoints (sign-off)
+     - +1.9 (sign-off; shift at FF -1.4 before the shift stage, flow's view)
+     - 0
+     - 0 (sign-off routing and DRC pass)
+     - 31,083 (22,375 of cells and 8,708 of macros, sign-off)
+     - :doc:`run17`

@@ -13,12 +13,12 @@ tbn,core_area_um2,48391.8
 tbn,die_area_um2,48391.8
 tbn,excepted_endpoints,3710
 tbn,exceptions,12
-tbn,hold_slack_ns,-0.002019
+tbn,hold_slack_ns,0.001857
 tbn,lane_cycles_per_quad,3.998
 tbn,max_delays_ns,13.75
 tbn,period_ns,1.25
-tbn,power_mw,75.763
-tbn,setup_slack_ns,-0.023733
+tbn,power_mw,75.7695
+tbn,setup_slack_ns,-0.00411
 tbn,synth_cells,149115
 tbn,timed_endpoints,74888
 tbn,wire_length_um,1.20005e+06
