@@ -659,7 +659,9 @@ changes.
 The flow times the test controls free, so that shift paths are repaired with
 the functional ones. In that view the reset pins' early arrival is the least
 mean clock arrival over the loaded corners, as in the ``shift`` mode, and
-their hold relation is kept only to the synchronizers' removal checks.
+their hold relation is kept only to the synchronizers' removal checks. The
+shift-mode hold stage reads the ``shift`` constraints themselves and takes
+what that view leaves out.
 Leaf nets are routed on M2 and M3, whose resistance is why the leaf buffers
 are centred and the clusters kept small: the sign-off limit on clock-pin
 slew at TT is 60 ps. A cluster can still take sinks from two places some
