@@ -110,7 +110,26 @@ module tbn_binner_search (
     // test the four quadrants of each edge
     logic [EDGES-1:0][3:0] edge_inside;
     logic [3:0]            touched;
+
+    // The choice of quadrant selects the next value of every base and corner
+    // register, 123 registers an edge and axis. Each edge has a choice of its
+    // own, and the square's origin one more, each an instance that synthesis
+    // keeps apart, so that no one net drives the registers of all three
+    // edges through a long chain of buffers at the end of the level's tests.
+    logic [EDGES-1:0][1:0] edge_choice;
     logic [1:0]            choice;
+
+    for (genvar e = 0; e < EDGES; e++) begin : g_choice
+        tbn_binner_search_choice u_choice (
+            .touched (touched[2:0]),
+            .choice  (edge_choice[e])
+        );
+    end
+
+    tbn_binner_search_choice u_origin_choice (
+        .touched (touched[2:0]),
+        .choice  (choice)
+    );
 
     // Each axis keeps the square's first quad as an offset from the box's
     // first quad, the half width in quads, the box's last quad, and, for the
@@ -124,7 +143,7 @@ module tbn_binner_search (
     logic [1:0][1:0]      clip;
     logic                 first_row_odd;
     logic [EDGES-1:0]     last_column;
-    logic [1:0][1:0][5:0] next_near;
+    logic [1:0][1:0][1:0][5:0] next_near;
     logic [1:0][4:0]      next_origin;
     logic [4:0]           next_half;
 
@@ -133,7 +152,7 @@ module tbn_binner_search (
     // Note whether the origin is at the box's last column. Both compares
     // are made from registers, so the choice only selects between them.
     // Each edge has its own copy, because one register fed 123 selects
-    // through a chain of buffers.
+    // through a chain of buffers, and each copy follows its edge's choice.
     logic stay_at_last;
     logic move_to_last;
 
@@ -145,15 +164,28 @@ module tbn_binner_search (
             if (prepare) begin
                 last_column[e] <= box_last_qx == 5'd0;
             end else if (searching) begin
-                last_column[e] <= choice[0] ? move_to_last : stay_at_last;
+                last_column[e] <= edge_choice[e][0] ? move_to_last : stay_at_last;
             end
         end
     end
 
+    // The next level's flags are formed for both halves of each axis from
+    // registers, so the choice only selects between them, as for the last
+    // column.
+    logic [1:0][1:0][1:0] next_exists;
+    logic [1:0][1:0][1:0] next_clip;
+
     for (genvar a = 0; a < 2; a++) begin : g_square
         assign next_origin[a] = choice[a] ? origin[a] + half : origin[a];
-        for (genvar i = 0; i < 2; i++) begin : g_child
-            assign next_near[a][i] = {1'b0, next_origin[a]} + (i == 1 ? {1'b0, next_half} : 6'd0);
+        for (genvar c = 0; c < 2; c++) begin : g_half
+            for (genvar i = 0; i < 2; i++) begin : g_child
+                logic [4:0] child_origin;
+
+                assign child_origin = c == 1 ? origin[a] + half : origin[a];
+                assign next_near[c][a][i] = {1'b0, child_origin} + (i == 1 ? {1'b0, next_half} : 6'd0);
+                assign next_exists[c][a][i] = next_near[c][a][i] <= {1'b0, last_quad[a]};
+                assign next_clip[c][a][i] = next_near[c][a][i] + {1'b0, next_half} > {1'b0, last_quad[a]};
+            end
         end
 
         always_ff @(posedge search_clk) begin
@@ -167,10 +199,8 @@ module tbn_binner_search (
                 end
             end else if (searching) begin
                 origin[a] <= next_origin[a];
-                for (int i = 0; i < 2; i++) begin
-                    exists[a][i] <= next_near[a][i] <= {1'b0, last_quad[a]};
-                    clip[a][i] <= next_near[a][i] + {1'b0, next_half} > {1'b0, last_quad[a]};
-                end
+                exists[a] <= choice[a] ? next_exists[1][a] : next_exists[0][a];
+                clip[a] <= choice[a] ? next_clip[1][a] : next_clip[0][a];
             end
         end
     end
@@ -227,19 +257,6 @@ module tbn_binner_search (
         end
     end
 
-    // keep the first touched quadrant in the order upper left, upper right, lower left, lower right
-    always_comb begin
-        if (touched[0]) begin
-            choice = 2'd0;
-        end else if (touched[1]) begin
-            choice = 2'd1;
-        end else if (touched[2]) begin
-            choice = 2'd2;
-        end else begin
-            choice = 2'd3;
-        end
-    end
-
     // A triangle that touches no quadrant of the whole square touches no tile.
     always_ff @(posedge search_clk) begin
         if (start) begin
@@ -273,7 +290,7 @@ module tbn_binner_search (
             assign half_width = $signed(width[e][a]) >>> 1;
             assign half_step = base[e][a] + half_width;
             assign width_and_half_step = half_step + width[e][a];
-            assign chosen = choice[a];
+            assign chosen = edge_choice[e][a];
 
             // Hold the triangle's origin value and box offset in every
             // cycle outside a search, so that they do not wait for the start,
@@ -372,3 +389,4 @@ module tbn_binner_search (
     assign upper_untouched = !upper_in_box || upper_inside != '1;
 
 endmodule
+
