@@ -23,6 +23,9 @@ set tbn_repair_setup_margin 20
 set tbn_repair_hold_margin 8
 set tbn_repair_slew_margin 10
 set tbn_repair_cap_margin 10
+# Clock-tree cell inputs, in ps at any corner: the SDC's clock-path limit of 60 ps, less the
+# ECO stage's 5 ps for the routing's spread
+set tbn_repair_clock_slew_limit 55
 set tbn_lap_start [clock milliseconds]
 tbn_open eco 1 {slow typical fast}
 tbn_dont_use
@@ -126,6 +129,83 @@ proc tbn_buffer_slow_loads {buffer_cell report} {
     puts "tbn: $count nets with loads over the slew limit get a buffer"
 }
 
+# The clock-tree cells' inputs over a slew limit, as a dictionary from each net to its slow
+# loads. Register and macro clock pins are left to the leaf splits of the ECO stage.
+proc tbn_slow_clock_inputs {limit} {
+    set slow {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^(BUF|ICG|INV|HB)} $master]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin slew_max] > $limit} { dict lappend slow [$net getName] $pin }
+        }
+    }
+    return $slow
+}
+
+# Report the slowest clock-tree cell input, over every corner read
+proc tbn_report_clock_inputs {limit} {
+    set worst 0
+    set worst_pin ""
+    set over 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![regexp {^(BUF|ICG|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit} { incr over }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    puts "tbn: clock-tree cell input slew [format %.1f $worst] ps at $worst_pin, $over pins over $limit ps"
+    return $over
+}
+
+# Put the clock-tree cell inputs that are still over the limit behind a strong clock buffer
+# halfway between their driver and their centre. In run 17 two leaf-buffer inputs read 93.0
+# and 72.3 ps at SS on the final wires, each the one load of a BUFx12f 111 and 117 um away:
+# the tree stage judged them on estimated wire, and no routed stage looked at them. Both halves
+# of such a wire carry about a quarter of its delay, so the branch's latency stays within a
+# buffer's delay of what it was.
+proc tbn_buffer_slow_clock_inputs {limit} {
+    global tbn_clock_root_buffer
+    set block [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    set count 0
+    dict for {name pins} [tbn_slow_clock_inputs $limit] {
+        set net [get_nets $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            puts "tbn: clock net $name is left as it is: not driven by exactly one cell"
+            continue
+        }
+        lassign [tbn_centre [lmap pin $pins { sta::sta_to_db_pin $pin }]] x y
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok driver_x driver_y
+        set location [list [expr {($x + $driver_x) / 2.0 / $microns}] [expr {($y + $driver_y) / 2.0 / $microns}]]
+        set names {-buffer_name clock_input_split -net_name clock_input_split_net}
+        if {[llength $pins] > 1 || [llength [get_pins -of_objects $net -filter "direction==input"]] > 1} {
+            set new [insert_buffer -buffer_cell $tbn_clock_root_buffer -net $net -load_pins $pins -location $location {*}$names]
+        } else {
+            set new [insert_buffer -buffer_cell $tbn_clock_root_buffer -load_pins $pins -location $location {*}$names]
+        }
+        set new_inst [$block findInst [get_full_name $new]]
+        [[$new_inst findITerm Y] getNet] setSigType CLOCK
+        puts [format "tbn: clock net %s: %d loads behind %s at (%.1f, %.1f) um" $name [llength $pins] \
+            [$new_inst getName] {*}$location]
+        incr count
+    }
+    puts "tbn: $count clock nets with cell inputs over $limit ps get a buffer"
+    return $count
+}
+
 # Read the ECO's own extraction of these wires and report
 tbn_lap "opening"
 tbn_read_parasitics $tbn_build/eco.spef
@@ -133,6 +213,7 @@ tbn_read_parasitics $tbn_build/eco.spef
 file copy -force $tbn_build/eco.spef $tbn_build/route_repair.spef
 set misses [tbn_report "before the repair"]
 report_check_types -max_slew -max_capacitance -violators
+incr misses [tbn_report_clock_inputs $tbn_repair_clock_slew_limit]
 tbn_lap "reading the parasitics"
 
 # Estimate only the nets that a repair changes, from their placement, while every other net
@@ -166,6 +247,7 @@ for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
     # Repair slew and capacitance against the Liberty limits that sign-off reads
     repair_design -slew_margin $tbn_repair_slew_margin -cap_margin $tbn_repair_cap_margin -verbose
     tbn_buffer_slow_loads BUFx4_ASAP7_75t_L $tbn_build/reports/route_repair_slew_$round.rpt
+    tbn_buffer_slow_clock_inputs $tbn_repair_clock_slew_limit
     tbn_lap "round $round slew and capacitance repair"
 
     # Free the delay cells for hold repair alone
@@ -255,6 +337,7 @@ for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
     set extracted 1
     tbn_extract
     set misses [tbn_report "after round $round"]
+    incr misses [tbn_report_clock_inputs $tbn_repair_clock_slew_limit]
     tbn_lap "round $round extraction"
     if {$markers > 0} {
         puts "tbn: stopping after round $round, whose routing left markers"
@@ -268,6 +351,7 @@ tbn_lap "the rounds"
 puts "tbn: $rounds rounds run, $misses failing endpoints and pins left"
 report_check_types -max_slew -max_capacitance -violators
 tbn_report_clock_slew 55
+tbn_report_clock_inputs $tbn_repair_clock_slew_limit
 report_worst_slack -max
 report_worst_slack -min
 report_tns
