@@ -9,6 +9,7 @@
     "rtl/tbn_binner_edge.sv",
     "rtl/tbn_binner_search.sv",
     "rtl/tbn_binner_search_choice.sv",
+    "rtl/tbn_binner_search_sign.sv",
     "rtl/tbn_binner_setup.sv",
     "rtl/tbn_clipper.sv",
     "rtl/tbn_clipper_queue.sv",

@@ -47,23 +47,6 @@ module tbn_binner_search (
         return {sum, carry};
     endfunction
 
-    // Tell whether a + b is negative. The carry into the sign bit comes from
-    // a prefix tree, because the tests sit on the level loop and on the path
-    // to the walker's first step, where a carry chain was too slow.
-    function automatic logic sum_negative(input logic [VALUE_WIDTH-1:0] a, input logic [VALUE_WIDTH-1:0] b);
-        logic [VALUE_WIDTH-1:0] carry_out;
-        logic [VALUE_WIDTH-1:0] carry_pass;
-        carry_out = a & b;
-        carry_pass = a | b;
-        for (int span = 1; span < VALUE_WIDTH - 1; span = span * 2) begin
-            for (int index = VALUE_WIDTH - 2; index >= span; index--) begin
-                carry_out[index] = carry_out[index] | carry_pass[index] & carry_out[index - span];
-                carry_pass[index] = carry_pass[index] & carry_pass[index - span];
-            end
-        end
-        return a[VALUE_WIDTH-1] ^ b[VALUE_WIDTH-1] ^ carry_out[VALUE_WIDTH-2];
-    endfunction
-
     // Take the triangle in one cycle, form the widths, corners and box
     // values in the next, then run one level a cycle.
     logic [2:0] level;
@@ -247,7 +230,15 @@ module tbn_binner_search (
         end
 
         for (genvar q = 0; q < 4; q++) begin : g_quadrant
-            assign edge_inside[e][q] = !sum_negative(corner[q % 2][0], corner[q / 2][1]);
+            logic negative;
+
+            tbn_binner_search_sign #(.WIDTH(VALUE_WIDTH)) u_sign (
+                .a        (corner[q % 2][0]),
+                .b        (corner[q / 2][1]),
+                .negative (negative)
+            );
+
+            assign edge_inside[e][q] = !negative;
         end
     end
 
@@ -372,6 +363,7 @@ module tbn_binner_search (
         logic [VALUE_WIDTH-1:0]   upper_step_y;
         logic [2*VALUE_WIDTH-1:0] upper_row;
         logic [2*VALUE_WIDTH-1:0] upper_rows;
+        logic                     upper_negative;
 
         // The pair's x corner is its second tile where the edge rises, or
         // the box's last column when the quad is the box's last. The search
@@ -382,7 +374,13 @@ module tbn_binner_search (
         assign upper_step_y = rising[e][1] ? unit[e][1] : '0;
         assign upper_row = carry_save(upper_x, base[e][1], upper_step_x);
         assign upper_rows = carry_save(upper_row[2*VALUE_WIDTH-1:VALUE_WIDTH], upper_row[VALUE_WIDTH-1:0], upper_step_y);
-        assign upper_inside[e] = !sum_negative(upper_rows[2*VALUE_WIDTH-1:VALUE_WIDTH], upper_rows[VALUE_WIDTH-1:0]);
+        tbn_binner_search_sign #(.WIDTH(VALUE_WIDTH)) u_upper_sign (
+            .a        (upper_rows[2*VALUE_WIDTH-1:VALUE_WIDTH]),
+            .b        (upper_rows[VALUE_WIDTH-1:0]),
+            .negative (upper_negative)
+        );
+
+        assign upper_inside[e] = !upper_negative;
     end
 
     assign upper_in_box = !(origin[1] == 5'd0 && first_row_odd);
