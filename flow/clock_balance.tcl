@@ -482,7 +482,7 @@ proc tbn_remove_delay_buffers {clock} {
 # gate's own, since a copy on the gate's output would load the gate. The buffers at the clock
 # pins are left alone.
 proc tbn_split_slow_clock_nets {limit} {
-    global tbn_clock_gate_buffer tbn_clock_root_buffer
+    global tbn_clock_gate_buffer tbn_clock_root_buffer tbn_clock_repeater_distance
     set block [ord::get_db_block]
     set slow {}
     foreach net [$block getNets] {
@@ -500,6 +500,7 @@ proc tbn_split_slow_clock_nets {limit} {
     set split 0
     set buffered 0
     set sized 0
+    set repeated 0
     foreach entry $slow {
         lassign $entry net driver loads
         set inst [$driver getInst]
@@ -513,6 +514,22 @@ proc tbn_split_slow_clock_nets {limit} {
                 $iterm connect $new
             }
             incr buffered
+            continue
+        }
+        if {[string match BUF* $master] && [llength $loads] == 1} {
+            set load [lindex $loads 0]
+            lassign [$load getAvgXY] found load_x load_y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}]
+            if {$distance < $tbn_clock_repeater_distance} continue
+
+            # Halve a long wire to one load with a repeater, since the strongest buffer
+            # still switched 111 um of it in 93 ps once routed (run 17)
+            set repeater [tbn_clock_buffer $master clock_repeater $net \
+                [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]]
+            $load disconnect
+            $load connect $repeater
+            incr repeated
             continue
         }
         if {![string match BUF* $master] || [llength $loads] < 2} continue
@@ -546,8 +563,8 @@ proc tbn_split_slow_clock_nets {limit} {
         }
         incr split
     }
-    puts "tbn: $split clock nets split, $buffered gate outputs buffered and $sized roots below gates upsized for slew over $limit ps"
-    return [expr {$split + $buffered + $sized}]
+    puts "tbn: $split clock nets split, $buffered gate outputs buffered, $sized roots below gates upsized and $repeated long wires repeated for slew over $limit ps"
+    return [expr {$split + $buffered + $sized + $repeated}]
 }
 
 # Put a strong buffer at each clock port for each root of the tree, with repeaters on the way
