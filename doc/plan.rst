@@ -329,6 +329,10 @@ ports, followed in the rebuilds of runs 11 to 14.
      - -87.1 and -81.1 ps (run 13)
    * - the clear writes only the fill counts, the pointer of a pair with no word is not read, so it drives 12 data bits of a bank's macros
      - 151,107 cells against the size check's 150,000 (run 12)
+   * - a quadrant choice for each edge of the search, in a module of its own, and the next level's box flags formed for both halves ahead of the choice
+     - -4.1 ps at the search's corner registers at sign-off, 339 ps of the path in the choice's chain of buffers to 369 registers a bit (run 17)
+   * - the sign of each quadrant and upper-pair sum in a module of its own, with the nodes of its carry tree kept as nets
+     - -93.1 ps at placement with the per-edge choice alone, where synthesis had folded the tree into the selects around it as ripple chains (run 18's first synthesis)
 
 The planned netlist of about 50,000 cells and 7,500 um2 would give a core of
 about 221 by 138 um. The synthesized RTL is twice that, so the outline
