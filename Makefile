@@ -36,8 +36,9 @@ RUN := $(OPENROAD) -no_init -threads $(THREADS) -exit
 # Detailed routing takes the most time and scales with threads, so it gets twelve
 THREADS_detail_route := 12
 THREADS_eco := 12
-# The repair after the ECO holds three corners' parasitics beside the router, so it gets eight
-THREADS_route_repair := 8
+# The repair after the ECO holds three corners' parasitics beside the router. It peaked at
+# 28.8 GB with eight threads (run 16), so twelve fit in 48 GB with nothing else running.
+THREADS_route_repair := 12
 # The threshold swaps hold the same three corners' parasitics, without the router
 THREADS_route_swap := 8
 THREADS_route_shift := 8
