@@ -192,3 +192,13 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 0 (sign-off routing and DRC pass)
      - 31,083 (22,375 of cells and 8,708 of macros, sign-off)
      - :doc:`run17`
+   * - 18
+     - 0e6f00e from an empty build folder (the per-edge choice and the sign modules; the first synthesis of commit 23cef66 and a trial of commit 031cf9e stopped after placement, see the record)
+     - in progress: the routed ECO
+     - -66.1 after detailed routing (flow's extraction; -8.1 after placement repair, -64.0 after global routing)
+     - -932, 77 endpoints (after detailed routing)
+     - -19.0 (after detailed routing)
+     - 0
+     - 0 router markers after detailed routing
+     - not measured
+     - :doc:`run18`
