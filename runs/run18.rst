@@ -97,3 +97,33 @@ value, a carry-save sum and a 41-bit add of about 30 cells, about 980 ps. The
 launch register's clock passes the search's gate and arrives at 430.9 ps,
 the capture register's at 367.8 ps, so the tree costs the path 63 ps. The
 next endpoint of any other start reads +4.6 ps.
+
+After detailed routing
+----------------------
+
+Detailed routing took 47 minutes at twelve threads and left no router
+marker. On the ECO stage's extraction of those wires, at SS, setup reads
+-66.1 ps (TNS -932 ps, 77 endpoints) and hold -19.0 ps on 86 endpoints
+(run 16: -49.3 ps and -10.7 ps). The failing setup endpoints fall in three
+families:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch register
+     - endpoints
+     - worst (ps)
+   * - ``u_binner/u_search/base[124]``
+     - edge 1's ``value[34]`` to ``value[40]`` in the walker
+     - -66.1
+   * - ``u_binner/u_search/level[2]``
+     - ``value`` and ``row_value`` bits of edges 0 and 2
+     - -23.0
+   * - ``u_binner/u_search/rising[4]``
+     - ``base`` and ``corner_near`` bits of the search
+     - -8.0
+
+The clock tree check (``scripts/clock_tree_check.tcl``) on the same
+database and parasitics reads, at SS, a skew of 62.3 ps, a mean insertion of
+379.7 ps and no tree pin over the 60 ps limit (52.6 ps at worst), against
+71.6 ps, 381.1 ps and two pins over in run 17's final database.
