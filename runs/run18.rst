@@ -127,3 +127,35 @@ The clock tree check (``scripts/clock_tree_check.tcl``) on the same
 database and parasitics reads, at SS, a skew of 62.3 ps, a mean insertion of
 379.7 ps and no tree pin over the 60 ps limit (52.6 ps at worst), against
 71.6 ps, 381.1 ps and two pins over in run 17's final database.
+
+After the routed ECO
+--------------------
+
+The ECO stage repaired 77 setup and 86 hold endpoints on its estimate and
+routed 4,828 nets again. On its extraction setup reads -118.5 ps on 9
+endpoints (TNS -625 ps), all from ``u_binner/u_search/base[124]`` into edge
+1's value bits, and hold -8.7 ps at FF on 2 (run 16: -56.0 ps on 270
+endpoints). The path spends 1,155 ps from the launch register's output to
+the capture register's input in about 30 cells, every one of them SL: the
+carry-save sums and the 41-bit add form one ripple-like chain of MAJ, AO
+and OA cells, while the same sum of edges 0 and 2 meets timing. The ECO's
+repair did not change a cell of it.
+
+Synthesis maps the add inside the search's own module, and ABC, whose
+delay target is the whole 1,250 ps period, folds it into that chain. Alone,
+with the flow's script and dont-use list, the carry-save sums and the add
+map in 18 gates. Two candidates were synthesized in their own build folders
+to weigh the add in a module of its own against the size check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - synthesized cells
+   * - the add in a module, sign tree nodes kept
+     - 150,304 (over the size check's 150,000)
+   * - the add in a module, sign tree nodes free
+     - 149,419
+
+The repair stage's repair, on its estimate, took the path from -117.5 ps to
+-54.6 ps before routing again.
