@@ -8,6 +8,7 @@
     "rtl/tbn_binner_bank.sv",
     "rtl/tbn_binner_edge.sv",
     "rtl/tbn_binner_search.sv",
+    "rtl/tbn_binner_search_add.sv",
     "rtl/tbn_binner_search_choice.sv",
     "rtl/tbn_binner_search_sign.sv",
     "rtl/tbn_binner_setup.sv",

@@ -346,7 +346,11 @@ module tbn_binner_search (
         assign start_step_y = rising[e][1] ? unit[e][1] : '0;
         assign start_row = carry_save(base[e][0], base[e][1], start_step_x);
         assign start_rows = carry_save(start_row[2*VALUE_WIDTH-1:VALUE_WIDTH], start_row[VALUE_WIDTH-1:0], start_step_y);
-        assign value_start[e] = start_rows[2*VALUE_WIDTH-1:VALUE_WIDTH] + start_rows[VALUE_WIDTH-1:0];
+        tbn_binner_search_add #(.WIDTH(VALUE_WIDTH)) u_start_sum (
+            .a   (start_rows[2*VALUE_WIDTH-1:VALUE_WIDTH]),
+            .b   (start_rows[VALUE_WIDTH-1:0]),
+            .sum (value_start[e])
+        );
     end
 
     assign start_qx = origin[0];

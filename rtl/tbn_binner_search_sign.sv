@@ -10,11 +10,11 @@ module tbn_binner_search_sign #(
 
     localparam int LEVELS = $clog2(WIDTH - 1);
 
-    // The carry into the sign bit comes from a prefix tree. Only the nodes
-    // under the sign bit are formed, each on a net of its own that synthesis
-    // keeps, so that it maps one gate a level. Left free, it folded the tree
-    // into ripple chains of twenty gates, which the quadrant tests on the
-    // level loop cannot afford.
+    // The carry into the sign bit comes from a prefix tree, and only the
+    // nodes under the sign bit are formed. The tree is a module of its own,
+    // so that synthesis maps it apart from the selects around it, which it
+    // otherwise folded into ripple chains of twenty gates that the quadrant
+    // tests on the level loop cannot afford.
     logic [LEVELS:0][WIDTH-2:0] carry_out;
     logic [LEVELS-1:0][WIDTH-2:0] carry_pass;
 
@@ -28,7 +28,7 @@ module tbn_binner_search_sign #(
             if ((WIDTH - 2 - index) % (2 * SPAN) != 0) begin : g_unused
                 assign carry_out[level+1][index] = 1'b0;
             end else if (index >= SPAN) begin : g_combine
-                (* keep *) logic node_out;
+                logic node_out;
 
                 assign node_out = carry_out[level][index] | carry_pass[level][index] & carry_out[level][index-SPAN];
                 assign carry_out[level+1][index] = node_out;
@@ -40,7 +40,7 @@ module tbn_binner_search_sign #(
                 if ((WIDTH - 2 - index) % (2 * SPAN) != 0) begin : g_unused
                     assign carry_pass[level+1][index] = 1'b0;
                 end else if (index >= SPAN) begin : g_combine
-                    (* keep *) logic node_pass;
+                    logic node_pass;
 
                     assign node_pass = carry_pass[level][index] & carry_pass[level][index-SPAN];
                     assign carry_pass[level+1][index] = node_pass;

@@ -9,7 +9,7 @@ python=${PYTHON:-python3}
 mkdir -p "$out"
 
 rtl="$repo/rtl/tbn_pkg.sv $repo/rtl/tbn_clock_gate.sv $repo/rtl/tbn_regfile_128x64.sv
-    $repo/rtl/tbn_binner_setup.sv $repo/rtl/tbn_binner_edge.sv $repo/rtl/tbn_binner_search.sv $repo/rtl/tbn_binner_search_choice.sv $repo/rtl/tbn_binner_search_sign.sv
+    $repo/rtl/tbn_binner_setup.sv $repo/rtl/tbn_binner_edge.sv $repo/rtl/tbn_binner_search.sv $repo/rtl/tbn_binner_search_add.sv $repo/rtl/tbn_binner_search_choice.sv $repo/rtl/tbn_binner_search_sign.sv
     $repo/rtl/tbn_binner_bank.sv $repo/rtl/tbn_binner.sv
     $repo/rtl/tbn_list_queue.sv $repo/rtl/tbn_list_writer.sv"
 models="$repo/tb/macros/fakeregfile_128x64.sv $here/icg_model.sv"
