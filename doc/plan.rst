@@ -331,8 +331,10 @@ ports, followed in the rebuilds of runs 11 to 14.
      - 151,107 cells against the size check's 150,000 (run 12)
    * - a quadrant choice for each edge of the search, in a module of its own, and the next level's box flags formed for both halves ahead of the choice
      - -4.1 ps at the search's corner registers at sign-off, 339 ps of the path in the choice's chain of buffers to 369 registers a bit (run 17)
-   * - the sign of each quadrant and upper-pair sum in a module of its own, with the nodes of its carry tree kept as nets
+   * - the sign of each quadrant and upper-pair sum in a module of its own
      - -93.1 ps at placement with the per-edge choice alone, where synthesis had folded the tree into the selects around it as ripple chains (run 18's first synthesis)
+   * - the start value's add in a module of its own
+     - -118.5 ps after the routed ECO at the walker's value register, where synthesis had folded the carry-save sums and the add into one chain of about 30 cells (run 18)
 
 The planned netlist of about 50,000 cells and 7,500 um2 would give a core of
 about 221 by 138 um. The synthesized RTL is twice that, so the outline
