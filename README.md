@@ -27,7 +27,7 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | first list write | <= 40 cycles | 32 | bench |
 | first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench |
 | coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass; 28 of 30 mutants caught, the two survivors argued in `runs/mutants.rst` | sign-off coverage, mutants |
-| cells | about 50,000 planned; the size check allows 150,000 | 149,115 synthesized (run 16); 149,748 in run 18's synthesis of commit 0e6f00e | sign-off size; `runs/cell_count.rst` |
+| cells | about 50,000 planned; the size check allows 150,000 | 149,115 synthesized (run 16); 149,419 in run 19's synthesis of commit 18627b4 | sign-off size; `runs/cell_count.rst` |
 | gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | run 17: -4.1 ps on 3 endpoints of the start search, TNS -5.8 ps (open; run 16: -23.7 ps on 15) | sign-off slack; `runs/run17.rst` |
 | hold, SS to FF, both modes | slack >= 0 | run 17: +1.9 ps (run 16: -2.0 ps at FF in shift mode) | sign-off slack |
 | data slew and capacitance | <= 320 ps, Liberty limits | run 17: pass | sign-off electrical |
