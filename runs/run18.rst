@@ -159,3 +159,9 @@ to weigh the add in a module of its own against the size check:
 
 The repair stage's repair, on its estimate, took the path from -117.5 ps to
 -54.6 ps before routing again.
+
+The repair stage's detailed routing (twelve threads) was at 36 violations
+in its ninth iteration after 52 minutes when run 18 was stopped, since run
+19 (``runs/run19.rst``) had taken its place with the add in a module of its
+own. The swap, shift-mode and fill stages and the sign-off command did not
+run on run 18, and no sign-off figure comes from it.

@@ -194,11 +194,21 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - :doc:`run17`
    * - 18
      - 0e6f00e from an empty build folder (the per-edge choice and the sign modules; the first synthesis of commit 23cef66 and a trial of commit 031cf9e stopped after placement, see the record)
-     - in progress: the routed ECO
-     - -66.1 after detailed routing (flow's extraction; -8.1 after placement repair, -64.0 after global routing)
-     - -932, 77 endpoints (after detailed routing)
-     - -19.0 (after detailed routing)
+     - the repair stage's routing, stopped for run 19
+     - -118.5 after the routed ECO (flow's extraction; -8.1 after placement repair, -64.0 after global routing, -66.1 after detailed routing)
+     - -625, 9 endpoints (after the routed ECO)
+     - -8.7 at FF (after the routed ECO)
      - 0
      - 0 router markers after detailed routing
      - not measured
      - :doc:`run18`
+   * - 19
+     - 18627b4 from an empty build folder (the start value's add in a module of its own)
+     - in progress: repair after the clock tree
+     - -8.6 after detailed placement (ideal clocks)
+     - -34 (after detailed placement)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - :doc:`run19`
