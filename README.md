@@ -11,13 +11,13 @@ The picture shows the frozen outline with its 20 macros, the standard cells shad
 * setup at SS: -4.1 ps on 3 endpoints of the start search (`u_binner/u_search`, worst `rising[0]` to `corner_far[202]`, TNS -5.8 ps), where every cell of the path and every clock buffer that only the launch register's clock passes is already SL;
 * static IR drop: the command read 5.59% on VDD and 5.72% on VSS against 3%, counting each macro's power twice (a 'tool:' row); the project's own solve, which stands in, also misses 3% (5.01% on VDD and 5.24% on VSS, with the cells at 33.9 mW and the macros at their full-rate 29.2 mW).
 
-Since run 17 the start search's RTL has changed at the cause of the setup miss (commit 0e6f00e, `runs/run18.rst`): each edge has its own quadrant choice and each quadrant test's sign is a module of its own. Run 18, `make signoff SIGNOFF_ARGS=--record` of that RTL from an empty build folder, is in progress and has passed detailed routing (no marker). Its figures so far are in `runs/run18.rst`; every sign-off figure below is still run 17's, on the RTL of commit ea88501.
+Since run 17 the start search's RTL has changed at the cause of the setup miss (commit 18627b4): each edge has its own quadrant choice, and each quadrant sign and each edge's start-value add is a module of its own, which synthesis maps apart. Run 18 (`runs/run18.rst`) built the first two changes from an empty build folder and was stopped in its repair stage, once its routed ECO had shown the start-value add as the next cause. Run 19, `make signoff SIGNOFF_ARGS=--record` of commit 18627b4 from an empty build folder, is in progress (`runs/run19.rst`). Every sign-off figure below is still run 17's, on the RTL of commit ea88501.
 
 Of the project's own checks, the scan shift through all 16 chains, the four-state reset simulation, the SLVT share, the grid track share and the GDS layer check pass; utilization (64.6% of the core against 62%), the own IR solve and the clock-tree targets (at SS, 71.6 ps of skew, 381.1 ps of insertion and two clock pins over 60 ps of slew) fail and are listed below. The hand-off views below were written from run 17's final database and are not for integration until the block is signed off.
 
 ## Targets and results
 
-Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the RTL of commit ea88501, and read the same on that of commit 0e6f00e. Layout figures are from run 17's sign-off run (signoff 1.6d, on the final views, with the figures in `runs/signoff.csv`) or, where marked, from the flow's own reports and the project's own checks (`runs/run17.rst`); run 16 (`runs/run16.rst`) is the release run from an empty build folder, whose layout run 17 keeps, run 14 (`runs/run14.rst`) was the first layout of the closure RTL and run 9 (`runs/run9.rst`) the last one before it. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
+Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the RTL of commit ea88501, and read the same on that of commit 18627b4. Layout figures are from run 17's sign-off run (signoff 1.6d, on the final views, with the figures in `runs/signoff.csv`) or, where marked, from the flow's own reports and the project's own checks (`runs/run17.rst`); run 16 (`runs/run16.rst`) is the release run from an empty build folder, whose layout run 17 keeps, run 14 (`runs/run14.rst`) was the first layout of the closure RTL and run 9 (`runs/run9.rst`) the last one before it. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -55,7 +55,7 @@ Closed:
 
 Open:
 
-* Setup: -4.1 ps on 3 start-search endpoints (run 17; run 16: -23.7 ps on 15). Each level of the search's quadrant choice drove the base and corner registers of all three edges, so every such path of about 25 cells ended in a buffer tree for that fanout, and the layout's noise decided how far it missed. Three attempts on the routed database are recorded: repair rounds with wider margins (runs 14 and 16), threshold swaps of the data paths and their registers (run 16: -23.7 ps), and threshold swaps of the launch registers' clock buffers (run 17: -4.1 ps). The cause-level fix, a choice for each edge and each quadrant sign in a module of its own, is in the RTL of commit 0e6f00e: after placement repair run 18 reads -8.1 ps against run 16's -35.1 ps, and after detailed routing -66.1 ps on 77 endpoints, where the search's level loop no longer leads. Its worst family is one start register of edge 1 (`u_binner/u_search/base[124]`) into the walker's high value bits, a carry-save sum and a 41-bit add whose launch clock, behind the search's gate, arrives 63 ps after the capture clock; the next is the search's level register into the walker's value loads (-23.0 ps). The routed stages of run 18 have not run yet.
+* Setup: -4.1 ps on 3 start-search endpoints (run 17; run 16: -23.7 ps on 15). Each level of the search's quadrant choice drove the base and corner registers of all three edges, so every such path of about 25 cells ended in a buffer tree for that fanout, and the layout's noise decided how far it missed. Three attempts on the routed database are recorded: repair rounds with wider margins (runs 14 and 16), threshold swaps of the data paths and their registers (run 16: -23.7 ps), and threshold swaps of the launch registers' clock buffers (run 17: -4.1 ps). The cause-level fix is in the RTL of commit 18627b4. In run 18 a choice for each edge and the quadrant signs in modules of their own took the placement slack from run 16's -35.1 ps to -8.1 ps, and the search's level loop no longer led after routing; synthesis had instead folded edge 1's start-value add into one chain of about 30 cells, which read -118.5 ps after the routed ECO. With that add in a module of its own, run 19's start-value paths read +249.6 ps or more at placement, and its placement slack -8.6 ps; its routed stages have not run yet.
 * Static IR drop: 5.01% on VDD and 5.24% on VSS by the own solve on run 17's final database (the command: 5.59% and 5.72%); three attempts on the grid, the floorplan and the power are recorded in `runs/ir_closure.rst`, and 3% needs the cells under about 7 mW.
 * The clock tree: on run 17's final database at SS, 71.6 ps of skew and 381.1 ps of insertion against 40 and 365 ps, and two clock pins at 93.0 and 72.3 ps of slew against 60 (`clkbuf_leaf_12_u_setup/triangle_clk/A`, `clkbuf_leaf_43_gpu_clk/A`); the insertion target was taken from run 9's smaller tree. The tree stage now repeats a long wire to one load (commit 044ef78), and the repair stage buffers any clock-tree cell input still over 55 ps on the routed wires (commit 33bcd82). On run 18's routed database before the ECO (`make`'s own extraction, SS) no tree pin is over 60 ps (52.6 ps at worst), the skew is 62.3 ps and the mean insertion 379.7 ps.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
