@@ -17,7 +17,7 @@ are free again, since keeping them and the add's module together gave
 150,304 cells, over the size check's 150,000. Run 19's synthesis gives
 149,419 cells.
 
-Up to the clock tree
+Up to global routing
 --------------------
 
 At SS:
@@ -45,3 +45,12 @@ At SS:
      - skew 44.5 ps, insertion 400.0 ps
      - skew 46.8 ps, insertion 410.8 ps
      - skew 52.4 ps, insertion 407.5 ps
+   * - repair after the tree
+     - setup +2.0 ps, TNS 0, hold +4.4 ps
+     - setup -60.0 ps, TNS -611 ps, hold +4.3 ps
+     - setup -48.9 ps, TNS -807 ps, hold +3.7 ps
+
+After the tree's repair no endpoint fails setup or hold on the placement
+estimate, for the first time since the closure RTL. Global routing was
+running at the end of the working session; the stop ends it, and ``make``
+starts that stage again from the saved tree database.
