@@ -49,8 +49,14 @@ At SS:
      - setup +2.0 ps, TNS 0, hold +4.4 ps
      - setup -60.0 ps, TNS -611 ps, hold +4.3 ps
      - setup -48.9 ps, TNS -807 ps, hold +3.7 ps
+   * - global routing and its repair
+     - setup +5.0 ps, TNS 0, hold -5.9 ps
+     - setup -64.0 ps, TNS -219 ps, hold -23.6 ps
+     - setup -15.4 ps, TNS -27 ps, hold -11.0 ps
 
 After the tree's repair no endpoint fails setup or hold on the placement
-estimate (run 14 read +5.6 ps there, run 16 -48.9 ps). Global routing was
-running at the end of the working session; the stop ends it, and ``make``
-starts that stage again from the saved tree database.
+estimate (run 14 read +5.6 ps there, run 16 -48.9 ps). After global routing
+and its repair setup still passes (+5.0 ps), and the hold misses are left to
+the routed ECO, as in every run. Detailed routing was running at the end of
+the working session; the stop ends it, and ``make`` starts that stage again
+from the saved global-routing database.

@@ -204,10 +204,10 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - :doc:`run18`
    * - 19
      - 18627b4 from an empty build folder (the start value's add in a module of its own)
-     - in progress: global routing
-     - +2.0 after the tree's repair (placement parasitics; -8.6 after detailed placement, ideal clocks)
-     - 0 (after the tree's repair)
-     - +4.4 (after the tree's repair)
+     - in progress: detailed routing
+     - +5.0 after global routing (+2.0 after the tree's repair; -8.6 after detailed placement, ideal clocks)
+     - 0 (after global routing)
+     - -5.9 (after global routing)
      - not measured
      - not measured
      - not measured

@@ -55,7 +55,7 @@ Closed:
 
 Open:
 
-* Setup: -4.1 ps on 3 start-search endpoints (run 17; run 16: -23.7 ps on 15). Each level of the search's quadrant choice drove the base and corner registers of all three edges, so every such path of about 25 cells ended in a buffer tree for that fanout, and the layout's noise decided how far it missed. Three attempts on the routed database are recorded: repair rounds with wider margins (runs 14 and 16), threshold swaps of the data paths and their registers (run 16: -23.7 ps), and threshold swaps of the launch registers' clock buffers (run 17: -4.1 ps). The cause-level fix is in the RTL of commit 18627b4. In run 18 a choice for each edge and the quadrant signs in modules of their own took the placement slack from run 16's -35.1 ps to -8.1 ps, and the search's level loop no longer led after routing; synthesis had instead folded edge 1's start-value add into one chain of about 30 cells, which read -118.5 ps after the routed ECO. With that add in a module of its own, run 19's start-value paths read +249.6 ps or more at placement, and after the tree's repair no endpoint fails (setup +2.0 ps, hold +4.4 ps, placement parasitics); its routed stages have not run yet.
+* Setup: -4.1 ps on 3 start-search endpoints (run 17; run 16: -23.7 ps on 15). Each level of the search's quadrant choice drove the base and corner registers of all three edges, so every such path of about 25 cells ended in a buffer tree for that fanout, and the layout's noise decided how far it missed. Three attempts on the routed database are recorded: repair rounds with wider margins (runs 14 and 16), threshold swaps of the data paths and their registers (run 16: -23.7 ps), and threshold swaps of the launch registers' clock buffers (run 17: -4.1 ps). The cause-level fix is in the RTL of commit 18627b4. In run 18 a choice for each edge and the quadrant signs in modules of their own took the placement slack from run 16's -35.1 ps to -8.1 ps, and the search's level loop no longer led after routing; synthesis had instead folded edge 1's start-value add into one chain of about 30 cells, which read -118.5 ps after the routed ECO. With that add in a module of its own, run 19's start-value paths read +249.6 ps or more at placement, after the tree's repair no endpoint fails (setup +2.0 ps, hold +4.4 ps, placement parasitics), and after global routing setup reads +5.0 ps; its detailed routing and the stages after it have not run yet.
 * Static IR drop: 5.01% on VDD and 5.24% on VSS by the own solve on run 17's final database (the command: 5.59% and 5.72%); three attempts on the grid, the floorplan and the power are recorded in `runs/ir_closure.rst`, and 3% needs the cells under about 7 mW.
 * The clock tree: on run 17's final database at SS, 71.6 ps of skew and 381.1 ps of insertion against 40 and 365 ps, and two clock pins at 93.0 and 72.3 ps of slew against 60 (`clkbuf_leaf_12_u_setup/triangle_clk/A`, `clkbuf_leaf_43_gpu_clk/A`); the insertion target was taken from run 9's smaller tree. The tree stage now repeats a long wire to one load (commit 044ef78), and the repair stage buffers any clock-tree cell input still over 55 ps on the routed wires (commit 33bcd82). On run 18's routed database before the ECO (`make`'s own extraction, SS) no tree pin is over 60 ps (52.6 ps at worst), the skew is 62.3 ps and the mean insertion 379.7 ps.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
