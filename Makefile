@@ -126,7 +126,7 @@ SOURCES_cts := flow/clock_balance.tcl flow/clock_leaf_split.tcl
 SOURCES_eco := flow/clock_leaf_split.tcl
 SOURCES_route_repair := flow/clock_leaf_split.tcl flow/route_common.tcl
 SOURCES_route_swap := flow/clock_leaf_split.tcl flow/route_common.tcl flow/swap_common.tcl
-SOURCES_route_shift := flow/route_common.tcl flow/swap_common.tcl
+SOURCES_route_shift := flow/swap_common.tcl
 define stage_rule
 $(eval $(call stamp,$(1),flow/$(1).tcl $(SOURCES_$(1)) $(FLOW_TCL) $(SDC)))
 $(BUILD)/$(call stage_output,$(1)).odb: $(BUILD)/$(call stage_output,$(2)).odb $(STAMPS)/$(1).sum
