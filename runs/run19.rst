@@ -133,8 +133,10 @@ had failed on two endpoints that the flow had seen as passing:
            fail drop/VDD: 5.621 % (at most 3), 39.3 mV at clock_slew_146 (193.698, 83.97)
            fail drop/VSS: 5.7484 % (at most 3), 40.2 mV at clock_balance_1_8894417 (160.623, 169.56)
 
-Setup at SS passes for the first time, at +4.7 ps (``u_binner`` paths lead
-the report), and its pending row was removed. Every other check that ran
+Setup at SS passes for the first time, at +4.7 ps. The start search's
+paths still lead the report (``u_binner/u_search/top_level[1]`` to
+``corner_far[160]``, then ``clip[2]`` to ``base`` bits at +12.9 ps), and the
+pending row for setup was removed. Every other check that ran
 passed: lock, size, structure, design, bench, coverage, equivalence,
 crossings, gate-level simulation, LVS, power, placement, DRC, mutants, rtl,
 grid, electrical, parasitics, corners, exceptions, constrained, clocks, sdc
