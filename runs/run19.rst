@@ -181,4 +181,124 @@ buffers, the registers and both, keeping whichever gives the best worst
 hold. Five clock buffers changed threshold, no cell moved and no wire
 changed; the same database in functional mode reads +2.2 ps of hold at FF
 and +9.1 ps at TT. ``make signoff SIGNOFF_ARGS=--record`` then ran again
-from the shift-mode stage.
+from the shift-mode stage, in the clone updated to commit 6abee29, whose
+stage inputs differ from commit 18627b4 only in the shift-mode stage.
+
+Sign-off
+--------
+
+The second pass ended:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 2237 s
+   OPEN  ir           0 of 2 items passed, 2321 s
+           fail drop/VDD: 5.621 % (at most 3), 39.3 mV at clock_slew_146 (193.698, 83.97)
+           fail drop/VSS: 5.7484 % (at most 3), 40.2 mV at clock_balance_1_8894417 (160.623, 169.56)
+   SIGNOFF OPEN tbn (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures (``runs/signoff.csv``)
+   :header-rows: 1
+
+   * - figure
+     - run 19
+     - run 17
+   * - setup at SS, functional mode
+     - +4.7 ps
+     - -4.1 ps on 3 endpoints
+   * - hold, worst over the corners and modes
+     - +2.1 ps
+     - +1.9 ps
+   * - cell area
+     - 22,522 um2
+     - 22,375 um2
+   * - wire length
+     - 1,207,820 um
+     - 1,200,050 um
+   * - workload power at TT (the macros' full-rate figure added)
+     - 75.7 mW
+     - 75.8 mW
+   * - ir, VDD and VSS
+     - 5.621% and 5.748%
+     - 5.588% and 5.722%
+
+The ir check counts each macro's power twice, as in runs 9 to 17, and its
+row stays a 'tool:' row. Every other check passes. Timing, power and IR
+rest on the macros' typical-only Liberty, so they are estimates.
+
+A race between two make processes
+---------------------------------
+
+While the second sign-off pass ran, ``make handoff`` and ``make
+picture-readme picture-routed`` were started at the same moment in the same
+checkout. Both evaluated the platform's stamp at once; one compared a stamp
+file that the other was writing, found it changed, and ran
+``scripts/reduce_platform.py``, which rebuilt the platform folder and made
+synthesis, the floorplan, placement and the tree stage run again (the other
+process stopped with a missing file inside the platform script). That
+process was stopped in the tree's repair stage. Every figure that the
+stages printed from synthesis to the tree equals the first build's line for
+line (for example 149,419 cells, 27,509.72 um2 of synthesized area, the
+tree's 44.5 ps of skew), since the inputs had not changed and the thread
+counts are fixed. The databases from the tree's repair on had not been
+touched, and their file dates were set after the rebuilt tree's in their
+stage order, so that ``make`` keeps them. The sign-off command, which was
+running at the time, read the platform while it was rebuilt; every check
+that reads it passed as in the first pass. Two ``make`` processes must
+never start at once in one build folder.
+
+The same happened once more when ``make signoff`` started its own checks:
+that ``make`` found the platform's stamp changed again and began to rebuild
+from synthesis, and was stopped in the tree's repair stage, before any
+routed database or the final views were written. The sign-off command had
+finished by then, so its result above stands. The file dates were set again
+as before, and the own checks ran by their ``make own-NAME`` targets one by
+one, with ``make handoff`` (given ``-o`` for the final database and GDS, so
+that it takes them as they are) writing the views for the abstract's check.
+Why the stamp read as changed the second time was not found.
+
+The project's own checks
+------------------------
+
+On the final database, by ``make own-NAME`` one by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - pass, 16 of 16 chains
+   * - four-state reset simulation
+     - pass
+   * - floorplan
+     - fail, 20 of 21: utilization 64.9% of the core against 62% (run 17: 64.6%)
+   * - hand-off abstract
+     - fail, 29 of 30: the same utilization item
+   * - SLVT share
+     - pass, 27,931 of 168,755 cells, 16.6%
+   * - grid track share
+     - pass
+   * - own IR solve
+     - fail: 5.11% on VDD and 5.30% on VSS against 3% (run 17: 5.01% and 5.24%), cells 33.75 mW
+   * - GDS layers
+     - pass, no shape above M7
+   * - clock tree, SS
+     - slew pass (54.9 ps at worst, no pin over 60 ps); skew 65.8 ps against 40 ps and mean insertion 386.5 ps against 365 ps fail (run 17: 71.6 and 381.1 ps, and two pins over the slew limit)
+
+The clock-path slew passes at every corner in both modes for the first
+time. The skew runs from ``u_project/u_window_y`` to
+``u_assembly/vertex[44]``. ``make handoff`` wrote every view from the final
+database; its sessions, one for each mode and corner, read setup +4.7 ps at
+SS and hold +2.1 ps at FF, and its stand-alone SDCs read within 1 ps of the
+source constraints in both modes.
+
+Not checked
+-----------
+
+The stages before the shift-mode stage still load two or three corners in
+one session and read the constraints before the parasitics, so their port
+paths are chosen against another reference register than sign-off's. Only
+the shift-mode stage, the last one that changes cells, judges them as
+sign-off does. The func-mode FF view of the final database was read by the
+hand-off sessions, not by the stage itself.

@@ -203,12 +203,12 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - not measured
      - :doc:`run18`
    * - 19
-     - 18627b4 from an empty build folder (the start value's add in a module of its own)
-     - in progress: detailed routing
-     - +5.0 after global routing (+2.0 after the tree's repair; -8.6 after detailed placement, ideal clocks)
-     - 0 (after global routing)
-     - -5.9 (after global routing)
-     - not measured
-     - not measured
-     - not measured
+     - 18627b4 from an empty build folder (the start value's add in a module of its own); shift-mode stage of 22df5b7 and sign-off in the same clone at 6abee29
+     - sign-off of the final views (SIGNOFF OPEN: 27 passed, open ir); hand-off views
+     - +4.7 (sign-off; +2.1 after the repair stage, -2.4 after the routed ECO, -38.5 after detailed routing, +5.0 after global routing)
+     - 0 (sign-off)
+     - +2.1 (sign-off; -0.9 at FF on 2 AHB port endpoints before the shift-mode stage of 22df5b7)
+     - 0
+     - 0 (sign-off routing and DRC pass)
+     - 31,230 (22,522 of cells and 8,708 of macros, sign-off)
      - :doc:`run19`
