@@ -439,7 +439,7 @@ Hand-off views
      - ``reduce_platform.py``
      - one
 
-The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The hand-off of run 9, made before the mode-specific views, holds one Liberty view a corner for ``func`` (``tbn_top_<corner>.lib``), no ``tbn_top_pg.v`` and no ``tbn_top_shift.sdc``, and is drawn on its 279.72 by 172.80 um outline. The views of run 17's final database were written on the frozen outline by ``make handoff``: the stand-alone SDCs read within 1 ps of the source constraints' worst setup and hold slack in both modes, and the abstract passes the floorplan check's pin, edge, supply and obstruction items. Since that database is not signed off, the first hand-off for integration will come from a final database that is.
+The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The hand-off of run 9, made before the mode-specific views, holds one Liberty view a corner for ``func`` (``tbn_top_<corner>.lib``), no ``tbn_top_pg.v`` and no ``tbn_top_shift.sdc``, and is drawn on its 279.72 by 172.80 um outline. The views of run 19's final database were written on the frozen outline by ``make handoff``: the stand-alone SDCs read within 1 ps of the source constraints' worst setup and hold slack in both modes, and the abstract passes the floorplan check's pin, edge, supply and obstruction items. That database passes every sign-off check but static IR drop, so it is not signed off, and the first hand-off for integration will come from a final database that is.
 
 To rebuild every view from a clean checkout, point ``build`` at a folder outside the checkout (for example with a symbolic link), set ``FLOW_HOME`` to the ``flow`` folder of OpenROAD-flow-scripts, and run:
 

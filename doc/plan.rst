@@ -649,14 +649,16 @@ changes.
        changes, and the stage's extraction is the repair stage's
    * - shift-mode hold on the routed wires
      - ``flow/route_shift.tcl``
-     - reads the swap stage's database with the shift-mode constraints at
-       SS, TT and FF, where every port, the reset pins too, has a least input
-       delay of zero from the mean clock arrival, and takes the hold misses
+     - reads the swap stage's database at FF alone, with the parasitics
+       read before the shift-mode constraints as sign-off reads them, where
+       every port, the reset pins too, has a least input delay of zero from
+       the register with the mean clock arrival, and takes the hold misses
        that the flow's own view does not hold (run 16: ``fab_rst_n`` to
-       ``u_regs/pin_released``, -2.0 ps at FF): it swaps the capture
-       register to SL, whose hold time is the shorter, and the L clock buffer
-       nearest it that the launch clock does not pass, in rounds that stay
-       only where the worst hold improves and no corner falls under 2 ps
+       ``u_regs/pin_released``, -2.0 ps; run 19: ``ahb_hwdata[7]`` to two
+       ``u_regs`` shadow registers, -0.9 ps): in each round it tries the L
+       clock buffers nearest the capture registers that the launch clocks do
+       not pass, the capture registers, and both, to SL, and keeps the set
+       with the best worst hold, until that reaches 2 ps
    * - finish
      - ``flow/finish.tcl``
      - places fill, removes placement blockages and writes the final
@@ -667,7 +669,12 @@ the functional ones. In that view the reset pins' early arrival is the least
 mean clock arrival over the loaded corners, as in the ``shift`` mode, and
 their hold relation is kept only to the synchronizers' removal checks. The
 shift-mode hold stage reads the ``shift`` constraints themselves and takes
-what that view leaves out.
+what that view leaves out. The stages before it load two or three corners in
+one session and read the constraints before the parasitics, so the register
+that the port budgets count from is chosen over all those corners and
+without wire delays. Their port paths can then read better than sign-off's
+(run 19: +0.7 ps at FF where sign-off read -0.9 ps), and only the shift-mode
+stage judges them as sign-off does.
 Leaf nets are routed on M2 and M3, whose resistance is why the leaf buffers
 are centred and the clusters kept small: the sign-off limit on clock-pin
 slew at TT is 60 ps. A cluster can still take sinks from two places some
