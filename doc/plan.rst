@@ -675,6 +675,7 @@ that the port budgets count from is chosen over all those corners and
 without wire delays. Their port paths can then read better than sign-off's
 (run 19: +0.7 ps at FF where sign-off read -0.9 ps), and only the shift-mode
 stage judges them as sign-off does.
+
 Leaf nets are routed on M2 and M3, whose resistance is why the leaf buffers
 are centred and the clusters kept small: the sign-off limit on clock-pin
 slew at TT is 60 ps. A cluster can still take sinks from two places some
