@@ -19,7 +19,7 @@ Clocks, resets and modes
      - 2.5 ns, asynchronous
      - the AHB-Lite slave, the shadow registers and the interrupt
 
-Each reset pin drives one reset synchronizer (``tbn_reset_sync``) in its own domain, whose output is asserted asynchronously and released after two edges. These two synchronizers hold the only flops with an asynchronous reset, because ASAP7 has no scan flop with one. Every other flop is reset synchronously, and only control state is reset. Datapath registers are qualified by valid bits. Every register group with an enable is clocked through ``tbn_clock_gate``, whose test enable is ``scan_en``. The synchronized reset is ORed into the enable of each gate whose registers have a reset, so a gated control register still sees the reset edge. The shadow registers have no reset, so their gates do not take the reset, and their write enables are blocked while the fabric reset is asserted. ``vtx_ready``, ``prim_ready`` and ``lw_valid`` are ANDed with the inverted synchronizer output, so no transfer completes at the first edge after a reset pin falls. In test mode (``scan_mode`` = 1) the synchronizer outputs are bypassed by the reset pins.
+Each reset pin drives one reset synchronizer (``tbn_reset_sync``) in its own domain, whose output is asserted asynchronously and released after two edges. These two synchronizers hold the only flops with an asynchronous reset, because ASAP7 has no scan flop with one. Every other flop is reset synchronously, and only control state is reset. Datapath registers are qualified by valid bits. Every register group with an enable is clocked through ``tbn_clock_gate``, whose test enable is ``scan_en``. This holds for the pipelines too: the data registers of each stage of the projection unit, the floating-point units, the classifier, the clipper, setup and the binner load through a gate opened by the valid of the stage that feeds them, so a stage that holds no valid data is not clocked and its operands stay still. Only registers that must change on every cycle stay on the free-running clock (clock gating, below). The synchronized reset is ORed into the enable of each gate whose registers have a reset, so a gated control register still sees the reset edge. The shadow registers have no reset, so their gates do not take the reset, and their write enables are blocked while the fabric reset is asserted. ``vtx_ready``, ``prim_ready`` and ``lw_valid`` are ANDed with the inverted synchronizer output, so no transfer completes at the first edge after a reset pin falls. In test mode (``scan_mode`` = 1) the synchronizer outputs are bypassed by the reset pins.
 
 Every crossing is a level through a two-flop synchronizer (``tbn_sync``), with data held stable by a four-phase handshake. There are five such levels.
 
@@ -156,7 +156,7 @@ Start search
 
 The search runs for a triangle that has no vertex in the grid and a box of more than one quad. Its square is the smallest square of 2^L quads (L from 1 to 5) that holds the box, with its first quad at the box's first quad. Each level tests the four quadrants of the present square in the order upper left, upper right, lower left, lower right, takes the first one that passes as the next square, and takes the lower right one when none passes. A quadrant passes when it lies in the box and, for each of the three edges, the edge value at the quadrant's most inside tile corner is not negative. The search finds a triangle when a quadrant of the first level passes. A quadrant whose last quad lies past the box's last quad is tested at the box's last column or row instead of its own last one. The walker then starts at the found quad, and at its lower pair with two lanes when the upper pair fails the same test, or lies above the box.
 
-The tests use edge values shortened to 24 bits. For each edge, with the walker's value V at the most inside corner of the box's first tile, the steps SX and SY of one tile, and the offsets FX and FY of the box's last column and row (all in the walker's units), the search takes the smallest n for which SX and SY both lie in [-2^n, 2^n), and the shift s = max(0, n - 14). The shortened values are
+The tests use edge values shortened to 24 bits. For each edge, with the walker's value V at the most inside corner of the first tile of the box's first quad, the steps SX and SY of one tile, and the offsets FX and FY of the box's last column and row (all in the walker's units), the search takes the smallest n for which SX and SY both lie in [-2^n, 2^n), and the shift s = max(0, n - 14). The shortened values are
 
 .. code-block:: text
 
