@@ -77,18 +77,21 @@ $(STAMPS)/$(1).sum: FORCE
 endef
 FORCE:
 
-# Seven-layer platform
-platform: $(PLATFORM_DIR)/GENERATED
-$(eval $(call stamp,platform,scripts/reduce_platform.py))
+# Seven-layer platform, then the clock gate arcs that the flow's timer needs
+platform: $(PLATFORM_DIR)/CLOCK_GATE_ARCS
+$(eval $(call stamp,platform,scripts/reduce_platform.py scripts/clock_gate_arcs.py))
 
 $(PLATFORM_DIR)/GENERATED: $(STAMPS)/platform.sum
 	$(PYTHON) scripts/reduce_platform.py --target $(PLATFORM_DIR)
+
+$(PLATFORM_DIR)/CLOCK_GATE_ARCS: $(PLATFORM_DIR)/GENERATED
+	$(PYTHON) scripts/clock_gate_arcs.py --platform $(PLATFORM_DIR)
 
 # Synthesis
 synth: $(BUILD)/synth.odb
 $(eval $(call stamp,synth,flow/config.mk flow/synth_registers.tcl $(TBN_VERILOG) $(SDC),$(DONT_USE) $(THREADS)))
 
-$(BUILD)/synth.odb: $(PLATFORM_DIR)/GENERATED $(STAMPS)/synth.sum
+$(BUILD)/synth.odb: $(PLATFORM_DIR)/CLOCK_GATE_ARCS $(STAMPS)/synth.sum
 	@mkdir -p $(BUILD)/logs
 	@echo "synth: ORFS synthesis of $(words $(TBN_VERILOG)) files, log in $(BUILD)/logs/synth.log"
 	@$(ORFS) clean_synth > $(BUILD)/logs/synth.log 2>&1
@@ -162,7 +165,7 @@ THREADS_handoff := 4
 HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/,tbn_top.lef tbn_top.v tbn_top_pg.v $(HANDOFF_CORNERS:%=tbn_top_%.spef))
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/tbn_top_$(mode)_%.lib))
 HANDOFF_VIEWS := $(HANDOFF)/tbn_top.gds $(HANDOFF_LAYOUT) $(HANDOFF_MODES:%=$(HANDOFF)/tbn_top_%.sdc) $(HANDOFF_MODELS) \
-	$(HANDOFF)/reduce_platform.py
+	$(HANDOFF)/reduce_platform.py $(HANDOFF)/clock_gate_arcs.py
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/compare_%.log)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
@@ -180,6 +183,9 @@ $(HANDOFF)/tbn_top.gds: $(FINAL)/tbn_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/reduce_platform.py: scripts/reduce_platform.py
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/clock_gate_arcs.py: scripts/clock_gate_arcs.py
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 

@@ -438,6 +438,9 @@ Hand-off views
    * - technology reduction
      - ``reduce_platform.py``
      - one
+   * - clock gate arcs for the timer
+     - ``clock_gate_arcs.py``
+     - one
 
 The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The hand-off of run 9, made before the mode-specific views, holds one Liberty view a corner for ``func`` (``tbn_top_<corner>.lib``), no ``tbn_top_pg.v`` and no ``tbn_top_shift.sdc``, and is drawn on its 279.72 by 172.80 um outline. The views of run 19's final database were written on the frozen outline by ``make handoff``: the stand-alone SDCs read within 1 ps of the source constraints' worst setup and hold slack in both modes, and the abstract passes the floorplan check's pin, edge, supply and obstruction items. That database passes every sign-off check but static IR drop, so it is not signed off, and the first hand-off for integration will come from a final database that is.
 
@@ -476,8 +479,6 @@ The derivative drops M8 and M9, and signals and the power grid share M1 to M7. `
      - the 19 entries of GDS layers 75, 80, 85, 90, 95 and 96 removed
    * - KLayout DRC deck
      - rules of V7 to V9 replaced by STACK.M7, which flags any shape on V7, M8, V8, M9, V9 or Pad
-   * - SEQ Liberty files
-     - the condition dropped from the falling-only arc of each clock gate, because OpenSTA otherwise passes no rising edge through a gate held open by its scan enable
 
 Every other file is kept as a symbolic link to the installed one, among them the cell and macro LEFs, the cell GDS, the other Liberty files and the extraction rules. The rewritten files keep every entry up to M7 as the kit has it, so the DRC rules of M1 to M7 are the kit's own. The ``openlane`` folder is left out, since this flow does not use it. The script deletes the target folder first, and it stops with an error when a rewritten file still names a removed layer or when the routing layers are not exactly M1 to M7. Because the links are absolute, the derived folder is valid only beside the installation it was made from.
 
@@ -492,9 +493,21 @@ Run it with Python 3 against the installed kit. ``--source`` defaults to ``$FLOW
    ...
    reduce_platform: layer properties: 19 entries above M7 removed
    ...
-   reduce_platform: mended 10 clock gate arcs in asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-   ...
    reduce_platform: routing layers: M1 M2 M3 M4 M5 M6 M7
    reduce_platform: done
 
 Without a kit at the source it stops with ``reduce_platform: no ASAP7 platform at`` and the path it tried.
+
+Clock gate arcs
+---------------
+
+The block's timing was closed with one change to the kit's Liberty files, made by a flow step of its own after the reduction (``make platform`` runs both). In each SEQ Liberty file the clock gate cells (ICGx*) carry a falling-only arc from CLK to GCLK with the condition ``(ENA) + (!ENA * SE)``. OpenSTA takes that condition to disable the cell's default arc, so with the gate held open it passes no rising clock edge to the registers behind the gate, and every gated register would be left unclocked in the timer. ``clock_gate_arcs.py`` drops the condition from those arcs and leaves every other line as the kit has it. It replaces the links to the SEQ files of every threshold and corner in the derived platform with corrected copies, 10 arcs a file:
+
+.. code-block:: text
+
+   $ python3 clock_gate_arcs.py --platform asap7_m7
+   clock_gate_arcs: dropped the condition of 10 clock gate arcs in asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+   ...
+   clock_gate_arcs: done
+
+To reproduce the block's timing with OpenSTA, read the corrected SEQ files in place of the kit's. A timer that reads the condition as a state-dependent arc, rather than as a disabled default arc, needs no change. The step stops when the platform folder was not made by ``reduce_platform.py``, when a file holds no such arc, or when it was corrected already.
