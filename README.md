@@ -75,6 +75,7 @@ Open:
 | netlist with scan chains | `tbn_top.v` |
 | netlist with supplies | `tbn_top_pg.v` |
 | platform reduction script | `reduce_platform.py` |
+| clock gate arc correction for the timer | `clock_gate_arcs.py` |
 
 ## Using the repository
 
