@@ -79,7 +79,7 @@ proc clock_source {iterm} {
 
 # Name a register's group: its path with indices and the flop's own suffix removed
 proc group_name {name} {
-    regsub -all {\[[0-9]+\]} $name {} name
+    regsub -all {\\?\[[0-9]+\\?\]} $name {} name
     regsub -all {\$[^/]*$} $name {} name
     regsub {_reg$} $name {} name
     return $name
