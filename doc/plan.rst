@@ -538,15 +538,23 @@ between its early and late value. Skew is the spread of these arrivals and
 insertion is their mean. The macros join the register tree once it is built,
 each clock pin on a buffer of its own, so they count like any register.
 
-Port budgets count from the mean arrival, so insertion costs the ports
-nothing, while a register away from the mean loses that distance on its port
-paths. Insertion does cost every path whose two clock paths part in the tree,
-because the 5% early and late derates act on both paths below the point where
-they part, which shows up as about 10% of that part. The setup uncertainty
-(38 ps) and the hold uncertainty (10 ps) stay in the constraints after the
-tree, so neither of them covers skew.
+Three budgets bound the tree. Port budgets count from the mean arrival, so
+insertion costs the ports nothing, while a register away from the mean loses
+that distance on its port paths. The sign-off clock check holds every register
+on a port path within 5% of the period (62.5 ps) of the mean at every corner,
+and the tightest port budget (587 ps inside the block, on the list-write
+outputs) absorbs that distance. Insertion costs every path whose two clock
+paths part in the tree, because the 5% early and late derates act on both
+paths below the point where they part, which shows up as 10% of that part.
+The setup uncertainty (38 ps) and the hold uncertainty (10 ps) stay in the
+constraints after the tree, so neither of them covers skew or these derates.
 
-Hold at FF sets the limit, on paths with no logic between two flops. Every
+Setup sets the insertion. The cycle budget above keeps 1,075 ps for logic and
+wire after the data derate; the clock paths' derates are given 30 ps of it at
+SS. With a common part of 80 ps at SS (the root buffer and the first levels),
+10% of the insertion below it stays within 30 ps up to 380 ps of insertion.
+
+Hold at FF sets the skew, on paths with no logic between two flops. Every
 scan link is such a path, and one whose two flops share a leaf holds with
 14 ps to spare. A link between two groups of the tree (two clock gates, or a
 gate and the free registers) also sees the difference in their arrivals and
@@ -562,20 +570,18 @@ SI hold time                                                     -4.7
 hold uncertainty                                                 -10.0
 left with both flops on one leaf                                 13.7
 one HB4xp67 delay cell, with the early derate                    +33
-left for skew and derates between two groups                     47
-derates on 365 ps of insertion at SS (223 ps at FF), below a
-common part of 50 ps at FF                                       -17
-skew left at FF                                                  30
+left for skew and derates between two groups                     46.7
+derates on 380 ps of insertion at SS (230 ps at FF), below a
+common part of 50 ps at FF                                       -18.0
+skew left at FF                                                  28.7
 ==============================================================  =======
 
-In run 9 the FF figures were 0.61 of the SS insertion and 0.73 of the SS skew,
-so 30 ps at FF is 41 ps at SS. The insertion target is what the tree needs at
-this size, 364 ps at the tree stage in run 9, and a smaller tree would leave
-more of the budget to skew. The targets are therefore 40 ps of skew and
-365 ps of insertion, held at every corner, of which SS has the largest
-figures. At 40 ps every register is within 40 ps of the mean, which the
-tightest port budget (587 ps inside the block, on the list-write outputs)
-absorbs.
+On run 19's final database the FF figures were 0.61 of the SS insertion and
+0.62 of the SS skew, so 28.7 ps at FF is 46 ps at SS. The targets are
+therefore 45 ps of skew and 380 ps of insertion, held at every corner, of
+which SS has the largest figures. Each picosecond of insertion above the
+target costs 0.06 ps of the hold budget at FF, so a tree that needs more
+insertion must have correspondingly less skew.
 
 Every pin on a clock path is held to 60 ps of slew at every corner by
 ``set_max_transition -clock_path`` in both modes, the limit that sign-off

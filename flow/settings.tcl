@@ -75,8 +75,8 @@ set tbn_clock_repeater_distance 60
 set tbn_clock_slew_target 50
 # Targets for gpu_clk at every corner: the spread of the arrivals at register and macro clock
 # pins, and their mean (derived in the plan, Clock tree targets)
-set tbn_clock_skew_target 40
-set tbn_clock_insertion_target 365
+set tbn_clock_skew_target 45
+set tbn_clock_insertion_target 380
 set tbn_setup_margin 10
 set tbn_hold_margin 5
 
