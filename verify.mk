@@ -47,7 +47,7 @@ signoff: $(FINAL)/tbn_final.gds
 		exit $$status
 
 # The project's own scripts on the final views, each with its log
-OWN_CHECKS := scan_shift reset4 floorplan handoff_lef slvt_share grid_track_share ir gds_layers clock_tree
+OWN_CHECKS := scan_shift reset4 floorplan handoff_lef slvt_share grid_track_share ir gds_layers clock_tree clock_gating
 own-checks: $(FINAL)/tbn_final.gds
 	@mkdir -p $(BUILD)/logs/own
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -88,6 +88,10 @@ own-clock_tree:
 		grep -E "^clock_tree_check: (PASS|FAIL)" $$log || tail -3 $$log; \
 	done; echo "clock_tree: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# Flops on free-running clocks by unit, against the groups that the plan lets run free
+own-clock_gating:
+	TBN_DB=$(FINAL)/tbn_final.odb $(RUN) scripts/clock_gating.tcl
+
 # Show that each of the project's own checks fails on a bad input
 negatives:
 	bash tests/scan/negative.sh
@@ -95,4 +99,5 @@ negatives:
 	bash tests/ir/negative.sh $(BUILD)/ir_check
 	bash scripts/gds_layers_negative.sh
 	bash tests/clock_tree/negative.sh
+	bash tests/clock_gating/negative.sh $(FINAL)/tbn_final.odb
 	bash tests/floorplan/negative.sh $(FINAL)/tbn_final.odb $(HANDOFF)/tbn_top.lef
