@@ -127,7 +127,7 @@ The binner computes each triangle's edge functions at the start quad and at the 
 
 The two tiles of a pair share a list, so a triangle writes one 64-bit word for each pair that it covers, with a null entry in the half of an uncovered tile. A quad needs at most two list words, and a stream of one-quad triangles that each cover all four tiles stays at the front end's three cycles a triangle. The two tiles of a pair lie in banks 0 and 1 (upper pair) or 2 and 3 (lower pair) at the same macro, word and half, and the two banks keep the pair's record in step: both read it, both apply the same update when either tile is covered, and both write it back. The even bank sends the list word to its queue, and the odd bank sends the link word when the block fills, so each bank queue takes at most one write a step. A pair's first block is filled from place (px XOR ty) mod 4. Without that stagger, a round-robin stream of four-tile triangles over 64 quads filled every pair's block in the same 64 triangles, asked the port for four writes every three cycles, and ran at 3.347 cycles a triangle.
 
-A triangle with no vertex in the grid would otherwise walk from its box's first quad past every empty quad before its first covered one (993 cycles in run 9's off-grid case). The binner first searches for a start quad with up to five levels of a quadrant search over the smallest square of 2^L quads that holds the box, on edge values shortened to 24 bits and rounded outward (start search, below). A triangle that the search finds touching no tile in the box is not walked.
+A triangle with no vertex in the grid would otherwise walk from its box's first quad past every empty quad before its first covered one (993 cycles in run 9's off-grid case). The binner first searches for a start quad with up to five levels of a quadrant search over the smallest square of 2^L quads that holds the box (start search, below). A triangle that the search finds touching no tile in the box is not walked.
 
 .. list-table:: Latency of an isolated unclipped triangle, ``gpu_clk`` cycles
    :header-rows: 1
@@ -154,20 +154,11 @@ A triangle with no vertex in the grid would otherwise walk from its box's first 
 Start search
 ------------
 
-The search runs for a triangle that has no vertex in the grid and a box of more than one quad. Its square is the smallest square of 2^L quads (L from 1 to 5) that holds the box, with its first quad at the box's first quad. Each level tests the four quadrants of the present square in the order upper left, upper right, lower left, lower right, takes the first one that passes as the next square, and takes the lower right one when none passes. A quadrant passes when it lies in the box and, for each of the three edges, the edge value at the quadrant's most inside tile corner is not negative. The search finds a triangle when a quadrant of the first level passes. A quadrant whose last quad lies past the box's last quad is tested at the box's last column or row instead of its own last one. The walker then starts at the found quad, and at its lower pair with two lanes when the upper pair fails the same test, or lies above the box.
+The search runs for a triangle that has no vertex in the grid and a box of more than one quad. Its square is the smallest square of 2^L quads (L from 1 to 5) that holds the box, with its first quad at the box's first quad. Each level tests the four quadrants of the present square in the order upper left, upper right, lower left, lower right, takes the first one that passes as the next square, and takes the lower right one when none passes. A quadrant passes when it lies in the box and, for each of the three edges, the edge value at the quadrant's most inside tile corner is not negative. The search finds a triangle when a quadrant of the first level passes. A quadrant that holds the box's last column of quads, or reaches past it, is tested at the box's last tile column instead of its own last one, and the same holds for rows. The walker then starts at the found quad, and at its lower pair with two lanes when the upper pair fails the same test, or lies above the box. The tests are exact, so the found quad is the one that the interface document defines, and the walk and the heap order follow from it.
 
-The tests use edge values shortened to 24 bits. For each edge, with the walker's value V at the most inside corner of the first tile of the box's first quad, the steps SX and SY of one tile, and the offsets FX and FY of the box's last column and row (all in the walker's units), the search takes the smallest n for which SX and SY both lie in [-2^n, 2^n), and the shift s = max(0, n - 14). The shortened values are
+For each edge the walker's value V is taken at the most inside corner of the first tile of the box's first quad, with the steps SX and SY of one tile and the offsets FX and FY of the box's last tile column and row, all in the walker's units. The test at tile offsets (cx, cy) is the sign of V + X + Y with X = cx SX and Y = cy SY, where cx is the quadrant's last column counted from the box's first quad where SX > 0 and its first column otherwise, and likewise cy. The search keeps X and Y relative to V, for each edge and axis a value at the near corner, one at the far corner and the quadrant width, and adds V only in the test. The steps are known a cycle before V, so the first level's corners, SX (2^L - 1) and SX (2^(L+1) - 1) where SX > 0, and 0 and SX 2^L otherwise, are formed from the steps alone in the cycle that the triangle is taken. Each level then forms both candidates for the next near or far corner with one addition of half the width each, before the choice, and the choice only selects between them. The other corner of the next level is one of the present two.
 
-.. code-block:: text
-
-   SXs = SX >>> s        SYs = SY >>> s        FXs = FX >>> s        FYs = FY >>> s
-   Vs  = clamp(V >>> s, -2^22, 2^22) + (s > 0 ? 129 : 0)
-
-where >>> is an arithmetic shift (a floor division). A quadrant's test value for one edge is X + Y, with X = Vs + cx * SXs and Y = cy * SYs, where cx is the tile column of the quadrant's most inside corner counted from the box's first quad (its last column where SX > 0, else its first) and cy the same for rows. Where SX > 0 and the quadrant reaches past the box's last quad, X is Vs + FXs; where SY > 0 and it reaches past the box's last row of quads, Y is FYs.
-
-The rounding never hides a covered tile. Each floor loses less than one unit of 2^s, so the shortened sum at a corner with tile offsets up to 63 lies at most 1 + 63 + 63 = 127 units below the exact value divided by 2^s, and the slack of 129 covers it. A clamped V lies more than 2^21 units, the largest sum of the offsets, from zero, so the sign of every corner in the box is the sign of V, as it is for the exact value. Where s is 0 nothing is lost and no slack is added. The rounding can make a quadrant pass whose exact value is negative by at most 129 units of 2^s, which is less than 0.016 of the larger step. Such a quadrant costs cycles (the walk of a start quad without a covered tile, or of a triangle with none), never a missed tile.
-
-The walker needs the exact value at the start quad, V + 2 qx SX + 2 qy SY, where (qx, qy) is the found quad counted from the box's first quad. It is accumulated beside the search, one level behind the choice, as T = 2T + cx SX + cy SY, with (cx, cy) the choice of the level before and T = 0 at the first level, and the walker takes V + 4T + 2 (cx SX + cy SY) with the last level's choice. The shift s is found from the steps in the cycle that the triangle is taken, the values are shifted, clamped and formed into the first level's corners in the next, and each level then takes one cycle, so the search adds L + 2 cycles as before.
+The relative values fit in 35 bits, because |SX| and |SY| are at most 2^27 and the offsets at most 63 tiles. V is clamped to [-2^35, 2^35] for the tests, which then fit in 37 bits: where V lies outside, the sum of the offsets (at most 2^34 in size) cannot change its sign, so the clamped test gives the sign of the unclamped one. The walker's start value V + X + Y at the found quad is formed from the unclamped V, so it is exact. The search adds L + 2 cycles: the cycle that takes the triangle, one that clamps V, and one a level.
 
 Unit connections
 ----------------
