@@ -3,10 +3,9 @@
 
 # The routed wires are extracted with the platform's rules and the repair works at SS and FF.
 # New cells go into free sites beside their loads while every routed cell stays locked, and
-# the nets whose pins changed or moved get new global routes, while every other net keeps its
-# own. The detailed routes are then laid again along those guides. Global routing of the whole
-# design again instead gave -473 ps of setup in a trial, with 7% more wire than the first
-# routing and X1 drivers on nets of 40 fF and more.
+# the nets whose pins changed or moved get new global routes and new wires, while every other
+# net keeps its own. Global routing of the whole design again instead gave -473 ps of setup in
+# a trial, with 7% more wire than the first routing and X1 drivers on nets of 40 fF and more.
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/clock_leaf_split.tcl
@@ -115,26 +114,28 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Find the nets whose pins changed or moved, and give them new global routes
 set after [tbn_net_pins $block]
-set changed 0
+set changed {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    incr changed
+    lappend changed $net
 }
-puts "tbn: $changed nets changed by the ECO"
+puts "tbn: [llength $changed] nets changed by the ECO"
 global_route -end_incremental -resistance_aware -congestion_report_file $tbn_build/reports/congestion_eco.rpt
 global_connect
 check_placement -verbose
 
-# Take every wire off and route the design again along the global routes. With the old wires
-# left in place, the router's first pass still laid new tracks for every net and ended with
-# 4.8 million violations.
-foreach net [$block getNets] {
+# Take the wires of the changed nets off and route them along their new guides, while every
+# other net keeps its wires. The router repairs what the new cells' pins conflict with.
+foreach net $changed {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
+set started [clock milliseconds]
 detailed_route -output_drc $tbn_build/reports/eco_drc.rpt -droute_end_iter $tbn_route_iterations -verbose 1
+puts [format "tbn: detailed routing of the changed nets took %.1f min, %d router markers left" \
+    [expr {([clock milliseconds] - $started) / 60000.0}] [drt::detailed_route_num_drvs]]
 tbn_save eco
 
 # Report the timing of the new wires

@@ -9,8 +9,7 @@ source flow/route_common.tcl
 # and in percent of the Liberty limits for slew and capacitance. They stand here, and not in
 # flow/settings.tcl, since only this stage reads them.
 #
-# One round: each round lays every wire again (81 minutes at eight threads in run 14), and the
-# new wires move the long paths by as much as the round repairs. Run 14's round repaired setup from
+# One round: the new wires move the long paths by as much as the round repairs. Run 14's round repaired setup from
 # -24.9 ps to its 5 ps margin on the estimate and read -25.3 ps on 105 endpoints once routed, and hold at
 # FF from -0.1 ps to -1.9 ps. The margins therefore cover the routing's own spread: 20 ps of
 # setup and 8 ps of hold, the ECO's hold margin, after which the ECO's own routing left -0.1 ps.
@@ -289,13 +288,14 @@ for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
     check_placement -verbose
     tbn_lap "round $round legalization"
 
-    # Count the nets whose pins changed or moved
+    # Find the nets whose pins changed or moved
     set pins_after [tbn_net_pins $block]
-    set changed 0
+    set changed_nets {}
     dict for {name pins} $pins_after {
         if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-        incr changed
+        lappend changed_nets [$block findNet $name]
     }
+    set changed [llength $changed_nets]
     puts "tbn: round $round added $added cells, resized $resized, swapped the threshold of $swapped, removed $removed, changed $changed nets"
     if {$changed == 0} {
         global_route -end_incremental -resistance_aware
@@ -316,11 +316,9 @@ for {set round 1} {$round <= $tbn_repair_rounds && $misses > 0} {incr round} {
     global_connect
     tbn_lap "round $round global routing"
 
-    # Take every wire off and route the design again along the global routes. With the wires
-    # of the unchanged nets kept, the router stopped three times in one round with DRT-1231 on
-    # a scan pin (SE or SI) of a kept net that it had ripped up, although pin access had found
-    # points for every pin.
-    foreach net [$block getNets] {
+    # Take the wires of the changed nets off and route them along their new guides, while every
+    # other net keeps its wires
+    foreach net $changed_nets {
         if {[$net getSigType] in {POWER GROUND}} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
