@@ -327,6 +327,8 @@ The block has full scan with 16 chains, stitched by the layout flow after global
 
 To shift, drive ``scan_en`` and ``scan_mode`` high and run both clock pins at 100 MHz (the ``shift`` mode). ``scan_en`` selects the scan input of every scan flop and is also the test enable of every clock gate, so gated registers shift too. ``scan_mode`` bypasses the reset synchronizers. Both are low in functional operation. The scan flop (SDFH) has only an inverting output, so every stage inverts the bit that it passes on, and the test patterns must take the polarity of each chain from the final netlist.
 
+A capture cycle takes each gate's functional enable from the state that was shifted in. The gate's latch is open while the clock is low, so ``scan_en`` must be low for the whole low phase before the capture edge. Neither mode times that transition, because both hold ``scan_en`` constant, so leave at least one full period of the capture clock between the fall of ``scan_en`` and the capture edge.
+
 The flow splits the ``gpu_clk`` flops by placement into 15 regions of nearly equal flop count, gives them to chains 0 to 14 from west to east as seen from the scan pins, and orders each chain by nearest neighbour from its ``scan_in`` pin, where a link to another clock group counts 3 um longer. Passes of 2-opt then shorten the chain. Chain 15 holds every ``fab_clk`` flop. The first stage of a synchronizer always precedes its second stage, and no chain ends on a first stage. In run 16 the 17,203 links are 25,827 um long in all, the longest 53.7 um, and 2,176 of them change clock group.
 
 Supply and IR drop

@@ -43,3 +43,24 @@ foreach path $paths {
     puts [format "worst_paths: %8.1f %5d  %-60s %s" [get_property $path slack] [expr {max(0, $depth - 1)}] $start $end]
 }
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
+
+# Clock gate enables: the latch closes at the rising edge, so a late enable loads a cycle late
+set enables [get_pins -quiet -hierarchical */ENA -filter "direction==input"]
+if {![llength $enables]} {
+    puts "worst_paths: FAIL no clock gate enable pin found"
+    exit 1
+}
+set worst_enable ""
+set worst_slack_enable 1e9
+set late 0
+foreach pin $enables {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$slack < 0} { incr late }
+    if {$slack < $worst_slack_enable} {
+        set worst_slack_enable $slack
+        set worst_enable [get_full_name $pin]
+    }
+}
+puts [format "worst_paths: clock gate enables: %d pins, worst slack %.1f ps at %s, %d negative" \
+    [llength $enables] $worst_slack_enable $worst_enable $late]
