@@ -156,7 +156,7 @@ Start search
 
 The search runs for a triangle that has no vertex in the grid and a box of more than one quad. Its square is the smallest square of 2^L by 2^L quads (L from 1 to 5) that holds the box, with its first quad at the box's first quad. Each level tests the four quadrants of the present square in the order upper left, upper right, lower left, lower right, takes the first one that passes as the next square, and takes the lower right one when none passes. A quadrant passes when its first quad lies in the box and, for each of the three edges, the edge value at the quadrant's most inside tile corner is not negative. The search finds a triangle when a quadrant of the first level passes. Where the edge value rises along x (SX > 0), a quadrant that holds the box's last column of quads, or reaches past it, is tested at the box's last tile column instead of its own last one, and the same holds for rows. The walker then starts at the found quad, and at its lower pair with two lanes when the upper pair fails the same test, or lies above the box. The tests are exact, so the found quad is the one that the interface document defines, and the walk and the heap order follow from it.
 
-For each edge the walker's value V is taken at the most inside corner of the first tile of the box's first quad, with the steps SX and SY of one tile and the offsets FX and FY of the box's last tile column and row, all in the walker's units. The test at tile offsets (cx, cy) is the sign of V + X + Y with X = cx SX and Y = cy SY, where cx is the quadrant's last column counted from the box's first quad where SX > 0 and its first column otherwise, and likewise cy. The search keeps X and Y relative to V, for each edge and axis a value at the near corner, one at the far corner and the quadrant width, and adds V only in the test. The steps are known a cycle before V, so the first level's corners, SX (2^L - 1) and SX (2^(L+1) - 1) where SX > 0, and 0 and SX 2^L otherwise, are formed from the steps alone in the cycle that the triangle is taken. Each level forms both candidates for the next level's corner before the choice, and the choice only selects. Where SX > 0 the candidates for the next near corner are near - W/2 and far - W/2, with W the present quadrant width, and the next far corner is the present near one (left quadrant) or far one (right quadrant). Otherwise the candidates for the next far corner are near + W/2 and far + W/2, and the next near corner is the present near or far one.
+For each edge the walker's value V is taken at the most inside corner of the first tile of the box's first quad, with the steps SX and SY of one tile and the offsets FX and FY of the box's last tile column and row, all in the walker's units. The test at tile offsets (cx, cy) is the sign of V + X + Y with X = cx SX and Y = cy SY, where cx is the quadrant's last column counted from the box's first quad where SX > 0 and its first column otherwise, and likewise cy. The search keeps X and Y relative to V, for each edge and axis a value at the near corner, one at the far corner and the quadrant width, and adds V only in the test. The first level's corners, SX (2^L - 1) and SX (2^(L+1) - 1) where SX > 0, and 0 and SX 2^L otherwise, depend on the steps alone, so they are formed in the cycle after the triangle is taken, beside the clamp of V and without an addition that waits for V. Each level forms both candidates for the next level's corner before the choice, and the choice only selects. Where SX > 0 the candidates for the next near corner are near - W/2 and far - W/2, with W the present quadrant width, and the next far corner is the present near one (left quadrant) or far one (right quadrant). Otherwise the candidates for the next far corner are near + W/2 and far + W/2, and the next near corner is the present near or far one.
 
 The relative values fit in 35 bits, because |SX| and |SY| are at most 2^27 and the offsets at most 63 tiles. V is clamped to [-2^35, 2^35] for the tests, which then fit in 37 bits: where V lies outside, the sum of the offsets (at most 2^34 in size) cannot change its sign, so the clamped test gives the sign of the unclamped one. After the last level the near corners are 2 qx SX and 2 qy SY for the found quad (qx, qy), so the walker's start value is V + near X + near Y, formed from the unclamped V, and exact. The upper pair of the found quad is tested with the clamped V at its most inside column (the far corner where SX > 0, or FX in the box's last quad column, else the near corner) and the near row. The search adds L + 2 cycles: the cycle that takes the triangle, one that clamps V, and one a level.
 
