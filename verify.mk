@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 EARLY_DB ?= $(BUILD)/scan_stitch.odb
 
-.PHONY: ci bench-signoff unit-tests model-tests cases early-signoff signoff own-checks negatives
+.PHONY: ci bench-signoff unit-tests model-tests search-tests cases early-signoff signoff own-checks negatives
 
 # Run the sign-off command's RTL checks. The goals wait for the full sign-off, because the
 # die area among them is measured on the layout.
@@ -21,6 +21,10 @@ unit-tests:
 model-tests:
 	bash tests/model/run.sh
 
+# Compare the corner search with the exact search on 20,000 triangles
+search-tests:
+	bash tests/search/run.sh
+
 # Regenerate the test cases
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
@@ -30,8 +34,8 @@ early-signoff: $(EARLY_DB)
 	$(SIGNOFF) run signoff/tbn.toml -j $(SIGNOFF_JOBS) --early $(EARLY_DB) --out build/signoff/tbn.early
 
 # Everything that continuous integration runs
-ci: bench-signoff unit-tests model-tests ci-flow early-signoff
-	@echo "ci: 5 passed, 0 failed"
+ci: bench-signoff unit-tests model-tests search-tests ci-flow early-signoff
+	@echo "ci: 6 passed, 0 failed"
 
 # Full sign-off: the command on the final database and GDS, then the project's own scripts.
 # Both always run, and the target fails unless the command passes and every script passes.

@@ -77,6 +77,10 @@ DEFAULT_LANES = 2
 # The start search halves a square of 32 by 32 quads five times.
 SEARCH_QUADS = 32
 SEARCH_SPLITS = 5
+SEARCH_ORDER = ((0, 0), (1, 0), (0, 1), (1, 1))
+
+# walker units, the edge function divided by 2^11
+WALKER_FRACTION_BITS = 11
 
 MAX_POLYGON = 8
 CLIP_RECORD_BYTES = 256
@@ -84,6 +88,41 @@ CLIP_RECORD_BYTES = 256
 
 class ModelError(Exception):
     pass
+
+
+class WalkerEdge:
+    """One edge in the walker's units: the value at the most inside corner of the
+    first tile of the box's first quad, the steps of one tile and the offsets of
+    the box's last column and row."""
+
+    __slots__ = ("value", "step_x", "step_y", "far_x", "far_y")
+
+    def __init__(self, value, step_x, step_y, far_x, far_y):
+        self.value = value
+        self.step_x = step_x
+        self.step_y = step_y
+        self.far_x = far_x
+        self.far_y = far_y
+
+
+class SearchResult:
+    """Outcome of the corner search, with the quad counted from the box's first quad.
+
+    fallbacks counts the levels after the first at which no quadrant passed and
+    the lower right one was taken. tests holds each test in order as (kind, qx,
+    qy, passed, corners), with each edge's corner as (column, row, test value,
+    clamped column, clamped row) and the tile counted from the first tile of
+    the box's first quad.
+    """
+
+    def __init__(self, levels, found, quad, value_start, upper_untouched, fallbacks, tests):
+        self.levels = levels
+        self.found = found
+        self.quad = quad
+        self.value_start = value_start
+        self.upper_untouched = upper_untouched
+        self.fallbacks = fallbacks
+        self.tests = tests
 
 
 class Config:
@@ -390,14 +429,14 @@ class Setup:
     def touches(self, columns, rows):
         return any(self.covers(tile) for tile in self.box_tiles(columns, rows))
 
-    def search(self):
-        """Start quad of a triangle with no vertex in the grid, or None when it touches no tile."""
+    def exact_search(self):
+        """Start quad of the exact search, the first touched quad in the order of the quadrants, or None when no tile is touched."""
         left, top, right, bottom = self.clamped_box
         qx, qy = left >> 1, top >> 1
         size = SEARCH_QUADS
         for _ in range(SEARCH_SPLITS):
             size //= 2
-            for dx, dy in ((0, 0), (1, 0), (0, 1), (1, 1)):
+            for dx, dy in SEARCH_ORDER:
                 x, y = qx + dx * size, qy + dy * size
                 if self.touches((2 * x, 2 * (x + size) - 1), (2 * y, 2 * (y + size) - 1)):
                     qx, qy = x, y
@@ -405,6 +444,103 @@ class Setup:
             else:
                 return None
         return (qx, qy)
+
+    @property
+    def search_levels(self):
+        """Levels of the start search, from the larger side of the box in quads."""
+        left, top, right, bottom = self.clamped_box
+        return max((right >> 1) - (left >> 1), (bottom >> 1) - (top >> 1)).bit_length()
+
+    def walker_edges(self):
+        """The three edges in the walker's units, the edge function divided by 2^11 with floor."""
+        left, top, right, bottom = self.clamped_box
+        column, row = left & ~1, top & ~1
+        size = 1 << self.config.tile_shift
+        edges = []
+        for edge in self.edges:
+            sign, dx, dy, xi, yi = edge
+            step_x = -sign * dy << self.config.tile_code
+            step_y = sign * dx << self.config.tile_code
+            corner_x = (column + (step_x > 0)) * size
+            corner_y = (row + (step_y > 0)) * size
+            value = self.edge_value(edge, corner_x, corner_y) >> WALKER_FRACTION_BITS
+            edges.append(WalkerEdge(value, step_x, step_y, step_x * (right - column), step_y * (bottom - row)))
+        return edges
+
+    @staticmethod
+    def clamps(rising, last_quad, box_last_quad):
+        """Whether a test moves to the box's last column or row: where the edge rises and the
+        quadrant holds the box's last quad or reaches past it."""
+        return rising and last_quad >= box_last_quad
+
+    def corner_search(self):
+        """The start search of the RTL in exact arithmetic.
+
+        Each quadrant is tested, per edge, at its most inside tile corner in
+        walker units, and the first one that passes in the order of the
+        quadrants is the next square, or the lower right one when none passes.
+        """
+        levels = self.search_levels
+        left, top, right, bottom = self.clamped_box
+        last_qx, last_qy = (right >> 1) - (left >> 1), (bottom >> 1) - (top >> 1)
+        last_column, last_row = right - (left & ~1), bottom - (top & ~1)
+        edges = self.walker_edges()
+        tests = []
+
+        # Test a rectangle of quads at each edge's most inside corner. The
+        # upper pair is one row of one quad, tested at its own row.
+        def passes(kind, qx, qy, width, height):
+            if qx > last_qx or qy > last_qy:
+                return False
+            result = True
+            corners = []
+            for edge in edges:
+                rising_x, rising_y = edge.step_x > 0, edge.step_y > 0
+                clamped_x = self.clamps(rising_x, qx + width - 1, last_qx)
+                clamped_y = kind == "quadrant" and self.clamps(rising_y, qy + height - 1, last_qy)
+                if clamped_x:
+                    column = last_column
+                    x = edge.value + edge.far_x
+                else:
+                    column = 2 * (qx + width) - 1 if rising_x else 2 * qx
+                    x = edge.value + column * edge.step_x
+                if clamped_y:
+                    row = last_row
+                    y = edge.far_y
+                else:
+                    row = 2 * (qy + height) - 1 if rising_y and kind == "quadrant" else 2 * qy
+                    y = row * edge.step_y
+                result = result and x + y >= 0
+                corners.append((column, row, x + y, clamped_x, clamped_y))
+            tests.append((kind, qx, qy, result, corners))
+            return result
+
+        # choose a quadrant at each level, and move the start value with it
+        qx = qy = 0
+        found = False
+        fallbacks = 0
+        value_start = [edge.value for edge in edges]
+        for level in range(levels):
+            quads = 1 << (levels - level - 1)
+            passing = [order for order in SEARCH_ORDER
+                       if passes("quadrant", qx + order[0] * quads, qy + order[1] * quads, quads, quads)]
+            if level == 0:
+                found = bool(passing)
+            elif not passing:
+                fallbacks += 1
+            choice = passing[0] if passing else (1, 1)
+            qx += choice[0] * quads
+            qy += choice[1] * quads
+            value_start = [value + 2 * quads * (choice[0] * edge.step_x + choice[1] * edge.step_y)
+                           for value, edge in zip(value_start, edges)]
+
+        # test the upper pair of the found quad
+        upper_untouched = bool(top & 1 and qy == 0) or not passes("upper", qx, qy, 1, 1)
+        return SearchResult(levels, found, (qx, qy), value_start, upper_untouched, fallbacks, tests)
+
+    def search(self):
+        """Start quad of a triangle with no vertex in the grid, or None when it touches no tile."""
+        return self.exact_search()
 
     @property
     def searched(self):
@@ -437,6 +573,15 @@ class Setup:
             for qx in range(left >> 1, (right >> 1) + 1):
                 if (qx, qy) != start:
                     yield (qx, qy)
+
+    # Two lanes start a searched triangle at the lower pair of its start quad
+    # when the upper pair is not touched, so the upper pair takes no step.
+    @property
+    def skips_upper_pair(self):
+        if not self.searched or self.one_quad or self.start_quad is None:
+            return False
+        qx, qy = self.start_quad
+        return not any(self.covers(tile) for tile in self.pair_tiles((qx, 2 * qy)))
 
     @property
     def stacked(self):
@@ -501,7 +646,8 @@ class Setup:
 
         With two and four lanes a check comes before each walk step, and with two
         lanes every quad takes two steps, so a step whose row lies outside the box
-        holds no pair. With eight lanes a check comes before each table cycle.
+        holds no pair, except a searched start quad that skips its upper pair.
+        With eight lanes a check comes before each table cycle.
         """
         if lanes not in LANE_COUNTS:
             raise ModelError("LANES %r is not one of %s" % (lanes, LANE_COUNTS))
@@ -509,14 +655,16 @@ class Setup:
             for quad in self.update_quads():
                 yield self.quad_pairs(quad)
             return
-        for qx, qy in self.walk():
+        for number, (qx, qy) in enumerate(self.walk()):
             pairs = [(qx, 2 * qy), (qx, 2 * qy + 1)]
             inside = [pair for pair in pairs if self.pair_tiles(pair)]
             if lanes == 4:
                 yield inside
-            else:
-                for pair in pairs:
-                    yield [pair] if pair in inside else []
+                continue
+            if number == 0 and self.skips_upper_pair:
+                pairs = pairs[1:]
+            for pair in pairs:
+                yield [pair] if pair in inside else []
 
     def covered_tiles(self):
         """Covered tiles in walk order."""

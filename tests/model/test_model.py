@@ -550,16 +550,27 @@ def test_walk_order():
 
 def test_walk_steps():
     config, setups = random_setups(300, 7)
+    skipped = 0
     for setup in setups:
         quads = list(setup.walk())
         two = list(setup.steps(2))
         four = list(setup.steps(4))
-        check(len(two) == 2 * len(quads) and len(four) == len(quads), "step counts %d, %d for %d quads"
-              % (len(two), len(four), len(quads)))
+        check(len(two) == 2 * len(quads) - setup.skips_upper_pair and len(four) == len(quads),
+              "step counts %d, %d for %d quads" % (len(two), len(four), len(quads)))
+
+        # restore the skipped upper step of a searched start quad
+        if setup.skips_upper_pair:
+            qx, qy = quads[0]
+            upper = (qx, 2 * qy)
+            check(not any(setup.covers(tile) for tile in setup.pair_tiles(upper)),
+                  "the skipped upper pair of %r holds a covered tile" % (setup.screen,))
+            two = [[upper] if setup.pair_tiles(upper) else []] + two
+            skipped += 1
         for (qx, qy), quad_step, upper, lower in zip(quads, four, two[0::2], two[1::2]):
             check(upper in ([], [(qx, 2 * qy)]) and lower in ([], [(qx, 2 * qy + 1)]), "pairs of quad %r" % ((qx, qy),))
             check(quad_step == upper + lower, "four lanes take the pairs of two")
             check(all(setup.pair_tiles(pair) for pair in quad_step), "a step holds a pair outside the box")
+    print("    %d walks, %d of them skip the upper pair of a searched start quad" % (len(setups), skipped))
 
     # a box whose top row is odd leaves the upper pair of its first quads outside
     setup = model.Setup(configure(), [(20 * 256, 20 * 256), (40 * 256, 20 * 256), (20 * 256, 40 * 256)])
@@ -782,6 +793,53 @@ def test_corner_test_matches_tiles():
               "corner search of %r differs from the search" % (setup.screen,))
     check(mismatches == 0, "%d of %d rectangles differ, first %r" % (mismatches, rectangles, first_mismatch))
     print("    %d rectangles of %d triangles, corner test equal to the tile test in every one" % (rectangles, len(setups)))
+
+
+def test_walker_units():
+    """The walker's value at a tile's most inside corner is the edge function divided by 2^11 with floor."""
+    rng = random.Random(14)
+    setups = off_grid_setups(200, 15) + random_setups(200, 16)[1]
+    corners = 0
+    for setup in setups:
+        left, top, right, bottom = setup.clamped_box
+        column, row = left & ~1, top & ~1
+        size = 1 << setup.config.tile_shift
+        for edge, walker in zip(setup.edges, setup.walker_edges()):
+            check(walker.far_x == walker.step_x * (right - column) and walker.far_y == walker.step_y * (bottom - row),
+                  "far offsets of %r" % (setup.screen,))
+            for _ in range(8):
+                tx, ty = rng.randint(column, right), rng.randint(row, bottom)
+                px = (tx + (walker.step_x > 0)) * size
+                py = (ty + (walker.step_y > 0)) * size
+                exact = setup.edge_value(edge, px, py) >> model.WALKER_FRACTION_BITS
+                walked = walker.value + (tx - column) * walker.step_x + (ty - row) * walker.step_y
+                check(walked == exact, "tile %r of %r: walker value %d, edge function %d"
+                      % ((tx, ty), setup.screen, walked, exact))
+                corners += 1
+    print("    %d tile corners of %d triangles, walker values equal to the edge function" % (corners, len(setups)))
+
+
+def test_corner_search():
+    """The corner search finds the exact search's start quad, with the start value at its first tile."""
+    setups = [setup for setup in off_grid_setups(600, 8) if not setup.one_quad]
+    found = 0
+    for setup in setups:
+        result = setup.corner_search()
+        left, top, right, bottom = setup.clamped_box
+        exact = setup.search()
+        quad = (left >> 1) + result.quad[0], (top >> 1) + result.quad[1]
+        check(result.found == (exact is not None), "the corner search of %r finds %r, the exact search %r"
+              % (setup.screen, result.found, exact))
+        if not result.found:
+            continue
+        found += 1
+        check(quad == exact, "the corner search of %r starts at %r, the exact search at %r" % (setup.screen, quad, exact))
+        check(result.upper_untouched == setup.skips_upper_pair,
+              "the corner search of %r skips the upper pair: %r" % (setup.screen, result.upper_untouched))
+        for value, edge in zip(result.value_start, setup.walker_edges()):
+            check(value == edge.value + 2 * result.quad[0] * edge.step_x + 2 * result.quad[1] * edge.step_y,
+                  "start value of %r" % (setup.screen,))
+    print("    %d searched triangles, %d found, each at the exact search's quad" % (len(setups), found))
 
 
 def test_search_review_case():
