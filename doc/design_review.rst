@@ -158,3 +158,73 @@ The third review read the changed plan: lists shared by the two tiles of a pair,
      - minor
      - Two and four lanes are built and tested. Eight lanes are not built yet (README, open items).
      - unit bench at 2 and 4
+
+Fourth review
+-------------
+
+The fourth review read the plan's changes for area and power: the start search, first planned on edge values shortened to 24 bits and rounded outward, and clock gating of every pipeline stage. Its reader wrote the shortened search and an exact search from the plan's text and ran both on 260,000 random triangles with no vertex in the grid, on grids of 2 to 64 tiles and every tile size, and simulated the gate cases (a stage that holds, a valid bit behind a gate, a late enable, scan shift and a reset in traffic) with a latch model of the gate. The arithmetic bounds of the shortened search held, but its false passes changed the found quad (U1, U2), so the search was planned again in exact arithmetic with its values kept relative to V. A second reader checked that revision on 120,000 random triangles and 200,000 searches with extreme steps, against the exact search, against the RTL of commit c7b5ef7 and against direct evaluation, and found no difference, only three places where the wording could be misread (V1 to V3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - A false pass of the shortened test moves the start quad to a quad with no covered tile. Vertices (-4646405, 1071857), (4449454, -807438), (1078084, 4018196) in 1/256 pixel on a 52 by 63 grid of 8-pixel tiles: edge 0 reads -82.8 units of 2^10 exactly and +6 shortened at quadrant (8, 16), the search ends at quad (15, 23) instead of (1, 26), and the first write comes after about 1,180 cycles against 40. The start quad differed in 2,463 of 260,000 triangles.
+     - serious
+     - The search stays exact. Its values are kept relative to V in 34 bits and V is clamped for the tests, which is exact because the offsets cannot change the sign of a value outside the clamp.
+     - ``tests/search`` (corner search against the exact search, 20,000 triangles); ``tests/unit/search`` (the RTL against the corner search); ``tests/unit/search_compare`` (the RTL against that of commit c7b5ef7, 200,000 searches)
+   * - U2
+     - The start quad shows in memory, since heap blocks are taken in walk order. Vertices (847877, -94971), (-12671, 381576), (-43335, 998118) on a 42 by 44 grid of 64-pixel tiles, binned seven times: 56 places of the memory image differ. A triangle that touches no tile was walked for 8 steps and raised HEAP_STOP where the specification raises none.
+     - serious
+     - Removed with U1.
+     - as U1, and the bench's memory comparison
+   * - U3
+     - The wording "reaches past the box's last quad" leaves unclamped a quadrant that holds the box's last quad when the box's last column or row is even, so the test lands one tile past the box, and past the grid where the box is clamped: (22395, 1845), (18313, 12418), (24395, 5691) on a 9 by 4 grid of 8-pixel tiles touches no tile but is walked from quad (4, 1).
+     - moderate
+     - The plan says "holds the box's last column of quads, or reaches past it", which is the rule of the RTL.
+     - ``tests/search`` (the variant with the strict rule must fail, and does)
+   * - U4
+     - A stage that can hold, with its gate opened by the feeding stage's valid, loads over the data it holds: a triangle captured by the binner would have its second and third edges set up with the next triangle's box.
+     - serious
+     - A stage that can hold opens its gate on its own load, its valid and not held. Where that signal settles late the gate opens on the feeder's valid and the load select stays in the register.
+     - ``test=random`` (back-to-back triangles with random gaps and credit delays); unit benches of the binner, the clipper and the front end
+   * - U5
+     - Registers that must clear but do not change every cycle are not kept off the valid-opened gates. A valid bit behind such a gate repeats its item for seven cycles, and the iterative divider would stop after its first digit.
+     - moderate
+     - The valid bits of each unit share a gate opened by the reset or any valid of the unit, so they clear. The divider opens on its start and while busy.
+     - the floating-point unit bench; ``test=clip``
+   * - U6
+     - An enable that settles late reaches the gate's latch after it has closed, so the register loads a cycle late with valid high. The gate sits 120 to 230 ps ahead of its registers, so an enable has about 845 to 955 ps against about 1,075 ps for a register path.
+     - moderate
+     - Enables are registered valid bits with at most a small function of them. The flow's timing repair covers the gates' enable checks like any setup check, and the placement report gives their worst slack.
+     - ``make worst-paths`` (clock gate enables: worst slack and count below zero); the sign-off slack check
+   * - U7
+     - Both modes hold ``scan_en`` constant, so its fall before a capture edge is timed in neither, while each gate latches its enable in the low phase before that edge.
+     - minor
+     - The integration notes ask for one full period of the capture clock between the fall of ``scan_en`` and the capture edge.
+     - integration notes, scan
+   * - U8
+     - A reset in traffic leaves data registers behind closed gates with their old values while every valid bit clears.
+     - minor
+     - None needed. No data register is read without its valid, and the reset clears the valid bits, pointers, handshakes and counters.
+     - ``test=reset_gpu``
+   * - V1
+     - "One addition of half the width" gives neither operand nor sign. Where SX > 0 the next near corner is near - W/2 or far - W/2; adding W/2 made the search differ from the exact one in 23,115 of 120,000 triangles.
+     - moderate
+     - The plan names both candidates for each case.
+     - ``tests/unit/search_compare``
+   * - V2
+     - "The start value V + X + Y at the found quad", with X taken at the most inside column, is the found quad's most inside tile, not the first tile that the walker needs.
+     - moderate
+     - The plan says that the start value uses the near corners after the last level, 2 qx SX and 2 qy SY, and how the upper pair is tested.
+     - ``tests/unit/search`` (value_start)
+   * - V3
+     - Three phrases could be misread: "lies in the box" (wholly), the box clamp without "where the edge rises", and "a square of 2^L quads".
+     - minor
+     - Reworded: "whose first quad lies in the box", "where SX > 0", "2^L by 2^L quads".
+     - ``tests/search`` (the variant that clamps falling edges must fail, and does)

@@ -34,7 +34,14 @@ module tbn_binner_search (
 
     localparam int EDGES = 3;
     localparam int VALUE_WIDTH = 41;
-    localparam int STEP_WIDTH = 28;
+
+    // The steps are at most 2^27 in size and a corner lies at most 63 tiles
+    // from the box's first tile, so the values relative to V are less than
+    // 2^33 in size. V is clamped to CLAMPED_WIDTH bits for the tests, and a
+    // test's sum of three fits in TEST_WIDTH bits.
+    localparam int RELATIVE_WIDTH = 34;
+    localparam int CLAMPED_WIDTH = RELATIVE_WIDTH + 1;
+    localparam int TEST_WIDTH = RELATIVE_WIDTH + 2;
 
     // add three values as sum and carry rows
     function automatic logic [2*VALUE_WIDTH-1:0] carry_save(input logic [VALUE_WIDTH-1:0] a,
@@ -94,8 +101,8 @@ module tbn_binner_search (
     logic [EDGES-1:0][3:0] edge_inside;
     logic [3:0]            touched;
 
-    // The choice of quadrant selects the next value of every base and corner
-    // register, 123 registers an edge and axis. Each edge has a choice of its
+    // The choice of quadrant selects the next value of every corner
+    // register, 105 registers an edge and axis. Each edge has a choice of its
     // own, and the square's origin one more, each an instance that synthesis
     // keeps apart, so that no one net drives the registers of all three
     // edges through a long chain of buffers at the end of the level's tests.
@@ -125,32 +132,21 @@ module tbn_binner_search (
     logic [1:0][1:0]      exists;
     logic [1:0][1:0]      clip;
     logic                 first_row_odd;
-    logic [EDGES-1:0]     last_column;
     logic [1:0][1:0][1:0][5:0] next_near;
     logic [1:0][4:0]      next_origin;
     logic [4:0]           next_half;
+    logic                 last_level;
 
     assign next_half = half >> 1;
+    assign last_level = level == 3'd1;
 
-    // Note whether the origin is at the box's last column. Both compares
+    // Note whether the found quad is at the box's last column. Both compares
     // are made from registers, so the choice only selects between them.
-    // Each edge has its own copy, because one register fed 123 selects
-    // through a chain of buffers, and each copy follows its edge's choice.
     logic stay_at_last;
     logic move_to_last;
 
     assign stay_at_last = origin[0] == last_quad[0];
     assign move_to_last = origin[0] + half == last_quad[0];
-
-    for (genvar e = 0; e < EDGES; e++) begin : g_last_column
-        always_ff @(posedge search_clk) begin
-            if (prepare) begin
-                last_column[e] <= box_last_qx == 5'd0;
-            end else if (searching) begin
-                last_column[e] <= edge_choice[e][0] ? move_to_last : stay_at_last;
-            end
-        end
-    end
 
     // The next level's flags are formed for both halves of each axis from
     // registers, so the choice only selects between them, as for the last
@@ -199,42 +195,37 @@ module tbn_binner_search (
         end
     end
 
-    // Each edge keeps, for each axis, a base value, the values at the most
-    // inside corners of the two quadrants of that axis, and the quadrant
-    // width, with the value at the box's last column or row. The x values
-    // hold the origin value and the y values are offsets from it. Where the
-    // edge rises along the axis, the base is the square's first tile less
-    // one step, and a quadrant's corner is its last tile. Otherwise the base
-    // is the first tile and a corner is a quadrant's first tile. The next
-    // level's corners are the present ones, or the base plus a half or one
-    // and a half widths, so a level's test path holds one carry chain.
-    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] base;
-    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] corner_near;
-    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] corner_far;
-    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] width;
-    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] box_value;
-    logic [EDGES-1:0][1:0]                  rising;
-    logic [EDGES-1:0][1:0][VALUE_WIDTH-1:0] unit;
+    // Each edge keeps V, whether V lies outside the tests' range, and for
+    // each axis the values relative to V at the most inside corners of the
+    // two quadrants of that axis and half the quadrant width. Where the edge
+    // rises along the axis, a quadrant's corner is its last tile, otherwise
+    // its first.
+    logic [EDGES-1:0][VALUE_WIDTH-1:0]          value;
+    logic [EDGES-1:0][CLAMPED_WIDTH-1:0]        value_clamped;
+    logic [EDGES-1:0]                           saturated;
+    logic [EDGES-1:0][1:0][RELATIVE_WIDTH-1:0]  corner_near;
+    logic [EDGES-1:0][1:0][RELATIVE_WIDTH-1:0]  corner_far;
+    logic [EDGES-1:0][1:0][RELATIVE_WIDTH-1:0]  half_width;
+    logic [EDGES-1:0][1:0][RELATIVE_WIDTH-1:0]  box_offset;
+    logic [EDGES-1:0][1:0]                      rising;
 
-    for (genvar e = 0; e < EDGES; e++) begin : g_corner
-        logic [1:0][VALUE_WIDTH-1:0] corner [2];
-
-        assign unit[e][0] = {{(VALUE_WIDTH - STEP_WIDTH){step_x[e][STEP_WIDTH-1]}}, step_x[e]};
-        assign unit[e][1] = {{(VALUE_WIDTH - STEP_WIDTH){step_y[e][STEP_WIDTH-1]}}, step_y[e]};
+    for (genvar e = 0; e < EDGES; e++) begin : g_test
+        logic [1:0][TEST_WIDTH-1:0] corner [2];
 
         // A quadrant that reaches past the box is tested at the box's last
         // column or row where the edge rises.
         for (genvar a = 0; a < 2; a++) begin : g_axis
-            assign corner[0][a] = rising[e][a] && clip[a][0] ? box_value[e][a] : corner_near[e][a];
-            assign corner[1][a] = rising[e][a] && clip[a][1] ? box_value[e][a] : corner_far[e][a];
+            assign corner[0][a] = TEST_WIDTH'($signed(rising[e][a] && clip[a][0] ? box_offset[e][a] : corner_near[e][a]));
+            assign corner[1][a] = TEST_WIDTH'($signed(rising[e][a] && clip[a][1] ? box_offset[e][a] : corner_far[e][a]));
         end
 
         for (genvar q = 0; q < 4; q++) begin : g_quadrant
             logic negative;
 
-            tbn_binner_search_sign #(.WIDTH(VALUE_WIDTH)) u_sign (
-                .a        (corner[q % 2][0]),
-                .b        (corner[q / 2][1]),
+            tbn_binner_search_sign #(.WIDTH(TEST_WIDTH)) u_sign (
+                .a        (TEST_WIDTH'($signed(value_clamped[e]))),
+                .b        (corner[q % 2][0]),
+                .c        (corner[q / 2][1]),
                 .negative (negative)
             );
 
@@ -257,95 +248,106 @@ module tbn_binner_search (
         end
     end
 
-    // A quadrant of the first level is 2^(levels - 1) quads wide, so
-    // 2^levels tiles. The widths are the step times a power of two, so the
-    // right shifts are exact.
     for (genvar e = 0; e < EDGES; e++) begin : g_edge
-        for (genvar a = 0; a < 2; a++) begin : g_axis
-            logic [VALUE_WIDTH-1:0] first_width;
-            logic [VALUE_WIDTH-1:0] origin_value;
-            logic [VALUE_WIDTH-1:0] first_base;
-            logic [VALUE_WIDTH-1:0] half_width;
-            logic [VALUE_WIDTH-1:0] half_step;
-            logic [VALUE_WIDTH-1:0] width_and_half_step;
-            logic [VALUE_WIDTH-1:0] box_offset;
-            logic                   step_rising;
-            logic                   chosen;
+        // Hold the triangle's origin value and box offsets in every cycle
+        // outside a search, so that they do not wait for the start, which
+        // settles late. While a found start waits for the walker, the clock
+        // runs for the next triangle, whose values are the ones held when it
+        // starts.
+        logic [VALUE_WIDTH-1:0] held_value;
 
-            assign step_rising = a == 0 ? !step_x[e][STEP_WIDTH-1] && step_x[e] != '0
-                : !step_y[e][STEP_WIDTH-1] && step_y[e] != '0;
-            assign first_width = unit[e][a] << top_level;
-            assign first_base = step_rising ? origin_value - unit[e][a] : origin_value;
-
-            // Shift apart from the sums, so the shift stays arithmetic.
-            assign half_width = $signed(width[e][a]) >>> 1;
-            assign half_step = base[e][a] + half_width;
-            assign width_and_half_step = half_step + width[e][a];
-            assign chosen = edge_choice[e][a];
-
-            // Hold the triangle's origin value and box offset in every
-            // cycle outside a search, so that they do not wait for the start,
-            // which settles late. While a found start waits for the walker,
-            // the clock runs for the next triangle, whose values are the
-            // ones held when it starts.
-            if (a == 0) begin : g_origin
-                logic [VALUE_WIDTH-1:0] held;
-
-                always_ff @(posedge search_clk) begin
-                    if (!prepare && !searching) begin
-                        held <= value_origin[e];
-                    end
-                end
-
-                assign origin_value = held;
-            end else begin : g_no_origin
-                assign origin_value = '0;
+        always_ff @(posedge search_clk) begin
+            if (!prepare && !searching) begin
+                held_value <= value_origin[e];
             end
+        end
+
+        // Clamp V to the range of CLAMPED_WIDTH bits. The two offsets of a
+        // test add up to less than 2^34 in size, so they cannot change the
+        // sign of a value outside that range. The clamp selects at the tests,
+        // beside the box selects of the corners, so it adds no delay to the
+        // level loop and needs one register an edge instead of one a bit.
+        always_ff @(posedge search_clk) begin
+            if (prepare) begin
+                value[e] <= held_value;
+                saturated[e] <= held_value[VALUE_WIDTH-1:CLAMPED_WIDTH-1] != '0 && held_value[VALUE_WIDTH-1:CLAMPED_WIDTH-1] != '1;
+            end
+        end
+
+        assign value_clamped[e] = saturated[e] ? {value[e][VALUE_WIDTH-1], {(CLAMPED_WIDTH - 1){!value[e][VALUE_WIDTH-1]}}} : value[e][CLAMPED_WIDTH-1:0];
+
+        for (genvar a = 0; a < 2; a++) begin : g_axis
+            logic [RELATIVE_WIDTH-1:0] unit;
+            logic [RELATIVE_WIDTH-1:0] first_width;
+            logic [RELATIVE_WIDTH-1:0] first_near;
+            logic [RELATIVE_WIDTH-1:0] first_far;
+            logic [RELATIVE_WIDTH-1:0] near_sum;
+            logic [RELATIVE_WIDTH-1:0] other_sum;
+            logic [RELATIVE_WIDTH-1:0] near_kept;
+            logic [RELATIVE_WIDTH-1:0] far_kept;
+            logic                      step_rising;
+            logic                      chosen;
 
             always_ff @(posedge search_clk) begin
                 if (!prepare && !searching) begin
-                    box_offset <= a == 0 ? far_x[e] : far_y[e];
+                    box_offset[e][a] <= RELATIVE_WIDTH'(a == 0 ? far_x[e] : far_y[e]);
                 end
             end
 
-            always_ff @(posedge search_clk) begin
-                if (prepare) begin
-                    box_value[e][a] <= origin_value + box_offset;
-                end
+            // A quadrant of the first level is 2^(levels - 1) quads wide, so
+            // 2^levels tiles.
+            assign unit = RELATIVE_WIDTH'($signed(a == 0 ? step_x[e] : step_y[e]));
+            assign step_rising = !unit[RELATIVE_WIDTH-1] && unit != '0;
+            assign first_width = unit << top_level;
+            assign first_near = step_rising ? first_width - unit : '0;
+            assign first_far = step_rising ? (first_width << 1) - unit : first_width;
+
+            // Form both candidates for the next corner ahead of the choice.
+            // Where the edge rises, the next near corner is the present one
+            // less or plus half a width. Otherwise the next far corner is
+            // either present corner plus half a width.
+            assign near_sum = corner_near[e][a] + half_width[e][a];
+            assign other_sum = rising[e][a] ? corner_near[e][a] - half_width[e][a] : corner_far[e][a] + half_width[e][a];
+            assign chosen = edge_choice[e][a];
+
+            // After the last level the far x corner of a rising edge holds
+            // the upper pair's test value, the box's last column where the
+            // found quad is the box's last.
+            if (a == 0) begin : g_last_column
+                assign near_kept = last_level && stay_at_last ? box_offset[e][a] : corner_near[e][a];
+                assign far_kept = last_level && move_to_last ? box_offset[e][a] : corner_far[e][a];
+            end else begin : g_other_axis
+                assign near_kept = corner_near[e][a];
+                assign far_kept = corner_far[e][a];
             end
 
             always_ff @(posedge search_clk) begin
                 if (prepare) begin
                     rising[e][a] <= step_rising;
-                    base[e][a] <= first_base;
-                    corner_near[e][a] <= step_rising ? first_base + first_width : first_base;
-                    corner_far[e][a] <= first_base + (step_rising ? first_width << 1 : first_width);
-                    width[e][a] <= first_width;
+                    corner_near[e][a] <= first_near;
+                    corner_far[e][a] <= first_far;
+                    half_width[e][a] <= $signed(first_width) >>> 1;
                 end else if (searching) begin
                     if (rising[e][a]) begin
-                        base[e][a] <= chosen ? corner_near[e][a] : base[e][a];
-                        corner_near[e][a] <= chosen ? width_and_half_step : half_step;
-                        corner_far[e][a] <= chosen ? corner_far[e][a] : corner_near[e][a];
+                        corner_near[e][a] <= chosen ? near_sum : other_sum;
+                        corner_far[e][a] <= chosen ? far_kept : near_kept;
                     end else begin
-                        base[e][a] <= chosen ? corner_far[e][a] : base[e][a];
                         corner_near[e][a] <= chosen ? corner_far[e][a] : corner_near[e][a];
-                        corner_far[e][a] <= chosen ? width_and_half_step : half_step;
+                        corner_far[e][a] <= chosen ? other_sum : near_sum;
                     end
-                    width[e][a] <= half_width;
+                    half_width[e][a] <= $signed(half_width[e][a]) >>> 1;
                 end
             end
         end
 
         // the start quad's value, at its upper left tile
-        logic [VALUE_WIDTH-1:0]   start_step_x;
-        logic [VALUE_WIDTH-1:0]   start_step_y;
-        logic [2*VALUE_WIDTH-1:0] start_row;
+        logic [VALUE_WIDTH-1:0]   start_x;
+        logic [VALUE_WIDTH-1:0]   start_y;
         logic [2*VALUE_WIDTH-1:0] start_rows;
 
-        assign start_step_x = rising[e][0] ? unit[e][0] : '0;
-        assign start_step_y = rising[e][1] ? unit[e][1] : '0;
-        assign start_row = carry_save(base[e][0], base[e][1], start_step_x);
-        assign start_rows = carry_save(start_row[2*VALUE_WIDTH-1:VALUE_WIDTH], start_row[VALUE_WIDTH-1:0], start_step_y);
+        assign start_x = VALUE_WIDTH'($signed(corner_near[e][0]));
+        assign start_y = VALUE_WIDTH'($signed(corner_near[e][1]));
+        assign start_rows = carry_save(value[e], start_x, start_y);
         tbn_binner_search_add #(.WIDTH(VALUE_WIDTH)) u_start_sum (
             .a   (start_rows[2*VALUE_WIDTH-1:VALUE_WIDTH]),
             .b   (start_rows[VALUE_WIDTH-1:0]),
@@ -362,25 +364,19 @@ module tbn_binner_search (
     logic             upper_in_box;
 
     for (genvar e = 0; e < EDGES; e++) begin : g_upper
-        logic [VALUE_WIDTH-1:0]   upper_x;
-        logic [VALUE_WIDTH-1:0]   upper_step_x;
-        logic [VALUE_WIDTH-1:0]   upper_step_y;
-        logic [2*VALUE_WIDTH-1:0] upper_row;
-        logic [2*VALUE_WIDTH-1:0] upper_rows;
-        logic                     upper_negative;
+        logic [TEST_WIDTH-1:0] upper_x;
+        logic [TEST_WIDTH-1:0] upper_y;
+        logic                  upper_negative;
 
         // The pair's x corner is its second tile where the edge rises, or
-        // the box's last column when the quad is the box's last. The search
-        // registers whether the origin is at the last column, so that the
-        // compare stays off the path to the walker's first step.
-        assign upper_x = rising[e][0] && last_column[e] ? box_value[e][0] : base[e][0];
-        assign upper_step_x = !rising[e][0] || last_column[e] ? '0 : unit[e][0] << 1;
-        assign upper_step_y = rising[e][1] ? unit[e][1] : '0;
-        assign upper_row = carry_save(upper_x, base[e][1], upper_step_x);
-        assign upper_rows = carry_save(upper_row[2*VALUE_WIDTH-1:VALUE_WIDTH], upper_row[VALUE_WIDTH-1:0], upper_step_y);
-        tbn_binner_search_sign #(.WIDTH(VALUE_WIDTH)) u_upper_sign (
-            .a        (upper_rows[2*VALUE_WIDTH-1:VALUE_WIDTH]),
-            .b        (upper_rows[VALUE_WIDTH-1:0]),
+        // the box's last column when the quad is the box's last, as the last
+        // level left it in the far corner.
+        assign upper_x = TEST_WIDTH'($signed(rising[e][0] ? corner_far[e][0] : corner_near[e][0]));
+        assign upper_y = TEST_WIDTH'($signed(corner_near[e][1]));
+        tbn_binner_search_sign #(.WIDTH(TEST_WIDTH)) u_upper_sign (
+            .a        (TEST_WIDTH'($signed(value_clamped[e]))),
+            .b        (upper_x),
+            .c        (upper_y),
             .negative (upper_negative)
         );
 
@@ -391,4 +387,3 @@ module tbn_binner_search (
     assign upper_untouched = !upper_in_box || upper_inside != '1;
 
 endmodule
-

@@ -1,14 +1,22 @@
-// Binner start search: sign of a sum
+// Binner start search: sign of a sum of three
 
 module tbn_binner_search_sign #(
-    parameter int WIDTH = 41
+    parameter int WIDTH = 37
 ) (
     input  logic [WIDTH-1:0] a,
     input  logic [WIDTH-1:0] b,
+    input  logic [WIDTH-1:0] c,
     output logic             negative
 );
 
     localparam int LEVELS = $clog2(WIDTH - 1);
+
+    // add the three values as sum and carry rows
+    logic [WIDTH-1:0] row_sum;
+    logic [WIDTH-1:0] row_carry;
+
+    assign row_sum = a ^ b ^ c;
+    assign row_carry = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]), 1'b0};
 
     // The carry into the sign bit comes from a prefix tree, and only the
     // nodes under the sign bit are formed. The tree is a module of its own,
@@ -18,8 +26,8 @@ module tbn_binner_search_sign #(
     logic [LEVELS:0][WIDTH-2:0] carry_out;
     logic [LEVELS-1:0][WIDTH-2:0] carry_pass;
 
-    assign carry_out[0] = a[WIDTH-2:0] & b[WIDTH-2:0];
-    assign carry_pass[0] = a[WIDTH-2:0] | b[WIDTH-2:0];
+    assign carry_out[0] = row_sum[WIDTH-2:0] & row_carry[WIDTH-2:0];
+    assign carry_pass[0] = row_sum[WIDTH-2:0] | row_carry[WIDTH-2:0];
 
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
         localparam int SPAN = 1 << level;
@@ -51,6 +59,6 @@ module tbn_binner_search_sign #(
         end
     end
 
-    assign negative = a[WIDTH-1] ^ b[WIDTH-1] ^ carry_out[LEVELS][WIDTH-2];
+    assign negative = row_sum[WIDTH-1] ^ row_carry[WIDTH-1] ^ carry_out[LEVELS][WIDTH-2];
 
 endmodule
