@@ -110,8 +110,16 @@ module tbn_binner
 
     // clear the table
     logic [6:0] clear_word;
+    logic       clear_clk;
 
-    always_ff @(posedge clk) begin
+    tbn_clock_gate u_clear_gate (
+        .clk         (clk),
+        .enable      (restart || clear_busy),
+        .test_enable (scan_en),
+        .gated_clk   (clear_clk)
+    );
+
+    always_ff @(posedge clear_clk) begin
         if (reset) begin
             clear_busy <= 1'b0;
             clear_word <= 7'd0;
@@ -195,7 +203,18 @@ module tbn_binner
     assign capture = triangle_valid && triangle_ready;
     assign issue = capture_valid && (!setup_valid || setup_take);
 
-    always_ff @(posedge clk) begin
+    // The issue settles late, after the walker's state, so the clock runs
+    // while a triangle is held and the registers select the issue themselves.
+    logic capture_state_clk;
+
+    tbn_clock_gate u_capture_state_gate (
+        .clk         (clk),
+        .enable      (restart || capture || capture_valid),
+        .test_enable (scan_en),
+        .gated_clk   (capture_state_clk)
+    );
+
+    always_ff @(posedge capture_state_clk) begin
         if (restart) begin
             capture_valid <= 1'b0;
             capture_edge <= 2'd0;
@@ -213,7 +232,7 @@ module tbn_binner
     logic [3:0][1:0] setup_select;
 
     for (genvar copy = 0; copy < 4; copy++) begin : g_setup_select
-        always_ff @(posedge clk) begin
+        always_ff @(posedge capture_state_clk) begin
             if (restart || capture) begin
                 setup_select[copy] <= 2'd0;
             end else if (issue) begin
@@ -291,7 +310,18 @@ module tbn_binner
     assign box_columns = captured.box_x_max - {captured.box_x_min[5:1], 1'b0};
     assign box_rows = captured.box_y_max - {captured.box_y_min[5:1], 1'b0};
 
-    always_ff @(posedge clk) begin
+    // The take settles late too, so the clock runs while an edge is held or
+    // waits in the tree stage.
+    logic setup_state_clk;
+
+    tbn_clock_gate u_setup_state_gate (
+        .clk         (clk),
+        .enable      (restart || capture_valid || setup_valid),
+        .test_enable (scan_en),
+        .gated_clk   (setup_state_clk)
+    );
+
+    always_ff @(posedge setup_state_clk) begin
         if (restart) begin
             setup_valid <= 1'b0;
         end else if (issue) begin
@@ -301,7 +331,7 @@ module tbn_binner
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge setup_state_clk) begin
         if (issue) begin
             setup_edge <= capture_edge;
         end
@@ -580,7 +610,16 @@ module tbn_binner
     assign step_double = jump_column;
     assign step_row = move && !at_start && !last_step && (row_end || jump_row);
 
-    always_ff @(posedge clk) begin
+    logic walk_state_clk;
+
+    tbn_clock_gate u_walk_state_gate (
+        .clk         (clk),
+        .enable      (restart || end_walk_start || walk_enable),
+        .test_enable (scan_en),
+        .gated_clk   (walk_state_clk)
+    );
+
+    always_ff @(posedge walk_state_clk) begin
         if (restart) begin
             walk_active <= 1'b0;
             end_mode <= 1'b0;
@@ -608,7 +647,7 @@ module tbn_binner
 
     // Two lanes start a searched triangle at the lower pair of its start
     // quad when the upper pair holds no touched tile.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge walk_state_clk) begin
         if (restart || end_walk_start || LANES == 4) begin
             second_step <= 1'b0;
         end else if (walk_load) begin
@@ -825,7 +864,16 @@ module tbn_binner
     assign advance = walk_active && room && !heap_blocked && !heap_stopped && !reload_pending;
     assign reload = reload_pending && update_valid == '0;
 
-    always_ff @(posedge clk) begin
+    logic stop_clk;
+
+    tbn_clock_gate u_stop_gate (
+        .clk         (clk),
+        .enable      (restart || resume || walk_active || reload_pending),
+        .test_enable (scan_en),
+        .gated_clk   (stop_clk)
+    );
+
+    always_ff @(posedge stop_clk) begin
         if (restart) begin
             heap_stopped <= 1'b0;
             reload_pending <= 1'b0;
@@ -1067,7 +1115,16 @@ module tbn_binner
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic end_walk_clk;
+
+    tbn_clock_gate u_end_walk_gate (
+        .clk         (clk),
+        .enable      (restart || end_walk_start || end_walk_busy),
+        .test_enable (scan_en),
+        .gated_clk   (end_walk_clk)
+    );
+
+    always_ff @(posedge end_walk_clk) begin
         if (restart) begin
             end_walk_busy <= 1'b0;
         end else if (end_walk_start) begin

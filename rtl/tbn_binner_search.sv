@@ -66,7 +66,17 @@ module tbn_binner_search (
     assign first_level = level == top_level;
     assign busy = prepare || searching || done;
 
-    always_ff @(posedge clk) begin
+    // step the search's state only while it can change
+    logic state_clk;
+
+    tbn_clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      (restart || start || prepare || searching || take),
+        .test_enable (scan_en),
+        .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
         if (restart) begin
             prepare <= 1'b0;
             level <= 3'd0;
