@@ -39,15 +39,17 @@ tbn_extract
 tbn_report "before the ECO"
 tbn_report_clock_slew $clock_slew_limit
 
-# Each net's pins, to find the nets that the repair changes
+# Each net's pins with their cells and places, to find the nets that the repair changes. A
+# resized cell keeps its place but not its pin shapes, so its nets count as changed.
 proc tbn_net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
-        set names {}
+        set names [lmap bterm [$net getBTerms] { $bterm getName }]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+            set master [[$inst getMaster] getName]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]/$master@[join [$inst getLocation] ,]/[$inst getOrient]"
         }
         dict set pins [$net getName] [lsort $names]
     }
