@@ -35,10 +35,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RUN := $(OPENROAD) -no_init -threads $(THREADS) -exit
 # Detailed routing takes the most time and scales with threads, so it gets twelve
 THREADS_detail_route := 12
+# The ECO holds three corners' parasitics beside the router. The repair stage that did so up to
+# run 19 peaked at 28.8 GB with eight threads (run 16), so twelve fit in 48 GB with nothing else running.
 THREADS_eco := 12
-# The repair after the ECO holds three corners' parasitics beside the router. It peaked at
-# 28.8 GB with eight threads (run 16), so twelve fit in 48 GB with nothing else running.
-THREADS_route_repair := 12
 # The threshold swaps hold the same three corners' parasitics, without the router
 THREADS_route_swap := 8
 THREADS_route_shift := 8
@@ -60,7 +59,7 @@ define check
 	exit $$status
 endef
 
-.PHONY: all platform synth floorplan placed routed eco route_repair route_swap route_shift final gds handoff layout-checks check-floorplan grid-track-share \
+.PHONY: all platform synth floorplan placed routed eco route_swap route_shift final gds handoff layout-checks check-floorplan grid-track-share \
 	ir-estimate worst-paths cell-count ci-flow picture picture-routed picture-readme clean-flow FORCE
 
 all: final layout-checks
@@ -108,7 +107,6 @@ floorplan: $(BUILD)/pdn.odb
 placed: $(BUILD)/placed.odb
 routed: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
-route_repair: $(BUILD)/route_repair.odb
 route_swap: $(BUILD)/route_swap.odb
 route_shift: $(BUILD)/route_shift.odb
 final: $(FINAL)/tbn_final.odb
@@ -116,7 +114,7 @@ gds: $(FINAL)/tbn_final.gds
 
 STAGES := floorplan:synth scan_swap:floorplan tapcell:scan_swap pdn:tapcell global_place:pdn \
 	scan_stitch:global_place repair:scan_stitch detail_place:repair cts:detail_place cts_repair:cts \
-	global_route:cts_repair detail_route:global_route eco:detail_route route_repair:eco route_swap:route_repair \
+	global_route:cts_repair detail_route:global_route eco:detail_route route_swap:eco \
 	route_shift:route_swap
 # Stage script, its input database and its output database
 OUTPUT_detail_place := placed
@@ -126,8 +124,7 @@ OUTPUT_detail_route := route
 stage_output = $(or $(OUTPUT_$(1)),$(1))
 # Scripts that a stage sources besides the shared ones
 SOURCES_cts := flow/clock_balance.tcl flow/clock_leaf_split.tcl
-SOURCES_eco := flow/clock_leaf_split.tcl
-SOURCES_route_repair := flow/clock_leaf_split.tcl flow/route_common.tcl
+SOURCES_eco := flow/clock_leaf_split.tcl flow/route_common.tcl
 SOURCES_route_swap := flow/clock_leaf_split.tcl flow/route_common.tcl flow/swap_common.tcl
 SOURCES_route_shift := flow/swap_common.tcl
 define stage_rule

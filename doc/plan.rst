@@ -621,31 +621,24 @@ changes.
      - routes on the same layers, 20 passes at most
    * - routed ECO
      - ``flow/eco.tcl``
-     - extracts the routed wires, splits each clock leaf net with a clock pin
-       over 55 ps at SS between its buffer and a copy of it, gives each tie
-       load its own tie cell, and repairs slew, hold (8 ps margin, with the
-       HB1 to HB4 delay cells freed) and setup (5 ps margin) at SS and FF
-       with the routed cells locked, then removes the wires of every net
-       whose pins changed or moved and routes those nets again
-   * - repair on the routed wires
-     - ``flow/route_repair.tcl``
-     - reads the ECO's extraction at SS, TT and FF and runs one round
-       where any endpoint or pin misses: slew and capacitance (10% margin,
-       and a buffer halfway to the loads that repair leaves over the limit),
-       hold (8 ps margin, delay cells freed), setup (20 ps margin), with the
-       routed cells locked; it then routes every signal net again along the
-       global routes, saves the database and extracts. One round, with
-       margins that cover the spread of a new routing, since each round
-       lays every wire again (81 minutes in run 14) and moved the long paths
-       by as much as it repaired (run 14: -24.9 ps before, a 5 ps margin on the
-       estimate, -25.3 ps once routed). With the wires of the unchanged nets kept,
-       the router stopped with DRT-1231 on scan pins of nets it had ripped
-       up, so all wires are laid again. The database is saved before the
-       extraction, which orders each net's wire into one path and drops the
-       router's minimum-area patches (run 14)
+     - extracts the routed wires and reads them at SS, TT and FF, splits
+       each clock leaf net with a clock pin over 55 ps at SS between its
+       buffer and a copy of it, gives each tie load its own tie cell, and
+       repairs with the routed cells locked: slew and capacitance (10%
+       margin, and a buffer halfway to the loads and clock-tree cell inputs
+       that repair leaves over their limits), hold (8 ps margin, with the HB1
+       to HB4 delay cells freed) and setup (20 ps margin, threshold swaps
+       first), with the changed nets estimated from placement. It then gives
+       the changed nets new global routes and routes the design once more,
+       saves the database before extraction, which orders each net's wire
+       into one path and drops the router's minimum-area patches (run 14),
+       and extracts. Up to run 19 a second stage made these repairs on the
+       ECO's wires and routed a third time; the router lays every wire again
+       even where the unchanged nets keep theirs, so the repairs now come
+       before the ECO's one routing
    * - threshold swaps on the routed wires
      - ``flow/route_swap.tcl``
-     - reads the repair stage's database and extraction at SS, TT and FF.
+     - reads the ECO's database and extraction at SS, TT and FF.
        Rounds on the data paths swap L cells to SL on every path that misses
        setup at SS by less than 3 ps, on the worst path from every register
        with an output under that margin, and at the driver of every pin over
@@ -661,7 +654,7 @@ changes.
        set fails each buffer is tried alone. Data and clock rounds repeat in
        up to three passes. Clock gates are never swapped. The L and SL cells
        of one size share outline and pins, so no cell moves and no wire
-       changes, and the stage's extraction is the repair stage's
+       changes, and the stage's extraction is the ECO's
    * - shift-mode hold on the routed wires
      - ``flow/route_shift.tcl``
      - reads the swap stage's database at FF alone, with the parasitics

@@ -1,8 +1,7 @@
 # Threshold-voltage swaps on the routed wires: the last repair before the fill
 #
-# The repair stage before this one routes every net again in each round, and the new routes
-# move the slack of the longest paths by tens of ps either way, so its last round can leave a few
-# misses of its own. This stage changes only the threshold voltage of cells on failing paths.
+# The ECO before this one routes every net again, and the new routes move the slack of the
+# longest paths by tens of ps either way, so it can leave a few misses of its own. This stage changes only the threshold voltage of cells on failing paths.
 # The L and SL cells of one size share their outline and pin shapes, so no cell moves and no
 # wire changes, and the extraction of the stage before stays valid: the stage copies it as its
 # own. It swaps:
@@ -36,12 +35,12 @@ source flow/swap_common.tcl
 set tbn_swap_setup_margin 3
 set tbn_swap_hold_margin 2
 set tbn_swap_rounds 8
-tbn_open route_repair 1 {slow typical fast}
+tbn_open eco 1 {slow typical fast}
 tbn_dont_use
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-tbn_read_parasitics $tbn_build/route_repair.spef
-file copy -force $tbn_build/route_repair.spef $tbn_build/route_swap.spef
+tbn_read_parasitics $tbn_build/eco.spef
+file copy -force $tbn_build/eco.spef $tbn_build/route_swap.spef
 
 # Cells that may be swapped: logic and buffers off the clock network, no registers or gates
 proc tbn_swappable {inst} {

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 database=${1:-build/flow/final/tbn_final.odb}
-parasitics=${2:-build/flow/route_repair.spef}
+parasitics=${2:-build/flow/route_shift.spef}
 work=build/clock_tree/negative
 openroad=${OPENROAD:-openroad}
 threads=${THREADS:-4}
