@@ -307,6 +307,7 @@ module tbn_assembly
     tbn_fp_mul u_guard_x (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (stage_valid[0]),
         .a         (configuration.gb_x),
         .b         (current.w),
@@ -317,6 +318,7 @@ module tbn_assembly
     tbn_fp_mul u_guard_y (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (stage_valid[0]),
         .a         (configuration.gb_y),
         .b         (current.w),

@@ -951,6 +951,7 @@ module tbn_clipper
     tbn_fp_fma u_fma (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (operand_valid),
         .a         (operand_a),
         .b         (operand_b),
@@ -995,14 +996,15 @@ module tbn_clipper
 
     // shared divider
     tbn_fp_div u_divide (
-        .clk    (clk),
-        .reset  (reset),
-        .start  (divide_start),
-        .a      (scalar_a),
-        .b      (scalar_b),
-        .busy   (divide_busy),
-        .done   (divide_done),
-        .result (divide_result)
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .start   (divide_start),
+        .a       (scalar_a),
+        .b       (scalar_b),
+        .busy    (divide_busy),
+        .done    (divide_done),
+        .result  (divide_result)
     );
 
     // Scalar a holds d_a, then d_p. Scalar b holds d_b, then d_p - d_q.

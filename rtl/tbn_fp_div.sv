@@ -5,6 +5,7 @@ module tbn_fp_div
 (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic        start,
     input  logic [31:0] a,
     input  logic [31:0] b,
@@ -77,7 +78,17 @@ module tbn_fp_div
     assign accept = start && !busy;
     assign last_digit = count == 5'(DIGITS - 1);
 
-    always_ff @(posedge clk) begin
+    // gate the control bits
+    logic control_clk;
+
+    tbn_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (reset || start || busy || done),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             busy <= 1'b0;
             rounding <= 1'b0;
@@ -95,16 +106,42 @@ module tbn_fp_div
 
     assign difference = {1'b0, remainder} - {3'b001, divisor};
 
-    always_ff @(posedge clk) begin
+    // load the operands on a start
+    logic operand_clk;
+
+    tbn_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+        divisor <= b[22:0];
+        sign <= a[31] ^ b[31];
+        exponent <= quotient_exponent;
+        result_class <= operand_class;
+    end
+
+    // step the digits
+    logic step_enable;
+    logic step_clk;
+
+    assign step_enable = accept || (busy && !rounding);
+
+    tbn_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step_enable),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
         if (accept) begin
             count <= 5'd0;
             remainder <= dividend;
-            divisor <= b[22:0];
             quotient <= 24'd0;
-            sign <= a[31] ^ b[31];
-            exponent <= quotient_exponent;
-            result_class <= operand_class;
-        end else if (busy && !rounding) begin
+        end else begin
             count <= count + 5'd1;
             quotient <= {quotient[22:0], !difference[25]};
             if (!difference[25]) begin
@@ -151,10 +188,18 @@ module tbn_fp_div
         endcase
     end
 
-    always_ff @(posedge clk) begin
-        if (rounding) begin
-            result <= packed_result;
-        end
+    // load the result in the rounding cycle
+    logic result_clk;
+
+    tbn_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (rounding),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+        result <= packed_result;
     end
 
 endmodule

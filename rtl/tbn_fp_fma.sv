@@ -5,6 +5,7 @@ module tbn_fp_fma
 (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [31:0] a,
     input  logic [31:0] b,
@@ -83,8 +84,37 @@ module tbn_fp_fma
     // and 2 keep no copy of its sign bit and stage 3 widens it again.
     assign base_exponent = 10'(shift < 11'sd0 && !zero_c ? $signed({3'b0, c[30:23]}) : product_exponent);
 
+    // shift the valid bits
+    logic s1_valid;
+    logic s2_valid;
+    logic s3_valid;
+    logic valid_enable;
+    logic valid_clk;
+
+    assign valid_enable = reset || in_valid || s1_valid || s2_valid || s3_valid || out_valid;
+
+    tbn_clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (valid_enable),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+        if (reset) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s3_valid <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            s1_valid <= in_valid;
+            s2_valid <= s1_valid;
+            s3_valid <= s2_valid;
+            out_valid <= s3_valid;
+        end
+    end
+
     // stage 1: carry-save product, aligned addend
-    logic        s1_valid;
     logic [47:0] s1_sum;
     logic [47:0] s1_carry;
     logic [75:0] s1_addend;
@@ -95,15 +125,17 @@ module tbn_fp_fma
     logic        s1_special;
     logic [31:0] s1_special_result;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            s1_valid <= 1'b0;
-        end else begin
-            s1_valid <= in_valid;
-        end
-    end
+    // load stage 1 behind a valid input
+    logic s1_clk;
 
-    always_ff @(posedge clk) begin
+    tbn_clock_gate u_s1_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s1_clk)
+    );
+
+    always_ff @(posedge s1_clk) begin
         {s1_sum, s1_carry} <= fp_product_tree({1'b1, a[22:0]}, {1'b1, b[22:0]});
         s1_addend <= subtract ? ~{2'b0, addend_shifted[97:24]} : {2'b0, addend_shifted[97:24]};
         s1_sticky <= addend_shifted[23:0] != 24'd0;
@@ -145,7 +177,6 @@ module tbn_fp_fma
     assign magnitude = negative ? reverse_total : total[73:0];
 
     // stage 2: sum magnitude
-    logic        s2_valid;
     logic [73:0] s2_magnitude;
     logic        s2_sticky;
     logic        s2_sign;
@@ -153,15 +184,16 @@ module tbn_fp_fma
     logic        s2_special;
     logic [31:0] s2_special_result;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            s2_valid <= 1'b0;
-        end else begin
-            s2_valid <= s1_valid;
-        end
-    end
+    logic s2_clk;
 
-    always_ff @(posedge clk) begin
+    tbn_clock_gate u_s2_gate (
+        .clk         (clk),
+        .enable      (s1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s2_clk)
+    );
+
+    always_ff @(posedge s2_clk) begin
         s2_magnitude <= magnitude;
         s2_sticky <= s1_sticky;
         s2_sign <= negative ? !s1_sign : s1_sign;
@@ -186,7 +218,6 @@ module tbn_fp_fma
     assign normalized = s2_magnitude << leading_zeros;
 
     // stage 3: normalized sum
-    logic        s3_valid;
     logic [72:0] s3_normalized;
     logic        s3_sticky;
     logic        s3_sign;
@@ -195,15 +226,16 @@ module tbn_fp_fma
     logic        s3_special;
     logic [31:0] s3_special_result;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            s3_valid <= 1'b0;
-        end else begin
-            s3_valid <= s2_valid;
-        end
-    end
+    logic s3_clk;
 
-    always_ff @(posedge clk) begin
+    tbn_clock_gate u_s3_gate (
+        .clk         (clk),
+        .enable      (s2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s3_clk)
+    );
+
+    always_ff @(posedge s3_clk) begin
         s3_normalized <= normalized[72:0];
         s3_sticky <= s2_sticky;
         s3_sign <= s2_sign;
@@ -246,15 +278,16 @@ module tbn_fp_fma
     end
 
     // stage 4: result
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            out_valid <= 1'b0;
-        end else begin
-            out_valid <= s3_valid;
-        end
-    end
+    logic result_clk;
 
-    always_ff @(posedge clk) begin
+    tbn_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (s3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
         result <= packed_result;
     end
 

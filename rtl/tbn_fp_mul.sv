@@ -5,6 +5,7 @@ module tbn_fp_mul
 (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [31:0] a,
     input  logic [31:0] b,
@@ -27,8 +28,31 @@ module tbn_fp_mul
     assign nan_a = a[30:23] == 8'hFF && a[22:0] != 23'd0;
     assign nan_b = b[30:23] == 8'hFF && b[22:0] != 23'd0;
 
+    // shift the valid bits
+    logic s1_valid;
+    logic valid_enable;
+    logic valid_clk;
+
+    assign valid_enable = reset || in_valid || s1_valid || out_valid;
+
+    tbn_clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (valid_enable),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+        if (reset) begin
+            s1_valid <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            s1_valid <= in_valid;
+            out_valid <= s1_valid;
+        end
+    end
+
     // stage 1: carry-save product, exponent sum, special cases
-    logic        s1_valid;
     logic [47:0] s1_sum;
     logic [47:0] s1_carry;
     logic [8:0]  s1_exponent;
@@ -37,15 +61,17 @@ module tbn_fp_mul
     logic        s1_inf;
     logic        s1_zero;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            s1_valid <= 1'b0;
-        end else begin
-            s1_valid <= in_valid;
-        end
-    end
+    // load stage 1 behind a valid input
+    logic s1_clk;
 
-    always_ff @(posedge clk) begin
+    tbn_clock_gate u_s1_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s1_clk)
+    );
+
+    always_ff @(posedge s1_clk) begin
         {s1_sum, s1_carry} <= fp_product_tree({1'b1, a[22:0]}, {1'b1, b[22:0]});
         s1_exponent <= {1'b0, a[30:23]} + {1'b0, b[30:23]};
         s1_sign <= a[31] ^ b[31];
@@ -89,15 +115,17 @@ module tbn_fp_mul
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            out_valid <= 1'b0;
-        end else begin
-            out_valid <= s1_valid;
-        end
-    end
+    // load the result behind stage 1
+    logic result_clk;
 
-    always_ff @(posedge clk) begin
+    tbn_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (s1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
         result <= packed_result;
     end
 

@@ -5,6 +5,7 @@ module tbn_fp_rcp
 (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [31:0] a,
     output logic        out_valid,
@@ -47,23 +48,27 @@ module tbn_fp_rcp
 
     // Remainders have 3 integer bits and 24 fraction bits, two's complement.
     // Quotients count units of 2**-25 and drop the leading 1 at 2**-1.
-    logic           stage_valid [STAGES];
-    logic [26:0]    stage_sum [STAGES - 1];
-    logic [26:0]    stage_carry [STAGES - 1];
-    logic [23:0]    stage_quotient [STAGES - 1];
-    logic [23:0]    stage_quotient_minus [STAGES - 1];
-    logic [23:0]    stage_divisor [STAGES - 1];
-    logic           stage_sign [STAGES - 1];
-    logic [7:0]     stage_exponent [STAGES - 1];
-    logic           stage_power_of_two [STAGES - 1];
-    operand_class_t stage_class [STAGES - 1];
+    logic [STAGES-1:0] stage_valid;
 
     for (genvar stage = 0; stage < STAGES - 1; stage++) begin : g_stage
+        logic [26:0]    stage_sum;
+        logic [26:0]    stage_carry;
+        logic [23:0]    stage_quotient;
+        logic [23:0]    stage_quotient_minus;
+        // The last stage's divisor is not read, and synthesis removes it
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [23:0]    stage_divisor;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic           stage_sign;
+        logic [7:0]     stage_exponent;
+        logic           stage_power_of_two;
+        operand_class_t stage_class;
         logic [26:0] sum_in;
         logic [26:0] carry_in;
         logic [23:0] quotient_in;
         logic [23:0] quotient_minus_in;
         logic [23:0] divisor_in;
+        logic        valid_in;
         logic [26:0] sum;
         logic [26:0] carry;
         logic [26:0] sum_doubled;
@@ -81,12 +86,14 @@ module tbn_fp_rcp
             assign quotient_in = 24'd0;
             assign quotient_minus_in = '1;
             assign divisor_in = {1'b1, a[22:0]};
+            assign valid_in = in_valid;
         end else begin : g_next
-            assign sum_in = stage_sum[stage - 1];
-            assign carry_in = stage_carry[stage - 1];
-            assign quotient_in = stage_quotient[stage - 1];
-            assign quotient_minus_in = stage_quotient_minus[stage - 1];
-            assign divisor_in = stage_divisor[stage - 1];
+            assign sum_in = g_stage[stage - 1].stage_sum;
+            assign carry_in = g_stage[stage - 1].stage_carry;
+            assign quotient_in = g_stage[stage - 1].stage_quotient;
+            assign quotient_minus_in = g_stage[stage - 1].stage_quotient_minus;
+            assign divisor_in = g_stage[stage - 1].stage_divisor;
+            assign valid_in = stage_valid[stage - 1];
         end
 
         // Select each digit from the doubled remainder truncated to one
@@ -134,46 +141,56 @@ module tbn_fp_rcp
             end
         end
 
-        always_ff @(posedge clk) begin
-            stage_sum[stage] <= sum;
-            stage_carry[stage] <= carry;
-            stage_quotient[stage] <= quotient;
-            stage_quotient_minus[stage] <= quotient_minus;
-            stage_divisor[stage] <= divisor_in;
+        // load the stage behind a valid entry
+        logic stage_clk;
+
+        tbn_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (valid_in),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk)
+        );
+
+        always_ff @(posedge stage_clk) begin
+            stage_sum <= sum;
+            stage_carry <= carry;
+            stage_quotient <= quotient;
+            stage_quotient_minus <= quotient_minus;
+            stage_divisor <= divisor_in;
         end
 
         if (stage == 0) begin : g_first_control
-            always_ff @(posedge clk) begin
-                stage_sign[stage] <= a[31];
-                stage_exponent[stage] <= a[30:23];
-                stage_power_of_two[stage] <= a[22:0] == 23'd0;
-                stage_class[stage] <= operand_class;
+            always_ff @(posedge stage_clk) begin
+                stage_sign <= a[31];
+                stage_exponent <= a[30:23];
+                stage_power_of_two <= a[22:0] == 23'd0;
+                stage_class <= operand_class;
             end
         end else begin : g_next_control
-            always_ff @(posedge clk) begin
-                stage_sign[stage] <= stage_sign[stage - 1];
-                stage_exponent[stage] <= stage_exponent[stage - 1];
-                stage_power_of_two[stage] <= stage_power_of_two[stage - 1];
-                stage_class[stage] <= stage_class[stage - 1];
+            always_ff @(posedge stage_clk) begin
+                stage_sign <= g_stage[stage - 1].stage_sign;
+                stage_exponent <= g_stage[stage - 1].stage_exponent;
+                stage_power_of_two <= g_stage[stage - 1].stage_power_of_two;
+                stage_class <= g_stage[stage - 1].stage_class;
             end
         end
     end
 
-    always_ff @(posedge clk) begin
+    // shift the valid bits
+    logic valid_clk;
+
+    tbn_clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (reset || in_valid || stage_valid != '0),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
         if (reset) begin
-            stage_valid[0] <= 1'b0;
+            stage_valid <= '0;
         end else begin
-            stage_valid[0] <= in_valid;
-        end
-    end
-
-    for (genvar stage = 1; stage < STAGES; stage++) begin : g_valid
-        always_ff @(posedge clk) begin
-            if (reset) begin
-                stage_valid[stage] <= 1'b0;
-            end else begin
-                stage_valid[stage] <= stage_valid[stage - 1];
-            end
+            stage_valid <= {stage_valid[STAGES-2:0], in_valid};
         end
     end
 
@@ -186,9 +203,9 @@ module tbn_fp_rcp
     logic        negative;
     logic [23:0] truncated;
 
-    assign remainder = stage_sum[LAST] + stage_carry[LAST];
+    assign remainder = g_stage[LAST].stage_sum + g_stage[LAST].stage_carry;
     assign negative = remainder[26];
-    assign truncated = negative ? stage_quotient_minus[LAST] : stage_quotient[LAST];
+    assign truncated = negative ? g_stage[LAST].stage_quotient_minus : g_stage[LAST].stage_quotient;
 
     // For an m that is not a power of two, 1/m has no finite binary
     // expansion, so the remainder is never zero and no tie can occur. The
@@ -201,32 +218,41 @@ module tbn_fp_rcp
     assign {carry_out, fraction} = {1'b0, truncated[23:1]} + {23'd0, truncated[0]};
 
     // 1/a = 2**(126 - e) * 2/m, or 2**(127 - e) for a power of two
-    assign exponent = 10'sd253 - $signed({2'b0, stage_exponent[LAST]}) + $signed({9'd0, stage_power_of_two[LAST] || carry_out});
+    assign exponent = 10'sd253 - $signed({2'b0, g_stage[LAST].stage_exponent}) + $signed({9'd0, g_stage[LAST].stage_power_of_two || carry_out});
 
     always_comb begin
-        case (stage_class[LAST])
+        case (g_stage[LAST].stage_class)
             CLASS_NAN: begin
                 packed_result = FP_CANONICAL_NAN;
             end
             CLASS_INF: begin
-                packed_result = {stage_sign[LAST], 31'd0};
+                packed_result = {g_stage[LAST].stage_sign, 31'd0};
             end
             CLASS_ZERO: begin
-                packed_result = {stage_sign[LAST], FP_POS_INF[30:0]};
+                packed_result = {g_stage[LAST].stage_sign, FP_POS_INF[30:0]};
             end
             default: begin
                 if (exponent < 10'sd1) begin
-                    packed_result = {stage_sign[LAST], 31'd0};
-                end else if (stage_power_of_two[LAST] || carry_out) begin
-                    packed_result = {stage_sign[LAST], exponent[7:0], 23'd0};
+                    packed_result = {g_stage[LAST].stage_sign, 31'd0};
+                end else if (g_stage[LAST].stage_power_of_two || carry_out) begin
+                    packed_result = {g_stage[LAST].stage_sign, exponent[7:0], 23'd0};
                 end else begin
-                    packed_result = {stage_sign[LAST], exponent[7:0], fraction};
+                    packed_result = {g_stage[LAST].stage_sign, exponent[7:0], fraction};
                 end
             end
         endcase
     end
 
-    always_ff @(posedge clk) begin
+    logic result_clk;
+
+    tbn_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (stage_valid[LAST]),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
         result <= packed_result;
     end
 

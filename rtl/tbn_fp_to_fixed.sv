@@ -5,6 +5,7 @@ module tbn_fp_to_fixed
 (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [31:0] a,
     output logic        out_valid,
@@ -52,8 +53,17 @@ module tbn_fp_to_fixed
     assign signed_value = (magnitude ^ {24{sign}}) + {23'd0, sign ^ round_up};
     assign overflow = !sign && magnitude == 24'h7F_FFFF && round_up;
 
-    // output register
-    always_ff @(posedge clk) begin
+    // gate the valid bit
+    logic valid_clk;
+
+    tbn_clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (reset || in_valid || out_valid),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
         if (reset) begin
             out_valid <= 1'b0;
         end else begin
@@ -61,7 +71,17 @@ module tbn_fp_to_fixed
         end
     end
 
-    always_ff @(posedge clk) begin
+    // load the result behind a valid input
+    logic result_clk;
+
+    tbn_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
         if (nan) begin
             fixed <= 24'd0;
             saturated <= 1'b1;

@@ -54,6 +54,7 @@ module tbn_project
     tbn_fp_rcp u_reciprocal (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (in_valid),
         .a         (in_w),
         .out_valid (reciprocal_valid),
@@ -88,6 +89,7 @@ module tbn_project
     tbn_fp_mul u_normal_x (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (reciprocal_valid),
         .a         (held_xy[31:0]),
         .b         (reciprocal),
@@ -98,6 +100,7 @@ module tbn_project
     tbn_fp_mul u_normal_y (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (reciprocal_valid),
         .a         (held_xy[63:32]),
         .b         (reciprocal),
@@ -114,6 +117,7 @@ module tbn_project
     tbn_fp_fma u_window_x (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (normal_valid),
         .a         (normal_x),
         .b         (configuration.vp_scale_x),
@@ -125,6 +129,7 @@ module tbn_project
     tbn_fp_fma u_window_y (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (normal_valid),
         .a         (normal_y),
         .b         (configuration.vp_scale_y),
@@ -141,6 +146,7 @@ module tbn_project
     tbn_fp_to_fixed u_fixed_x (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (window_valid),
         .a         (window_x),
         .out_valid (projected_valid),
@@ -151,6 +157,7 @@ module tbn_project
     tbn_fp_to_fixed u_fixed_y (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .in_valid  (window_valid),
         .a         (window_y),
         .out_valid (fixed_y_valid),

@@ -16,8 +16,16 @@ module tbn_project_delay #(
 
     // shift the valid bits
     logic [DEPTH-1:0] valid;
+    logic             valid_clk;
 
-    always_ff @(posedge clk) begin
+    tbn_clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (reset || in_valid || occupied),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
         if (reset) begin
             valid <= '0;
         end else begin

@@ -48,14 +48,14 @@ $python $bench/gen_vectors.py --random $build/vectors --count "$count" --seed "$
 # lint every module alone
 for module in mul fma rcp div to_fixed; do
     echo "linting tbn_fp_$module"
-    if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/tbn_fp_pkg.sv rtl/tbn_fp_$module.sv > $build/logs/lint_$module.log 2>&1; then
+    if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/tbn_fp_pkg.sv rtl/tbn_clock_gate.sv $bench/ICGx1_ASAP7_75t_L.sv rtl/tbn_fp_$module.sv > $build/logs/lint_$module.log 2>&1; then
         cat $build/logs/lint_$module.log
         fail "lint of tbn_fp_$module"
     fi
 done
 
 # build the benches
-rtl="rtl/tbn_fp_pkg.sv rtl/tbn_fp_mul.sv rtl/tbn_fp_fma.sv rtl/tbn_fp_rcp.sv rtl/tbn_fp_to_fixed.sv"
+rtl="rtl/tbn_fp_pkg.sv rtl/tbn_clock_gate.sv $bench/ICGx1_ASAP7_75t_L.sv rtl/tbn_fp_mul.sv rtl/tbn_fp_fma.sv rtl/tbn_fp_rcp.sv rtl/tbn_fp_to_fixed.sv"
 for operation in mul fma rcp to_fixed; do
     echo "building $operation bench"
     verilator --binary --timing -j 3 -Wno-fatal -GOPERATION="\"$operation\"" --top-module tb_fp_pipe \
@@ -64,7 +64,7 @@ for operation in mul fma rcp to_fixed; do
 done
 echo "building div bench"
 verilator --binary --timing -j 3 -Wno-fatal --top-module tb_fp_div \
-    -Mdir $build/sim/div rtl/tbn_fp_pkg.sv rtl/tbn_fp_div.sv $bench/tb_fp_div.sv > $build/logs/build_div.log 2>&1 \
+    -Mdir $build/sim/div rtl/tbn_fp_pkg.sv rtl/tbn_clock_gate.sv $bench/ICGx1_ASAP7_75t_L.sv rtl/tbn_fp_div.sv $bench/tb_fp_div.sv > $build/logs/build_div.log 2>&1 \
     || fail "build of div bench, see $build/logs/build_div.log"
 
 # run corner and random vectors

@@ -19,6 +19,7 @@ module tb_fp_div;
     tbn_fp_div dut (
         .clk(clk),
         .reset(reset),
+        .scan_en(1'b0),
         .start(start),
         .a(a),
         .b(b),

@@ -27,6 +27,7 @@ module tb_fp_pipe #(
         tbn_fp_mul dut (
             .clk(clk),
             .reset(reset),
+            .scan_en(1'b0),
             .in_valid(in_valid),
             .a(a),
             .b(b),
@@ -37,6 +38,7 @@ module tb_fp_pipe #(
         tbn_fp_fma dut (
             .clk(clk),
             .reset(reset),
+            .scan_en(1'b0),
             .in_valid(in_valid),
             .a(a),
             .b(b),
@@ -48,6 +50,7 @@ module tb_fp_pipe #(
         tbn_fp_rcp dut (
             .clk(clk),
             .reset(reset),
+            .scan_en(1'b0),
             .in_valid(in_valid),
             .a(a),
             .out_valid(out_valid),
@@ -60,6 +63,7 @@ module tb_fp_pipe #(
         tbn_fp_to_fixed dut (
             .clk(clk),
             .reset(reset),
+            .scan_en(1'b0),
             .in_valid(in_valid),
             .a(a),
             .out_valid(out_valid),
