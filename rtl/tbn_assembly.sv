@@ -145,11 +145,29 @@ module tbn_assembly
         accepted_last <= prim_last;
     end
 
+    // Clock the control registers through one gate that opens on reset and
+    // while a primitive is anywhere between the port and the decision.
+    logic              reading;
+    logic              arrival_valid;
+    logic [STAGES-1:0] stage_valid;
+    logic              push_delayed;
+    logic              control_enable;
+    logic              control_clk;
+
+    assign control_enable = reset || transfer || reading || arrival_valid || stage_valid != '0 || push_delayed
+                         || emit_request || emit_grant;
+
+    tbn_clock_gate u_gate_control (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
     // read the three vertices
-    logic       reading;
     logic [1:0] read_index;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             reading <= 1'b0;
             read_index <= 2'd0;
@@ -178,7 +196,7 @@ module tbn_assembly
 
     assign batch_release = reading && read_index == 2'd2 && accepted_last;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             batch_hold <= 1'b0;
         end else if (transfer && prim_last) begin
@@ -189,14 +207,13 @@ module tbn_assembly
     end
 
     // follow each read to its data
-    logic        arrival_valid;
     logic        arrival_first;
     logic        arrival_last;
     logic [23:0] arrival_id;
     logic [4:0]  arrival_reorder_slot;
     logic        arrival_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             arrival_valid <= 1'b0;
         end else begin
@@ -227,11 +244,10 @@ module tbn_assembly
     assign flushed.w = flush(read_data[127:96]);
 
     // shift the vertices along
-    logic [STAGES-1:0] stage_valid;
     logic [STAGES-1:0] stage_last;
     vertex_tag_t       stage_tag;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             stage_valid <= '0;
             stage_last <= '0;
@@ -241,15 +257,21 @@ module tbn_assembly
         end
     end
 
+    // The tests of stage 0 are combinational, and later stages register them beside the vertex.
+    vertex_tests_t early_tests;
+    vertex_tests_t guard_tests;
+
     for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-        vertex_t held;
-        vertex_t source;
-        logic    source_valid;
-        logic    stage_clk;
+        vertex_t       held;
+        vertex_tests_t tests;
+        vertex_t       source;
+        logic          source_valid;
+        logic          stage_clk;
 
         if (stage == 0) begin : g_input
             assign source = flushed;
             assign source_valid = arrival_valid;
+            assign tests = early_tests;
 
             // tag the vertex in stage 0
             always_ff @(posedge stage_clk) begin
@@ -263,6 +285,11 @@ module tbn_assembly
         end else begin : g_chain
             assign source = g_stage[stage-1].held;
             assign source_valid = stage_valid[stage-1];
+
+            // add the guard band tests at the decision stage
+            always_ff @(posedge stage_clk) begin
+                tests <= stage == DECISION_STAGE ? guard_tests : g_stage[stage-1].tests;
+            end
         end
 
         tbn_clock_gate u_gate (
@@ -283,8 +310,7 @@ module tbn_assembly
     assign vertex_tag = stage_tag;
 
     // test near plane, view volume and finiteness
-    vertex_tests_t early_tests;
-    vertex_t       current;
+    vertex_t current;
 
     assign current = g_stage[0].held;
 
@@ -327,32 +353,18 @@ module tbn_assembly
     );
 
     // test against the guard band
-    vertex_tests_t stage_tests [1:STAGES-1];
-    vertex_tests_t guard_tests;
-    logic [31:0]   guarded_x;
-    logic [31:0]   guarded_y;
+    logic [31:0] guarded_x;
+    logic [31:0] guarded_y;
 
     assign guarded_x = g_stage[GUARD_STAGE].held.x;
     assign guarded_y = g_stage[GUARD_STAGE].held.y;
 
     always_comb begin
-        guard_tests = stage_tests[GUARD_STAGE];
+        guard_tests = g_stage[GUARD_STAGE].tests;
         guard_tests.left_in = fp_ge(guarded_x, negate(guard_x));
         guard_tests.right_in = fp_ge(guard_x, guarded_x);
         guard_tests.bottom_in = fp_ge(guarded_y, negate(guard_y));
         guard_tests.top_in = fp_ge(guard_y, guarded_y);
-    end
-
-    // The tests ride beside the vertices and load every cycle.
-    always_ff @(posedge clk) begin
-        stage_tests[1] <= early_tests;
-        for (int stage = 2; stage < STAGES; stage++) begin
-            if (stage == DECISION_STAGE) begin
-                stage_tests[stage] <= guard_tests;
-            end else begin
-                stage_tests[stage] <= stage_tests[stage-1];
-            end
-        end
     end
 
     // Hold the tag of the third vertex for the decision, which comes
@@ -382,9 +394,9 @@ module tbn_assembly
     logic          all_inside;
     logic [4:0]    planes;
 
-    assign first = stage_tests[DECISION_STAGE+2];
-    assign second = stage_tests[DECISION_STAGE+1];
-    assign third = stage_tests[DECISION_STAGE];
+    assign first = g_stage[DECISION_STAGE+2].tests;
+    assign second = g_stage[DECISION_STAGE+1].tests;
+    assign third = g_stage[DECISION_STAGE].tests;
     assign decide = stage_valid[DECISION_STAGE] && stage_last[DECISION_STAGE];
 
     assign any_nonfinite = !first.finite || !second.finite || !third.finite;
@@ -418,9 +430,8 @@ module tbn_assembly
     // Primitives between transfer and decision. A push of the last cycle is
     // counted once more, so a clip_free that lags the push by a cycle is safe.
     logic [1:0] pending;
-    logic       push_delayed;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             pending <= 2'd0;
             push_delayed <= 1'b0;
@@ -435,7 +446,7 @@ module tbn_assembly
 
     assign quiet = !transfer && !reading && !arrival_valid && !stage_valid[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             emit_grant <= 1'b0;
         end else begin
