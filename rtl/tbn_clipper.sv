@@ -367,7 +367,8 @@ module tbn_clipper
 
     // FMA result routing
     target_t     result_target [FP_FMA_LATENCY + 1];
-    logic [5:0]  result_place [FP_FMA_LATENCY + 1];
+    logic [5:0]  issued_place;
+    logic [5:0]  result_place [1:FP_FMA_LATENCY];
     logic        fma_valid;
     logic [31:0] fma_result;
     logic        result_store;
@@ -769,13 +770,37 @@ module tbn_clipper
 
     assign output_index_next = state_next == STATE_INSIDE ? edge_start_next : output_count_next[2:0];
 
-    // comparison results, used a cycle later
-    always_ff @(posedge clk) begin
+    // Register the comparison results for the next cycle. The states that read them are
+    // entered with edge_index at 0 and read them only from the second cycle on.
+    logic compare_clk;
+
+    tbn_clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      (state == STATE_INSIDE || state == STATE_CHECK),
+        .test_enable (scan_en),
+        .gated_clk   (compare_clk)
+    );
+
+    always_ff @(posedge compare_clk) begin
         compare_hold <= compare_result;
         check_hold <= compare_result && vertex_finite;
     end
 
-    always_ff @(posedge clk) begin
+    // In the idle state with an empty queue every next value equals the
+    // register, so the control gate stays shut there.
+    logic control_enable;
+    logic control_clk;
+
+    assign control_enable = reset || state != STATE_IDLE || head_valid || fma_busy;
+
+    tbn_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             state <= STATE_IDLE;
             plane <= PLANE_NEAR;
@@ -939,7 +964,7 @@ module tbn_clipper
         operand_c <= operand_c_next;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             operand_valid <= 1'b0;
         end else begin
@@ -961,7 +986,7 @@ module tbn_clipper
     );
 
     // result tags, stage 0 beside the operand registers
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             for (int stage = 0; stage <= FP_FMA_LATENCY; stage++) begin
                 result_target[stage] <= TARGET_NONE;
@@ -978,9 +1003,23 @@ module tbn_clipper
         end
     end
 
-    always_ff @(posedge clk) begin
-        result_place[0] <= {target_entry, target_component, target_negate};
-        for (int stage = 1; stage <= FP_FMA_LATENCY; stage++) begin
+    always_ff @(posedge operand_clk) begin
+        issued_place <= {target_entry, target_component, target_negate};
+    end
+
+    // shift the places while a result is in flight
+    logic place_clk;
+
+    tbn_clock_gate u_place_gate (
+        .clk         (clk),
+        .enable      (fma_busy),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+        result_place[1] <= issued_place;
+        for (int stage = 2; stage <= FP_FMA_LATENCY; stage++) begin
             result_place[stage] <= result_place[stage - 1];
         end
     end

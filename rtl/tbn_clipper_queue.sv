@@ -60,7 +60,16 @@ module tbn_clipper_queue #(
     end
 
     // fill level
-    always_ff @(posedge clk) begin
+    logic count_clk;
+
+    tbn_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (reset || push || pop),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
         if (reset) begin
             count <= '0;
         end else begin
