@@ -107,6 +107,23 @@ module tbn_setup
         return {rows[0], rows[1]};
     endfunction
 
+    // Clock the control registers through one gate that opens on reset, on
+    // an input and while a triangle is in the pipeline.
+    logic triangle_valid;
+    logic area_valid;
+    logic result_valid;
+    logic control_enable;
+    logic control_clk;
+
+    assign control_enable = reset || projected_valid || decision_valid || triangle_valid || area_valid || result_valid || event_valid;
+
+    tbn_clock_gate u_gate_control (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
     // queue the assembly decisions
     logic [1:0] decision_entry [DECISION_DEPTH];
     logic [2:0] decision_write;
@@ -115,14 +132,20 @@ module tbn_setup
     logic       decision_pop;
     logic       head_accept;
     logic       head_clip;
+    logic       decision_clk;
 
-    always_ff @(posedge clk) begin
-        if (decision_valid) begin
-            decision_entry[decision_write] <= {decision_accept, decision_clip};
-        end
+    tbn_clock_gate u_gate_decision (
+        .clk         (clk),
+        .enable      (decision_valid),
+        .test_enable (scan_en),
+        .gated_clk   (decision_clk)
+    );
+
+    always_ff @(posedge decision_clk) begin
+        decision_entry[decision_write] <= {decision_accept, decision_clip};
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             decision_write <= '0;
             decision_read <= '0;
@@ -153,7 +176,7 @@ module tbn_setup
     assign third = load_previous && have_previous;
     assign decision_pop = third && !projected_tag.polygon;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             have_previous <= 1'b0;
             in_polygon <= 1'b0;
@@ -227,7 +250,6 @@ module tbn_setup
     assign start_used = third && (projected_tag.polygon || head_accept);
 
     // hold the triangle
-    logic        triangle_valid;
     logic        triangle_used;
     logic        triangle_done;
     logic        triangle_saturated;
@@ -241,7 +263,7 @@ module tbn_setup
     logic [24:0] triangle_dy1;
     logic        triangle_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             triangle_valid <= 1'b0;
         end else begin
@@ -278,7 +300,6 @@ module tbn_setup
     // second one adding to the first. The operands are registered ahead of
     // each pass, so no select sits in front of the tree. Events come at most
     // every second cycle, so the passes of two triangles never overlap.
-    logic        area_valid;
     logic [24:0] operand_row;
     logic [24:0] operand_select;
     logic        operand_negative;
@@ -309,7 +330,7 @@ module tbn_setup
     logic [2*AREA_WIDTH-1:0] tree_out;
     logic                    area_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             area_valid <= 1'b0;
         end else begin
@@ -470,7 +491,6 @@ module tbn_setup
 
     // Event data loads a cycle before the area sign is known. The previous
     // event has left by then, because events are at least two cycles apart.
-    logic result_valid;
     logic result_used;
     logic result_outside;
     logic result_saturated;
@@ -478,7 +498,7 @@ module tbn_setup
     logic event_facing;
     logic event_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             result_valid <= 1'b0;
         end else begin
@@ -531,7 +551,7 @@ module tbn_setup
     assign cull = area_zero || (!area_negative && configuration.cull[0]) || (area_negative && configuration.cull[1]) || result_outside;
 
     // send the event and the counts
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             event_valid <= 1'b0;
             culled <= 1'b0;
@@ -545,11 +565,18 @@ module tbn_setup
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (result_valid) begin
-            event_has_triangle <= result_used && !cull;
-            event_facing <= area_negative;
-        end
+    logic result_clk;
+
+    tbn_clock_gate u_gate_result (
+        .clk         (clk),
+        .enable      (result_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+        event_has_triangle <= result_used && !cull;
+        event_facing <= area_negative;
     end
 
     always_comb begin
