@@ -115,8 +115,24 @@ module tbn_reorder
     // already held and the slot cannot be written again before the read.
     assign head_free = reserved_count != 5'd0 && slot_done[head_slot] && head_places == '0 && (!first_pending || read_second);
 
+    // Clock the control registers through one gate that opens on reset, on an
+    // input and while any slot is reserved. With no slot reserved the place
+    // bitmap and the done flags are clear, so nothing else can change them.
+    logic control_enable;
+    logic control_clk;
+
+    assign control_enable = reset || reserve || event_valid || reserved_count != 5'd0 || first_pending || low_arrive
+                         || high_arrive || stage_valid || triangle_valid || waiting_valid;
+
+    tbn_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
     // slot pointers
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             head_slot <= 5'd0;
             tail_slot <= 5'd0;
@@ -133,7 +149,7 @@ module tbn_reorder
     end
 
     // done flags and place bitmap
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             slot_done <= '0;
             for (int slot = 0; slot < ROB_SLOTS; slot++) begin
@@ -156,7 +172,7 @@ module tbn_reorder
     end
 
     // reader sequence
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             first_pending <= 1'b0;
             low_arrive <= 1'b0;
@@ -176,7 +192,9 @@ module tbn_reorder
     assign head_address = entry_address(head_slot, head_lowest);
     assign event_address = entry_address(event_slot, event_position);
 
-    always_ff @(posedge clk) begin
+    // Keep the select of the second address: read_first comes through the
+    // place bitmap mux, too late for a gate enable.
+    always_ff @(posedge control_clk) begin
         if (read_first) begin
             second_address <= head_address[7:1];
         end
@@ -197,7 +215,7 @@ module tbn_reorder
         stage_data <= event_triangle[$bits(triangle_t)-1:128];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             stage_valid <= 1'b0;
         end else begin
@@ -258,7 +276,7 @@ module tbn_reorder
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             triangle_valid <= 1'b0;
         end else begin
@@ -305,7 +323,7 @@ module tbn_reorder
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             waiting_valid <= 1'b0;
         end else begin
