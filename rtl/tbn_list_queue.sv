@@ -45,8 +45,17 @@ module tbn_list_queue
         assign slot_word[slot] = stored;
     end
 
-    // move the pointers
-    always_ff @(posedge clk) begin
+    // move the pointers, which change only while the queue offers a word
+    logic pointer_clk;
+
+    tbn_clock_gate u_pointer_gate (
+        .clk         (clk),
+        .enable      (reset || head_valid),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
         if (reset) begin
             read_pointer <= '0;
             write_pointer <= '0;

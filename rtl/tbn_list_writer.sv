@@ -65,6 +65,20 @@ module tbn_list_writer
         );
     end
 
+    // Clock the control registers through one gate that opens on reset, on a
+    // returned credit and while a word or a record waits or is on the port.
+    logic control_enable;
+    logic control_clk;
+
+    assign control_enable = reset || lw_credit || record_valid || head_valid != '0 || lw_valid;
+
+    tbn_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
     // count the credits
     logic [3:0] credits;
     logic       credit_available;
@@ -72,7 +86,7 @@ module tbn_list_writer
 
     assign credit_available = credits != 4'd0;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             credits <= 4'(LW_CREDITS);
         end else begin
@@ -140,7 +154,7 @@ module tbn_list_writer
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             turn <= '0;
         end else if (record_fire) begin
@@ -193,7 +207,7 @@ module tbn_list_writer
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             lw_valid <= 1'b0;
         end else begin
