@@ -104,8 +104,25 @@ module tbn_control
         end
     end
 
+    // Clock the control registers through one gate that opens on reset, on a
+    // command, during a frame and while a stop or a saturation is reported.
+    logic control_enable;
+    logic control_clk;
+    logic heap_stop_before;
+    logic clip_stop_before;
+
+    assign control_enable = reset || request_seen || command_acknowledge || frame_running || resume || vertex_saturated
+                         || heap_stop || heap_stop_before || clip_stop || clip_stop_before;
+
+    tbn_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
     // acknowledge follows the synchronized request
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             command_acknowledge <= 1'b0;
         end else begin
@@ -159,7 +176,7 @@ module tbn_control
 
     assign drained = idle_cycles == 2'(DRAIN_CYCLES);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             idle_cycles <= 2'd0;
         end else if (frame_state != FRAME_DRAIN || !units_idle || clear_busy) begin
@@ -174,7 +191,7 @@ module tbn_control
 
     assign frame_finished = frame_state == FRAME_FINISH && queues_empty && credits_full;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             frame_state <= FRAME_IDLE;
         end else begin
@@ -229,7 +246,7 @@ module tbn_control
     end
 
     // registered frame outputs
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             frame_start <= 1'b0;
             resume <= 1'b0;
@@ -250,13 +267,11 @@ module tbn_control
     // status bits and event counts
     logic       frame_done;
     logic       saturated;
-    logic       heap_stop_before;
-    logic       clip_stop_before;
     logic [1:0] done_events;
     logic [1:0] heap_stop_events;
     logic [1:0] clip_stop_events;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             frame_done <= 1'b0;
             saturated <= 1'b0;
