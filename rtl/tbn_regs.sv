@@ -90,7 +90,6 @@ module tbn_regs
 
     always_ff @(posedge clk) begin
         pin_released <= reset_pin_n;
-        reset_before <= reset;
     end
 
     assign releasing = reset && reset_before && pin_released;
@@ -119,12 +118,32 @@ module tbn_regs
     assign ahb_hreadyout = reset ? !(phase_valid && releasing) : !write_waits;
     assign ahb_hresp = 1'b0;
 
+    // Clock the control registers through one gate that opens on reset, on a
+    // transfer, on a handshake and when the interrupt output changes.
+    logic publish_seen;
+    logic irq_pending;
+    logic control_enable;
+    logic control_clk;
+
+    assign control_enable = reset || reset_before || phase_valid || acknowledge_seen || publish_seen || irq_pending != irq;
+
+    tbn_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
+        reset_before <= reset;
+    end
+
     // command request
     logic command_write;
 
     assign command_write = write_enable && phase_address == ADDRESS_CTRL && ahb_hwdata[2:0] != 3'b000;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             command_request <= 1'b0;
         end else if (command_write) begin
@@ -135,15 +154,22 @@ module tbn_regs
     end
 
     // keep only the lowest command bit
-    always_ff @(posedge clk) begin
-        if (command_write) begin
-            if (ahb_hwdata[0]) begin
-                command_code <= 3'b001;
-            end else if (ahb_hwdata[1]) begin
-                command_code <= 3'b010;
-            end else begin
-                command_code <= 3'b100;
-            end
+    logic command_clk;
+
+    tbn_clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (command_write),
+        .test_enable (scan_en),
+        .gated_clk   (command_clk)
+    );
+
+    always_ff @(posedge command_clk) begin
+        if (ahb_hwdata[0]) begin
+            command_code <= 3'b001;
+        end else if (ahb_hwdata[1]) begin
+            command_code <= 3'b010;
+        end else begin
+            command_code <= 3'b100;
         end
     end
 
@@ -207,15 +233,21 @@ module tbn_regs
         .value      (clip_limit_shadow)
     );
 
-    // narrow shadows, written without a gate
-    always_ff @(posedge clk) begin
-        if (write_enable && phase_address == ADDRESS_CULL) begin
-            cull_shadow <= ahb_hwdata[1:0];
-        end
-        if (write_enable && phase_address == ADDRESS_BLOCK_ENTRIES) begin
-            block_shadow <= ahb_hwdata[6:1];
-        end
-    end
+    tbn_regs_shadow #(.WIDTH(2)) u_cull (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .write      (write_enable && phase_address == ADDRESS_CULL),
+        .write_data (ahb_hwdata[1:0]),
+        .value      (cull_shadow)
+    );
+
+    tbn_regs_shadow #(.WIDTH(6)) u_block_entries (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .write      (write_enable && phase_address == ADDRESS_BLOCK_ENTRIES),
+        .write_data (ahb_hwdata[6:1]),
+        .value      (block_shadow)
+    );
 
     assign shadow.vp_scale_x = float_shadow[0];
     assign shadow.vp_scale_y = float_shadow[1];
@@ -235,7 +267,6 @@ module tbn_regs
     assign shadow.clip_limit = clip_limit_shadow;
 
     // publish handshake, copy on the rising edge of the request
-    logic publish_seen;
     logic gpu_reset_seen;
     logic snapshot_copy;
 
@@ -309,8 +340,9 @@ module tbn_regs
     assign event_change[2] = snapshot_events[5:4] != events_copy[5:4];
     assign irq_set = !snapshot_copy ? 3'b000 : first_snapshot ? snapshot_status[3:1] : event_change;
     assign irq_clear = (write_enable && phase_address == ADDRESS_IRQ_STATUS) ? ahb_hwdata[2:0] : 3'b000;
+    assign irq_pending = (irq_status & irq_enable) != 3'b000;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             first_snapshot <= 1'b1;
             irq_enable <= 3'b000;
@@ -324,7 +356,7 @@ module tbn_regs
                 irq_enable <= ahb_hwdata[2:0];
             end
             irq_status <= (irq_status & ~irq_clear) | irq_set;
-            irq <= (irq_status & irq_enable) != 3'b000;
+            irq <= irq_pending;
         end
     end
 
