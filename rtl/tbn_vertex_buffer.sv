@@ -64,7 +64,18 @@ module tbn_vertex_buffer (
 
     // The ready outputs are registered from the next state, so the port sees
     // a flop and the assembly sees the new read bank right after a release.
-    always_ff @(posedge clk) begin
+    // Without a write or a read the next state is the state, so the gate
+    // opens only for those and for reset.
+    logic control_clk;
+
+    tbn_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (reset || vtx_valid || read_valid),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             bank_state <= {BANK_EMPTY, BANK_EMPTY};
             fill_bank <= 1'b0;
@@ -106,7 +117,7 @@ module tbn_vertex_buffer (
     end
 
     // select the read data
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         data_bank <= read_bank;
     end
 
