@@ -42,15 +42,31 @@ module tbn_binner_bank
     output logic [1:0]  entry_tiles
 );
 
+    // Clock the control registers and the issue selects through one gate that
+    // opens on reset, during a clear, in the read window and while a word is
+    // in flight. The issue itself comes through the tile tests, too late for
+    // a gate enable, but it is never high outside the read window.
+    logic       clear;
+    logic       control_enable;
+    logic       control_clk;
+
+    assign control_enable = reset || restart || frame_start || clear || read_window || update_valid || write_valid;
+
+    tbn_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
     // Clear the macros of this bank. Each macro has its own copy of the
     // clear state beside it for its write mask and enable, because one
     // register driving the masks, data and addresses of all four macros
     // needed a buffer chain of over 1 ns after the clock tree.
-    logic       clear;
     logic [3:0] macro_clear;
     logic [6:0] clear_word;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (reset) begin
             clear <= 1'b0;
             macro_clear <= 4'd0;
@@ -80,7 +96,7 @@ module tbn_binner_bank
     // unknown word then. The update in flight supplies it instead.
     assign read_enable = issue && !matches_update && !matches_write;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (restart) begin
             update_valid <= 1'b0;
         end else begin
@@ -95,7 +111,7 @@ module tbn_binner_bank
     logic       update_low;
     logic       update_high;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         select_write <= matches_update;
         select_delay <= !matches_update && matches_write;
         for (int m = 0; m < 4; m++) begin
@@ -225,7 +241,7 @@ module tbn_binner_bank
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (restart) begin
             write_valid <= 1'b0;
         end else begin
@@ -253,6 +269,13 @@ module tbn_binner_bank
     logic unused_place;
 
     assign unused_place = place[0];
+
+    // check that an issue falls in the read window
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(issue && !read_window));
+        end
+    end
 
     if (ODD) begin : g_link
         // The link word follows the word that fills place BLOCK_ENTRIES - 2.
