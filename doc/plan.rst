@@ -73,6 +73,37 @@ The minimum reset lengths follow from these structures. ``gpu_rst_n`` needs 16 c
 
 Full scan uses 16 chains, chains 0 to 14 on ``gpu_clk`` balanced and chain 15 on ``fab_clk``. No chain crosses a clock domain, and no chain ends on the first stage of a synchronizer. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
 
+Clock gating
+~~~~~~~~~~~~
+
+Each pipeline stage's data registers load through a gate opened by the valid of the registers that feed them, so the gate's enable is a register output or a small function of a few. A stage that can hold opens its gate on its own load (valid and not held), or keeps its load select in the register where that term settles late. The valid bits and the state of a unit share one gate opened by the synchronized reset or any valid of the unit, so they clear and advance, and an iterative unit (the divider) opens on its start and while busy. A data register behind a closed gate keeps its last value, and nothing reads it without its valid. The flow's timing repair covers each gate's enable check like any setup check.
+
+Only the groups below stay on the free-running clock. ``scripts/clock_gating.tcl`` follows each flop's clock pin through the tree to a gate or a clock port, counts the flops on free-running clocks by unit, and holds them to this list (``tests/clock_gating/free_running.txt``), as one of the project's checks in ``make signoff``.
+
+.. list-table:: Flops on the free-running clocks
+   :header-rows: 1
+
+   * - group
+     - flops
+     - reason
+   * - two-flop synchronizers of the five crossing levels (``tbn_sync``)
+     - 10
+     - each samples the other clock's level on every edge
+   * - reset synchronizers (``u_gpu_reset_sync``, ``u_fab_reset_sync``)
+     - 4
+     - they must see the clock while the reset pin is asserted and as it is released
+   * - ``u_regs/pin_released``
+     - 1
+     - samples the fabric reset pin on every edge, as a synchronizer stage does
+   * - ``u_control/publish_request``, ``u_regs/publish_acknowledge``
+     - 2
+     - the two levels of the publish handshake, which cycles without pause
+   * - ``u_assembly/ready``
+     - 1
+     - the classifier's registered ready, recomputed from three units' state in most cycles, where a gate would cost more than the flop
+
+Release 1.0 left 3,508 of its 17,223 flops on the free-running clocks, 2,013 of them in the projection unit and 723 in the clipper (synthesis of commit c7b5ef7, the RTL of run 19). The RTL of release 1.1 leaves 18 of 16,687.
+
 Units and pipeline
 ------------------
 
