@@ -1,7 +1,7 @@
 Marjoram-TBN design plan
 ========================
 
-Marjoram-TBN is the tile binner of one geometry front end. It is built on ASAP7 with a seven-layer stack (M1 to M7), at 800 MHz at the SS corner (0.63 V, 100 C), with 20 macros and, at its closure synthesis, 149,388 cells against the requirements' estimate of about 50,000 (runs, cell count). It is laid out flat as one level named ``tbn`` with the top module ``tbn_top``. What is seen at its ports and in memory is specified in the interface document (Marjoram-TBN interface). This plan gives the structure behind it, the clocking, the floorplan, the power grid and the budgets.
+Marjoram-TBN is the tile binner of one geometry front end. It is built on ASAP7 with a seven-layer stack (M1 to M7), at 800 MHz at the SS corner (0.63 V, 100 C), with 20 macros and about 142,000 cells (141,896 at the synthesis of release 1.1's RTL), against the requirements' estimate of about 50,000 (runs, cell count). It is laid out flat as one level named ``tbn`` with the top module ``tbn_top``. What is seen at its ports and in memory is specified in the interface document (Marjoram-TBN interface). This plan gives the structure behind it, the clocking, the floorplan, the power grid and the budgets.
 
 Clocks, resets and modes
 ------------------------

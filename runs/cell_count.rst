@@ -79,3 +79,63 @@ limited to the fill counts, the selects shared by a bank again and no buffer
 cells on pass-through ports, the total is 149,400, 600 under the size check.
 About 10,000 of the cells are ABC's fanout buffers, which placement needs
 (:doc:`run10`).
+
+Release 1.1
+-----------
+
+Release 1.1 changes the RTL for area and power with the function unchanged: the start search keeps its corners relative to V in 34 bits instead of 41, without a base register and without the additions that formed the first corners from V, and every pipeline stage loads through a clock gate. Run 21 synthesized it (commit 8145ea4, ``make synth``) and counted it the same way. The synthesis of commit c7b5ef7, the RTL of run 19, in run 20 on the same tools, is beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - run 20 (c7b5ef7)
+     - run 21 (8145ea4)
+   * - ``u_binner``
+     - 62,113
+     - 55,885
+   * - ``u_project``
+     - 32,137
+     - 31,350
+   * - ``u_clipper``
+     - 20,682
+     - 20,475
+   * - ``u_assembly``
+     - 13,167
+     - 12,959
+   * - ``u_setup``
+     - 7,791
+     - 7,614
+   * - ``u_list_writer``
+     - 4,349
+     - 4,367
+   * - ``u_reorder``
+     - 3,247
+     - 3,289
+   * - ``u_control``
+     - 2,861
+     - 2,886
+   * - ``u_regs``
+     - 2,641
+     - 2,657
+   * - ``u_vertex_buffer``
+     - 390
+     - 393
+   * - top and reset synchronizers
+     - 21
+     - 21
+   * - total
+     - 149,399
+     - 141,896
+   * - synthesized area, cells and macros
+     - 27,509.7 um2
+     - 26,695.7 um2
+   * - start utilization at the frozen outline
+     - 59.8%
+     - 58.0%
+
+The search fell by about 6,200 cells. The gates took the enable selects off the registers that had them and added about 200 gates, so the other units moved by a few hundred cells either way. Run 19 counted 149,419 cells on the same RTL; run 20's count of 149,399 comes from the same scripts on this machine's tools.
+
+The planned size is therefore about 142,000 cells. The requirements' estimate of about 50,000 does not hold a design that projects one vertex a cycle with its own reciprocal, two multipliers, two FMAs and two fixed-point converters, classifies with two more multipliers, clips with an FMA and a divider, and bins with a shared 25 by 25 product tree and a quadrant search. The 16,687 flops take about 5,000 um2 of the 18,000 um2 of cells, and each has an inverter beside it, because the kit's flops have only an inverting output.
+
+The start utilization of 58.0% misses the requirements' 53% by 5 points, about 2,400 um2 of cells at the frozen outline. What remains is the datapath listed above, whose function and rate are fixed, and about 9,400 buffers (750 um2) that ABC inserts for fanout. Synthesis with ABC's area script instead of its speed script gave 29,475 um2 and 178,020 cells on the RTL of c7b5ef7, more and not less, so it is not used.
