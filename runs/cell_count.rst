@@ -134,7 +134,7 @@ Release 1.1 changes the RTL for area and power with the function unchanged: the 
      - 59.8%
      - 58.0%
 
-The search fell by about 6,200 cells. The gates took the enable selects off the registers that had them and added about 200 gates, so the other units moved by a few hundred cells either way. Run 19 counted 149,419 cells on the same RTL; run 20's count of 149,399 comes from the same scripts on this machine's tools.
+The search fell by about 6,200 cells. The gates took the enable selects off the registers that had them, and the clock gates went from 199 to 275, so the other units moved by a few hundred cells either way. The flops went from 17,223 to 16,687, all of the difference in the search. Run 19 counted 149,419 cells on the same RTL; run 20's count of 149,399 comes from the same scripts on this machine's tools.
 
 The planned size is therefore about 142,000 cells. The requirements' estimate of about 50,000 does not hold a design that projects one vertex a cycle with its own reciprocal, two multipliers, two FMAs and two fixed-point converters, classifies with two more multipliers, clips with an FMA and a divider, and bins with a shared 25 by 25 product tree and a quadrant search. The 16,687 flops take about 5,000 um2 of the 18,000 um2 of cells, and each has an inverter beside it, because the kit's flops have only an inverting output.
 
