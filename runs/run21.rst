@@ -1,0 +1,89 @@
+Run 21: release 1.1's RTL from an empty build folder, to the tree stage
+========================================================================
+
+Run 21 is ``make build/flow/route.odb`` in a fresh clone of commit 8145ea4,
+the RTL of release 1.1, with an empty build folder. It was stopped after
+the repair after the tree, so that run 20 could finish its routed stages
+on the same machine in the same working session. It measures what the RTL
+changes give before routing: cells, area, the start utilization, the flops
+left on free-running clocks and the first timing.
+
+RTL changes
+-----------
+
+The start search keeps its corners relative to the edge value in 34 bits
+and clamps the value at the tests, and every pipeline stage loads through
+a clock gate (the plan's sections on the start search and clock gating).
+The top-level bench gives the figures of release 1.0 exactly (first write
+32 cycles, 40 with no vertex in the grid, 3.000 cycles a triangle, 1.999
+cycles a quad), the unit benches pass, and the four-state reset passes.
+
+Synthesis and placement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 20 (c7b5ef7)
+     - run 21 (8145ea4)
+   * - synthesized cells
+     - 149,399
+     - 141,896
+   * - synthesized area, cells and macros
+     - 27,509.7 um2
+     - 26,695.7 um2
+   * - flops, of them on free-running clocks
+     - 17,223, 3,508
+     - 16,687, 18
+   * - clock gates
+     - 199
+     - 275
+   * - start utilization (floorplan stage)
+     - 59.8%
+     - 58.0%
+   * - setup at SS after detailed placement, ideal clocks
+     - -8.6 ps, TNS -33.6 ps, 11 endpoints
+     - -2.2 ps, TNS -14.2 ps, 14 endpoints
+   * - clock gate enables at placement, worst slack
+     - 26.1 ps of 199 pins
+     - 47.7 ps of 275 pins, none negative
+   * - clock tree, SS, placement parasitics
+     - skew 44.5 ps, insertion 400.0 ps
+     - skew 93.9 ps, insertion 406.1 ps
+
+The floorplan stage printed::
+
+   tbn: cells 18164.8 um2, scan adds 1216.2 um2 on 16683 flops, macros 8707.8 um2
+   tbn: core 276.588 by 174.960 um, start utilization 58.0% (52998 um2 at 53%)
+
+The worst paths at placement are the search's level loop (``rising`` to
+``corner_far``, -2.0 ps) and the setup unit's offset register (-2.2 ps),
+both within reach of the repair stages.
+
+Clock tree
+----------
+
+The tree stage balanced 262 groups on ``gpu_clk`` to 405.0 ps, the 90%
+point of their mean arrivals, and fed four late gate groups from earlier
+nets; one stayed late. Its latest clock pins at SS on placement parasitics
+are below new gates::
+
+   late 516.0 u_assembly/vertex_tag[27]$_DFF_P_/CLK
+   late 488.6 u_clipper/u_queue/g_entry[2].value[29]$_DFF_P_/CLK
+   late 477.1 u_project/u_reciprocal/g_stage[3].stage_class[1]$_DFF_P_/CLK
+
+The balancing only delays early groups, so these pins, 110 ps after the
+target, set the skew of 93.9 ps against run 20's 44.5 ps and the plan's
+target of 45 ps. The tree stage must bring such groups earlier (a gate
+group that ends late is fed from an earlier net at the gate level only,
+not below it) before release 1.1 can meet the target. This was not done in
+this run.
+
+Not run
+-------
+
+Global and detailed routing, the ECO, sign-off and the project's own
+checks were not run on release 1.1's RTL, so its setup and hold after
+routing, the final utilization, power by group and the own IR solve are
+not measured.

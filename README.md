@@ -14,6 +14,29 @@ Of the project's own checks, the scan shift through all 16 chains, the four-stat
 
 Release 1.0 is commit 997eb9b and its run, run 16 (`runs/run16.rst`), which missed setup by 23.7 ps; run 17 (`runs/run17.rst`) took it to -4.1 ps by threshold swaps. The start search's RTL then changed at the cause of that miss, and run 18 (`runs/run18.rst`) and run 19 built it.
 
+## Release 1.1, in progress
+
+Release 1.1 recovers area and power with the function and the testbench unchanged, and is not yet built through sign-off. Its RTL and flow are on main; the layout figures above are still those of run 19, the last complete layout, of release 1.0's RTL. Since release 1.0:
+
+* Every pipeline stage's data registers load through a clock gate opened by the valid of the stage that feeds them, and the valid bits and state of each unit through a gate opened by the reset or the unit's activity. Only 18 flops stay on the free-running clocks (synchronizers, reset synchronizers, two handshake levels, the fabric reset pin's sample and the classifier's ready), listed in the plan and held to that list by `scripts/clock_gating.tcl` in `make signoff`.
+* The start search keeps its corners relative to the edge value in 34 bits, with the exact results of release 1.0: 200,000 searches compared cycle by cycle with release 1.0's module (`tests/unit/search_compare`), and the search compared with an exact search on 20,000 triangles with no vertex in the grid (`tests/search`). A search on values shortened to 24 bits and rounded outward was planned first and dropped after the design review, because its false passes move the start quad and the heap order (`doc/design_review.rst`, fourth review).
+* The routed ECO makes the repairs of the former repair stage before its one routing, so a run lays its wires twice instead of three times.
+* The clock gate arc correction that the timer needs is a flow step of its own (`scripts/clock_gate_arcs.py`), and `reduce_platform.py` removes layers and vias only.
+* The clock tree targets are derived from the setup and hold budgets in the plan: 45 ps of skew and 380 ps of insertion at SS.
+
+| figure | release 1.0 RTL | release 1.1 RTL | source |
+|---|---|---|---|
+| synthesized cells | 149,399 | 141,896 | runs 20 and 21, `runs/cell_count.rst` |
+| synthesized area, cells and macros | 27,509.7 um2 | 26,695.7 um2 | runs 20 and 21 |
+| start utilization at the frozen outline (requirement 53%) | 59.8% | 58.0% | floorplan stage, runs 20 and 21 |
+| flops on free-running clocks | 3,508 of 17,223 | 18 of 16,687 | `scripts/clock_gating.tcl` on the synthesized databases |
+| clock gates | 199 | 275 | synthesized databases |
+| setup at SS after detailed placement, ideal clocks | -8.6 ps, TNS -33.6 ps | -2.2 ps, TNS -14.2 ps | `make worst-paths`, runs 20 and 21 |
+| clock gate enables, worst slack at placement | 26.1 ps | 47.7 ps, none negative | `make worst-paths` |
+| clock tree at the tree stage, SS, placement parasitics | skew 44.5 ps, insertion 400.0 ps | skew 93.9 ps, insertion 406.1 ps | tree stage, runs 20 and 21 |
+
+Run 20 rebuilt release 1.0's RTL (commit c7b5ef7) from an empty build folder on this machine to try the new ECO stage; run 21 is release 1.1's RTL (commit 8145ea4) from an empty folder through the tree stage. Neither reached sign-off in this working session, so setup, hold, power by group, the own IR solve and the final utilization of release 1.1 are not measured yet (`runs/run20.rst`, `runs/run21.rst`). The tree of run 21 has twice the skew of run 20's: its latest clock pins, about 515 ps at SS, sit below the new gates of the classifier's vertex tags, the clipper's queue and the reciprocal's stages, which the tree stage's balancing does not pull earlier.
+
 ## Targets and results
 
 Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the RTL of commit 18627b4. Layout figures are from run 19's sign-off run (signoff 1.6d, on the final views, with the figures in `runs/signoff.csv`) or, where marked, from the project's own checks on the same final database, run by their `make own-NAME` targets after the sign-off command (`runs/run19.rst` says why); run 17 (`runs/run17.rst`) was the last layout of the RTL before the start search changed, run 16 (`runs/run16.rst`) the release run, and run 9 (`runs/run9.rst`) the last layout before the closure RTL. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
@@ -87,8 +110,8 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the sign-off command's RTL checks (lock, design, bench, mutants and coverage), the unit benches (the binner at two, four and eight lanes), the model's tests, the flow from synthesis through global placement with its checks, and the sign-off command's early check on that database, side by side where they share nothing. The goals wait for `make signoff`, because the die area among them is measured on the layout.
+It runs the sign-off command's RTL checks (lock, design, bench, mutants and coverage), the unit benches (the binner at two, four and eight lanes, and the start search against the model and against release 1.0's search), the model's tests, the comparison of the start search with an exact search, the flow from synthesis through global placement with its checks, and the sign-off command's early check on that database, side by side where they share nothing. The goals wait for `make signoff`, because the die area among them is measured on the layout.
 
-`make final` runs the flow to the filled, routed database, `make gds` streams it through the seven-layer layer map, `make handoff` writes the hand-off views, and `make signoff` runs the sign-off command on the final views and then the project's own checks (`make negatives` shows each of them failing on a bad input). A release run is `make signoff SIGNOFF_ARGS=--record`, which also writes the run's figures to `runs/signoff.csv`. A stage reruns when the checksum of its scripts or constraints changes. The routed ECO and the repair after it each hold the corners' parasitics and the router in one session and peaked at 28.8 GB each on run 16, so run nothing else large beside them. Never start two `make` processes at once in one build folder: both evaluate the stamps, and one can find the platform's stamp changed and rebuild everything after it (`runs/run19.rst`). On this machine (15 cores) a run from an empty folder takes about six and a half hours, most of it in the three detailed routings (run 16: 48 minutes, the ECO's 70 minutes in all, the repair stage's 90 minutes) and the sign-off command (68 minutes); an interrupted `make` continues from the last finished stage. `scripts/reduce_platform.py` derives the seven-layer platform from the installed kit at build time, `make picture-readme` draws the picture above from the final database, and `make picture-routed` draws its wires.
+`make final` runs the flow to the filled, routed database, `make gds` streams it through the seven-layer layer map, `make handoff` writes the hand-off views, and `make signoff` runs the sign-off command on the final views and then the project's own checks (`make negatives` shows each of them failing on a bad input). A release run is `make signoff SIGNOFF_ARGS=--record`, which also writes the run's figures to `runs/signoff.csv`. A stage reruns when the checksum of its scripts or constraints changes. The routed ECO holds three corners' parasitics and the router in one session (the repair stage that did so up to run 19 peaked at 28.8 GB on run 16), so run nothing else large beside it. Never start two `make` processes at once in one build folder: both evaluate the stamps, and one can find the platform's stamp changed and rebuild everything after it (`runs/run19.rst`). On this machine (15 cores) a run from an empty folder took about six and a half hours up to run 19, most of it in three detailed routings (run 16: 48 minutes, the ECO's 70 minutes in all, the repair stage's 90 minutes) and the sign-off command (68 minutes). The flow now routes twice, the first routing and the ECO's; an interrupted `make` continues from the last finished stage. `scripts/reduce_platform.py` derives the seven-layer platform from the installed kit at build time, `make picture-readme` draws the picture above from the final database, and `make picture-routed` draws its wires.
 
 The documents are in `doc/`: the design plan (with the layout flow), the interface specification, the integration notes and the design review. Run records are in `runs/`.
