@@ -72,11 +72,18 @@ if ! make -s -C "$build/obj" -f Vbench.mk -j 4 $make_flags > "$build/logs/compil
     exit 1
 fi
 
-# take the runs from the arguments, each one plusargs entry such as "+test=random +seed=2"
+# take the runs from the arguments, each one plusargs entry such as "+test=random +seed=2",
+# or else from the bench plusargs of design.json
 if [ $# -eq 0 ]; then
-    set -- "+test=workload" "+test=walk" "+test=latency" "+test=clip" "+test=random +seed=1" \
-           "+test=random +seed=2" "+test=limits" "+test=registers" "+test=reset_gpu" "+test=reset_fab" \
-           "+test=reset_both +seed=3"
+    entries=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+    saved_ifs=$IFS
+    IFS='
+'
+    set -f
+    # shellcheck disable=SC2086
+    set -- $entries
+    set +f
+    IFS=$saved_ifs
 fi
 
 # point the bench at other cases when BENCH_CASES is set
@@ -89,7 +96,7 @@ fi
 failed=0
 summary=""
 for entry in "$@"; do
-    name=$(echo "$entry" | sed -e 's/^+//' -e 's/ +/,/g')
+    name=$(echo "$entry" | sed -e 's/^+//' -e 's/ +/,/g' -e 's|cases=tests/cases/|cases=|' -e 's|/|_|g')
     log="$build/logs/$name.log"
     echo "running $entry"
     start=$(date +%s%N)
