@@ -83,7 +83,8 @@
       "+test=registers",
       "+test=reset_gpu",
       "+test=reset_fab",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=random +seed=4 +cases=tests/cases/search_wait"
     ]
   },
   "spec": "doc/interface.rst",

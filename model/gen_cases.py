@@ -940,6 +940,62 @@ def make_fan_queue():
     return stimulus, result
 
 
+def wrapped_upper_test_fails(setup):
+    """Whether the upper pair test of the corner search fails when a saturated V loses its flag.
+
+    Without its flag the search tests V in its low 35 bits as a signed value.
+    """
+    edges = setup.walker_edges()
+    result = setup.corner_search()
+    kind, qx, qy, passed, corners = result.tests[-1]
+    require(kind == "upper", "corner search has no upper pair test")
+    for edge, corner in zip(edges, corners):
+        if -(1 << 34) <= edge.value < 1 << 34:
+            continue
+        wrapped = (edge.value + (1 << 34)) % (1 << 35) - (1 << 34)
+        if wrapped + corner[2] - edge.value < 0:
+            return True
+    return False
+
+
+def make_search_wait():
+    stimulus = Stimulus(seed=188, first_id=0x120000)
+    config = stimulus.configure(width=16, height=16, tile_code=1, block_entries=8,
+                                list_base=0x00040000, clip_base=0x00030000, cull=0,
+                                scale=(128.0, 128.0), offset=(128.0, 128.0), guard=(200.0, 200.0))
+    view = stimulus.view
+
+    # The walk of the first triangle covers the grid in 128 steps. The second
+    # has no vertex in the grid and an edge whose V lies between 2^34 and 2^35
+    # at the box's first tile, and waits with its start found while the third,
+    # a small searched triangle at the top left corner, asks for the search.
+    long_walk = [(4.0, 4.0), (600.0, 10.0), (10.0, 600.0)]
+    saturated = [(-25000.0, -12000.0), (25000.0, -12000.0), (128.0, 20000.0)]
+    corner = [(-10.0, 40.0), (40.0, -10.0), (-10.0, -10.0)]
+
+    # rotate the vertices, so that each edge of the search holds the large V once
+    for group in range(3):
+        shapes = [long_walk, saturated[group:] + saturated[:group], corner]
+        triangles = [[view.position(px, py) for px, py in points] for points in shapes]
+        setups = [setup_of(config, vertices) for vertices in triangles]
+        first, waiting, behind = setups
+        require(first.start_tile is not None and len(list(first.steps(lanes))) >= 128,
+                "search_wait first triangle has no long walk")
+        require(waiting.searched and not waiting.one_quad and not waiting.skips_upper_pair,
+                "search_wait second triangle does not search or has no covered tile in its upper pair")
+        require(not (-(1 << 34) <= waiting.walker_edges()[(3 - group) % 3].value < 1 << 34),
+                "search_wait second triangle has no saturated edge %d" % ((3 - group) % 3))
+        require(wrapped_upper_test_fails(waiting), "search_wait upper pair test passes without the flag")
+        require(behind.searched and not behind.one_quad, "search_wait third triangle does not search")
+        require(all(-(1 << 34) <= edge.value < 1 << 34 for edge in behind.walker_edges()),
+                "search_wait third triangle has a saturated edge")
+        for vertices in triangles:
+            stimulus.triangle(vertices)
+        stimulus.end_batch()
+
+    return stimulus, simulate(stimulus)
+
+
 CASES = (
     ("workload", make_workload),
     ("four_tile", make_four_tile),
@@ -957,6 +1013,8 @@ CASES = (
     ("off_grid_corners", make_off_grid_corners),
     ("boundary", make_boundary),
     ("fan_queue", make_fan_queue),
+    # the random run loads a case by the name random from its own cases folder
+    ("search_wait/random", make_search_wait),
 )
 
 
