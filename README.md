@@ -48,7 +48,7 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | walk rate x lanes | <= 4 | 1.999 x 2 = 3.998 | bench |
 | first list write | <= 40 cycles | 32 | bench |
 | first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench |
-| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass; 28 of 30 mutants caught, the two survivors argued in `runs/mutants.rst` | sign-off coverage, mutants |
+| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass; 28 of 30 mutants caught and 20 of 20 in the control set, the two survivors argued in `runs/mutants.rst` | sign-off coverage, mutants |
 | cells | about 50,000 planned; the size check allows 150,000 | 149,419 synthesized (run 19) | sign-off size; `runs/cell_count.rst` |
 | gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | +4.7 ps (run 17: -4.1 ps on 3 endpoints) | sign-off slack |
 | hold, SS to FF, both modes | slack >= 0 | +2.1 ps (run 17: +1.9 ps) | sign-off slack |
@@ -69,7 +69,7 @@ The RTL froze at commit 322d53d with the outline of 276.588 by 174.960 um. The c
 Closed:
 
 * The specification (`doc/interface.rst`), reviewed once more against the RTL and the model after the closure changes, the plan, the integration notes (`doc/integration.rst`) and the design review with its third table.
-* The reference model and its generated cases, the top-level bench (11 runs pass, every bench goal met), and the binner's unit bench at two, four and eight lanes.
+* The reference model and its generated cases, the top-level bench (12 runs pass, every bench goal met), and the binner's unit bench at two, four and eight lanes.
 * The flow from an empty build folder to the sign-off command's full run (runs 16 and 19). The faults that run 14 showed are fixed and the checks that they failed pass: the macro clocks behind their gates (equivalence, rtl), the wires saved before extraction (routing, DRC, LVS) and the pins kept clear of the straps (routing).
 * Setup at SS (run 19: +4.7 ps). Runs 14 to 17 missed it on the start search's paths, where each level of the quadrant choice drove the base and corner registers of all three edges through a buffer tree at the end of a path of about 25 cells. Three attempts on the routed database took it to -4.1 ps (run 17: repair rounds with wider margins, then threshold swaps of the data paths and of the launch clocks). The fix at the cause is in the RTL of commit 18627b4: a quadrant choice for each edge, and each quadrant sign and each edge's start-value add in a module of its own, which synthesis maps apart. Run 18 built the first two changes; run 19 built all three and met setup from the tree's repair on (`runs/run18.rst`, `runs/run19.rst`).
 * Hold in both modes (run 19: +2.1 ps). The paths from the AHB and reset ports, whose least input delay counts from the register with the mean clock arrival, are held by a stage that loads the FF corner alone and reads the parasitics before the constraints, as sign-off does (`flow/route_shift.tcl`, commit 22df5b7), with threshold swaps of the capture registers' clock buffers.
