@@ -49,16 +49,16 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | first list write | <= 40 cycles | 32 | bench |
 | first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench |
 | coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass; 28 of 30 mutants caught and 20 of 20 in the control set, the two survivors argued in `runs/mutants.rst` | sign-off coverage, mutants |
-| cells | about 50,000 planned; the size check allows 150,000 | 149,419 synthesized (run 19) | sign-off size; `runs/cell_count.rst` |
+| cells | about 50,000 in the requirements, about 142,000 in the plan; the size check allows 150,000 | 149,419 synthesized (run 19); release 1.1's RTL 141,896 (run 21) | sign-off size; `runs/cell_count.rst` |
 | gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | +4.7 ps (run 17: -4.1 ps on 3 endpoints) | sign-off slack |
 | hold, SS to FF, both modes | slack >= 0 | +2.1 ps (run 17: +1.9 ps) | sign-off slack |
 | data slew and capacitance | <= 320 ps, Liberty limits | pass | sign-off electrical |
 | routing, DRC, LVS, equivalence, crossings | no marker, pass | pass | sign-off |
 | netlist against the RTL | pass | pass, every register and macro input pairs | sign-off rtl |
 | static IR drop | <= 3% a rail | 5.62% on VDD and 5.75% on VSS by the command, which counts each macro twice; the project's own solve, which stands in, 5.11% on VDD and 5.30% on VSS (cells 33.8 mW) (open) | sign-off ir; `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
-| clock tree | 40 ps skew, 365 ps insertion, 60 ps clock-path slew | at SS: skew 65.8 ps, insertion 386.5 ps (open); slew 54.9 ps at worst, no pin over 60 ps at any corner or mode (run 17: 71.6 ps, 381.1 ps, 2 pins over) | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
+| clock tree | 45 ps skew, 380 ps insertion (derived in the plan; were 40 and 365 ps), 60 ps clock-path slew | at SS: skew 65.8 ps, insertion 386.5 ps (open); slew 54.9 ps at worst, no pin over 60 ps at any corner or mode (run 17: 71.6 ps, 381.1 ps, 2 pins over) | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
 | die area | <= 48,400 um2 | 48,392 um2 (276.588 by 174.960 um, frozen) | sign-off goals |
-| utilization | start 53%; the floorplan check allows 62% on the layout | start 59.6% at the frozen outline, 64.9% on run 19's final database (open) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
+| utilization | start 53%; the floorplan check allows 62% on the layout | start 59.8% at the frozen outline (run 20), 64.9% on run 19's final database; release 1.1's RTL starts at 58.0% (run 21) (open) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
 | workload power | none set | 75.7 mW at TT, of which 29.2 mW is the macros' full-rate figure added to their Liberty power | sign-off power |
 | scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | 16 of 16 chains, SLVT 16.6%, track shares pass, no shape above M7 | own checks |
 
@@ -78,10 +78,11 @@ Closed:
 
 Open:
 
-* Static IR drop: 5.11% on VDD and 5.30% on VSS by the own solve on run 19's final database (the command: 5.62% and 5.75%); three attempts on the grid, the floorplan and the power are recorded in `runs/ir_closure.rst`, and 3% needs the cells under about 7 mW.
-* The clock tree: on run 19's final database at SS, 65.8 ps of skew and 386.5 ps of mean insertion against 40 and 365 ps (TT: 49.4 and 289.8 ps), from `u_project/u_window_y` to `u_assembly/vertex[44]`; the insertion target was taken from run 9's smaller tree. The clock-path slew, which run 17 missed on two pins, now passes: the tree stage repeats a long wire to one load (commit 044ef78), and the repair stage buffers any clock-tree cell input still over 55 ps on the routed wires (commit 33bcd82).
+* Static IR drop: 5.11% on VDD and 5.30% on VSS by the own solve on run 19's final database (the command: 5.62% and 5.75%); three attempts on the grid, the floorplan and the power are recorded in `runs/ir_closure.rst`, and 3% needs the cells under about 7 mW. The clock gating of release 1.1 is the fourth attempt, at the cells' power, and is not yet measured.
+* The clock tree: on run 19's final database at SS, 65.8 ps of skew and 386.5 ps of mean insertion against the targets of 45 and 380 ps that the plan now derives from the setup and hold budgets (TT: 49.4 and 289.8 ps), from `u_project/u_window_y` to `u_assembly/vertex[44]`. Release 1.1's gates leave late clock pins that the tree stage's balancing does not bring earlier (run 21: 93.9 ps of skew at the tree stage). The clock-path slew, which run 17 missed on two pins, now passes: the tree stage repeats a long wire to one load (commit 044ef78), and the routed repair buffers any clock-tree cell input still over 55 ps (commit 33bcd82, now in the ECO stage).
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
-* The cell count is three times the plan and under the size check. Inside the frozen outline it starts at 59.6% utilization against 53% and reaches 64.9% on run 19's final database, over the floorplan check's 62%; the die-area goal leaves no room for a larger outline.
+* The cell count is almost three times the requirements' estimate (141,896 for release 1.1's RTL, which the plan now takes as its size) and under the size check. Inside the frozen outline release 1.0's RTL starts at 59.8% utilization against 53% and reaches 64.9% on run 19's final database, over the floorplan check's 62%; release 1.1's RTL starts at 58.0%. The die-area goal leaves no room for a larger outline.
+* Release 1.1 itself: its layout, sign-off, power by group and own IR solve (above, release 1.1, in progress).
 
 ## Hand-off views
 
