@@ -2,9 +2,9 @@ Run 21: release 1.1's RTL from an empty build folder, to the tree stage
 ========================================================================
 
 Run 21 is ``make build/flow/route.odb`` in a fresh clone of commit 8145ea4,
-the RTL of release 1.1, with an empty build folder. It was stopped after
-the repair after the tree, so that run 20 could finish its routed stages
-on the same machine in the same working session. It measures what the RTL
+the RTL of release 1.1, with an empty build folder. It was stopped during
+the hold repair after the tree, so that run 20 could finish its routed
+stages on the same machine in the same working session. It measures what the RTL
 changes give before routing: cells, area, the start utilization, the flops
 left on free-running clocks and the first timing.
 
@@ -75,10 +75,24 @@ are below new gates::
 
 The balancing only delays early groups, so these pins, 110 ps after the
 target, set the skew of 93.9 ps against run 20's 44.5 ps and the plan's
-target of 45 ps. The tree stage must bring such groups earlier (a gate
-group that ends late is fed from an earlier net at the gate level only,
-not below it) before release 1.1 can meet the target. This was not done in
-this run.
+target of 45 ps. Each of them is the far end of one gate's own tree. The
+classifier's first stage gate sits at (125, 145) um and clocks 159
+registers, among them the vertex tags at (231, 126) um, which its tree
+reaches through a branch to (77, 108) um and a repeater back east. The
+clipper queue's entry gate at (127, 152) um clocks registers at (228, 130)
+um the same way. A gate that clocks a whole pipeline stage clocks
+registers that placement spreads over half the core, so its tree is as
+long as the tree above it.
+
+The repair after the tree read these ends at once. Setup came to +6.3 ps
+with two endpoints left, and the hold repair then met scan links into the
+late registers from registers on earlier branches: at the point where the
+run was stopped it had inserted 3,634 hold buffers and still read -69.7 ps
+on ``u_assembly/vertex_tag[27]/SI``, TNS -6,201 ps. Run 20's repair after
+the tree ended at +4.4 ps of hold. Before release 1.1 can meet the tree
+targets, each gate whose registers lie far apart needs copies placed beside
+groups of its registers, or the stage groups of the RTL need gates of their
+own by place, so that no gated tree reaches across the core.
 
 Not run
 -------
