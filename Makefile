@@ -123,7 +123,7 @@ OUTPUT_global_route := grt
 OUTPUT_detail_route := route
 stage_output = $(or $(OUTPUT_$(1)),$(1))
 # Scripts that a stage sources besides the shared ones
-SOURCES_cts := flow/clock_balance.tcl flow/clock_leaf_split.tcl
+SOURCES_cts := flow/clock_balance.tcl flow/clock_leaf_split.tcl flow/clock_gate_copy.tcl
 SOURCES_eco := flow/clock_leaf_split.tcl flow/route_common.tcl
 SOURCES_route_swap := flow/clock_leaf_split.tcl flow/route_common.tcl flow/swap_common.tcl
 SOURCES_route_shift := flow/swap_common.tcl

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/clock_leaf_split.tcl
 source flow/clock_balance.tcl
+source flow/clock_gate_copy.tcl
 tbn_open placed
 tbn_dont_use
 set block [ord::get_db_block]
@@ -11,6 +12,11 @@ set block [ord::get_db_block]
 # clock gates and balance it against the registers only as a whole, which left the macros
 # 91 ps apart at SS in run 9. They join the register tree once it is built.
 set macro_clocks [tbn_detach_macro_clocks]
+
+# Give each clock gate whose registers lie far apart a copy beside each group of them, so that
+# no gated tree reaches across the core
+tbn_copy_spread_gates $tbn_clock_gate_reach $tbn_clock_gate_minimum
+detailed_placement
 
 # Build the tree with strong buffers on M5 wire. Dummy loads stay out: the groups are
 # balanced below with buffers, and a dummy load adds 5 to 6 fF to a leaf net.

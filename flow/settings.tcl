@@ -68,6 +68,10 @@ set tbn_clock_feed_reach 40
 set tbn_clock_feed_limit 1
 # A clock gate drives a buffer of its own where its output is too slow
 set tbn_clock_gate_buffer BUFx8_ASAP7_75t_L
+# A clock gate whose registers lie more than this many um apart gets a copy beside each group
+# of them, down to groups of the minimum
+set tbn_clock_gate_reach 50
+set tbn_clock_gate_minimum 8
 # Repeaters on the wire from a clock pin to a root of the tree, in um
 set tbn_clock_repeater_distance 60
 # Clock-path slew that the tree is built to at SS on placement parasitics, under the 60 ps of the
