@@ -76,7 +76,7 @@ Full scan uses 16 chains, chains 0 to 14 on ``gpu_clk`` balanced and chain 15 on
 Clock gating
 ~~~~~~~~~~~~
 
-Each pipeline stage's data registers load through a gate opened by the valid of the registers that feed them, so the gate's enable is a register output or a small function of a few. A stage that can hold opens its gate on its own load (valid and not held), or keeps its load select in the register where that term settles late. The valid bits and the state of a unit share one gate opened by the synchronized reset or any valid of the unit, so they clear and advance, and an iterative unit (the divider) opens on its start and while busy. A data register behind a closed gate keeps its last value, and nothing reads it without its valid. The flow's timing repair covers each gate's enable check like any setup check.
+Each pipeline stage's data registers load through a gate opened by the valid of the registers that feed them, so the gate's enable is a register output or a small function of a few. A stage that can hold opens its gate on its own load (valid and not held), or keeps its load select in the register where that term settles late. The valid bits and the state of a unit share one gate opened by the synchronized reset or any valid of the unit, so they clear and advance, and an iterative unit (the divider) opens on its start and while busy. A data register behind a closed gate keeps its last value, and nothing reads it without its valid. The flow's timing repair covers each gate's enable check like any setup check. A gate that clocks a whole stage clocks registers that placement spreads over half the core, so the tree stage gives each gate whose registers lie more than 50 um apart a copy beside each group of them, with the same clock, enable and test enable. Without the copies the gated trees of release 1.1 reached across the core and ended 110 ps after the others (run 21).
 
 Only the groups below stay on the free-running clock. ``scripts/clock_gating.tcl`` follows each flop's clock pin through the tree to a gate or a clock port, counts the flops on free-running clocks by unit, and holds them to this list (``tests/clock_gating/free_running.txt``), as one of the project's checks in ``make signoff``.
 
@@ -625,7 +625,9 @@ changes.
      - What it does
    * - clock tree
      - ``flow/cts.tcl``
-     - builds the tree with BUFx12f at the root and BUFx4 to BUFx12f below,
+     - gives each clock gate whose registers lie more than 50 um apart a
+       copy beside each group of them (``flow/clock_gate_copy.tcl``), then
+       builds the tree with BUFx12f at the root and BUFx4 to BUFx12f below,
        in clusters of at most 16 sinks within 20 um and without dummy loads,
        moves each leaf buffer to the centre of its sinks, then balances the
        groups of sinks (below one clock gate, one leaf buffer or one macro
