@@ -22,7 +22,7 @@ Release 1.1 recovers area and power with the function and the testbench unchange
 * The start search keeps its corners relative to the edge value in 34 bits, with the exact results of release 1.0: 200,000 searches compared cycle by cycle with release 1.0's module (`tests/unit/search_compare`), and the search compared with an exact search on 20,000 triangles with no vertex in the grid (`tests/search`). A search on values shortened to 24 bits and rounded outward was planned first and dropped after the design review, because its false passes move the start quad and the heap order (`doc/design_review.rst`, fourth review).
 * The routed ECO makes the repairs of the former repair stage before its one routing, so a run lays its wires twice instead of three times.
 * The clock gate arc correction that the timer needs is a flow step of its own (`scripts/clock_gate_arcs.py`), and `reduce_platform.py` removes layers and vias only.
-* The clock tree targets are derived from the setup and hold budgets in the plan: 45 ps of skew and 380 ps of insertion at SS.
+* The clock tree targets are derived from the setup and hold budgets in the plan: 45 ps of skew and 380 ps of insertion at SS. The tree stage copies each clock gate whose registers lie more than 50 um apart, so that no gated tree reaches across the core.
 
 | figure | release 1.0 RTL | release 1.1 RTL | source |
 |---|---|---|---|
@@ -33,9 +33,9 @@ Release 1.1 recovers area and power with the function and the testbench unchange
 | clock gates | 199 | 275 | synthesized databases |
 | setup at SS after detailed placement, ideal clocks | -8.6 ps, TNS -33.6 ps | -2.2 ps, TNS -14.2 ps | `make worst-paths`, runs 20 and 21 |
 | clock gate enables, worst slack at placement | 26.1 ps | 47.7 ps, none negative | `make worst-paths` |
-| clock tree at the tree stage, SS, placement parasitics | skew 44.5 ps, insertion 400.0 ps | skew 93.9 ps, insertion 406.1 ps | tree stage, runs 20 and 21 |
+| clock tree at the tree stage, SS, placement parasitics | skew 44.5 ps, insertion 400.0 ps | skew 38.7 ps, insertion 404.3 ps with the gate copies (93.9 and 406.1 ps without) | tree stage, runs 20 and 21 |
 
-Run 20 rebuilt release 1.0's RTL (commit c7b5ef7) from an empty build folder on this machine to try the new ECO stage; run 21 is release 1.1's RTL (commit 8145ea4) from an empty folder through the tree stage. Neither reached sign-off in this working session, so setup, hold, power by group, the own IR solve and the final utilization of release 1.1 are not measured yet (`runs/run20.rst`, `runs/run21.rst`). The tree of run 21 has twice the skew of run 20's: its latest clock pins, about 515 ps at SS, sit below the new gates of the classifier's vertex tags, the clipper's queue and the reciprocal's stages, which the tree stage's balancing does not pull earlier.
+Run 20 rebuilt release 1.0's RTL (commit c7b5ef7) from an empty build folder on this machine to try the new ECO stage; run 21 is release 1.1's RTL (commit 8145ea4) from an empty folder through the tree stage. Neither reached sign-off in this working session, so setup, hold, power by group, the own IR solve and the final utilization of release 1.1 are not measured yet (`runs/run20.rst`, `runs/run21.rst`). Run 21's first tree had twice the skew of run 20's, because a gate that clocks a whole pipeline stage clocks registers spread over half the core; the tree stage now gives each such gate a copy beside each group of its registers, and run 21's tree stage, run again with them, read 38.7 ps of skew.
 
 ## Targets and results
 
@@ -79,7 +79,7 @@ Closed:
 Open:
 
 * Static IR drop: 5.11% on VDD and 5.30% on VSS by the own solve on run 19's final database (the command: 5.62% and 5.75%); three attempts on the grid, the floorplan and the power are recorded in `runs/ir_closure.rst`, and 3% needs the cells under about 7 mW. The clock gating of release 1.1 is the fourth attempt, at the cells' power, and is not yet measured.
-* The clock tree: on run 19's final database at SS, 65.8 ps of skew and 386.5 ps of mean insertion against the targets of 45 and 380 ps that the plan now derives from the setup and hold budgets (TT: 49.4 and 289.8 ps), from `u_project/u_window_y` to `u_assembly/vertex[44]`. Release 1.1's gates leave late clock pins that the tree stage's balancing does not bring earlier (run 21: 93.9 ps of skew at the tree stage). The clock-path slew, which run 17 missed on two pins, now passes: the tree stage repeats a long wire to one load (commit 044ef78), and the routed repair buffers any clock-tree cell input still over 55 ps (commit 33bcd82, now in the ECO stage).
+* The clock tree: on run 19's final database at SS, 65.8 ps of skew and 386.5 ps of mean insertion against the targets of 45 and 380 ps that the plan now derives from the setup and hold budgets (TT: 49.4 and 289.8 ps), from `u_project/u_window_y` to `u_assembly/vertex[44]`. Release 1.1's gates first left late clock pins (run 21: 93.9 ps of skew at the tree stage); with the gate copies the tree stage read 38.7 ps on placement parasitics, and the routed figures are not measured yet. The clock-path slew, which run 17 missed on two pins, now passes: the tree stage repeats a long wire to one load (commit 044ef78), and the routed repair buffers any clock-tree cell input still over 55 ps (commit 33bcd82, now in the ECO stage).
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
 * The cell count is almost three times the requirements' estimate (141,896 for release 1.1's RTL, which the plan now takes as its size) and under the size check. Inside the frozen outline release 1.0's RTL starts at 59.8% utilization against 53% and reaches 64.9% on run 19's final database, over the floorplan check's 62%; release 1.1's RTL starts at 58.0%. The die-area goal leaves no room for a larger outline.
 * Release 1.1 itself: its layout, sign-off, power by group and own IR solve (above, release 1.1, in progress).
