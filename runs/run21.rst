@@ -1,5 +1,5 @@
-Run 21: release 1.1's RTL from an empty build folder, to the tree stage
-========================================================================
+Run 21: release 1.1's RTL from an empty build folder, to the tree's repair
+==========================================================================
 
 Run 21 is ``make build/flow/route.odb`` in a fresh clone of commit 8145ea4,
 the RTL of release 1.1, with an empty build folder. It was stopped during
@@ -89,15 +89,53 @@ with two endpoints left, and the hold repair then met scan links into the
 late registers from registers on earlier branches: at the point where the
 run was stopped it had inserted 3,634 hold buffers and still read -69.7 ps
 on ``u_assembly/vertex_tag[27]/SI``, TNS -6,201 ps. Run 20's repair after
-the tree ended at +4.4 ps of hold. Before release 1.1 can meet the tree
-targets, each gate whose registers lie far apart needs copies placed beside
-groups of its registers, or the stage groups of the RTL need gates of their
-own by place, so that no gated tree reaches across the core.
+the tree ended at +4.4 ps of hold. Run 20's repair after the tree inserted 8,527
+hold buffers for 5,147 endpoints and ended at +4.4 ps.
+
+Gate copies
+-----------
+
+The tree stage now gives each clock gate whose registers lie more than
+50 um apart a copy beside each group of them, halving the groups by place
+until each fits (``flow/clock_gate_copy.tcl``). Each copy takes the gate's
+clock, enable and test enable. The tree stage and the repair after it were
+run again on run 21's placed database with the copies, in a folder of their
+own::
+
+   tbn: 65 clock gates with registers over 50 um apart get 103 copies
+   tbn: 9 late groups fed from earlier nets, 0 left late
+   tbn: gpu_clk at 16046 register and macro clock pins from 382.6 to 421.3 ps, skew 38.7 ps, mean 404.3 ps
+   tbn: clock-pin slew 31.7 ps at u_assembly/read_index[1]$_SDFFE_PP0P_/CLK, 0 pins over 50 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the repair after the tree
+     - run 20 (release 1.0)
+     - run 21, no copies
+     - run 21, copies
+   * - skew and insertion at the tree stage, SS
+     - 44.5 and 400.0 ps
+     - 93.9 and 406.1 ps
+     - 38.7 and 404.3 ps
+   * - setup at SS
+     - +2.0 ps
+     - +6.3 ps, 2 endpoints left by setup repair
+     - -2.7 ps, one endpoint
+   * - hold, hold buffers
+     - +4.4 ps, 8,527 buffers for 5,147 endpoints
+     - -69.7 ps after 3,634 buffers (stopped)
+     - +4.5 ps, 3,788 buffers for 3,623 endpoints
+
+With the copies the tree meets the skew target on placement parasitics,
+its insertion stays 24 ps over the 380 ps target, and the hold repair
+needs fewer than half of release 1.0's buffers, because most pipeline
+registers now sit behind gates that are balanced as groups.
 
 Not run
 -------
 
 Global and detailed routing, the ECO, sign-off and the project's own
-checks were not run on release 1.1's RTL, so its setup and hold after
+checks were not run on release 1.1's RTL, with or without the copies, so its setup and hold after
 routing, the final utilization, power by group and the own IR solve are
 not measured.
