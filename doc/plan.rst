@@ -189,7 +189,7 @@ The search runs for a triangle that has no vertex in the grid and a box of more 
 
 For each edge the walker's value V is taken at the most inside corner of the first tile of the box's first quad, with the steps SX and SY of one tile and the offsets FX and FY of the box's last tile column and row, all in the walker's units. The test at tile offsets (cx, cy) is the sign of V + X + Y with X = cx SX and Y = cy SY, where cx is the quadrant's last column counted from the box's first quad where SX > 0 and its first column otherwise, and likewise cy. The search keeps X and Y relative to V, for each edge and axis a value at the near corner, one at the far corner and the quadrant width, and adds V only in the test. The first level's corners, SX (2^L - 1) and SX (2^(L+1) - 1) where SX > 0, and 0 and SX 2^L otherwise, depend on the steps alone, so they are formed in the cycle after the triangle is taken, beside the clamp of V and without an addition that waits for V. Each level forms both candidates for the next level's corner before the choice, and the choice only selects. Where SX > 0 the candidates for the next near corner are near - W/2 and far - W/2, with W the present quadrant width, and the next far corner is the present near one (left quadrant) or far one (right quadrant). Otherwise the candidates for the next far corner are near + W/2 and far + W/2, and the next near corner is the present near or far one.
 
-The relative values fit in 34 bits, because |SX| and |SY| are at most 2^27 and the offsets at most 63 tiles, less than 2^33 in all. V is clamped to [-2^34, 2^34 - 1] for the tests, which then fit in 36 bits: where V lies outside, the sum of the two offsets (less than 2^34 in size) cannot change its sign, so the clamped test gives the sign of the unclamped one. The search keeps V and a flag that V lies outside, and the clamp selects at the tests beside the box selects of the corners, so it costs the level loop no delay and saves a clamped copy of 35 registers an edge. After the last level the near corners are 2 qx SX and 2 qy SY for the found quad (qx, qy), so the walker's start value is V + near X + near Y, formed from the unclamped V, and exact. The upper pair of the found quad is tested with the clamped V at its most inside column (the far corner where SX > 0, or FX in the box's last quad column, else the near corner) and the near row. The search adds L + 2 cycles: the cycle that takes the triangle, one that clamps V, and one a level.
+The relative values fit in 34 bits, because SX and SY are at most 2^27 in size and the offsets at most 63 tiles, less than 2^33 in all. V is clamped to [-2^34, 2^34 - 1] for the tests, which then fit in 36 bits: where V lies outside, the sum of the two offsets (less than 2^34 in size) cannot change its sign, so the clamped test gives the sign of the unclamped one. The search keeps V and a flag that V lies outside, and the clamp selects at the tests beside the box selects of the corners, so it costs the level loop no delay and saves a clamped copy of 35 registers an edge. After the last level the near corners are 2 qx SX and 2 qy SY for the found quad (qx, qy), so the walker's start value is V + near X + near Y, formed from the unclamped V, and exact. The upper pair of the found quad is tested with the clamped V at its most inside column (the far corner where SX > 0, or FX in the box's last quad column, else the near corner) and the near row. The search adds L + 2 cycles: the cycle that takes the triangle, one that clamps V, and one a level.
 
 Unit connections
 ----------------

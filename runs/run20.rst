@@ -1,5 +1,5 @@
 Run 20: release 1.0's RTL again, with the ECO that routes once
-================================================================
+==============================================================
 
 Run 20 builds commit c7b5ef7, the RTL and flow of run 19, from an empty
 build folder on this machine, with one change from the detailed routing on:
