@@ -212,3 +212,23 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - 0 (sign-off routing and DRC pass)
      - 31,230 (22,522 of cells and 8,708 of macros, sign-off)
      - :doc:`run19`
+   * - 20
+     - c7b5ef7 (release 1.0's RTL) from an empty build folder, with the ECO stage of main that routes once
+     - detailed routing; the ECO was started and not finished in the working session
+     - +2.0 after the repair after the tree (placement parasitics)
+     - 0
+     - +4.4 (8,527 hold buffers)
+     - not measured
+     - not run
+     - 27,509.7 synthesized (cells and macros)
+     - :doc:`run20`
+   * - 21
+     - 8145ea4 (release 1.1's RTL) from an empty build folder; the tree stage and its repair run again with the gate copies of commit 3ef366f
+     - repair after the tree
+     - -2.7 after the repair after the tree (placement parasitics, with the gate copies)
+     - -2.7
+     - +4.5 (3,788 hold buffers)
+     - not measured
+     - not run
+     - 26,695.7 synthesized (cells and macros)
+     - :doc:`run21`
