@@ -62,3 +62,16 @@ as the logs show line for line where they were compared:
 
 The stages ran beside run 21 and the project's benches, so their times
 are longer than run 19's and are not compared.
+
+Not reached
+-----------
+
+The detailed routing ran beside run 21's tree stages, the repeated tree
+stage with the gate copies and two CI runs, and was stopped in its fourth
+pass (13,662 markers after the third) to leave the machine to CI before the
+end of the working session. The ECO that routes once was not run, so its
+figures and time against run 19's two routed stages (setup -2.4 ps after
+the ECO and +2.1 ps after the repair stage, 61 and 60 minutes of routing)
+are not measured, nor is the workload power of release 1.0's RTL by group.
+The ECO's script was read through and parses, and its repair steps are
+those of the former repair stage, moved; it has not run on a design.

@@ -214,7 +214,7 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - :doc:`run19`
    * - 20
      - c7b5ef7 (release 1.0's RTL) from an empty build folder, with the ECO stage of main that routes once
-     - detailed routing; the ECO was started and not finished in the working session
+     - detailed routing, stopped in its fourth pass; the ECO was not run
      - +2.0 after the repair after the tree (placement parasitics)
      - 0
      - +4.4 (8,527 hold buffers)

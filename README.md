@@ -36,7 +36,7 @@ Release 1.1 recovers area and power with the function and the testbench unchange
 | clock tree at the tree stage, SS, placement parasitics | skew 44.5 ps, insertion 400.0 ps | skew 38.7 ps, insertion 404.3 ps with the gate copies (93.9 and 406.1 ps without) | tree stage, runs 20 and 21 |
 | after the tree's repair: setup at SS, hold, hold buffers | +2.0 ps, +4.4 ps, 8,527 | -2.7 ps, +4.5 ps, 3,788 (with the gate copies) | repair after the tree, runs 20 and 21 |
 
-Run 20 rebuilt release 1.0's RTL (commit c7b5ef7) from an empty build folder on this machine to try the new ECO stage; run 21 is release 1.1's RTL (commit 8145ea4) from an empty folder through the tree stage. Neither reached sign-off in this working session, so setup, hold, power by group, the own IR solve and the final utilization of release 1.1 are not measured yet (`runs/run20.rst`, `runs/run21.rst`). Run 21's first tree had twice the skew of run 20's, because a gate that clocks a whole pipeline stage clocks registers spread over half the core; the tree stage now gives each such gate a copy beside each group of its registers, and run 21's tree stage, run again with them, read 38.7 ps of skew.
+Run 20 rebuilt release 1.0's RTL (commit c7b5ef7) from an empty build folder on this machine to try the new ECO stage, and was stopped in its detailed routing before the ECO; run 21 is release 1.1's RTL (commit 8145ea4) from an empty folder through the repair after the tree. The ECO that routes once has therefore not yet run on a design. Neither reached sign-off in this working session, so setup, hold, power by group, the own IR solve and the final utilization of release 1.1 are not measured yet (`runs/run20.rst`, `runs/run21.rst`). Run 21's first tree had twice the skew of run 20's, because a gate that clocks a whole pipeline stage clocks registers spread over half the core; the tree stage now gives each such gate a copy beside each group of its registers, and run 21's tree stage, run again with them, read 38.7 ps of skew.
 
 ## Targets and results
 
