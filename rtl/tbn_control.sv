@@ -345,10 +345,17 @@ module tbn_control
         .sync_out (acknowledge_seen)
     );
 
-    assign snapshot_load = !publish_request && !acknowledge_seen;
+    // Hold the snapshot from the cycle after a reset is sampled until the
+    // cycle after its release. The reset arrives asynchronously, so the
+    // request falls only after publish_hold has risen, and a copy that the
+    // fab_clk side takes of a request cut short reads an unchanged snapshot.
+    logic publish_hold;
+
+    assign snapshot_load = !publish_hold && !publish_request && !acknowledge_seen;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        publish_hold <= reset;
+        if (publish_hold) begin
             publish_request <= 1'b0;
         end else if (snapshot_load) begin
             publish_request <= 1'b1;

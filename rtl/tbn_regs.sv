@@ -120,12 +120,14 @@ module tbn_regs
 
     // Clock the control registers through one gate that opens on reset, on a
     // transfer, on a handshake and when the interrupt output changes.
-    logic publish_seen;
-    logic irq_pending;
-    logic control_enable;
-    logic control_clk;
+    logic       publish_seen;
+    logic [2:0] copy_events;
+    logic       irq_pending;
+    logic       control_enable;
+    logic       control_clk;
 
-    assign control_enable = reset || reset_before || phase_valid || acknowledge_seen || publish_seen || irq_pending != irq;
+    assign control_enable = reset || reset_before || phase_valid || acknowledge_seen || publish_seen || copy_events != 3'b000
+                         || irq_pending != irq;
 
     tbn_clock_gate u_control_gate (
         .clk         (clk),
@@ -294,8 +296,8 @@ module tbn_regs
         end
     end
 
-    // Readable copies are zeroed by either reset. A copy that arrives while
-    // the gpu reset is still seen comes from after that reset, so it wins.
+    // Zero the readable copies in either reset and drop every copy that
+    // arrives while the gpu reset is seen.
     logic                      copy_clear;
     logic                      copy_clk;
     logic [4:0]                status_copy;
@@ -303,7 +305,7 @@ module tbn_regs
     logic [COUNTERS-1:0][31:0] counters_copy;
     logic [25:0]               heap_next_copy;
 
-    assign copy_clear = reset || (gpu_reset_seen && !snapshot_copy);
+    assign copy_clear = reset || gpu_reset_seen;
 
     tbn_clock_gate u_copy_gate (
         .clk         (clk),
@@ -326,8 +328,11 @@ module tbn_regs
         end
     end
 
-    // interrupt status, set by a changed event count or, at the first
-    // snapshot after reset, by each condition that holds
+    // Interrupt status, set by a changed event count or, at the first
+    // snapshot after reset, by each condition that holds. The bits of a copy
+    // are set one cycle after it and only if the gpu reset is not seen then.
+    // A snapshot that a gpu reset can have changed is requested after the
+    // reset rises, so its synchronizer shows the reset by that cycle.
     logic       first_snapshot;
     logic [2:0] irq_enable;
     logic [2:0] irq_status;
@@ -338,19 +343,23 @@ module tbn_regs
     assign event_change[0] = snapshot_events[1:0] != events_copy[1:0];
     assign event_change[1] = snapshot_events[3:2] != events_copy[3:2];
     assign event_change[2] = snapshot_events[5:4] != events_copy[5:4];
-    assign irq_set = !snapshot_copy ? 3'b000 : first_snapshot ? snapshot_status[3:1] : event_change;
+    assign irq_set = gpu_reset_seen ? 3'b000 : copy_events;
     assign irq_clear = (write_enable && phase_address == ADDRESS_IRQ_STATUS) ? ahb_hwdata[2:0] : 3'b000;
     assign irq_pending = (irq_status & irq_enable) != 3'b000;
 
     always_ff @(posedge control_clk) begin
         if (reset) begin
             first_snapshot <= 1'b1;
+            copy_events <= 3'b000;
             irq_enable <= 3'b000;
             irq_status <= 3'b000;
             irq <= 1'b0;
         end else begin
-            if (snapshot_copy) begin
+            if (snapshot_copy && !copy_clear) begin
                 first_snapshot <= 1'b0;
+                copy_events <= first_snapshot ? snapshot_status[3:1] : event_change;
+            end else begin
+                copy_events <= 3'b000;
             end
             if (write_enable && phase_address == ADDRESS_IRQ_ENABLE) begin
                 irq_enable <= ahb_hwdata[2:0];
@@ -368,12 +377,12 @@ module tbn_regs
         if (phase_address >= ADDRESS_VP_SCALE_X && phase_address < ADDRESS_GRID) begin
             read_value = float_shadow[3'(phase_address - ADDRESS_VP_SCALE_X)];
         end
-        if (phase_address >= ADDRESS_PRIM_COUNT && phase_address < ADDRESS_HEAP_NEXT) begin
+        if (phase_address >= ADDRESS_PRIM_COUNT && phase_address < ADDRESS_HEAP_NEXT && !gpu_reset_seen) begin
             read_value = counters_copy[3'(phase_address - ADDRESS_PRIM_COUNT)];
         end
         case (phase_address)
             ADDRESS_ID: read_value = BLOCK_ID;
-            ADDRESS_STATUS: read_value = {25'd0, command_busy, gpu_reset_seen, status_copy};
+            ADDRESS_STATUS: read_value = {25'd0, command_busy, gpu_reset_seen, gpu_reset_seen ? 5'd0 : status_copy};
             ADDRESS_IRQ_ENABLE: read_value = {29'd0, irq_enable};
             ADDRESS_IRQ_STATUS: read_value = {29'd0, irq_status};
             ADDRESS_GRID: read_value = {14'd0, grid_shadow[13:12], 2'd0, grid_shadow[11:6], 2'd0, grid_shadow[5:0]};
@@ -383,7 +392,7 @@ module tbn_regs
             ADDRESS_HEAP_LIMIT: read_value = {6'd0, heap_limit_shadow};
             ADDRESS_CLIP_BASE: read_value = {clip_base_shadow, 8'h00};
             ADDRESS_CLIP_LIMIT: read_value = {8'd0, clip_limit_shadow};
-            ADDRESS_HEAP_NEXT: read_value = {6'd0, heap_next_copy};
+            ADDRESS_HEAP_NEXT: read_value = gpu_reset_seen ? 32'd0 : {6'd0, heap_next_copy};
             default: begin
             end
         endcase

@@ -91,7 +91,7 @@ reason = "one plain flop samples the reset pin beside the reset synchronizer; it
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.snapshot_status", "u_control.snapshot_heap_next", "u_control.snapshot_events", "u_control.snapshot_counters"]
-reason = "status words are held on gpu_clk while publish_request is high and copied on fab_clk after its synchronized edge"
+reason = "status words are held on gpu_clk while publish_request is high and through a gpu reset, from the cycle after the reset is sampled to the cycle after its release, and copied on fab_clk after the synchronized request edge; a copy whose next cycle shows the gpu reset is dropped and sets no IRQ_STATUS bit (architecture: clocks and resets)"
 
 [[crossing]]
 scheme = "qualified"
