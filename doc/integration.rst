@@ -280,7 +280,7 @@ Each reset pin is active low and asynchronous. It drives a two-flop reset synchr
      - 8 cycles of ``fab_clk``, with both clocks running
      - at the second ``fab_clk`` edge after the pin rises
 
-The ``gpu_rst_n`` length covers its synchronizer, one cycle for the synchronous reset of the control state, and three cycles of ``fab_clk`` for the register file to see the reset. The ``fab_rst_n`` length covers its synchronizer, one cycle for the register file, and the time for the command handshake to be seen idle on both sides.
+These minimum lengths are for the rated 800 and 400 MHz. The ``gpu_rst_n`` length covers its synchronizer, one cycle for the synchronous reset of the control state, and three cycles of ``fab_clk`` for the register file to see the reset. The ``fab_rst_n`` length covers its synchronizer, one cycle for the register file, and the time for the command handshake to be seen idle on both sides.
 
 A reset of ``gpu_rst_n`` alone does the following:
 

@@ -8,7 +8,7 @@ This document states what is seen at the ports and in memory. It is complete eno
 Ports
 -----
 
-The vertex, primitive and list-write ports are synchronous to ``gpu_clk``, and the AHB-Lite group and ``irq`` to ``fab_clk``. Both resets are asynchronous. A transfer on a valid/ready port takes place at a rising edge of its clock at which both are high. Ready never depends combinationally on valid. ``lw_addr``, ``lw_data`` and ``lw_strb`` have no reset and are meaningful only while ``lw_valid`` is high. ``ahb_hrdata`` is zero outside the data phase of a read, and ``ahb_hresp`` is always low.
+The vertex, primitive and list-write ports are synchronous to ``gpu_clk``, and the AHB-Lite group and ``irq`` to ``fab_clk``. Both resets are asynchronous. A transfer on a valid/ready port takes place at a rising edge of its clock at which both are high. Valid may fall again before its transfer, and nothing is taken then. Ready never depends combinationally on valid. ``lw_addr``, ``lw_data`` and ``lw_strb`` have no reset and are meaningful only while ``lw_valid`` is high. ``ahb_hrdata`` is zero outside the data phase of a read, and ``ahb_hresp`` is always low.
 
 .. list-table:: Vertex port (``gpu_clk``)
    :header-rows: 1
@@ -135,7 +135,7 @@ Clocks and resets
 
 The two clocks are asynchronous. Both must run while either reset is asserted.
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain, at the second rising edge of that domain's clock after the pin rises. ``gpu_rst_n`` must stay low for at least 16 cycles of ``gpu_clk``, which covers its synchronizer, the pipelines it clears and three cycles of ``fab_clk`` for the register file to see it. ``fab_rst_n`` must stay low for at least 8 cycles of ``fab_clk``. The two resets can be asserted and released in any order.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain, at the second rising edge of that domain's clock after the pin rises. ``gpu_rst_n`` must stay low for at least 16 cycles of ``gpu_clk``, which covers its synchronizer, the pipelines it clears and three cycles of ``fab_clk`` for the register file to see it. ``fab_rst_n`` must stay low for at least 8 cycles of ``fab_clk``. These minimum lengths are for the rated 800 and 400 MHz. The two resets can be asserted and released in any order.
 
 While ``gpu_rst_n`` is low:
 
@@ -472,7 +472,7 @@ Registers are 32 bits at word addresses. ``ahb_hsize`` and ``ahb_haddr`` bits 1:
 
 The configuration registers are shadows. They keep their values through either reset and take effect only when START (or RESUME, for the two limits) copies them. A read returns the value last written, which can differ from the value that the frame in progress uses. They have no value after power-up, so you must write every one of them before the first START. Values outside the stated ranges give unspecified lists. A BLOCK_ENTRIES write keeps bits 6:1 and reads bit 0 as zero, and bits that the table does not name read as zero.
 
-STATUS bits 4:0, the counters and HEAP_NEXT are copies that the block refreshes about every 20 ns, and every copy is consistent in itself, so counters read after DONE are final. GPU_RESET and COMMAND_BUSY are not part of the copy. Counters wrap at 2^32 and are zeroed by START and by ``gpu_rst_n``. The SATURATED bit stays set until the next START.
+STATUS bits 4:0, the counters and HEAP_NEXT are copies that the block refreshes about every 20 ns. They show the effect of a command from at most 12 cycles of ``fab_clk`` after its COMMAND_BUSY falls, at the rated clocks. Every copy is consistent in itself, so counters read after DONE are final. GPU_RESET and COMMAND_BUSY are not part of the copy. Counters wrap at 2^32 and are zeroed by START and by ``gpu_rst_n``. The SATURATED bit stays set until the next START.
 
 ``irq`` is registered and follows IRQ_STATUS AND IRQ_ENABLE one cycle of ``fab_clk`` later, high while any bit of it is set. An IRQ_STATUS bit is set each time its condition arises, so a stop that is raised again after RESUME sets HEAP_STOP or CLIP_STOP again. IRQ_STATUS is cleared only by its own writes and by ``fab_rst_n``, not by START.
 
@@ -522,7 +522,7 @@ Shared resources
 Rates and latency
 -----------------
 
-Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk takes one step a cycle, so one quad in two cycles with 2 lanes and one quad a cycle with 4. The port sends one word a cycle while each credit comes back at most LW_CREDITS - 2 = 6 cycles after its write. A quad needs at most two list words, plus a link word for each pair whose block fills. A stream of triangles whose boxes fit one quad is therefore bound by the front end, also when each covers all four tiles of its quad. A start search of L levels takes L + 2 cycles and overlaps the walk of the triangle before, so off-grid triangles whose boxes fit 2 by 2 quads keep the front end's rate.
+Three rates bound the throughput. The front end takes one unclipped triangle every three cycles, limited by the three reads of a vertex bank. The walk takes one step a cycle, so one quad in two cycles with 2 lanes and one quad a cycle with 4. The port sends one word a cycle while each credit comes back at most LW_CREDITS - 2 = 6 cycles after its write. A quad needs at most two list words, plus a link word for each pair whose block fills. A stream of triangles whose boxes fit one quad is therefore bound by the front end, also when each covers all four tiles of its quad. A start search of L levels takes L + 2 cycles and overlaps the walk of the triangle before, so it adds about 2% to a stream of off-grid triangles whose boxes fit 2 by 2 quads.
 
 Dense coverage of large triangles needs two list words a quad and a link word for each pair every BLOCK_ENTRIES - 1 words, so it is bound by the port at 2 + 2 / (BLOCK_ENTRIES - 1) cycles a quad with either lane count (2.29 at BLOCK_ENTRIES = 8, 2.03 at 64). A quad's four 32-bit entries need 128 bits against the port's 64 bits a cycle, so one cycle a quad on dense coverage is out of reach of the port at any lane count. The walk's rate of one step a cycle holds for boxes whose words the port can carry, such as thin slivers.
 

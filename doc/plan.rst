@@ -53,6 +53,8 @@ Every crossing is a level through a two-flop synchronizer (``tbn_sync``), with d
 
 A command is one four-phase handshake. The register file holds the command code and keeps the shadows unchanged, raises the request and waits for the acknowledge to rise and fall again. The ``gpu_clk`` side acts once, on the synchronized rising edge of the request. Toggle-encoded crossings are not used, because a reset of one side alone would leave the two sides out of step. The ``gpu_clk`` side publishes its status the same way. It loads a snapshot register, raises the request, and reloads it only after the acknowledge has fallen. The register file copies the snapshot on the synchronized rising edge of the request. Each snapshot carries a two-bit event count for DONE, HEAP_STOP and CLIP_STOP, and the register file sets an IRQ_STATUS bit whenever its count changes, so a stop that is cleared by RESUME and raised again between two snapshots is not missed. The first snapshot after the fabric reset sets the IRQ_STATUS bits of the conditions that hold.
 
+A synchronizer passes a level after two or three edges of its clock, so one publish round trip takes at most 8 cycles of ``fab_clk`` and 8 of ``gpu_clk`` (three for each synchronizer and one for the flop that answers it, on each side and in both directions), 30 ns at the rated clocks, and a copy lands at most 4 cycles of ``fab_clk`` (10 ns) after its snapshot loads. A command acts at the ``gpu_clk`` edge at which its acknowledge rises, just after a snapshot load at worst, so the first copy that shows it lands at most 40 ns later. COMMAND_BUSY falls at least 3 cycles of ``fab_clk`` and 2 of ``gpu_clk`` (10 ns) after that edge, which gives the interface's bound of 12 cycles of ``fab_clk`` from COMMAND_BUSY falling to a status copy that shows the command.
+
 A gpu reset must not change a snapshot that the register file may still copy, and must not let a copy of zeroed event counts set an IRQ_STATUS bit. The reset arrives asynchronously, so ``publish_hold`` samples it, the request falls only in the cycle after that, and the snapshot does not load from then until the cycle after the release. A request cut short by the reset can still be copied, and it reads an unchanged snapshot. A snapshot loaded after the reset arrived is requested later than the reset rose, so the register file's synchronizer of the reset level shows the reset no later than the cycle after the copy. The register file therefore drops every copy while it sees the gpu reset, sets the IRQ_STATUS bits of a copy one cycle after it and only if the reset is not seen then, and reads STATUS bits 4:0, the counters and HEAP_NEXT as zero while it sees the reset. The fabric side ends a cut handshake within five cycles of ``fab_clk``, well inside the minimum reset length at the rated clocks, so both sides are idle when the first snapshot after the release is requested.
 
 The minimum reset lengths follow from these structures. ``gpu_rst_n`` needs 16 cycles of ``gpu_clk``, which is two for its synchronizer, one for the synchronous reset of every control flop and the gated groups, and room for three cycles of ``fab_clk`` so that ``gpu_in_reset`` reaches STATUS. ``fab_rst_n`` needs 8 cycles of ``fab_clk``, which is two for its synchronizer, one for the register file and the rest for the command handshake to be seen idle on both sides.

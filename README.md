@@ -46,7 +46,7 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 |---|---|---|---|
 | small-triangle rate | <= 3 cycles a triangle | 3.000 | bench |
 | one-quad triangles on four tiles | <= 3 cycles a triangle | 2.998 (run 9 RTL: 4.023) | bench |
-| walk rate x lanes | <= 4 | 1.999 x 2 = 3.998 | bench |
+| walk rate x lanes, LANES = 2 | <= 4 | 1.999 x 2 = 3.998 | bench |
 | first list write | <= 40 cycles | 32 | bench |
 | first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench |
 | coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass; 28 of 30 mutants caught and 20 of 20 in the control set, the two survivors argued in `runs/mutants.rst` | sign-off coverage, mutants |
