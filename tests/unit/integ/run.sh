@@ -24,7 +24,7 @@ rtl=(
 passed=0
 failed=0
 
-for bench in reorder_tb handshake_tb; do
+for bench in reorder_tb handshake_tb status_reset_tb; do
     echo "== $bench: compiling"
     if ! iverilog -g2012 -o "$work/$bench.vvp" -s "$bench" "${rtl[@]}" "$here/$bench.sv" >"$work/$bench.compile.log" 2>&1; then
         echo "FAIL $bench does not compile, see $work/$bench.compile.log"
