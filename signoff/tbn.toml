@@ -59,6 +59,11 @@ what = "constant_output"
 names = ["ahb_hresp"]
 reason = "the slave never answers ERROR: unmapped addresses read zero and ignore writes (register map in the specification)"
 
+# Registers that synthesis removes
+[[retimed]]
+registers = ["u_project.u_reciprocal.g_stage[*].stage_divisor[23]"]
+reason = "the first stage loads the divisor with its leading one ({1'b1, a[22:0]}) and every later stage copies it, so the bit is 1 whenever a stage holds valid data and synthesis removes the five registers as constant; what they feed rests on the random runs"
+
 # Clock-domain crossings (architecture: clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
@@ -95,5 +100,5 @@ reason = "status words are held on gpu_clk while publish_request is high and thr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_heap_limit.value", "u_regs.u_clip_limit.value", "u_regs.block_shadow", "u_regs.cull_shadow", "u_regs.g_float[*].u_shadow.value", "u_regs.u_clip_base.value", "u_regs.u_grid.value", "u_regs.u_list_base.value", "u_regs.command_code"]
+from = ["u_regs.u_heap_limit.value", "u_regs.u_clip_limit.value", "u_regs.u_block_entries.value", "u_regs.u_cull.value", "u_regs.g_float[*].u_shadow.value", "u_regs.u_clip_base.value", "u_regs.u_grid.value", "u_regs.u_list_base.value", "u_regs.command_code"]
 reason = "shadow registers and the command code are held on fab_clk while command_request is high, and copied on gpu_clk after its synchronized edge; a shadow write waits with ahb_hreadyout low until the handshake ends"
