@@ -6,7 +6,7 @@
 # wire changes, and the extraction of the stage before stays valid: the stage copies it as its
 # own. It swaps:
 #   - L to SL on cells of paths that miss setup at SS by less than the margin, and on the driver
-#     of a pin over the slew limit;
+#     of a pin over the slew limit, a register under the hold test below;
 #   - L to SL on the register that starts such a path, where every path through the register's
 #     pins keeps the hold margin at every corner after the swap (else it swaps back): its
 #     clock-to-output is the part of the path that the cells after it cannot give back, and run
@@ -166,7 +166,9 @@ proc tbn_data_rounds {} {
                 incr count
             }
         }
-        # Slew: the driver of each pin over the limit
+        # Slew: the driver of each pin over the limit, a register only where hold keeps its
+        # margin (run 23: a scan link from a flop's QN read 322.4 ps against 320 ps at SS)
+        set trial {}
         foreach name [tbn_slew_pins] {
             set pin [get_pins -quiet $name]
             if {$pin eq ""} continue
@@ -174,7 +176,21 @@ proc tbn_data_rounds {} {
             if {$net eq ""} continue
             foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-                if {[tbn_swappable $inst] && [tbn_swap $inst SL]} { incr count }
+                if {[tbn_swappable $inst]} {
+                    if {[tbn_swap $inst SL]} { incr count }
+                } elseif {[tbn_register_swappable $inst] && [tbn_swap $inst SL]} {
+                    lappend trial $inst
+                }
+            }
+        }
+        if {[llength $trial]} { sta::delays_invalid }
+        foreach inst $trial {
+            set hold [tbn_cell_hold_slack $inst]
+            if {$hold < $tbn_swap_hold_margin} {
+                tbn_swap_back $inst
+                puts [format "tbn: slew driver %s stays L, hold slack %.1f ps at SL" [$inst getName] $hold]
+            } else {
+                incr count
             }
         }
         # Hold: SL cells on each failing path go back to L where setup keeps its margin
