@@ -109,7 +109,7 @@ Only the groups below stay on the free-running clock. ``scripts/clock_gating.tcl
      - 1
      - the classifier's registered ready, recomputed from three units' state in most cycles, where a gate would cost more than the flop
 
-Release 1.0 left 3,508 of its 17,223 flops on the free-running clocks, 2,013 of them in the projection unit and 723 in the clipper (synthesis of commit c7b5ef7, the RTL of run 19). The RTL of release 1.1 leaves 18 of 16,687.
+Release 1.0 left 3,508 of its 17,223 flops on the free-running clocks, 2,013 of them in the projection unit and 723 in the clipper (synthesis of commit c7b5ef7, the RTL of run 19). The RTL of release 1.1 leaves 19 of 16,691.
 
 Units and pipeline
 ------------------

@@ -1,5 +1,5 @@
-Static IR drop: how it is counted, and three attempts
-=====================================================
+Static IR drop: how it is counted, and four attempts
+====================================================
 
 Run 9's ir check read 11.29% (79 mV) on VDD against 3%. Its report counts
 each macro twice: ``power_mw`` is 139.069 mW, of which 109.869 mW is Liberty
@@ -61,6 +61,9 @@ x 120 to 180 um                                               the band empty
 power: macro clocks gated when not           79 mV by the     about 40.7 mV by
 accessed (closure RTL)                       command          the command, own
                                                               solve unchanged
+power: every pipeline stage and unit state   35.8 / 37.1 mV   33.0 / 34.0 mV
+clock-gated (release 1.1), own solve on      (run 19)         (run 23)
+the final layout, VDD / VSS
 ===========================================  ===============  ===============
 
 M7 and M5 run north to south, so only M2, M4 and M6 carry east-west current,
@@ -79,3 +82,30 @@ Not run: a DRC deck on the wider M4 straps, and a routed layout with them.
 A supply fed also at the north and south M7 strap ends read 18.8 mV (2.69%)
 at today's power, and it is not used, because the requirements feed the
 supply at the east and west M6 strap ends only.
+
+The fourth attempt
+------------------
+
+Release 1.1 loads every pipeline stage through a clock gate and leaves 19
+flops on the free-running clocks (3,508 in release 1.0). On run 23's final
+layout the own solve reads 33.0 mV (4.72%) on VDD and 34.0 mV (4.86%) on
+VSS, with the worst points at clock buffers beside the reorder macros at
+(166.97, 89.91) and (171.72, 90.18) um. The workload's cell power fell from
+33.75 mW (run 19) to 31.06 mW:
+
+==============  ==============  ==============
+group           run 9           run 23
+==============  ==============  ==============
+clock           7.40 mW         8.87 mW
+sequential      8.11 mW         7.48 mW
+combinational   14.23 mW        14.70 mW
+==============  ==============  ==============
+
+The workload keeps most stages loaded in most cycles, so the gates save
+little of the registers' power there, and the gates' own trees (275 gates
+and 99 copies) add to the clock. The drop fell by 2.8 and 3.1 mV, a little
+more than the 1.9 mV that run 9's scaling of 0.72 mV a mW gives for 2.7 mW
+less. Four attempts have missed 3%, so the ``ir`` row
+stays with this figure. The gating's saving at idle and at partial load,
+where most gates stay closed, is not measured.
+
