@@ -139,3 +139,5 @@ The search fell by about 6,200 cells. The gates took the enable selects off the 
 The planned size is therefore about 142,000 cells. The requirements' estimate of about 50,000 does not hold a design that projects one vertex a cycle with its own reciprocal, two multipliers, two FMAs and two fixed-point converters, classifies with two more multipliers, clips with an FMA and a divider, and bins with a shared 25 by 25 product tree and a quadrant search. The 16,687 flops take about 5,000 um2 of the 18,000 um2 of cells, and each has an inverter beside it, because the kit's flops have only an inverting output.
 
 The start utilization of 58.0% misses the requirements' 53% by 5 points, about 2,400 um2 of cells at the frozen outline. What remains is the datapath listed above, whose function and rate are fixed, and about 9,400 buffers (750 um2) that ABC inserts for fanout. Synthesis with ABC's area script instead of its speed script gave 29,475 um2 and 178,020 cells on the RTL of c7b5ef7, more and not less, so it is not used.
+
+Run 23 synthesized 142,247 cells, 351 more than run 21, from the status copy's read masks and hold flop in the register file and control (26,743.8 um2 of cells and macros, 58.1% at the start).

@@ -115,3 +115,16 @@ fed from an earlier net, and the groups left late set the skew. With twice
 the reach, the 80% point took 33 ps off the insertion at about the same skew,
 but it still misses both targets, so the flow keeps its setting. Run 14's
 tree stage gave 50.4 ps of skew and 388.3 ps of insertion.
+
+Release 1.1 on its final layout
+-------------------------------
+
+Run 23's tree stage, with 67 gates copied beside their register groups, read
+40.3 ps of skew and 410.3 ps of mean insertion at SS on placement
+parasitics. On the final database the project's check reads 64.6 ps of skew
+and 389.7 ps of mean insertion at SS, against 45 and 380 ps, and passes both
+at TT (43.1 and 291.6 ps) and FF (35.1 and 235.4 ps). The latest pins are the
+tile-table macros' read and write clocks, up to 419.7 ps, which hang on the
+register tree after it is built, and the earliest the projection unit's
+special-result registers at 355.1 ps. The clock-path slew passes at every
+corner in both modes (55.2 ps at worst against 60 ps).
