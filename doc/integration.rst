@@ -3,7 +3,7 @@ Integration notes
 
 Marjoram-TBN is the tile binner of one geometry front end. It is delivered as one flat hard block, ``tbn`` with the top module ``tbn_top``, on ASAP7 with the seven metal layers M1 to M7, 20 SRAM macros, ``gpu_clk`` at 800 MHz and the fabric clock ``fab_clk`` at 400 MHz. The behaviour at the ports is specified in the interface document (Marjoram-TBN interface), and the structure behind it in the design plan (Marjoram-TBN design plan).
 
-Every figure names the run that it comes from. Run 16 is the release run (release 1.0, commit 997eb9b): the closure RTL on the frozen outline of 276.588 by 174.960 um, built from an empty build folder. Run 17 took run 16's database from the repair stage on and changed only threshold voltages (no cell moved and no wire changed), and the hand-off views come from its final database. Its sign-off did not pass: setup misses by 4.1 ps on 3 endpoints and the static IR drop exceeds 3%, so the block is not signed off and its views are not for integration; they show what the signed-off views will look like. Run 14 was the first full layout of the closure RTL, and run 9 the last one before it, on an outline of 279.72 by 172.80 um. Timing figures of a layout rest on the typical-only macro views and are estimates.
+Every figure names the run that it comes from. Run 23 is the release run of release 1.1 (commit 65bbb3d): release 1.1's RTL on the frozen outline of 276.588 by 174.960 um, built from an empty build folder, and the hand-off views come from its final database. Its sign-off did not pass: the sign-off command had passed 25 checks, setup at +15.6 ps and hold at +3.2 ps among them, when its run ended unfinished, static IR drop exceeds 3%, and the routing check had found router markers, so the block is not signed off and its views are not for integration; they show what the signed-off views will look like. Run 16 was release 1.0's release run. Timing figures of a layout rest on the typical-only macro views and are estimates.
 
 Outline and pins
 ----------------
@@ -119,7 +119,7 @@ The two clocks are asynchronous, and no relation between their sources is needed
      - 60 ps at most
      - AHB-Lite port, shadow registers, interrupt, chain 15
 
-Each clock tree starts at its clock pin. On the final database of run 17, by the project's clock-tree check at SS, the register clock pins of ``gpu_clk`` see their edge from 337.8 to 409.4 ps after the pin (mean 381.1 ps, skew 71.6 ps) and the macro clock pins from 356.0 to 400.7 ps; those of ``fab_clk`` from 241.2 to 276.3 ps (mean 265.2 ps, skew 35.1 ps, against 27.0 ps in run 16, since the shift-mode hold stage brought the clock of the register block's branch earlier). These are estimates. The hand-off Liberty views carry the block's clock latency in their arcs. In the final layout of run 9 the mean arrival of ``gpu_clk`` was 345.1 ps, with 165.1 ps of skew.
+Each clock tree starts at its clock pin. On the final database of run 23, by the project's clock-tree check at SS, the register clock pins of ``gpu_clk`` see their edge from 355.1 to 416.1 ps after the pin (mean 389.7 ps) and the macro clock pins from 372.7 to 419.7 ps (mean 396.2 ps), 64.6 ps of skew over both; those of ``fab_clk`` see it from 248.6 to 275.3 ps (mean 260.4 ps, skew 26.8 ps). These are estimates. The hand-off Liberty views carry the block's clock latency in their arcs.
 
 Data cross between the clocks only through the levels below, each through a two-flop synchronizer (``tbn_sync``) in the receiving domain, and through the data that a handshake holds still. The constraints bound every path between the two clocks to one ``gpu_clk`` period (1,250 ps in ``func``), counted without clock latency, and check no hold on them.
 
@@ -396,7 +396,7 @@ The track shares are those derived in the design plan (Power grid), and the grid
 
 These currents are estimates for the workload of the top-level bench. The cells draw 29.78 mW at TT with the activity of the workload, and the macros 29.20 mW at the full-rate figures of the specification (3.2 mW for a 256x128, 1.8 mW for a 256x64 and 1.2 mW for a 128x64 macro), 58.98 mW in all. They are the branch currents out of the pin shapes in a static solve with the grid and powers of the project's own solve, which gave the same worst drops (37.7 and 36.5 mV). On run 16's final layout the own solve's powers total 63.05 mW (cells 33.85 mW, macros 29.20 mW), 90.1 mA a rail at 0.7 V; their split between the edges was not computed for run 16.
 
-The static IR drop is not signed off. The project's own solve (``scripts/ir_check.tcl``, ``make own-ir``) read 35.1 mV (5.01%) on ``VDD`` and 36.7 mV (5.24%) on ``VSS`` on the final layouts of runs 16 and 17, against 21 mV (3% of 0.7 V), with the cells at 33.85 mW from the workload's activity and the macros at their 29.20 mW full-rate figure; the worst points lie at clock buffers near the north edge, at (151.61, 160.65) and (143.75, 169.56) um. On run 9's layout it read 37.7 mV (5.39%) and 36.5 mV (5.22%). The miss stands as the row ``ir`` in ``signoff/pending``. The sign-off command's own ir check read 5.59% on ``VDD`` and 5.72% on ``VSS`` on runs 16 and 17 (11.29% on run 9, whose RTL did not yet gate the macro clocks), because it adds the full-rate figure of each macro to its Liberty power and so counts every macro twice. The run record *Static IR drop: how it is counted, and three attempts* gives the causes. The block's figure counts from its M6 pins held at the ideal supply, and the chip's drop up to those pins adds to it, so your grid must hold its own share of the drop.
+The static IR drop is not signed off. The project's own solve (``scripts/ir_check.tcl``, ``make own-ir``) read 33.0 mV (4.72%) on ``VDD`` and 34.0 mV (4.86%) on ``VSS`` on run 23's final layout, against 21 mV (3% of 0.7 V), with the cells at 31.06 mW from the workload's activity and the macros at their 29.20 mW full-rate figure; the worst points lie at clock buffers beside the reorder macros, at (166.97, 89.91) and (171.72, 90.18) um. The miss stands as the row ``ir`` in ``signoff/pending``. The sign-off command's own ir check read 5.34% on ``VDD`` and 5.52% on ``VSS`` on run 23's final views, because it adds the full-rate figure of each macro to its Liberty power and so counts every macro twice. The run record *Static IR drop: how it is counted, and four attempts* gives the causes. The block's figure counts from its M6 pins held at the ideal supply, and the chip's drop up to those pins adds to it, so your grid must hold its own share of the drop.
 
 Keep-outs and the abstract
 --------------------------
@@ -444,7 +444,7 @@ Hand-off views
      - ``clock_gate_arcs.py``
      - one
 
-The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The hand-off of run 9, made before the mode-specific views, holds one Liberty view a corner for ``func`` (``tbn_top_<corner>.lib``), no ``tbn_top_pg.v`` and no ``tbn_top_shift.sdc``, and is drawn on its 279.72 by 172.80 um outline. The views of run 19's final database were written on the frozen outline by ``make handoff``: the stand-alone SDCs read within 1 ps of the source constraints' worst setup and hold slack in both modes, and the abstract passes the floorplan check's pin, edge, supply and obstruction items. That database passes every sign-off check but static IR drop, so it is not signed off, and the first hand-off for integration will come from a final database that is.
+The project's own constraint files are copied beside them, but they source the SDC procedures of the sign-off command and each other by a path in the project, so read the stand-alone constraints outside the project. The views of run 23's final database were written on the frozen outline by ``make handoff``: the stand-alone SDCs read within 1 ps of the source constraints' worst setup and hold slack in both modes, and the abstract passes the floorplan check's pin, edge, supply and obstruction items (29 of 30, with utilization at 62.8% against 62%). That database is not signed off, and the first hand-off for integration will come from a final database that is.
 
 To rebuild every view from a clean checkout, point ``build`` at a folder outside the checkout (for example with a symbolic link), set ``FLOW_HOME`` to the ``flow`` folder of OpenROAD-flow-scripts, and run:
 
@@ -455,7 +455,7 @@ To rebuild every view from a clean checkout, point ``build`` at a folder outside
    make handoff    # LEF, Liberty, SPEF, netlists and constraints of every corner and mode
    make signoff    # the sign-off command and the project's own checks on the final views
 
-Each target builds whatever it needs before it, and a stage reruns only when the content of its scripts or constraints changes. The whole chain takes hours. The routed ECO holds both corners' parasitics and the router in one session and peaked at 25.8 GB in run 9, so run nothing else large beside it.
+Each target builds whatever it needs before it, and a stage reruns only when the content of its scripts or constraints changes. The whole chain takes hours. The routed ECO holds three corners' parasitics and the router in one session and peaked at 28.7 GB in run 23, so run nothing else large beside it.
 
 Seven-layer technology
 ----------------------

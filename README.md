@@ -4,43 +4,49 @@ Marjoram-TBN is the tile binner of a mobile GPU's geometry front end. It takes p
 
 ![layout of the tile binner](runs/layout.png)
 
-The picture shows the frozen outline with its 20 macros, the standard cells shaded by unit and the pin groups on the north and south edges, drawn by `make picture-readme` from run 19's final database (`runs/routed.png` shows its wires, drawn by `make picture-routed`).
+The picture shows the frozen outline with its 20 macros, the standard cells shaded by unit and the pin groups on the north and south edges, drawn by the script of `make picture-readme` from run 23's final database (`runs/routed.png` shows its wires, drawn by the script of `make picture-routed`).
 
-**The block is not signed off.** Run 19 (`runs/run19.rst`) is `make signoff SIGNOFF_ARGS=--record` of commit 18627b4 from an empty build folder, continued over two working sessions, with the shift-mode hold stage of commit 22df5b7 and the sign-off command run in the same clone at commit 6abee29. The sign-off command (signoff 1.6d) ended `SIGNOFF OPEN tbn (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The 27 checks that passed include the lock, the goals, the bench, coverage, mutants, equivalence, the netlist against the RTL, gate-level simulation, crossings, routing, DRC, LVS, the electrical checks, the grid, power, the constraints, the corners and the slack of both modes at every corner: setup +4.7 ps at SS and hold +2.1 ps at worst. One item stays open, with its row in `signoff/pending`:
+**The block is not signed off.** Run 23 (`runs/run23.rst`) is release 1.1: `make signoff SIGNOFF_ARGS=--record` of commit 70e55f6 from an empty build folder, then, after its first sign-off pass had failed three checks, the threshold-swap stage onward again from its ECO database at commit 65bbb3d, with the sign-off configuration of that commit. The sign-off command (signoff 1.6d) on those final views gave no verdict in this working session: when the session ended it had passed 25 checks (among them the lock, the size, the bench, coverage, mutants, equivalence, the netlist against the RTL, gate-level simulation, crossings, DRC, LVS, the electrical checks, the grid, power, the constraints, the corners and the slack of both modes at every corner) and was still running routing, ir and the goals. Setup at SS is +15.6 ps and hold +3.2 ps at worst. A run of those three alone on the same final views (`signoff run --only routing,ir,goals`, `runs/run23.rst`) read ir OPEN at 5.34% on VDD and 5.52% on VSS, counting each macro's power twice (its 'tool:' row), and had found router markers in two tiles of the routing check (tile 17: 71, tile 21: 1, on M2 to M6) where the flow's router had left none, when the session ended. Both stand in `signoff/pending`, the routing row without a final count or a cause.
 
-* static IR drop: the command read 5.62% on VDD and 5.75% on VSS against 3%, counting each macro's power twice (a 'tool:' row); the project's own solve, which stands in, also misses 3% (5.11% on VDD and 5.30% on VSS, with the cells at 33.8 mW and the macros at their full-rate 29.2 mW).
+Of the project's own checks on the same final database (run by `make own-checks` in a copy of the build folder, `runs/run23.rst`), the scan shift through all 16 chains, the four-state reset simulation, the SLVT share (17.1%), the grid track share, the GDS layer check, the clock-path slew (55.2 ps at worst against 60 ps, at every corner in both modes) and the free-running flop list (19 of 16,691) pass. Utilization (62.8% of the core against 62%), the own IR solve (4.72% on VDD and 4.86% on VSS) and the clock tree's skew and insertion targets at SS (64.6 ps against 45 ps and 389.7 ps against 380 ps) fail and are listed below. The hand-off views below were written from run 23's final database and are not for integration until the block is signed off.
 
-Of the project's own checks, the scan shift through all 16 chains, the four-state reset simulation, the SLVT share (16.6%), the grid track share, the GDS layer check and the clock-path slew (54.9 ps at worst against 60 ps, at every corner in both modes) pass. Utilization (64.9% of the core against 62%), the own IR solve and the clock tree's skew and insertion targets (at SS, 65.8 ps against 40 ps and 386.5 ps against 365 ps) fail and are listed below. The hand-off views below were written from run 19's final database and are not for integration until the block is signed off.
+Release 1.0 is commit 997eb9b and its run, run 16 (`runs/run16.rst`); runs 17 to 19 closed its setup (run 19: +4.7 ps, SIGNOFF OPEN on ir alone). Release 1.1 is commit 65bbb3d and run 23.
 
-Release 1.0 is commit 997eb9b and its run, run 16 (`runs/run16.rst`), which missed setup by 23.7 ps; run 17 (`runs/run17.rst`) took it to -4.1 ps by threshold swaps. The start search's RTL then changed at the cause of that miss, and run 18 (`runs/run18.rst`) and run 19 built it.
+## Release 1.1
 
-## Release 1.1, in progress
+Release 1.1 recovers area and power with the function unchanged, and mends the status copy across a gpu reset. Since release 1.0:
 
-Release 1.1 recovers area and power with the function and the testbench unchanged, and is not yet built through sign-off. Its RTL and flow are on main; the layout figures above are still those of run 19, the last complete layout, of release 1.0's RTL. Since release 1.0:
-
-* Every pipeline stage's data registers load through a clock gate opened by the valid of the stage that feeds them, and the valid bits and state of each unit through a gate opened by the reset or the unit's activity. Only 18 flops stay on the free-running clocks (synchronizers, reset synchronizers, two handshake levels, the fabric reset pin's sample and the classifier's ready), listed in the plan and held to that list by `scripts/clock_gating.tcl` in `make signoff`.
+* Every pipeline stage's data registers load through a clock gate opened by the valid of the stage that feeds them, and the valid bits and state of each unit through a gate opened by the reset or the unit's activity. Only 19 flops stay on the free-running clocks (synchronizers, reset synchronizers, the publish handshake's levels and hold flop, the fabric reset pin's sample and the classifier's ready), listed in the plan and held to that list by `scripts/clock_gating.tcl` in `make signoff`.
 * The start search keeps its corners relative to the edge value in 34 bits, with the exact results of release 1.0: 200,000 searches compared cycle by cycle with release 1.0's module (`tests/unit/search_compare`), and the search compared with an exact search on 20,000 triangles with no vertex in the grid (`tests/search`). A search on values shortened to 24 bits and rounded outward was planned first and dropped after the design review, because its false passes move the start quad and the heap order (`doc/design_review.rst`, fourth review).
-* The routed ECO makes the repairs of the former repair stage before its one routing, so a run lays its wires twice instead of three times.
+* A gpu reset holds the status snapshot until the register file has copied it, the register file drops the copies that a reset can have changed and sets no IRQ_STATUS bit from them, and STATUS bits 4:0, the counters and HEAP_NEXT read zero in every read that shows GPU_RESET. Release 1.0 could set IRQ_STATUS.DONE, HEAP_STOP or CLIP_STOP on a gpu reset alone and showed the old status bits in the first read with GPU_RESET. `tests/unit/integ/status_reset_tb.sv` sweeps the reset over a publish period and fails 552 of its 961 checks on release 1.0's register file and control.
+* The routed ECO makes the repairs of the former repair stage before its one routing, so a run lays its wires twice instead of three times, and the threshold swaps also take a register that drives a pin over the slew limit, under the hold test.
 * The clock gate arc correction that the timer needs is a flow step of its own (`scripts/clock_gate_arcs.py`), and `reduce_platform.py` removes layers and vias only.
-* The clock tree targets are derived from the setup and hold budgets in the plan: 45 ps of skew and 380 ps of insertion at SS. The tree stage copies each clock gate whose registers lie more than 50 um apart, so that no gated tree reaches across the core.
+* The clock tree targets are derived from the setup and hold budgets in the plan: 45 ps of skew and 380 ps of insertion at SS. The tree stage copies each clock gate whose registers lie more than 50 um apart, so that no gated tree reaches across the core (run 23: 67 gates, 99 copies).
 
-| figure | release 1.0 RTL | release 1.1 RTL | source |
+No ECO script or metal patch of an earlier layout stands in the tree: release 1.1's layout is a full run, and every stage that made it is part of `make`.
+
+| figure | release 1.0 | release 1.1 | source |
 |---|---|---|---|
-| synthesized cells | 149,399 | 141,896 | runs 20 and 21, `runs/cell_count.rst` |
-| synthesized area, cells and macros | 27,509.7 um2 | 26,695.7 um2 | runs 20 and 21 |
-| start utilization at the frozen outline (requirement 53%) | 59.8% | 58.0% | floorplan stage, runs 20 and 21 |
-| flops on free-running clocks | 3,508 of 17,223 | 18 of 16,687 | `scripts/clock_gating.tcl` on the synthesized databases |
-| clock gates | 199 | 275 | synthesized databases |
-| setup at SS after detailed placement, ideal clocks | -8.6 ps, TNS -33.6 ps | -2.2 ps, TNS -14.2 ps | `make worst-paths`, runs 20 and 21 |
-| clock gate enables, worst slack at placement | 26.1 ps | 47.7 ps, none negative | `make worst-paths` |
-| clock tree at the tree stage, SS, placement parasitics | skew 44.5 ps, insertion 400.0 ps | skew 38.7 ps, insertion 404.3 ps with the gate copies (93.9 and 406.1 ps without) | tree stage, runs 20 and 21 |
-| after the tree's repair: setup at SS, hold, hold buffers | +2.0 ps, +4.4 ps, 8,527 | -2.7 ps, +4.5 ps, 3,788 (with the gate copies) | repair after the tree, runs 20 and 21 |
+| synthesized cells | 149,419 | 142,247 | runs 19 and 23, `runs/cell_count.rst` |
+| synthesized area, cells and macros | 27,509.7 um2 | 26,743.8 um2 | runs 19 and 23 |
+| flops on free-running clocks | 3,508 of 17,223 | 19 of 16,691 | `scripts/clock_gating.tcl` on the synthesized databases (runs 20 and 23) |
+| clock gates, synthesized and final | 199 | 275 and 374 | runs 20 and 23 |
+| start utilization at the frozen outline (requirement 53%) | 59.8% | 58.1% | floorplan stage, runs 20 and 23 |
+| final utilization (floorplan check: at most 62%) | 64.9% | 62.8% | runs 19 and 23 |
+| hold buffers after the tree's repair | 8,527 | 6,289 | runs 20 and 23 |
+| setup at SS, sign-off | +4.7 ps | +15.6 ps | runs 19 and 23 |
+| hold, worst of both modes, sign-off | +2.1 ps | +3.2 ps (shift mode at FF, `u_regs/pin_released`) | runs 19 and 23 |
+| workload power at TT, Liberty, sign-off power check | 46.5 mW (the command's 75.7 mW less the macros' 29.2 mW full-rate figure) | 43.9 mW (31.0 mW of cells, 12.9 mW of macros) | runs 19 and 23 |
+| cell power of the workload at TT, own solve | 33.75 mW | 31.06 mW | runs 19 and 23 |
+| static IR drop, own solve, VDD and VSS | 5.11% and 5.30% | 4.72% and 4.86% | runs 19 and 23 |
+| clock tree at SS, final: skew and mean insertion | 65.8 ps and 386.5 ps | 64.6 ps and 389.7 ps | runs 19 and 23 |
+| flow from an empty folder to the final database | about 6.5 hours with three routings | 4 hours 2 minutes with two | runs 19 and 23 |
 
-Run 20 rebuilt release 1.0's RTL (commit c7b5ef7) from an empty build folder on this machine to try the new ECO stage, and was stopped in its detailed routing before the ECO; run 21 is release 1.1's RTL (commit 8145ea4) from an empty folder through the repair after the tree. The ECO that routes once has therefore not yet run on a design. Neither reached sign-off in this working session, so setup, hold, power by group, the own IR solve and the final utilization of release 1.1 are not measured yet (`runs/run20.rst`, `runs/run21.rst`). Run 21's first tree had twice the skew of run 20's, because a gate that clocks a whole pipeline stage clocks registers spread over half the core; the tree stage now gives each such gate a copy beside each group of its registers, and run 21's tree stage, run again with them, read 38.7 ps of skew.
+Release 1.0's column is the RTL of run 19 (release 1.0 with the start search mended), from run 19's final layout and from run 20, which rebuilt that RTL to its first routing; run 19's cell power was not split by group, and run 9's was 7.40 mW of clock, 8.11 of sequential and 14.23 of combinational cells. Release 1.1's power by group on the final layout is 8.87 mW of clock, 7.48 of sequential and 14.70 of combinational cells, and 12.82 mW of macro Liberty power (own solve's power step, `runs/run23.rst`).
 
 ## Targets and results
 
-Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on the RTL of commit 18627b4. Layout figures are from run 19's sign-off run (signoff 1.6d, on the final views, with the figures in `runs/signoff.csv`) or, where marked, from the project's own checks on the same final database, run by their `make own-NAME` targets after the sign-off command (`runs/run19.rst` says why); run 17 (`runs/run17.rst`) was the last layout of the RTL before the start search changed, run 16 (`runs/run16.rst`) the release run, and run 9 (`runs/run9.rst`) the last layout before the closure RTL. Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
+Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on release 1.1's RTL. Layout figures are from run 23's second sign-off pass (signoff 1.6d, on the final views; it had not ended, so `runs/signoff.csv` keeps run 19's figures) or, where marked, from the project's own checks on the same final database (`runs/run23.rst`). Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -50,44 +56,46 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | first list write | <= 40 cycles | 32 | bench |
 | first list write, no vertex in the grid | <= 40 cycles | 40 (run 9 RTL: 993) | bench |
 | coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 | pass; 28 of 30 mutants caught and 20 of 20 in the control set, the two survivors argued in `runs/mutants.rst` | sign-off coverage, mutants |
-| cells | about 50,000 in the requirements, about 142,000 in the plan; the size check allows 150,000 | 149,419 synthesized (run 19); release 1.1's RTL 141,896 (run 21) | sign-off size; `runs/cell_count.rst` |
-| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | +4.7 ps (run 17: -4.1 ps on 3 endpoints) | sign-off slack |
-| hold, SS to FF, both modes | slack >= 0 | +2.1 ps (run 17: +1.9 ps) | sign-off slack |
-| data slew and capacitance | <= 320 ps, Liberty limits | pass | sign-off electrical |
+| cells | about 50,000 in the requirements, about 142,000 in the plan; the size check allows 150,000 | 142,247 synthesized (run 23) | sign-off size; `runs/cell_count.rst` |
+| gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | +15.6 ps | sign-off slack |
+| hold, SS to FF, both modes | slack >= 0 | +3.2 ps (shift mode at FF, `u_regs/pin_released`) | sign-off slack |
+| data slew and capacitance | <= 320 ps, Liberty limits | pass (run 23's first pass: one scan input 2.4 ps over, mended by the threshold swaps) | sign-off electrical |
 | routing, DRC, LVS, equivalence, crossings | no marker, pass | pass | sign-off |
-| netlist against the RTL | pass | pass, every register and macro input pairs | sign-off rtl |
-| static IR drop | <= 3% a rail | 5.62% on VDD and 5.75% on VSS by the command, which counts each macro twice; the project's own solve, which stands in, 5.11% on VDD and 5.30% on VSS (cells 33.8 mW) (open) | sign-off ir; `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
-| clock tree | 45 ps skew, 380 ps insertion (derived in the plan; were 40 and 365 ps), 60 ps clock-path slew | at SS: skew 65.8 ps, insertion 386.5 ps (open); slew 54.9 ps at worst, no pin over 60 ps at any corner or mode (run 17: 71.6 ps, 381.1 ps, 2 pins over) | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
+| netlist against the RTL | pass | pass, with the five constant divisor registers listed as removed by synthesis | sign-off rtl |
+| static IR drop | <= 3% a rail | 5.34% on VDD and 5.52% on VSS by the command, which counts each macro twice; the project's own solve, which stands in, 4.72% on VDD and 4.86% on VSS (cells 31.1 mW) (open) | sign-off ir; `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
+| clock tree | 45 ps skew, 380 ps insertion (derived in the plan), 60 ps clock-path slew | at SS: skew 64.6 ps, insertion 389.7 ps (open; TT 43.1 and 291.6 ps, FF 35.1 and 235.4 ps pass); slew 55.2 ps at worst, no pin over 60 ps at any corner or mode | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
 | die area | <= 48,400 um2 | 48,392 um2 (276.588 by 174.960 um, frozen) | sign-off goals |
-| utilization | start 53%; the floorplan check allows 62% on the layout | start 59.8% at the frozen outline (run 20), 64.9% on run 19's final database; release 1.1's RTL starts at 58.0% (run 21) (open) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
-| workload power | none set | 75.7 mW at TT, of which 29.2 mW is the macros' full-rate figure added to their Liberty power | sign-off power |
-| scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | 16 of 16 chains, SLVT 16.6%, track shares pass, no shape above M7 | own checks |
+| utilization | start 53%; the floorplan check allows 62% on the layout | start 58.1% at the frozen outline, 62.8% on run 23's final database (open) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
+| workload power | none set | 43.9 mW of Liberty power at TT (31.0 mW of cells, 12.9 mW of macros), before the command adds the macros' 29.2 mW full-rate figure | sign-off power |
+| scan shift, SLVT share, grid track share, layers above M7 | 16 of 16 chains, <= 35%, <= 30%, none | 16 of 16 chains, SLVT 17.1%, track shares pass, no shape above M7 | own checks |
+| status copy under a gpu reset | no IRQ_STATUS bit and no old status bit | 961 of 961 checks pass (552 fail on release 1.0's register file and control) | `tests/unit/integ/status_reset_tb.sv` |
 
 ## Status
 
-The RTL froze at commit 322d53d with the outline of 276.588 by 174.960 um. The closure changes of `doc/plan.rst` (changes at closure) were made after it, each for a review case or a run's figure, and the outline stays.
+The RTL froze at commit 322d53d with the outline of 276.588 by 174.960 um. The closure changes of `doc/plan.rst` (changes at closure) and release 1.1's changes were made after it, each for a review case, a run's figure or a fault found at the ports, and the outline stays.
 
 Closed:
 
-* The specification (`doc/interface.rst`), reviewed once more against the RTL and the model after the closure changes, the plan, the integration notes (`doc/integration.rst`) and the design review with its third table.
-* The reference model and its generated cases, the top-level bench (12 runs pass, every bench goal met), and the binner's unit bench at two, four and eight lanes.
-* The flow from an empty build folder to the sign-off command's full run (runs 16 and 19). The faults that run 14 showed are fixed and the checks that they failed pass: the macro clocks behind their gates (equivalence, rtl), the wires saved before extraction (routing, DRC, LVS) and the pins kept clear of the straps (routing).
-* Setup at SS (run 19: +4.7 ps). Runs 14 to 17 missed it on the start search's paths, where each level of the quadrant choice drove the base and corner registers of all three edges through a buffer tree at the end of a path of about 25 cells. Three attempts on the routed database took it to -4.1 ps (run 17: repair rounds with wider margins, then threshold swaps of the data paths and of the launch clocks). The fix at the cause is in the RTL of commit 18627b4: a quadrant choice for each edge, and each quadrant sign and each edge's start-value add in a module of its own, which synthesis maps apart. Run 18 built the first two changes; run 19 built all three and met setup from the tree's repair on (`runs/run18.rst`, `runs/run19.rst`).
-* Hold in both modes (run 19: +2.1 ps). The paths from the AHB and reset ports, whose least input delay counts from the register with the mean clock arrival, are held by a stage that loads the FF corner alone and reads the parasitics before the constraints, as sign-off does (`flow/route_shift.tcl`, commit 22df5b7), with threshold swaps of the capture registers' clock buffers.
+* The specification (`doc/interface.rst`), the plan, the integration notes (`doc/integration.rst`) and the design review with its fourth table.
+* The reference model and its generated cases, the top-level bench (12 runs pass, every bench goal met), the binner's unit bench at two, four and eight lanes, the start search's benches and the status copy's bench under a gpu reset.
+* The flow from an empty build folder to the sign-off command's full run (runs 16, 19 and 23), with two routings since release 1.1.
+* Setup at SS (run 23: +15.6 ps) and hold in both modes (run 23: +3.2 ps).
+* Equivalence, the netlist against the RTL, gate-level simulation and crossings with release 1.1's clock gates and the tree stage's gate copies (run 23).
 * The hand-off views as a product of `make handoff` (below), each mode and corner in its own session, with stand-alone SDCs within 1 ps of the source constraints in both modes, and the abstract checked by the floorplan check with a negative script.
 * The project's own checks in `make signoff`, each with a negative script (`make negatives`).
 
 Open:
 
-* Static IR drop: 5.11% on VDD and 5.30% on VSS by the own solve on run 19's final database (the command: 5.62% and 5.75%); three attempts on the grid, the floorplan and the power are recorded in `runs/ir_closure.rst`, and 3% needs the cells under about 7 mW. The clock gating of release 1.1 is the fourth attempt, at the cells' power, and is not yet measured.
-* The clock tree: on run 19's final database at SS, 65.8 ps of skew and 386.5 ps of mean insertion against the targets of 45 and 380 ps that the plan now derives from the setup and hold budgets (TT: 49.4 and 289.8 ps), from `u_project/u_window_y` to `u_assembly/vertex[44]`. Release 1.1's gates first left late clock pins (run 21: 93.9 ps of skew at the tree stage); with the gate copies the tree stage read 38.7 ps on placement parasitics, and the routed figures are not measured yet. The clock-path slew, which run 17 missed on two pins, now passes: the tree stage repeats a long wire to one load (commit 044ef78), and the routed repair buffers any clock-tree cell input still over 55 ps (commit 33bcd82, now in the ECO stage).
+* Static IR drop: 4.72% on VDD and 4.86% on VSS by the own solve on run 23's final database. Four attempts (the grid, the floorplan, the macros' clock gates and release 1.1's clock gating) are recorded in `runs/ir_closure.rst`; 3% needs the cells under about 7 mW, against 31.1 mW under the workload.
+* The clock tree: on run 23's final database at SS, 64.6 ps of skew and 389.7 ps of mean insertion against the targets of 45 and 380 ps, the macros' read and write clocks the latest at up to 419.7 ps. TT and FF meet both targets, and the clock-path slew passes everywhere.
+* Utilization: 62.8% of the core on run 23's final database against the floorplan check's 62%, and 58.1% at the start against 53%, inside a frozen outline that the die-area goal leaves no room to grow.
+* The cell count is almost three times the requirements' estimate (142,247 synthesized, which the plan takes as its size) and under the size check.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
-* The cell count is almost three times the requirements' estimate (141,896 for release 1.1's RTL, which the plan now takes as its size) and under the size check. Inside the frozen outline release 1.0's RTL starts at 59.8% utilization against 53% and reaches 64.9% on run 19's final database, over the floorplan check's 62%; release 1.1's RTL starts at 58.0%. The die-area goal leaves no room for a larger outline.
-* Release 1.1 itself: its layout, sign-off, power by group and own IR solve (above, release 1.1, in progress).
+* The sign-off command's routing check on run 23: markers in two tiles (71 and 1) when the working session ended, against none from the flow's router and a clean DRC deck; the full count and the cause are not known yet. The record run's verdict and the goals are not known either.
 
 ## Hand-off views
 
-`make handoff` writes every view into `build/flow/handoff/` from the final database. None is committed. The last views were written by it from run 19's final database (`runs/run19.rst`); the stand-alone SDCs read within 1 ps of the source constraints in both modes, and the abstract passes every item of the floorplan check but utilization (29 of 30).
+`make handoff` writes every view into `build/flow/handoff/` from the final database. None is committed. The last views were written by it from run 23's final database, in a copy of its build folder (`runs/run23.rst`); the stand-alone SDCs read within 1 ps of the source constraints in both modes, and the abstract passes every item of the floorplan check but utilization (29 of 30).
 
 | view | file |
 |---|---|
@@ -114,6 +122,6 @@ The test command, which continuous integration runs, is:
 
 It runs the sign-off command's RTL checks (lock, design, bench, mutants and coverage), the unit benches (the binner at two, four and eight lanes, and the start search against the model and against release 1.0's search), the model's tests, the comparison of the start search with an exact search, the flow from synthesis through global placement with its checks, and the sign-off command's early check on that database, side by side where they share nothing. The goals wait for `make signoff`, because the die area among them is measured on the layout.
 
-`make final` runs the flow to the filled, routed database, `make gds` streams it through the seven-layer layer map, `make handoff` writes the hand-off views, and `make signoff` runs the sign-off command on the final views and then the project's own checks (`make negatives` shows each of them failing on a bad input). A release run is `make signoff SIGNOFF_ARGS=--record`, which also writes the run's figures to `runs/signoff.csv`. A stage reruns when the checksum of its scripts or constraints changes. The routed ECO holds three corners' parasitics and the router in one session (the repair stage that did so up to run 19 peaked at 28.8 GB on run 16), so run nothing else large beside it. Never start two `make` processes at once in one build folder: both evaluate the stamps, and one can find the platform's stamp changed and rebuild everything after it (`runs/run19.rst`). On this machine (15 cores) a run from an empty folder took about six and a half hours up to run 19, most of it in three detailed routings (run 16: 48 minutes, the ECO's 70 minutes in all, the repair stage's 90 minutes) and the sign-off command (68 minutes). The flow now routes twice, the first routing and the ECO's; an interrupted `make` continues from the last finished stage. `scripts/reduce_platform.py` derives the seven-layer platform from the installed kit at build time, `make picture-readme` draws the picture above from the final database, and `make picture-routed` draws its wires.
+`make final` runs the flow to the filled, routed database, `make gds` streams it through the seven-layer layer map, `make handoff` writes the hand-off views, and `make signoff` runs the sign-off command on the final views and then the project's own checks (`make negatives` shows each of them failing on a bad input). A release run is `make signoff SIGNOFF_ARGS=--record`, which also writes the run's figures to `runs/signoff.csv`. A stage reruns when the checksum of its scripts or constraints changes. The routed ECO holds three corners' parasitics and the router in one session (28.7 GB at its peak in run 23), so run nothing else large beside it. Never start two `make` processes at once in one build folder: both evaluate the stamps, and one can find the platform's stamp changed and rebuild everything after it (`runs/run19.rst`). On this machine (15 cores) run 23 took 4 hours and 2 minutes from an empty folder to the final database, 56 and 101 minutes of it in its two detailed routings, and the sign-off command took more than 90 minutes more; an interrupted `make` continues from the last finished stage. `scripts/reduce_platform.py` derives the seven-layer platform from the installed kit at build time, `make picture-readme` draws the picture above from the final database, and `make picture-routed` draws its wires.
 
 The documents are in `doc/`: the design plan (with the layout flow), the interface specification, the integration notes and the design review. Run records are in `runs/`.
