@@ -1,5 +1,5 @@
 Run 23: release 1.1 from an empty build folder, through sign-off
-=================================================================
+================================================================
 
 Run 23 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 70e55f6 with an empty build folder, on an otherwise idle machine with the
