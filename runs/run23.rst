@@ -182,7 +182,8 @@ routing,ir,goals`` in the copy of the own checks) read:
          fail drop/VSS: 5.5179 % (at most 3), 38.6 mV at clkbuf_0_u_reorder/output_clk (171.72, 90.18) [open: tool: ...]
 
 Its routing check had found router markers in tile 17 (71, and 24, 16, 49
-and 67 in the tile's quarters) and one in tile 21 when the session ended,
+and 67 in the tile's quarters) and in tile 21 (1, and 0 and 19 in its first
+two quarters) when the session ended,
 with more tiles to go. In tile 17 they are end-of-line keep-out (153),
 metal spacing (36), end-of-line spacing (24) and corner spacing (14), on M2
 (35), M3 (90), M4 (51), M5 (38) and M6 (13). The flow's router left no

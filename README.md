@@ -6,7 +6,7 @@ Marjoram-TBN is the tile binner of a mobile GPU's geometry front end. It takes p
 
 The picture shows the frozen outline with its 20 macros, the standard cells shaded by unit and the pin groups on the north and south edges, drawn by the script of `make picture-readme` from run 23's final database (`runs/routed.png` shows its wires, drawn by the script of `make picture-routed`).
 
-**The block is not signed off.** Run 23 (`runs/run23.rst`) is release 1.1: `make signoff SIGNOFF_ARGS=--record` of commit 70e55f6 from an empty build folder, then, after its first sign-off pass had failed three checks, the threshold-swap stage onward again from its ECO database at commit 65bbb3d, with the sign-off configuration of that commit. The sign-off command (signoff 1.6d) on those final views gave no verdict in this working session: when the session ended it had passed 25 checks (among them the lock, the size, the bench, coverage, mutants, equivalence, the netlist against the RTL, gate-level simulation, crossings, DRC, LVS, the electrical checks, the grid, power, the constraints, the corners and the slack of both modes at every corner) and was still running routing, ir and the goals. Setup at SS is +15.6 ps and hold +3.2 ps at worst. A run of those three alone on the same final views (`signoff run --only routing,ir,goals`, `runs/run23.rst`) read ir OPEN at 5.34% on VDD and 5.52% on VSS, counting each macro's power twice (its 'tool:' row), and had found router markers in two tiles of the routing check (tile 17: 71, tile 21: 1, on M2 to M6) where the flow's router had left none, when the session ended. Both stand in `signoff/pending`, the routing row without a final count or a cause.
+**The block is not signed off.** Run 23 (`runs/run23.rst`) is release 1.1: `make signoff SIGNOFF_ARGS=--record` of commit 70e55f6 from an empty build folder, then, after its first sign-off pass had failed three checks, the threshold-swap stage onward again from its ECO database at commit 65bbb3d, with the sign-off configuration of that commit. The sign-off command (signoff 1.6d) on those final views gave no verdict in this working session: when the session ended it had passed 25 checks (among them the lock, the size, the bench, coverage, mutants, equivalence, the netlist against the RTL, gate-level simulation, crossings, DRC, LVS, the electrical checks, the grid, power, the constraints, the corners and the slack of both modes at every corner) and was still running routing, ir and the goals. Setup at SS is +15.6 ps and hold +3.2 ps at worst. A run of those three alone on the same final views (`signoff run --only routing,ir,goals`, `runs/run23.rst`) read ir OPEN at 5.34% on VDD and 5.52% on VSS, counting each macro's power twice (its 'tool:' row), and had found router markers in two tiles of the routing check (tile 17: 71, tile 21: 1 and 19 in one of its quarters, on M2 to M6) where the flow's router had left none, when the session ended. Both stand in `signoff/pending`, the routing row without a final count or a cause.
 
 Of the project's own checks on the same final database (run by `make own-checks` in a copy of the build folder, `runs/run23.rst`), the scan shift through all 16 chains, the four-state reset simulation, the SLVT share (17.1%), the grid track share, the GDS layer check, the clock-path slew (55.2 ps at worst against 60 ps, at every corner in both modes) and the free-running flop list (19 of 16,691) pass. Utilization (62.8% of the core against 62%), the own IR solve (4.72% on VDD and 4.86% on VSS) and the clock tree's skew and insertion targets at SS (64.6 ps against 45 ps and 389.7 ps against 380 ps) fail and are listed below. The hand-off views below were written from run 23's final database and are not for integration until the block is signed off.
 
