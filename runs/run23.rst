@@ -181,17 +181,52 @@ routing,ir,goals`` in the copy of the own checks) read:
          fail drop/VDD: 5.3416 % (at most 3), 37.4 mV at delaybuf_162_gpu_clk (166.968, 89.91) [open: tool: ...]
          fail drop/VSS: 5.5179 % (at most 3), 38.6 mV at clkbuf_0_u_reorder/output_clk (171.72, 90.18) [open: tool: ...]
 
-Its routing check had found router markers in tile 17 (71, and 24, 16, 49
-and 67 in the tile's quarters) and in tile 21 (1, and 0 and 19 in its first
-two quarters) when the session ended,
-with more tiles to go. In tile 17 they are end-of-line keep-out (153),
-metal spacing (36), end-of-line spacing (24) and corner spacing (14), on M2
-(35), M3 (90), M4 (51), M5 (38) and M6 (13). The flow's router left no
-marker after the ECO's routing, the threshold swaps and the fill change no
-wire, and the KLayout deck passed, so the two checkers disagree here; run
-19's routing check passed. The first pass's routing check was in tile 17 as
-well when it was stopped. The cause is not found, and the row
-``tbn:routing`` in ``signoff/pending`` holds the figures.
+Its routing check had written router markers into the reports of two tiles
+(71 in tile 17) when the session ended, with more tiles to go. Those reports
+are the check's working files, not its result, as the next section shows.
+
+Routing check
+-------------
+
+The routing check runs the router's checker on the final database in five
+strips, once with a grid of 17 um tiles and once with 21.3 um tiles, and
+writes each strip's markers to a report of its own before it judges them.
+Run to its end on the same final views (``signoff run --only routing``,
+15 minutes with four jobs), it passed every item and failed only on the
+pending row that the second pass had left:
+
+.. code-block:: text
+
+   FAIL  routing      7 of 8 items passed, 911 s
+           fail pending/*: nothing fails under the pending row tbn:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Its items read 0 violations, 0 of 159,434 signal nets open, 0 shorts and no
+net above M7, with 1,130,793 um of signal wire. The markers of the two tile
+sizes never lie at the same place: over the five strips the 17 um reports
+hold 227 markers in 167 boxes and the 21.3 um reports 48 in 35 boxes, and
+no box is in both. The same checker (``drt::check_drc``) on the first
+strip of the ECO's database and of the final database, with the 17 um grid,
+gives the same 71 markers in both, so no stage after the ECO's routing
+changes a wire. With the database's own routing grid (0.57 um) it gives 95
+markers there and with the 21.3 um grid 1, none at a place of the 17 um
+set. The probe was, for each database and grid:
+
+.. code-block:: tcl
+
+   read_db build/flow/eco.odb
+   set grid [[ord::get_db_block] getGCellGrid]
+   $grid resetGrid
+   $grid addGridPatternX 0 113 2428
+   $grid addGridPatternY 0 72 2428
+   drt::check_drc -box {-1000000000 -1000000000 63945 1000000000} -output_file eco17.rpt
+
+Their places move with the checker's grid, so they come from its
+tiling and not from the wires, and the command counts none of them (its
+help on routing says that a bare ``drt::check_drc`` reports false markers
+at its tiles' edges and that the check leaves them out). The flow and the
+layout stay as they are, and the row ``tbn:routing`` is removed from
+``signoff/pending``.
 
 The project's own checks
 ------------------------
