@@ -98,7 +98,7 @@ own-clock_gating:
 
 # Show that each of the project's own checks fails on a bad input
 negatives:
-	bash tests/scan/negative.sh
+	bash tests/scan/negative.sh $(FINAL)/tbn_final.v
 	bash tests/reset4/negative.sh
 	bash tests/ir/negative.sh $(BUILD)/ir_check
 	bash scripts/gds_layers_negative.sh
