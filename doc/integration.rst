@@ -3,7 +3,7 @@ Integration notes
 
 Marjoram-TBN is the tile binner of one geometry front end. It is delivered as one flat hard block, ``tbn`` with the top module ``tbn_top``, on ASAP7 with the seven metal layers M1 to M7, 20 SRAM macros, ``gpu_clk`` at 800 MHz and the fabric clock ``fab_clk`` at 400 MHz. The behaviour at the ports is specified in the interface document (Marjoram-TBN interface), and the structure behind it in the design plan (Marjoram-TBN design plan).
 
-Every figure names the run that it comes from. Run 23 is the release run of release 1.1 (commit 65bbb3d): release 1.1's RTL on the frozen outline of 276.588 by 174.960 um, built from an empty build folder, and the hand-off views come from its final database. Its sign-off did not pass: the sign-off command had passed 25 checks, setup at +15.6 ps and hold at +3.2 ps among them, when its run ended unfinished, static IR drop exceeds 3%, and the routing check had found router markers, so the block is not signed off and its views are not for integration; they show what the signed-off views will look like. Run 16 was release 1.0's release run. Timing figures of a layout rest on the typical-only macro views and are estimates.
+Every figure names the run that it comes from. Run 23 is the release run of release 1.1 (commit 65bbb3d): release 1.1's RTL on the frozen outline of 276.588 by 174.960 um, built from an empty build folder, and the hand-off views come from its final database. Its sign-off did not pass: the sign-off command gave SIGNOFF OPEN with 27 checks passed (routing, DRC, LVS, and setup at +15.6 ps and hold at +3.2 ps at every corner and mode among them) and static IR drop over 3%, so the block is not signed off and its views are not for integration; they show what the signed-off views will look like. Run 16 was release 1.0's release run. Timing figures of a layout rest on the typical-only macro views and are estimates.
 
 Outline and pins
 ----------------

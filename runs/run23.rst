@@ -228,11 +228,39 @@ at its tiles' edges and that the check leaves them out). The flow and the
 layout stay as they are, and the row ``tbn:routing`` is removed from
 ``signoff/pending``.
 
+Record sign-off
+---------------
+
+``make signoff SIGNOFF_ARGS=--record`` then ran again on the same final
+views at commit ece7f24, whose stage inputs equal 65bbb3d's (every stage's
+checksum matched, so make rebuilt nothing). The sign-off command took 85
+minutes with eight jobs and the own checks 16 more:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, coverage, placement, equiv, grid,
+         gatesim, drc, mutants, lvs, rtl, power, electrical, parasitics,
+         slack (45 of 45), corners, crossings, exceptions, constrained, clocks,
+         sdc, macros, routing (7 of 7), goals (6 of 6)
+   OPEN  ir           0 of 2 items passed, 2957 s
+           fail drop/VDD: 5.3416 % (at most 3), 37.4 mV at delaybuf_162_gpu_clk (166.968, 89.91) [open: tool: ...]
+           fail drop/VSS: 5.5179 % (at most 3), 38.6 mV at clkbuf_0_u_reorder/output_clk (171.72, 90.18) [open: tool: ...]
+   SIGNOFF OPEN tbn (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: command SIGNOFF OPEN, own checks 6 passed, 4 failed
+
+It wrote ``runs/signoff.csv``: setup +15.6 ps, hold +3.2 ps, 73.06 mW of
+power (43.86 mW of Liberty power and the macros' 29.20 mW full-rate figure
+added), 1,130,793 um of signal wire and 21,466.5 um2 of cells. The ir check
+reads what it read in the second pass and still adds each macro's full-rate
+figure to its Liberty power (row ``tbn:ir``).
+
 The project's own checks
 ------------------------
 
-The own checks ran by ``make own-checks`` in a second copy of the build
-folder, on the same final database and GDS, while the sign-off command ran:
+The own checks ran first by ``make own-checks`` in a second copy of the
+build folder while the second pass ran, and again inside the record
+sign-off's ``make signoff``, on the same final database and GDS, with the
+same results:
 
 .. code-block:: text
 

@@ -244,11 +244,11 @@ from OpenROAD after the stage up to run 6 and from sign-off after that.
      - :doc:`run23`
    * - 23
      - 70e55f6 (release 1.1) from an empty build folder; threshold swaps onward again at 65bbb3d in a copy of the build folder
-     - sign-off of the final views: 25 checks passed when the working session ended, routing, ir and the goals still running (first pass at 70e55f6: rtl, crossings and electrical failed); hand-off views
+     - sign-off of the final views at ece7f24: SIGNOFF OPEN, 27 checks passed, ir open (first pass at 70e55f6: rtl, crossings and electrical failed); hand-off views
      - +15.6 (sign-off; +15.6 after the ECO, -8.3 after detailed routing, +9.4 after global routing)
      - 0 (sign-off)
      - +3.2 (sign-off, shift mode at FF; +5.5 at FF after the ECO)
      - 0
      - 0 (sign-off routing and DRC pass)
-     - 26,743.8 synthesized (cells and macros); 62.8% of the core on the final database
+     - 30,174.5 (21,466.5 of cells and 8,708 of macros, sign-off); 26,743.8 synthesized; 62.8% of the core on the final database
      - :doc:`run23`

@@ -6,9 +6,9 @@ Marjoram-TBN is the tile binner of a mobile GPU's geometry front end. It takes p
 
 The picture shows the frozen outline with its 20 macros, the standard cells shaded by unit and the pin groups on the north and south edges, drawn by the script of `make picture-readme` from run 23's final database (`runs/routed.png` shows its wires, drawn by the script of `make picture-routed`).
 
-**The block is not signed off.** Run 23 (`runs/run23.rst`) is release 1.1: `make signoff SIGNOFF_ARGS=--record` of commit 70e55f6 from an empty build folder, then, after its first sign-off pass had failed three checks, the threshold-swap stage onward again from its ECO database at commit 65bbb3d, with the sign-off configuration of that commit. The sign-off command (signoff 1.6d) on those final views gave no verdict in this working session: when the session ended it had passed 25 checks (among them the lock, the size, the bench, coverage, mutants, equivalence, the netlist against the RTL, gate-level simulation, crossings, DRC, LVS, the electrical checks, the grid, power, the constraints, the corners and the slack of both modes at every corner) and was still running routing, ir and the goals. Setup at SS is +15.6 ps and hold +3.2 ps at worst. A run of those three alone on the same final views (`signoff run --only routing,ir,goals`, `runs/run23.rst`) read ir OPEN at 5.34% on VDD and 5.52% on VSS, counting each macro's power twice (its 'tool:' row), and had found router markers in two tiles of the routing check (tile 17: 71, tile 21: 1 and 19 in one of its quarters, on M2 to M6) where the flow's router had left none, when the session ended. Both stand in `signoff/pending`, the routing row without a final count or a cause.
+**The block is not signed off.** Run 23 (`runs/run23.rst`) is release 1.1: `make signoff SIGNOFF_ARGS=--record` of commit 70e55f6 from an empty build folder, and the threshold-swap stage onward again from its ECO database at commit 65bbb3d after its first sign-off pass had failed three checks. `make signoff SIGNOFF_ARGS=--record` on its final views at commit ece7f24, whose stage inputs equal 65bbb3d's, gave SIGNOFF OPEN (signoff 1.6d): 27 checks pass, among them routing, DRC, LVS, equivalence, crossings and the slack of both modes at every corner (setup +15.6 ps at SS, hold +3.2 ps at worst), and ir alone is open, at 5.34% on VDD and 5.52% on VSS with each macro's power counted twice (its 'tool:' row in `signoff/pending`). `runs/signoff.csv` holds that run's figures.
 
-Of the project's own checks on the same final database (run by `make own-checks` in a copy of the build folder, `runs/run23.rst`), the scan shift through all 16 chains, the four-state reset simulation, the SLVT share (17.1%), the grid track share, the GDS layer check, the clock-path slew (55.2 ps at worst against 60 ps, at every corner in both modes) and the free-running flop list (19 of 16,691) pass. Utilization (62.8% of the core against 62%), the own IR solve (4.72% on VDD and 4.86% on VSS) and the clock tree's skew and insertion targets at SS (64.6 ps against 45 ps and 389.7 ps against 380 ps) fail and are listed below. The hand-off views below were written from run 23's final database and are not for integration until the block is signed off.
+Of the project's own checks in the same `make signoff`, the scan shift through all 16 chains, the four-state reset simulation, the SLVT share (17.1%), the grid track share, the GDS layer check and the free-running flop list (19 of 16,691) pass, and the clock-path slew passes (55.2 ps at worst against 60 ps, at every corner in both modes). Utilization (62.8% of the core against 62%), the own IR solve that stands in for the ir check (4.72% on VDD and 4.86% on VSS against 3%) and the clock tree's skew and insertion targets at SS (64.6 ps against 45 ps and 389.7 ps against 380 ps) fail and are listed below. The hand-off views below were written from run 23's final database and are not for integration until the block is signed off.
 
 Release 1.0 is commit 997eb9b and its run, run 16 (`runs/run16.rst`); runs 17 to 19 closed its setup (run 19: +4.7 ps, SIGNOFF OPEN on ir alone). Release 1.1 is commit 65bbb3d and run 23.
 
@@ -46,7 +46,7 @@ Release 1.0's column is the RTL of run 19 (release 1.0 with the start search men
 
 ## Targets and results
 
-Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on release 1.1's RTL. Layout figures are from run 23's second sign-off pass (signoff 1.6d, on the final views; it had not ended, so `runs/signoff.csv` keeps run 19's figures) or, where marked, from the project's own checks on the same final database (`runs/run23.rst`). Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
+Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-off command's RTL checks on release 1.1's RTL. Layout figures are from run 23's record sign-off (signoff 1.6d at commit ece7f24 on run 23's final views, `runs/signoff.csv`) or, where marked, from the project's own checks in the same `make signoff` (`runs/run23.rst`). Timing, power and IR rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -60,7 +60,7 @@ Bench figures are from the top-level bench (`tests/bench/run.sh`) and the sign-o
 | gpu_clk setup, SS, func | slack >= 0 at 1.25 ns | +15.6 ps | sign-off slack |
 | hold, SS to FF, both modes | slack >= 0 | +3.2 ps (shift mode at FF, `u_regs/pin_released`) | sign-off slack |
 | data slew and capacitance | <= 320 ps, Liberty limits | pass (run 23's first pass: one scan input 2.4 ps over, mended by the threshold swaps) | sign-off electrical |
-| routing, DRC, LVS, equivalence, crossings | no marker, pass | pass | sign-off |
+| routing, DRC, LVS, equivalence, crossings | no marker, pass | pass (routing: 0 violations, 0 of 159,434 signal nets open, 0 shorts) | sign-off routing, drc, lvs, equiv, crossings (run 23) |
 | netlist against the RTL | pass | pass, with the five constant divisor registers listed as removed by synthesis | sign-off rtl |
 | static IR drop | <= 3% a rail | 5.34% on VDD and 5.52% on VSS by the command, which counts each macro twice; the project's own solve, which stands in, 4.72% on VDD and 4.86% on VSS (cells 31.1 mW) (open) | sign-off ir; `scripts/ir_check.tcl`, `runs/ir_closure.rst` |
 | clock tree | 45 ps skew, 380 ps insertion (derived in the plan), 60 ps clock-path slew | at SS: skew 64.6 ps, insertion 389.7 ps (open; TT 43.1 and 291.6 ps, FF 35.1 and 235.4 ps pass); slew 55.2 ps at worst, no pin over 60 ps at any corner or mode | `scripts/clock_tree_check.tcl`, `runs/clock_tree.rst` |
@@ -80,6 +80,7 @@ Closed:
 * The reference model and its generated cases, the top-level bench (12 runs pass, every bench goal met), the binner's unit bench at two, four and eight lanes, the start search's benches and the status copy's bench under a gpu reset.
 * The flow from an empty build folder to the sign-off command's full run (runs 16, 19 and 23), with two routings since release 1.1.
 * Setup at SS (run 23: +15.6 ps) and hold in both modes (run 23: +3.2 ps).
+* Routing, DRC and LVS on run 23's final views, and every check of the sign-off command but ir (SIGNOFF OPEN, 27 passed).
 * Equivalence, the netlist against the RTL, gate-level simulation and crossings with release 1.1's clock gates and the tree stage's gate copies (run 23).
 * The hand-off views as a product of `make handoff` (below), each mode and corner in its own session, with stand-alone SDCs within 1 ps of the source constraints in both modes, and the abstract checked by the floorplan check with a negative script.
 * The project's own checks in `make signoff`, each with a negative script (`make negatives`).
@@ -91,7 +92,6 @@ Open:
 * Utilization: 62.8% of the core on run 23's final database against the floorplan check's 62%, and 58.1% at the start against 53%, inside a frozen outline that the die-area goal leaves no room to grow.
 * The cell count is almost three times the requirements' estimate (142,247 synthesized, which the plan takes as its size) and under the size check.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
-* The sign-off command's routing check on run 23: markers in two tiles (71 and 1) when the working session ended, against none from the flow's router and a clean DRC deck; the full count and the cause are not known yet. The record run's verdict and the goals are not known either.
 
 ## Hand-off views
 
@@ -122,6 +122,6 @@ The test command, which continuous integration runs, is:
 
 It runs the sign-off command's RTL checks (lock, design, bench, mutants and coverage), the unit benches (the binner at two, four and eight lanes, and the start search against the model and against release 1.0's search), the model's tests, the comparison of the start search with an exact search, the flow from synthesis through global placement with its checks, and the sign-off command's early check on that database, side by side where they share nothing. The goals wait for `make signoff`, because the die area among them is measured on the layout.
 
-`make final` runs the flow to the filled, routed database, `make gds` streams it through the seven-layer layer map, `make handoff` writes the hand-off views, and `make signoff` runs the sign-off command on the final views and then the project's own checks (`make negatives` shows each of them failing on a bad input). A release run is `make signoff SIGNOFF_ARGS=--record`, which also writes the run's figures to `runs/signoff.csv`. A stage reruns when the checksum of its scripts or constraints changes. The routed ECO holds three corners' parasitics and the router in one session (28.7 GB at its peak in run 23), so run nothing else large beside it. Never start two `make` processes at once in one build folder: both evaluate the stamps, and one can find the platform's stamp changed and rebuild everything after it (`runs/run19.rst`). On this machine (15 cores) run 23 took 4 hours and 2 minutes from an empty folder to the final database, 56 and 101 minutes of it in its two detailed routings, and the sign-off command took more than 90 minutes more; an interrupted `make` continues from the last finished stage. `scripts/reduce_platform.py` derives the seven-layer platform from the installed kit at build time, `make picture-readme` draws the picture above from the final database, and `make picture-routed` draws its wires.
+`make final` runs the flow to the filled, routed database, `make gds` streams it through the seven-layer layer map, `make handoff` writes the hand-off views, and `make signoff` runs the sign-off command on the final views and then the project's own checks (`make negatives` shows each of them failing on a bad input). A release run is `make signoff SIGNOFF_ARGS=--record`, which also writes the run's figures to `runs/signoff.csv`. A stage reruns when the checksum of its scripts or constraints changes. The routed ECO holds three corners' parasitics and the router in one session (28.7 GB at its peak in run 23), so run nothing else large beside it. Never start two `make` processes at once in one build folder: both evaluate the stamps, and one can find the platform's stamp changed and rebuild everything after it (`runs/run19.rst`). On this machine (15 cores) run 23 took 4 hours and 2 minutes from an empty folder to the final database, 56 and 101 minutes of it in its two detailed routings, and the sign-off command on its final views took 85 minutes more with eight jobs; an interrupted `make` continues from the last finished stage. `scripts/reduce_platform.py` derives the seven-layer platform from the installed kit at build time, `make picture-readme` draws the picture above from the final database, and `make picture-routed` draws its wires.
 
 The documents are in `doc/`: the design plan (with the layout flow), the interface specification, the integration notes and the design review. Run records are in `runs/`.
