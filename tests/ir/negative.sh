@@ -34,10 +34,13 @@ expect_failure() {
     fi
 }
 
-# Give a case the finished run's simulation and cell power, so that only the solve runs again
+# Give a case the finished run's simulation and cell power, so that only the solve runs again.
+# The binary is copied, not the sim folder linked: the check rebuilds a bench that is older than
+# the checkout's testbench, in place and with the case's own dump path. Copy in the order in
+# which the check compares the dates.
 reuse() {
-    mkdir -p "$build/$1"
-    ln -s "$(cd "$work" && pwd)/sim" "$build/$1/sim"
+    mkdir -p "$build/$1/sim/obj"
+    cp "$work/sim/obj/ir_bench" "$build/$1/sim/obj/ir_bench"
     cp "$work/workload.saif" "$work/power.log" "$build/$1/"
     if [ $# -gt 1 ]; then
         grep -v -F "$2" "$work/power.tsv" > "$build/$1/power.tsv"
@@ -84,7 +87,8 @@ damage no_m5 'foreach wire [[$block findNet VDD] getSWires] {' \
 expect_failure pin_on_m7 "ir_check: FAIL VDD has a pin off M6 at (139.000 80.000)" TBN_CHECK_DB="$build/pin_on_m7.odb"
 expect_failure pin_inside "ir_check: FAIL VSS has a pin away from the west and east edges at (100.000 2.880)" \
     TBN_CHECK_DB="$build/pin_inside.odb"
-expect_failure no_east_pins "ir_check: FAIL VDD has 36 pins on the west edge and 0 on the east edge" \
+# The west count is the layout's own number of strap ends, so the expected line leaves it out
+expect_failure no_east_pins "pins on the west edge and 0 on the east edge" \
     TBN_CHECK_DB="$build/no_east_pins.odb"
 expect_failure no_resistance "ir_check: FAIL M5 has no resistance" TBN_CHECK_DB="$build/no_resistance.odb"
 
