@@ -64,3 +64,12 @@ The GDS layer check also failed once on a real input: a trial stream of the
 placed database carried the five soft placement blockages as shapes on
 layer 26/0. The finish stage now removes the blockages before streaming,
 and the same stream then passed.
+
+The IR script's negative runs missed two bad inputs on run 23's final
+database, both in the negative script itself. ``no_east_pins`` expected the
+line of an earlier grid (36 west pins, against 37 now), and ``short_power``
+linked the finished run's bench folder: in a new checkout the bench is older
+than the testbench file, so the check rebuilt it, ran the workload again and
+wrote a full power file over the shortened one. The expected line now leaves
+the count out, and each case gets a copy of the bench binary. Both are then
+caught (9 of 9, ``runs/run23.rst``).

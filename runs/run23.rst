@@ -335,6 +335,27 @@ Before and after
      - three, about 6.5 hours
      - two, 4 hours 2 minutes
 
-Not run here: ``make negatives`` on the new databases, and the own checks
-inside ``make signoff`` of the second pass, which wait for the sign-off
-command; the copy's own checks on the same final database stand for them.
+``make negatives`` ran after the record sign-off on the same final
+database and abstract. Its first run stopped at the IR script, which
+missed 2 of 9 bad inputs for reasons of its own making: the expected line of
+``no_east_pins`` named 36 west pins of an earlier grid where this one has
+37, and ``short_power`` linked the finished run's bench folder, whose bench
+the check rebuilt because the checkout is newer than the binary, so the
+workload ran again and refilled the shortened power file. With the
+script mended (the count left out of the expected line, the binary copied
+into each case), the second run read:
+
+.. code-block:: text
+
+   negative: 4 of 4 bad inputs caught                                  (scan shift)
+   negative: PASS, the missing reset was caught                        (four-state reset)
+   negative: 9 of 9 bad inputs caught, and the good input passes at a 10% limit
+   gds_layers_negative: PASS 9 of 9 inputs judged as expected
+   negative: 8 of 8 bad inputs caught                                  (clock tree)
+   negative: 4 of 4 bad lists caught                                   (free-running flops)
+   negative: FAIL, 1 of 5 abstracts judged wrongly                     (floorplan and abstract)
+
+The floorplan script catches its four bad abstracts, but expects the
+unchanged abstract to pass every item, and the final database fails
+utilization (62.8%), so that good input fails too. It stays a listed miss
+until utilization is met.

@@ -83,7 +83,7 @@ Closed:
 * Routing, DRC and LVS on run 23's final views, and every check of the sign-off command but ir (SIGNOFF OPEN, 27 passed).
 * Equivalence, the netlist against the RTL, gate-level simulation and crossings with release 1.1's clock gates and the tree stage's gate copies (run 23).
 * The hand-off views as a product of `make handoff` (below), each mode and corner in its own session, with stand-alone SDCs within 1 ps of the source constraints in both modes, and the abstract checked by the floorplan check with a negative script.
-* The project's own checks in `make signoff`, each with a negative script (`make negatives`).
+* The project's own checks in `make signoff`, each with a negative script (`make negatives`). On run 23's final database every script catches all its bad inputs (`runs/run23.rst`).
 
 Open:
 
@@ -92,6 +92,7 @@ Open:
 * Utilization: 62.8% of the core on run 23's final database against the floorplan check's 62%, and 58.1% at the start against 53%, inside a frozen outline that the die-area goal leaves no room to grow.
 * The cell count is almost three times the requirements' estimate (142,247 synthesized, which the plan takes as its size) and under the size check.
 * The unit bench's off-grid stream at two lanes runs 1.7% over its bound and is listed in `tests/unit/binner/misses`.
+* The floorplan check's negative script expects its unchanged abstract to pass every item, and on run 23's final database that input fails utilization, so `make negatives` ends in that script with 1 of 5 abstracts judged wrongly.
 
 ## Hand-off views
 
